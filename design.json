@@ -1,0 +1,20 @@
+{
+  "top": "tdic",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_fr", "period_ns": 11.186, "target_ns": 11.186},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/tdic_ref.py",
+  "macros": ["RM_IHPSG13_1P_2048x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tdic_func_fr.sdc"]},
+  "goal": {"figure": "throughput_margin", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
