@@ -1,0 +1,207 @@
+.. ============================================================================
+.. interface.rst : TDIC ports, registers and ordering rules
+.. ============================================================================
+
+=====================================
+TDIC Interface: Ports and Registers
+=====================================
+
+1. Ports
+========
+
+TDIC has four interfaces: two branch inputs on the west edge, the combined output on the east edge,
+the AHB-Lite register slave in the north channel, and the test port in the south channel. Every input
+is driven by a sg13g2_buf_4 and every output drives 20 fF.
+
+1.1 Branch inputs
+-----------------
+
+Branch 0 uses the south half of the west edge and branch 1 the north half. The ports of branch 0 are
+listed below, and branch 1 has the same ports with the prefix ``br1_``.
+
+.. table:: Branch 0 ports
+
+   ===============  =====  =====  ========  =====================================================
+   Port             Dir    Bits   Clock     Function
+   ===============  =====  =====  ========  =====================================================
+   br0_valid        in     1      CLK_FR    beat offered
+   br0_ready        out    1      CLK_FR    beat taken at this edge if br0_valid is high
+   br0_data         in     64     CLK_FR    four cells, cell k in bits [16k+15:16k]
+   br0_symbol       in     8      CLK_FR    symbol tag, 0 to 203
+   br0_class        in     7      CLK_FR    delay class, 0 to 95
+   ===============  =====  =====  ========  =====================================================
+
+A beat is transferred at a rising edge of CLK_FR where both valid and ready are high. The source must
+hold valid, data, symbol and class until the beat is transferred. Ready is driven by a CLK_FR register
+at the port. It is high only in a CLK_FR cycle that ends with a core clock edge, and only when the input
+buffer can take a beat, so at half rate it is never high in two consecutive CLK_FR cycles. Ready may fall
+while valid is high, and a source may drop valid at any time before the transfer.
+
+Input delays are 4.5 ns and the output delay of ready is 5.6 ns, both against CLK_FR, at both rates.
+
+1.2 Combined output
+-------------------
+
+The output has no ready, since the downstream bit deinterleaver relies on a fixed latency.
+
+.. table:: Output ports
+
+   ===============  =====  =====  ========  =====================================================
+   Port             Dir    Bits   Clock     Function
+   ===============  =====  =====  ========  =====================================================
+   out_valid        out    1      CLK_FR    a combined beat is present in this CLK_FR cycle
+   out_data         out    64     core      four combined cells (Mode 2: cells 2 and 3 zero)
+   out_symbol       out    8      core      tag of the symbol whose pair completed
+   out_class        out    7      core      delay class
+   out_phase        out    1      CLK_FR    high in a CLK_FR cycle that ends with a core edge
+   ===============  =====  =====  ========  =====================================================
+
+The demapper samples ``out_data``, ``out_symbol`` and ``out_class`` at the CLK_FR edge at the end of a
+cycle with ``out_valid`` high. Each combined beat is presented in exactly one such cycle. At full rate
+``out_phase`` is high in every cycle except while the rate switch runs. At half rate it is high in every
+other cycle. All output delays are 5.6 ns against CLK_FR.
+
+1.3 AHB-Lite
+------------
+
+The slave follows AHB-Lite with 32-bit data and a 12-bit address. The ports are listed below.
+
+.. table:: AHB-Lite ports
+
+   ================  =====  =====  ========================================================
+   Port              Dir    Bits   Function
+   ================  =====  =====  ========================================================
+   ahb_hsel          in     1      slave select
+   ahb_haddr         in     12     byte address
+   ahb_htrans        in     2      transfer type (NONSEQ and SEQ start a transfer)
+   ahb_hwrite        in     1      write
+   ahb_hsize         in     3      byte, halfword or word
+   ahb_hwdata        in     32     write data, in the data phase
+   ahb_hready        in     1      previous transfer complete
+   ahb_hreadyout     out    1      this slave's transfer complete
+   ahb_hresp         out    1      always OKAY (0)
+   ahb_hrdata        out    32     read data, in the data phase
+   ahb_irq           out    1      interrupt, level, high while any enabled status bit is set
+   ================  =====  =====  ========================================================
+
+Every transfer completes with zero wait states. Byte and halfword writes change only the addressed
+bytes. Reads of undefined addresses return zero and writes to them are ignored. Input and output delays
+are 9.0 ns against HCLK.
+
+1.4 Clocks, resets and test
+---------------------------
+
+The remaining ports are listed below.
+
+.. table:: Clock, reset and test ports
+
+   ===============  =====  =====  ===========================================================
+   Port             Dir    Bits   Function
+   ===============  =====  =====  ===========================================================
+   clk_fr           in     1      core clock, 89.40 MHz
+   hclk             in     1      fabric clock, 50 MHz, asynchronous to clk_fr
+   core_rst_n       in     1      core reset, active low, asynchronous assertion
+   hresetn          in     1      register file reset, active low, asynchronous assertion
+   scan_clk         in     1      shift clock, 25 MHz
+   scan_mode        in     1      test mode, static
+   scan_en          in     1      shift enable
+   scan_in          in     8      chain inputs
+   scan_out         out    8      chain outputs
+   ===============  =====  =====  ===========================================================
+
+The test ports have input and output delays of 40% of the SCAN_CLK period.
+
+2. Registers
+============
+
+The registers are 32 bits wide and word aligned. They are listed below.
+
+.. table:: Register map
+
+   =======  ============  ======  ===========  ======================================================
+   Offset   Name          Access  Reset        Content
+   =======  ============  ======  ===========  ======================================================
+   0x000    ID            RO      0x7D1C0100   block identification
+   0x004    CTRL          RW      0x00000000   enable, branch mode, OFDM mode, interleave, rate
+   0x008    HOLD          RW      0x000006E0   hold time
+   0x00C    STATUS        RO      0x00000000   core state
+   0x010    IRQ_STATUS    RW1C    0x00000000   interrupt events
+   0x014    IRQ_ENABLE    RW      0x00000000   interrupt enables
+   0x018    MON0          RO      0x00000000   CSI monitor of branch 0
+   0x01C    MON1          RO      0x00000000   CSI monitor of branch 1
+   =======  ============  ======  ===========  ======================================================
+
+The fields of each register are given below. Bits that are not listed read zero.
+
+.. table:: Register fields
+
+   ============  =======  ===========  =================================================================
+   Register      Bits     Field        Meaning
+   ============  =======  ===========  =================================================================
+   CTRL          0        ENABLE       1 runs the core with the configuration below
+   CTRL          1        DIVERSITY    1 combines both branches, 0 uses one branch
+   CTRL          2        BRANCH_SEL   the branch used when DIVERSITY is 0
+   CTRL          3        MODE2        1 for Mode 2 (two cells per beat), 0 for Mode 3
+   CTRL          7:4      ILEN         interleave length I
+   CTRL          8        RATE_HALF    1 requests the half-rate core clock
+   HOLD          15:0     HOLD         hold time in units of 64 core cycles (0 means 65,536 units)
+   STATUS        0        ACTIVE       the core runs with a valid configuration
+   STATUS        1        CLEARING     the bank clear is in progress
+   STATUS        2        RATE_IS_HALF the core clock is at half rate
+   STATUS        3        LOST0        branch 0 is marked lost
+   STATUS        4        LOST1        branch 1 is marked lost
+   STATUS        5        CFG_ERR      the configuration was rejected
+   IRQ_STATUS    0        CFG_ERR      set when STATUS.CFG_ERR rises
+   IRQ_STATUS    1        LOST0        set when branch 0 is marked lost
+   IRQ_STATUS    2        LOST1        set when branch 1 is marked lost
+   IRQ_STATUS    3        SKIP0        branch 0 skipped a symbol of a class (erased fill)
+   IRQ_STATUS    4        SKIP1        the same for branch 1
+   IRQ_STATUS    5        TAG_ERR0     branch 0 sent a beat with a tag or class out of range or order
+   IRQ_STATUS    6        TAG_ERR1     the same for branch 1
+   IRQ_ENABLE    6:0      (same bits)  1 lets the bit drive ``ahb_irq``
+   MON0, MON1    7:0      MEAN         mean CSI of the last complete symbol, unsigned 4.4, truncated
+   MON0, MON1    15:8     SYMBOL       tag of that symbol
+   MON0, MON1    25:16    COUNT        cells counted in that symbol
+   ============  =======  ===========  =================================================================
+
+The core reports its status as levels, which are cleared at each enable and by a core reset. An
+IRQ_STATUS bit is set on the rising edge of the synchronized level and cleared by writing 1 to it.
+``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+
+The configuration fields (DIVERSITY, BRANCH_SEL, MODE2, ILEN and HOLD) are copied into a held copy
+when ENABLE is set and the core reports that it is inactive, and the core takes the held copy after it
+has synchronized the enable. RATE_HALF crosses on its own, at any time.
+
+3. Requests that meet
+=====================
+
+The outcome of every case in which two requests meet on one address or resource is given below.
+
+.. table:: Ordering rules
+
+   ====================================================  ==============================================================
+   Case                                                  Outcome
+   ====================================================  ==============================================================
+   both branches present the same class in one cycle     both are written in that cycle; a pair of one symbol makes
+                                                         exactly one read and leaves the lead unchanged
+   both branches would make a read in one cycle          branch 0 goes first, branch 1 waits one cycle
+   (different classes)
+   a read and a write on one bank in one cycle           the read goes first, the write waits in its queue
+   a read of a word still in the write queue or          the read takes the pending word (matched by bank and row),
+   arriving at the arbiter                               never the stale bank content
+   an AHB transfer while hresetn is low or in the        ``ahb_hreadyout`` is low until the HCLK domain leaves reset,
+   two HCLK cycles of its release                        so no transfer is accepted; the first one after it completes
+                                                         normally
+   an AHB access while core_rst_n is low                 completes normally; STATUS reads the core as inactive
+   a beat offered while core_rst_n is low, during the    not taken: ready is low
+   bank clear, or in the first cycle after the release
+   a rate switch during a branch or output handshake     ready and ``out_valid`` are low while the switch runs; a beat
+                                                         is taken only on an edge that is a core edge; no beat is lost
+                                                         or presented twice
+   a CTRL or HOLD write while ENABLE is set              the register changes, the core keeps its copy until it is
+                                                         disabled and enabled again; RATE_HALF takes effect at once
+   ENABLE cleared and set again before the disable       the new enable waits until ACTIVE has fallen, then takes the
+   completes                                             configuration written last
+   a write of 1 to an IRQ_STATUS bit in the cycle in     the bit stays set (the event wins)
+   which its event occurs
+   ====================================================  ==============================================================

@@ -1,0 +1,500 @@
+.. ============================================================================
+.. specification.rst : TDIC block specification
+.. ============================================================================
+
+==============================================================
+TDIC Time Deinterleaver and Diversity Combiner: Specification
+==============================================================
+
+1. Design
+=========
+
+TDIC receives the equalized cells of the ISDB-T partial-reception segment (layer A, Mode 2 or Mode 3)
+from two antenna branches, removes the time interleaving of each branch in on-chip SRAM and combines
+the two branches carrier by carrier, weighting each cell by its channel state information (CSI). A deep
+fade on one branch is spread over many symbols by the deinterleaver and outvoted by the other branch.
+The chip has one instance. The 12-segment layer is deinterleaved in external DRAM and does not pass
+through this block.
+
+The block is flat. Its top module and sign-off level are both named ``tdic``. It holds ten
+RM_IHPSG13_1P_2048x64_c2_bm_bist single-port SRAMs, about 32,000 placed standard cells, a core clock
+of 89.40 MHz (11.186 ns) and an AHB-Lite register slave on the 50 MHz fabric clock.
+
+The units and their pipeline positions are listed below. Edge E0 is the core clock edge at which the
+later branch's beat of a pair is accepted at its port.
+
+.. table:: Units
+
+   =====================  =======  ==========================================================
+   Unit                   Edge     Function
+   =====================  =======  ==========================================================
+   Input stage (x2)       E0       two-entry buffer per branch, registered ready
+   Lookup                 E1       class pointer tables, pairing, lead, hold time, drain
+   Arbiter                E2       word address to bank and row, write queues, forwarding,
+                                   SRAM input registers, bank clear
+   Bank (x10)             E3, E4   SRAM access, capture register at the macro's data pins
+   Column select          E5       bank word of each branch, forwarded words merged
+   Combiner (LANES)       E6, E7   weighted sum, normalization, combined CSI, output register
+   Output stage           E7       output register and the CLK_FR ``out_valid`` register
+   CSI monitor (x2)       E1+      mean CSI per symbol of each branch
+   Register file          HCLK     AHB-Lite slave, configuration, status, interrupt
+   Clock unit             --       CLK_HR gate, rate switch, scan muxes, root clock gates
+   =====================  =======  ==========================================================
+
+2. Cells and beats
+==================
+
+A cell is 16 bits. I occupies bits [15:10] and Q bits [9:4], both two's complement. CSI occupies
+bits [3:0], unsigned, where 0 marks an erased cell. The erased cell is 16'h0000.
+
+A beat is 64 bits and carries cell k in bits [16k+15:16k]. A Mode 3 beat holds four cells. A Mode 2
+beat holds cells 0 and 1, the upper 32 bits are ignored at the input and are zero at the output.
+Every symbol brings 96 beats per branch, one per delay class c (0 to 95), in the order that the
+upstream frequency deinterleaver chooses. Both branches must present the classes of one symbol in the
+same order.
+
+A symbol tag is the symbol number within the OFDM frame, 0 to 203. Every tag difference is taken
+modulo 204 and read as a signed value in [-102, +101]. This is written d(a, b) below. The tag wraps
+from 203 to 0 at every frame, and a step from 203 to 0 is a step of one symbol.
+
+3. Memory organization
+======================
+
+3.1 Rings
+---------
+
+Class c is delayed by D(c) = I x (95 - c) symbols, where I is the interleave length. Each branch keeps
+one ring per class of L(c) = D(c) + 3 words, so that the leading branch can be two symbols ahead
+without overwriting a word that is still to be read. Ring c starts at word address
+B(c) = I x T(c) + 3c, with T(c) = 95c - c(c-1)/2 held as a constant table of 96 entries (T(95) = 4560).
+I is a power of two, so B(c) takes a shift and two additions. A word of ring c at slot s (0 to L(c)-1)
+has the address A = B(c) + s. A branch needs 4560 x I + 288 words.
+
+3.2 Banks
+---------
+
+The ten banks hold 2,048 words each. Words are mapped contiguously, row = A mod 2048. The bank is
+A / 2048 for a single branch. In diversity, branch b uses banks 5b to 5b+4, and its word goes to
+bank 5b + A / 2048. Both branches use the same map, so the two words of one combine always sit at the
+same row of the facing banks k and k+5.
+
+The supported configurations are shown below.
+
+.. table:: Configurations
+
+   ===============================  ===================  ==========================================
+   Configuration                    Words per branch     Banks
+   ===============================  ===================  ==========================================
+   Diversity, I = 0, 1, 2           288, 4,848, 9,408    banks 0 to 4 branch 0, banks 5 to 9 branch 1
+   Single branch, I = 0, 1, 2, 4    up to 18,528         all ten, for the selected branch
+   Diversity with I = 4             18,528               rejected (exceeds five banks)
+   Any other I (3, 5 to 15)         --                   rejected
+   ===============================  ===================  ==========================================
+
+The configuration check runs in the core when the block is enabled. A rejected configuration sets
+CFG_ERR and keeps the block disabled: both ready outputs stay low and no output is produced. Mode 2
+with I = 8, the longest ISDB-T setting, is rejected because 36,768 words do not fit. Mode 2 with
+I = 1 fits and is accepted.
+
+3.3 Bank clear
+--------------
+
+At every enable with a valid configuration, and at every release of the core reset while the block is
+enabled, the arbiter writes zero to every row of all ten banks in parallel. This takes 2,048 core
+cycles, during which both ready outputs are low. A ring read before it has filled therefore returns
+erased cells.
+
+4. Pointers and pairing
+=======================
+
+4.1 Class table
+---------------
+
+The lookup stage holds one entry per class with the fields below.
+
+.. table:: Class table entry
+
+   =========  =====  ===========================================================
+   Field      Bits   Meaning
+   =========  =====  ===========================================================
+   tag0       8      last symbol written by branch 0
+   tag1       8      last symbol written by branch 1
+   wp0        9      next write slot of branch 0
+   wp1        9      next write slot of branch 1
+   rp         9      next read slot, shared by both branches
+   =========  =====  ===========================================================
+
+The lead of class c is d(tag0, tag1). In normal operation it lies between -2 and +2.
+
+4.2 Start
+---------
+
+After the bank clear each branch discards beats until its tag changes from the tag of the first beat
+it saw. The first beat with a new tag gives the branch's start symbol S_b and is held. In diversity
+the lookup waits until both branches have a start symbol. The common start S is the later of the two
+(S_0 if d(S_0, S_1) >= 0, else S_1). With a single branch, or when the other branch is marked lost
+while waiting, S is the live branch's start symbol.
+
+At the start every class entry is set to tag0 = tag1 = S - 1 (mod 204), wp0 = wp1 = 0 and
+rp = 3 mod L(c). A branch then discards, without a flag, beats with d(t, S) < 0 until its first beat
+with d(t, S) >= 0.
+
+4.3 Writes
+----------
+
+For a beat of branch b with class c and tag t, the lookup computes delta = (t - tag_b(c)) mod 204.
+
+.. table:: Beat classification
+
+   ================  =================================================================================
+   delta             Action
+   ================  =================================================================================
+   1                 the beat is written at slot wp_b(c), then wp_b(c) advances and tag_b(c) = t
+   2 or 3            delta - 1 symbols are missing: one erased word per cycle is written for each
+                     missing symbol, then the beat, and SKIP_b is set
+   0, or 4 and more  the beat is discarded and TAG_ERR_b is set
+   ================  =================================================================================
+
+A beat with a tag above 203 or a class above 95 is discarded and sets TAG_ERR_b. An erased fill is a
+write like any other and follows the lead and read rules below. Slots advance modulo L(c).
+
+4.4 Lead limit and reads
+------------------------
+
+Let w0 and w1 be 1 when branch 0 or branch 1 writes class c in this cycle, and lead the lead before
+the cycle. Both branches may write the same class in the same cycle, and the two writes are then
+handled together.
+
+* Branch 0 may write only if lead + 1 - w1 <= 2, and branch 1 only if lead - 1 + w0 >= -2. A branch
+  that may not write is stalled, and its beat stays in its input buffer.
+* A read is made when (w0 and w1), or (w0 and lead < 0), or (w1 and lead > 0). This is exactly the
+  case in which min(tag0, tag1) advances. The read takes slot rp(c), rp(c) advances, and the read is
+  tagged with the new min(tag0, tag1), the symbol whose pair has just completed.
+* A pair of beats of one class and one symbol accepted on the same edge therefore makes exactly one
+  read and leaves the lead unchanged.
+
+The lookup makes at most one read per cycle. When both branches write different classes and both
+would make a read, branch 0 goes first and branch 1 is stalled for one cycle. With LANES below 4,
+reads are at least two cycles apart.
+
+With a single branch, or with the other branch lost, every write of the live branch makes a read
+tagged with its own symbol, and there is no lead limit.
+
+The word read for symbol n holds symbol n - D(c) of each branch, because the read slot trails the
+write slot by D(c). The read pointer stays at rp = wp_lag + 3 mod L(c), where wp_lag is the lagging
+branch's write slot.
+
+4.5 Hold time and lost branch
+-----------------------------
+
+A silence timer runs for branch o while the other branch has a beat stalled by the lead limit, or is
+waiting for S_o at the start, and o is not lost. It is cleared whenever branch o has a beat accepted
+at its port. When it reaches HOLD x 64 core cycles, branch o is marked lost, LOST_o is set and the
+interrupt is raised. With the default HOLD of 1,760 the hold time is 112,640 cycles (1.26 ms, one
+Mode 3 symbol with a guard interval of 1/4). If both timers expire in the same cycle, branch 1 is
+marked lost.
+
+When a branch is marked lost, the lookup drains the pairs that the live branch has already written
+before it takes the live branch's next beat. It makes two passes, p = 1 and then p = 2. In each pass
+it visits classes 0 to 95 in order, one class per cycle, and issues a read at rp(c) tagged
+tag_o(c) + p wherever d(tag_live(c), tag_o(c)) >= p. Every stored symbol then leaves once, oldest
+first, under its own tag. After the drain the block runs in lost mode, in which every live write makes
+a read.
+
+The lost branch's words are combined with a weight of zero. Its ready output stays high and its beats
+are accepted and discarded, so that its equalizer is never blocked. It rejoins at the next enable.
+
+Example: diversity, I = 1, class 85 (D = 10). Both branches have written symbol 99 and branch 1 stops.
+Branch 0 writes 100 and 101, and its beat 102 stalls. When the hold time expires, the drain reads the
+words of symbols 90 and 91 tagged 100 and 101, and beat 102 then reads the word of symbol 92 tagged 102.
+
+4.6 Disable
+-----------
+
+When the enable is cleared, both ready outputs fall, the beats held in the input buffers are dropped,
+and the beats already past the lookup complete and leave. STATUS.ACTIVE falls when the pipeline is
+empty. The core keeps its own copy of the configuration until then.
+
+5. Arbitration and forwarding
+=============================
+
+Each bank takes one access per cycle. The read of a cycle goes first. Each branch has a write queue of
+four entries (word address and data). A queue head writes when its bank is not being read in that
+cycle. A write from the lookup that finds its queue empty and its bank free goes straight to the bank.
+The lookup stalls a branch whose queue cannot take another write.
+
+Every read compares its physical word address (bank and row) with the write arriving at the arbiter in
+the same cycle and with every entry of the same branch's queue. On a match it takes the pending word,
+the youngest if more than one matches, and the bank result for that branch is ignored. This serves the
+classes with D(c) = 0 (class 95 at any I, every class at I = 0), whose word can still be on its way to
+the bank. A match is always the right word, because a slot is reused only L(c) >= 3 symbols later and
+the leading branch is at most two symbols ahead.
+
+The comparison is by address and never by symbol tag. A tag compare would match a word exactly one
+tag period (204 symbols) old, for example class 44 with a single branch at I = 4, where D = 204, and
+would return the new word in place of the delayed one.
+
+With writes of at most one beat per branch every two cycles at full rate, each group of five banks
+sees at most one read and one write per branch every two cycles, so the queues drain.
+
+6. Pipeline, latency and throughput
+===================================
+
+The stages of a conflict-free pair are listed below.
+
+.. table:: Pipeline
+
+   ======  ===================================================================  =====================
+   Edge    Stage                                                                Place
+   ======  ===================================================================  =====================
+   E0      beat in the branch input buffer                                      west edge
+   E1      class lookup, read decision, table update, word address              west of center
+   E2      bank and row, arbitration, forwarding, SRAM input registers          center
+   E3      SRAM access                                                          macro
+   E4      read word in the capture register at the macro's pins               each bank
+   E5      column select, both branches aligned                                 center
+   E6      combine stage 1: products, weight sum, reciprocal lookup             east of center
+   E7      combine stage 2: normalize, round, CSI, output register              east edge
+   ======  ===================================================================  =====================
+
+``out_valid`` is high in the CLK_FR cycle that ends with the core edge after E7. A combined beat
+therefore leaves 8 core cycles after E0, within the bound of 10. The bound holds for every beat that
+is not stalled at the lookup and not delayed by a bank conflict. The two spare cycles allow for one
+more register on a long wire.
+
+At full rate each branch offers at most one beat every two cycles, and the block delivers one combined
+beat every two cycles. With LANES = 4 the combiner takes one Mode 3 beat per cycle, with 2 or 3 lanes
+a beat takes two cycles. The block delivers at least LANES cells every two cycles.
+
+7. Combine arithmetic
+=====================
+
+For the cells x0 of branch 0 and x1 of branch 1, with weights c0 and c1 equal to their CSI (zero for a
+lost branch), s = c0 + c1.
+
+* If s = 0 the output is the erased cell.
+* Otherwise I = round(c0 x I0 + c1 x I1, s), Q alike, and CSI = min(15, s).
+* round(n, s) is the nearest integer to n / s, with ties away from zero.
+* With a single branch the cell passes unchanged.
+* In Mode 2 output cells 2 and 3 are zero.
+
+The lanes divide by a multiply. For n = c0 x I0 + c1 x I1 (|n| <= 960) and m = |n|,
+q = ((2m + s) x R(s)) >> 16 with R(s) = ceil(32768 / s) for s = 1 to 30, and the result is sign(n) x q.
+This equals round(n, s) for every n and s that the lanes can produce, as the exhaustive unit tests of
+the lane and of the reference model show. The weighted mean of two values in [-32, 31] lies in the same
+range, so the result needs no saturation.
+
+8. CSI monitor
+==============
+
+Each branch has a monitor of the mean CSI per symbol. It sums the CSI of the valid cells of every beat
+written at the lookup (four per beat in Mode 3, two in Mode 2), erased fills excluded. When a beat with
+a new tag arrives, the finished symbol's sum and cell count are latched and a sequential divider forms
+mean = floor(16 x sum / count), an unsigned 4.4 value. The mean, its tag and the count cross to HCLK
+and are read in MON0 and MON1.
+
+9. Clocks
+=========
+
+9.1 Clock table
+---------------
+
+The clocks are shown below. SDC clock names begin with these names, and generated clocks add a suffix.
+
+.. table:: Clocks
+
+   ==========  ==========================  =============  ===========================================
+   Clock       Source                      Period         Role
+   ==========  ==========================  =============  ===========================================
+   CLK_FR      port ``clk_fr``             11.186 ns      core at full rate, CLK_FR port registers
+   CLK_HR      clock gate on CLK_FR        22.372 ns      core at half rate (high 5.593 ns)
+   HCLK        port ``hclk``               20.0 ns        AHB slave and register file
+   SCAN_CLK    port ``scan_clk``           40.0 ns        scan shift, every scan flop
+   ==========  ==========================  =============  ===========================================
+
+CLK_FR is sample-locked to the SoC clock generator (11 x 512/63 MHz). HCLK is asynchronous to it.
+
+9.2 Clock structure
+-------------------
+
+CLK_HR is CLK_FR with every other pulse removed by a latch-based clock gate, whose enable is a toggle
+register. Its high phase is the CLK_FR high phase. The core clock is built near the die center in
+this order.
+
+1. The CLK_HR gate.
+2. A glitch-free switch. Each input has a clock gate enabled through two falling-edge registers of its
+   own clock, and the two gated clocks are joined by an OR. The CLK_FR side enables when the rate
+   request is full rate and the CLK_HR side has stopped, and the CLK_HR side the other way round.
+3. A scan mux, on which ``scan_mode`` selects ``scan_clk``.
+4. One buffer level and the root clock gates, one per unit (each input stage, lookup, arbiter, each
+   bank with its capture registers, column select, combiner, output stage, each monitor), each with a
+   test enable driven by ``scan_en``.
+
+No driver in this structure has more than eight loads. HCLK passes a scan mux of its own, and the
+register file's clock is gated on register writes. The CLK_FR port registers take CLK_FR through a
+scan mux of their own. The toggle register and the four switch registers are the only flops that are
+not scan flops, because they make the clock that the chains use.
+
+Every gate, mux and synchronizer is instantiated through a wrapper (``tdic_clk_gate``,
+``tdic_clk_mux``, ``tdic_clk_or``, ``tdic_sync``, ``tdic_rst_sync``, ``tdic_sram``).
+
+9.3 Rate switch
+---------------
+
+The rate request is CTRL.RATE_HALF, synchronized into the CLK_FR domain. A switch stops the core clock
+low for three to six CLK_FR cycles. Every core clock pulse is a whole CLK_FR high phase and every low
+phase is at least one CLK_FR low phase, so no phase is shorter than 5.593 ns. The shortest phase has
+93 ps of margin over the 5.5 ns target, so the clock-path cells are chosen for balanced rise and fall.
+
+The neighbours run on CLK_FR. ``br0_ready``, ``br1_ready`` and ``out_valid`` leave the block from
+CLK_FR registers, which are high only in a CLK_FR cycle that ends with a core rising edge and are low
+while the switch runs. The clock unit predicts the next core edge one CLK_FR cycle ahead from the
+switch registers and the toggle, and ``out_phase`` carries that prediction to the east edge. A beat is
+transferred on a CLK_FR edge where both valid and ready are high, and that edge is always a core edge.
+Beats in flight are frozen while the core clock stops and continue after it, so a switch loses no cell.
+
+9.4 Insertion budget
+--------------------
+
+The budget at the slow corner is shown below. It is the same at both rates, because the CLK_HR gate is
+a single cell.
+
+.. table:: Clock insertion budget, slow corner
+
+   ===========================================================  ========
+   Stage                                                        Budget
+   ===========================================================  ========
+   ``clk_fr`` pin to the clock root, on TopMetal1               0.25 ns
+   CLK_HR gate                                                  0.20 ns
+   switch gate and OR                                           0.40 ns
+   scan mux                                                     0.30 ns
+   one buffer level and a root gate                             0.45 ns
+   tree to the farthest sink (about 2.9 mm, Metal5, TopMetal1)  1.40 ns
+   total, against 3.0 ns                                        3.00 ns
+   ===========================================================  ========
+
+The skew target is 0.6 ns at every corner in both rate modes, measured from ``clk_fr`` to every
+register clock pin and every SRAM clock pin.
+
+10. Modes
+=========
+
+Each mode closes on the same layout at slow_1p08V_125C for setup and hold and at fast_1p32V_m40C for
+hold. The SRAM's fast view is characterized at -55 C and is paired with the cells' -40 C view in that
+corner.
+
+.. table:: Sign-off modes
+
+   ============  ============  =========================================================
+   Mode          Core clock    Case analysis
+   ============  ============  =========================================================
+   func_fr       CLK_FR        scan_mode 0, scan_en 0, switch on full rate
+   func_hr       CLK_HR        scan_mode 0, scan_en 0, switch on half rate
+   scan_shift    SCAN_CLK      scan_mode 1, scan_en 1
+   ============  ============  =========================================================
+
+In scan_mode every reset synchronizer is bypassed, so the reset comes straight from its port and
+shifting never clears a domain. The SRAMs' A_MEN is held low while scan_mode is high.
+
+11. Resets
+==========
+
+``core_rst_n`` and ``hresetn`` are asserted asynchronously and released through a two-stage
+synchronizer in each domain they reset (``core_rst_n`` in the CLK_FR and core domains, ``hresetn`` in
+HCLK).
+
+.. table:: Reset behavior
+
+   ==================  ===============================================================================
+   Reset               Effect
+   ==================  ===============================================================================
+   core_rst_n alone    clears the datapath, pointers and queues, holds both ready outputs and
+                       ``out_valid`` low and returns the switch to full rate. The registers keep their
+                       values. If ENABLE is still set at the release, the core takes the held
+                       configuration again, clears the banks and restarts pairing at the next symbol
+                       boundary. If RATE_HALF is set, the switch then moves to half rate again.
+   hresetn alone       returns the registers to their defaults, so ENABLE falls and the core
+                       disables. The core drops stalled beats, finishes the beats in flight and holds
+                       ready low. ``ahb_hreadyout`` is low until the HCLK domain leaves reset.
+   both                every domain starts from its reset state.
+   ==================  ===============================================================================
+
+The minimum lengths are chosen so that every synchronizer and handshake that a reset must clear sees at
+least two edges of its clock while the reset is low. ``core_rst_n`` must be low for at least four
+CLK_FR cycles (44.7 ns), which covers two CLK_HR edges for the switch's CLK_HR registers.
+``hresetn`` must be low for at least three HCLK cycles (60 ns). No port accepts a transfer while the
+logic behind it is in reset, and the first transfer after the release completes normally.
+
+12. Floorplan
+=============
+
+The die is a rectangle of about 1.6:1, long side east-west. The ten SRAMs (784.48 by 626.7 um, pins
+on one long edge) form two rows of five. Banks 0 to 4 line the south edge, mirrored so that their pins
+face north. Banks 5 to 9 line the north edge with their pins facing south. Bank k faces bank k+5 across
+the logic band, where every standard cell is placed. The north row leaves one channel near the center
+for the AHB, clock and reset pins, and the south row one for the test pins.
+
+The width comes from the macro row. Five macros take 3,922 um, and the four gaps between them (halos
+and the pin channel) and the core margin add about 230 um, so the die is about 4,150 um wide. The
+height then follows from 52% starting utilization with about 0.6 mm2 of cells, which gives about
+2,600 um and an aspect ratio near 1.6. The logic band between the rows is about 1,300 um high. The
+exact figures are derived in the floorplan script from the synthesized cell area.
+
+The band follows the data flow from west to east. The input stages sit at the west edge, the lookup
+and arbiter west of center, the clock root and the register file below the north channel. The capture
+registers of each bank line its pin edge, the column select is at the center, and the combiner lanes
+east of center with the output register at the east edge. The farthest capture register is about
+2.7 mm of wire from the column select, with a full cycle for the trip.
+
+The grid uses Metal1 rails, Metal5 straps across the core and over the SRAMs (to reach their Metal4
+supply pins) and TopMetal1 straps, which are the block's supply pins. Nothing is drawn on TopMetal2,
+which belongs to the SoC grid. Signals route on Metal2 to Metal5, and clock trunks may use TopMetal1.
+
+13. Margins
+===========
+
+13.1 SRAM read path
+-------------------
+
+The SRAM's clock to A_DOUT is 9.0 to 9.3 ns at the slow corner, about 9.6 ns with the 5% derate. The
+period after setup uncertainty is 11.186 - 0.336 = 10.85 ns, which leaves about 1.2 ns for the capture
+register's setup, local skew and wire. The capture registers therefore sit within a few microns of the
+A_DOUT pins with no logic in front of them.
+
+13.2 Port budgets
+-----------------
+
+A branch input arrives 4.5 ns after CLK_FR and a registered output must leave 5.6 ns before the next
+edge. Ready is a register because a path from ``brX_class`` through the lookup to ``brX_ready`` would
+have 11.186 - 4.5 - 5.6 - 0.336 = 0.75 ns, against about 2 ns of logic and wire. The two-entry input
+buffer absorbs the beat that arrives in the cycle after the buffer fills.
+
+13.3 Throughput
+---------------
+
+With one beat per branch every two cycles and LANES = 4, the block delivers 2,000 cells per 1,000 core
+cycles of a sustained burst, against the target of 500 x LANES = 2,000. The bench measures the figure
+from the first to the last output beat of a burst, which is 4N cells in 2N - 1 cycles for N beats, just
+above the target.
+
+14. Targets
+===========
+
+The targets and where each is measured are listed below.
+
+.. table:: Targets
+
+   ====================================================  ==========================  =============================================
+   Target                                                Figure                      Measured by
+   ====================================================  ==========================  =============================================
+   setup and hold, three modes, slow and fast            no negative slack           sign-off command
+   clock insertion delay and skew, both rates            3.0 ns, 0.6 ns              project script on the routed layout
+   idle standard-cell power at full rate                 15% of full load or less    project script, two windows of the workload
+   rate switch under traffic, RTL and netlist            no lost cell, no phase      testbench run and project script
+                                                         under 5.5 ns
+   outline and starting utilization                      about 1.6:1, 52%            floorplan check in CI
+   layers                                                Metal1 to TopMetal1         sign-off command and a GDS check
+   static IR drop                                        3% per rail                 sign-off command
+   latency                                               10 core cycles              testbench assertion
+   throughput                                            LANES cells per two cycles  testbench figures, sign-off goal
+   ====================================================  ==========================  =============================================
