@@ -1,0 +1,98 @@
+.. ============================================================================
+.. design_review.rst : findings against the TDIC plan and their cover
+.. ============================================================================
+
+==========================
+TDIC Design Review Record
+==========================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary
+operation, limits, errors and mode changes, and the timing, clock and area budgets. Each finding below
+gives the failing case, its severity, the fix now in the specification, and the test or run that covers
+it. Testbench runs are named by their plusargs, model checks by their model.
+
+2. Findings from the first review
+=================================
+
+The findings of the first review are listed below.
+
+.. table:: First review
+
+   ====  ========  ==============================================  ===============================================  =====================================================
+   No.   Severity  Failing case                                    Fix                                              Cover
+   ====  ========  ==============================================  ===============================================  =====================================================
+   R1    serious   Both branches in step (Mode 3, I = 2) deliver   The lookup takes both branches in one cycle. A   pairing protocol and lookup pipeline models;
+                   class c of symbol n on one edge. Each lookup    same-edge pair makes exactly one read and        bench run test=lockstep
+                   sees lead 0, no read is made and the two        leaves the lead unchanged (Specification,
+                   updates collide, so the class stays one symbol  section 4.4).
+                   off for good.
+   R2    serious   I = 0, or class 95 at any I (D = 0). The word   Every read compares its bank and row with the    both models; bench runs test=lockstep (I = 0) and
+                   to be read is still in the write queue when     arriving write and both queues and takes the     test=skew
+                   the read issues, so the bank returns symbol     pending word (Specification, section 5).
+                   n - 3 or a cleared zero.
+   R3    serious   Enable while branch 1 is 25 beats behind:       Pairing by symbol tag, start at each branch's    bench run test=skew (start apart), pairing model
+                   pairing by count combines different symbols     first symbol boundary, skipped symbols filled
+                   in 25 classes for good. A dropped beat upstream with an erased word and flagged (section 4).
+                   does the same to one class.
+   R4    serious   A combinational ready from brX_class through    Ready is a register. A two-entry input buffer    placed timing of func_fr with the port budgets;
+                   the lookup has 0.75 ns of budget against about  absorbs the beat that arrives after the buffer   bench run test=skew (stall beyond two symbols)
+                   2 ns of logic and wire.                         fills (Specification, section 13.2).
+   R5    serious   Branch 1 stops: branch 0 reaches a lead of 2    Programmable hold time, lost branch with zero    pairing model (progress, drain); bench run test=lost
+                   everywhere and stalls, layer A output stops.    weight, drain of stored pairs, interrupt;
+                   Disable with a stalled beat never completes.    disable drops stalled beats (section 4.5, 4.6).
+   R6    serious   At half rate a core-register ready stays high   Ready and out_valid leave from CLK_FR registers   bench runs test=halfrate and test=rateswitch;
+                   for two CLK_FR cycles, so two beats are taken   that are high only in a cycle ending with a      netlist rate-switch script
+                   for one. During a switch, beats are retired     core edge and low during the switch; out_phase
+                   that no flop captured.                          (Specification, section 9.3).
+   R7    serious   Reset synchronizers in the chains clear a       Synchronizers bypassed in scan_mode; CLK_FR      scan shift simulation of every chain on the final
+                   domain during shift; out_phase gets no          port registers get SCAN_CLK through their own    netlist
+                   SCAN_CLK.                                       scan mux.
+   R8    serious   Half-rate insertion with a divider flop was     CLK_HR is a clock gate on CLK_FR, both modes     project clock report on the routed layout, both rates,
+                   3.0 to 3.7 ns against 3.0 ns.                   have the same depth, per-stage budget            every corner
+                                                                   (Specification, section 9.4).
+   R9    serious   Diversity at I = 4 spills branch 0's rings      The configuration check rejects every setting    bench run test=config
+                   into banks 5 to 9 and overwrites branch 1.      that exceeds its banks (section 3.2).
+   R10   serious   A core reset alone left stale words in the      The banks are cleared again at every core reset  bench run test=resets
+                   rings, read with real CSI for up to 190         release while enabled (section 3.3).
+                   symbols.
+   R11   minor     An HCLK reset alone changed I and mode under    The core copies the configuration at enable      bench run test=resets; sign-off crossings check
+                   beats in flight; multi-bit configuration        through a handshake and keeps it until disable
+                   crossed unsynchronized.                         completes.
+   R12   minor     The column-select wire was taken as 1.7 mm      The plan uses 2.7 mm (Specification,             placed timing of the column-select stage
+                   where it is about 2.7 mm.                       section 12).
+   R13   minor     The SRAM's fast view is at -55 C, the cells'    The two are paired in the fast corner.           sign-off corners check
+                   at -40 C.
+   R14   minor     The die width must come from the macro row.     Width from the row, height from 52%              floorplan check in CI
+                                                                   utilization (section 12).
+   R15   minor     The shortest clock phase has 93 ps of margin,   Clock-path cells with balanced rise and fall;    rate-switch test and clock report
+                   and the switch distorts the duty cycle.         the clock report gives the shortest phases.
+   ====  ========  ==============================================  ===============================================  =====================================================
+
+3. Findings from the second review
+==================================
+
+The second review worked further cases through the plan. They are listed below.
+
+.. table:: Second review
+
+   ====  ========  ==============================================  ===============================================  =====================================================
+   No.   Severity  Failing case                                    Fix                                              Cover
+   ====  ========  ==============================================  ===============================================  =====================================================
+   S1    serious   A branch is lost while the live branch has      On loss the lookup drains every stored pair,     pairing protocol model (drain variant fails);
+                   written symbols that no read has taken          oldest first, under its own tag, before it       reference model test; bench run test=lost
+                   (I = 1, class 85: symbols 100 and 101). They    takes the live branch's next beat
+                   are never output, or output late under the      (Specification, section 4.5).
+                   wrong tag.
+   S2    serious   The 8-bit tag's wrap was undefined. A frame has The tag is the symbol number in the frame,      reference model tests; bench run test=wrap
+                   204 symbols, so a modulo-256 difference sees a  0 to 203, and every difference is taken modulo
+                   step of 53 at 203 to 0 every frame.             204 (Specification, section 2).
+   S3    serious   Forwarding by class and tag returns the new     Forwarding compares the physical word address    pairing protocol model (tag variant fails); reference
+                   word when D is a multiple of the tag period     (bank and row), never the tag (Specification,    model test; bench run test=single4
+                   (single branch, I = 4, class 44, D = 204).      section 5).
+   S4    serious   Scan capture is not timed in any mode, so hold  Open. A scan capture mode (scan_mode 1,           listed as pending until that run exists
+                   between HCLK and core trees in capture is       scan_en 0, SCAN_CLK in every domain) is to be
+                   never checked.                                  added and closed on the same layout.
+   ====  ========  ==============================================  ===============================================  =====================================================
