@@ -1,0 +1,251 @@
+// ============================================================================
+// tdic_ahb_regs.v : AHB-Lite slave and register file
+// ============================================================================
+
+module tdic_ahb_regs (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        ahb_hsel,
+    input  wire [11:0] ahb_haddr,
+    input  wire [1:0]  ahb_htrans,
+    input  wire        ahb_hwrite,
+    input  wire [2:0]  ahb_hsize,
+    input  wire [31:0] ahb_hwdata,
+    input  wire        ahb_hready,
+    output wire        ahb_hreadyout,
+    output wire        ahb_hresp,
+    output wire [31:0] ahb_hrdata,
+    output wire        ahb_irq,
+    output wire        ctrl_enable,
+    output wire        ctrl_div,
+    output wire        ctrl_sel,
+    output wire        ctrl_mode2,
+    output wire [3:0]  ctrl_ilen,
+    output wire        ctrl_rate_half,
+    output wire [15:0] hold_value,
+    input  wire        active_h,
+    input  wire        clearing_h,
+    input  wire        rate_is_half_h,
+    input  wire        cfg_err_h,
+    input  wire        lost0_h,
+    input  wire        lost1_h,
+    input  wire        skip0_h,
+    input  wire        skip1_h,
+    input  wire        tag_err0_h,
+    input  wire        tag_err1_h,
+    input  wire [25:0] mon0_h,
+    input  wire [25:0] mon1_h
+);
+
+    // ------------------------------------------------------------------------
+    // Register offsets
+    // ------------------------------------------------------------------------
+
+    localparam [9:0] WORD_ID         = 10'h000;
+    localparam [9:0] WORD_CTRL       = 10'h001;
+    localparam [9:0] WORD_HOLD       = 10'h002;
+    localparam [9:0] WORD_STATUS     = 10'h003;
+    localparam [9:0] WORD_IRQ_STATUS = 10'h004;
+    localparam [9:0] WORD_IRQ_ENABLE = 10'h005;
+    localparam [9:0] WORD_MON0       = 10'h006;
+    localparam [9:0] WORD_MON1       = 10'h007;
+
+    localparam [31:0] ID_VALUE    = 32'h7D1C0100;
+    localparam [15:0] HOLD_RESET  = 16'h06E0;
+
+    // ------------------------------------------------------------------------
+    // Address phase
+    // ------------------------------------------------------------------------
+
+    wire       transfer;
+    wire [9:0] word;
+    reg  [1:0] strobe;
+
+    assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
+    assign word = ahb_haddr[11:2];
+
+    // Byte lanes 0 and 1, the only ones that hold writable bits
+    always @(*) begin
+        case (ahb_hsize)
+            3'd0: begin
+                strobe = {ahb_haddr[1:0] == 2'd1, ahb_haddr[1:0] == 2'd0};
+            end
+            3'd1: begin
+                strobe = {~ahb_haddr[1], ~ahb_haddr[1]};
+            end
+            default: begin
+                strobe = 2'b11;
+            end
+        endcase
+    end
+
+    wire unused_inputs;
+
+    assign unused_inputs = ^{ahb_htrans[0], ahb_hwdata[31:16]};
+
+    wire writable;
+
+    assign writable = (word == WORD_CTRL) | (word == WORD_HOLD) | (word == WORD_IRQ_ENABLE);
+
+    reg       ready_q;
+    reg       write_q;
+    reg       file_write_q;
+    reg [9:0] word_q;
+    reg [1:0] strobe_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+            write_q <= 1'b0;
+            file_write_q <= 1'b0;
+            word_q <= 10'd0;
+            strobe_q <= 2'd0;
+        end else begin
+            ready_q <= 1'b1;
+            write_q <= transfer & ahb_hwrite;
+            file_write_q <= transfer & ahb_hwrite & writable;
+            if (transfer) begin
+                word_q <= word;
+                strobe_q <= strobe;
+            end
+        end
+    end
+
+    assign ahb_hreadyout = ready_q;
+    assign ahb_hresp = 1'b0;
+
+    // ------------------------------------------------------------------------
+    // Register file on the write-gated clock
+    // ------------------------------------------------------------------------
+
+    wire clk_file;
+
+    tdic_clk_gate #(.TEST(1)) u_reg_gate (
+        .clk  (clk),
+        .en   (file_write_q),
+        .te   (scan_en),
+        .gclk (clk_file)
+    );
+
+    wire ctrl_write;
+    wire hold_write;
+    wire irq_enable_write;
+
+    assign ctrl_write = file_write_q & (word_q == WORD_CTRL);
+    assign hold_write = file_write_q & (word_q == WORD_HOLD);
+    assign irq_enable_write = file_write_q & (word_q == WORD_IRQ_ENABLE);
+
+    reg [8:0]  ctrl_q;
+    reg [15:0] hold_q;
+    reg [6:0]  irq_enable_q;
+
+    always @(posedge clk_file or negedge rst_n) begin
+        if (!rst_n) begin
+            ctrl_q <= 9'd0;
+            hold_q <= HOLD_RESET;
+            irq_enable_q <= 7'd0;
+        end else begin
+            if (ctrl_write && strobe_q[0]) begin
+                ctrl_q[7:0] <= ahb_hwdata[7:0];
+            end
+            if (ctrl_write && strobe_q[1]) begin
+                ctrl_q[8] <= ahb_hwdata[8];
+            end
+            if (hold_write && strobe_q[0]) begin
+                hold_q[7:0] <= ahb_hwdata[7:0];
+            end
+            if (hold_write && strobe_q[1]) begin
+                hold_q[15:8] <= ahb_hwdata[15:8];
+            end
+            if (irq_enable_write && strobe_q[0]) begin
+                irq_enable_q <= ahb_hwdata[6:0];
+            end
+        end
+    end
+
+    assign ctrl_enable = ctrl_q[0];
+    assign ctrl_div = ctrl_q[1];
+    assign ctrl_sel = ctrl_q[2];
+    assign ctrl_mode2 = ctrl_q[3];
+    assign ctrl_ilen = ctrl_q[7:4];
+    assign ctrl_rate_half = ctrl_q[8];
+    assign hold_value = hold_q;
+
+    // ------------------------------------------------------------------------
+    // Interrupts
+    // ------------------------------------------------------------------------
+
+    wire [6:0] event_level;
+    reg  [6:0] event_prev;
+    reg  [6:0] irq_status_q;
+    reg        irq_q;
+
+    assign event_level = {tag_err1_h, tag_err0_h, skip1_h, skip0_h, lost1_h, lost0_h, cfg_err_h};
+
+    wire [6:0] event_rise;
+    wire [6:0] irq_clear;
+
+    assign event_rise = event_level & ~event_prev;
+    assign irq_clear = (write_q && (word_q == WORD_IRQ_STATUS) && strobe_q[0]) ? ahb_hwdata[6:0] : 7'd0;
+
+    // A set in the same cycle as a clear of the bit wins.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_prev <= 7'd0;
+            irq_status_q <= 7'd0;
+            irq_q <= 1'b0;
+        end else begin
+            event_prev <= event_level;
+            irq_status_q <= (irq_status_q & ~irq_clear) | event_rise;
+            irq_q <= |(irq_status_q & irq_enable_q);
+        end
+    end
+
+    assign ahb_irq = irq_q;
+
+    // ------------------------------------------------------------------------
+    // Read data
+    // ------------------------------------------------------------------------
+
+    wire [5:0] status;
+
+    assign status = {cfg_err_h, lost1_h, lost0_h, rate_is_half_h, clearing_h, active_h};
+
+    reg [31:0] read_data;
+
+    always @(*) begin
+        case (word_q)
+            WORD_ID: begin
+                read_data = ID_VALUE;
+            end
+            WORD_CTRL: begin
+                read_data = {23'd0, ctrl_q};
+            end
+            WORD_HOLD: begin
+                read_data = {16'd0, hold_q};
+            end
+            WORD_STATUS: begin
+                read_data = {26'd0, status};
+            end
+            WORD_IRQ_STATUS: begin
+                read_data = {25'd0, irq_status_q};
+            end
+            WORD_IRQ_ENABLE: begin
+                read_data = {25'd0, irq_enable_q};
+            end
+            WORD_MON0: begin
+                read_data = {6'd0, mon0_h};
+            end
+            WORD_MON1: begin
+                read_data = {6'd0, mon1_h};
+            end
+            default: begin
+                read_data = 32'd0;
+            end
+        endcase
+    end
+
+    assign ahb_hrdata = read_data;
+
+endmodule
