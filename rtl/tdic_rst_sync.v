@@ -23,7 +23,9 @@ module tdic_rst_sync (
     end
 
     // Scan mode takes the reset straight from the pin, so a shift pulse on
-    // scan_clk can never release or assert a domain reset on its own.
-    assign rst_n = scan_mode ? arst_n : sync_q;
+    // scan_clk can never release or assert a domain reset on its own. The
+    // AND form equals a select on scan_mode, because sync_q is low whenever
+    // arst_n is, and it cannot glitch when arst_n and sync_q move together.
+    assign rst_n = arst_n & (scan_mode | sync_q);
 
 endmodule
