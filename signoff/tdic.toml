@@ -24,3 +24,9 @@ sdc  = ["constraints/tdic_func_hr.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc  = ["constraints/tdic_scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

@@ -1,0 +1,6 @@
+# ============================================================================
+# tdic_io.sdc : drivers and loads of every port
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load         0.020                         [all_outputs]
