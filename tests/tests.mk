@@ -5,9 +5,9 @@
 VERILATE   ?= verilator
 UNIT_BUILD ?= $(BUILD)/unit
 
-.PHONY: unit unit-lane
+.PHONY: unit unit-lane unit-clocks unit-in-stage unit-monitor unit-regs
 
-unit: unit-lane
+unit: unit-lane unit-clocks unit-in-stage unit-monitor unit-regs
 
 # ----------------------------------------------------------------------------
 # Combiner lane
@@ -20,3 +20,19 @@ unit-lane:
 	    --top-module tdic_lane -Mdir $(UNIT_BUILD)/lane -o lane_tb \
 	    rtl/tdic_lane.v $(CURDIR)/tests/unit/lane/lane_tb.cpp
 	$(UNIT_BUILD)/lane/lane_tb
+
+# ----------------------------------------------------------------------------
+# Clock unit, input stage, monitor, register file
+# ----------------------------------------------------------------------------
+
+unit-clocks:
+	OUT=$(abspath $(UNIT_BUILD))/clocks bash tests/unit/tdic_clocks/run.sh
+
+unit-in-stage:
+	OUT=$(abspath $(UNIT_BUILD))/in_stage bash tests/unit/tdic_in_stage/run.sh
+
+unit-monitor:
+	OUT=$(abspath $(UNIT_BUILD))/monitor bash tests/unit/tdic_monitor/run.sh
+
+unit-regs:
+	OUT=$(abspath $(UNIT_BUILD))/regs bash tests/unit/tdic_regs/run.sh
