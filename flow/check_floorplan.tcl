@@ -1,0 +1,325 @@
+# ============================================================================
+# check_floorplan.tcl : placed design held to the floorplan and scan targets
+# ============================================================================
+
+set failed 0
+set passed 0
+proc verdict {name ok detail} {
+    if {$ok} {
+        incr ::passed
+        puts "PASS $name: $detail"
+    } else {
+        incr ::failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Settings of flow/config.mk
+# ----------------------------------------------------------------------------
+set text [read [open $::env(FLOW_ROOT)/flow/config.mk]]
+regsub -all {\\\n} $text " " text
+foreach line [split $text \n] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*)$} $line -> key value]} {
+        set setting($key) [string trim $value]
+    }
+}
+foreach key {TDIC_START_UTIL TDIC_MACRO_HALO TDIC_SCAN_CHAINS TDIC_SYNC_FIRST MAX_ROUTING_LAYER} {
+    if {![info exists setting($key)]} {
+        verdict settings 0 "$key missing from flow/config.mk"
+        set setting($key) 0
+    }
+}
+
+read_db $::env(FLOW_DB)
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set halo  [expr {round($setting(TDIC_MACRO_HALO) * $dbu)}]
+
+# ----------------------------------------------------------------------------
+# Utilization at the start and die aspect
+# ----------------------------------------------------------------------------
+set property [odb::dbDoubleProperty_find $block tdic_start_util]
+if {$property eq "NULL"} {
+    verdict utilization 0 "no start utilization recorded by the floorplan"
+} else {
+    set util [$property getValue]
+    verdict utilization [expr {abs($util - $setting(TDIC_START_UTIL)) <= 2.0}] \
+        [format "%.2f%% at the start, target %s%% +- 2" $util $setting(TDIC_START_UTIL)]
+}
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict aspect [expr {abs($aspect - 1.6) <= 0.25}] \
+    [format "die %.1f x %.1f um, %.3f:1, target 1.6 +- 0.25" \
+        [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect]
+
+# ----------------------------------------------------------------------------
+# Macros: count, status, orientation, facing columns, gaps
+# ----------------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+verdict macro_count [expr {[llength $macros] == 10}] "[llength $macros] SRAM banks"
+
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set bad {}
+array set column {}
+set south {}
+set north {}
+foreach inst $macros {
+    set box  [$inst getBBox]
+    set name [$inst getName]
+    regexp {g_bank\\?\[(\d+)} $name -> index
+    set want [expr {$index < 5 ? "MX" : "R0"}]
+    set row  [expr {[$box yMin] < $middle ? "south" : "north"}]
+    if {[$inst getOrient] ne $want} {
+        lappend bad "$name is [$inst getOrient], wants $want"
+    }
+    if {($index < 5) != ($row eq "south")} {
+        lappend bad "$name in the $row row"
+    }
+    if {![$inst isFixed]} {
+        lappend bad "$name not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend bad "$name outside the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        lappend bad "$name off the 5 nm grid"
+    }
+    lappend column([expr {$index % 5}]) [$box xMin]
+    lappend $row [list [$box xMin] [$box xMax]]
+}
+foreach index [array names column] {
+    if {[llength [lsort -unique $column($index)]] != 1} {
+        lappend bad "banks $index and [expr {$index + 5}] not in one column"
+    }
+}
+verdict macro_placement [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "rows of five, pins facing the band"}]
+
+set gaps {}
+foreach row {south north} {
+    set sorted [lsort -integer -index 0 [set $row]]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        lappend gaps [expr {[lindex $sorted $i 0] - [lindex $sorted [expr {$i - 1}] 1]}]
+    }
+}
+set narrow [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0}]
+verdict macro_gaps [expr {$narrow >= 2 * $halo}] \
+    [format "narrowest gap %.2f um, two halos %.2f um" [expr {$narrow / double($dbu)}] [expr {2.0 * $halo / $dbu}]]
+
+# ----------------------------------------------------------------------------
+# Keep-outs: no cell inside a halo
+# ----------------------------------------------------------------------------
+# Global placement leaves cells across the halos until legalization, so a
+# globally placed design is held to this for its fixed cells alone.
+set unlegalized [expr {[info exists ::env(FLOW_UNLEGALIZED)] && $::env(FLOW_UNLEGALIZED)}]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || ($unlegalized && ![$inst isFixed])} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            lappend intruders [$inst getName]
+        }
+    }
+}
+verdict halos [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] [expr {$unlegalized ? "fixed cells" : "cells"}] inside a halo [lrange $intruders 0 4]"
+
+# ----------------------------------------------------------------------------
+# Capture registers on the pin edges
+# ----------------------------------------------------------------------------
+set far {}
+set count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)capture_q\\?\[\d+} [$inst getName] -> prefix]} {
+        continue
+    }
+    incr count
+    set macro [$block findInst "${prefix}u_sram/u_macro"]
+    if {$macro eq "NULL"} {
+        lappend far "[$inst getName] has no bank"
+        continue
+    }
+    set keep [$macro getBBox]
+    set box  [$inst getBBox]
+    set edge [expr {[$macro getOrient] eq "MX" ? [$keep yMax] : [$keep yMin]}]
+    set distance [expr {min(abs([$box yMin] - $edge), abs([$box yMax] - $edge))}]
+    if {$distance > $halo + 2 * [$box dy] || [$box xMax] < [$keep xMin] || [$box xMin] > [$keep xMax]} {
+        lappend far [$inst getName]
+    }
+}
+verdict capture_registers [expr {$count > 0 && [llength $far] == 0}] \
+    "$count registers, [llength $far] away from their bank's pin edge [lrange $far 0 4]"
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+set die_mid [expr {([$die yMin] + [$die yMax]) / 2}]
+set misplaced {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[[$port getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [$port getBPins]
+    if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] in {NONE UNPLACED}} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set west  [expr {$x <= [$die xMin] + 1000}]
+    set east  [expr {$x >= [$die xMax] - 1000}]
+    set south_edge [expr {$y <= [$die yMin] + 1000}]
+    set north_edge [expr {$y >= [$die yMax] - 1000}]
+    set in_channel 1
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {$x > [$keep xMin] && $x < [$keep xMax]} {
+            set in_channel 0
+        }
+    }
+    switch -glob -- $name {
+        br0_*   {set ok [expr {$west && $y < $die_mid}]}
+        br1_*   {set ok [expr {$west && $y >= $die_mid}]}
+        out_*   {set ok $east}
+        scan_*  {set ok [expr {$south_edge && $in_channel}]}
+        default {set ok [expr {$north_edge && $in_channel}]}
+    }
+    if {!$ok} {
+        lappend misplaced $name
+    }
+}
+verdict pins [expr {[llength $misplaced] == 0}] \
+    "[llength $misplaced] pins off their side [lrange $misplaced 0 4]"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+# Repair may have put buffers on the chain, so each hop is followed through
+# buffers to the next SCD pin or to a port.
+proc hop {net} {
+    set flops {}
+    set ports {}
+    set todo [list $net]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach port [$net getBTerms] {
+            lappend ports [$port getName]
+        }
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            set kind [[$cell getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend flops $cell
+            } elseif {[$iterm isInputSignal] && [regexp {_(buf|dlygate)} $kind]} {
+                set out [[$cell findITerm X] getNet]
+                if {$out ne "NULL"} {
+                    lappend todo $out
+                }
+            }
+        }
+    }
+    return [list $flops $ports]
+}
+
+set problems {}
+set stitched 0
+set lengths {}
+for {set index 0} {$index < $setting(TDIC_SCAN_CHAINS)} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net  [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set last ""
+    set reaches 0
+    while {$net ne "NULL"} {
+        lassign [hop $net] flops ports
+        if {"scan_out\[$index\]" in $ports} {
+            set reaches 1
+        }
+        if {[llength $flops] != 1} {
+            if {[llength $flops] > 1} {
+                lappend problems "chain $index forks after $length flops"
+            }
+            break
+        }
+        set last [lindex $flops 0]
+        incr length
+        set net [[$last findITerm Q] getNet]
+        if {$length > $scan_flops} {
+            lappend problems "chain $index loops"
+            break
+        }
+    }
+    if {$length == 0 || !$reaches} {
+        lappend problems "chain $index does not run from scan_in to scan_out"
+    }
+    if {$last ne "" && [string match $setting(TDIC_SYNC_FIRST) [$last getName]]} {
+        lappend problems "chain $index ends on [$last getName]"
+    }
+    incr stitched $length
+    lappend lengths $length
+}
+if {$stitched != $scan_flops} {
+    lappend problems "$stitched of $scan_flops scan flops on chains"
+}
+verdict scan_chains [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join $problems "; "] : "$setting(TDIC_SCAN_CHAINS) chains, lengths $lengths"}]
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set top    [$tech findLayer TopMetal1]
+set limit  [$tech findLayer $setting(MAX_ROUTING_LAYER)]
+verdict max_routing_layer [expr {$limit ne "NULL" && [$limit getRoutingLevel] <= [$top getRoutingLevel]}] \
+    "MAX_ROUTING_LAYER $setting(MAX_ROUTING_LAYER), at most TopMetal1"
+
+set shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                incr shapes
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+                incr shapes
+            }
+        }
+    }
+}
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                incr shapes
+            }
+        }
+    }
+}
+verdict no_topmetal2 [expr {$shapes == 0}] "$shapes shapes on TopMetal2"
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

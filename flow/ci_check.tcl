@@ -1,0 +1,128 @@
+# ============================================================================
+# ci_check.tcl : constraints, macros and supplies of a placed design
+# ============================================================================
+
+set failed 0
+set passed 0
+proc verdict {name ok detail} {
+    if {$ok} {
+        incr ::passed
+        puts "PASS $name: $detail"
+    } else {
+        incr ::failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+read_db $::env(FLOW_DB)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Constraints that match nothing
+# ----------------------------------------------------------------------------
+# Each query of the SDC is wrapped, and every pattern given to it is tried on
+# its own, so one missing name in a list is caught too.
+set ::unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::sta::$query ::sta::${query}_all
+    proc ::sta::$query {args} [string map [list QUERY $query] {
+        set options {}
+        set patterns {}
+        set quiet 0
+        for {set i 0} {$i < [llength $args]} {incr i} {
+            set word [lindex $args $i]
+            switch -- $word {
+                -quiet {set quiet 1}
+                -hierarchical - -regexp - -nocase {lappend options $word}
+                -filter - -of_objects - -hsc {lappend options $word [lindex $args [incr i]]}
+                default {lappend patterns {*}$word}
+            }
+        }
+        if {!$quiet && "-of_objects" ni $options} {
+            foreach pattern $patterns {
+                if {[llength [::sta::QUERY_all -quiet {*}$options $pattern]] == 0} {
+                    lappend ::unmatched "QUERY $pattern"
+                }
+            }
+        }
+        return [::sta::QUERY_all {*}$args]
+    }]
+    rename ::$query {}
+    interp alias {} ::$query {} ::sta::$query
+}
+read_sdc $::env(FLOW_SDC)
+verdict sdc_matches [expr {[llength $::unmatched] == 0}] \
+    "[llength $::unmatched] queries match nothing [lrange $::unmatched 0 9]"
+
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints
+# ----------------------------------------------------------------------------
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set report [file join [file dirname $::env(FLOW_DB)] ci_unconstrained.txt]
+check_setup -unconstrained_endpoints -verbose > $report
+set lines [split [string trim [read [open $report]]] \n]
+verdict unconstrained [expr {[string trim [join $lines]] eq ""}] \
+    "[expr {[llength $lines] > 1 ? [llength $lines] - 1 : 0}] unconstrained endpoints [lrange $lines 0 3]"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set die [$block getDieArea]
+set macros {}
+set bad {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+        lappend bad "[$inst getName] not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend bad "[$inst getName] outside the die"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        lappend bad "[$inst getName] off the manufacturing grid"
+    }
+    foreach other $macros {
+        set obox [$other getBBox]
+        if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            lappend bad "[$inst getName] overlaps [$other getName]"
+        }
+    }
+    lappend macros $inst
+}
+verdict macros [expr {[llength $macros] > 0 && [llength $bad] == 0}] \
+    [expr {[llength $bad] ? [join $bad "; "] : "[llength $macros] placed, fixed, apart and on grid"}]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+set open_pins {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+                lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+verdict supply_pins [expr {[llength $open_pins] == 0}] \
+    "[llength $open_pins] supply pins off their net [lrange $open_pins 0 4]"
+
+# Before legalization the cells are off their rails, so a globally placed
+# design is checked as a floorplan grid.
+set grid_options [expr {[info exists ::env(FLOW_GRID_OPTIONS)] ? $::env(FLOW_GRID_OPTIONS) : ""}]
+foreach net {VDD VSS} {
+    set ok [expr {![catch {check_power_grid -net $net {*}$grid_options} message]}]
+    verdict grid_$net $ok [expr {$ok ? "connected" : $message}]
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

@@ -1,0 +1,71 @@
+# ============================================================================
+# config.mk : TDIC layout settings for OpenROAD-flow-scripts
+# ============================================================================
+
+ifeq ($(origin FLOW_ROOT),undefined)
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+
+export DESIGN_NAME     = tdic
+export DESIGN_NICKNAME = tdic
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(FLOW_ROOT)/build/flow/synth/1_2_yosys.v
+export SDC_FILE            ?= $(FLOW_ROOT)/constraints/tdic_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+PLATFORM_LIBS = $(PLATFORM_DIR)
+SRAM_NAME     = RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(PLATFORM_LIBS)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(PLATFORM_LIBS)/gds/$(SRAM_NAME).gds
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(PLATFORM_LIBS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(PLATFORM_LIBS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export TDIC_START_UTIL    = 52
+export TDIC_MACRO_HALO    = 40
+export TDIC_PIN_CHANNEL   = 170
+export TDIC_CORE_MARGIN_X = 10.08
+export TDIC_CORE_MARGIN_Y = 11.34
+export MACRO_PLACE_HALO   = $(TDIC_MACRO_HALO) $(TDIC_MACRO_HALO)
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_ROOT)/flow/macro_place.tcl
+export TAPCELL_TCL          = $(FLOW_ROOT)/flow/keepout.tcl
+export POST_TAPCELL_TCL     = $(FLOW_ROOT)/flow/capture_place.tcl
+export PDN_TCL              = $(FLOW_ROOT)/flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/pins.tcl
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
+export TDIC_SCAN_CHAINS  = 8
+export TDIC_SYNC_FIRST   = *meta_q*
+export TDIC_NONSCAN      = u_clocks/toggle_q u_clocks/sw_fr_q1 u_clocks/sw_fr_q2 \
+                           u_clocks/sw_hr_q1 u_clocks/sw_hr_q2
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 0
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,87 @@
+# ============================================================================
+# floorplan.tcl : die and core sized from the SRAM rows and start utilization
+# ============================================================================
+#
+# The ten RM_IHPSG13_1P_2048x64_c2_bm_bist banks (784.48 x 626.7 um, every
+# signal pin on the south edge on Metal2) stand in two rows of five. Banks 0-4
+# sit on the core's south edge mirrored (MX), pins facing north. Banks 5-9 sit
+# on the north edge unmirrored (R0), pins facing south, so bank k faces bank
+# k+5 across the logic band. Both rows use the same columns. The one wide gap,
+# west of the middle column, is the north channel for the AHB, clock and reset
+# pins and the south channel for the test pins.
+#
+#   macros   5 x 784.48                              3922.40 um
+#   gaps     3 x 80 (two 40 um halos)                 240.00 um
+#   channel  2 x 40 halo + 90 um (92 pins, 0.96 um)   170.00 um
+#   core width, each column on the 0.48 um site grid 4333.44 um
+#
+# The core height is chosen so that the synthesized cells and the macros
+# (10 x 491,634 um2) fill 52% of the core, rounded up to whole 3.78 um rows.
+# The die adds 10.08 um (x) and 11.34 um (y) on every side for the pins.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Areas of the synthesized netlist
+# ----------------------------------------------------------------------------
+set macro_area 0.0
+set cell_area  0.0
+set macro_w    0.0
+set macro_h    0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set w [expr {double([$master getWidth]) / $dbu}]
+    set h [expr {double([$master getHeight]) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $w * $h}]
+        set macro_w $w
+        set macro_h $h
+    } else {
+        set cell_area [expr {$cell_area + $w * $h}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Core width from the macro row
+# ----------------------------------------------------------------------------
+set site_w   0.48
+set row_h    3.78
+set halo     $::env(TDIC_MACRO_HALO)
+set channel  $::env(TDIC_PIN_CHANNEL)
+set margin_x $::env(TDIC_CORE_MARGIN_X)
+set margin_y $::env(TDIC_CORE_MARGIN_Y)
+
+set offset 0.0
+for {set column 0} {$column < 5} {incr column} {
+    set offset [expr {ceil($offset / $site_w - 1e-6) * $site_w}]
+    set end    [expr {$offset + $macro_w}]
+    set offset [expr {$end + ($column == 1 ? $channel : 2 * $halo)}]
+}
+set core_w [expr {ceil($end / $site_w - 1e-6) * $site_w}]
+
+# ----------------------------------------------------------------------------
+# Core height from the start utilization
+# ----------------------------------------------------------------------------
+set util   [expr {$::env(TDIC_START_UTIL) / 100.0}]
+set core_h [expr {($cell_area + $macro_area) / $util / $core_w}]
+set core_h [expr {ceil($core_h / $row_h) * $row_h}]
+
+set die_w [expr {$core_w + 2 * $margin_x}]
+set die_h [expr {$core_h + 2 * $margin_y}]
+set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_w $die_h]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+    [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
+
+# ----------------------------------------------------------------------------
+# Record for the checks
+# ----------------------------------------------------------------------------
+set start_util [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
+odb::dbDoubleProperty_create $block tdic_start_cell_area $cell_area
+odb::dbDoubleProperty_create $block tdic_start_macro_area $macro_area
+odb::dbDoubleProperty_create $block tdic_start_util $start_util
+
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
+    $core_w $core_h $die_w $die_h [expr {$die_w / $die_h}]]
+puts [format "Floorplan: start utilization %.2f%%" $start_util]

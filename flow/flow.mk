@@ -1,0 +1,101 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement targets
+# ============================================================================
+
+FLOW_WORK    ?= $(BUILD)/flow
+FLOW_CORES   ?= 4
+FLOW_SYNTH   := $(FLOW_WORK)/synth
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tdic/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tdic/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/tdic/base
+FLOW_STAMPS  := $(FLOW_WORK)/stamps
+
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC ?= $(firstword $(wildcard constraints/tdic_flow.sdc) $(FLOW_WORK)/sdc/tdic_flow.sdc)
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_ROOT=$(CURDIR) \
+    WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(FLOW_CORES) \
+    OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(FLOW_SDC)) \
+    SYNTH_NETLIST_FILES=$(abspath $(FLOW_SYNTH))/1_2_yosys.v
+
+# A stage runs again only when the content of its inputs changes: the hash
+# of the previous stage's stamp and of every input file is compared with the
+# stamp left by the last good run.
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS); \
+	sum=$$( { cat $(FLOW_STAMPS)/$(2).sha 2>/dev/null; cat $(3); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ "$$(cat $(FLOW_STAMPS)/$(1).sha 2>/dev/null)" = "$$sum" ]; then \
+	    echo "flow: $(1) is up to date"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/$(1).sha; \
+	    echo "flow: running $(1)"; \
+	    start=$$(date +%s); \
+	    $(5) && echo $$sum > $(FLOW_STAMPS)/$(1).sha && \
+	    echo "$(1) $$(( $$(date +%s) - start ))" >> $(FLOW_WORK)/stage_times.txt; \
+	fi
+endef
+
+FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+                       flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl
+FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
+
+.PHONY: synth floorplan place place-gp ci-flow flow-image flow-check flow-clean
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth:
+	$(call flow_stage,synth,none,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(FLOW_RESULTS)/1_synth.odb,\
+	    mkdir -p $(FLOW_SYNTH) $(FLOW_RESULTS) && \
+	    $(SYNTH_RUN) && \
+	    cp $(FLOW_SYNTH)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v && \
+	    cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	    $(FLOW_ORFS) do-1_synth)
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, rows, power grid
+# ----------------------------------------------------------------------------
+floorplan: synth
+	$(call flow_stage,floorplan,synth,$(FLOW_HOOKS_FLOORPLAN),$(FLOW_RESULTS)/2_floorplan.odb,\
+	    $(FLOW_ORFS) do-floorplan)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+place-gp: floorplan
+	$(call flow_stage,place-gp,floorplan,$(FLOW_HOOKS_PLACE),$(FLOW_RESULTS)/3_3_place_gp.odb,\
+	    $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: place-gp
+	$(call flow_stage,place,place-gp,flow/config.mk,$(FLOW_RESULTS)/3_place.odb,\
+	    $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(MAKE) --no-print-directory flow-image FLOW_STAGE=3_place
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+FLOW_STAGE ?= 3_place
+FLOW_CHECK_ENV = FLOW_ROOT=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_UNLEGALIZED=$(FLOW_UNLEGALIZED)
+
+flow-check:
+	set -o pipefail; \
+	$(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb \
+	    $(PNR_RUN) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_REPORTS)/check_floorplan_$(FLOW_STAGE).txt
+
+ci-flow: place-gp
+	set -o pipefail; \
+	$(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb FLOW_GRID_OPTIONS=-floorplanning \
+	    $(PNR_RUN) flow/ci_check.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_check.txt
+	$(MAKE) --no-print-directory flow-check FLOW_STAGE=3_3_place_gp FLOW_UNLEGALIZED=1
+
+flow-image:
+	FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_DEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).def \
+	    $(PNR_RUN) flow/write_def.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).def \
+	    FLOW_PNG=$(abspath $(FLOW_REPORTS))/$(FLOW_STAGE).png FLOW_ROOT=$(CURDIR) \
+	    openroad -no_init -exit flow/layout_image.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
+	    $(FLOW_STAMPS) $(FLOW_SYNTH)

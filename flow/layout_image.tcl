@@ -1,0 +1,17 @@
+# ============================================================================
+# layout_image.tcl : picture of a placed layout
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef
+read_def $::env(FLOW_DEF)
+
+
+# The grid hides the cells, so only the rails stay visible.
+set options {}
+foreach layer {Metal4 Metal5 TopMetal1 TopMetal2} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 2.0 {*}$options $::env(FLOW_PNG)
