@@ -28,7 +28,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_1"]

@@ -18,6 +18,7 @@ SYNTH_LIB_DIR  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SYNTH_RUN = SYNTH_TOP=tdic \
     SYNTH_RTL="$(abspath $(FLOW_RTL))" \
     SYNTH_SDC=$(abspath $(FLOW_SDC)) \
+    SYNTH_SDC_DIR=/opt/signoff \
     SYNTH_OUT=$(abspath $(FLOW_SYNTH)) \
     SYNTH_REPORTS=$(abspath $(FLOW_SYNTH)) \
     SYNTH_THREADS=$(FLOW_CORES) \
