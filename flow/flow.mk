@@ -40,18 +40,20 @@ FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow
                        flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl
 FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
 
-.PHONY: synth floorplan place place-gp ci-flow flow-image flow-check flow-clean
+.PHONY: synth floorplan place place-gp ci-flow flow-image flow-check flow-timing flow-clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 synth:
-	$(call flow_stage,synth,none,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(FLOW_RESULTS)/1_synth.odb,\
-	    mkdir -p $(FLOW_SYNTH) $(FLOW_RESULTS) && \
+	$(call flow_stage,synth,none,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/unit_report.tcl,$(FLOW_RESULTS)/1_synth.odb,\
+	    mkdir -p $(FLOW_SYNTH) $(FLOW_RESULTS) $(FLOW_REPORTS) && \
 	    $(SYNTH_RUN) && \
 	    cp $(FLOW_SYNTH)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v && \
 	    cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
-	    $(FLOW_ORFS) do-1_synth)
+	    $(FLOW_ORFS) do-1_synth && \
+	    FLOW_DB=$(abspath $(FLOW_RESULTS))/1_synth.odb FLOW_REPORT=$(abspath $(FLOW_REPORTS))/synth_units.txt \
+	        $(PNR_RUN) flow/unit_report.tcl > /dev/null)
 
 # ----------------------------------------------------------------------------
 # Floorplan, macros, rows, power grid
@@ -70,7 +72,7 @@ place-gp: floorplan
 place: place-gp
 	$(call flow_stage,place,place-gp,flow/config.mk,$(FLOW_RESULTS)/3_place.odb,\
 	    $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-	$(MAKE) --no-print-directory flow-image FLOW_STAGE=3_place
+	$(MAKE) --no-print-directory flow-image flow-timing FLOW_STAGE=3_place
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -95,6 +97,18 @@ flow-image:
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).def \
 	    FLOW_PNG=$(abspath $(FLOW_REPORTS))/$(FLOW_STAGE).png FLOW_ROOT=$(CURDIR) \
 	    openroad -no_init -exit flow/layout_image.tcl
+
+FLOW_MODES ?= $(FLOW_SDC) $(wildcard constraints/tdic_func_fr.sdc constraints/tdic_func_hr.sdc \
+                                     constraints/tdic_scan_shift.sdc)
+
+flow-timing:
+	rm -f $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt
+	for sdc in $(abspath $(FLOW_MODES)); do \
+	    FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_SDC=$$sdc \
+	    FLOW_REPORT=$(abspath $(FLOW_REPORTS))/timing_$(FLOW_STAGE).txt \
+	        $(PNR_RUN) flow/timing_report.tcl > $(FLOW_REPORTS)/timing_$(FLOW_STAGE)_$$(basename $$sdc .sdc).log 2>&1 || exit 1; \
+	done
+	cat $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \

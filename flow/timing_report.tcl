@@ -1,0 +1,27 @@
+# ============================================================================
+# timing_report.tcl : placed slack of one mode at both corners
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_db $::env(FLOW_DB)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set out [open $::env(FLOW_REPORT) a]
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+foreach corner {slow fast} {
+    puts $out [format "%-16s %-5s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f" \
+        $mode $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $out
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay max -corner slow
+report_checks -path_delay min -corner fast
