@@ -118,7 +118,7 @@ verdict macro_gaps [expr {$narrow >= 2 * $halo}] \
 # ----------------------------------------------------------------------------
 # Global placement leaves cells across the halos until legalization, so a
 # globally placed design is held to this for its fixed cells alone.
-set unlegalized [expr {[info exists ::env(FLOW_UNLEGALIZED)] && $::env(FLOW_UNLEGALIZED)}]
+set unlegalized [expr {[info exists ::env(FLOW_UNLEGALIZED)] && $::env(FLOW_UNLEGALIZED) eq "1"}]
 set intruders {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || ($unlegalized && ![$inst isFixed])} {
