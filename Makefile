@@ -20,3 +20,5 @@ help:
 -include tb/tb.mk
 -include tests/tests.mk
 -include flow/flow.mk
+-include tests/scan/scan.mk
+-include tests/xprop/xprop.mk
