@@ -14,9 +14,10 @@ proc verdict {name ok detail} {
     }
 }
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_libs $::env(FLOW_SRAM_LIB_DIR)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
 

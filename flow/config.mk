@@ -21,14 +21,15 @@ export SDC_FILE            ?= $(FLOW_ROOT)/constraints/tdic_flow.sdc
 # ----------------------------------------------------------------------------
 PLATFORM_LIBS = $(PLATFORM_DIR)
 SRAM_NAME     = RM_IHPSG13_1P_2048x64_c2_bm_bist
+SRAM_LIB_DIR ?= $(PLATFORM_DIR)/lib
 
 export ADDITIONAL_LEFS = $(PLATFORM_LIBS)/lef/$(SRAM_NAME).lef
 export ADDITIONAL_GDS  = $(PLATFORM_LIBS)/gds/$(SRAM_NAME).gds
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                         $(PLATFORM_LIBS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+                         $(SRAM_LIB_DIR)/$(SRAM_NAME)_slow_1p08V_125C.lib
 export FAST_LIB_FILES  = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                         $(PLATFORM_LIBS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+                         $(SRAM_LIB_DIR)/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export LIB_FILES       = $(SLOW_LIB_FILES)
 
 # ----------------------------------------------------------------------------

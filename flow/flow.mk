@@ -14,10 +14,26 @@ FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 FLOW_SDC ?= $(firstword $(wildcard constraints/tdic_flow.sdc) $(FLOW_WORK)/sdc/tdic_flow.sdc)
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_ROOT=$(CURDIR) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_ROOT=$(CURDIR) SRAM_LIB_DIR=$(abspath $(FLOW_SRAM_LIB_DIR)) \
     WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(FLOW_CORES) \
     OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(FLOW_SDC)) \
     SYNTH_NETLIST_FILES=$(abspath $(FLOW_SYNTH))/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# SRAM timing views
+# ----------------------------------------------------------------------------
+# The SRAM views give the A_DOUT limit in farads against a unit of pF, which
+# reads as no load at all and makes repair buffer every output. The flow
+# reads copies with the 64 fF that the delay tables reach.
+FLOW_SRAM_LIB_DIR := $(FLOW_WORK)/lib
+FLOW_SRAM_VIEWS   := RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C \
+                     RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C
+FLOW_SRAM_LIBS    := $(addprefix $(FLOW_SRAM_LIB_DIR)/,$(addsuffix .lib,$(FLOW_SRAM_VIEWS)))
+
+$(FLOW_SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
 
 # A stage runs again only when the content of its inputs changes: the hash
 # of the previous stage's stamp and of every input file is compared with the
@@ -45,8 +61,8 @@ FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synth:
-	$(call flow_stage,synth,none,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/unit_report.tcl,$(FLOW_RESULTS)/1_synth.odb,\
+synth: $(FLOW_SRAM_LIBS)
+	$(call flow_stage,synth,none,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/unit_report.tcl $(FLOW_SRAM_LIBS),$(FLOW_RESULTS)/1_synth.odb,\
 	    mkdir -p $(FLOW_SYNTH) $(FLOW_RESULTS) $(FLOW_REPORTS) && \
 	    $(SYNTH_RUN) && \
 	    cp $(FLOW_SYNTH)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v && \
@@ -78,7 +94,7 @@ place: place-gp
 # Checks and pictures
 # ----------------------------------------------------------------------------
 FLOW_STAGE ?= 3_place
-FLOW_CHECK_ENV = FLOW_ROOT=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_UNLEGALIZED=$(FLOW_UNLEGALIZED)
+FLOW_CHECK_ENV = FLOW_ROOT=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_SRAM_LIB_DIR=$(abspath $(FLOW_SRAM_LIB_DIR)) FLOW_UNLEGALIZED=$(FLOW_UNLEGALIZED)
 
 flow-check:
 	set -o pipefail; \
@@ -104,7 +120,7 @@ FLOW_MODES ?= $(FLOW_SDC) $(wildcard constraints/tdic_func_fr.sdc constraints/td
 flow-timing:
 	rm -f $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt
 	for sdc in $(abspath $(FLOW_MODES)); do \
-	    FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_SDC=$$sdc \
+	    $(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_SDC=$$sdc \
 	    FLOW_REPORT=$(abspath $(FLOW_REPORTS))/timing_$(FLOW_STAGE).txt \
 	        $(PNR_RUN) flow/timing_report.tcl > $(FLOW_REPORTS)/timing_$(FLOW_STAGE)_$$(basename $$sdc .sdc).log 2>&1 || exit 1; \
 	done

@@ -2,12 +2,13 @@
 # timing_report.tcl : placed slack of one mode at both corners
 # ============================================================================
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_libs $::env(FLOW_SRAM_LIB_DIR)
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 read_db $::env(FLOW_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
