@@ -24,6 +24,6 @@ SYNTH_RUN = SYNTH_TOP=tdic \
     SYNTH_THREADS=$(FLOW_CORES) \
     SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     SYNTH_LIBS="$(SYNTH_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-                $(SYNTH_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib" \
+                $(FLOW_SRAM_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib" \
     SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*" \
     $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(FLOW_SYNTH)/synth.log 2>&1
