@@ -284,6 +284,31 @@ if {$stitched != $scan_flops} {
 verdict scan_chains [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [join $problems "; "] : "$setting(TDIC_SCAN_CHAINS) chains, lengths $lengths"}]
 
+# The shift enable reaches every scan flop through buffers, eight loads at
+# most on any net of its tree (the library's fanout limit).
+set worst 0
+set reached 0
+set todo [list [[$block findBTerm scan_en] getNet]]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set cell [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+            incr reached
+        } elseif {[regexp {_buf_} [[$cell getMaster] getName]]} {
+            lappend todo [[$cell findITerm X] getNet]
+        }
+    }
+    set worst [expr {max($worst, $loads)}]
+}
+verdict scan_enable_tree [expr {$worst <= 8 && $reached == $scan_flops}] \
+    "$reached of $scan_flops scan flops reached, at most $worst loads a net"
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
