@@ -36,3 +36,13 @@ unit-monitor:
 
 unit-regs:
 	OUT=$(abspath $(UNIT_BUILD))/regs bash tests/unit/tdic_regs/run.sh
+
+# ----------------------------------------------------------------------------
+# Lookup and arbiter
+# ----------------------------------------------------------------------------
+
+.PHONY: unit-core
+unit: unit-core
+
+unit-core:
+	OUT=$(abspath $(BUILD))/core/unit bash tests/unit/core/run.sh

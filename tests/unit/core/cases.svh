@@ -1,0 +1,339 @@
+// ============================================================================
+// cases.svh : directed cases of the lookup and arbiter test
+// ============================================================================
+
+    // ------------------------------------------------------------------------
+    // Lockstep pair: both branches present a class on one edge
+    // ------------------------------------------------------------------------
+
+    task automatic case_lockstep();
+        int classes[$] = '{0, 5, 44, 95};
+        reset_all();
+        send(0, 39, 52, classes);
+        send(1, 39, 52, classes);
+        enable(1'b1, 1'b0, 2, 1760, 40);
+        settle(2000);
+        foreach (classes[i]) begin
+            check_reads(classes[i], 12);
+        end
+        if (lockstep_pairs != 48) begin
+            fail($sformatf("%0d pairs written on one edge with one read, expected 48", lockstep_pairs));
+        end
+        if (read_cycles != 48) begin
+            fail($sformatf("%0d reads for 48 pairs", read_cycles));
+        end
+        finish_case("lockstep pair in one cycle, one read");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Lead limit: branch 0 two symbols ahead stalls
+    // ------------------------------------------------------------------------
+
+    task automatic case_lead_stall();
+        int classes[$] = '{10};
+        reset_all();
+        send(0, 59, 66, classes);
+        send(1, 59, 61, classes);
+        enable(1'b1, 1'b0, 1, 1760, 60);
+        tick(200);
+        if (written_count[0][10] != 3 || written_count[1][10] != 1) begin
+            fail($sformatf("writes %0d and %0d before the stall, expected 3 and 1",
+                           written_count[0][10], written_count[1][10]));
+        end
+        if (buffer_count[0] == 0 || head0_symbol != 8'd63) begin
+            fail("beat of symbol 63 is not held in the branch 0 buffer");
+        end
+        check_reads(10, 1);
+        send(1, 61, 66, classes);
+        settle(2000);
+        check_reads(10, 6);
+        if (lost0 || lost1) begin
+            fail("a branch was marked lost");
+        end
+        finish_case("lead +2 stall");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Skip fill: one and two missing symbols
+    // ------------------------------------------------------------------------
+
+    task automatic case_skip_fill();
+        reset_all();
+        for (int n = 79; n < 86; n++) begin
+            if (n != 82 && n != 83) begin
+                send_raw(0, n, 94, beat_data(0, 94, n));
+            end
+            if (n != 82 && n < 85) begin
+                send_raw(0, n, 95, beat_data(0, 95, n));
+            end
+            send_raw(1, n, 94, beat_data(1, 94, n));
+            if (n < 85) begin
+                send_raw(1, n, 95, beat_data(1, 95, n));
+            end
+        end
+        enable(1'b1, 1'b0, 1, 1760, 80);
+        settle(2000);
+        check_reads(94, 6);
+        check_reads(95, 5);
+        if (!skip0 || skip1) begin
+            fail($sformatf("SKIP0 %0d SKIP1 %0d, expected 1 and 0", skip0, skip1));
+        end
+        if (tag_err0 || tag_err1) begin
+            fail("a tag error was flagged");
+        end
+        foreach (results[i]) begin
+            if (results[i].class_index == 95 && results[i].symbol == 82 && results[i].word0 != 64'd0) begin
+                fail("the read of the skipped symbol returns a word");
+            end
+        end
+        finish_case("skip fill, delta 2 and 3");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tag errors: repeat, jump, tag and class out of range
+    // ------------------------------------------------------------------------
+
+    task automatic case_tag_error();
+        int classes[$] = '{7};
+        reset_all();
+        send_raw(0, 19, 7, beat_data(0, 7, 19));
+        send_raw(0, 20, 7, beat_data(0, 7, 20));
+        send_raw(0, 20, 7, 64'h1111);
+        send_raw(0, 21, 7, beat_data(0, 7, 21));
+        send_raw(0, 26, 7, 64'h2222);
+        send_raw(0, 210, 7, 64'h3333);
+        send_raw(0, 22, 100, 64'h4444);
+        send_raw(0, 22, 7, beat_data(0, 7, 22));
+        send(1, 19, 23, classes);
+        enable(1'b1, 1'b0, 1, 1760, 20);
+        settle(2000);
+        if (!tag_err0 || tag_err1) begin
+            fail($sformatf("TAG_ERR0 %0d TAG_ERR1 %0d, expected 1 and 0", tag_err0, tag_err1));
+        end
+        if (skip0 || skip1) begin
+            fail("a skip was flagged");
+        end
+        if (written_count[0][7] != 3) begin
+            fail($sformatf("branch 0 wrote %0d words, expected 3", written_count[0][7]));
+        end
+        check_reads(7, 3);
+        finish_case("tag errors discarded and flagged");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tag wrap from 203 to 0
+    // ------------------------------------------------------------------------
+
+    task automatic case_wrap();
+        int classes[$] = '{0, 50, 94, 95};
+        reset_all();
+        send(0, 198, 216, classes);
+        send(1, 198, 216, classes);
+        source_gap[1] = 3;
+        enable(1'b1, 1'b0, 1, 1760, 199);
+        settle(4000);
+        foreach (classes[i]) begin
+            check_reads(classes[i], 17);
+        end
+        if (tag_err0 || tag_err1 || skip0 || skip1) begin
+            fail("the wrap was flagged as an error or a skip");
+        end
+        finish_case("tag wrap 203 to 0");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // D = 0 at I = 0: reads of words still on their way
+    // ------------------------------------------------------------------------
+
+    task automatic case_forward();
+        int classes[$] = '{0, 1, 2, 40, 95};
+        reset_all();
+        send(0, 9, 21, classes);
+        send(1, 9, 21, classes);
+        source_gap[0] = 0;
+        source_gap[1] = 2;
+        enable(1'b1, 1'b0, 0, 1760, 10);
+        settle(3000);
+        foreach (classes[i]) begin
+            check_reads(classes[i], 11);
+        end
+        if (forwarded == 0) begin
+            fail("no read took a pending word");
+        end
+        finish_case($sformatf("D = 0 forwarding at I = 0 (%0d forwarded)", forwarded));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Single branch, I = 4, class 44: D = 204 is one tag period
+    // ------------------------------------------------------------------------
+
+    task automatic case_single_period();
+        int classes[$] = '{44};
+        reset_all();
+        send(1, 0, 216, classes);
+        enable(1'b0, 1'b1, 4, 1760, 1);
+        settle(4000);
+        check_reads(44, 215);
+        foreach (results[i]) begin
+            if (i >= 204 && results[i].word0 != beat_data(1, 44, i - 203)) begin
+                fail($sformatf("read %0d returns %h, not the word of symbol %0d", i, results[i].word0, i - 203));
+            end
+        end
+        finish_case("single branch I = 4 class 44 over 215 symbols");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Lost branch and drain, the example of the specification
+    // ------------------------------------------------------------------------
+
+    task automatic case_lost_drain();
+        int classes[$] = '{85};
+        int first;
+        reset_all();
+        send(0, 89, 103, classes);
+        send(1, 89, 100, classes);
+        enable(1'b1, 1'b0, 1, 1, 90);
+        tick(60);
+        if (lost0 || lost1) begin
+            fail("a branch was marked lost before its hold time");
+        end
+        tick(100);
+        if (lost0 || !lost1) begin
+            fail($sformatf("LOST0 %0d LOST1 %0d, expected 0 and 1", lost0, lost1));
+        end
+        send(1, 100, 104, classes);
+        send(0, 103, 105, classes);
+        settle(2000);
+        check_reads(85, 15);
+        first = results.size() - 5;
+        for (int i = 0; i < 5; i++) begin
+            if (first < 0 || results[first + i].symbol != 100 + i ||
+                results[first + i].word0 != beat_data(0, 85, 90 + i) || !results[first + i].zero1) begin
+                fail($sformatf("read tagged %0d does not return the branch 0 word of symbol %0d",
+                               100 + i, 90 + i));
+            end
+        end
+        if (written_count[1][85] != 10) begin
+            fail($sformatf("lost branch wrote %0d words, expected 10", written_count[1][85]));
+        end
+        if (buffer_count[1] != 0) begin
+            fail("lost branch beats were not discarded");
+        end
+        finish_case("lost branch drain, I = 1 class 85");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Disable while a beat is stalled
+    // ------------------------------------------------------------------------
+
+    task automatic case_disable_stalled();
+        int classes[$] = '{20};
+        reset_all();
+        send(0, 29, 36, classes);
+        send(1, 29, 31, classes);
+        enable(1'b1, 1'b0, 1, 1760, 30);
+        tick(100);
+        if (written_count[0][20] != 3) begin
+            fail($sformatf("branch 0 wrote %0d words before the stall, expected 3", written_count[0][20]));
+        end
+        disable_all();
+        tick(20);
+        if (written_count[0][20] != 3) begin
+            fail("the stalled beat was written after the disable");
+        end
+        if (buffer_count[0] != 0 || lk_busy || arb_busy) begin
+            fail("the stalled beat is still held");
+        end
+        finish_case("disable with a stalled beat");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Bank clear
+    // ------------------------------------------------------------------------
+
+    task automatic case_bank_clear();
+        int rows_seen;
+        int dirty;
+        reset_all();
+        for (int k = 0; k < 10; k++) begin
+            for (int r = 0; r < ROWS; r++) begin
+                memory[k][r] = 64'hFFFF_0000_0000_0000 | 64'(r);
+            end
+        end
+        clear_start = 1'b1;
+        tick(1);
+        clear_start = 1'b0;
+        rows_seen = 0;
+        while (clearing && rows_seen < ROWS + 10) begin
+            for (int k = 0; k < 10; k++) begin
+                if (!sram_men[k] || !sram_wen[k] || sram_ren[k] ||
+                    int'(sram_addr[11*k +: 11]) != rows_seen || sram_din[64*k +: 64] != 64'd0) begin
+                    fail($sformatf("bank %0d in clear cycle %0d: men %0d wen %0d ren %0d row %0d",
+                                   k, rows_seen, sram_men[k], sram_wen[k], sram_ren[k],
+                                   sram_addr[11*k +: 11]));
+                end
+            end
+            rows_seen++;
+            tick(1);
+        end
+        if (rows_seen != ROWS) begin
+            fail($sformatf("clearing was high for %0d cycles, expected %0d", rows_seen, ROWS));
+        end
+        tick(2);
+        dirty = 0;
+        for (int k = 0; k < 10; k++) begin
+            for (int r = 0; r < ROWS; r++) begin
+                if (memory[k][r] != 64'd0) begin
+                    dirty++;
+                end
+            end
+        end
+        if (dirty != 0) begin
+            fail($sformatf("%0d words not cleared", dirty));
+        end
+        if (arb_busy || sram_men != 10'd0) begin
+            fail("arbiter still busy after the clear");
+        end
+        if (case_errors == 0) begin
+            passed++;
+            $display("PASS bank clear, 2048 rows");
+        end else begin
+            failed++;
+            $display("FAIL bank clear (%0d errors)", case_errors);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // One read per cycle: branch 1 waits for branch 0
+    // ------------------------------------------------------------------------
+
+    task automatic case_one_read();
+        reset_all();
+        // Branch 1 leads in class 30 and branch 0 in class 31, so the two
+        // completing writes come in the same cycle.
+        send_raw(0, 49, 31, beat_data(0, 31, 49));
+        send_raw(0, 50, 31, beat_data(0, 31, 50));
+        send_raw(0, 50, 30, beat_data(0, 30, 50));
+        send_raw(1, 49, 30, beat_data(1, 30, 49));
+        send_raw(1, 50, 30, beat_data(1, 30, 50));
+        send_raw(1, 50, 31, beat_data(1, 31, 50));
+        enable(1'b1, 1'b0, 1, 1760, 50);
+        settle(2000);
+        check_reads(30, 1);
+        check_reads(31, 1);
+        finish_case("one read per cycle, branch 0 first");
+    endtask
+
+    task automatic run_cases();
+        case_bank_clear();
+        case_lockstep();
+        case_lead_stall();
+        case_skip_fill();
+        case_tag_error();
+        case_wrap();
+        case_forward();
+        case_single_period();
+        case_lost_drain();
+        case_disable_stalled();
+        case_one_read();
+    endtask
