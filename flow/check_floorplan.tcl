@@ -214,26 +214,27 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
-# Repair may have put buffers on the chain, so each hop is followed through
-# buffers to the next SCD pin or to a port.
+# Repair may have put buffers or inverter pairs on the chain, so each hop is
+# followed through them to the next SCD pin or to a port. An odd number of
+# inversions on a hop is reported.
 proc hop {net} {
     set flops {}
     set ports {}
-    set todo [list $net]
+    set todo [list $net 0]
     while {[llength $todo]} {
-        set todo [lassign $todo net]
+        set todo [lassign $todo net odd]
         foreach port [$net getBTerms] {
-            lappend ports [$port getName]
+            lappend ports [$port getName] $odd
         }
         foreach iterm [$net getITerms] {
             set cell [$iterm getInst]
             set kind [[$cell getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend flops $cell
-            } elseif {[$iterm isInputSignal] && [regexp {_(buf|dlygate)} $kind]} {
-                set out [[$cell findITerm X] getNet]
+                lappend flops $cell $odd
+            } elseif {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate)} $kind]} {
+                set out [[$cell findITerm [expr {[string match *_inv_* $kind] ? "Y" : "X"}]] getNet]
                 if {$out ne "NULL"} {
-                    lappend todo $out
+                    lappend todo $out [expr {$odd ^ [string match *_inv_* $kind]}]
                 }
             }
         }
@@ -252,16 +253,24 @@ for {set index 0} {$index < $setting(TDIC_SCAN_CHAINS)} {incr index} {
     set reaches 0
     while {$net ne "NULL"} {
         lassign [hop $net] flops ports
-        if {"scan_out\[$index\]" in $ports} {
-            set reaches 1
+        foreach {name odd} $ports {
+            if {$name eq "scan_out\[$index\]"} {
+                set reaches 1
+                if {$odd} {
+                    lappend problems "chain $index inverted at its port"
+                }
+            }
         }
-        if {[llength $flops] != 1} {
-            if {[llength $flops] > 1} {
+        if {[llength $flops] != 2} {
+            if {[llength $flops] > 2} {
                 lappend problems "chain $index forks after $length flops"
             }
             break
         }
-        set last [lindex $flops 0]
+        lassign $flops last odd
+        if {$odd} {
+            lappend problems "chain $index inverted before [$last getName]"
+        }
         incr length
         set net [[$last findITerm Q] getNet]
         if {$length > $scan_flops} {
@@ -284,13 +293,15 @@ if {$stitched != $scan_flops} {
 verdict scan_chains [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [join $problems "; "] : "$setting(TDIC_SCAN_CHAINS) chains, lengths $lengths"}]
 
-# The shift enable reaches every scan flop through buffers, eight loads at
-# most on any net of its tree (the library's fanout limit).
+# The shift enable reaches every scan flop through buffers or inverter
+# pairs, eight loads at most on any net of its tree (the library's fanout
+# limit).
 set worst 0
 set reached 0
-set todo [list [[$block findBTerm scan_en] getNet]]
+set inverted 0
+set todo [list [[$block findBTerm scan_en] getNet] 0]
 while {[llength $todo]} {
-    set todo [lassign $todo net]
+    set todo [lassign $todo net odd]
     set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -298,16 +309,19 @@ while {[llength $todo]} {
         }
         incr loads
         set cell [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+        set kind [[$cell getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SCE" && [string match sg13g2_sdf* $kind]} {
             incr reached
-        } elseif {[regexp {_buf_} [[$cell getMaster] getName]]} {
-            lappend todo [[$cell findITerm X] getNet]
+            incr inverted $odd
+        } elseif {[regexp {_(buf|inv)_} $kind]} {
+            set inverter [string match *_inv_* $kind]
+            lappend todo [[$cell findITerm [expr {$inverter ? "Y" : "X"}]] getNet] [expr {$odd ^ $inverter}]
         }
     }
     set worst [expr {max($worst, $loads)}]
 }
-verdict scan_enable_tree [expr {$worst <= 8 && $reached == $scan_flops}] \
-    "$reached of $scan_flops scan flops reached, at most $worst loads a net"
+verdict scan_enable_tree [expr {$worst <= 8 && $reached == $scan_flops && $inverted == 0}] \
+    "$reached of $scan_flops scan flops reached, $inverted inverted, at most $worst loads a net"
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -67,6 +67,9 @@ export TDIC_SYNC_FIRST   = *meta_q*
 export TDIC_NONSCAN      = u_clocks/toggle_q u_clocks/sw_fr_q1 u_clocks/sw_fr_q2 \
                            u_clocks/sw_hr_q1 u_clocks/sw_hr_q2
 export PLACE_DENSITY     = 0.60
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement removes the stitched shift-enable tree and chain
+# buffers and builds its own; the floorplan check holds the result to the
+# chain and fanout rules.
+export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1

@@ -77,7 +77,9 @@ for {set spare [expr {$chains - [llength $domains]}]} {$spare > 0} {incr spare -
 }
 
 # ----------------------------------------------------------------------------
-# Order by location: strips in x, serpentine rows of 40 um in y
+# Order by location: strips in x, each walked up its west half and down its
+# east half in serpentine rows of 40 um, so both ends lie at the south side
+# of the band near the test pins
 # ----------------------------------------------------------------------------
 set dbu  [$block getDbUnitsPerMicron]
 set band [expr {40 * $dbu}]
@@ -89,13 +91,19 @@ foreach domain [lsort $domains] {
     for {set part 0} {$part < $share($domain)} {incr part} {
         set first [expr {$part * $count / $share($domain)}]
         set last  [expr {($part + 1) * $count / $share($domain) - 1}]
-        set keyed {}
-        foreach item [lrange $flops $first $last] {
-            lassign $item inst x y
-            set row [expr {$y / $band}]
-            lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+        set strip [lrange $flops $first $last]
+        set half  [expr {[llength $strip] / 2}]
+        set chain {}
+        foreach side {up down} members [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] {
+            set keyed {}
+            foreach item $members {
+                lassign $item inst x y
+                set row [expr {$y / $band}]
+                set key [expr {$side eq "up" ? $row : -$row}]
+                lappend keyed [list $key [expr {$row % 2 ? -$x : $x}] $inst]
+            }
+            lappend chain {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
         }
-        set chain [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
         # A synchronizer's first stage never ends a chain.
         set end [expr {[llength $chain] - 1}]
