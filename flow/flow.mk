@@ -56,7 +56,7 @@ FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow
                        flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl
 FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
 
-.PHONY: synth floorplan place place-gp ci-flow flow-image flow-check flow-timing flow-clean
+.PHONY: synth floorplan place place-gp ci-flow flow-image flow-check flow-timing flow-congestion flow-clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -88,7 +88,7 @@ place-gp: floorplan
 place: place-gp
 	$(call flow_stage,place,place-gp,flow/config.mk,$(FLOW_RESULTS)/3_place.odb,\
 	    $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-	$(MAKE) --no-print-directory flow-image flow-timing FLOW_STAGE=3_place
+	$(MAKE) --no-print-directory flow-image flow-timing flow-congestion FLOW_STAGE=3_place
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -125,6 +125,13 @@ flow-timing:
 	        $(PNR_RUN) flow/timing_report.tcl > $(FLOW_REPORTS)/timing_$(FLOW_STAGE)_$$(basename $$sdc .sdc).log 2>&1 || exit 1; \
 	done
 	cat $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt
+
+flow-congestion:
+	set -o pipefail; \
+	$(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb \
+	    FLOW_REPORT=$(abspath $(FLOW_REPORTS))/congestion_$(FLOW_STAGE).rpt \
+	    $(PNR_RUN) flow/congestion_report.tcl 2>&1 | tee $(FLOW_REPORTS)/congestion_$(FLOW_STAGE).log | \
+	    sed -n '/^Layer  *Resource/,/Total wirelength/p'
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
