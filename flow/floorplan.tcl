@@ -13,11 +13,14 @@
 #   macros   5 x 784.48                              3922.40 um
 #   gaps     3 x 80 (two 40 um halos)                 240.00 um
 #   channel  2 x 40 halo + 90 um (92 pins, 0.96 um)   170.00 um
-#   core width, each column on the 0.48 um site grid 4333.44 um
+#   core width, each column on the 0.48 um site grid 4332.96 um
 #
 # The core height is chosen so that the synthesized cells and the macros
 # (10 x 491,634 um2) fill 52% of the core, rounded up to whole 3.78 um rows.
 # The die adds 10.08 um (x) and 11.34 um (y) on every side for the pins.
+# With 770,000 um2 of synthesized cells this gives a core of 4332.96 x
+# 2525.04 um and a die aspect of 1.71; the macro row fixes the width, so
+# the aspect follows the cell area.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

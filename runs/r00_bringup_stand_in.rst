@@ -17,8 +17,8 @@ Neither file is kept.
 2. Faults found and fixed
 =========================
 
-The power grid first failed in pdngen with 89 remaining channels
-(``Unable to repair all channels``). Metal5 runs parallel to the Metal1
+The power grid first failed in pdngen with 89 channels it could not
+repair. Metal5 runs parallel to the Metal1
 rails, so the rails had no layer above them to connect to inside the grid.
 Metal4 straps under the TopMetal1 straps now carry the rails to Metal5, and
 both supply nets pass the grid check.
@@ -28,9 +28,9 @@ OpenROAD wrote no picture from ``-gui`` with the offscreen platform
 through ``-display_option``.
 
 The SRAM views give the A_DOUT limit as ``max_capacitance : "6.4e-14"`` under
-a unit of pF. Repair reported ``The capacitance limit ... is still not met
-at 640 driver(s)`` and put a buffer between every A_DOUT pin and its capture
-register. The flow now reads copies with 0.064 pF.
+a unit of pF. Repair found all 640 A_DOUT pins over their limit and put a
+buffer between every A_DOUT pin and its capture register. The flow now reads
+copies with 0.064 pF.
 
 3. Checks seen to fail
 ======================
@@ -45,7 +45,7 @@ sdc_matches               ``get_pins {nothere/D u_clocks/...}`` added to the SDC
 unconstrained             scan_en under a false path: 2,270 unconstrained SCE
                           pins, FAIL
 supply_pins, grid         cells added after the grid without global_connect:
-                          680 open supply pins and PSM-0069, FAIL
+                          680 open supply pins and a broken grid check, FAIL
 aspect                    stand-in die 4353.1 x 2275.6 um, 1.913:1, FAIL
 halos                     globally placed cells read as legal: 526 cells
                           inside a halo, FAIL
