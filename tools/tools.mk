@@ -27,3 +27,5 @@ SYNTH_RUN = SYNTH_TOP=tdic \
                 $(FLOW_SRAM_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib" \
     SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*" \
     $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(FLOW_SYNTH)/synth.log 2>&1
+
+-include tools/sim.mk
