@@ -10,140 +10,138 @@ module tdic_class_table (
 );
 
     // ------------------------------------------------------------------------
-    // T(c) = 95c - c(c-1)/2
+    // B(c) = I*T(c) + 3c for I = 4, 2, 1 and 0
     // ------------------------------------------------------------------------
 
-    reg [12:0] triangle;
+    // One table per I keeps the adders off the address path.
+    reg [50:0] entry;
 
     always @(*) begin
         case (class_index)
-            7'd0:  triangle = 13'd0;
-            7'd1:  triangle = 13'd95;
-            7'd2:  triangle = 13'd189;
-            7'd3:  triangle = 13'd282;
-            7'd4:  triangle = 13'd374;
-            7'd5:  triangle = 13'd465;
-            7'd6:  triangle = 13'd555;
-            7'd7:  triangle = 13'd644;
-            7'd8:  triangle = 13'd732;
-            7'd9:  triangle = 13'd819;
-            7'd10: triangle = 13'd905;
-            7'd11: triangle = 13'd990;
-            7'd12: triangle = 13'd1074;
-            7'd13: triangle = 13'd1157;
-            7'd14: triangle = 13'd1239;
-            7'd15: triangle = 13'd1320;
-            7'd16: triangle = 13'd1400;
-            7'd17: triangle = 13'd1479;
-            7'd18: triangle = 13'd1557;
-            7'd19: triangle = 13'd1634;
-            7'd20: triangle = 13'd1710;
-            7'd21: triangle = 13'd1785;
-            7'd22: triangle = 13'd1859;
-            7'd23: triangle = 13'd1932;
-            7'd24: triangle = 13'd2004;
-            7'd25: triangle = 13'd2075;
-            7'd26: triangle = 13'd2145;
-            7'd27: triangle = 13'd2214;
-            7'd28: triangle = 13'd2282;
-            7'd29: triangle = 13'd2349;
-            7'd30: triangle = 13'd2415;
-            7'd31: triangle = 13'd2480;
-            7'd32: triangle = 13'd2544;
-            7'd33: triangle = 13'd2607;
-            7'd34: triangle = 13'd2669;
-            7'd35: triangle = 13'd2730;
-            7'd36: triangle = 13'd2790;
-            7'd37: triangle = 13'd2849;
-            7'd38: triangle = 13'd2907;
-            7'd39: triangle = 13'd2964;
-            7'd40: triangle = 13'd3020;
-            7'd41: triangle = 13'd3075;
-            7'd42: triangle = 13'd3129;
-            7'd43: triangle = 13'd3182;
-            7'd44: triangle = 13'd3234;
-            7'd45: triangle = 13'd3285;
-            7'd46: triangle = 13'd3335;
-            7'd47: triangle = 13'd3384;
-            7'd48: triangle = 13'd3432;
-            7'd49: triangle = 13'd3479;
-            7'd50: triangle = 13'd3525;
-            7'd51: triangle = 13'd3570;
-            7'd52: triangle = 13'd3614;
-            7'd53: triangle = 13'd3657;
-            7'd54: triangle = 13'd3699;
-            7'd55: triangle = 13'd3740;
-            7'd56: triangle = 13'd3780;
-            7'd57: triangle = 13'd3819;
-            7'd58: triangle = 13'd3857;
-            7'd59: triangle = 13'd3894;
-            7'd60: triangle = 13'd3930;
-            7'd61: triangle = 13'd3965;
-            7'd62: triangle = 13'd3999;
-            7'd63: triangle = 13'd4032;
-            7'd64: triangle = 13'd4064;
-            7'd65: triangle = 13'd4095;
-            7'd66: triangle = 13'd4125;
-            7'd67: triangle = 13'd4154;
-            7'd68: triangle = 13'd4182;
-            7'd69: triangle = 13'd4209;
-            7'd70: triangle = 13'd4235;
-            7'd71: triangle = 13'd4260;
-            7'd72: triangle = 13'd4284;
-            7'd73: triangle = 13'd4307;
-            7'd74: triangle = 13'd4329;
-            7'd75: triangle = 13'd4350;
-            7'd76: triangle = 13'd4370;
-            7'd77: triangle = 13'd4389;
-            7'd78: triangle = 13'd4407;
-            7'd79: triangle = 13'd4424;
-            7'd80: triangle = 13'd4440;
-            7'd81: triangle = 13'd4455;
-            7'd82: triangle = 13'd4469;
-            7'd83: triangle = 13'd4482;
-            7'd84: triangle = 13'd4494;
-            7'd85: triangle = 13'd4505;
-            7'd86: triangle = 13'd4515;
-            7'd87: triangle = 13'd4524;
-            7'd88: triangle = 13'd4532;
-            7'd89: triangle = 13'd4539;
-            7'd90: triangle = 13'd4545;
-            7'd91: triangle = 13'd4550;
-            7'd92: triangle = 13'd4554;
-            7'd93: triangle = 13'd4557;
-            7'd94: triangle = 13'd4559;
-            7'd95: triangle = 13'd4560;
-            default: triangle = 13'd0;
+            7'd0:  entry = {15'd0, 14'd0, 13'd0, 9'd0};
+            7'd1:  entry = {15'd383, 14'd193, 13'd98, 9'd3};
+            7'd2:  entry = {15'd762, 14'd384, 13'd195, 9'd6};
+            7'd3:  entry = {15'd1137, 14'd573, 13'd291, 9'd9};
+            7'd4:  entry = {15'd1508, 14'd760, 13'd386, 9'd12};
+            7'd5:  entry = {15'd1875, 14'd945, 13'd480, 9'd15};
+            7'd6:  entry = {15'd2238, 14'd1128, 13'd573, 9'd18};
+            7'd7:  entry = {15'd2597, 14'd1309, 13'd665, 9'd21};
+            7'd8:  entry = {15'd2952, 14'd1488, 13'd756, 9'd24};
+            7'd9:  entry = {15'd3303, 14'd1665, 13'd846, 9'd27};
+            7'd10: entry = {15'd3650, 14'd1840, 13'd935, 9'd30};
+            7'd11: entry = {15'd3993, 14'd2013, 13'd1023, 9'd33};
+            7'd12: entry = {15'd4332, 14'd2184, 13'd1110, 9'd36};
+            7'd13: entry = {15'd4667, 14'd2353, 13'd1196, 9'd39};
+            7'd14: entry = {15'd4998, 14'd2520, 13'd1281, 9'd42};
+            7'd15: entry = {15'd5325, 14'd2685, 13'd1365, 9'd45};
+            7'd16: entry = {15'd5648, 14'd2848, 13'd1448, 9'd48};
+            7'd17: entry = {15'd5967, 14'd3009, 13'd1530, 9'd51};
+            7'd18: entry = {15'd6282, 14'd3168, 13'd1611, 9'd54};
+            7'd19: entry = {15'd6593, 14'd3325, 13'd1691, 9'd57};
+            7'd20: entry = {15'd6900, 14'd3480, 13'd1770, 9'd60};
+            7'd21: entry = {15'd7203, 14'd3633, 13'd1848, 9'd63};
+            7'd22: entry = {15'd7502, 14'd3784, 13'd1925, 9'd66};
+            7'd23: entry = {15'd7797, 14'd3933, 13'd2001, 9'd69};
+            7'd24: entry = {15'd8088, 14'd4080, 13'd2076, 9'd72};
+            7'd25: entry = {15'd8375, 14'd4225, 13'd2150, 9'd75};
+            7'd26: entry = {15'd8658, 14'd4368, 13'd2223, 9'd78};
+            7'd27: entry = {15'd8937, 14'd4509, 13'd2295, 9'd81};
+            7'd28: entry = {15'd9212, 14'd4648, 13'd2366, 9'd84};
+            7'd29: entry = {15'd9483, 14'd4785, 13'd2436, 9'd87};
+            7'd30: entry = {15'd9750, 14'd4920, 13'd2505, 9'd90};
+            7'd31: entry = {15'd10013, 14'd5053, 13'd2573, 9'd93};
+            7'd32: entry = {15'd10272, 14'd5184, 13'd2640, 9'd96};
+            7'd33: entry = {15'd10527, 14'd5313, 13'd2706, 9'd99};
+            7'd34: entry = {15'd10778, 14'd5440, 13'd2771, 9'd102};
+            7'd35: entry = {15'd11025, 14'd5565, 13'd2835, 9'd105};
+            7'd36: entry = {15'd11268, 14'd5688, 13'd2898, 9'd108};
+            7'd37: entry = {15'd11507, 14'd5809, 13'd2960, 9'd111};
+            7'd38: entry = {15'd11742, 14'd5928, 13'd3021, 9'd114};
+            7'd39: entry = {15'd11973, 14'd6045, 13'd3081, 9'd117};
+            7'd40: entry = {15'd12200, 14'd6160, 13'd3140, 9'd120};
+            7'd41: entry = {15'd12423, 14'd6273, 13'd3198, 9'd123};
+            7'd42: entry = {15'd12642, 14'd6384, 13'd3255, 9'd126};
+            7'd43: entry = {15'd12857, 14'd6493, 13'd3311, 9'd129};
+            7'd44: entry = {15'd13068, 14'd6600, 13'd3366, 9'd132};
+            7'd45: entry = {15'd13275, 14'd6705, 13'd3420, 9'd135};
+            7'd46: entry = {15'd13478, 14'd6808, 13'd3473, 9'd138};
+            7'd47: entry = {15'd13677, 14'd6909, 13'd3525, 9'd141};
+            7'd48: entry = {15'd13872, 14'd7008, 13'd3576, 9'd144};
+            7'd49: entry = {15'd14063, 14'd7105, 13'd3626, 9'd147};
+            7'd50: entry = {15'd14250, 14'd7200, 13'd3675, 9'd150};
+            7'd51: entry = {15'd14433, 14'd7293, 13'd3723, 9'd153};
+            7'd52: entry = {15'd14612, 14'd7384, 13'd3770, 9'd156};
+            7'd53: entry = {15'd14787, 14'd7473, 13'd3816, 9'd159};
+            7'd54: entry = {15'd14958, 14'd7560, 13'd3861, 9'd162};
+            7'd55: entry = {15'd15125, 14'd7645, 13'd3905, 9'd165};
+            7'd56: entry = {15'd15288, 14'd7728, 13'd3948, 9'd168};
+            7'd57: entry = {15'd15447, 14'd7809, 13'd3990, 9'd171};
+            7'd58: entry = {15'd15602, 14'd7888, 13'd4031, 9'd174};
+            7'd59: entry = {15'd15753, 14'd7965, 13'd4071, 9'd177};
+            7'd60: entry = {15'd15900, 14'd8040, 13'd4110, 9'd180};
+            7'd61: entry = {15'd16043, 14'd8113, 13'd4148, 9'd183};
+            7'd62: entry = {15'd16182, 14'd8184, 13'd4185, 9'd186};
+            7'd63: entry = {15'd16317, 14'd8253, 13'd4221, 9'd189};
+            7'd64: entry = {15'd16448, 14'd8320, 13'd4256, 9'd192};
+            7'd65: entry = {15'd16575, 14'd8385, 13'd4290, 9'd195};
+            7'd66: entry = {15'd16698, 14'd8448, 13'd4323, 9'd198};
+            7'd67: entry = {15'd16817, 14'd8509, 13'd4355, 9'd201};
+            7'd68: entry = {15'd16932, 14'd8568, 13'd4386, 9'd204};
+            7'd69: entry = {15'd17043, 14'd8625, 13'd4416, 9'd207};
+            7'd70: entry = {15'd17150, 14'd8680, 13'd4445, 9'd210};
+            7'd71: entry = {15'd17253, 14'd8733, 13'd4473, 9'd213};
+            7'd72: entry = {15'd17352, 14'd8784, 13'd4500, 9'd216};
+            7'd73: entry = {15'd17447, 14'd8833, 13'd4526, 9'd219};
+            7'd74: entry = {15'd17538, 14'd8880, 13'd4551, 9'd222};
+            7'd75: entry = {15'd17625, 14'd8925, 13'd4575, 9'd225};
+            7'd76: entry = {15'd17708, 14'd8968, 13'd4598, 9'd228};
+            7'd77: entry = {15'd17787, 14'd9009, 13'd4620, 9'd231};
+            7'd78: entry = {15'd17862, 14'd9048, 13'd4641, 9'd234};
+            7'd79: entry = {15'd17933, 14'd9085, 13'd4661, 9'd237};
+            7'd80: entry = {15'd18000, 14'd9120, 13'd4680, 9'd240};
+            7'd81: entry = {15'd18063, 14'd9153, 13'd4698, 9'd243};
+            7'd82: entry = {15'd18122, 14'd9184, 13'd4715, 9'd246};
+            7'd83: entry = {15'd18177, 14'd9213, 13'd4731, 9'd249};
+            7'd84: entry = {15'd18228, 14'd9240, 13'd4746, 9'd252};
+            7'd85: entry = {15'd18275, 14'd9265, 13'd4760, 9'd255};
+            7'd86: entry = {15'd18318, 14'd9288, 13'd4773, 9'd258};
+            7'd87: entry = {15'd18357, 14'd9309, 13'd4785, 9'd261};
+            7'd88: entry = {15'd18392, 14'd9328, 13'd4796, 9'd264};
+            7'd89: entry = {15'd18423, 14'd9345, 13'd4806, 9'd267};
+            7'd90: entry = {15'd18450, 14'd9360, 13'd4815, 9'd270};
+            7'd91: entry = {15'd18473, 14'd9373, 13'd4823, 9'd273};
+            7'd92: entry = {15'd18492, 14'd9384, 13'd4830, 9'd276};
+            7'd93: entry = {15'd18507, 14'd9393, 13'd4836, 9'd279};
+            7'd94: entry = {15'd18518, 14'd9400, 13'd4841, 9'd282};
+            7'd95: entry = {15'd18525, 14'd9405, 13'd4845, 9'd285};
+            default: entry = 51'd0;
         endcase
     end
 
     // ------------------------------------------------------------------------
-    // Base I*T(c) + 3c and last slot I*(95-c) + 2
+    // Base and last slot I*(95-c) + 2
     // ------------------------------------------------------------------------
 
-    // Only I = 0, 1, 2 and 4 pass the configuration check, so I is a shift.
-    wire        by1;
-    wire        by2;
-    wire        by4;
-    wire [14:0] scaled_triangle;
-    wire [8:0]  class_times3;
-    wire [6:0]  remaining;
-    wire [8:0]  scaled_delay;
+    // Only I = 0, 1, 2 and 4 pass the configuration check.
+    wire       by1;
+    wire       by2;
+    wire       by4;
+    wire [6:0] remaining;
+    wire [8:0] scaled_delay;
 
-    assign by1 = (cfg_ilen == 4'd1);
-    assign by2 = (cfg_ilen == 4'd2);
-    assign by4 = (cfg_ilen == 4'd4);
+    assign by1       = (cfg_ilen == 4'd1);
+    assign by2       = (cfg_ilen == 4'd2);
+    assign by4       = (cfg_ilen == 4'd4);
+    assign remaining = 7'd95 - class_index;
 
-    assign scaled_triangle = by4 ? {triangle, 2'b00} :
-                             by2 ? {1'b0, triangle, 1'b0} :
-                             by1 ? {2'b00, triangle} : 15'd0;
-    assign class_times3    = {1'b0, class_index, 1'b0} + {2'b00, class_index};
-    assign remaining       = 7'd95 - class_index;
-    assign scaled_delay    = by4 ? {remaining, 2'b00} :
-                             by2 ? {1'b0, remaining, 1'b0} :
-                             by1 ? {2'b00, remaining} : 9'd0;
+    assign scaled_delay = by4 ? {remaining, 2'b00} :
+                          by2 ? {1'b0, remaining, 1'b0} :
+                          by1 ? {2'b00, remaining} : 9'd0;
 
-    assign base      = scaled_triangle + {6'd0, class_times3};
+    assign base = by4 ? entry[50:36] :
+                  by2 ? {1'b0, entry[35:22]} :
+                  by1 ? {2'b00, entry[21:9]} : {6'd0, entry[8:0]};
+
     assign last_slot = scaled_delay + 9'd2;
 
 endmodule

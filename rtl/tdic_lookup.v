@@ -94,7 +94,7 @@ module tdic_lookup #(
         end
     endfunction
 
-    // d(a, b) read as signed in [-102, +101]
+    // d(a, b) < 0, with d read as signed in [-102, +101]
     function tag_before;
         input [7:0] tag_a;
         input [7:0] tag_b;
@@ -102,36 +102,6 @@ module tdic_lookup #(
         begin
             diff = $signed({1'b0, tag_a}) - $signed({1'b0, tag_b});
             tag_before = (diff >= 9'sd102) || ((diff < 9'sd0) && (diff >= -9'sd102));
-        end
-    endfunction
-
-    function tag_after;
-        input [7:0] tag_a;
-        input [7:0] tag_b;
-        reg signed [8:0] diff;
-        begin
-            diff = $signed({1'b0, tag_a}) - $signed({1'b0, tag_b});
-            tag_after = ((diff > 9'sd0) && (diff <= 9'sd101)) || (diff <= -9'sd103);
-        end
-    endfunction
-
-    function tag_before2;
-        input [7:0] tag_a;
-        input [7:0] tag_b;
-        reg signed [8:0] diff;
-        begin
-            diff = $signed({1'b0, tag_a}) - $signed({1'b0, tag_b});
-            tag_before2 = (diff >= 9'sd102) || ((diff < -9'sd1) && (diff >= -9'sd102));
-        end
-    endfunction
-
-    function tag_after2;
-        input [7:0] tag_a;
-        input [7:0] tag_b;
-        reg signed [8:0] diff;
-        begin
-            diff = $signed({1'b0, tag_a}) - $signed({1'b0, tag_b});
-            tag_after2 = ((diff > 9'sd1) && (diff <= 9'sd101)) || (diff <= -9'sd103);
         end
     endfunction
 
@@ -197,22 +167,27 @@ module tdic_lookup #(
     assign before_start1 = ~aligned1 & tag_before(head1_symbol, start_tag);
 
     // ------------------------------------------------------------------------
-    // Class table
+    // Class table read ports
     // ------------------------------------------------------------------------
 
-    wire [6:0]  index0;
-    wire [6:0]  index1;
-    wire [95:0] select0;
-    wire [95:0] select1;
+    // The lead d(tag0, tag1) is kept as a field of its own, so the decision
+    // needs no tag subtraction.
+    wire [6:0]   index0;
+    wire [6:0]   index1;
+    wire         same_index;
+    wire [95:0]  select0;
+    wire [95:0]  select1;
     wire [767:0] tag0_all;
     wire [767:0] tag1_all;
     wire [863:0] wp0_all;
     wire [863:0] wp1_all;
     wire [863:0] rp_all;
+    wire [287:0] lead_all;
 
     // Port 0 serves the drain, when branch 0 is either lost or waiting.
-    assign index0 = (phase == PH_DRAIN) ? drain_class : head0_class;
-    assign index1 = head1_class;
+    assign index0     = (phase == PH_DRAIN) ? drain_class : head0_class;
+    assign index1     = head1_class;
+    assign same_index = (index0 == index1);
 
     genvar c;
     generate
@@ -226,10 +201,11 @@ module tdic_lookup #(
     reg [7:0] port0_tag1;
     reg [8:0] port0_wp0;
     reg [8:0] port0_rp;
-    reg [7:0] port1_tag0;
+    reg [2:0] port0_lead;
     reg [7:0] port1_tag1;
     reg [8:0] port1_wp1;
     reg [8:0] port1_rp;
+    reg [2:0] port1_lead;
     integer   k;
 
     always @(*) begin
@@ -237,19 +213,21 @@ module tdic_lookup #(
         port0_tag1 = 8'd0;
         port0_wp0  = 9'd0;
         port0_rp   = 9'd0;
-        port1_tag0 = 8'd0;
+        port0_lead = 3'd0;
         port1_tag1 = 8'd0;
         port1_wp1  = 9'd0;
         port1_rp   = 9'd0;
+        port1_lead = 3'd0;
         for (k = 0; k < CLASSES; k = k + 1) begin
             port0_tag0 = port0_tag0 | ({8{select0[k]}} & tag0_all[8*k +: 8]);
             port0_tag1 = port0_tag1 | ({8{select0[k]}} & tag1_all[8*k +: 8]);
             port0_wp0  = port0_wp0  | ({9{select0[k]}} & wp0_all[9*k +: 9]);
             port0_rp   = port0_rp   | ({9{select0[k]}} & rp_all[9*k +: 9]);
-            port1_tag0 = port1_tag0 | ({8{select1[k]}} & tag0_all[8*k +: 8]);
+            port0_lead = port0_lead | ({3{select0[k]}} & lead_all[3*k +: 3]);
             port1_tag1 = port1_tag1 | ({8{select1[k]}} & tag1_all[8*k +: 8]);
             port1_wp1  = port1_wp1  | ({9{select1[k]}} & wp1_all[9*k +: 9]);
             port1_rp   = port1_rp   | ({9{select1[k]}} & rp_all[9*k +: 9]);
+            port1_lead = port1_lead | ({3{select1[k]}} & lead_all[3*k +: 3]);
         end
     end
 
@@ -272,19 +250,20 @@ module tdic_lookup #(
         .last_slot   (last1)
     );
 
-    wire       lead0_pos;
-    wire       lead0_neg;
-    wire       lead0_ge2;
-    wire       lead0_le_m2;
-    wire       lead1_pos;
-    wire       lead1_le_m2;
+    // The lead stays in [-2, +2] while both branches are live.
+    wire lead0_pos;
+    wire lead0_neg;
+    wire lead0_ge2;
+    wire lead0_le_m2;
+    wire lead1_pos;
+    wire lead1_le_m2;
 
-    assign lead0_pos   = tag_after(port0_tag0, port0_tag1);
-    assign lead0_neg   = tag_before(port0_tag0, port0_tag1);
-    assign lead0_ge2   = tag_after2(port0_tag0, port0_tag1);
-    assign lead0_le_m2 = tag_before2(port0_tag0, port0_tag1);
-    assign lead1_pos   = tag_after(port1_tag0, port1_tag1);
-    assign lead1_le_m2 = tag_before2(port1_tag0, port1_tag1);
+    assign lead0_pos   = ~port0_lead[2] & (port0_lead[1] | port0_lead[0]);
+    assign lead0_neg   = port0_lead[2];
+    assign lead0_ge2   = ~port0_lead[2] & port0_lead[1];
+    assign lead0_le_m2 = port0_lead[2] & ~(port0_lead[1] & port0_lead[0]);
+    assign lead1_pos   = ~port1_lead[2] & (port1_lead[1] | port1_lead[0]);
+    assign lead1_le_m2 = port1_lead[2] & ~(port1_lead[1] & port1_lead[0]);
 
     // ------------------------------------------------------------------------
     // Beat classification
@@ -382,30 +361,49 @@ module tdic_lookup #(
     assign port0_read   = read0 | drain_read;
 
     // ------------------------------------------------------------------------
-    // Table update values
+    // Class table update
     // ------------------------------------------------------------------------
 
-    wire [8:0]  next_wp0;
-    wire [8:0]  next_wp1;
-    wire [8:0]  next_rp0;
-    wire [8:0]  next_rp1;
-    wire [95:0] write0_hit;
-    wire [95:0] write1_hit;
-    wire [95:0] read0_hit;
-    wire [95:0] read1_hit;
-    wire [7:0]  init_tag;
-    wire        no_delay;
+    // Each port writes its selected entry every cycle, with the old value where
+    // nothing changes, so the late decisions steer one value per port instead
+    // of 96 entry enables. Port 0 wins where both select one entry, and its
+    // values then include branch 1's write.
+    wire [8:0] next_wp0;
+    wire [8:0] next_wp1;
+    wire [8:0] next_rp0;
+    wire [8:0] next_rp1;
+    wire       index0_read;
+    wire       lead_up;
+    wire       lead_down0;
+    wire [7:0] tag0_value;
+    wire [8:0] wp0_value;
+    wire [8:0] rp0_value;
+    wire [2:0] lead0_value;
+    wire [7:0] tag1_value;
+    wire [8:0] wp1_value;
+    wire [8:0] rp1_value;
+    wire [2:0] lead1_value;
+    wire [7:0] init_tag;
+    wire       no_delay;
 
-    assign next_wp0   = (port0_wp0 == last0) ? 9'd0 : port0_wp0 + 9'd1;
-    assign next_wp1   = (port1_wp1 == last1) ? 9'd0 : port1_wp1 + 9'd1;
-    assign next_rp0   = (port0_rp == last0) ? 9'd0 : port0_rp + 9'd1;
-    assign next_rp1   = (port1_rp == last1) ? 9'd0 : port1_rp + 9'd1;
-    assign write0_hit = {CLASSES{write0}} & select0;
-    assign write1_hit = {CLASSES{write1}} & select1;
-    assign read0_hit  = {CLASSES{port0_read}} & select0;
-    assign read1_hit  = {CLASSES{read1}} & select1;
-    assign init_tag   = tag_back(start_tag, 2'd1);
-    assign no_delay   = (cfg_ilen == 4'd0);
+    assign next_wp0    = (port0_wp0 == last0) ? 9'd0 : port0_wp0 + 9'd1;
+    assign next_wp1    = (port1_wp1 == last1) ? 9'd0 : port1_wp1 + 9'd1;
+    assign next_rp0    = (port0_rp == last0) ? 9'd0 : port0_rp + 9'd1;
+    assign next_rp1    = (port1_rp == last1) ? 9'd0 : port1_rp + 9'd1;
+    assign index0_read = port0_read | (read1 & same_index);
+    assign lead_up     = paired & write0;
+    assign lead_down0  = paired & write1 & same_index;
+
+    assign tag0_value  = write0 ? new_tag0 : port0_tag0;
+    assign wp0_value   = write0 ? next_wp0 : port0_wp0;
+    assign rp0_value   = index0_read ? next_rp0 : port0_rp;
+    assign lead0_value = port0_lead + {2'b00, lead_up} - {2'b00, lead_down0};
+    assign tag1_value  = write1 ? new_tag1 : port1_tag1;
+    assign wp1_value   = write1 ? next_wp1 : port1_wp1;
+    assign rp1_value   = read1 ? next_rp1 : port1_rp;
+    assign lead1_value = port1_lead - {2'b00, paired & write1};
+    assign init_tag    = tag_back(start_tag, 2'd1);
+    assign no_delay    = (cfg_ilen == 4'd0);
 
     generate
         for (c = 0; c < CLASSES; c = c + 1) begin : g_entry
@@ -414,6 +412,7 @@ module tdic_lookup #(
             reg  [8:0] wp0;
             reg  [8:0] wp1;
             reg  [8:0] rp;
+            reg  [2:0] lead;
             wire [8:0] rp_start;
 
             // rp starts at 3 mod L(c), and L(c) = 3 for class 95 and for I = 0
@@ -430,25 +429,27 @@ module tdic_lookup #(
                     wp0 <= 9'd0;
                     wp1 <= 9'd0;
                     rp <= 9'd0;
+                    lead <= 3'd0;
                 end else if (table_init) begin
                     tag0 <= init_tag;
                     tag1 <= init_tag;
                     wp0 <= 9'd0;
                     wp1 <= 9'd0;
                     rp <= rp_start;
+                    lead <= 3'd0;
                 end else begin
-                    if (write0_hit[c]) begin
-                        tag0 <= new_tag0;
-                        wp0 <= next_wp0;
+                    if (select0[c]) begin
+                        tag0 <= tag0_value;
+                        wp0 <= wp0_value;
+                        rp <= rp0_value;
+                        lead <= lead0_value;
+                    end else if (select1[c]) begin
+                        rp <= rp1_value;
+                        lead <= lead1_value;
                     end
-                    if (write1_hit[c]) begin
-                        tag1 <= new_tag1;
-                        wp1 <= next_wp1;
-                    end
-                    if (read0_hit[c]) begin
-                        rp <= next_rp0;
-                    end else if (read1_hit[c]) begin
-                        rp <= next_rp1;
+                    if (select1[c]) begin
+                        tag1 <= tag1_value;
+                        wp1 <= wp1_value;
                     end
                 end
             end
@@ -458,6 +459,7 @@ module tdic_lookup #(
             assign wp0_all[9*c +: 9]  = wp0;
             assign wp1_all[9*c +: 9]  = wp1;
             assign rp_all[9*c +: 9]   = rp;
+            assign lead_all[3*c +: 3] = lead;
         end
     endgenerate
 
@@ -496,6 +498,8 @@ module tdic_lookup #(
     // ------------------------------------------------------------------------
 
     // timer1 runs while branch 0 waits for branch 1, and timer0 the other way.
+    // The limit is registered to keep the subtraction off the expiry path.
+    reg  [15:0] hold_last;
     wire        wait0;
     wire        wait1;
     wire [21:0] hold_limit;
@@ -508,7 +512,7 @@ module tdic_lookup #(
                                   (in_run & cand0 & ~same_class & lead0_ge2));
     assign wait1      = paired & ((in_align & held1 & ~held0) |
                                   (in_run & cand1 & ~same_class & lead1_le_m2));
-    assign hold_limit = {cfg_hold - 16'd1, 6'h3f};
+    assign hold_limit = {hold_last, 6'h3f};
     assign expire1    = wait0 & ~accept1 & (timer1 == hold_limit);
     assign expire0    = wait1 & ~accept0 & (timer0 == hold_limit);
     assign lose1      = expire1;
@@ -516,9 +520,11 @@ module tdic_lookup #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            hold_last <= 16'd0;
             timer0 <= 22'd0;
             timer1 <= 22'd0;
         end else begin
+            hold_last <= cfg_hold - 16'd1;
             timer0 <= (wait1 & ~accept0) ? timer0 + 22'd1 : 22'd0;
             timer1 <= (wait0 & ~accept1) ? timer1 + 22'd1 : 22'd0;
         end
