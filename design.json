@@ -54,7 +54,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tdic_tb",
+    "files": [
+      "tb/tdic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/protocol_counterexamples.txt"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=lockstep +seed=2",
+      "+test=skew +seed=3",
+      "+test=wrap +seed=4",
+      "+test=single4 +seed=5",
+      "+test=skip +seed=6",
+      "+test=lost +seed=7",
+      "+test=config +seed=8",
+      "+test=halfrate +seed=9",
+      "+test=rateswitch +seed=10",
+      "+test=resets +seed=11",
+      "+test=resetsweep +seed=12"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/tdic_ref.py",
   "macros": [
