@@ -24,8 +24,13 @@ module tdic_rst_sync (
 
     // Scan mode takes the reset straight from the pin, so a shift pulse on
     // scan_clk can never release or assert a domain reset on its own. The
-    // AND form equals a select on scan_mode, because sync_q is low whenever
-    // arst_n is, and it cannot glitch when arst_n and sync_q move together.
-    assign rst_n = arst_n & (scan_mode | sync_q);
+    // select is a kept mux cell: in mission mode the raw reset then reaches
+    // no flop but the two above, which a gate form would not guarantee.
+    sg13g2_mux2_2 u_bypass (
+        .A0 (sync_q),
+        .A1 (arst_n),
+        .S  (scan_mode),
+        .X  (rst_n)
+    );
 
 endmodule
