@@ -33,10 +33,15 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # Instantiated clock gates stay even where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_1"]
 
+# Instantiated clock and reset muxes and the switch's OR stay as drawn, so
+# case analysis on scan_mode cuts the paths that it is meant to cut.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_2"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_or2_2"]
+
 # ----------------------------------------------------------------------------
 # Build and reports
 # ----------------------------------------------------------------------------
-synthesize
+synthesize -stages $out_dir/stages
 report_results > $rpt_dir/synth_results.txt
 report_cell_usage > $rpt_dir/synth_units.txt
 report_cell_usage -flat > $rpt_dir/synth_flat.txt
