@@ -324,6 +324,62 @@
         finish_case("one read per cycle, branch 0 first");
     endtask
 
+    // ------------------------------------------------------------------------
+    // Random traffic: shared class order, random gaps, dropped beats
+    // ------------------------------------------------------------------------
+
+    // Every symbol presents the classes in one random order on both branches.
+    // A beat is dropped now and then, never twice in a row for one class and
+    // never near the start or the end, so every pair completes.
+    task automatic case_random(bit div, bit sel, bit mode2, int ilen, int symbols, string name);
+        int classes[$] = '{0, 1, 17, 43, 44, 60, 81, 85, 93, 94, 95};
+        int order[$];
+        bit dropped[2][96];
+        int drops;
+        reset_all();
+        cfg_mode2 = mode2;
+        for (int b = 0; b < 2; b++) begin
+            source_random[b] = 1'b1;
+            foreach (classes[i]) begin
+                dropped[b][classes[i]] = 1'b0;
+            end
+        end
+        drops = 0;
+        for (int n = 99; n < 100 + symbols; n++) begin
+            order = classes;
+            for (int i = order.size() - 1; i > 0; i--) begin
+                int j;
+                int swap;
+                j = int'(next_random() % (i + 1));
+                swap = order[i];
+                order[i] = order[j];
+                order[j] = swap;
+            end
+            for (int b = 0; b < 2; b++) begin
+                foreach (order[i]) begin
+                    bit drop;
+                    drop = n > 101 && n < 96 + symbols && !dropped[b][order[i]] && next_random() % 23 == 0;
+                    dropped[b][order[i]] = drop;
+                    if (drop) begin
+                        drops++;
+                    end else if (div || b == int'(sel)) begin
+                        send_raw(b, tag_of(n), order[i], beat_data(b, order[i], n));
+                    end
+                end
+            end
+        end
+        enable(div, sel, ilen, 1760, 100);
+        settle(20000);
+        foreach (classes[i]) begin
+            check_reads(classes[i], symbols);
+        end
+        if (tag_err0 || tag_err1 || lost0 || lost1) begin
+            fail("random traffic raised a tag error or a loss");
+        end
+        cfg_mode2 = 1'b0;
+        finish_case($sformatf("%s (%0d drops, queue peak %0d)", name, drops, queue_peak));
+    endtask
+
     task automatic run_cases();
         case_bank_clear();
         case_lockstep();
@@ -336,4 +392,7 @@
         case_lost_drain();
         case_disable_stalled();
         case_one_read();
+        case_random(1'b1, 1'b0, 1'b0, 2, 40, "random traffic, diversity I = 2");
+        case_random(1'b1, 1'b0, 1'b0, 0, 40, "random traffic, diversity I = 0");
+        case_random(1'b0, 1'b0, 1'b1, 1, 40, "random traffic, branch 0 alone, Mode 2");
     endtask

@@ -61,6 +61,7 @@ module tb_core;
     } beat_t;
 
     beat_t source[2][$];
+    bit    source_random[2];
     int    source_gap[2];
     int    source_wait[2];
     bit    source_hold[2];
@@ -80,6 +81,13 @@ module tb_core;
     wire [63:0] head1_data   = buffer[1][0].data;
     wire [7:0]  head1_symbol = buffer[1][0].symbol;
     wire [6:0]  head1_class  = buffer[1][0].class_index;
+
+    int unsigned random_state = 32'h1234_5678;
+
+    function automatic int unsigned next_random();
+        random_state = random_state * 32'd1664525 + 32'd1013904223;
+        return random_state >> 8;
+    endfunction
 
     // Ready for an edge ignores that edge's pop, as in the input stage.
     always @(negedge clk) begin
@@ -110,7 +118,7 @@ module tb_core;
                     entry1 = source[b].pop_front();
                 end
                 count = count + 1;
-                source_wait[b] = source_gap[b];
+                source_wait[b] = source_random[b] ? int'(next_random() % 4) : source_gap[b];
             end else if (source_wait[b] != 0) begin
                 source_wait[b] = source_wait[b] - 1;
             end
@@ -280,6 +288,7 @@ module tb_core;
     int          last_read_cycle;
     int          cycle;
     int          close_reads;
+    int          queue_peak;
     logic [63:0] memory[10][ROWS];
 
     typedef struct {
@@ -441,6 +450,18 @@ module tb_core;
             if (rd2_valid) begin
                 check_read();
             end
+            if (u_arb.u_queue0.push && !u_arb.u_queue0.pop && u_arb.u_queue0.valid == 4'hF) begin
+                fail("write queue 0 overflows");
+            end
+            if (u_arb.u_queue1.push && !u_arb.u_queue1.pop && u_arb.u_queue1.valid == 4'hF) begin
+                fail("write queue 1 overflows");
+            end
+            if ($countones(u_arb.u_queue0.valid) > queue_peak) begin
+                queue_peak = $countones(u_arb.u_queue0.valid);
+            end
+            if ($countones(u_arb.u_queue1.valid) > queue_peak) begin
+                queue_peak = $countones(u_arb.u_queue1.valid);
+            end
             for (int k = 0; k < 10; k++) begin
                 if (!sram_men[k] && (sram_wen[k] || sram_ren[k])) begin
                     fail($sformatf("bank %0d has wen or ren without men", k));
@@ -493,6 +514,7 @@ module tb_core;
         for (int b = 0; b < 2; b++) begin
             source[b].delete();
             source_gap[b] = 1;
+            source_random[b] = 1'b0;
             source_wait[b] = 0;
             source_hold[b] = 1'b0;
             buffer_count[b] = 0;
@@ -508,6 +530,7 @@ module tb_core;
         lockstep_pairs = 0;
         read_cycles = 0;
         close_reads = 0;
+        queue_peak = 0;
         last_read_cycle = -10;
         case_errors = 0;
         tick(3);
