@@ -186,40 +186,77 @@
     // Lost branch and drain, the example of the specification
     // ------------------------------------------------------------------------
 
-    task automatic case_lost_drain();
+    task automatic case_lost_drain(int live);
         int classes[$] = '{85};
+        int gone;
         int first;
+        bit lost_live;
+        bit lost_gone;
+        gone = 1 - live;
         reset_all();
-        send(0, 89, 103, classes);
-        send(1, 89, 100, classes);
+        send(live, 89, 103, classes);
+        send(gone, 89, 100, classes);
         enable(1'b1, 1'b0, 1, 1, 90);
         tick(60);
         if (lost0 || lost1) begin
             fail("a branch was marked lost before its hold time");
         end
         tick(100);
-        if (lost0 || !lost1) begin
-            fail($sformatf("LOST0 %0d LOST1 %0d, expected 0 and 1", lost0, lost1));
+        lost_live = (live == 0) ? lost0 : lost1;
+        lost_gone = (live == 0) ? lost1 : lost0;
+        if (lost_live || !lost_gone) begin
+            fail($sformatf("LOST0 %0d LOST1 %0d, branch %0d should be lost", lost0, lost1, gone));
         end
-        send(1, 100, 104, classes);
-        send(0, 103, 105, classes);
+        send(gone, 100, 104, classes);
+        send(live, 103, 105, classes);
         settle(2000);
         check_reads(85, 15);
         first = results.size() - 5;
         for (int i = 0; i < 5; i++) begin
+            logic [63:0] word;
+            bit          zero;
+            word = 64'd0;
+            zero = 1'b0;
+            if (first >= 0) begin
+                word = (live == 0) ? results[first + i].word0 : results[first + i].word1;
+                zero = (live == 0) ? results[first + i].zero1 : results[first + i].zero0;
+            end
             if (first < 0 || results[first + i].symbol != 100 + i ||
-                results[first + i].word0 != beat_data(0, 85, 90 + i) || !results[first + i].zero1) begin
-                fail($sformatf("read tagged %0d does not return the branch 0 word of symbol %0d",
-                               100 + i, 90 + i));
+                word != beat_data(live, 85, 90 + i) || !zero) begin
+                fail($sformatf("read tagged %0d does not return the branch %0d word of symbol %0d",
+                               100 + i, live, 90 + i));
             end
         end
-        if (written_count[1][85] != 10) begin
-            fail($sformatf("lost branch wrote %0d words, expected 10", written_count[1][85]));
+        if (written_count[gone][85] != 10) begin
+            fail($sformatf("lost branch wrote %0d words, expected 10", written_count[gone][85]));
         end
-        if (buffer_count[1] != 0) begin
+        if (buffer_count[gone] != 0) begin
             fail("lost branch beats were not discarded");
         end
-        finish_case("lost branch drain, I = 1 class 85");
+        finish_case($sformatf("branch %0d lost, drain at I = 1 class 85", gone));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Loss while waiting at start: no drain, start at the live symbol
+    // ------------------------------------------------------------------------
+
+    task automatic case_lost_at_start();
+        int classes[$] = '{5};
+        reset_all();
+        send(0, 89, 96, classes);
+        send(1, 89, 90, classes);
+        enable(1'b1, 1'b0, 1, 1, 90);
+        settle(2000);
+        if (lost0 || !lost1) begin
+            fail($sformatf("LOST0 %0d LOST1 %0d, expected 0 and 1", lost0, lost1));
+        end
+        check_reads(5, 6);
+        foreach (results[i]) begin
+            if (!results[i].zero1 || results[i].zero0) begin
+                fail($sformatf("read %0d carries zero flags %0d %0d", i, results[i].zero0, results[i].zero1));
+            end
+        end
+        finish_case("branch 1 lost at start, live start symbol");
     endtask
 
     // ------------------------------------------------------------------------
@@ -389,7 +426,9 @@
         case_wrap();
         case_forward();
         case_single_period();
-        case_lost_drain();
+        case_lost_drain(0);
+        case_lost_drain(1);
+        case_lost_at_start();
         case_disable_stalled();
         case_one_read();
         case_random(1'b1, 1'b0, 1'b0, 2, 40, "random traffic, diversity I = 2");
