@@ -467,14 +467,14 @@ module tdic_lookup #(
     // Start alignment
     // ------------------------------------------------------------------------
 
-    wire fresh0;
-    wire fresh1;
-    wire align_err0;
-    wire align_err1;
-    wire align_drop0;
-    wire align_drop1;
-    wire boundary0;
-    wire boundary1;
+    wire       fresh0;
+    wire       fresh1;
+    wire       align_err0;
+    wire       align_err1;
+    wire       align_drop0;
+    wire       align_drop1;
+    wire       boundary0;
+    wire       boundary1;
     wire       both_held;
     wire       pick0;
     wire [7:0] start_symbol;
