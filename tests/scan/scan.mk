@@ -3,8 +3,8 @@
 # ============================================================================
 
 SCAN_BUILD   ?= $(BUILD)/scan
-SCAN_DB      ?= $(FLOW_RESULTS)/3_place.odb
-SCAN_NETLIST ?= $(SCAN_BUILD)/3_place.v
+SCAN_STAGE   ?= 3_3_place_gp
+SCAN_NETLIST ?= $(SCAN_BUILD)/$(SCAN_STAGE).v
 SCAN_SEED    ?= 1
 SCAN_OUT      = $(SCAN_BUILD)/$(notdir $(basename $(SCAN_NETLIST)))
 
@@ -15,12 +15,12 @@ SCAN_SRAM  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2
 .PHONY: scan-shift
 
 # ----------------------------------------------------------------------------
-# Netlist of the placed database
+# Netlist of a layout stage, from global placement on
 # ----------------------------------------------------------------------------
-$(SCAN_BUILD)/3_place.v: $(SCAN_DB)
+$(SCAN_BUILD)/%.v: $(FLOW_RESULTS)/%.odb
 	mkdir -p $(@D)
 	SCAN_DB=$(abspath $<) SCAN_NETLIST=$(abspath $@) \
-	    $(PNR_RUN) tests/scan/write_netlist.tcl > $(SCAN_BUILD)/write_netlist.log 2>&1
+	    $(PNR_RUN) tests/scan/write_netlist.tcl > $(SCAN_BUILD)/$*_netlist.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Chain trace, then flush and load-unload through every chain
