@@ -12,6 +12,7 @@
     "rtl/tdic_cdc.v",
     "rtl/tdic_ctrl.v",
     "rtl/tdic_in_stage.v",
+    "rtl/tdic_class_table.v",
     "rtl/tdic_lookup.v",
     "rtl/tdic_write_queue.v",
     "rtl/tdic_arbiter.v",
