@@ -376,6 +376,9 @@ class Ref;
   int          lat_max;
   longint      lat_pairs;
   longint      outs;
+  bit          log_on;
+  int          log_cls   [$];
+  int          log_tag   [$];
   int          fig_tag;
   int          fig_span;
   longint      fig_first;
@@ -398,6 +401,7 @@ class Ref;
     outs      = 0;
     fig_span  = 0;
     fig_count = 0;
+    log_on    = 0;
   endfunction
 
   function void start_epoch(cfg_t c);
@@ -519,7 +523,7 @@ class Ref;
                           b, bt.cls, bt.tag));
       return;
     end
-    if (debug && bt.cls == 7'd0) $display("%t accept branch %0d class 0 tag %0d cycle %0d state %0d", $realtime, b, bt.tag, cyc, st[b]);
+    if (debug && (bt.cls == 7'd0 || log_on)) $display("%t accept branch %0d class %0d tag %0d cycle %0d state %0d", $realtime, b, bt.cls, bt.tag, cyc, st[b]);
     if (!cfg.div && b != int'(cfg.sel)) return;
     if (lost[b] || st[b] == 4) return;
     if (bt.tag > 8'd203 || bt.cls > 7'd95) begin
@@ -553,6 +557,7 @@ class Ref;
   // Branch o is lost. Outputs after time t carry its weight as zero.
   function void lose(int o, realtime t);
     int live;
+    if (debug) $display("%t branch %0d lost, zero weight after %t", $realtime, o, t);
     live      = 1 - o;
     lost[o]   = 1;
     lost_t[o] = t;
@@ -648,7 +653,11 @@ class Ref;
   endfunction
 
   function void output_beat(out_t o);
-    if (debug && o.cls == 0) $display("%t output class 0 tag %0d cycle %0d", $realtime, o.tag, o.cyc);
+    if (log_on) begin
+      log_cls.push_back(o.cls);
+      log_tag.push_back(o.tag);
+    end
+    if (debug && (o.cls == 0 || log_on || o.cls >= 94)) $display("%t output class %0d tag %0d cycle %0d", $realtime, o.cls, o.tag, o.cyc);
     pending.push_back(o);
     drain();
   endfunction
@@ -677,6 +686,7 @@ class Ref;
   // Pairs completed at or after core cycle tail may be missing (tail < 0: none may be)
   function void close(longint tail);
     int missing;
+    if (debug) $display("%t close: open %b, tail %0d, outputs of class 95: %0d of %0d", $realtime, open, tail, nout[95], expected(95));
     if (!open) return;
     if (pending.size() > 0) Log::fail($sformatf("%0d outputs left unchecked", pending.size()));
     missing = 0;
@@ -712,6 +722,111 @@ class Ref;
   function void latency_report();
     if (lat_pairs > 0) $display("latency: %0d pairs checked, %0d to %0d core cycles", lat_pairs, lat_min, lat_max);
     else $display("latency: no pair checked");
+  endfunction
+endclass
+
+// ----------------------------------------------------------------------------
+// Protocol counterexample cases
+// ----------------------------------------------------------------------------
+class Case;
+  string name;
+  cfg_t  cfg;
+  int    beat_cycle [$];
+  int    beat_branch [$];
+  int    beat_cls [$];
+  int    beat_tag [$];
+  int    exp_cls [$];
+  int    exp_tag [$];
+  bit    loss;
+endclass
+
+class CaseFile;
+  Case cases [$];
+  int  bad_lines;
+
+  static function void split(string line, ref string words [$]);
+    string w;
+    words.delete();
+    w = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (w.len() > 0) words.push_back(w);
+        w = "";
+      end else begin
+        w = {w, string'(line[i])};
+      end
+    end
+    if (w.len() > 0) words.push_back(w);
+  endfunction
+
+  function bit read(string path);
+    int    fd;
+    string line;
+    string words [$];
+    Case   c;
+    int    cycle;
+    bad_lines = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0) return 0;
+    c = null;
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0) break;
+      split(line, words);
+      if (words.size() == 0 || words[0][0] == "#") continue;
+      if (words[0] == "case" && words.size() == 2) begin
+        c = new();
+        c.name = words[1];
+        c.cfg  = Cell::make(0, 0, 0, 0);
+        c.loss = 0;
+        cycle  = 0;
+        cases.push_back(c);
+      end else if (c == null) begin
+        bad_lines++;
+      end else if (words[0] == "config") begin
+        for (int i = 1; i < words.size(); i++) begin
+          string key;
+          int    value;
+          int    eq;
+          eq = -1;
+          for (int k = 0; k < words[i].len(); k++) if (words[i][k] == "=") eq = k;
+          if (eq < 1) begin
+            bad_lines++;
+            continue;
+          end
+          key   = words[i].substr(0, eq - 1);
+          value = words[i].substr(eq + 1, words[i].len() - 1).atoi();
+          case (key)
+            "ENABLE":     ;
+            "DIVERSITY":  c.cfg.div   = value[0];
+            "BRANCH_SEL": c.cfg.sel   = value[0];
+            "MODE2":      c.cfg.mode2 = value[0];
+            "ILEN":       c.cfg.ilen  = 4'(value);
+            "RATE_HALF":  c.cfg.half  = value[0];
+            "HOLD":       c.cfg.hold  = 16'(value);
+            default:      bad_lines++;
+          endcase
+        end
+      end else if (words[0] == "beats" && (words.size() == 4 || words.size() == 7)) begin
+        for (int i = 1; i < words.size(); i += 3) begin
+          c.beat_cycle.push_back(cycle);
+          c.beat_branch.push_back(words[i].atoi());
+          c.beat_cls.push_back(words[i + 1].atoi());
+          c.beat_tag.push_back(words[i + 2].atoi());
+        end
+        cycle++;
+      end else if (words[0] == "idle" && words.size() == 2) begin
+        cycle += words[1].atoi();
+      end else if (words[0] == "expect" && words.size() == 5) begin
+        c.exp_cls.push_back(words[1].atoi());
+        c.exp_tag.push_back(words[2].atoi());
+        if (words[3] == "w0=zero" || words[4] == "w1=zero") c.loss = 1;
+      end else if (words[0] != "faulty") begin
+        bad_lines++;
+      end
+    end
+    $fclose(fd);
+    return 1;
   endfunction
 endclass
 
@@ -1063,7 +1178,9 @@ task automatic wait_sources(int timeout_cycles, string what);
   end
 endtask
 
+// n CLK_FR cycles in a row without an output beat, counted from now
 task automatic wait_quiet(int n);
+  quiet = 0;
   while (quiet < n) @(negedge clk_fr);
 endtask
 
@@ -1181,9 +1298,14 @@ task automatic disable_wait_body(string what, longint tail);
   sb.close(tail);
 endtask
 
+// A drain after a loss visits the 96 classes twice and may output nothing for that long
+function automatic int settle_cycles();
+  return (sb.lost[0] || sb.lost[1]) ? 2 * CLASSES + 100 : 60;
+endfunction
+
 task automatic finish_epoch_body(string what);
   wait_sources(400000, what);
-  wait_quiet(60);
+  wait_quiet(settle_cycles());
   sb.drain();
   check_flags_body(what);
   check_monitors_body(what);
@@ -1460,11 +1582,67 @@ task automatic t_single4();
   finish_epoch("single branch I = 4");
 endtask
 
+// Counterexamples of the protocol models, replayed as beats one core edge apart
+localparam string CASES_FILE = "tests/cases/protocol_counterexamples.txt";
+
+task automatic t_cases();
+  CaseFile f;
+  f = new();
+  if (!f.read(CASES_FILE)) begin
+    fail({"cannot read ", CASES_FILE});
+    return;
+  end
+  if (f.bad_lines > 0) fail($sformatf("%s: %0d lines not understood", CASES_FILE, f.bad_lines));
+  if (f.cases.size() == 0) fail({CASES_FILE, " holds no case"});
+  reg_write(A_IRQ_ENABLE, (32'h1 << IRQ_LOST0) | (32'h1 << IRQ_LOST1));
+  foreach (f.cases[n]) begin
+    Case c;
+    int  last [2];
+    int  which;
+    c = f.cases[n];
+    enable_wait(c.cfg);
+    sb.log_on = 1;
+    sb.log_cls.delete();
+    sb.log_tag.delete();
+    last[0] = -1;
+    last[1] = -1;
+    foreach (c.beat_cycle[k]) begin
+      beat_t bt;
+      int    b;
+      b       = c.beat_branch[k];
+      bt.cls  = 7'(c.beat_cls[k]);
+      bt.tag  = 8'(c.beat_tag[k]);
+      bt.data = str.random_beat();
+      bt.gap  = 16'(c.beat_cycle[k] - last[b] - 1);
+      bt.lat  = 1'b0;
+      last[b] = c.beat_cycle[k];
+      str.q[b].push_back(bt);
+    end
+    if (c.loss) begin
+      resolve_loss(4 * 64 * int'(c.cfg.hold) + 2000, c.name, which);
+    end
+    wait_sources(20000, c.name);
+    wait_quiet(settle_cycles());
+    sb.drain();
+    sb.log_on = 0;
+    if (sb.log_cls.size() != c.exp_cls.size())
+      fail($sformatf("case %s: %0d output beats, expected %0d", c.name, sb.log_cls.size(), c.exp_cls.size()));
+    foreach (c.exp_cls[k]) begin
+      if (k < sb.log_cls.size() && (sb.log_cls[k] != c.exp_cls[k] || sb.log_tag[k] != c.exp_tag[k]))
+        fail($sformatf("case %s: output %0d is (class %0d, tag %0d), expected (class %0d, tag %0d)", c.name, k,
+                       sb.log_cls[k], sb.log_tag[k], c.exp_cls[k], c.exp_tag[k]));
+    end
+    finish_epoch({"case ", c.name});
+  end
+  reg_write(A_IRQ_ENABLE, 32'h0);
+endtask
+
 // Dropped beats (erased fills) and beats out of range or order
 task automatic t_skip();
   cfg_t cfg;
   int   tag;
   int   k;
+  t_cases();
   cfg = Cell::make(1, 0, 0, 1);
   reg_write(A_IRQ_ENABLE, 32'h1 << IRQ_SKIP0);
   enable_wait(cfg);
