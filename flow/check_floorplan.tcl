@@ -151,6 +151,10 @@ foreach inst [$block getInsts] {
         lappend far "[$inst getName] has no bank"
         continue
     }
+    if {![$inst isFixed] || ![$macro isFixed]} {
+        lappend far "[$inst getName] not fixed"
+        continue
+    }
     set keep [$macro getBBox]
     set box  [$inst getBBox]
     set edge [expr {[$macro getOrient] eq "MX" ? [$keep yMax] : [$keep yMin]}]
