@@ -19,16 +19,15 @@ export SDC_FILE            ?= $(FLOW_ROOT)/constraints/tdic_flow.sdc
 # ----------------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------------
-PLATFORM_LIBS = $(PLATFORM_DIR)
 SRAM_NAME     = RM_IHPSG13_1P_2048x64_c2_bm_bist
 SRAM_LIB_DIR ?= $(PLATFORM_DIR)/lib
 
-export ADDITIONAL_LEFS = $(PLATFORM_LIBS)/lef/$(SRAM_NAME).lef
-export ADDITIONAL_GDS  = $(PLATFORM_LIBS)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/$(SRAM_NAME).gds
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(SRAM_LIB_DIR)/$(SRAM_NAME)_slow_1p08V_125C.lib
-export FAST_LIB_FILES  = $(PLATFORM_LIBS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                          $(SRAM_LIB_DIR)/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export LIB_FILES       = $(SLOW_LIB_FILES)
 
@@ -62,14 +61,15 @@ export MAX_ROUTING_LAYER    = Metal5
 # Placement
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/scan_stitch.tcl
-export TDIC_SCAN_CHAINS  = 8
-export TDIC_SYNC_FIRST   = *meta_q*
-export TDIC_NONSCAN      = u_clocks/toggle_q u_clocks/sw_fr_q1 u_clocks/sw_fr_q2 \
-                           u_clocks/sw_hr_q1 u_clocks/sw_hr_q2
-export PLACE_DENSITY     = 0.60
+export TDIC_SCAN_CHAINS    = 8
+export TDIC_SYNC_FIRST     = *meta_q*
+export TDIC_NONSCAN        = u_clocks/toggle_q u_clocks/sw_fr_q1 u_clocks/sw_fr_q2 \
+                             u_clocks/sw_hr_q1 u_clocks/sw_hr_q2
+export PLACE_DENSITY       = 0.60
+export HOLD_SLACK_MARGIN   = 0.1
+export SKIP_REPORT_METRICS = 1
+
 # Timing-driven placement removes the stitched shift-enable tree and chain
 # buffers and builds its own; the floorplan check holds the result to the
 # chain and fanout rules.
-export GPL_TIMING_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.1
-export SKIP_REPORT_METRICS = 1
+export GPL_TIMING_DRIVEN   = 1

@@ -7,7 +7,6 @@ FLOW_CORES   ?= 4
 FLOW_SYNTH   := $(FLOW_WORK)/synth
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tdic/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tdic/base
-FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/tdic/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
 
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
