@@ -29,3 +29,18 @@ SYNTH_RUN = SYNTH_TOP=tdic \
     $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(FLOW_SYNTH)/synth.log 2>&1
 
 -include tools/sim.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence: RTL to synthesis, synthesis to the placed netlist
+# ----------------------------------------------------------------------------
+EQUIV_STAGE ?= 3_place
+
+.PHONY: equiv
+equiv:
+	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(FLOW_RESULTS))/$(EQUIV_STAGE).odb \
+	    $(abspath $(FLOW_RESULTS))/$(EQUIV_STAGE).v > $(FLOW_WORK)/equiv_netlist.tcl
+	$(PNR_RUN) $(FLOW_WORK)/equiv_netlist.tcl > $(FLOW_WORK)/equiv_netlist.log 2>&1
+	tools/equiv.sh $(FLOW_WORK)/equiv "$(abspath $(FLOW_RTL))" $(abspath $(FLOW_SYNTH))/1_2_yosys.v \
+	    $(abspath $(FLOW_SYNTH))/stages $(abspath $(FLOW_RESULTS))/$(EQUIV_STAGE).v \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    $(abspath $(FLOW_SRAM_LIB_DIR))/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
