@@ -73,6 +73,16 @@ global placement) and 9 s (resize and detailed placement) on four threads.
 =======
 
 The scan_shift miss is the CLK_FR port-register crossing of r02. Hold is
-not judged before the clock tree; the worst fast-corner ends are the SRAM
-A_DIN and A_ADDR pins, which need the 0.1 ns hold margin that the flow
-sets. No routing was run, so no DRC count exists.
+read with ideal clocks, so it is only a warning here, but its worst ends
+are the SRAM A_DIN pins, whose hold requirement is 0.40 ns at the fast
+corner and 0.95 ns at the slow one:
+
+.. code-block:: text
+
+   g_bank[6].u_bank/u_sram/u_macro/A_DIN[62]   0.40   0.16   -0.24 (VIOLATED)   fast
+   g_bank[6].u_bank/u_sram/u_macro/A_DIN[62]   0.95   0.36   -0.59 (VIOLATED)   slow
+
+Timing-driven placement put the arbiter's SRAM input registers next to the
+banks, so hold repair after the clock tree will have to add up to 0.6 ns
+on each of the 640 data and 110 address pins. No routing was run, so no DRC
+count exists.
