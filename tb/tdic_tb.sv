@@ -280,6 +280,7 @@ class Streams;
     if (r < 4) return 16'h0000;
     if (r < 12) csi = 4'd0;
     else if (r < 24) csi = 4'd15;
+    else if (r < 40) csi = 4'($urandom_range(1, 2));
     else csi = 4'($urandom_range(1, 15));
     return {6'($urandom), 6'($urandom), csi};
   endfunction
@@ -899,6 +900,9 @@ realtime next_rise_t;
 bit      next_rise_core;
 realtime last_change_t;
 real     change_min_ns;
+bit      armed;
+longint  core_release_fr;
+bit      core_reset_settled;
 longint  acc_after_cycle;
 longint  first_acc_after;
 longint  enable_cycle;
@@ -948,10 +952,10 @@ function automatic void fr_sample();
     if (port_checks && half_steady && br_ready[b] === 1'b1 && prev_ready[b])
       fail($sformatf("br%0d_ready high in two consecutive CLK_FR cycles at half rate", b));
     prev_ready[b] = (br_ready[b] === 1'b1);
-    if (br_valid[b] && br_ready[b] === 1'b1) begin
+    if (armed && br_valid[b] && br_ready[b] === 1'b1) begin
       src_took[b] = 1;
       src_count[b]++;
-      if (acc_after_cycle >= 0 && first_acc_after < 0) first_acc_after = core_cycle;
+      if (acc_after_cycle >= 0 && first_acc_after < 0 && fr_cycle > acc_after_cycle) first_acc_after = fr_cycle;
       if (enable_fresh && core_cycle - enable_cycle < CLEAR_CYCLES)
         fail($sformatf("branch %0d beat accepted %0d core cycles after the enable, during the bank clear", b,
                        core_cycle - enable_cycle));
@@ -961,9 +965,15 @@ function automatic void fr_sample();
     if (src_state[b] == SRC_WAITING && edge_next && src_wait[b] > 0) src_wait[b]--;
   end
 
+  // outputs held low by the core reset
+  if (armed && core_rst_n === 1'b0 && core_reset_settled &&
+      (out_valid !== 1'b0 || br_ready[0] !== 1'b0 || br_ready[1] !== 1'b0))
+    fail("out_valid or ready not low during the core reset");
+  core_reset_settled = (core_rst_n === 1'b0);
+
   // output sink
   quiet++;
-  if (out_valid === 1'b1) begin
+  if (armed && out_valid === 1'b1) begin
     quiet = 0;
     if (port_checks && !edge_next) fail("out_valid high in a CLK_FR cycle that ends with no core edge");
     if (port_checks && half_steady && prev_out_valid) fail("out_valid high in two consecutive CLK_FR cycles at half rate");
@@ -1200,6 +1210,7 @@ task automatic core_reset_pulse();
   core_rst_n = 1'b0;
   #(CORE_RESET_MIN * fr_period);
   core_rst_n = 1'b1;
+  core_release_fr = fr_cycle;
 endtask
 
 task automatic hreset_pulse();
@@ -1991,6 +2002,11 @@ task automatic t_resets();
   #($urandom_range(1, 9) * 1.0);
   port_checks = 0;
   at = core_cycle;
+  sb.drain();
+  sb.close(at - LATENCY_BOUND - 1);
+  sb.start_epoch(cfg);
+  acc_after_cycle = fr_cycle;
+  first_acc_after = -1;
   fork
     core_reset_pulse();
     begin
@@ -1999,13 +2015,7 @@ task automatic t_resets();
       if (v[ST_ACTIVE] || v[ST_CLEARING]) fail($sformatf("STATUS %h during core reset", v));
     end
   join
-  wait_quiet(12);
-  sb.drain();
-  sb.close(at - LATENCY_BOUND - 1);
-  sb.start_epoch(cfg);
-  release_cycle  = core_cycle;
-  acc_after_cycle = core_cycle;
-  first_acc_after = -1;
+  release_cycle = core_release_fr;
   wait_fr(2);
   port_checks = 1;
   reg_expect(A_CTRL, Cell::ctrl(cfg, 1'b1), "CTRL kept through a core reset");
@@ -2014,7 +2024,7 @@ task automatic t_resets();
   wait_status(32'h3, 32'h3, 400, "bank clear after a core reset", v);
   finish_epoch("core reset alone");
   if (first_acc_after >= 0 && first_acc_after - release_cycle < CLEAR_CYCLES)
-    fail($sformatf("beat accepted %0d core cycles after the core reset release", first_acc_after - release_cycle));
+    fail($sformatf("beat accepted %0d CLK_FR cycles after the core reset release", first_acc_after - release_cycle));
   acc_after_cycle = -1;
 
   // core reset at half rate: back to full rate, then half again
@@ -2176,11 +2186,13 @@ initial begin
   next_rise_core  = 0;
   last_change_t   = 0;
   change_min_ns   = 1.0e9;
+  armed           = 0;
+  core_reset_settled = 0;
   acc_after_cycle = -1;
   first_acc_after = -1;
   enable_cycle    = 0;
   enable_fresh    = 0;
-  warm_symbols    = 12;
+  warm_symbols    = 192;
   single_symbols  = 400;
   sweep_steps     = 16;
   for (int b = 0; b < 2; b++) begin
@@ -2231,6 +2243,7 @@ initial begin
   wait_fr(4);
   repeat (4) @(posedge hclk);
   port_checks = 1;
+  armed       = 1;
   check_reset_values("power-on reset");
 
   case (test_name)
