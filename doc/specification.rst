@@ -122,9 +122,10 @@ The lookup stage holds one entry per class with the fields below.
    wp0        9      next write slot of branch 0
    wp1        9      next write slot of branch 1
    rp         9      next read slot, shared by both branches
+   lead       3      d(tag0, tag1), kept beside the tags, -2 to +2
    =========  =====  ===========================================================
 
-The lead of class c is d(tag0, tag1). In normal operation it lies between -2 and +2.
+The lead of class c is d(tag0, tag1). It lies between -2 and +2 while both branches are live.
 
 4.2 Start
 ---------
@@ -184,12 +185,32 @@ The word read for symbol n holds symbol n - D(c) of each branch, because the rea
 write slot by D(c). The read pointer stays at rp = wp_lag + 3 mod L(c), where wp_lag is the lagging
 branch's write slot.
 
-4.5 Hold time and lost branch
+4.5 Decisions settled by the protocol models
+--------------------------------------------
+
+The pairing rules were model-checked before the RTL was written, as described in *TDIC Pairing
+Protocol Model Checks*. The models settled the following points, which the lookup follows.
+
+* A branch whose write queue cannot take another write is stalled before the lead limit is
+  evaluated. A same-class pair with one queue full becomes a single write of the other branch.
+* When both branches would make a read in one cycle, branch 1's whole beat waits, its write
+  included.
+* The first erased fill of a skipped symbol is written in the cycle in which the beat reaches the
+  lookup. The beat is held until its fills are done.
+* A loss before the start skips the drain, and the tables start from the live branch's start symbol.
+* Once both start beats are held, one cycle initializes the table before pairing begins.
+* In Mode 2 the lookup writes zero into bits [63:32] of every word.
+* The lead is stored as a 3-bit field per class beside the tags, so that the decision needs no tag
+  subtraction.
+* A lead limit of 2 needs exactly L(c) = D(c) + 3. With a limit of 3 the model finds a slot that is
+  overwritten before it is read.
+
+4.6 Hold time and lost branch
 -----------------------------
 
 A silence timer runs for branch o while the other branch has a beat stalled by the lead limit, or is
 waiting for S_o at the start, and o is not lost. It is cleared whenever branch o has a beat accepted
-at its port. When it reaches HOLD x 64 core cycles, branch o is marked lost, LOST_o is set and the
+at its port, and whenever the other branch is no longer waiting. When it reaches HOLD x 64 core cycles, branch o is marked lost, LOST_o is set and the
 interrupt is raised. With the default HOLD of 1,760 the hold time is 112,640 cycles (1.26 ms, one
 Mode 3 symbol with a guard interval of 1/4). If both timers expire in the same cycle, branch 1 is
 marked lost.
@@ -203,12 +224,13 @@ a read.
 
 The lost branch's words are combined with a weight of zero. Its ready output stays high and its beats
 are accepted and discarded, so that its equalizer is never blocked. It rejoins at the next enable.
+In single-branch mode the unused branch's ready output stays low.
 
 Example: diversity, I = 1, class 85 (D = 10). Both branches have written symbol 99 and branch 1 stops.
 Branch 0 writes 100 and 101, and its beat 102 stalls. When the hold time expires, the drain reads the
 words of symbols 90 and 91 tagged 100 and 101, and beat 102 then reads the word of symbol 92 tagged 102.
 
-4.6 Disable
+4.7 Disable
 -----------
 
 When the enable is cleared, both ready outputs fall, the beats held in the input buffers are dropped,
