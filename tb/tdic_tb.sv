@@ -750,7 +750,9 @@ class CaseFile;
     words.delete();
     w = "";
     for (int i = 0; i < line.len(); i++) begin
-      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+      byte ch;
+      ch = line[i];
+      if (ch == 8'd32 || ch == 8'd9 || ch == 8'd10 || ch == 8'd13) begin
         if (w.len() > 0) words.push_back(w);
         w = "";
       end else begin
@@ -848,9 +850,14 @@ function automatic void fail(string msg);
   Log::fail(msg);
 endfunction
 
+// A failed run also raises $error, so that the simulator's exit status shows it
 function automatic void finish_run();
-  if (Log::errors == 0) $display("BENCH PASS");
-  else $display("BENCH FAIL %0d errors in test %s", Log::errors, test_name);
+  if (Log::errors == 0) begin
+    $display("BENCH PASS");
+  end else begin
+    $display("BENCH FAIL %0d errors in test %s", Log::errors, test_name);
+    $error("BENCH FAIL");
+  end
   $finish;
 endfunction
 
