@@ -52,3 +52,14 @@ set_max_delay 40.000 -ignore_clock_latency \
 # No hold check on the same paths, because SCAN_CLK and CLK_FR are
 # asynchronous while shifting.
 set_false_path -hold -from [get_clocks SCAN_CLK] -to [get_clocks {CLK_FR CLK_HR}]
+
+# The CLK_FR port registers shift on SCAN_CLK, while the switch and toggle
+# registers that feed their functional D pins keep running on CLK_FR. With
+# scan_en at 1 those D pins are not selected, so these paths are only bounded
+# to one SCAN_CLK period.
+set_max_delay 40.000 -ignore_clock_latency \
+    -from [get_clocks {CLK_FR CLK_HR}] -to [get_clocks SCAN_CLK]
+
+# No hold check on the same paths, because the two clocks are asynchronous
+# while shifting.
+set_false_path -hold -from [get_clocks {CLK_FR CLK_HR}] -to [get_clocks SCAN_CLK]
