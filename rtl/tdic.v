@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tdic #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input  wire        clk_fr,
     input  wire        hclk,
