@@ -24,7 +24,7 @@ foreach line [split $text \n] {
         set setting($key) [string trim $value]
     }
 }
-foreach key {TDIC_START_UTIL TDIC_MACRO_HALO TDIC_SCAN_CHAINS TDIC_SYNC_FIRST MAX_ROUTING_LAYER} {
+foreach key {TDIC_START_UTIL TDIC_MACRO_HALO TDIC_MACRO_SIDE_HALO TDIC_PIN_CHANNEL TDIC_SCAN_CHAINS TDIC_SYNC_FIRST MAX_ROUTING_LAYER} {
     if {![info exists setting($key)]} {
         verdict settings 0 "$key missing from flow/config.mk"
         set setting($key) 0
@@ -38,6 +38,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set halo  [expr {round($setting(TDIC_MACRO_HALO) * $dbu)}]
+set side  [expr {round($setting(TDIC_MACRO_SIDE_HALO) * $dbu)}]
 
 # ----------------------------------------------------------------------------
 # Utilization at the start and die aspect
@@ -51,8 +52,8 @@ if {$property eq "NULL"} {
         [format "%.2f%% at the start, target %s%% +- 2" $util $setting(TDIC_START_UTIL)]
 }
 set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict aspect [expr {abs($aspect - 1.6) <= 0.25}] \
-    [format "die %.1f x %.1f um, %.3f:1, target 1.6 +- 0.25" \
+verdict aspect [expr {abs($aspect - 1.6) <= 0.1}] \
+    [format "die %.1f x %.1f um, %.3f:1, target 1.6 +- 0.1" \
         [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect]
 
 # ----------------------------------------------------------------------------
@@ -102,16 +103,30 @@ foreach index [array names column] {
 }
 verdict macro_placement [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "rows of five, pins facing the band"}]
 
+# Each row has one pin channel, and every other gap holds exactly two side
+# halos.
 set gaps {}
+set channels {}
 foreach row {south north} {
     set sorted [lsort -integer -index 0 [set $row]]
+    set row_gaps {}
     for {set i 1} {$i < [llength $sorted]} {incr i} {
-        lappend gaps [expr {[lindex $sorted $i 0] - [lindex $sorted [expr {$i - 1}] 1]}]
+        lappend row_gaps [expr {[lindex $sorted $i 0] - [lindex $sorted [expr {$i - 1}] 1]}]
     }
+    set row_gaps [lsort -integer $row_gaps]
+    lappend channels [lindex $row_gaps end]
+    lappend gaps {*}[lrange $row_gaps 0 end-1]
 }
-set narrow [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0}]
-verdict macro_gaps [expr {$narrow >= 2 * $halo}] \
-    [format "narrowest gap %.2f um, two halos %.2f um" [expr {$narrow / double($dbu)}] [expr {2.0 * $halo / $dbu}]]
+set wanted_gap     [expr {2 * $side}]
+set wanted_channel [expr {round($setting(TDIC_PIN_CHANNEL) * $dbu)}]
+set narrow  [expr {[llength $gaps] ? [tcl::mathfunc::min {*}$gaps] : 0}]
+set wide    [expr {[llength $gaps] ? [tcl::mathfunc::max {*}$gaps] : 0}]
+set channel [expr {[llength $channels] == 2 ? [tcl::mathfunc::min {*}$channels] : 0}]
+verdict macro_gaps [expr {[llength $gaps] == 6 && $narrow >= $wanted_gap && $wide <= $wanted_gap + 2 * round(0.48 * $dbu) &&
+                          $channel >= $wanted_channel}] \
+    [format "gaps %.2f to %.2f um against two side halos %.2f um, narrowest channel %.2f um against %.2f um" \
+        [expr {$narrow / double($dbu)}] [expr {$wide / double($dbu)}] [expr {$wanted_gap / double($dbu)}] \
+        [expr {$channel / double($dbu)}] [expr {$wanted_channel / double($dbu)}]]
 
 # ----------------------------------------------------------------------------
 # Keep-outs: no cell inside a halo
@@ -127,7 +142,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach macro $macros {
         set keep [$macro getBBox]
-        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        if {[$box xMax] > [$keep xMin] - $side && [$box xMin] < [$keep xMax] + $side &&
             [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
             lappend intruders [$inst getName]
         }

@@ -35,11 +35,12 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 export TDIC_START_UTIL    = 52
-export TDIC_MACRO_HALO    = 40
-export TDIC_PIN_CHANNEL   = 170
-export TDIC_CORE_MARGIN_X = 10.08
-export TDIC_CORE_MARGIN_Y = 11.34
-export MACRO_PLACE_HALO   = $(TDIC_MACRO_HALO) $(TDIC_MACRO_HALO)
+export TDIC_MACRO_HALO      = 40
+export TDIC_MACRO_SIDE_HALO = 10
+export TDIC_PIN_CHANNEL     = 170
+export TDIC_CORE_MARGIN_X   = 10.08
+export TDIC_CORE_MARGIN_Y   = 11.34
+export MACRO_PLACE_HALO     = $(TDIC_MACRO_SIDE_HALO) $(TDIC_MACRO_HALO)
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_ROOT)/flow/scan_swap.tcl

@@ -10,17 +10,21 @@
 # west of the middle column, is the north channel for the AHB, clock and reset
 # pins and the south channel for the test pins.
 #
+# The other gaps carry no pins and no cells, so they are only as wide as the
+# two 10 um side halos that keep the router's and the grid's shapes off the
+# banks. The 40 um halo stays on the pin edge, facing the band.
+#
 #   macros   5 x 784.48                              3922.40 um
-#   gaps     3 x 80 (two 40 um halos)                 240.00 um
+#   gaps     3 x 20 (two 10 um side halos)             60.00 um
 #   channel  2 x 40 halo + 90 um (92 pins, 0.96 um)   170.00 um
-#   core width, each column on the 0.48 um site grid 4332.96 um
+#   core width, each column on the 0.48 um site grid 4152.96 um
 #
 # The core height is chosen so that the synthesized cells and the macros
 # (10 x 491,634 um2) fill 52% of the core, rounded up to whole 3.78 um rows.
 # The die adds 10.08 um (x) and 11.34 um (y) on every side for the pins.
-# With 770,000 um2 of synthesized cells this gives a core of 4332.96 x
-# 2525.04 um and a die aspect of 1.71; the macro row fixes the width, so
-# the aspect follows the cell area.
+# With 755,000 um2 of synthesized cells this gives a core of 4152.96 x
+# 2627.10 um (695 rows) and a die of 4173.12 x 2649.78 um, aspect 1.575. The macro row
+# fixes the width, so the aspect follows the cell area.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -50,7 +54,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 set site_w   0.48
 set row_h    3.78
-set halo     $::env(TDIC_MACRO_HALO)
+set gap      [expr {2 * $::env(TDIC_MACRO_SIDE_HALO)}]
 set channel  $::env(TDIC_PIN_CHANNEL)
 set margin_x $::env(TDIC_CORE_MARGIN_X)
 set margin_y $::env(TDIC_CORE_MARGIN_Y)
@@ -59,7 +63,7 @@ set offset 0.0
 for {set column 0} {$column < 5} {incr column} {
     set offset [expr {ceil($offset / $site_w - 1e-6) * $site_w}]
     set end    [expr {$offset + $macro_w}]
-    set offset [expr {$end + ($column == 1 ? $channel : 2 * $halo)}]
+    set offset [expr {$end + ($column == 1 ? $channel : $gap)}]
 }
 set core_w [expr {ceil($end / $site_w - 1e-6) * $site_w}]
 

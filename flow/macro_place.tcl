@@ -6,7 +6,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
 set site_w 0.48
-set halo   $::env(TDIC_MACRO_HALO)
+set gap     [expr {2 * $::env(TDIC_MACRO_SIDE_HALO)}]
 set channel $::env(TDIC_PIN_CHANNEL)
 
 # ----------------------------------------------------------------------------
@@ -41,7 +41,7 @@ set offset 0.0
 for {set column 0} {$column < 5} {incr column} {
     set offset [expr {ceil($offset / $site_w - 1e-6) * $site_w}]
     lappend columns [expr {$core_lx + $offset}]
-    set offset [expr {$offset + $macro_w + ($column == 1 ? $channel : 2 * $halo)}]
+    set offset [expr {$offset + $macro_w + ($column == 1 ? $channel : $gap)}]
 }
 
 # ----------------------------------------------------------------------------
