@@ -150,7 +150,7 @@ The fields of each register are given below. Bits that are not listed read zero.
    STATUS        2        RATE_IS_HALF the core clock is at half rate
    STATUS        3        LOST0        branch 0 is marked lost
    STATUS        4        LOST1        branch 1 is marked lost
-   STATUS        5        CFG_ERR      the configuration was rejected
+   STATUS        5        CFG_ERR      the configuration was rejected (cleared with ENABLE)
    IRQ_STATUS    0        CFG_ERR      set when STATUS.CFG_ERR rises
    IRQ_STATUS    1        LOST0        set when branch 0 is marked lost
    IRQ_STATUS    2        LOST1        set when branch 1 is marked lost

@@ -153,7 +153,10 @@ module tdic_ctrl (
                     end
                 end
                 S_ERROR: begin
+                    // The error level falls with the enable, so that the
+                    // next rejected enable raises the interrupt again.
                     if (!en_level) begin
+                        cfg_err_q <= 1'b0;
                         state <= S_IDLE;
                     end
                 end
