@@ -48,6 +48,7 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_ROOT)/flow/macro_place.tcl
 export TAPCELL_TCL          = $(FLOW_ROOT)/flow/keepout.tcl
 export POST_TAPCELL_TCL     = $(FLOW_ROOT)/flow/capture_place.tcl
 export PDN_TCL              = $(FLOW_ROOT)/flow/pdn.tcl
+export MAKE_TRACKS          = $(FLOW_ROOT)/flow/tracks.tcl
 
 # ----------------------------------------------------------------------------
 # Pins and routing layers
@@ -74,3 +75,23 @@ export SKIP_REPORT_METRICS = 1
 # buffers and builds its own; the floorplan check holds the result to the
 # chain and fanout rules.
 export GPL_TIMING_DRIVEN   = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/cts.tcl
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/cts_repair.tcl
+export TDIC_CLOCK_ROOT_DEPTH  = 60
+export TDIC_CLOCK_ROOT_BUFFER = sg13g2_buf_8
+export TDIC_CLOCK_ROOT_FANOUT = 6
+export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.4 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antenna.tcl
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

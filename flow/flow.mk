@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan and placement targets
+# flow.mk : layout targets from synthesis to GDS
 # ============================================================================
 
 FLOW_WORK    ?= $(BUILD)/flow
@@ -15,7 +15,7 @@ FLOW_SDC ?= $(firstword $(wildcard constraints/tdic_flow.sdc) $(FLOW_WORK)/sdc/t
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_ROOT=$(CURDIR) SRAM_LIB_DIR=$(abspath $(FLOW_SRAM_LIB_DIR)) \
     WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(FLOW_CORES) \
-    OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(FLOW_SDC)) \
+    OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(FLOW_SDC)) TDIC_FLOW_SDC=$(abspath $(FLOW_SDC)) \
     SYNTH_NETLIST_FILES=$(abspath $(FLOW_SYNTH))/1_2_yosys.v
 
 # ----------------------------------------------------------------------------
@@ -52,10 +52,17 @@ define flow_stage
 endef
 
 FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
-                       flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl
+                       flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl flow/tracks.tcl
 FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
+FLOW_HOOKS_CTS       = flow/config.mk flow/cts.tcl flow/cts_repair.tcl
+FLOW_HOOKS_GRT       = flow/config.mk flow/fastroute.tcl flow/antenna.tcl
+FLOW_HOOKS_ROUTE     = flow/config.mk
 
-.PHONY: synth floorplan place place-gp ci-flow flow-image flow-check flow-timing flow-congestion flow-clean
+# Routing runs take more threads than the earlier stages.
+FLOW_ROUTE_CORES ?= 8
+
+.PHONY: synth floorplan place place-gp cts grt route final ci-flow flow-image flow-check flow-timing \
+        flow-clocks flow-congestion flow-clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -90,6 +97,33 @@ place: place-gp
 	$(MAKE) --no-print-directory flow-image flow-timing flow-congestion FLOW_STAGE=3_place
 
 # ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+cts: place
+	$(call flow_stage,cts,place,$(FLOW_HOOKS_CTS),$(FLOW_RESULTS)/4_cts.odb,\
+	    $(FLOW_ORFS) do-cts)
+	$(MAKE) --no-print-directory flow-clocks flow-timing FLOW_STAGE=4_cts
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing, fill cells
+# ----------------------------------------------------------------------------
+grt: cts
+	$(call flow_stage,grt,cts,$(FLOW_HOOKS_GRT),$(FLOW_RESULTS)/5_1_grt.odb,\
+	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,grt,$(FLOW_HOOKS_ROUTE),$(FLOW_RESULTS)/5_route.odb,\
+	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# ----------------------------------------------------------------------------
+# Final database, DEF and GDS with the SRAM layout merged
+# ----------------------------------------------------------------------------
+final: route
+	$(call flow_stage,final,route,flow/config.mk,$(FLOW_RESULTS)/6_final.gds,\
+	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-finish do-gds)
+	$(MAKE) --no-print-directory flow-image FLOW_STAGE=6_final
+
+# ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 FLOW_STAGE ?= 3_place
@@ -106,7 +140,10 @@ ci-flow: place-gp
 	    $(PNR_RUN) flow/ci_check.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_check.txt
 	$(MAKE) --no-print-directory flow-check FLOW_STAGE=3_3_place_gp FLOW_UNLEGALIZED=1
 
+# The final DEF comes from the flow itself, without the routing obstructions,
+# so a DEF newer than its database is kept.
 flow-image:
+	[ $(FLOW_RESULTS)/$(FLOW_STAGE).def -nt $(FLOW_RESULTS)/$(FLOW_STAGE).odb ] || \
 	FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_DEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).def \
 	    $(PNR_RUN) flow/write_def.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).def \
@@ -124,6 +161,17 @@ flow-timing:
 	        $(PNR_RUN) flow/timing_report.tcl > $(FLOW_REPORTS)/timing_$(FLOW_STAGE)_$$(basename $$sdc .sdc).log 2>&1 || exit 1; \
 	done
 	cat $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt
+
+FLOW_CLOCK_MODES ?= $(wildcard constraints/tdic_func_fr.sdc constraints/tdic_func_hr.sdc)
+
+flow-clocks:
+	rm -f $(FLOW_REPORTS)/clocks_$(FLOW_STAGE).txt
+	for sdc in $(abspath $(FLOW_CLOCK_MODES)); do for corner in slow fast; do \
+	    $(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_SDC=$$sdc FLOW_CORNER=$$corner \
+	    FLOW_REPORT=$(abspath $(FLOW_REPORTS))/clocks_$(FLOW_STAGE).txt \
+	        $(PNR_RUN) flow/clock_report.tcl > $(FLOW_REPORTS)/clocks_$(FLOW_STAGE)_$$(basename $$sdc .sdc)_$$corner.log 2>&1 || exit 1; \
+	done; done
+	cat $(FLOW_REPORTS)/clocks_$(FLOW_STAGE).txt
 
 flow-congestion:
 	set -o pipefail; \

@@ -1,5 +1,5 @@
 # ============================================================================
-# timing_report.tcl : placed slack of one mode at both corners
+# timing_report.tcl : slack of one mode at both corners
 # ============================================================================
 
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -10,9 +10,23 @@ read_liberty -corner slow $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
 read_db $::env(FLOW_DB)
+
+# From the clock tree on, clocks are propagated and the port budgets count
+# from the built tree; routed stages are extracted.
+set stage [file rootname [file tail $::env(FLOW_DB)]]
+set ::clock_tree_built [regexp {^[456]_} $stage]
 read_sdc $::env(FLOW_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[regexp {^(5_2|5_3|5_r|6_)} $stage]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {[regexp {^5_1} $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 set out [open $::env(FLOW_REPORT) a]
 set mode [file rootname [file tail $::env(FLOW_SDC)]]

@@ -1,0 +1,13 @@
+# ============================================================================
+# tracks.tcl : routing tracks on the cells' own grid
+# ============================================================================
+
+# Metal1 to Metal5 follow the 0.48 um site and the 0.42 um rail grid, so
+# every cell pin lies on a track in both directions. The kit's own tracks
+# put Metal2 on 0.42 and Metal5 on 3.48 um, which leaves pins off track and
+# slows detailed routing.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
