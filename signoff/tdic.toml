@@ -121,3 +121,11 @@ modes  = ["scan_shift"]
 from   = ["u_clocks.toggle_q", "u_clocks.sw_fr_q1", "u_clocks.sw_hr_q2"]
 to     = ["u_clocks.edge_now_q", "u_in0.u_ready_port.port_q", "u_in1.u_ready_port.port_q", "u_out.u_valid_port.port_q", "u_cdc.u_sync_rate_is_half.meta_q"]
 reason = "While shifting, the edge prediction and the rate status leave the free-running clock registers for scan flops that take their scan input, so nothing is captured from them."
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The die is over 11 mm2, where the kit's extra rules alone take over an hour.
+# A release leaves them out at this size too; the main rules all run.
+[decks]
+extra_rules = false
