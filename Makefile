@@ -35,3 +35,24 @@ ci-early:
 	    $(PNR_RUN) flow/write_def.tcl
 	signoff run signoff/tdic.toml -j $(THREADS) --out $(BUILD)/signoff/ci-early \
 	    --early $(FLOW_RESULTS)/3_3_place_gp.def
+
+# ----------------------------------------------------------------------------
+# Full sign-off from committed files
+# ----------------------------------------------------------------------------
+# Every stage is rebuilt when its inputs change, so from a clean checkout this
+# runs synthesis to GDS and the ECO stage, then the sign-off command, then the
+# project's own checks on the final layout and netlist.
+.PHONY: signoff signoff-run signoff-own
+SIGNOFF_OUT ?= $(BUILD)/signoff/tdic
+
+signoff: final
+	$(MAKE) --no-print-directory signoff-run signoff-own
+
+signoff-run:
+	signoff run signoff/tdic.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+
+signoff-own:
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory eqcheck-netlist EQ_NETLIST=$(FLOW_RESULTS)/6_final.v
