@@ -1449,6 +1449,10 @@ task automatic check_flags(string what);
   service_call(REQ_CHECK_FLAGS, what);
 endtask
 
+task automatic check_monitors(string what);
+  service_call(REQ_CHECK_MONITORS, what);
+endtask
+
 task automatic check_reset_values(string what);
   service_call(REQ_RESET_VALUES, what);
 endtask
@@ -1517,11 +1521,23 @@ task automatic t_lockstep();
   cfgs[4] = Cell::make(1, 0, 1, 0);
   foreach (cfgs[i]) begin
     int tag;
+
+    // beats wait at the ports through the bank clear
     tag = $urandom_range(0, TAGS - 1);
-    enable_wait(cfgs[i]);
     streams.both(tag, $urandom_range(0, CLASSES - 1), 4, 1, 1, 1);
-    streams.both(Cell::tag_add(tag, 4), 0, 2, 0, 0, 0);
-    streams.jitter(Cell::tag_add(tag, 6), 0, 2, 3);
+    enable_wait(cfgs[i]);
+
+    // monitors after two symbol counts of either parity
+    wait_sources(40000, Cell::name(cfgs[i]));
+    wait_quiet(60);
+    check_monitors(Cell::name(cfgs[i]));
+    streams.both(Cell::tag_add(tag, 4), 0, 1, 1, 1, 1);
+    wait_sources(40000, Cell::name(cfgs[i]));
+    wait_quiet(60);
+    check_monitors(Cell::name(cfgs[i]));
+
+    streams.both(Cell::tag_add(tag, 5), 0, 2, 0, 0, 0);
+    streams.jitter(Cell::tag_add(tag, 7), 0, 2, 3);
     finish_epoch(Cell::name(cfgs[i]));
   end
   model.latency_report();
@@ -1606,13 +1622,19 @@ task automatic t_wrap();
   model.latency_report();
 endtask
 
-// S3: single branch at I = 4 over more than 380 symbols, so that every delay wraps the tag period
+// S3: single branch at I = 4 over more than 380 symbols, so that every delay wraps the tag period.
+// Branch 0 runs first for 260 symbols, enough to read back its words in banks 5 to 9.
 task automatic t_single4();
   cfg_t cfg;
+  cfg = Cell::make(0, 0, 0, 4);
+  streams.gen(0, $urandom_range(0, TAGS - 1), $urandom_range(0, CLASSES - 1), 260, 0, 0, 0);
+  enable_wait(cfg);
+  finish_epoch("branch 0 I = 4");
+
   cfg = Cell::make(0, 1, 0, 4);
   enable_wait(cfg);
   streams.gen(1, $urandom_range(0, TAGS - 1), $urandom_range(0, CLASSES - 1), single_symbols, 0, 0, 0);
-  finish_epoch("single branch I = 4");
+  finish_epoch("branch 1 I = 4");
 endtask
 
 // Counterexamples of the protocol models, replayed as beats one core edge apart
@@ -1739,6 +1761,16 @@ task automatic t_lost();
   if (source_count[1] - taken != 2 * CLASSES) fail("lost branch beats not all accepted");
   streams.gen(0, Cell::tag_add(tag, 10), 0, 2, 1, 1, 0);
   finish_epoch("branch 1 lost");
+
+  // branch 0 stops at a symbol boundary while branch 1 goes on
+  cfg = Cell::make(1, 0, 0, 2, 0, 3);
+  enable_wait(cfg);
+  tag = $urandom_range(0, TAGS - 1);
+  streams.gen(0, tag, 60, 4, 1, 1, 0);
+  streams.gen(1, tag, 60, 9, 1, 1, 0);
+  resolve_loss(20000, "branch 0 stops", which);
+  if (which != 0) fail($sformatf("branch %0d marked lost, expected branch 0", which));
+  finish_epoch("branch 0 lost");
 
   // branch 0 never starts: branch 1 waits at the start until the hold time expires
   cfg = Cell::make(1, 0, 0, 0, 0, 1);
