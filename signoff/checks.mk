@@ -1,0 +1,132 @@
+# ============================================================================
+# checks.mk : clock, power and layer checks of the routed layout
+# ============================================================================
+
+CHECK_WORK     ?= $(BUILD)/checks
+CHECK_STAGE    ?= 6_final
+CHECK_THREADS  ?= 4
+CHECK_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+CHECK_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_SRAM     := RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+CHECK_DEF      ?= $(FLOW_RESULTS)/$(CHECK_STAGE).def
+CHECK_GDS      ?= $(FLOW_RESULTS)/$(CHECK_STAGE).gds
+CHECK_NETLIST  ?= $(FLOW_RESULTS)/$(CHECK_STAGE).v
+CHECK_SPEF      = $(CHECK_WORK)/$(CHECK_STAGE).spef
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+CHECK_INSERTION_NS := 3.0
+CHECK_SKEW_NS      := 0.6
+CHECK_PHASE_NS     := 5.5
+CHECK_IDLE_PCT     := 15
+
+# ----------------------------------------------------------------------------
+# Corners and modes
+# ----------------------------------------------------------------------------
+CHECK_CORNERS      := slow typ fast
+CHECK_LIBS_slow     = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_slow_1p08V_125C.lib
+CHECK_LIBS_typ      = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                      $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_typ_1p20V_25C.lib
+CHECK_LIBS_fast     = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(CHECK_PLATFORM)/lib/$(CHECK_SRAM)_fast_1p32V_m55C.lib
+
+CHECK_MODES        := func_fr func_hr
+CHECK_SDC_func_fr  := constraints/tdic_func_fr.sdc
+CHECK_SDC_func_hr  := constraints/tdic_func_hr.sdc
+CHECK_POWER_MODE   := func_fr
+CHECK_POWER_CORNER := typ
+
+CHECK_ENV = CHECK_ROOT=$(CURDIR) CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_SRAM=$(CHECK_SRAM) \
+            CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_SPEF=$(abspath $(CHECK_SPEF))
+
+.PHONY: own-checks clock-report power-ratio tm2-check
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# One extraction with the kit's nominal rules serves every corner.
+$(CHECK_SPEF): $(CHECK_DEF)
+	mkdir -p $(@D)
+	set -o pipefail; $(CHECK_ENV) $(CHECK_TIMER) signoff/scripts/extract.tcl 2>&1 | \
+	    tee $(CHECK_WORK)/$(CHECK_STAGE)_extract.log | grep '^extract:'
+
+# ----------------------------------------------------------------------------
+# Clock insertion, skew and phases
+# ----------------------------------------------------------------------------
+CHECK_CLOCK = $(CHECK_WORK)/clock/$(CHECK_STAGE)
+
+clock-report: $(CHECK_SPEF)
+	rm -rf $(CHECK_CLOCK)
+	mkdir -p $(CHECK_CLOCK)
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	    $(CHECK_ENV) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(CHECK_SDC_$(mode)) \
+	    CHECK_LIBS="$(CHECK_LIBS_$(corner))" CHECK_CLOCK_PORT=clk_fr CHECK_CLOCKS='^CLK_(FR|HR)' \
+	    CHECK_INSERTION_NS=$(CHECK_INSERTION_NS) CHECK_SKEW_NS=$(CHECK_SKEW_NS) CHECK_PHASE_NS=$(CHECK_PHASE_NS) \
+	    CHECK_ROW=$(abspath $(CHECK_CLOCK))/$(mode)_$(corner).tsv \
+	    $(CHECK_TIMER) signoff/scripts/clock_report.tcl > $(CHECK_CLOCK)/$(mode)_$(corner).log 2>&1 || \
+	    grep 'clock_report: FAIL' $(CHECK_CLOCK)/$(mode)_$(corner).log || tail -5 $(CHECK_CLOCK)/$(mode)_$(corner).log;))
+	python3 signoff/scripts/clock_table.py --rows $(CHECK_CLOCK)/*.tsv \
+	    --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
+	    --insertion $(CHECK_INSERTION_NS) --skew $(CHECK_SKEW_NS) --phase $(CHECK_PHASE_NS) | \
+	    tee $(CHECK_CLOCK)/clock_report.txt; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Idle against full-load power
+# ----------------------------------------------------------------------------
+# The workload run of the bench, with the period of the first clock
+CHECK_WORKLOAD = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+    runs = [r for r in d["bench"]["plusargs"] if "test=workload" in r]; \
+    print(runs[0] if runs else "", "+period_ns=%g" % d["clocks"][0]["period_ns"])')
+
+CHECK_SIM_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+                    signoff/scripts/power_window.sv $(CHECK_NETLIST) \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(CHECK_SRAM).v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_SIM_CELLS   = $(CHECK_PLATFORM)/verilog/sg13g2_stdcell.v
+
+CHECK_POWER = $(CHECK_WORK)/power/$(CHECK_STAGE)
+
+power-ratio: $(CHECK_SPEF) $(CHECK_NETLIST)
+	rm -rf $(CHECK_POWER)
+	mkdir -p $(CHECK_POWER)
+	@test -n "$(word 1,$(CHECK_WORKLOAD))" || { echo "power-ratio: FAIL design.json has no workload run"; exit 1; }
+	$(CHECK_SIM) $(CHECK_WORKLOAD) > $(CHECK_POWER)/full.log 2>&1 || { tail -5 $(CHECK_POWER)/full.log; exit 1; }
+	python3 signoff/scripts/power_ratio.py figures --log $(CHECK_POWER)/full.log > $(CHECK_POWER)/windows.txt || \
+	    { cat $(CHECK_POWER)/windows.txt; exit 1; }
+	while read window start end; do \
+	    echo "power-ratio: $$window window, $$start to $$end ns"; \
+	    $(CHECK_SIM) $(CHECK_WORKLOAD) +window_close_ns=$$end \
+	        $(call CHECK_SIM_ACTIVITY,$(CHECK_POWER)/$$window.saif,$$start) \
+	        > $(CHECK_POWER)/$$window.log 2>&1 || { tail -5 $(CHECK_POWER)/$$window.log; exit 1; }; \
+	    grep -q '^POWER WINDOW closed' $(CHECK_POWER)/$$window.log || \
+	        { echo "power-ratio: FAIL the $$window run ended before its window closed"; exit 1; }; \
+	    python3 signoff/scripts/power_ratio.py activity --saif $(CHECK_POWER)/$$window.saif \
+	        --scope tdic_tb/dut --out $(CHECK_POWER)/$$window.tsv || exit 1; \
+	    $(CHECK_ENV) CHECK_SDC=$(CHECK_SDC_$(CHECK_POWER_MODE)) CHECK_LIBS="$(CHECK_LIBS_$(CHECK_POWER_CORNER))" \
+	        CHECK_ACTIVITY=$(abspath $(CHECK_POWER))/$$window.tsv CHECK_RESULT=$(abspath $(CHECK_POWER))/$$window.txt \
+	        $(CHECK_TIMER) signoff/scripts/power_report.tcl > $(CHECK_POWER)/$${window}_power.log 2>&1 || \
+	        { tail -5 $(CHECK_POWER)/$${window}_power.log; exit 1; }; \
+	done < $(CHECK_POWER)/windows.txt
+	python3 signoff/scripts/power_ratio.py ratio --load $(CHECK_POWER)/load.txt --idle $(CHECK_POWER)/idle.txt \
+	    --limit $(CHECK_IDLE_PCT) | tee $(CHECK_POWER)/power_ratio.txt; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Layers of the GDS
+# ----------------------------------------------------------------------------
+tm2-check: $(CHECK_GDS)
+	mkdir -p $(CHECK_WORK)
+	set -o pipefail; $(CHECK_PYTHON) signoff/scripts/tm2_check.py --gds $(CHECK_GDS) --map $(CHECK_PLATFORM)/sg13g2.map | \
+	    tee $(CHECK_WORK)/tm2_check_$(CHECK_STAGE).txt
+
+# ----------------------------------------------------------------------------
+# All three, each run even after a failure
+# ----------------------------------------------------------------------------
+own-checks:
+	status=0; \
+	for target in clock-report power-ratio tm2-check; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
