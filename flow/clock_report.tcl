@@ -22,6 +22,8 @@ source $platform/setRC.tcl
 set stage [file rootname [file tail $::env(FLOW_DB)]]
 if {[regexp {^(5_2|5_3|5_r|6_)} $stage]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef [file rootname $::env(FLOW_DB)]_extracted.spef
+    read_spef  [file rootname $::env(FLOW_DB)]_extracted.spef
 } elseif {[regexp {^5_1} $stage]} {
     estimate_parasitics -global_routing
 } else {

@@ -95,3 +95,9 @@ export SETUP_SLACK_MARGIN     = 0.05
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antenna.tcl
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+export TDIC_ECO_HOLD_MARGIN = 0.08
+export TDIC_PORT_BUFFER     = sg13g2_buf_4

@@ -61,7 +61,7 @@ FLOW_HOOKS_ROUTE     = flow/config.mk
 # Routing runs take more threads than the earlier stages.
 FLOW_ROUTE_CORES ?= 8
 
-.PHONY: synth floorplan place place-gp cts grt route final ci-flow flow-image flow-check flow-timing \
+.PHONY: synth floorplan place place-gp cts grt route eco final ci-flow flow-image flow-check flow-timing \
         flow-clocks flow-congestion flow-clean
 
 # ----------------------------------------------------------------------------
@@ -116,12 +116,19 @@ route: grt
 	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # ----------------------------------------------------------------------------
+# Timing repair on the routed layout
+# ----------------------------------------------------------------------------
+eco: route
+	$(call flow_stage,eco,route,flow/config.mk flow/eco.tcl flow/fastroute.tcl,$(FLOW_RESULTS)/6_1_fill.odb,\
+	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco)
+
+# ----------------------------------------------------------------------------
 # Final database, DEF and GDS with the SRAM layout merged
 # ----------------------------------------------------------------------------
-final: route
-	$(call flow_stage,final,route,flow/config.mk,$(FLOW_RESULTS)/6_final.gds,\
-	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-finish do-gds)
-	$(MAKE) --no-print-directory flow-image FLOW_STAGE=6_final
+final: eco
+	$(call flow_stage,final,eco,flow/config.mk,$(FLOW_RESULTS)/6_final.gds,\
+	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(MAKE) --no-print-directory flow-image flow-clocks flow-timing FLOW_STAGE=6_final
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -155,11 +162,11 @@ FLOW_MODES ?= $(FLOW_SDC) $(wildcard constraints/tdic_func_fr.sdc constraints/td
 
 flow-timing:
 	rm -f $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt
-	for sdc in $(abspath $(FLOW_MODES)); do \
-	    $(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_SDC=$$sdc \
+	for sdc in $(abspath $(FLOW_MODES)); do for corner in slow fast; do \
+	    $(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_SDC=$$sdc FLOW_CORNER=$$corner \
 	    FLOW_REPORT=$(abspath $(FLOW_REPORTS))/timing_$(FLOW_STAGE).txt \
-	        $(PNR_RUN) flow/timing_report.tcl > $(FLOW_REPORTS)/timing_$(FLOW_STAGE)_$$(basename $$sdc .sdc).log 2>&1 || exit 1; \
-	done
+	        $(PNR_RUN) flow/timing_report.tcl > $(FLOW_REPORTS)/timing_$(FLOW_STAGE)_$$(basename $$sdc .sdc)_$$corner.log 2>&1 || exit 1; \
+	done; done
 	cat $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt
 
 FLOW_CLOCK_MODES ?= $(wildcard constraints/tdic_func_fr.sdc constraints/tdic_func_hr.sdc)

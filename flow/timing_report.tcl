@@ -1,14 +1,19 @@
 # ============================================================================
-# timing_report.tcl : slack of one mode at both corners
+# timing_report.tcl : slack of one mode at one corner
 # ============================================================================
 
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_libs $::env(FLOW_SRAM_LIB_DIR)
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# One corner a session, as the sign-off reads them.
+set corner $::env(FLOW_CORNER)
+if {$corner eq "slow"} {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
+} else {
+    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $sram_libs/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib
+}
 read_db $::env(FLOW_DB)
 
 # From the clock tree on, clocks are propagated and the port budgets count
@@ -22,6 +27,8 @@ if {$::clock_tree_built} {
 source $platform/setRC.tcl
 if {[regexp {^(5_2|5_3|5_r|6_)} $stage]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef [file rootname $::env(FLOW_DB)]_extracted.spef
+    read_spef  [file rootname $::env(FLOW_DB)]_extracted.spef
 } elseif {[regexp {^5_1} $stage]} {
     estimate_parasitics -global_routing
 } else {
@@ -30,13 +37,9 @@ if {[regexp {^(5_2|5_3|5_r|6_)} $stage]} {
 
 set out [open $::env(FLOW_REPORT) a]
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
-foreach corner {slow fast} {
-    puts $out [format "%-16s %-5s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f" \
-        $mode $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+puts $out [format "%-16s %-5s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f" \
+    $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 close $out
-report_checks -path_delay max -corner slow -group_path_count 5 -format end
-report_checks -path_delay max -corner slow
-report_checks -path_delay min -corner fast
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max
+report_checks -path_delay min
