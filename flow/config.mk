@@ -85,7 +85,7 @@ export TDIC_CLOCK_ROOT_DEPTH  = 60
 export TDIC_CLOCK_ROOT_BUFFER = sg13g2_buf_8
 export TDIC_CLOCK_ROOT_FANOUT = 6
 export CTS_CLUSTER_SIZE       = 8
-export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.4 -apply_ndr none
+export CTS_ARGS               = -sink_clustering_size 8 -apply_ndr none $(TDIC_CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0.05
 

@@ -16,6 +16,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_ROOT=$(CURDIR) SRAM_LIB_DIR=$(abspath $(FLOW_SRAM_LIB_DIR)) \
     WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(FLOW_CORES) \
     OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(FLOW_SDC)) TDIC_FLOW_SDC=$(abspath $(FLOW_SDC)) \
+    TDIC_CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" \
     SYNTH_NETLIST_FILES=$(abspath $(FLOW_SYNTH))/1_2_yosys.v
 
 # ----------------------------------------------------------------------------
