@@ -1762,12 +1762,15 @@ task automatic t_lost();
   streams.gen(0, Cell::tag_add(tag, 10), 0, 2, 1, 1, 0);
   finish_epoch("branch 1 lost");
 
-  // branch 0 stops at a symbol boundary while branch 1 goes on
+  // branch 0 stops mid-symbol while branch 1 goes on two symbols further, missing one class in its
+  // last symbol, so that the drain finds leads of -1 and -2
   cfg = Cell::make(1, 0, 0, 2, 0, 3);
   enable_wait(cfg);
   tag = $urandom_range(0, TAGS - 1);
   streams.gen(0, tag, 60, 4, 1, 1, 0);
+  repeat (30) void'(streams.beats[0].pop_back());
   streams.gen(1, tag, 60, 9, 1, 1, 0);
+  streams.drop_class(1, (CLASSES - 60) + 4 * CLASSES, streams.class_order[20]);
   resolve_loss(20000, "branch 0 stops", which);
   if (which != 0) fail($sformatf("branch %0d marked lost, expected branch 0", which));
   finish_epoch("branch 0 lost");
