@@ -105,6 +105,13 @@ from   = ["u_mon1.mean_q", "u_mon1.result_symbol_q", "u_mon1.result_count_q"]
 to     = ["u_cdc.mon1_q"]
 reason = "A branch 1 result is held for at least 16 core cycles after its toggle, and the register file loads it on the synchronized toggle."
 
+[[crossing]]
+scheme = "other"
+modes  = ["func_fr", "func_hr"]
+from   = ["u_ahb.ready_q"]
+to     = ["scan_out"]
+reason = "The last flop of the HCLK scan chain drives scan_out[7], which the test controller samples only while shifting on SCAN_CLK. In mission mode nothing reads it."
+
 # ----------------------------------------------------------------------------
 # Crossings while shifting
 # ----------------------------------------------------------------------------
@@ -114,13 +121,6 @@ modes  = ["scan_shift"]
 from   = ["core_rst_n", "u_cdc.u_sync_rate.sync_q"]
 to     = ["u_clocks.toggle_q", "u_clocks.sw_fr_q1", "u_clocks.sw_fr_q2", "u_clocks.sw_hr_q1", "u_clocks.sw_hr_q2"]
 reason = "The toggle and rate-switch registers are not scan flops and keep running on CLK_FR while shifting. The reset and rate request they take from scan-clocked logic carry no function then."
-
-[[crossing]]
-scheme = "other"
-modes  = ["scan_shift"]
-from   = ["u_clocks.toggle_q", "u_clocks.sw_fr_q1", "u_clocks.sw_hr_q2"]
-to     = ["u_clocks.edge_now_q", "u_in0.u_ready_port.port_q", "u_in1.u_ready_port.port_q", "u_out.u_valid_port.port_q", "u_cdc.u_sync_rate_is_half.meta_q"]
-reason = "While shifting, the edge prediction and the rate status leave the free-running clock registers for scan flops that take their scan input, so nothing is captured from them."
 
 # ----------------------------------------------------------------------------
 # Decks
