@@ -61,7 +61,8 @@ CHECK_CLOCK = $(CHECK_WORK)/clock/$(CHECK_STAGE)
 clock-report: $(CHECK_SPEF)
 	rm -rf $(CHECK_CLOCK)
 	mkdir -p $(CHECK_CLOCK)
-	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	    echo "clock-report: $(mode) at $(corner)"; \
 	    $(CHECK_ENV) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(CHECK_SDC_$(mode)) \
 	    CHECK_LIBS="$(CHECK_LIBS_$(corner))" CHECK_CLOCK_PORT=clk_fr CHECK_CLOCKS='^CLK_(FR|HR)' \
 	    CHECK_INSERTION_NS=$(CHECK_INSERTION_NS) CHECK_SKEW_NS=$(CHECK_SKEW_NS) CHECK_PHASE_NS=$(CHECK_PHASE_NS) \
