@@ -175,6 +175,18 @@ puts "  shortest high  [lindex $highest 0] ([lindex $highest 1])"
 puts "  shortest low   [lindex $lowest 0] ([lindex $lowest 1])"
 puts "  not counted    $other on other clocks, $unclocked without a clock"
 
+set narrow {}
+foreach sink $measured {
+    if {min([lindex $sink 3], [lindex $sink 4]) < $::env(CHECK_PHASE_NS)} {
+        lappend narrow $sink
+    }
+}
+puts "  narrow phase   [llength $narrow] sinks"
+foreach sink [lrange [lsort -real -index 4 $narrow] 0 9] {
+    lassign $sink name clock insertion high low
+    puts [format "    %-60s %-7s high %.3f low %.3f" $name $clock $high $low]
+}
+
 set row [open $::env(CHECK_ROW) w]
 puts $row [join [list $mode $corner [llength $measured] $macros \
     [format %.4f $insertion] [format %.4f $skew] [format %.4f $high_min] [format %.4f $low_min] \
