@@ -36,7 +36,7 @@ $(TB_OBJ)/bench: $(TB_FILES) $(TB_RTL) design.json
 	$(MAKE) -s -C $(TB_OBJ) -f V$(TB_TOP).mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 	    > $(TB_DIR)/compile.log 2>&1 || { tail -20 $(TB_DIR)/compile.log; exit 1; }
 
-# Every run of the bench entry in design.json; a run passes only on a last line BENCH PASS
+# Every run of the bench entry in design.json, each passing only on a last line BENCH PASS
 bench: $(TB_OBJ)/bench
 	@test -n "$(TB_RUNS)" || { echo "design.json lists no bench runs"; exit 1; }
 	@fail=0; \
