@@ -209,6 +209,7 @@ module tdic #(
 
     wire        active;
     wire        clearing;
+    wire        clear_status;
     wire        cfg_err;
     wire        lost0;
     wire        lost1;
@@ -244,7 +245,7 @@ module tdic #(
         .cfg_held       (cfg_held),
         .rate_half      (rate_half),
         .active         (active),
-        .clearing       (clearing),
+        .clearing       (clear_status),
         .rate_is_half   (rate_is_half),
         .cfg_err        (cfg_err),
         .lost0          (lost0),
@@ -320,7 +321,8 @@ module tdic #(
         .cfg_ilen    (cfg_ilen),
         .cfg_hold    (cfg_hold),
         .active      (active),
-        .cfg_err     (cfg_err)
+        .cfg_err     (cfg_err),
+        .clear_status (clear_status)
     );
 
     // ------------------------------------------------------------------------

@@ -23,7 +23,8 @@ module tdic_ctrl (
     output wire [3:0]  cfg_ilen,
     output wire [15:0] cfg_hold,
     output wire        active,
-    output wire        cfg_err
+    output wire        cfg_err,
+    output wire        clear_status
 );
 
     // ------------------------------------------------------------------------
@@ -184,5 +185,9 @@ module tdic_ctrl (
     assign cfg_hold = hold_q;
     assign active = active_q;
     assign cfg_err = cfg_err_q;
+
+    // CLEARING covers the whole clear state, so that it rises together with
+    // ACTIVE and software never reads ACTIVE alone before the clear.
+    assign clear_status = (state == S_CLEAR);
 
 endmodule
