@@ -7,7 +7,7 @@ module tdic_tb;
 // ----------------------------------------------------------------------------
 // Constants
 // ----------------------------------------------------------------------------
-localparam int  LANES          = 4;
+localparam int  LANES          = 2;
 localparam int  TAGS           = 204;
 localparam int  CLASSES        = 96;
 localparam int  LATENCY_BOUND  = 10;
