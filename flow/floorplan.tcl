@@ -22,9 +22,9 @@
 # The core height is chosen so that the synthesized cells and the macros
 # (10 x 491,634 um2) fill 52% of the core, rounded up to whole 3.78 um rows.
 # The die adds 10.08 um (x) and 11.34 um (y) on every side for the pins.
-# With 755,000 um2 of synthesized cells this gives a core of 4152.96 x
-# 2627.10 um (695 rows) and a die of 4173.12 x 2649.78 um, aspect 1.575. The macro row
-# fixes the width, so the aspect follows the cell area.
+# With about 750,000 um2 of synthesized cells this gives a core of 4152.96 x
+# 2623 um (694 rows) and a die of 4173.12 x 2646 um, aspect 1.58. The macro
+# row fixes the width, so the aspect follows the cell area.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
