@@ -9,7 +9,7 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_RUN  = $(PNR_EXE) -no_init -threads $(FLOW_CORES) -exit
 
 # The tree builder spends skew on timing unless it is bounded.
-PNR_CTS_ARGS = -max_skew 0.4
+PNR_CTS_ARGS = -max_skew 0.15
 
 # ----------------------------------------------------------------------------
 # Synthesis
