@@ -5,6 +5,10 @@
 include = "signoff/tdic.limits.toml"
 design  = "design.json"
 
+# About 60,000 cells: the proofs behind the mutant draw need longer than the
+# default time-outs to settle which mutants change no output.
+patience = 3
+
 [vars]
 results = "build/flow/results/ihp-sg13g2/tdic/base"
 synth   = "$results/1_2_yosys.v"
