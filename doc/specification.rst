@@ -17,8 +17,16 @@ The chip has one instance. The 12-segment layer is deinterleaved in external DRA
 through this block.
 
 The block is flat. Its top module and sign-off level are both named ``tdic``. It holds ten
-RM_IHPSG13_1P_2048x64_c2_bm_bist single-port SRAMs, about 32,000 placed standard cells, a core clock
-of 89.40 MHz (11.186 ns) and an AHB-Lite register slave on the 50 MHz fabric clock.
+RM_IHPSG13_1P_2048x64_c2_bm_bist single-port SRAMs, a core clock of 89.40 MHz (11.186 ns) and an
+AHB-Lite register slave on the 50 MHz fabric clock.
+
+The planned size was about 32,000 placed cells. The first synthesis at full size gave 49,857 cells
+with four combiner lanes, most of them in the class table of the lookup (96 entries of 46 bits in
+flip-flops, about 22,500 cells) and in the SRAM input registers and write queues of the arbiter
+(about 7,600 cells). LANES is therefore set to 2, the value in its range that comes nearest the plan,
+which gives 46,029 synthesized and 57,141 placed cells (sign-off run r05). The planned size is
+corrected to these figures. Two lanes still deliver a Mode 3 beat every two cycles, because each beat
+takes two cycles in the combiner and the inputs offer one beat per branch every two cycles.
 
 The units and their pipeline positions are listed below. Edge E0 is the core clock edge at which the
 later branch's beat of a pair is accepted at its port.
@@ -456,11 +464,11 @@ face north. Banks 5 to 9 line the north edge with their pins facing south. Bank 
 the logic band, where every standard cell is placed. The north row leaves one channel near the center
 for the AHB, clock and reset pins, and the south row one for the test pins.
 
-The width comes from the macro row. Five macros take 3,922 um, and the four gaps between them (halos
-and the pin channel) and the core margin add about 230 um, so the die is about 4,150 um wide. The
-height then follows from 52% starting utilization with about 0.6 mm2 of cells, which gives about
-2,600 um and an aspect ratio near 1.6. The logic band between the rows is about 1,300 um high. The
-exact figures are derived in the floorplan script from the synthesized cell area.
+The width comes from the macro row. Five macros take 3,922 um, and the three narrow gaps between
+them, the pin channel and the core margin add about 250 um, so the die is 4,173 um wide. The height
+then follows from 52% starting utilization with about 0.76 mm2 of synthesized cells, which gives a
+core of 2,627 um and a die of 4,173 by 2,650 um, an aspect ratio of 1.57. The logic band between the
+rows is about 1,370 um high. The floorplan script derives these figures from the synthesized cell area.
 
 The band follows the data flow from west to east. The input stages sit at the west edge, the lookup
 and arbiter west of center, the clock root and the register file below the north channel. The capture
