@@ -183,8 +183,8 @@ foreach sink $measured {
 }
 puts "  narrow phase   [llength $narrow] sinks"
 foreach sink [lrange [lsort -real -index 4 $narrow] 0 9] {
-    lassign $sink name clock insertion high low
-    puts [format "    %-60s %-7s high %.3f low %.3f" $name $clock $high $low]
+    lassign $sink sink_name sink_clock sink_insertion sink_high sink_low
+    puts [format "    %-60s %-7s high %.3f low %.3f" $sink_name $sink_clock $sink_high $sink_low]
 }
 
 set row [open $::env(CHECK_ROW) w]
