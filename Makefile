@@ -22,6 +22,7 @@ help:
 -include flow/flow.mk
 -include tests/scan/scan.mk
 -include tests/xprop/xprop.mk
+-include handoff/handoff.mk
 -include signoff/checks.mk
 
 # ----------------------------------------------------------------------------

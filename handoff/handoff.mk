@@ -1,0 +1,185 @@
+# ============================================================================
+# handoff.mk : integration views of the routed block
+# ============================================================================
+
+HANDOFF_STAGE    ?= 6_final
+HANDOFF_THREADS  ?= 4
+HANDOFF_TIMEOUT  ?= 1800
+HANDOFF_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_SRAM     := RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+# Trials on an earlier stage go to a folder of their own, so that a view of
+# the placed layout is never taken for one of the routed layout.
+HANDOFF_DIR  := $(BUILD)/handoff$(if $(filter-out 6_final,$(HANDOFF_STAGE)),/$(HANDOFF_STAGE))
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_WORK := $(HANDOFF_DIR)/check
+
+HANDOFF_DB  = $(FLOW_RESULTS)/$(HANDOFF_STAGE).odb
+HANDOFF_DEF = $(FLOW_RESULTS)/$(HANDOFF_STAGE).def
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+HANDOFF_CORNERS := slow typ fast
+
+HANDOFF_LIBS_slow = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(HANDOFF_DIR)/lib/$(HANDOFF_SRAM)_slow_1p08V_125C.lib
+HANDOFF_LIBS_typ  = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(HANDOFF_DIR)/lib/$(HANDOFF_SRAM)_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast = $(HANDOFF_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(HANDOFF_DIR)/lib/$(HANDOFF_SRAM)_fast_1p32V_m55C.lib
+
+# The kit's extraction rules are nominal. The slow and fast SPEFs scale every
+# capacitance by the spread of its other rule sets, as the sign-off does.
+HANDOFF_CAP_slow := 1.12
+HANDOFF_CAP_fast := 0.88
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+HANDOFF_VIEW_MODES := func_fr func_hr
+HANDOFF_SDC_MODES  := func_fr func_hr scan_shift
+
+# Ports that a mission view leaves without an arc, beside the constant and
+# unread ports of the sign-off configuration
+HANDOFF_HELD := scan_mode scan_en scan_clk
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+HANDOFF_GDS     := $(HANDOFF_DIR)/tdic.gds
+HANDOFF_LEF     := $(HANDOFF_DIR)/tdic.lef
+HANDOFF_NETLIST := $(HANDOFF_DIR)/tdic.v
+HANDOFF_SPEFS   := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tdic_%.spef)
+HANDOFF_VIEWS   := $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tdic_$(mode)_%.lib))
+HANDOFF_SDCS    := $(HANDOFF_SDC_MODES:%=$(HANDOFF_DIR)/tdic_%.sdc)
+HANDOFF_REPORT  := $(HANDOFF_DIR)/handoff_check.txt
+
+HANDOFF_CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# Before routing there is no SPEF, and the views take wires from placement.
+handoff_spef = $(if $(filter 6_final,$(HANDOFF_STAGE)),$(HANDOFF_DIR)/tdic_$(1).spef)
+
+HANDOFF_ENV = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_DB=$(abspath $(HANDOFF_DB))
+
+# The block SDCs are timed in OpenROAD, which reads the netlist with the LEFs,
+# so that the clock arrival helper of the sign-off constraints leaves the SRAM
+# clock pins out of the mean as the sign-off does.
+HANDOFF_STA = openroad -no_init -threads $(HANDOFF_THREADS) -exit
+
+.PHONY: handoff handoff-views handoff-check handoff-faults handoff-clean
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# SRAM timing views
+# ----------------------------------------------------------------------------
+# The SRAM views give the A_DOUT limit in farads against a unit of pF. The
+# views are read from copies with the 64 fF that is meant.
+$(HANDOFF_DIR)/lib/%.lib: $(HANDOFF_PLATFORM)/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+# ----------------------------------------------------------------------------
+# GDS, abstract and netlist
+# ----------------------------------------------------------------------------
+$(HANDOFF_GDS): $(FLOW_RESULTS)/$(HANDOFF_STAGE).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_DB) handoff/write_abstract.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
+	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_PNR) handoff/write_abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/abstract.log; rm -f $(HANDOFF_LEF) $(HANDOFF_NETLIST); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+$(HANDOFF_DIR)/tdic_typ.spef: $(HANDOFF_DEF) handoff/extract.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) HANDOFF_DEF=$(abspath $<) HANDOFF_SPEF=$(abspath $@) timeout $(HANDOFF_TIMEOUT) \
+	    $(HANDOFF_PNR) handoff/extract.tcl > $(HANDOFF_LOGS)/extract.log 2>&1 || \
+	    { grep '^extract:' $(HANDOFF_LOGS)/extract.log; tail -5 $(HANDOFF_LOGS)/extract.log; rm -f $@; exit 1; }
+	grep '^extract:' $(HANDOFF_LOGS)/extract.log
+
+$(HANDOFF_DIR)/tdic_%.spef: $(HANDOFF_DIR)/tdic_typ.spef handoff/corner_spef.py
+	python3 handoff/corner_spef.py --nominal $< --factor $(HANDOFF_CAP_$*) --out $@
+
+# ----------------------------------------------------------------------------
+# Timing views, one mode and one corner a session
+# ----------------------------------------------------------------------------
+define handoff_view
+$(HANDOFF_DIR)/tdic_$(1)_$(2).lib: $(HANDOFF_DB) $(call handoff_spef,$(2)) $(HANDOFF_LIBS_$(2)) \
+                                   $(HANDOFF_CONSTRAINTS) handoff/write_view.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) HANDOFF_LIBS="$(abspath $(HANDOFF_LIBS_$(2)))" HANDOFF_SDC=$(abspath constraints/tdic_$(1).sdc) \
+	    HANDOFF_SPEF=$(abspath $(call handoff_spef,$(2))) HANDOFF_LIBRARY=tdic_$(1)_$(2) \
+	    HANDOFF_VIEW=$$(abspath $$@) timeout $(HANDOFF_TIMEOUT) \
+	    $(HANDOFF_PNR) handoff/write_view.tcl > $(HANDOFF_LOGS)/view_$(1)_$(2).log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/view_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_view,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Block constraints
+# ----------------------------------------------------------------------------
+# Each mode is timed on the hand-off netlist and SPEFs, once from the sign-off
+# files and once from the block SDC, and both must give the same constraints.
+HANDOFF_TIME = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+    $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(abspath $(HANDOFF_LIBS_$(corner)))" \
+    HANDOFF_SPEF_$(corner)=$(abspath $(HANDOFF_DIR)/tdic_$(corner).spef)) \
+    HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST))
+
+HANDOFF_TIMING_INPUTS = $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(corner))) handoff/time_block.tcl
+
+$(HANDOFF_WORK)/signoff_%.txt: $(HANDOFF_TIMING_INPUTS) $(HANDOFF_CONSTRAINTS)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_TIME) HANDOFF_SDC=$(abspath constraints/tdic_$*.sdc) HANDOFF_REPORT=$(abspath $@) \
+	    HANDOFF_WRITTEN=$(abspath $(@D))/signoff_$*.sdc timeout $(HANDOFF_TIMEOUT) \
+	    $(HANDOFF_STA) handoff/time_block.tcl > $(HANDOFF_LOGS)/signoff_$*.log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/signoff_$*.log; rm -f $@; exit 1; }
+
+.SECONDARY: $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/signoff_%.txt) $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt)
+
+$(HANDOFF_DIR)/tdic_%.sdc: $(HANDOFF_WORK)/signoff_%.txt handoff/block_sdc.py
+	python3 handoff/block_sdc.py --mode $* --sdc constraints/tdic_$*.sdc --references $< --out $@
+
+$(HANDOFF_WORK)/block_%.txt: $(HANDOFF_DIR)/tdic_%.sdc $(HANDOFF_TIMING_INPUTS)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_TIME) HANDOFF_SDC=$(abspath $<) HANDOFF_REPORT=$(abspath $@) \
+	    HANDOFF_WRITTEN=$(abspath $(@D))/block_$*.sdc timeout $(HANDOFF_TIMEOUT) \
+	    $(HANDOFF_STA) handoff/time_block.tcl > $(HANDOFF_LOGS)/block_$*.log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/block_$*.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+$(HANDOFF_WORK)/liberty.txt: $(HANDOFF_VIEWS) handoff/dump_liberty.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_VIEWS="$(abspath $(HANDOFF_VIEWS))" HANDOFF_DUMP=$(abspath $@) timeout $(HANDOFF_TIMEOUT) \
+	    sta -no_init -exit handoff/dump_liberty.tcl > $(HANDOFF_LOGS)/liberty.log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/liberty.log; rm -f $@; exit 1; }
+
+HANDOFF_CHECK = python3 handoff/check_views.py \
+    --rtl rtl/tdic.v --signoff signoff/tdic.toml --held $(HANDOFF_HELD) \
+    --stage $(HANDOFF_STAGE) --flow-results $(FLOW_RESULTS) \
+    --view-modes $(HANDOFF_VIEW_MODES) --sdc-modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_CORNERS) \
+    --capacitance slow=$(HANDOFF_CAP_slow) fast=$(HANDOFF_CAP_fast)
+
+handoff-check: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt)
+	set -o pipefail; $(HANDOFF_CHECK) --folder $(HANDOFF_DIR) | tee $(HANDOFF_REPORT)
+
+# Each check must fail on a copy of the views with one fault planted.
+handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt)
+	set -o pipefail; python3 handoff/plant_faults.py --folder $(HANDOFF_DIR) --work $(HANDOFF_DIR)/faults \
+	    -- $(HANDOFF_CHECK) --folder {folder} | tee $(HANDOFF_DIR)/handoff_faults.txt
