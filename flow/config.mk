@@ -99,5 +99,6 @@ export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_
 # ----------------------------------------------------------------------------
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
-export TDIC_ECO_HOLD_MARGIN = 0.08
-export TDIC_PORT_BUFFER     = sg13g2_buf_4
+export TDIC_ECO_HOLD_MARGIN  = 0.08
+export TDIC_ECO_LIMIT_MARGIN = 20
+export TDIC_PORT_BUFFER      = sg13g2_buf_4

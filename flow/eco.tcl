@@ -84,9 +84,15 @@ foreach port [$block getBTerms] {
 }
 puts "ECO: $port_buffers input ports buffered"
 
+repair_timing -hold -hold_margin $::env(TDIC_ECO_HOLD_MARGIN) -verbose
+
+# Capacitance and slew limits are judged on the extracted wires, which can
+# exceed the estimates on the long nets along the band. They are repaired
+# after hold, because hold repair sizes drivers down.
+repair_design -cap_margin $::env(TDIC_ECO_LIMIT_MARGIN) -slew_margin $::env(TDIC_ECO_LIMIT_MARGIN) -verbose
+
 # Setup is repaired only where it fails, because a setup pass resizes cells
 # across the whole block.
-repair_timing -hold -hold_margin $::env(TDIC_ECO_HOLD_MARGIN) -verbose
 if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0.0 -verbose
 }
@@ -110,6 +116,7 @@ puts "ECO: $changed nets routed again"
 
 global_route -end_incremental
 detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # ----------------------------------------------------------------------------
 # Fill and save

@@ -37,9 +37,11 @@ if {[regexp {^(5_2|5_3|5_r|6_)} $stage]} {
 
 set out [open $::env(FLOW_REPORT) a]
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
-puts $out [format "%-16s %-5s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f" \
-    $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+puts $out [format "%-16s %-5s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f limits %d" \
+    $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]]
 close $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max
 report_checks -path_delay min
