@@ -164,9 +164,16 @@ The fields of each register are given below. Bits that are not listed read zero.
    MON0, MON1    25:16    COUNT        cells counted in that symbol
    ============  =======  ===========  =================================================================
 
-The core reports its status as levels, which are cleared at each enable and by a core reset. An
+The core reports its status as levels, which are cleared by a core reset. CFG_ERR is cleared when
+ENABLE is cleared. LOST0, LOST1 and the levels behind SKIP and TAG_ERR are cleared when pairing starts
+at the end of the bank clear, so a loss of the previous enable still reads in STATUS during the clear. An
 IRQ_STATUS bit is set on the rising edge of the synchronized level and cleared by writing 1 to it.
 ``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+
+MON0 and MON1 change only when a monitor publishes a new result. After a core reset alone they hold
+either the last result or zero until the next result is published, because the reset returns the
+monitor's toggle to its start value. Software must read them only after a symbol has completed since
+the reset.
 
 The configuration fields (DIVERSITY, BRANCH_SEL, MODE2, ILEN and HOLD) are copied into a held copy
 when ENABLE is set and the core reports that it is inactive, and the core takes the held copy after it
