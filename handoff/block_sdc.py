@@ -14,9 +14,9 @@ NOTE = """\
 # ============================================================================
 
 # The sign-off constraint files of this mode, in the order they are read.
-# The port budgets count from the register clock pins named in the
-# set_input_delay and set_output_delay lines, which the sign-off picks as
-# nearest the mean clock arrival of the routed block.
+# The port budgets count from the register clock pin set in each *_outside
+# variable, the register of that clock whose arrival lies nearest the mean
+# over the three corners.
 #
 # At the top level:
 #  - drive every input from sg13g2_buf_4 or a stronger cell next to the pin,
@@ -34,7 +34,7 @@ def flatten(path, seen):
         sys.exit(f"block_sdc: FAIL {path} is read twice")
     seen.add(path)
     folder = path.parent
-    lines = [f"# ---- {path.name}\n"]
+    lines = []
     for line in path.read_text().splitlines(keepends=True):
         match = SOURCE.match(line)
         if re.match(r"^\s*set\s+constraints\s+\[file dirname \[info script\]\]", line):
