@@ -1261,16 +1261,30 @@ task automatic enable(cfg_t cfg);
   enable_fresh = 1;
 endtask
 
+// Branch lost in the previous enable, or -1. Its LOST bit must read 1 through the next bank clear.
+int carried_loss = -1;
+
 task automatic enable_wait_body(cfg_t cfg);
   logic [31:0] seen;
   bit          clearing_seen;
   longint      start;
+  int          carried;
+  bit          kept;
+  realtime     drop_t;
+  carried      = carried_loss;
+  carried_loss = -1;
+  kept         = 0;
+  drop_t       = -1.0;
   enable(cfg);
   clearing_seen = 0;
   start         = fr_cycle;
   forever begin
     reg_read(ADDR_STATUS, seen);
     if (seen[STATUS_CLEARING]) clearing_seen = 1;
+    if (carried >= 0 && seen[STATUS_CLEARING]) begin
+      if (seen[STATUS_LOST0 + carried]) kept = 1;
+      else if (drop_t < 0.0) drop_t = $realtime;
+    end
     if (seen[STATUS_ACTIVE] && !seen[STATUS_CLEARING] && clearing_seen) break;
     if (seen[STATUS_CFG_ERR] && fr_cycle - start > 100) begin
       fail($sformatf("%s rejected, STATUS %h", Cell::name(cfg), seen));
@@ -1282,6 +1296,21 @@ task automatic enable_wait_body(cfg_t cfg);
     end
   end
   if (!clearing_seen) fail($sformatf("%s: STATUS.CLEARING never seen", Cell::name(cfg)));
+
+  // Previous loss held through the clear
+  // The LOST and CLEARING synchronizers may resolve an HCLK cycle apart, so a LOST bit that reads 0
+  // within three HCLK cycles of the end of the clear is accepted.
+  if (carried >= 0 && clearing_seen) begin
+    if (!kept)
+      fail($sformatf("%s: LOST%0d never read 1 during the clear after the loss", Cell::name(cfg), carried));
+    if (drop_t >= 0.0 && drop_t < $realtime - 3.0 * HCLK_PERIOD)
+      fail($sformatf("%s: LOST%0d read 0 at %t, %0.0f ns before the clear ended", Cell::name(cfg), carried,
+                     drop_t, $realtime - drop_t));
+    repeat (4) @(negedge hclk);
+    reg_read(ADDR_STATUS, seen);
+    if (seen[STATUS_LOST0 + carried])
+      fail($sformatf("%s: LOST%0d still 1 after pairing started, STATUS %h", Cell::name(cfg), carried, seen));
+  end
   if (cfg.half != seen[STATUS_HALF])
     wait_status(32'h1 << STATUS_HALF, {31'h0, cfg.half} << STATUS_HALF, 200, "rate at enable", seen);
 endtask
@@ -1765,6 +1794,7 @@ task automatic t_lost();
   // branch 0 stops mid-symbol while branch 1 goes on two symbols further, missing one class in its
   // last symbol, so that the drain finds leads of -1 and -2
   cfg = Cell::make(1, 0, 0, 2, 0, 3);
+  carried_loss = which;
   enable_wait(cfg);
   tag = $urandom_range(0, TAGS - 1);
   streams.gen(0, tag, 60, 4, 1, 1, 0);
@@ -1777,6 +1807,7 @@ task automatic t_lost();
 
   // branch 0 never starts: branch 1 waits at the start until the hold time expires
   cfg = Cell::make(1, 0, 0, 0, 0, 1);
+  carried_loss = which;
   enable_wait(cfg);
   streams.gen(1, $urandom_range(0, TAGS - 1), 50, 5, 1, 1, 0);
   resolve_loss(20000, "branch 0 never starts", which);
@@ -1785,6 +1816,7 @@ task automatic t_lost();
 
   // disable while a beat is stalled
   cfg = Cell::make(1, 0, 0, 1);
+  carried_loss = which;
   enable_wait(cfg);
   tag = $urandom_range(0, TAGS - 1);
   streams.gen(0, tag, 0, 6, 1, 1, 0);
