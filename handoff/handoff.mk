@@ -63,7 +63,7 @@ handoff_spef = $(if $(filter 6_final,$(HANDOFF_STAGE)),$(HANDOFF_DIR)/tdic_$(1).
 HANDOFF_ENV = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_DB=$(abspath $(HANDOFF_DB))
 
 # The block SDCs are timed in OpenROAD, which reads the netlist with the LEFs,
-# so that the clock arrival helper of the sign-off constraints leaves the SRAM
+# so that the clock arrival procedure of the sign-off constraints leaves the SRAM
 # clock pins out of the mean as the sign-off does.
 HANDOFF_STA = openroad -no_init -threads $(HANDOFF_THREADS) -exit
 

@@ -26,7 +26,7 @@ FAULTS = [
     ("slow libraries in a typical view", "logs/view_func_hr_typ.log", "views: tdic_func_hr_typ from one corner"),
     ("unannotated net", "logs/block_func_hr.log", "spef: every loaded net of the netlist annotated (block_func_hr.log)"),
     ("SPEF name not in the netlist", "logs/block_scan_shift.log", "spef: read without a warning"),
-    ("helper sourced by the block SDC", "tdic_func_hr.sdc", "sdc: tdic_func_hr.sdc stands alone"),
+    ("sign-off procedures sourced by the block SDC", "tdic_func_hr.sdc", "sdc: tdic_func_hr.sdc stands alone"),
     ("input delay changed", "check/block_func_fr.sdc", "sdc: tdic_func_fr.sdc gives the sign-off constraints"),
 ]
 
@@ -70,7 +70,7 @@ def break_file(name, path):
         text = re.sub(r"^annotation typ unannotated 0", "annotation typ unannotated 1", text, flags=re.M)
     elif name == "SPEF name not in the netlist":
         text += "[WARNING STA-1650] tdic_typ.spef line 12, net ANTENNA_1 not found.\n"
-    elif name == "helper sourced by the block SDC":
+    elif name == "sign-off procedures sourced by the block SDC":
         text = "source /opt/signoff/sdc.tcl\n" + text
     elif name == "input delay changed":
         text = re.sub(r"(set_input_delay\s+)([\d.]+)", lambda match: f"{match.group(1)}{float(match.group(2)) + 0.1:g}",
