@@ -95,6 +95,31 @@ placement), 26 s (clock tree and repair), 20 s (global route and repair),
 7 s (detailed route and fill cells), 16 s (repair on the routed layout) and
 19 s (final report and GDS), 3 min 22 s in all with the reports.
 
+The sign-off command, run with ``--only slack,electrical,clocks`` on the
+final DEF, passed all three checks. Its worst slack per mode and corner is
+listed below.
+
+============  ======  ==========  =========
+Mode          Corner  Setup (ns)  Hold (ns)
+============  ======  ==========  =========
+func_fr       slow    +0.755      +0.357
+func_fr       fast    +3.983      +0.111
+func_hr       slow    +1.679      +0.327
+func_hr       fast    +3.994      +0.053
+scan_shift    slow    +2.364      +0.258
+scan_shift    fast    +4.096      +0.109
+============  ======  ==========  =========
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 240 s
+   PASS  slack        63 of 63 items passed, 240 s
+   PASS  clocks       24 of 24 items passed, 630 s
+   figures: period_ns=11.186 setup_slack_ns=0.75468 hold_slack_ns=0.052984
+
+Its clock figures are a latency of 2.402 ns, a skew of 0.326 ns, a port
+skew of 0.174 ns and a clock slew of 57 ps.
+
 4. Not checked
 ==============
 

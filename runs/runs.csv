@@ -7,3 +7,5 @@ r04,full RTL 2831da9,3_place,0.539,0.000,-0.243,29,-,941512,committed RTL; timin
 r05,full RTL 5edbf6f,6_final,0.589,0.000,0.034,23,0,963416,first routed GDS; figures from the sign-off command; electrical fails on the br0_valid port buffer
 r06,full RTL ee796d5,6_final,0.995,0.000,0.110,0,0,-,repair stage on the routed layout; flow figures with extracted parasitics; sign-off not run
 r07,full RTL ee796d5,6_final,0.727,0.000,0.067,0,0,980817,committed RTL to GDS; sign-off slack electrical and clocks pass; skew 0.508 ns slow by the flow report
+r08,full RTL 43d6815,6_final,0.755,0.000,0.054,5,0,977506,clock skew limit 0.15 ns: skew 0.313 ns slow; sign-off electrical fails on 4 capacitance pins
+r09,full RTL 43d6815,6_final,0.755,0.000,0.053,5,0,977550,limits repaired on the extracted routed layout; sign-off slack electrical and clocks pass
