@@ -152,8 +152,8 @@ each edge together.
    ========  ======================  ======================  ======================
    Corner    clk_fr, func_fr         clk_fr, func_hr         hclk
    ========  ======================  ======================  ======================
-   slow      2.10 to 2.40 ns         2.26 to 2.56 ns         1.03 to 1.04 ns
-   typ       1.31 to 1.49 ns         1.41 to 1.59 ns         0.64 to 0.65 ns
+   slow      2.10 to 2.39 ns         2.26 to 2.56 ns         1.03 to 1.04 ns
+   typ       1.31 to 1.49 ns         1.41 to 1.60 ns         0.64 to 0.65 ns
    fast      0.88 to 0.99 ns         0.95 to 1.06 ns         0.43 to 0.44 ns
    ========  ======================  ======================  ======================
 

@@ -51,10 +51,11 @@ set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-set report [open $::env(HANDOFF_REPORT) w]
-
 # The port budgets count from one register clock pin of each clock, the one
-# nearest the mean arrival over the three corners.
+# nearest the mean arrival over the three corners. Slack is not reported,
+# because a session with several corners mixes their clock latencies, and
+# the sign-off times one corner a session.
+set report [open $::env(HANDOFF_REPORT) w]
 if {[llength [info commands at_mean_arrival]]} {
     foreach clock {CLK_FR HCLK SCAN_CLK} {
         if {[llength [get_clocks -quiet $clock]]} {
@@ -64,14 +65,6 @@ if {[llength [info commands at_mean_arrival]]} {
                 puts $report "reference $clock [get_full_name [lindex $words $at+1]]"
             }
         }
-    }
-}
-
-# Worst slack of each corner, for the datasheet
-foreach corner $corners {
-    foreach side {max min} {
-        set slack [sta::worst_slack_scene [sta::find_scene $corner] $side]
-        puts $report [format "slack %s %s %.3f" $corner $side [sta::time_sta_ui $slack]]
     }
 }
 close $report
