@@ -54,6 +54,7 @@ module tdic_ctrl (
     reg        in_enable1_q;
     reg        active_q;
     reg        cfg_err_q;
+    reg        clear_status_q;
 
     // ------------------------------------------------------------------------
     // Configuration check
@@ -93,6 +94,7 @@ module tdic_ctrl (
             in_enable1_q <= 1'b0;
             active_q <= 1'b0;
             cfg_err_q <= 1'b0;
+            clear_status_q <= 1'b0;
         end else begin
             start_q <= 1'b0;
             clear_start_q <= 1'b0;
@@ -113,6 +115,7 @@ module tdic_ctrl (
                         clear_start_q <= 1'b1;
                         clear_seen <= 1'b0;
                         active_q <= 1'b1;
+                        clear_status_q <= 1'b1;
                         state <= S_CLEAR;
                     end else begin
                         cfg_err_q <= 1'b1;
@@ -130,6 +133,7 @@ module tdic_ctrl (
                         run_q <= 1'b1;
                         in_enable0_q <= div_q | ~sel_q;
                         in_enable1_q <= div_q | sel_q;
+                        clear_status_q <= 1'b0;
                         state <= S_RUN;
                     end
                 end
@@ -186,8 +190,6 @@ module tdic_ctrl (
     assign active = active_q;
     assign cfg_err = cfg_err_q;
 
-    // CLEARING covers the whole clear state, so that it rises together with
-    // ACTIVE and software never reads ACTIVE alone before the clear.
-    assign clear_status = (state == S_CLEAR);
+    assign clear_status = clear_status_q;
 
 endmodule
