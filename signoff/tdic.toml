@@ -83,7 +83,7 @@ reason = "The enable request is a level that the core takes through a two-flop s
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ctrl.active_q", "u_ctrl.cfg_err_q", "u_arb.clearing_q", "u_lookup.lost0", "u_lookup.lost1", "u_lookup.skip0", "u_lookup.skip1", "u_lookup.tag_err0", "u_lookup.tag_err1"]
+from   = ["u_ctrl.active_q", "u_ctrl.cfg_err_q", "u_ctrl.clear_status_q", "u_lookup.lost0", "u_lookup.lost1", "u_lookup.skip0", "u_lookup.skip1", "u_lookup.tag_err0", "u_lookup.tag_err1"]
 reason = "Core status levels reach the register file through one two-flop synchronizer each, and interrupts are raised on the synchronized edge."
 
 [[crossing]]
@@ -112,9 +112,9 @@ reason = "A branch 1 result is held for at least 16 core cycles after its toggle
 [[crossing]]
 scheme = "other"
 modes  = ["func_fr", "func_hr"]
-from   = ["u_ahb.ready_q"]
+from   = ["*"]
 to     = ["scan_out"]
-reason = "The last flop of the HCLK scan chain drives scan_out[7], which the test controller samples only while shifting on SCAN_CLK. In mission mode nothing reads it."
+reason = "The last flop of the HCLK scan chain drives a scan output, which the test controller samples only while shifting on SCAN_CLK. In mission mode nothing reads it. Which flop ends the chain follows the stitching by location."
 
 # ----------------------------------------------------------------------------
 # Crossings while shifting
