@@ -116,6 +116,13 @@ puts "ECO: $changed nets routed again"
 
 global_route -end_incremental
 detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+
+# Sign-off also counts the Metal2 of the SRAM input pins into the ratio,
+# which this check leaves out (one A_ADDR net read 205 there and 166 here),
+# so every net is held 30% under the limit before the last route.
+repair_antennas -ratio_margin 30
+global_connect
+detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # ----------------------------------------------------------------------------
