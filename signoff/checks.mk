@@ -64,7 +64,7 @@ clock-report: $(CHECK_SPEF)
 	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 	    echo "clock-report: $(mode) at $(corner)"; \
 	    $(CHECK_ENV) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(CHECK_SDC_$(mode)) \
-	    CHECK_LIBS="$(CHECK_LIBS_$(corner))" CHECK_CLOCK_PORT=clk_fr CHECK_CLOCKS='^CLK_(FR|HR)' \
+	    CHECK_LIBS="$(CHECK_LIBS_$(corner))" CHECK_CLOCK_PORT=clk_fr CHECK_CLOCKS='^CLK_(FR|HR)' CHECK_GENERATOR='^u_clocks/(toggle_q|sw_(fr|hr)_q[12])' \
 	    CHECK_INSERTION_NS=$(CHECK_INSERTION_NS) CHECK_SKEW_NS=$(CHECK_SKEW_NS) CHECK_PHASE_NS=$(CHECK_PHASE_NS) \
 	    CHECK_ROW=$(abspath $(CHECK_CLOCK))/$(mode)_$(corner).tsv \
 	    $(CHECK_TIMER) signoff/scripts/clock_report.tcl > $(CHECK_CLOCK)/$(mode)_$(corner).log 2>&1 || \

@@ -142,8 +142,24 @@ proc extreme {rows column order} {
 
 set latest   [extreme $measured 2 decreasing]
 set earliest [extreme $measured 2 increasing]
-set highest  [extreme $measured 3 increasing]
-set lowest   [extreme $measured 4 increasing]
+# The phase limit is on the core clock. The toggle and the rate switch's
+# registers run on CLK_FR and CLK_HR ahead of the switch, behind clock
+# inverters, so they are reported apart and held only to their cells' own
+# pulse-width limits, which the sign-off timing checks.
+set core_sinks {}
+set generator  {}
+foreach sink $measured {
+    if {[regexp $::env(CHECK_GENERATOR) [lindex $sink 0]]} {
+        lappend generator $sink
+    } else {
+        lappend core_sinks $sink
+    }
+}
+if {[llength $generator] == 0 || [llength $core_sinks] == 0} {
+    fail "the generator pattern $::env(CHECK_GENERATOR) splits no sink in $mode"
+}
+set highest  [extreme $core_sinks 3 increasing]
+set lowest   [extreme $core_sinks 4 increasing]
 
 set insertion [lindex $latest 2]
 set skew      [expr {$insertion - [lindex $earliest 2]}]
@@ -175,8 +191,13 @@ puts "  shortest high  [lindex $highest 0] ([lindex $highest 1])"
 puts "  shortest low   [lindex $lowest 0] ([lindex $lowest 1])"
 puts "  not counted    $other on other clocks, $unclocked without a clock"
 
+foreach sink $generator {
+    lassign $sink sink_name sink_clock sink_insertion sink_high sink_low
+    puts [format "  generator      %-47s %-7s high %.3f low %.3f" $sink_name $sink_clock $sink_high $sink_low]
+}
+
 set narrow {}
-foreach sink $measured {
+foreach sink $core_sinks {
     if {min([lindex $sink 3], [lindex $sink 4]) < $::env(CHECK_PHASE_NS)} {
         lappend narrow $sink
     }
