@@ -121,9 +121,11 @@ The SoC grid must run its TopMetal2 straps east to west across the block and
 drop TopVia2 onto the TopMetal1 straps wherever they cross. Nothing of the
 block is drawn on TopMetal2.
 
-The block's own static drop is signed off at 3% per rail (36 mV), measured
-from its TopMetal1 straps fed along their whole length. The drop of the SoC
-grid down to the straps belongs to the chip's budget and comes on top.
+The 3% static drop per rail (36 mV) is shared between the levels, because
+their drops add. The block takes 0.5% (6 mV), measured from its TopMetal1
+straps fed along their whole length, and leaves 2.5% (30 mV) to the SoC grid
+down to the straps. The block's measured drop is given in the README with the
+run that made it.
 
 5. Clocks
 =========
@@ -277,5 +279,7 @@ The following is not yet signed off at the top level.
 * The slow and fast SPEFs scale capacitance only, from nominal rules.
 * The SoC grid's drop down to the TopMetal1 straps.
 * Antenna, DRC and LVS of the top with this GDS merged.
+* The block itself is not signed off: its mutant score and the timing of a
+  scan capture mode are open (the README lists them).
 
 Items found during integration are added to this list.
