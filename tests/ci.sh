@@ -37,7 +37,7 @@ step() {
 step unit        make unit THREADS="$threads"
 step model       python3 -m pytest -q model/test_tdic_ref.py
 step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff/ci-function \
-                     --only lock,design,bench,mutants
+                     --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Layout through global placement, its checks and equivalence
