@@ -9,3 +9,6 @@ r06,full RTL ee796d5,6_final,0.995,0.000,0.110,0,0,-,repair stage on the routed 
 r07,full RTL ee796d5,6_final,0.727,0.000,0.067,0,0,980817,committed RTL to GDS; sign-off slack electrical and clocks pass; skew 0.508 ns slow by the flow report
 r08,full RTL 43d6815,6_final,0.755,0.000,0.054,5,0,977506,clock skew limit 0.15 ns: skew 0.313 ns slow; sign-off electrical fails on 4 capacitance pins
 r09,full RTL 43d6815,6_final,0.755,0.000,0.053,5,0,977550,limits repaired on the extracted routed layout; sign-off slack electrical and clocks pass
+r10,full RTL 43d6815,6_final,-,-,-,0,0,-,whole sign-off started and stopped after the RTL change be719f7; crossings named the decoded clear status in front of its synchronizer
+r11,full RTL be719f7,6_final,0.763,0.000,0.046,0,0,987233,whole sign-off: 27 checks pass; antenna fails on one SRAM address net (ratio 205 against 200); mutants open
+r12,full RTL be719f7 flow 43f917e,6_final,0.763,0.000,0.046,0,0,987239,whole sign-off after the routed antenna margin: SIGNOFF OPEN with 28 checks passing and only the mutant score open
