@@ -62,9 +62,9 @@ Checks passing             27           28
 Antenna nets               1            0
 Setup slack (ns)           0.763        0.763
 Hold slack (ns)            0.046        0.046
-Placed cells               58,347       59,342
+Placed cells               59,341       59,342
 Cell area (um2)            987,233      987,239
-IR drop (%)                0.09         0.10
+IR drop (%)                0.095        0.095
 Mutants caught             24 of 30     24 of 30
 =========================  ===========  ===========
 

@@ -11,11 +11,49 @@ fabric clock.
 
 ## Status
 
-STATUS_PARAGRAPH
+The block is **not signed off**. The last whole run of the sign-off command (run r12, on the layout
+built from commit 43f917e) ends in SIGNOFF OPEN with 28 checks passing. Every check of timing, layout, DRC, LVS, IR drop, power,
+equivalence, crossings, gate-level simulation and coverage passes. What stays open is listed in
+`signoff/pending`:
+
+| Item | Figure | Reason |
+|---|---|---|
+| mutants | 24 of 30 caught, 26 needed | the six survivors change nothing at the ports that the specification defines, and no port test has been found for them |
+| scan capture timing | not run | no capture mode (scan_mode 1, scan_en 0, SCAN_CLK in every domain) is timed yet, so hold between the HCLK and core trees in capture is unchecked |
+
+The RTL is frozen at commit be719f7 (the last change to `rtl/`). From here an RTL change needs a reason
+from a report, a review or a failing test, given in its commit message.
+
+The planned size was about 32,000 placed cells. The class table of the pointer lookup alone is about
+22,500 cells in flip-flops, so LANES is set to 2, the value that comes nearest the plan. The block then
+has 45,931 synthesized and 59,342 placed cells; the specification records the corrected size. The
+design was neither padded nor cut to reach the estimate.
 
 ## Targets and results
 
-TARGET_TABLE
+The figures come from sign-off run r12 and the project's own checks on the same layout, built
+from commit 43f917e (see `runs/` for the run records).
+
+| Target | Limit | Result | Measured by |
+|---|---|---|---|
+| Setup, three modes, slow and fast corners | no negative slack | +0.763 ns worst (func_fr, slow); func_hr +1.358, scan_shift +0.989 | sign-off command |
+| Hold, three modes, slow and fast corners | no negative slack | +0.046 ns worst (func_hr, fast) | sign-off command |
+| Clock insertion delay, both rate modes | 3.0 ns | 2.41 ns (func_fr), 2.54 ns (func_hr), slow | `make clock-report` |
+| Clock skew, both rate modes | 0.6 ns | 0.26 ns (func_fr), 0.24 ns (func_hr), slow | `make clock-report` |
+| Shortest core clock phase | 5.5 ns | 5.505 ns (slow), 5.528 ns (typical), 5.555 ns (fast) | `make clock-report` |
+| Rate switch under traffic, RTL and netlist | no lost cell, no short phase | passes (bench run rateswitch on RTL, synthesized and final netlists) | testbench, sign-off gatesim |
+| Idle standard-cell power at full rate | 15% of full load | 5.4% (2.20 mW against 40.65 mW, typical corner) | `make power-ratio` |
+| Outline and starting utilization | about 1.6:1, 52% | die 4,173 x 2,650 um, 1.57:1, 51.99% at the start, 54.1% placed | floorplan check |
+| Layers | Metal1 to TopMetal1 | TopMetal1 highest, no TopMetal2 shape | sign-off routing, `make tm2-check` |
+| Static IR drop per rail | 3% (0.5% the block's share) | 0.095% (1.14 mV) | sign-off command |
+| Latency | 10 core cycles | within 10 on every paced pair | testbench assertion |
+| Throughput | LANES cells every two cycles | 2,001 cells per 1,000 cycles against 1,000 (LANES = 2) | testbench figures, sign-off goal |
+| DRC and LVS | no marker | 0 and clean | sign-off command |
+
+The IR drop figure feeds each rail over all its TopMetal1 pins. The 3% budget is shared with the SoC
+grid, whose drop down to those pins adds to it: doc/integration.rst gives the block 0.5% of it. The toggle and rate switch registers, which
+run on CLK_FR and CLK_HR ahead of the switch, see phases of 5.483 ns and 5.496 ns at the slow corner;
+they are not on the core clock and are held to their cells' pulse-width limits by the sign-off timing.
 
 ## Documents
 
