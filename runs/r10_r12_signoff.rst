@@ -75,6 +75,45 @@ r12 ends as below.
    SIGNOFF OPEN tdic (not signed off): 28 passed; open: mutants; not applicable:
    frozen, rebuilt, levels, faults, record
 
+The checks of r12 are listed below, as the command printed them.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  bench        17 of 17 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  placement    3 of 3 items passed, 208 s
+   PASS  crossings    14 of 14 items passed, 222 s
+   PASS  grid         7 of 7 items passed, 231 s
+   PASS  equiv        6 of 6 items passed, 235 s
+   PASS  antenna      1 of 1 items passed, 236 s
+   PASS  parasitics   3 of 3 items passed, 241 s
+   PASS  electrical   28 of 28 items passed, 242 s
+   PASS  slack        63 of 63 items passed, 248 s
+   PASS  macros       7 of 7 items passed, 252 s
+   PASS  corners      15 of 15 items passed, 252 s
+   PASS  coverage     3 of 3 items passed, 261 s
+   PASS  clocks       24 of 24 items passed, 460 s
+   PASS  constrained  26 of 26 items passed, 461 s
+   PASS  exceptions   3 of 3 items passed, 461 s
+   PASS  sdc          31 of 31 items passed, 462 s
+   PASS  gatesim      24 of 24 items passed, 683 s
+   PASS  power        4 of 4 items passed, 764 s
+   PASS  routing      6 of 6 items passed, 781 s
+   PASS  rtl          7 of 7 items passed, 827 s
+   PASS  ir           2 of 2 items passed, 916 s
+   OPEN  mutants      1 of 2 items passed, 945 s
+   PASS  drc          3 of 3 items passed, 1233 s
+   PASS  lvs          10 of 10 items passed, 1325 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+
 5. Not checked
 ==============
 
