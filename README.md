@@ -21,6 +21,11 @@ equivalence, crossings, gate-level simulation and coverage passes. What stays op
 | mutants | 24 of 30 caught, 26 needed | the six survivors change nothing at the ports that the specification defines, and no port test has been found for them |
 | scan capture timing | not run | no capture mode (scan_mode 1, scan_en 0, SCAN_CLK in every domain) is timed yet, so hold between the HCLK and core trees in capture is unchecked |
 
+`make signoff` has not yet been run as one command from a clean checkout. Run r12 read the results of
+`make final` (built stage by stage from committed files with content-hashed stages), and the project's
+own checks (`make own-checks`, the scan shift and reset propagation checks on the final netlist) ran on
+the same layout and pass.
+
 The RTL is frozen at commit be719f7 (the last change to `rtl/`). From here an RTL change needs a reason
 from a report, a review or a failing test, given in its commit message.
 
