@@ -421,10 +421,18 @@ corner.
    func_fr       CLK_FR        scan_mode 0, scan_en 0, switch on full rate
    func_hr       CLK_HR        scan_mode 0, scan_en 0, switch on half rate
    scan_shift    SCAN_CLK      scan_mode 1, scan_en 1
+   scan_capture  SCAN_CLK      scan_mode 1, scan_en 0
    ============  ============  =========================================================
 
 In scan_mode every reset synchronizer is bypassed, so the reset comes straight from its port and
 shifting never clears a domain. The SRAMs' A_MEN is held low while scan_mode is high.
+
+In scan_capture the core, CLK_FR-port and HCLK scan muxes all pass SCAN_CLK, so the three functional
+domains are one clock. Every path between them, each synchronizer's first stage and both reset ports
+are timed for setup and hold at 40% port budgets of SCAN_CLK. The toggle and switch registers stay on
+CLK_FR, which is not aligned with SCAN_CLK. Test generation must treat them as unknown sources, which
+masks the captured bits of the ``out_phase`` register, the ``br0_ready``, ``br1_ready`` and
+``out_valid`` port registers and the first stage of the rate status synchronizer.
 
 11. Resets
 ==========

@@ -159,7 +159,7 @@ flow-image:
 	    openroad -no_init -exit flow/layout_image.tcl
 
 FLOW_MODES ?= $(FLOW_SDC) $(wildcard constraints/tdic_func_fr.sdc constraints/tdic_func_hr.sdc \
-                                     constraints/tdic_scan_shift.sdc)
+                                     constraints/tdic_scan_shift.sdc constraints/tdic_scan_capture.sdc)
 
 flow-timing:
 	rm -f $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt

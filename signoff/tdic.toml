@@ -34,6 +34,10 @@ sdc  = ["constraints/tdic_func_hr.sdc"]
 name = "scan_shift"
 sdc  = ["constraints/tdic_scan_shift.sdc"]
 
+[[mode]]
+name = "scan_capture"
+sdc  = ["constraints/tdic_scan_capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -121,10 +125,20 @@ reason = "The last flop of the HCLK scan chain drives a scan output, which the t
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "other"
-modes  = ["scan_shift"]
+modes  = ["scan_shift", "scan_capture"]
 from   = ["core_rst_n", "u_cdc.u_sync_rate.sync_q"]
 to     = ["u_clocks.toggle_q", "u_clocks.sw_fr_q1", "u_clocks.sw_fr_q2", "u_clocks.sw_hr_q1", "u_clocks.sw_hr_q2"]
-reason = "The toggle and rate-switch registers are not scan flops and keep running on CLK_FR while shifting. The reset and rate request they take from scan-clocked logic carry no function then."
+reason = "The toggle and rate-switch registers are not scan flops and keep running on CLK_FR in test mode. The reset and rate request they take from scan-clocked logic carry no function then, since the core scan mux selects SCAN_CLK."
+
+# ----------------------------------------------------------------------------
+# Crossings during capture
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+modes  = ["scan_capture"]
+from   = ["u_clocks.toggle_q", "u_clocks.sw_fr_q1", "u_clocks.sw_hr_q2"]
+to     = ["u_clocks.edge_now_q", "u_in0.u_ready_port.port_q", "u_in1.u_ready_port.port_q", "u_out.u_valid_port.port_q", "u_cdc.u_sync_rate_is_half.meta_q"]
+reason = "The edge prediction and the rate status leave the non-scan CLK_FR registers, which are not aligned with SCAN_CLK during capture. Test generation treats these registers as unknown sources and masks the captured bits of the five scan flops they feed."
 
 # ----------------------------------------------------------------------------
 # Decks
