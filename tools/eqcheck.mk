@@ -11,7 +11,7 @@ EQ_JOB     := tools/eqcheck_job.yaml.in
 EQ_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(FLOW_SRAM_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eqcheck-synth eqcheck-flow eqcheck-netlist
+.PHONY: equivalence-synth equivalence-flow equivalence-netlist
 
 # ----------------------------------------------------------------------------
 # One check: reference, netlist, job, run
@@ -58,17 +58,17 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-eqcheck-synth: synth
+equivalence-synth: synth
 	$(call eq_run,synth,$(FLOW_SYNTH)/1_2_yosys.v)
 
-eqcheck-flow: place
+equivalence-flow: place
 	mkdir -p $(EQ_WORK)
 	FLOW_DB=$(abspath $(FLOW_RESULTS))/$(EQ_STAGE).odb FLOW_NETLIST=$(abspath $(EQ_WORK))/$(EQ_STAGE).v \
 	    $(PNR_RUN) flow/write_netlist.tcl > $(EQ_WORK)/$(EQ_STAGE)_netlist.log 2>&1
 	$(call eq_run,$(EQ_STAGE),$(abspath $(EQ_WORK))/$(EQ_STAGE).v)
 
 # Any netlist of the design, for example one edited by hand: make
-# eqcheck-netlist EQ_NETLIST=file.
-eqcheck-netlist: $(FLOW_SRAM_LIBS)
+# equivalence-netlist EQ_NETLIST=file.
+equivalence-netlist: $(FLOW_SRAM_LIBS)
 	test -f "$(EQ_NETLIST)"
 	$(call eq_run,netlist,$(abspath $(EQ_NETLIST)))
