@@ -57,4 +57,4 @@ signoff-own:
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory eqcheck-netlist EQ_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory equivalence-netlist EQ_NETLIST=$(FLOW_RESULTS)/6_final.v

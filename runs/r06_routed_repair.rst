@@ -11,7 +11,7 @@ r06: repair on the routed layout
 
 r05 met timing at sign-off with 34 ps of hold at an SRAM A_DIN pin, and its
 own reports showed up to -0.67 ns of hold on the same layout. The reports
-were wrong: laypnr's ``extract_parasitics`` gives the timer nothing until
+were wrong: the router's ``extract_parasitics`` gives the timer nothing until
 the parasitics are written and read back as SPEF, so the routed layout was
 timed without wires. Read so, the hold repair at global routing also looked
 better than it was, because the global-route estimate gave the long SRAM

@@ -3,7 +3,7 @@ r00,stand-in top,3_place,0.708,0.000,-0.196,-,-,179878,flow bring-up; flow SDC o
 r01,full RTL,3_place,-5.095,-16154.458,-0.132,1385,-,937403,wirelength placement; lookup paths spread across the band
 r02,full RTL,3_place,0.398,0.000,-0.245,-,-,919235,timing-driven placement
 r03,full RTL,3_place,-0.009,-0.056,-0.252,2,-,914441,timing-driven placement; chains end on the south side of the band
-r04,full RTL 2831da9,3_place,0.539,0.000,-0.243,29,-,941512,committed RTL; timing-driven placement; eqcheck passes RTL to placed
+r04,full RTL 2831da9,3_place,0.539,0.000,-0.243,29,-,941512,committed RTL; timing-driven placement; the equivalence checker proves RTL equal to placed
 r05,full RTL 5edbf6f,6_final,0.589,0.000,0.034,23,0,963416,first routed GDS; figures from the sign-off command; electrical fails on the br0_valid port buffer
 r06,full RTL ee796d5,6_final,0.995,0.000,0.110,0,0,-,repair stage on the routed layout; flow figures with extracted parasitics; sign-off not run
 r07,full RTL ee796d5,6_final,0.727,0.000,0.067,0,0,980817,committed RTL to GDS; sign-off slack electrical and clocks pass; skew 0.508 ns slow by the flow report

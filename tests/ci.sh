@@ -43,7 +43,7 @@ step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff
 # Layout through global placement, its checks and equivalence
 # ----------------------------------------------------------------------------
 step flow        make ci-flow THREADS="$threads"
-step equivalence make eqcheck-flow THREADS="$threads"
+step equivalence make equivalence-flow THREADS="$threads"
 step early       make ci-early THREADS="$threads"
 step xprop       make xprop THREADS="$threads"
 step scan        make scan-shift THREADS="$threads"
