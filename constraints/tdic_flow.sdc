@@ -3,8 +3,10 @@
 # ============================================================================
 
 # scan_mode and scan_en are left free here, unlike in the sign-off modes, so
-# that the flow sees shift and mission paths in one session and repairs hold
-# on the scan chains as well. The file stands alone because the flow reads
+# that the flow sees shift, capture and mission paths in one session. SCAN_CLK
+# then reaches every flop through its scan mux, and hold repair covers the
+# scan chains and the capture paths between the HCLK, core and CLK_FR-port
+# trees. The file stands alone because the flow reads
 # copies of it from its own folders.
 
 source /opt/signoff/sdc.tcl
@@ -144,12 +146,19 @@ set_false_path -hold -from [get_clocks {CLK_FR CLK_HR}] -to [get_clocks HCLK]
 set_max_delay 11.186 -ignore_clock_latency -from [get_ports core_rst_n]
 
 # The release is resynchronized in mission mode, so core_rst_n has no removal
-# check here.
-set_false_path -hold -from [get_ports core_rst_n]
+# check against the functional clocks. In scan capture it reaches the reset
+# pins through the synchronizer bypass, so its removal against SCAN_CLK stays
+# in for hold repair.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_clocks {CLK_FR CLK_HR HCLK}]
 
 # hresetn likewise, bounded to one HCLK period.
 set_max_delay 20.000 -ignore_clock_latency -from [get_ports hresetn]
 
 # The release is resynchronized in mission mode, so hresetn has no removal
-# check here.
-set_false_path -hold -from [get_ports hresetn]
+# check against the functional clocks, and keeps it against SCAN_CLK.
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks {CLK_FR CLK_HR HCLK}]
+
+# Release at the earliest SCAN_CLK arrival, so that hold repair sees the
+# removal of both resets in scan capture. No maximum is set, so the bounds
+# above stay the only late checks on these ports.
+set_input_delay {*}$scan_outside -min 0.000 [get_ports {core_rst_n hresetn}]
