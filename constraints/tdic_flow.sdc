@@ -158,7 +158,7 @@ set_max_delay 20.000 -ignore_clock_latency -from [get_ports hresetn]
 # check against the functional clocks, and keeps it against SCAN_CLK.
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks {CLK_FR CLK_HR HCLK}]
 
-# Release at the earliest SCAN_CLK arrival, so that hold repair sees the
+# Release at the mean SCAN_CLK arrival, so that hold repair sees the
 # removal of both resets in scan capture. No maximum is set, so the bounds
 # above stay the only late checks on these ports.
 set_input_delay {*}$scan_outside -min 0.000 [get_ports {core_rst_n hresetn}]
