@@ -24,6 +24,7 @@ help:
 -include tests/xprop/xprop.mk
 -include handoff/handoff.mk
 -include signoff/checks.mk
+-include tests/timed/timed.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
