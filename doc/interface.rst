@@ -168,12 +168,27 @@ The core reports its status as levels, which are cleared by a core reset. CFG_ER
 ENABLE is cleared. LOST0, LOST1 and the levels behind SKIP and TAG_ERR are cleared when pairing starts
 at the end of the bank clear, so a loss of the previous enable still reads in STATUS during the clear. An
 IRQ_STATUS bit is set on the rising edge of the synchronized level and cleared by writing 1 to it.
-``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. After
+ENABLE is cleared, ACTIVE reads 1 until the last combined beat has left, within the HCLK edges given in
+the TDIC Specification, section 4.7.
 
-MON0 and MON1 change only when a monitor publishes a new result. After a core reset alone they hold
-either the last result or zero until the next result is published, because the reset returns the
-monitor's toggle to its start value. Software must read them only after a symbol has completed since
-the reset.
+MON0 and MON1 take the monitor's result whenever its result toggle differs from the register file's
+copy of the toggle. A core reset clears the monitor's result and toggle, and an HCLK reset clears MON0,
+MON1 and the copy. A reset of one domain alone therefore counts as a new result when the monitor has
+published an odd number of results since the last core reset. The outcomes are listed below, and each
+holds from the eighth HCLK cycle after the reset pulse until the next result is published.
+
+.. table:: MON0 and MON1 after a reset of one domain
+
+   ================  =================================  ===========================================
+   Reset             Results since the last core reset  MON0 and MON1 read
+   ================  =================================  ===========================================
+   core_rst_n alone  even                               the last result, unchanged
+   core_rst_n alone  odd                                zero
+   hresetn alone     even                               zero, the reset value
+   hresetn alone     odd                                the last result, taken again after the
+                                                        HCLK domain has left reset
+   ================  =================================  ===========================================
 
 The configuration fields (DIVERSITY, BRANCH_SEL, MODE2, ILEN and HOLD) are copied into a held copy
 when ENABLE is set and the core reports that it is inactive, and the core takes the held copy after it
@@ -200,8 +215,9 @@ The outcome of every case in which two requests meet on one address or resource 
    two HCLK cycles of its release                        so no transfer is accepted; the first one after it completes
                                                          normally
    an AHB access while core_rst_n is low                 completes normally; STATUS reads the core as inactive
-   a beat offered while core_rst_n is low, during the    not taken: ready is low
-   bank clear, or in the first cycle after the release
+   a beat offered while core_rst_n is low, during the    not taken: ready is low; with ENABLE set at the release, ready
+   bank clear, or in the first cycle after the release   first rises after the edge count in the TDIC Specification,
+                                                         section 11
    a rate switch during a branch or output handshake     ready and ``out_valid`` are low while the switch runs; a beat
                                                          is taken only on an edge that is a core edge; no beat is lost
                                                          or presented twice

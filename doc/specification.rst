@@ -245,6 +245,11 @@ When the enable is cleared, both ready outputs fall, the beats held in the input
 and the beats already past the lookup complete and leave. STATUS.ACTIVE falls when the pipeline is
 empty. The core keeps its own copy of the configuration until then.
 
+The core clears ACTIVE one core cycle after the pipeline has emptied. When beats are still in flight at
+the disable, that is at the earliest the core edge after the one that ends the last ``out_valid``
+cycle. ACTIVE crosses to HCLK through a two-register synchronizer, so STATUS.ACTIVE reads 1 in every
+data phase that begins before the second HCLK rising edge after that core edge.
+
 5. Arbitration and forwarding
 =============================
 
@@ -462,6 +467,28 @@ least two edges of its clock while the reset is low. ``core_rst_n`` must be low 
 CLK_FR cycles (44.7 ns), which covers two CLK_HR edges for the switch's CLK_HR registers.
 ``hresetn`` must be low for at least three HCLK cycles (60 ns). No port accepts a transfer while the
 logic behind it is in reset, and the first transfer after the release completes normally.
+
+When ENABLE is set at the release of ``core_rst_n``, with a valid configuration and RATE_HALF clear,
+the core comes back on the fixed count of CLK_FR rising edges below. Edge 1 is the first edge at which
+the reset synchronizers sample ``core_rst_n`` high.
+
+.. table:: Edges after a core reset release
+
+   ==============  ==========================================================
+   Edge            Step
+   ==============  ==========================================================
+   1 and 2         core reset synchronizer
+   3 and 4         enable synchronizer
+   5               configuration copied
+   6               configuration checked, bank clear started
+   7 to 2,054      rows 0 to 2,047 issued to every bank, one row per edge
+   2,055           bank clear ended
+   2,056           pairing started, input stages enabled
+   2,057           ready port registers loaded
+   ==============  ==========================================================
+
+Both ready outputs are therefore first high in the CLK_FR cycle that ends with edge 2,058, the first
+edge at which a beat can be taken.
 
 12. Floorplan
 =============
