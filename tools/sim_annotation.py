@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--layout-sdf", required=True, help="SDF of every cell and wire")
     parser.add_argument("--extra-sdf", nargs="*", default=[], help="SDFs of added wire delays")
     parser.add_argument("--after", type=float, required=True, help="ns from which a timing check violation fails")
+    parser.add_argument("--absorb", default=None, help="instances that take asynchronous inputs, whose violations are counted apart")
     args = parser.parse_args()
 
     misses = []
@@ -100,6 +101,7 @@ def main():
             if found:
                 total = int(found.group(1))
     late = []
+    absorbed = 0
     rows = 0
     try:
         with open(args.tchk) as report:
@@ -109,7 +111,11 @@ def main():
             for line in report:
                 fields = line.rstrip("\n").split("\t")
                 rows += 1
-                if float(fields[0]) / 1000.0 >= args.after:
+                if float(fields[0]) / 1000.0 < args.after:
+                    continue
+                if args.absorb and re.search(args.absorb, fields[1]):
+                    absorbed += 1
+                else:
                     late.append(fields)
     except OSError:
         misses.append(f"no timing check report {args.tchk}")
@@ -117,7 +123,8 @@ def main():
         misses.append("no timing check total in the log")
     elif total != rows:
         misses.append(f"{total} timing check violations in the log, {rows} in the report")
-    print(f"timing checks: {rows - len(late)} violations before {args.after:.3f} ns, {len(late)} after")
+    print(f"timing checks: {rows - len(late) - absorbed} violations before {args.after:.3f} ns, "
+          f"{absorbed} after on synchronizer inputs, {len(late)} after elsewhere")
     for fields in late[:10]:
         misses.append(f"{fields[3]} at {fields[1]} ({fields[2]}) at {float(fields[0]) / 1000.0:.3f} ns, "
                       f"{fields[7]} ps short")
