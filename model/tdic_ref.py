@@ -576,3 +576,74 @@ class TdicModel:
 
 def run_model(config, events, lanes=4, exact=False):
     return TdicModel(config, lanes, exact).run(events)
+
+
+# ----------------------------------------------------------------------------
+# Core reset release
+# ----------------------------------------------------------------------------
+# CLK_FR edges per step with ENABLE set, a valid configuration and full rate
+RELEASE_STEPS = (("core reset synchronizer",                   2),
+                 ("enable synchronizer",                       2),
+                 ("configuration copied",                      1),
+                 ("configuration checked, bank clear started", 1),
+                 ("rows issued to every bank",                 BANK_ROWS),
+                 ("bank clear ended",                          1),
+                 ("pairing started",                           1),
+                 ("ready port registers loaded",               1))
+
+
+def first_ready_edge():
+    """Edge at which a beat can first be taken, edge 1 being the first to sample core_rst_n high."""
+    return sum(edges for _, edges in RELEASE_STEPS) + 1
+
+
+# ----------------------------------------------------------------------------
+# STATUS.ACTIVE after a disable
+# ----------------------------------------------------------------------------
+def earliest_active_low(last_out_edge, core_period, hclk_edges):
+    """First HCLK edge whose data phase may read ACTIVE as 0, after the last out_valid cycle ends."""
+    fall = last_out_edge + core_period
+    later = sorted(edge for edge in hclk_edges if edge > fall)
+    if len(later) < 2:
+        raise ModelError("too few HCLK edges after the fall of ACTIVE")
+    return later[1]
+
+
+# ----------------------------------------------------------------------------
+# MON0 and MON1 across the two reset domains
+# ----------------------------------------------------------------------------
+def monitor_word(result):
+    return (result.count << 16) | (result.symbol << 8) | result.mean
+
+
+class MonitorRegister:
+    """One monitor, its result toggle and the register that takes its results in HCLK."""
+
+    def __init__(self):
+        self.result = 0
+        self.toggle = 0
+        self.seen = 0
+        self.value = 0
+
+    def publish(self, result):
+        self.result = monitor_word(result)
+        self.toggle ^= 1
+        self.settle()
+
+    def core_reset(self):
+        self.result = 0
+        self.toggle = 0
+        self.settle()
+
+    def hclk_reset(self):
+        self.seen = 0
+        self.value = 0
+        self.settle()
+
+    def settle(self):
+        if self.toggle != self.seen:
+            self.seen = self.toggle
+            self.value = self.result
+
+    def read(self):
+        return self.value

@@ -612,3 +612,70 @@ def test_disable_drops_buffered_beats():
     assert result.outputs == []
     with pytest.raises(ref.ModelError):
         model.feed(Beat(3, 1, 95, 2, 0))
+
+
+# ----------------------------------------------------------------------------
+# Core reset release, ACTIVE after a disable, monitor registers
+# ----------------------------------------------------------------------------
+def test_first_ready_edge_after_core_reset_release():
+    assert ref.first_ready_edge() == 2058
+    assert sum(edges for _, edges in ref.RELEASE_STEPS[:4]) == 6
+    assert sum(edges for _, edges in ref.RELEASE_STEPS[:5]) == 2054
+
+
+def test_earliest_active_low_is_second_hclk_edge_after_the_fall():
+    hclk = [3.0 + 20.0 * k for k in range(100)]
+    assert ref.earliest_active_low(1000.0, 22.372, hclk) == 1043.0
+    assert ref.earliest_active_low(1000.0, 11.186, hclk) == 1043.0
+    assert ref.earliest_active_low(1001.0, 2.0, hclk) == 1043.0
+    assert ref.earliest_active_low(990.0, 5.0, hclk) == 1023.0
+    with pytest.raises(ref.ModelError):
+        ref.earliest_active_low(1970.0, 11.186, hclk)
+
+
+@pytest.mark.parametrize("offset", [0.5 + 0.25 * k for k in range(80)])
+def test_half_rate_core_cycle_always_moves_the_active_edge(offset):
+    # A fall one core cycle early reads 0 at an earlier HCLK edge whatever the phase.
+    hclk = [offset + 20.0 * k for k in range(100)]
+    last = 1000.0
+    assert (ref.earliest_active_low(last - 22.372, 22.372, hclk)
+            < ref.earliest_active_low(last, 22.372, hclk))
+
+
+def test_monitor_register_after_a_reset_of_one_domain():
+    first = ref.MonitorResult(0x6B, 82, 192)
+    second = ref.MonitorResult(0x70, 83, 192)
+    assert ref.monitor_word(first) == 0x00C0526B
+
+    register = ref.MonitorRegister()
+    register.publish(first)
+    assert register.read() == ref.monitor_word(first)
+    register.core_reset()
+    assert register.read() == 0
+
+    register = ref.MonitorRegister()
+    register.publish(first)
+    register.publish(second)
+    register.core_reset()
+    assert register.read() == ref.monitor_word(second)
+
+    register = ref.MonitorRegister()
+    register.publish(first)
+    register.hclk_reset()
+    assert register.read() == ref.monitor_word(first)
+
+    register = ref.MonitorRegister()
+    register.publish(first)
+    register.publish(second)
+    register.hclk_reset()
+    assert register.read() == 0
+
+
+def test_monitor_register_after_both_resets():
+    register = ref.MonitorRegister()
+    register.publish(ref.MonitorResult(0x20, 5, 384))
+    register.core_reset()
+    register.hclk_reset()
+    assert register.read() == 0
+    register.publish(ref.MonitorResult(0x31, 6, 384))
+    assert register.read() == ref.monitor_word(ref.MonitorResult(0x31, 6, 384))
