@@ -12,6 +12,7 @@ localparam int  TAGS           = 204;
 localparam int  CLASSES        = 96;
 localparam int  LATENCY_BOUND  = 10;
 localparam int  CLEAR_CYCLES   = 2048;
+localparam int  READY_EDGE     = 2058;
 localparam real HCLK_PERIOD    = 20.0;
 localparam real DRIVE_NS       = 1.0;
 localparam real AHB_DRIVE_NS   = 2.0;
@@ -921,11 +922,16 @@ realtime last_change_t;
 real     change_min_ns;
 bit      armed;
 longint  core_release_fr;
+longint  core_release_edge;
+bit      ready_watch;
+longint  first_ready        [2];
 bit      core_reset_settled;
 longint  accept_watch;
 longint  first_accept;
 longint  enable_cycle;
 bit      enable_fresh;
+realtime out_last_edge_t;
+realtime out_after_edge_t;
 
 function automatic void source_present(int b);
   br_valid[b]  = 1'b1;
@@ -984,6 +990,10 @@ function automatic void clk_fr_sample();
     if (source_state[b] == SOURCE_WAITING && edge_next && source_wait[b] > 0) source_wait[b]--;
   end
 
+  // first ready after a core reset release
+  for (int b = 0; b < 2; b++)
+    if (ready_watch && first_ready[b] < 0 && br_ready[b] === 1'b1) first_ready[b] = fr_cycle;
+
   // outputs held low by the core reset
   if (armed && core_rst_n === 1'b0 && core_reset_settled &&
       (out_valid !== 1'b0 || br_ready[0] !== 1'b0 || br_ready[1] !== 1'b0))
@@ -1003,6 +1013,10 @@ function automatic void clk_fr_sample();
     seen.cycle = core_cycle;
     seen.at_ns = $realtime;
     model.output_beat(seen);
+    out_last_edge_t  = next_rise_t;
+    out_after_edge_t = -1.0;
+  end else if (edge_next && out_after_edge_t < 0.0) begin
+    out_after_edge_t = next_rise_t;
   end
   prev_out_valid = (out_valid === 1'b1);
 
@@ -1063,6 +1077,7 @@ typedef struct packed {
   logic [2:0]  size;
   logic [31:0] wdata;
   logic [1:0]  trans;
+  logic [7:0]  count;
 } ahb_req_t;
 
 ahb_req_t    ahb_queue [$];
@@ -1071,6 +1086,8 @@ event        ahb_served_ev;
 int          ahb_posted;
 int          ahb_served;
 logic [31:0] ahb_result [64];
+logic [31:0] burst_data [$];
+realtime     burst_edge_t [$];
 
 function automatic void ahb_idle_bus();
   ahb_hsel   = 1'b0;
@@ -1104,8 +1121,26 @@ task automatic run_ahb_engine();
       if (waits > 2000) die("AHB address phase never completes");
     end
 
+    // burst: each data phase overlaps the address phase of the next transfer
+    for (int k = 1; k < request.count; k++) begin
+      @(posedge hclk);
+      burst_edge_t.push_back($realtime);
+      #(AHB_DRIVE_NS);
+      ahb_hwdata = request.wdata;
+      waits      = 0;
+      forever begin
+        @(negedge hclk);
+        if (ahb_hready === 1'b1) break;
+        waits++;
+        if (waits > 2000) die("AHB burst data phase never completes");
+      end
+      if (ahb_hresp !== 1'b0) fail($sformatf("AHB response %b at address %h", ahb_hresp, request.addr));
+      burst_data.push_back(ahb_hrdata);
+    end
+
     // data phase
     @(posedge hclk);
+    if (request.count > 1) burst_edge_t.push_back($realtime);
     #(AHB_DRIVE_NS);
     ahb_idle_bus();
     ahb_hwdata = request.wdata;
@@ -1118,6 +1153,7 @@ task automatic run_ahb_engine();
     end
     if (ahb_hresp !== 1'b0) fail($sformatf("AHB response %b at address %h", ahb_hresp, request.addr));
     ahb_result[(ahb_served + 1) % 64] = ahb_hrdata;
+    if (request.count > 1) burst_data.push_back(ahb_hrdata);
     @(posedge hclk);
     #(AHB_DRIVE_NS);
     ahb_hwdata = $urandom;
@@ -1135,12 +1171,32 @@ task automatic ahb_access(input bit write, input logic [11:0] addr, input logic 
   r.size  = size;
   r.wdata = wdata;
   r.trans = trans;
+  r.count = 8'd1;
   ahb_queue.push_back(r);
   ahb_posted++;
   id = ahb_posted;
   ->ahb_posted_ev;
   while (ahb_served < id) @(ahb_served_ev);
   rdata = ahb_result[id % 64];
+endtask
+
+// n reads of one register back to back, one in every HCLK cycle, with the HCLK edge that starts each data phase
+task automatic reg_read_burst(input logic [11:0] addr, input int n);
+  ahb_req_t r;
+  int       id;
+  r.write = 1'b0;
+  r.addr  = addr;
+  r.size  = 3'b010;
+  r.wdata = $urandom;
+  r.trans = 2'b10;
+  r.count = 8'(n);
+  burst_data.delete();
+  burst_edge_t.delete();
+  ahb_queue.push_back(r);
+  ahb_posted++;
+  id = ahb_posted;
+  ->ahb_posted_ev;
+  while (ahb_served < id) @(ahb_served_ev);
 endtask
 
 task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
@@ -1231,8 +1287,9 @@ endtask
 task automatic core_reset_pulse();
   core_rst_n = 1'b0;
   #(CORE_RESET_MIN * fr_period);
-  core_rst_n      = 1'b1;
-  core_release_fr = fr_cycle;
+  core_rst_n        = 1'b1;
+  core_release_fr   = fr_cycle;
+  core_release_edge = fr_cycle + (clk_fr ? 1 : 0);
 endtask
 
 task automatic hreset_pulse();
@@ -1999,10 +2056,35 @@ task automatic t_config();
   model.latency_report();
 endtask
 
+// STATUS.ACTIVE in a burst of reads after a disable under traffic. It may read 0 only from the second
+// HCLK edge after the core edge that follows the last out_valid cycle.
+task automatic check_active_fall(string what, realtime write_t);
+  realtime earliest;
+  int      fell;
+  fell = -1;
+  if (out_last_edge_t < write_t || out_after_edge_t < 0.0) begin
+    fail($sformatf("%s: no beat left after the disable", what));
+    return;
+  end
+  earliest = out_after_edge_t + HCLK_PERIOD;
+  foreach (burst_data[k]) begin
+    if (fell < 0 && !burst_data[k][STATUS_ACTIVE]) fell = k;
+    if (fell >= 0 && burst_data[k][STATUS_ACTIVE])
+      fail($sformatf("%s: STATUS.ACTIVE rose again at %t", what, burst_edge_t[k]));
+  end
+  if (fell < 0)
+    fail($sformatf("%s: STATUS.ACTIVE still 1 after %0d reads", what, burst_data.size()));
+  else if (!(burst_edge_t[fell] > earliest))
+    fail($sformatf("%s: STATUS.ACTIVE read 0 at the HCLK edge at %t, the last beat left at %t", what,
+                   burst_edge_t[fell], out_last_edge_t));
+endtask
+
 // R6: the whole datapath at half rate, neighbours on CLK_FR
 task automatic t_halfrate();
   cfg_t        cfg;
   int          tag;
+  longint      at;
+  realtime     write_t;
   logic [31:0] v;
   cfg = Cell::make(1, 0, 0, 1, 1);
   enable_wait(cfg);
@@ -2018,6 +2100,23 @@ task automatic t_halfrate();
   enable_wait(cfg);
   streams.gen(0, $urandom_range(0, TAGS - 1), 0, 4, 0, 0, 0);
   finish_epoch("half rate single branch Mode 2");
+
+  // disable under traffic: ACTIVE stays high a core cycle beyond the last beat
+  cfg = Cell::make(1, 0, 0, 1, 1);
+  enable_wait(cfg);
+  streams.both($urandom_range(0, TAGS - 1), $urandom_range(0, CLASSES - 1), 4, 1, 1, 1);
+  wait_beats(1, source_count[1] + CLASSES + $urandom_range(0, 2 * CLASSES), 40000, "disable under traffic");
+  at       = core_cycle;
+  write_t  = $realtime;
+  reg_write(ADDR_CTRL, Cell::ctrl(cfg, 1'b0));
+  reg_read_burst(ADDR_STATUS, 48);
+  wait_fr(8);
+  source_flush(0);
+  source_flush(1);
+  wait_quiet(40);
+  model.drain();
+  model.close(at);
+  check_active_fall("disable under traffic at half rate", write_t);
   half_steady = 0;
   reg_expect(ADDR_STATUS, 32'h1 << STATUS_HALF, "STATUS after half-rate runs");
   model.latency_report();
@@ -2053,6 +2152,23 @@ task automatic t_rateswitch();
   model.latency_report();
 endtask
 
+// MON0 and MON1 now, after the model's count of results per branch in the epoch just closed
+task automatic mon_results(string what, int count, output logic [31:0] values [2]);
+  for (int b = 0; b < 2; b++) begin
+    if (model.mon_done_tag[b].size() != count)
+      fail($sformatf("%s: %0d monitor results of branch %0d, the case needs %0d", what,
+                     model.mon_done_tag[b].size(), b, count));
+    reg_read(b ? ADDR_MON1 : ADDR_MON0, values[b]);
+  end
+endtask
+
+// MON0 and MON1 a few HCLK cycles after a reset of one domain
+task automatic mon_expect(string what, logic [31:0] values [2]);
+  repeat (8) @(posedge hclk);
+  reg_expect(ADDR_MON0, values[0], {what, ": MON0"});
+  reg_expect(ADDR_MON1, values[1], {what, ": MON1"});
+endtask
+
 // R10, R11: each reset alone and both together in mid-traffic, accesses right after each release
 task automatic t_resets();
   cfg_t        cfg;
@@ -2060,6 +2176,7 @@ task automatic t_resets();
   longint      at;
   longint      release_cycle;
   logic [31:0] v;
+  logic [31:0] mon [2];
   cfg = Cell::make(1, 0, 0, 1, 0, 100);
 
   // core reset alone: banks cleared again, pairing restarts, registers kept
@@ -2076,6 +2193,8 @@ task automatic t_resets();
   model.start_epoch(cfg);
   accept_watch = fr_cycle;
   first_accept = -1;
+  ready_watch  = 1;
+  first_ready  = '{-1, -1};
   fork
     core_reset_pulse();
     begin
@@ -2095,6 +2214,11 @@ task automatic t_resets();
   if (first_accept >= 0 && first_accept - release_cycle < CLEAR_CYCLES)
     fail($sformatf("beat accepted %0d CLK_FR cycles after the core reset release", first_accept - release_cycle));
   accept_watch = -1;
+  ready_watch  = 0;
+  for (int b = 0; b < 2; b++)
+    if (first_ready[b] - core_release_edge + 1 != READY_EDGE)
+      fail($sformatf("br%0d_ready first high in the cycle ending with edge %0d after the core reset release, not %0d",
+                     b, first_ready[b] - core_release_edge + 1, READY_EDGE));
 
   // core reset at half rate: back to full rate, then half again
   cfg.half = 1;
@@ -2143,6 +2267,22 @@ task automatic t_resets();
   reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after an HCLK reset");
   reg_write(ADDR_IRQ_ENABLE, 32'h0);
 
+  // hresetn alone in Mode 2 at I = 0: the beats in flight finish with the core's copy of MODE2
+  cfg = Cell::make(1, 0, 1, 0);
+  enable_wait(cfg);
+  streams.both($urandom_range(0, TAGS - 1), 0, 4, 0, 0, 0);
+  wait_beats(0, source_count[0] + CLASSES + $urandom_range(0, 2 * CLASSES), 40000, "Mode 2 HCLK reset set-up");
+  #($urandom_range(1, 17) * 1.0);
+  at = core_cycle;
+  hreset_pulse();
+  wait_status(32'h3, 32'h0, 3000, "core disable after an HCLK reset in Mode 2", v);
+  wait_fr(8);
+  source_flush(0);
+  source_flush(1);
+  wait_quiet(40);
+  model.drain();
+  model.close(at);
+
   // both resets together, minimum length
   cfg = Cell::make(1, 0, 0, 0);
   enable_wait(cfg);
@@ -2172,6 +2312,21 @@ task automatic t_resets();
   enable_wait(cfg);
   streams.both($urandom_range(0, TAGS - 1), 0, 3, 1, 1, 1);
   finish_epoch("after resets");
+
+  // monitor results through a reset of one domain, after one result per branch
+  mon_results("after resets", 1, mon);
+  hreset_pulse();
+  mon_expect("HCLK reset after one result", mon);
+  core_reset_pulse();
+  mon_expect("core reset after one result", '{32'h0, 32'h0});
+
+  // and after two results per branch
+  enable_wait(cfg);
+  streams.both($urandom_range(0, TAGS - 1), 0, 4, 1, 1, 1);
+  finish_epoch("two monitor results");
+  mon_results("two monitor results", 2, mon);
+  core_reset_pulse();
+  mon_expect("core reset after two results", mon);
   model.latency_report();
 endtask
 
@@ -2257,8 +2412,13 @@ initial begin
   core_reset_settled = 0;
   accept_watch       = -1;
   first_accept       = -1;
+  ready_watch        = 0;
+  first_ready        = '{-1, -1};
+  core_release_edge  = 0;
   enable_cycle       = 0;
   enable_fresh       = 0;
+  out_last_edge_t    = -1.0;
+  out_after_edge_t   = -1.0;
   warm_symbols       = 192;
   single_symbols     = 400;
   sweep_steps        = 16;
