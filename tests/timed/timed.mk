@@ -10,6 +10,10 @@ TIMED_NETLIST ?= $(FLOW_RESULTS)/$(TIMED_STAGE).v
 TIMED_POINTS   = $(TIMED_BUILD)/timed_points.svh
 TIMED_TIMEOUT ?= 1800
 
+# The first flop of each synchronizer takes an asynchronous input, so its
+# timing check violations are counted but do not fail the run.
+TIMED_ABSORB  := /meta_q
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -84,16 +88,18 @@ timed-rateswitch-%: SIM_TCHK_REPORT = $(TIMED_BUILD)/$*/tchk.txt
 
 timed-rateswitch-%: $(TIMED_BUILD)/%/tdic.sdf $(TIMED_BUILD)/%/ports.sdf $(TIMED_POINTS)
 	@test -n "$(word 1,$(TIMED_PLUSARGS))" || { echo "timed-rateswitch: FAIL design.json has no rateswitch run"; exit 1; }
-	@rm -f $(TIMED_BUILD)/$*/sim.log $(TIMED_BUILD)/$*/tchk.txt $(TIMED_BUILD)/$*/status
+	@rm -f $(TIMED_BUILD)/$*/sim.log $(TIMED_BUILD)/$*/tchk.txt $(TIMED_BUILD)/$*/status \
+	    $(TIMED_BUILD)/$*/annotation.txt $(TIMED_BUILD)/$*/annotation_status
 	@timeout $(TIMED_TIMEOUT) $(SIM_TIMED_RUN) $(TIMED_PLUSARGS) +phase_limit_ns=$(CHECK_PHASE_NS) \
 	    > $(TIMED_BUILD)/$*/sim.log 2>&1; echo $$? > $(TIMED_BUILD)/$*/status
 	@armed=$$(sed -n 's/^TIMED ARMED at \([0-9.]*\) ns$$/\1/p' $(TIMED_BUILD)/$*/sim.log); \
 	$(SIM_TIMED_CHECK) --log $(TIMED_BUILD)/$*/sim.log --tchk $(TIMED_BUILD)/$*/tchk.txt \
 	    --netlist $(TIMED_NETLIST) --layout-sdf $(TIMED_BUILD)/$*/tdic.sdf --extra-sdf $(TIMED_BUILD)/$*/ports.sdf \
-	    --after $${armed:-0} > $(TIMED_BUILD)/$*/annotation.txt || \
-	    { sed 's/^/timed-rateswitch: $* /' $(TIMED_BUILD)/$*/annotation.txt; exit 1; }
+	    --after $${armed:-0} --absorb '$(TIMED_ABSORB)' > $(TIMED_BUILD)/$*/annotation.txt; \
+	echo $$? > $(TIMED_BUILD)/$*/annotation_status
 	@python3 tests/timed/timed_check.py --corner $* --log $(TIMED_BUILD)/$*/sim.log \
-	    --status $$(cat $(TIMED_BUILD)/$*/status) --points $(TIMED_POINTS) --limit $(CHECK_PHASE_NS) | \
+	    --status $$(cat $(TIMED_BUILD)/$*/status) --points $(TIMED_POINTS) --limit $(CHECK_PHASE_NS) \
+	    --annotation $(TIMED_BUILD)/$*/annotation.txt --annotation-status $$(cat $(TIMED_BUILD)/$*/annotation_status) | \
 	    tee $(TIMED_BUILD)/$*/verdict.txt; exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------

@@ -21,6 +21,8 @@ def main():
     parser.add_argument("--status", required=True, type=int, help="exit status of the simulation")
     parser.add_argument("--points", required=True, help="generated probe list")
     parser.add_argument("--limit", required=True, type=float)
+    parser.add_argument("--annotation", required=True, help="summary of the SDF annotation and timing checks")
+    parser.add_argument("--annotation-status", required=True, type=int)
     args = parser.parse_args()
 
     misses = []
@@ -80,6 +82,15 @@ def main():
             misses.append(line.split(": ", 1)[-1].strip())
             if len(misses) > 20:
                 break
+
+    # ------------------------------------------------------------------------
+    # Annotation and timing checks
+    # ------------------------------------------------------------------------
+    with open(args.annotation) as annotation:
+        summary = annotation.read().splitlines()
+    failed = [line.split("FAIL ", 1)[1] for line in summary if " FAIL " in line]
+    if args.annotation_status or failed or not any(line.startswith("timing checks:") for line in summary):
+        misses.extend(f"annotation: {line}" for line in failed or ["no complete summary"])
 
     # ------------------------------------------------------------------------
     # Result line
