@@ -147,3 +147,16 @@ reason = "The edge prediction and the rate status leave the non-scan CLK_FR regi
 # A release leaves them out at this size too; the main rules all run.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Timed rate switch
+# ----------------------------------------------------------------------------
+# The switch OR of the written SDF rises 0.5 ns late, which shortens every
+# core clock high phase under the limit at both corners.
+[[fault]]
+name    = "timed_short_pulse"
+patch   = "tests/faults/timed_short_pulse.patch"
+command = "make timed-rateswitch"
+says    = "phases under 5.500 ns"
+release = true
+needs   = ["$results/6_final.odb", "$results/6_final.def", "$results/6_final.v"]
