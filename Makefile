@@ -59,3 +59,4 @@ signoff-own:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory equivalence-netlist EQ_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory timed-rateswitch
