@@ -8,6 +8,7 @@ FLOW_SYNTH   := $(FLOW_WORK)/synth
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tdic/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tdic/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
+FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/tdic/base
 
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC ?= $(firstword $(wildcard constraints/tdic_flow.sdc) $(FLOW_WORK)/sdc/tdic_flow.sdc)
@@ -63,7 +64,7 @@ FLOW_HOOKS_ROUTE     = flow/config.mk
 FLOW_ROUTE_CORES ?= 8
 
 .PHONY: synth floorplan place place-gp cts grt route eco final ci-flow flow-image flow-check flow-timing \
-        flow-clocks flow-congestion flow-clean
+        flow-clocks flow-congestion flow-census flow-clean
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -187,6 +188,19 @@ flow-congestion:
 	    FLOW_REPORT=$(abspath $(FLOW_REPORTS))/congestion_$(FLOW_STAGE).rpt \
 	    $(PNR_RUN) flow/congestion_report.tcl 2>&1 | tee $(FLOW_REPORTS)/congestion_$(FLOW_STAGE).log | \
 	    sed -n '/^Layer  *Resource/,/Total wirelength/p'
+
+# Each stage's census reads the cell list that the one before it left, so
+# the stages are counted in flow order.
+FLOW_CENSUS_STAGES ?= 3_place 4_cts 5_route 6_final
+
+flow-census:
+	for stage in $(FLOW_CENSUS_STAGES); do \
+	    FLOW_DB=$(abspath $(FLOW_RESULTS))/$$stage.odb FLOW_STAGE=$$stage FLOW_LOGS=$(abspath $(FLOW_LOGS)) \
+	    FLOW_CENSUS_DIR=$(abspath $(FLOW_REPORTS)) FLOW_REPORT=$(abspath $(FLOW_REPORTS))/census_$$stage.txt \
+	        $(PNR_RUN) flow/repair_census.tcl > $(FLOW_REPORTS)/census_$$stage.log 2>&1 || \
+	        { grep -h ERROR $(FLOW_REPORTS)/census_$$stage.log; exit 1; }; \
+	    cat $(FLOW_REPORTS)/census_$$stage.txt; \
+	done
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects \
