@@ -11,6 +11,9 @@ PNR_RUN  = $(PNR_EXE) -no_init -threads $(FLOW_CORES) -exit
 # The tree builder spends skew on timing unless it is bounded.
 PNR_CTS_ARGS = -max_skew 0.15
 
+# Repair messages of its own, read by the cell census.
+PNR_CENSUS_TCL = tools/pnr_census.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
