@@ -197,6 +197,7 @@ flow-census:
 	for stage in $(FLOW_CENSUS_STAGES); do \
 	    FLOW_DB=$(abspath $(FLOW_RESULTS))/$$stage.odb FLOW_STAGE=$$stage FLOW_LOGS=$(abspath $(FLOW_LOGS)) \
 	    FLOW_CENSUS_DIR=$(abspath $(FLOW_REPORTS)) FLOW_REPORT=$(abspath $(FLOW_REPORTS))/census_$$stage.txt \
+	    FLOW_CENSUS_TOOL=$(if $(PNR_CENSUS_TCL),$(abspath $(PNR_CENSUS_TCL))) \
 	        $(PNR_RUN) flow/repair_census.tcl > $(FLOW_REPORTS)/census_$$stage.log 2>&1 || \
 	        { grep -h ERROR $(FLOW_REPORTS)/census_$$stage.log; exit 1; }; \
 	    cat $(FLOW_REPORTS)/census_$$stage.txt; \

@@ -166,14 +166,17 @@ set patterns {
     slew          {RSZ-0034\] Found (\d+) slew}
     capacitance   {RSZ-0036\] Found (\d+) capacitance}
     fanout        {RSZ-0035\] Found (\d+) fanout}
-    crosstalk     {RSZ-9970\] Found (\d+) net}
-    edges         {RSZ-9972\] Found (\d+) net}
-    narrow        {RSZ-9914\] (\d+) nets meet}
     hold_ends     {RSZ-0046\] Found (\d+) endpoints}
     diodes        {GRT-0015\] Inserted (\d+) diodes}
 }
-set fields {removed ports design setup setup_removed hold clock slew capacitance fanout crosstalk edges narrow hold_ends diodes}
-set headings {removed ports design setup -setup hold clock slew cap fanout xtalk edges narrow holdend diodes}
+set fields   {removed ports design setup setup_removed hold clock slew capacitance fanout hold_ends diodes}
+set headings {removed ports design setup -setup hold clock slew cap fanout holdend diodes}
+
+# The layout program may name further reasons of its own, which its include
+# adds to the patterns and fields above.
+if {[info exists ::env(FLOW_CENSUS_TOOL)] && $::env(FLOW_CENSUS_TOOL) ne ""} {
+    source $::env(FLOW_CENSUS_TOOL)
+}
 
 # Every line that reports cells put in or taken out must be read, so an
 # unknown one stops the census.
