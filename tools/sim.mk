@@ -21,13 +21,13 @@ SIM_RUN = $(SIM_EXE) sim --top $(SIM_TOP) --seed $(SIM_SEED) \
 # Timed run with SDF delays
 # ----------------------------------------------------------------------------
 # Each target sets SIM_TOPS, SIM_SOURCES, SIM_LIBRARIES, SIM_INCLUDES,
-# SIM_SEED, SIM_SDF_SCOPE, SIM_SDF_FILES and SIM_TCHK_REPORT. Later SDF files
-# add to earlier ones. Wires into the scope's output ports are timed too.
-# Timing check violations go to the report and leave values alone.
+# SIM_SEED, SIM_SDF_SCOPE, SIM_SDF_FILES and SIM_VIOLATION_REPORT. Later SDF
+# files add to earlier ones. Wires into the scope's output ports are timed
+# too. Timing check violations go to the report and leave values alone.
 SIM_TIMED_RUN = $(SIM_EXE) sim $(addprefix --top ,$(SIM_TOPS)) --timescale 1ns/1ps --seed $(SIM_SEED) \
     --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
     $(foreach file,$(SIM_SDF_FILES),-sdf max:$(SIM_SDF_SCOPE)=$(file)) -sdf_port_wires \
-    -tchk_report $(SIM_TCHK_REPORT) $(addprefix -I,$(SIM_INCLUDES)) \
+    -tchk_report $(SIM_VIOLATION_REPORT) $(addprefix -I,$(SIM_INCLUDES)) \
     $(SIM_SOURCES) $(addprefix -v ,$(SIM_LIBRARIES))
 
 # Annotation and timing check summary of a timed run. It fails on a cell,

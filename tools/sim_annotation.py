@@ -16,7 +16,7 @@ SUMMARY = re.compile(
     r"parse errors (?P<errors>\d+);.*"
     r"coverage: (?P<full>\d+) of (?P<instances>\d+) annotatable instances fully annotated "
     r"\((?P<partial>\d+) partial, (?P<bare>\d+) not, (?P<default_rows>\d+) path rows at default\)")
-TCHK_TOTAL = re.compile(r"^\[tchk\] timing checks .*: (\d+) violation")
+VIOLATION_TOTAL = re.compile(r"^\[tchk\] timing checks .*: (\d+) violation")
 
 
 def absent_loads(sdf, instances):
@@ -33,7 +33,7 @@ def absent_loads(sdf, instances):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
-    parser.add_argument("--tchk", required=True)
+    parser.add_argument("--violations", required=True, help="timing check report")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--layout-sdf", required=True, help="SDF of every cell and wire")
     parser.add_argument("--extra-sdf", nargs="*", default=[], help="SDFs of added wire delays")
@@ -97,17 +97,17 @@ def main():
     total = None
     with open(args.log) as log:
         for line in log:
-            found = TCHK_TOTAL.match(line)
+            found = VIOLATION_TOTAL.match(line)
             if found:
                 total = int(found.group(1))
     late = []
     absorbed = 0
     rows = 0
     try:
-        with open(args.tchk) as report:
+        with open(args.violations) as report:
             header = report.readline().split("\t")
             if header[:4] != ["t", "instance", "cell", "check"]:
-                misses.append(f"{args.tchk} has no header")
+                misses.append(f"{args.violations} has no header")
             for line in report:
                 fields = line.rstrip("\n").split("\t")
                 rows += 1
@@ -118,7 +118,7 @@ def main():
                 else:
                     late.append(fields)
     except OSError:
-        misses.append(f"no timing check report {args.tchk}")
+        misses.append(f"no timing check report {args.violations}")
     if total is None:
         misses.append("no timing check total in the log")
     elif total != rows:
