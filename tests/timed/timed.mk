@@ -84,16 +84,16 @@ timed-rateswitch-%: SIM_SOURCES     = $(TIMED_BENCH) tests/timed/phase_monitor.s
 timed-rateswitch-%: SIM_LIBRARIES   = $(CHECK_SIM_CELLS)
 timed-rateswitch-%: SIM_SDF_SCOPE   = tdic_tb.dut
 timed-rateswitch-%: SIM_SDF_FILES   = $(TIMED_BUILD)/$*/tdic.sdf $(TIMED_BUILD)/$*/ports.sdf
-timed-rateswitch-%: SIM_TCHK_REPORT = $(TIMED_BUILD)/$*/tchk.txt
+timed-rateswitch-%: SIM_VIOLATION_REPORT = $(TIMED_BUILD)/$*/violations.txt
 
 timed-rateswitch-%: $(TIMED_BUILD)/%/tdic.sdf $(TIMED_BUILD)/%/ports.sdf $(TIMED_POINTS)
 	@test -n "$(word 1,$(TIMED_PLUSARGS))" || { echo "timed-rateswitch: FAIL design.json has no rateswitch run"; exit 1; }
-	@rm -f $(TIMED_BUILD)/$*/sim.log $(TIMED_BUILD)/$*/tchk.txt $(TIMED_BUILD)/$*/status \
+	@rm -f $(TIMED_BUILD)/$*/sim.log $(TIMED_BUILD)/$*/violations.txt $(TIMED_BUILD)/$*/status \
 	    $(TIMED_BUILD)/$*/annotation.txt $(TIMED_BUILD)/$*/annotation_status
 	@timeout $(TIMED_TIMEOUT) $(SIM_TIMED_RUN) $(TIMED_PLUSARGS) +phase_limit_ns=$(CHECK_PHASE_NS) \
 	    > $(TIMED_BUILD)/$*/sim.log 2>&1; echo $$? > $(TIMED_BUILD)/$*/status
 	@armed=$$(sed -n 's/^TIMED ARMED at \([0-9.]*\) ns$$/\1/p' $(TIMED_BUILD)/$*/sim.log); \
-	$(SIM_TIMED_CHECK) --log $(TIMED_BUILD)/$*/sim.log --tchk $(TIMED_BUILD)/$*/tchk.txt \
+	$(SIM_TIMED_CHECK) --log $(TIMED_BUILD)/$*/sim.log --violations $(TIMED_BUILD)/$*/violations.txt \
 	    --netlist $(TIMED_NETLIST) --layout-sdf $(TIMED_BUILD)/$*/tdic.sdf --extra-sdf $(TIMED_BUILD)/$*/ports.sdf \
 	    --after $${armed:-0} --absorb '$(TIMED_ABSORB)' > $(TIMED_BUILD)/$*/annotation.txt; \
 	echo $$? > $(TIMED_BUILD)/$*/annotation_status
