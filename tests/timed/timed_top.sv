@@ -10,8 +10,7 @@ real limit_ns;
 bit  armed;
 
 initial begin
-  limit_ns = 5.5;
-  void'($value$plusargs("phase_limit_ns=%f", limit_ns));
+  if (!$value$plusargs("phase_limit_ns=%f", limit_ns)) $fatal(1, "TIMED FAIL no +phase_limit_ns given");
 end
 
 // Phases count from the first edge after the first core reset release.
@@ -70,6 +69,7 @@ end
 final begin
   $display("TIMED OUTPUTS changes %0d off the edge, %0d late, %0.3f to %0.3f ns after the edge",
            off_edge, late, delay_min, delay_max);
+  // The bench adds one error when two changes come closer than two phases.
   $display("TIMED BENCH errors expected %0d", off_edge + (change_min < 5.5 * 2 ? 1 : 0));
 end
 

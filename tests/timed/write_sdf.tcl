@@ -30,6 +30,7 @@ foreach line [split $annotation "\n"] {
 if {[llength $unannotated] > 0} {
     fail "[llength $unannotated] drivers without parasitics, first [lrange $unannotated 0 4]"
 }
+puts "write_sdf: $drivers drivers without parasitics, all of them tie cell outputs"
 
 # ----------------------------------------------------------------------------
 # Delays
