@@ -11,6 +11,9 @@ PNR_RUN  = $(PNR_EXE) -no_init -threads $(FLOW_CORES) -exit
 # The tree builder spends skew on timing unless it is bounded.
 PNR_CTS_ARGS = -max_skew 0.15
 
+# Settings of the layout program's own, read ahead of global placement.
+PNR_SETTINGS_TCL = tools/pnr_settings.tcl
+
 # Repair messages of its own, read by the cell census.
 PNR_CENSUS_TCL = tools/pnr_census.tcl
 
