@@ -76,6 +76,9 @@ export SKIP_REPORT_METRICS = 1
 # chain and fanout rules.
 export GPL_TIMING_DRIVEN   = 1
 
+# Settings of the layout program's own, kept in the database from here on.
+export PRE_GLOBAL_PLACE_TCL = $(TDIC_TOOL_SETTINGS)
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -17,7 +17,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_ROOT=$(CURDIR) SRAM_LIB_DIR=$(abspath $(FLOW_SRAM_LIB_DIR)) \
     WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(FLOW_CORES) \
     OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(FLOW_SDC)) TDIC_FLOW_SDC=$(abspath $(FLOW_SDC)) \
-    TDIC_CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" \
+    TDIC_CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" TDIC_TOOL_SETTINGS=$(if $(PNR_SETTINGS_TCL),$(abspath $(PNR_SETTINGS_TCL))) \
     SYNTH_NETLIST_FILES=$(abspath $(FLOW_SYNTH))/1_2_yosys.v
 
 # ----------------------------------------------------------------------------
@@ -55,7 +55,7 @@ endef
 
 FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                        flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl flow/tracks.tcl
-FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
+FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl $(PNR_SETTINGS_TCL)
 FLOW_HOOKS_CTS       = flow/config.mk flow/cts.tcl flow/cts_repair.tcl
 FLOW_HOOKS_GRT       = flow/config.mk flow/fastroute.tcl flow/antenna.tcl
 FLOW_HOOKS_ROUTE     = flow/config.mk
