@@ -99,6 +99,13 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/antenna.tcl
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# The stock repair on global routes buffered about 1,380 nets for two fanout
+# violations, splitting nets of seven and eight loads that meet the limit of
+# eight, and its setup pass added buffers to paths that met by 0.76 ns. Only
+# hold is repaired there (flow/antenna.tcl), and the repair stage on the
+# routed layout takes the limits on extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Repair on the routed layout
 # ----------------------------------------------------------------------------
