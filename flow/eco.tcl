@@ -27,7 +27,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
 
 # ----------------------------------------------------------------------------
-# Net signatures, to find the wires that the repair invalidates
+# Net signatures, to find the wires that a repair invalidates
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 proc ::eco_signature {net} {
@@ -38,13 +38,35 @@ proc ::eco_signature {net} {
     }
     return [lsort $pins]
 }
-array set before {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
+
+proc ::eco_snapshot {} {
+    array unset ::before
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            set ::before([$net getName]) [eco_signature $net]
+        }
     }
-    set before([$net getName]) [eco_signature $net]
 }
+
+proc ::eco_unroute_changes {} {
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![info exists ::before($name)] || $::before($name) ne [eco_signature $net]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr changed
+        }
+    }
+    puts "ECO: $changed nets routed again"
+    return $changed
+}
+eco_snapshot
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -97,22 +119,7 @@ if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0.0 -verbose
 }
 detailed_placement
-
-set changed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![info exists before($name)] || $before($name) ne [eco_signature $net]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr changed
-    }
-}
-puts "ECO: $changed nets routed again"
+eco_unroute_changes
 
 global_route -end_incremental
 detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
@@ -123,6 +130,29 @@ detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 repair_antennas -ratio_margin 30
 global_connect
 detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Limits on the final wires
+# ----------------------------------------------------------------------------
+# The reroute can lengthen a net that the repair judged on its old wires (an
+# SRAM A_DIN net grew from 40 to 60 fF and read 0.65 ns at sign-off against
+# the pin's 0.595 ns), so the limits are repaired once more on a new
+# extraction, and only the nets that this changes are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_0_eco_routed.spef
+read_spef  $results/6_0_eco_routed.spef
+eco_snapshot
+global_route -start_incremental
+repair_design -cap_margin $::env(TDIC_ECO_LIMIT_MARGIN) -slew_margin $::env(TDIC_ECO_LIMIT_MARGIN) -verbose
+detailed_placement
+set changed [eco_unroute_changes]
+global_route -end_incremental
+if {$changed > 0} {
+    detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+    repair_antennas -ratio_margin 30
+    global_connect
+    detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # ----------------------------------------------------------------------------
