@@ -135,34 +135,34 @@ The fields of each register are given below. Bits that are not listed read zero.
 
 .. table:: Register fields
 
-   ============  =======  ===========  =================================================================
-   Register      Bits     Field        Meaning
-   ============  =======  ===========  =================================================================
-   CTRL          0        ENABLE       1 runs the core with the configuration below
-   CTRL          1        DIVERSITY    1 combines both branches, 0 uses one branch
-   CTRL          2        BRANCH_SEL   the branch used when DIVERSITY is 0
-   CTRL          3        MODE2        1 for Mode 2 (two cells per beat), 0 for Mode 3
-   CTRL          7:4      ILEN         interleave length I
-   CTRL          8        RATE_HALF    1 requests the half-rate core clock
-   HOLD          15:0     HOLD         hold time in units of 64 core cycles (0 means 65,536 units)
-   STATUS        0        ACTIVE       the core runs with a valid configuration
-   STATUS        1        CLEARING     the bank clear is in progress
-   STATUS        2        RATE_IS_HALF the core clock is at half rate
-   STATUS        3        LOST0        branch 0 is marked lost
-   STATUS        4        LOST1        branch 1 is marked lost
-   STATUS        5        CFG_ERR      the configuration was rejected (cleared with ENABLE)
-   IRQ_STATUS    0        CFG_ERR      set when STATUS.CFG_ERR rises
-   IRQ_STATUS    1        LOST0        set when branch 0 is marked lost
-   IRQ_STATUS    2        LOST1        set when branch 1 is marked lost
-   IRQ_STATUS    3        SKIP0        branch 0 skipped a symbol of a class (erased fill)
-   IRQ_STATUS    4        SKIP1        the same for branch 1
-   IRQ_STATUS    5        TAG_ERR0     branch 0 sent a beat with a tag or class out of range or order
-   IRQ_STATUS    6        TAG_ERR1     the same for branch 1
-   IRQ_ENABLE    6:0      (same bits)  1 lets the bit drive ``ahb_irq``
-   MON0, MON1    7:0      MEAN         mean CSI of the last complete symbol, unsigned 4.4, truncated
-   MON0, MON1    15:8     SYMBOL       tag of that symbol
-   MON0, MON1    25:16    COUNT        cells counted in that symbol
-   ============  =======  ===========  =================================================================
+   ============  =======  ============  =================================================================
+   Register      Bits     Field         Meaning
+   ============  =======  ============  =================================================================
+   CTRL          0        ENABLE        1 runs the core with the configuration below
+   CTRL          1        DIVERSITY     1 combines both branches, 0 uses one branch
+   CTRL          2        BRANCH_SEL    the branch used when DIVERSITY is 0
+   CTRL          3        MODE2         1 for Mode 2 (two cells per beat), 0 for Mode 3
+   CTRL          7:4      ILEN          interleave length I
+   CTRL          8        RATE_HALF     1 requests the half-rate core clock
+   HOLD          15:0     HOLD          hold time in units of 64 core cycles (0 means 65,536 units)
+   STATUS        0        ACTIVE        the core runs with a valid configuration
+   STATUS        1        CLEARING      the bank clear is in progress
+   STATUS        2        RATE_IS_HALF  the core clock is at half rate
+   STATUS        3        LOST0         branch 0 is marked lost
+   STATUS        4        LOST1         branch 1 is marked lost
+   STATUS        5        CFG_ERR       the configuration was rejected (cleared with ENABLE)
+   IRQ_STATUS    0        CFG_ERR       set when STATUS.CFG_ERR rises
+   IRQ_STATUS    1        LOST0         set when branch 0 is marked lost
+   IRQ_STATUS    2        LOST1         set when branch 1 is marked lost
+   IRQ_STATUS    3        SKIP0         branch 0 skipped a symbol of a class (erased fill)
+   IRQ_STATUS    4        SKIP1         the same for branch 1
+   IRQ_STATUS    5        TAG_ERR0      branch 0 sent a beat with a tag or class out of range or order
+   IRQ_STATUS    6        TAG_ERR1      the same for branch 1
+   IRQ_ENABLE    6:0      (same bits)   1 lets the bit drive ``ahb_irq``
+   MON0, MON1    7:0      MEAN          mean CSI of the last complete symbol, unsigned 4.4, truncated
+   MON0, MON1    15:8     SYMBOL        tag of that symbol
+   MON0, MON1    25:16    COUNT         cells counted in that symbol
+   ============  =======  ============  =================================================================
 
 The core reports its status as levels, which are cleared by a core reset. CFG_ERR is cleared when
 ENABLE is cleared. LOST0, LOST1 and the levels behind SKIP and TAG_ERR are cleared when pairing starts

@@ -286,7 +286,7 @@ The stages of a conflict-free pair are listed below.
    E1      class lookup, read decision, table update, word address              west of center
    E2      bank and row, arbitration, forwarding, SRAM input registers          center
    E3      SRAM access                                                          macro
-   E4      read word in the capture register at the macro's pins               each bank
+   E4      read word in the capture register at the macro's pins                each bank
    E5      column select, both branches aligned                                 center
    E6      combine stage 1: products, weight sum, reciprocal lookup             east of center
    E7      combine stage 2: normalize, round, CSI, output register              east edge
