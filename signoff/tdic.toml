@@ -160,3 +160,80 @@ command = "make timed-rateswitch"
 says    = "phases under 5.500 ns"
 release = true
 needs   = ["$results/6_final.odb", "$results/6_final.def", "$results/6_final.v"]
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Each command is one of the project's own checks. It passes on a clean copy
+# and must print says on the planted one.
+
+# Clock report
+# Parasitics hardly move the phases (a 15 kohm via that broke the skew limit
+# took 31 ps off the shortest phase), so the phase fault is in the CLK_FR
+# waveform instead.
+[[fault]]
+name    = "clock_insertion"
+build   = "make build/checks/6_final.spef && python3 tests/faults/spef_via.py build/checks/6_final.spef --driver clk_fr 50000"
+command = "make clock-report"
+says    = "clock_report: FAIL insertion"
+needs   = ["$results/6_final.def"]
+release = true
+
+[[fault]]
+name    = "clock_skew"
+build   = "make build/checks/6_final.spef && python3 tests/faults/spef_via.py build/checks/6_final.spef --load u_clocks/u_gate_bank7/g_test.u_cell CLK 150000"
+command = "make clock-report"
+says    = "clock_report: FAIL skew"
+needs   = ["$results/6_final.def"]
+release = true
+
+[[fault]]
+name    = "clock_short_phase"
+patch   = "tests/faults/clock_short_phase.patch"
+command = "make clock-report"
+says    = "clock_report: FAIL high phase"
+needs   = ["$results/6_final.def"]
+release = true
+
+# Idle power, with the root clock gates held open by their test enable
+[[fault]]
+name    = "idle_power"
+build   = "python3 tests/faults/netlist_pin.py build/flow/results/ihp-sg13g2/tdic/base/6_final.v --connect 'u_clocks/u_gate_*/g_test.u_cell' SCE high"
+command = "make power-ratio"
+says    = "against 15%  FAIL"
+needs   = ["$results/6_final.def", "$results/6_final.v"]
+release = true
+
+# Layers of the GDS
+[[fault]]
+name    = "topmetal2_shape"
+build   = "python3 tests/faults/topmetal2_shape.py build/flow/results/ihp-sg13g2/tdic/base/6_final.gds"
+command = "make tm2-check"
+says    = "shapes on TopMetal2, above the top layer TopMetal1"
+needs   = ["$results/6_final.gds"]
+release = true
+
+# Scan shift, with one register file flop clocked ahead of the HCLK scan mux
+[[fault]]
+name    = "scan_clock_bypass"
+build   = "python3 tests/faults/netlist_pin.py build/flow/results/ihp-sg13g2/tdic/base/6_final.v --connect 'u_ahb/word_q[0]$_DFFE_PN0P_' CLK hclk --count 1"
+command = "make scan-shift SCAN_NETLIST=build/flow/results/ihp-sg13g2/tdic/base/6_final.v"
+says    = "flush FAIL"
+needs   = ["$results/6_final.v"]
+release = true
+
+# Four-state reset check, with the reset of the register address flop held off
+[[fault]]
+name    = "reset_missing"
+build   = "python3 tests/faults/netlist_pin.py build/flow/synth/1_2_yosys.v --connect 'word_q[0]$_DFFE_PN0P_' RESET_B high --count 1"
+command = "make xprop-netlist"
+says    = "FAIL  ahb_hrdata"
+needs   = ["build/flow/synth/1_2_yosys.v"]
+
+# Floorplan and scan check of CI
+[[fault]]
+name    = "scan_stitch_twice"
+patch   = "tests/faults/scan_stitch_twice.patch"
+command = "make ci-flow"
+says    = "FAIL scan_chains"
+needs   = ["$results/1_synth.odb", "$results/2_floorplan.odb", "$results/3_3_place_gp.odb"]
