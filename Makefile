@@ -49,14 +49,21 @@ ci-early:
 SIGNOFF_OUT ?= $(BUILD)/signoff/tdic
 
 signoff: final
-	$(MAKE) --no-print-directory signoff-run signoff-own
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/tdic.toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
+# Each own check runs even after another has failed.
 signoff-own:
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory equivalence-netlist EQ_NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory timed-rateswitch
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory equivalence-netlist EQ_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory timed-rateswitch || status=1; \
+	echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status

@@ -92,7 +92,7 @@ The second review worked further cases through the plan. They are listed below.
    S3    serious   Forwarding by class and tag returns the new     Forwarding compares the physical word address    pairing protocol model (tag variant fails); reference
                    word when D is a multiple of the tag period     (bank and row), never the tag (Specification,    model test; bench run test=single4
                    (single branch, I = 4, class 44, D = 204).      section 5).
-   S4    serious   Scan capture is not timed in any mode, so hold  Open. A scan capture mode (scan_mode 1,           listed as pending until that run exists
-                   between HCLK and core trees in capture is       scan_en 0, SCAN_CLK in every domain) is to be
-                   never checked.                                  added and closed on the same layout.
+   S4    serious   Scan capture is not timed in any mode, so hold  Mode scan_capture (scan_mode 1, scan_en 0,        sign-off slack, clocks and crossings in scan_capture
+                   between HCLK and core trees in capture is       SCAN_CLK through every scan mux) is timed on     on the same layout as the other modes (run r13)
+                   never checked.                                  the same layout (Specification, section 10).
    ====  ========  ==============================================  ===============================================  =====================================================
