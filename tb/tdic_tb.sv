@@ -920,6 +920,9 @@ realtime next_rise_t;
 bit      next_rise_core;
 realtime last_change_t;
 real     change_min_ns;
+real     output_window_ns;
+real     output_delay_min;
+real     output_delay_max;
 bit      armed;
 longint  core_release_fr;
 longint  core_release_edge;
@@ -1057,14 +1060,28 @@ task automatic run_clk_fr_loop();
 endtask
 
 // Core-domain outputs change only at a CLK_FR rising edge that is a core edge
+// With a window, as on a netlist with delays, a change may follow the core edge by up to the window, which
+// ends before the falling edge that samples it. The spacing check then takes the edge that each change
+// follows, because the bits of one output word settle at different times.
 always @(out_data or out_symbol or out_class) begin
   if (port_checks && phase_checks) begin
     realtime dt;
+    realtime change_t;
     dt = $realtime - next_rise_t;
-    if (dt < -0.001 || dt > 0.001 || !next_rise_core) fail("core output changed off a core edge");
-    if (last_change_t > 0 && $realtime > last_change_t && ($realtime - last_change_t) < change_min_ns)
-      change_min_ns = $realtime - last_change_t;
-    last_change_t = $realtime;
+    if (output_window_ns > 0.0) begin
+      if (dt < -0.001 || dt > output_window_ns || !next_rise_core)
+        fail($sformatf("core output changed %0.3f ns after a CLK_FR edge%s, window %0.3f ns", dt,
+                       next_rise_core ? "" : " that is no core edge", output_window_ns));
+      if (dt < output_delay_min) output_delay_min = dt;
+      if (dt > output_delay_max) output_delay_max = dt;
+      change_t = next_rise_t;
+    end else begin
+      if (dt < -0.001 || dt > 0.001 || !next_rise_core) fail("core output changed off a core edge");
+      change_t = $realtime;
+    end
+    if (last_change_t > 0 && change_t > last_change_t && (change_t - last_change_t) < change_min_ns)
+      change_min_ns = change_t - last_change_t;
+    last_change_t = change_t;
   end
 end
 
@@ -2149,6 +2166,11 @@ task automatic t_rateswitch();
   if (fr_period / 2.0 < 5.5) fail("CLK_FR phase under 5.5 ns");
   $display("rate switch: longest core clock stop %0d CLK_FR cycles, closest core edges %0.3f ns",
            edge_gap_max - 1, change_min_ns);
+  if (output_window_ns > 0.0) begin
+    if (output_delay_min > output_delay_max) fail("no core output change seen with the window");
+    $display("rate switch: core outputs changed %0.3f to %0.3f ns after a core edge, window %0.3f ns",
+             output_delay_min, output_delay_max, output_window_ns);
+  end
   model.latency_report();
 endtask
 
@@ -2408,6 +2430,9 @@ initial begin
   next_rise_core     = 0;
   last_change_t      = 0;
   change_min_ns      = 1.0e9;
+  output_window_ns   = 0.0;
+  output_delay_min   = 1.0e9;
+  output_delay_max   = -1.0e9;
   armed              = 0;
   core_reset_settled = 0;
   accept_watch       = -1;
@@ -2448,9 +2473,15 @@ initial begin
   void'($value$plusargs("warm=%d", warm_symbols));
   void'($value$plusargs("symbols=%d", single_symbols));
   void'($value$plusargs("steps=%d", sweep_steps));
+  void'($value$plusargs("output_window_ns=%f", output_window_ns));
   void'($urandom(seed));
   streams.shuffle();
   $display("test %s, seed %0d, CLK_FR period %0.3f ns", test_name, seed, fr_period);
+  if (output_window_ns < 0.0 || output_window_ns >= fr_period / 2.0)
+    die($sformatf("+output_window_ns=%0.3f reaches the CLK_FR falling edge, where outputs are sampled",
+                  output_window_ns));
+  if (output_window_ns > 0.0)
+    $display("core outputs may change up to %0.3f ns after a core edge", output_window_ns);
 
   fork
     run_clk_fr();
