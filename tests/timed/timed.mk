@@ -25,10 +25,14 @@ TIMED_SPEF     = $(TIMED_BUILD)/tdic_typ.spef
 # ----------------------------------------------------------------------------
 # Bench run
 # ----------------------------------------------------------------------------
-# The rate switch run as design.json lists it, at the first clock's period
+# The rate switch run as design.json lists it, at the first clock's period.
+# The bench samples core outputs at the CLK_FR falling edge, half a period
+# after the core edge, so a change is accepted up to that half period less one
+# 1 ps time step (5.592 ns at 11.186 ns) and can never reach the sample.
 TIMED_PLUSARGS = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
     runs = [r for r in d["bench"]["plusargs"] if "test=rateswitch" in r]; \
-    print(runs[0] if runs else "", "+period_ns=%g" % d["clocks"][0]["period_ns"])')
+    period = d["clocks"][0]["period_ns"]; \
+    print(runs[0] if runs else "", "+period_ns=%g" % period, "+output_window_ns=%.3f" % (period / 2 - 0.001))')
 
 TIMED_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 

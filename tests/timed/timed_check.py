@@ -10,8 +10,8 @@ import sys
 PHASE = re.compile(r"^TIMED PHASE (\S+) high ([\d.]+) ns at ([\d.]+) low ([\d.]+) ns at ([\d.]+) "
                    r"edges (\d+) short (\d+) unknown (\d+)")
 
-# Bench errors that a timed netlist always raises, counted by the probes
-ZERO_DELAY_RULES = ("core output changed off a core edge", "core outputs changed ")
+WINDOW = re.compile(r"^rate switch: core outputs changed ([\d.-]+) to ([\d.-]+) ns after a core edge, "
+                    r"window ([\d.]+) ns")
 
 
 def main():
@@ -57,31 +57,24 @@ def main():
     # ------------------------------------------------------------------------
     # Bench
     # ------------------------------------------------------------------------
-    # Every bench error must be one of the zero-delay edge rule's, which the
-    # probes count in the same way, so all the other checks have passed.
-    verdict = [line for line in lines if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL ")]
-    expected = [int(m.group(1)) for m in (re.match(r"TIMED BENCH errors expected (\d+)", line) for line in lines) if m]
-    outputs = [m for m in (re.match(r"TIMED OUTPUTS changes (\d+) off the edge, (\d+) late, ([\d.-]+) to ([\d.-]+) ns",
-                                    line) for line in lines) if m]
+    # The bench runs with an output window, so every one of its checks must pass.
+    verdict = [line for line in lines if line.startswith("BENCH PASS") or line.startswith("BENCH FAIL")]
+    outputs = [m for m in (WINDOW.match(line) for line in lines) if m]
     checked = [int(m.group(1)) for m in (re.match(r"(\d+) outputs checked", line) for line in lines) if m]
-    if len(verdict) != 1 or len(expected) != 1 or len(outputs) != 1 or len(checked) != 1:
-        misses.append("the run ended without the bench verdict or the output summary")
+    if len(verdict) != 1 or len(outputs) != 1 or len(checked) != 1:
+        misses.append("the run ended without the bench verdict or its output window figures")
     else:
-        found = re.match(r"BENCH FAIL (\d+) errors", verdict[0])
-        errors = int(found.group(1)) if found else 0
-        if errors != expected[0]:
-            misses.append(f"the bench counts {errors} errors, of which {expected[0]} are off-edge output changes")
-        if int(outputs[0].group(2)):
-            misses.append(f"{outputs[0].group(2)} core output changes outside the half period after a core edge")
+        if verdict[0].strip() != "BENCH PASS":
+            misses.append(verdict[0].strip())
+        if float(outputs[0].group(3)) <= 0.0:
+            misses.append("the bench ran without an output window")
         if checked[0] == 0:
             misses.append("no output beat checked")
-        if args.status not in ((1,) if errors else (0,)):
-            misses.append(f"the simulation exited with {args.status}")
-    for line in lines:
-        if line.startswith("ERROR") and "BENCH FAIL" not in line and not any(r in line for r in ZERO_DELAY_RULES):
-            misses.append(line.split(": ", 1)[-1].strip())
-            if len(misses) > 20:
-                break
+    if args.status != 0:
+        misses.append(f"the simulation exited with {args.status}")
+    errors = [line for line in lines if line.startswith("ERROR")]
+    for line in errors[:20]:
+        misses.append(line.split(": ", 1)[-1].strip())
 
     # ------------------------------------------------------------------------
     # Annotation and timing checks
@@ -104,7 +97,7 @@ def main():
     switch_text = f"switch high {switch[0][0]:.3f} low {switch[0][1]:.3f}" if len(switch) == 1 else "switch -"
     gate_high, gate_high_at = shortest(gates, 0)
     gate_low, gate_low_at = shortest(gates, 1)
-    delays = f"outputs {outputs[0].group(3)} to {outputs[0].group(4)} ns" if len(outputs) == 1 else "outputs -"
+    delays = f"outputs {outputs[0].group(1)} to {outputs[0].group(2)} ns" if len(outputs) == 1 else "outputs -"
     print(f"timed-rateswitch: {args.corner:<5} {switch_text}  gates high {gate_high} ({gate_high_at}) "
           f"low {gate_low} ({gate_low_at})  {delays}  {'FAIL' if misses else 'PASS'}")
     for miss in misses:
