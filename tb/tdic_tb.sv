@@ -1288,13 +1288,16 @@ task automatic wait_quiet(int n);
   while (quiet < n) @(negedge clk_fr);
 endtask
 
+// n more beats taken by branch b, counted from now
 task automatic wait_beats(int b, longint n, int timeout_cycles, string what);
   longint start;
+  longint first;
   start = fr_cycle;
-  while (source_count[b] < n) begin
+  first = source_count[b];
+  while (source_count[b] - first < n) begin
     @(negedge clk_fr);
     if (fr_cycle - start > timeout_cycles)
-      die($sformatf("%s: branch %0d took %0d of %0d beats", what, b, source_count[b], n));
+      die($sformatf("%s: branch %0d took %0d of %0d beats", what, b, source_count[b] - first, n));
   end
 endtask
 
@@ -2122,7 +2125,7 @@ task automatic t_halfrate();
   cfg = Cell::make(1, 0, 0, 1, 1);
   enable_wait(cfg);
   streams.both($urandom_range(0, TAGS - 1), $urandom_range(0, CLASSES - 1), 4, 1, 1, 1);
-  wait_beats(1, source_count[1] + CLASSES + $urandom_range(0, 2 * CLASSES), 40000, "disable under traffic");
+  wait_beats(1, CLASSES + $urandom_range(0, 2 * CLASSES), 40000, "disable under traffic");
   at       = core_cycle;
   write_t  = $realtime;
   reg_write(ADDR_CTRL, Cell::ctrl(cfg, 1'b0));
@@ -2293,7 +2296,7 @@ task automatic t_resets();
   cfg = Cell::make(1, 0, 1, 0);
   enable_wait(cfg);
   streams.both($urandom_range(0, TAGS - 1), 0, 4, 0, 0, 0);
-  wait_beats(0, source_count[0] + CLASSES + $urandom_range(0, 2 * CLASSES), 40000, "Mode 2 HCLK reset set-up");
+  wait_beats(0, CLASSES + $urandom_range(0, 2 * CLASSES), 40000, "Mode 2 HCLK reset set-up");
   #($urandom_range(1, 17) * 1.0);
   at = core_cycle;
   hreset_pulse();
