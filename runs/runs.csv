@@ -12,5 +12,6 @@ r09,full RTL 43d6815,6_final,0.755,0.000,0.053,5,0,977550,limits repaired on the
 r10,full RTL 43d6815,6_final,-,-,-,0,0,-,whole sign-off started and stopped after the RTL change be719f7; crossings named the decoded clear status in front of its synchronizer
 r11,full RTL be719f7,6_final,0.763,0.000,0.046,0,0,987233,whole sign-off: 27 checks pass; antenna fails on one SRAM address net (ratio 205 against 200); mutants open
 r12,full RTL be719f7 flow 43f917e,6_final,0.763,0.000,0.046,0,0,987239,whole sign-off after the routed antenna margin: SIGNOFF OPEN with 28 checks passing and only the mutant score open
-r15,full RTL be719f7,6_final,-,-,-,-,-,-,timed rateswitch on the routed netlist with SDF at slow and fast: shortest core clock phase 5.509 ns (bank 7 root gate low; slow) and 5.560 ns (fast); bench model checks pass; its zero-delay edge rule fails
+r13,full RTL be719f7 flow 43bcf1d,6_final,0.867,0.000,0.009,0,0,979331,scan capture timed in its own mode on the same layout: slack clocks crossings electrical pass in all four modes; record figures moved and mutants open
 r14,full RTL be719f7,6_final,0.887,0.000,0.109,16,0,968126,repair cells by cause (make flow-census): crosstalk cures off and hold alone repaired on global routes; 16090 to 14043 added buffers and inverters; sign-off slack electrical and clocks pass; worst SRAM pin slew 0.512 against 0.595 ns
+r15,full RTL be719f7,6_final,-,-,-,-,-,-,timed rateswitch on the routed netlist with SDF at slow and fast: shortest core clock phase 5.509 ns (bank 7 root gate low; slow) and 5.560 ns (fast); bench model checks pass; its zero-delay edge rule fails
