@@ -20,7 +20,10 @@ slow corner, 0.950 ns and 0.471 ns at the fast one), which is where the port
 budgets place the neighbours' clock. Probes on the rate switch output and on
 the 19 root gates measured every phase from the first edge after the core
 reset release, at 126.775 ns, to the end of the run at 60.7 us. The command
-was ``make timed-rateswitch``, which took 50 s from an empty build folder.
+was ``make timed-rateswitch``, which took 47 s from an empty build folder. The
+bench ran with ``+output_window_ns=5.592``, half the 11.186 ns period less one
+1 ps time step, so that a core output change is accepted after its core edge
+but never at the falling edge where the bench samples it.
 
 .. code-block:: text
 
@@ -64,29 +67,54 @@ Point                    slow      slow      fast      fast
 3. Bench checks
 ===============
 
-At both corners the bench checked 1,248 output beats against its model,
-accepted 1,329 beats on each branch with no cell lost, and found 765 pairs
-within 10 core cycles. It still ends in BENCH FAIL, because its rule that
-core outputs change exactly on a core edge holds with zero delays only. On
-the routed netlist the outputs change 3.33 to 4.97 ns after the edge at the
-slow corner and 1.36 to 1.92 ns at the fast one. The probes repeat that rule
-and count its failures, and hold each change instead to the half period
-after a core edge, before the bench samples it. The bench's error totals
-equal those counts, so no other bench check failed.
+The bench ends in BENCH PASS at both corners. It checked 1,248 output beats
+against its model, accepted 1,329 beats on each branch with no cell lost, and
+found 765 pairs within 10 core cycles. The outputs change 3.332 to 4.972 ns
+after the core edge at the slow corner and 1.360 to 1.917 ns at the fast one,
+so the latest change is 0.620 ns inside the window.
 
-==============================================  ==========  ==========
-Figure                                          slow        fast
-==============================================  ==========  ==========
-bench errors                                    10,019      9,619
-off-edge output changes counted by the probes   10,018      9,618
-outputs changed 0.001 ns apart (one error)      1           1
-changes outside the half period                 0           0
-timing check violations after the release       0           0
-==============================================  ==========  ==========
+.. code-block:: text
 
-The input delays were needed. A trial at the slow corner without them took
-the inputs one cycle early at the input registers, and the bench failed on
-its model as well as on the edge rule.
+   rate switch: core outputs changed 3.332 to 4.972 ns after a core edge, window 5.592 ns
+   latency: 765 pairs checked, 10 to 10 core cycles
+   1248 outputs checked, 1329 and 1329 beats accepted, 5007 core cycles
+   BENCH PASS
+
+The first version of this run kept the bench's exact core edge rule, which
+holds with zero delays only. The bench then ended in BENCH FAIL, and the check
+passed only because its error total equalled the off-edge changes that the
+probes counted separately, plus one error for two changes of one output word
+0.001 ns apart. A bench error of any other kind that replaced one of those
+would have gone unseen. The rule now takes the window, the probes no longer
+repeat it, and the check requires BENCH PASS and a zero exit status. The
+spacing check takes the core edge that each change follows, so the bits of one
+word that settle at different times count as one change. The figures before
+and after the change are given below.
+
+=============================================  ============  ============  ============  ============
+Figure                                         before slow   before fast   after slow    after fast
+=============================================  ============  ============  ============  ============
+bench verdict                                  BENCH FAIL    BENCH FAIL    BENCH PASS    BENCH PASS
+bench errors                                   10,019        9,619         0             0
+off-edge output changes                        10,018        9,618         --            --
+changes outside the window                     --            --            0             0
+closest output changes, ns (bench)             0.001         0.001         22.372        22.372
+timing check violations after the release      0             0             0             0
+=============================================  ============  ============  ============  ============
+
+The window was seen to fail the bench. With ``+output_window_ns=3.000`` at the
+slow corner, below the earliest change of 3.332 ns, the bench counted 10,018
+errors and the check failed.
+
+.. code-block:: text
+
+   timed-rateswitch: slow FAIL BENCH FAIL 10018 errors in test rateswitch
+   timed-rateswitch: slow FAIL the simulation exited with 1
+   timed-rateswitch: slow FAIL core output changed 3.812 ns after a CLK_FR edge, window 3.000 ns
+
+The input delays were needed. A trial at the slow corner without them, made
+before the window was added, took the inputs one cycle early at the input
+registers, and the bench failed on its model as well as on the edge rule.
 
 .. code-block:: text
 
@@ -104,6 +132,18 @@ slow, 5.140 ns fast) and at every root gate. The sign-off command's faults
 check passed on it with a copy of the configuration that leaves out
 ``release = true``, because a release run cannot be limited to one check.
 
+After the window was added, the fault was applied again to a copy of the
+checkout and ``make timed-rateswitch`` was run on it. Both corners failed with
+the same phase figures. The bench itself passed under the fault, with outputs
+3.702 to 5.353 ns after the edge at the slow corner and 1.808 to 2.368 ns at
+the fast one, so the fault is caught by the phase probes alone. The faults
+check of the sign-off command was not run again.
+
+.. code-block:: text
+
+   timed-rateswitch: slow  switch high 5.217 low 5.931  gates high 5.189 (in0) low 5.879 (bank7)  outputs 3.702 to 5.353 ns  FAIL
+   timed-rateswitch: fast  switch high 5.140 low 6.027  gates high 5.128 (in0) low 6.008 (bank7)  outputs 1.808 to 2.368 ns  FAIL
+
 5. Not checked
 ==============
 
@@ -116,6 +156,7 @@ metastability is not modelled. Before the reset release 13 (slow) and 305
 corner is a single value per arc, without on-chip variation, clock jitter or
 crosstalk. The typical corner, other seeds and the scan modes were not run.
 The probes read cell output pins, so the wire from each probed pin to its
-loads is in the simulation but not in the measured phase. The bench's edge
-rule stays failing on a timed netlist and is listed here as a miss of the
-bench, not changed.
+loads is in the simulation but not in the measured phase. The window holds
+core outputs to the bench's own sampling point, not to the 5.6 ns output
+delay of the port budget. The ready outputs, ``out_valid`` and ``out_phase``
+are read only at the falling edge where the bench samples them.
