@@ -313,7 +313,7 @@ lost branch), s = c0 + c1.
 * With a single branch the cell passes unchanged.
 * In Mode 2 output cells 2 and 3 are zero.
 
-The lanes divide by a multiply. For n = c0 x I0 + c1 x I1 (|n| <= 960) and m = |n|,
+The lanes divide by a multiply. For n = c0 x I0 + c1 x I1 (``|n| <= 960``) and ``m = |n|``,
 q = ((2m + s) x R(s)) >> 16 with R(s) = ceil(32768 / s) for s = 1 to 30, and the result is sign(n) x q.
 This equals round(n, s) for every n and s that the lanes can produce, as the exhaustive unit tests of
 the lane and of the reference model show. The weighted mean of two values in [-32, 31] lies in the same
