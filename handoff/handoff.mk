@@ -38,7 +38,7 @@ HANDOFF_CAP_fast := 0.88
 # Modes
 # ----------------------------------------------------------------------------
 HANDOFF_VIEW_MODES := func_fr func_hr
-HANDOFF_SDC_MODES  := func_fr func_hr scan_shift
+HANDOFF_SDC_MODES  := func_fr func_hr scan_shift scan_capture
 
 # Ports that a mission view leaves without an arc, beside the constant and
 # unread ports of the sign-off configuration
