@@ -9,6 +9,8 @@ import pathlib
 import re
 import tomllib
 
+import flat_timing
+
 EDGE_TOLERANCE = 0.01
 
 results = []
@@ -411,6 +413,29 @@ def check_sdc(folder, modes):
 
 
 # ----------------------------------------------------------------------------
+# Views against the flat block
+# ----------------------------------------------------------------------------
+def check_flat(folder, view_modes, corners):
+    tolerance = flat_timing.TOLERANCE
+    for mode in view_modes:
+        for corner in corners:
+            name = f"tdic_{mode}_{corner}"
+            try:
+                rows = flat_timing.compare(folder, mode, corner)
+            except (OSError, ValueError) as error:
+                check(f"flat: {name} timed against the flat block", False, str(error))
+                continue
+            for part, kinds in (("port timing", ("requirement", "output")), ("clock insertion", ("insertion",))):
+                chosen = [row for row in rows if any(kind in row[0] for kind in kinds)]
+                worst = max(chosen, key=lambda row: abs(row[4]))
+                beyond = [row for row in chosen if abs(row[4]) > tolerance]
+                detail = "; ".join(f"{figure} of {ports} {theirs:.3f} against {ours:.3f}"
+                                   for figure, ports, ours, theirs, _ in beyond[:3])
+                check(f"flat: {name} {part} within {tolerance} ns of the flat block", bool(chosen) and not beyond,
+                      detail or f"{len(chosen)} figures, worst {worst[4]:+.4f} ns ({worst[0]} of {worst[1]})")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -447,6 +472,7 @@ def main():
     check_spef(args.folder, args.corners, factors,
                [args.folder / "logs" / f"block_{mode}.log" for mode in args.sdc_modes])
     check_sdc(args.folder, args.sdc_modes)
+    check_flat(args.folder, args.view_modes, args.corners)
 
     print(f"{results.count(True)} passed, {results.count(False)} failed")
     raise SystemExit(0 if all(results) else 1)

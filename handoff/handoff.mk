@@ -162,6 +162,59 @@ $(HANDOFF_WORK)/block_%.txt: $(HANDOFF_DIR)/tdic_%.sdc $(HANDOFF_TIMING_INPUTS)
 	    { tail -5 $(HANDOFF_LOGS)/block_$*.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Views against the flat block
+# ----------------------------------------------------------------------------
+# Each view and the flat routed block of its mode and corner are timed alike
+# in the open timer, the view through a top netlist that holds one instance.
+HANDOFF_WRAPPER := $(HANDOFF_WORK)/tdic_view.v
+HANDOFF_FLAT    := $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_$(mode)_%.txt))
+HANDOFF_TIMED   := $(HANDOFF_FLAT:$(HANDOFF_WORK)/flat_%=$(HANDOFF_WORK)/view_%)
+HANDOFF_PORTS    = sta -no_init -threads 1 -exit handoff/time_ports.tcl
+
+$(HANDOFF_WRAPPER): $(HANDOFF_NETLIST) handoff/wrap_view.py
+	mkdir -p $(@D)
+	python3 handoff/wrap_view.py --netlist $< --out $@
+
+define handoff_flat
+$(HANDOFF_WORK)/flat_$(1)_$(2).txt: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/tdic_$(2).spef $(HANDOFF_LIBS_$(2)) \
+                                    $(HANDOFF_DIR)/tdic_$(1).sdc handoff/time_ports.tcl
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	HANDOFF_SOURCE=flat HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(abspath $(HANDOFF_LIBS_$(2)))" \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/tdic_$(2).spef) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/tdic_$(1).sdc) HANDOFF_REPORT=$$(abspath $$@).part timeout $(HANDOFF_TIMEOUT) \
+	    $(HANDOFF_PORTS) > $(HANDOFF_LOGS)/ports_flat_$(1)_$(2).log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/ports_flat_$(1)_$(2).log; rm -f $$@.part; exit 1; }
+	mv $$@.part $$@
+
+$(HANDOFF_WORK)/$(3)_$(1)_$(2).txt: $(4) $(HANDOFF_WRAPPER) $(HANDOFF_DIR)/tdic_$(1).sdc handoff/time_ports.tcl
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	HANDOFF_SOURCE=view HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_VIEW=$$(abspath $$<) \
+	    HANDOFF_WRAPPER=$(abspath $(HANDOFF_WRAPPER)) HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/tdic_$(1).sdc) \
+	    HANDOFF_REPORT=$$(abspath $$@).part timeout $(HANDOFF_TIMEOUT) \
+	    $(HANDOFF_PORTS) > $(HANDOFF_LOGS)/ports_$(3)_$(1)_$(2).log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/ports_$(3)_$(1)_$(2).log; rm -f $$@.part; exit 1; }
+	mv $$@.part $$@
+endef
+$(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_flat,$(mode),$(corner),view,$(HANDOFF_DIR)/tdic_$(mode)_$(corner).lib))))
+
+# A fast view written with the slow libraries loaded after the fast ones,
+# which the comparison must reject. The libraries read last win, so the
+# order matters. It is kept apart from the views and only planted.
+HANDOFF_MIXED := $(HANDOFF_DIR)/faults/mixed/tdic_func_fr_fast.lib
+
+$(HANDOFF_MIXED): $(HANDOFF_DB) $(HANDOFF_DIR)/tdic_fast.spef $(HANDOFF_LIBS_slow) $(HANDOFF_LIBS_fast) \
+                  $(HANDOFF_CONSTRAINTS) handoff/write_view.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) HANDOFF_LIBS="$(abspath $(HANDOFF_LIBS_fast) $(HANDOFF_LIBS_slow))" \
+	    HANDOFF_SDC=$(abspath constraints/tdic_func_fr.sdc) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/tdic_fast.spef) \
+	    HANDOFF_LIBRARY=tdic_func_fr_fast HANDOFF_VIEW=$(abspath $@) timeout $(HANDOFF_TIMEOUT) \
+	    $(HANDOFF_PNR) handoff/write_view.tcl > $(HANDOFF_LOGS)/mixed_func_fr_fast.log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/mixed_func_fr_fast.log; rm -f $@; exit 1; }
+
+$(eval $(call handoff_flat,func_fr,fast,mixed,$(HANDOFF_MIXED)))
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_VIEWS) handoff/dump_liberty.tcl
@@ -176,10 +229,12 @@ HANDOFF_CHECK = python3 handoff/check_views.py \
     --view-modes $(HANDOFF_VIEW_MODES) --sdc-modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_CORNERS) \
     --capacitance slow=$(HANDOFF_CAP_slow) fast=$(HANDOFF_CAP_fast)
 
-handoff-check: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt)
+handoff-check: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt) \
+               $(HANDOFF_FLAT) $(HANDOFF_TIMED)
 	set -o pipefail; $(HANDOFF_CHECK) --folder $(HANDOFF_DIR) | tee $(HANDOFF_REPORT)
 
 # Each check must fail on a copy of the views with one fault planted.
-handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt)
+handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt) \
+                $(HANDOFF_FLAT) $(HANDOFF_TIMED) $(HANDOFF_WORK)/mixed_func_fr_fast.txt
 	set -o pipefail; python3 handoff/plant_faults.py --folder $(HANDOFF_DIR) --work $(HANDOFF_DIR)/faults \
 	    -- $(HANDOFF_CHECK) --folder {folder} | tee $(HANDOFF_DIR)/handoff_faults.txt

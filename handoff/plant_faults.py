@@ -28,6 +28,8 @@ FAULTS = [
     ("SPEF name not in the netlist", "logs/block_scan_shift.log", "spef: read without a warning"),
     ("sign-off procedures sourced by the block SDC", "tdic_func_hr.sdc", "sdc: tdic_func_hr.sdc stands alone"),
     ("input delay changed", "check/block_func_fr.sdc", "sdc: tdic_func_fr.sdc gives the sign-off constraints"),
+    ("fast view written with the slow libraries loaded too", "check/view_func_fr_fast.txt",
+     "flat: tdic_func_fr_fast port timing"),
 ]
 
 
@@ -72,6 +74,8 @@ def break_file(name, path):
         text += "[WARNING STA-1650] tdic_typ.spef line 12, net ANTENNA_1 not found.\n"
     elif name == "sign-off procedures sourced by the block SDC":
         text = "source /opt/signoff/sdc.tcl\n" + text
+    elif name == "fast view written with the slow libraries loaded too":
+        text = (path.parent / "mixed_func_fr_fast.txt").read_text()
     elif name == "input delay changed":
         text = re.sub(r"(set_input_delay\s+)([\d.]+)", lambda match: f"{match.group(1)}{float(match.group(2)) + 0.1:g}",
                       text, count=1)
