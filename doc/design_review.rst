@@ -35,8 +35,8 @@ The findings of the first review are listed below.
                    n - 3 or a cleared zero.
    R3    serious   Enable while branch 1 is 25 beats behind:       Pairing by symbol tag, start at each branch's    bench run test=skew (start apart), pairing model
                    pairing by count combines different symbols     first symbol boundary, skipped symbols filled
-                   in 25 classes for good. A dropped beat upstream with an erased word and flagged (section 4).
-                   does the same to one class.
+                   in 25 classes for good. A dropped beat          with an erased word and flagged (section 4).
+                   upstream does the same to one class.
    R4    serious   A combinational ready from brX_class through    Ready is a register. A two-entry input buffer    placed timing of func_fr with the port budgets;
                    the lookup has 0.75 ns of budget against about  absorbs the beat that arrives after the buffer   bench run test=skew (stall beyond two symbols)
                    2 ns of logic and wire.                         fills (Specification, section 13.2).
