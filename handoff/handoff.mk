@@ -67,7 +67,7 @@ HANDOFF_ENV = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_DB=$(abspath $(HANDOF
 # clock pins out of the mean as the sign-off does.
 HANDOFF_STA = openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-views handoff-check handoff-faults handoff-clean
+.PHONY: handoff handoff-views handoff-check handoff-faults handoff-note handoff-clean
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
@@ -238,3 +238,16 @@ handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK
                 $(HANDOFF_FLAT) $(HANDOFF_TIMED) $(HANDOFF_WORK)/mixed_func_fr_fast.txt
 	set -o pipefail; python3 handoff/plant_faults.py --folder $(HANDOFF_DIR) --work $(HANDOFF_DIR)/faults \
 	    -- $(HANDOFF_CHECK) --folder {folder} | tee $(HANDOFF_DIR)/handoff_faults.txt
+
+# ----------------------------------------------------------------------------
+# Integration note
+# ----------------------------------------------------------------------------
+# The tables that follow the layout are rewritten in place from the routed
+# DEF and the flat timing. Name the runs that made them for a release.
+HANDOFF_LAYOUT_RUN ?= r12
+HANDOFF_RUN        ?= r16
+
+handoff-note: $(HANDOFF_FLAT) $(HANDOFF_TIMED)
+	python3 handoff/note_tables.py --note doc/integration.rst --def $(HANDOFF_DEF) --folder $(HANDOFF_DIR) \
+	    --view-modes $(HANDOFF_VIEW_MODES) --corners $(HANDOFF_CORNERS) \
+	    --layout-run $(HANDOFF_LAYOUT_RUN) --run $(HANDOFF_RUN)
