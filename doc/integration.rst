@@ -266,8 +266,9 @@ SCAN_CLK with the 16 ns budget.
 7. Modes
 ========
 
-The block is signed off in four modes. Their case analysis is listed below,
-and the top must hold the same values in the matching top-level mode.
+The block is timed in four modes. Their case analysis is listed below, and
+the top must hold the same values in the matching top-level mode. The first
+three were timed in run r12 and scan_capture in run r13, on the same layout.
 
 .. table:: Modes and case analysis
 
