@@ -86,9 +86,9 @@ The second review worked further cases through the plan. They are listed below.
                    (I = 1, class 85: symbols 100 and 101). They    takes the live branch's next beat
                    are never output, or output late under the      (Specification, section 4.5).
                    wrong tag.
-   S2    serious   The 8-bit tag's wrap was undefined. A frame has The tag is the symbol number in the frame,      reference model tests; bench run test=wrap
-                   204 symbols, so a modulo-256 difference sees a  0 to 203, and every difference is taken modulo
-                   step of 53 at 203 to 0 every frame.             204 (Specification, section 2).
+   S2    serious   The 8-bit tag's wrap was undefined. A frame     The tag is the symbol number in the frame,       reference model tests; bench run test=wrap
+                   has 204 symbols, so a modulo-256 difference     0 to 203, and every difference is taken modulo
+                   sees a step of 53 at 203 to 0 every frame.      204 (Specification, section 2).
    S3    serious   Forwarding by class and tag returns the new     Forwarding compares the physical word address    pairing protocol model (tag variant fails); reference
                    word when D is a multiple of the tag period     (bank and row), never the tag (Specification,    model test; bench run test=single4
                    (single branch, I = 4, class 44, D = 204).      section 5).

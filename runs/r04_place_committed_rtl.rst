@@ -20,24 +20,24 @@ Synthesis gave 49,857 cells, 8,446 of them registers, and 791,137 um2 of
 standard cells. The table lists the units, with the logic that synthesis
 moved across module borders counted under the top.
 
-============  ======  =====  ===========
-Unit          Cells   Flops  Area (um2)
-============  ======  =====  ===========
-(top)          3,363      0       30,244
-g_bank (10)    2,480    650       46,995
-u_ahb            207     62        4,302
-u_arb          7,582  1,586      134,414
-u_cdc            303    110        6,984
-u_clocks          74      6        1,441
-u_col          1,913    461       36,880
-u_comb         2,676    136       30,997
-u_ctrl           141     36        2,642
-u_in0, u_in1   1,114    328       22,736
-u_lookup      22,576  4,734      390,207
-u_mon0, u_mon1 1,320    250       21,836
-u_out          6,099     81       61,105
-u_rst_*            9      6          354
-============  ======  =====  ===========
+==============  ======  =====  ===========
+Unit             Cells  Flops   Area (um2)
+==============  ======  =====  ===========
+(top)            3,363      0       30,244
+g_bank (10)      2,480    650       46,995
+u_ahb              207     62        4,302
+u_arb            7,582  1,586      134,414
+u_cdc              303    110        6,984
+u_clocks            74      6        1,441
+u_col            1,913    461       36,880
+u_comb           2,676    136       30,997
+u_ctrl             141     36        2,642
+u_in0, u_in1     1,114    328       22,736
+u_lookup        22,576  4,734      390,207
+u_mon0, u_mon1   1,320    250       21,836
+u_out            6,099     81       61,105
+u_rst_*              9      6          354
+==============  ======  =====  ===========
 
 The die is 4353.12 x 2559.06 um (aspect 1.70), the core 4332.96 x
 2536.38 um, for a start utilization of 51.93%. After the scan swap (8,441

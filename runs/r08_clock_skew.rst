@@ -55,7 +55,7 @@ skew, fast (ns)        0.257       0.120
 insertion, slow (ns)   2.546       2.508
 func_fr setup (ns)     +1.030      +0.764
 hold, fast (ns)        +0.115      +0.121
-hold buffers (ECO)     not counted 244
+hold buffers (ECO)     -           244
 global route overflow  0           5
 router violations      0           0
 =====================  ==========  ==========

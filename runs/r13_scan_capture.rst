@@ -2,9 +2,9 @@
 .. r13_scan_capture.rst : scan capture mode timed and closed
 .. ============================================================================
 
-=========================================
+==========================================
 r13: scan capture timed on the same layout
-=========================================
+==========================================
 
 1. Cause
 ========
