@@ -3,7 +3,6 @@
 # flat_timing.py : Liberty views against the flat routed block
 # ============================================================================
 
-import pathlib
 import re
 
 # Largest difference between a view and the flat block that passes, in ns.
@@ -112,9 +111,3 @@ def compare(folder, mode, corner):
         rows.append(("latest clock insertion", pin, ours, longest * late, longest * late - ours))
     return rows
 
-
-if __name__ == "__main__":
-    import sys
-    for mode, corner in (argument.split(":") for argument in sys.argv[2:]):
-        for row in compare(pathlib.Path(sys.argv[1]), mode, corner):
-            print(mode, corner, *row)
