@@ -54,8 +54,11 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run signoff/tdic.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/tdic.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 # Each own check runs even after another has failed.
 signoff-own:

@@ -80,6 +80,16 @@ foreach inst $structure {
 }
 
 # ----------------------------------------------------------------------------
+# Duty cycle of the core clock
+# ----------------------------------------------------------------------------
+# The switch OR and the core scan mux fall slower than they rise, which
+# shortens the core clock's low phase at full rate, while the extra CLK_HR
+# gate on the half-rate side shortens its high phase. The single-drive mux
+# is the more balanced cell and splits the difference between the two rates.
+set balanced [$db findMaster sg13g2_mux2_1]
+[$block findInst u_clocks/u_core_scan_mux/u_cell] swapMaster $balanced
+
+# ----------------------------------------------------------------------------
 # Root gates below the structure, one buffer level ahead of them
 # ----------------------------------------------------------------------------
 set mux    [$block findInst u_clocks/u_core_scan_mux/u_cell]
