@@ -30,6 +30,14 @@ def absent_loads(sdf, instances):
     return absent
 
 
+# A tie cell wired straight to a block output carries a constant, which has
+# no edge to delay, so the simulator may drop that wire without counting it.
+def constant_port_wires(sdf):
+    wire = re.compile(r"\s*\(INTERCONNECT \S+/L_(?:LO|HI) [^/\s]+ ")
+    with open(sdf) as text:
+        return sum(1 for line in text if wire.match(line))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
@@ -81,8 +89,11 @@ def main():
         if row["paths_applied"] != row["paths"] or row["checks_applied"] != row["checks"]:
             misses.append(f"{name}: {row['paths_applied']} of {row['paths']} paths, "
                           f"{row['checks_applied']} of {row['checks']} checks applied")
-        if row["unresolved"] != expected or row["wires_applied"] + row["unresolved"] != row["wires"]:
-            misses.append(f"{name}: {row['unresolved']} wires unresolved, {expected} of them to antenna diodes")
+        dropped = row["wires"] - row["wires_applied"] - row["unresolved"]
+        constants = constant_port_wires(sdf)
+        if row["unresolved"] != expected or dropped < 0 or dropped > constants:
+            misses.append(f"{name}: {row['unresolved']} wires unresolved, {expected} of them to antenna diodes, "
+                          f"{dropped} dropped against {constants} constant output wires")
         if sdf == args.layout_sdf:
             if row["paths"] == 0 or row["wires"] == 0 or row["checks"] == 0:
                 misses.append(f"{name}: no path, wire or check")
@@ -91,7 +102,8 @@ def main():
                               f"{row['default_rows']} path rows at default, against {macros} macros")
         print(f"annotation: {name} {row['matched']} cells, {row['paths_applied']} paths, "
               f"{row['wires_applied']} wires, {row['checks_applied']} checks, "
-              f"{row['unresolved']} wires to antenna diodes left, {row['partial']} macros without BIST arcs")
+              f"{row['unresolved']} wires to antenna diodes left, {dropped} constant output wires dropped, "
+              f"{row['partial']} macros without BIST arcs")
 
     # Timing check violations, each row in ps
     total = None
