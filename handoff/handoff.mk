@@ -185,7 +185,9 @@ $(HANDOFF_WORK)/flat_$(1)_$(2).txt: $(HANDOFF_NETLIST) $(HANDOFF_DIR)/tdic_$(2).
 	    $(HANDOFF_PORTS) > $(HANDOFF_LOGS)/ports_flat_$(1)_$(2).log 2>&1 || \
 	    { tail -5 $(HANDOFF_LOGS)/ports_flat_$(1)_$(2).log; rm -f $$@.part; exit 1; }
 	mv $$@.part $$@
+endef
 
+define handoff_timed_view
 $(HANDOFF_WORK)/$(3)_$(1)_$(2).txt: $(4) $(HANDOFF_WRAPPER) $(HANDOFF_DIR)/tdic_$(1).sdc handoff/time_ports.tcl
 	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	HANDOFF_SOURCE=view HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_VIEW=$$(abspath $$<) \
@@ -196,7 +198,8 @@ $(HANDOFF_WORK)/$(3)_$(1)_$(2).txt: $(4) $(HANDOFF_WRAPPER) $(HANDOFF_DIR)/tdic_
 	mv $$@.part $$@
 endef
 $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(eval $(call handoff_flat,$(mode),$(corner),view,$(HANDOFF_DIR)/tdic_$(mode)_$(corner).lib))))
+    $(eval $(call handoff_flat,$(mode),$(corner))) \
+    $(eval $(call handoff_timed_view,$(mode),$(corner),view,$(HANDOFF_DIR)/tdic_$(mode)_$(corner).lib))))
 
 # A fast view written with the slow libraries loaded after the fast ones,
 # which the comparison must reject. The libraries read last win, so the
@@ -212,7 +215,7 @@ $(HANDOFF_MIXED): $(HANDOFF_DB) $(HANDOFF_DIR)/tdic_fast.spef $(HANDOFF_LIBS_slo
 	    $(HANDOFF_PNR) handoff/write_view.tcl > $(HANDOFF_LOGS)/mixed_func_fr_fast.log 2>&1 || \
 	    { tail -5 $(HANDOFF_LOGS)/mixed_func_fr_fast.log; rm -f $@; exit 1; }
 
-$(eval $(call handoff_flat,func_fr,fast,mixed,$(HANDOFF_MIXED)))
+$(eval $(call handoff_timed_view,func_fr,fast,mixed,$(HANDOFF_MIXED)))
 
 # ----------------------------------------------------------------------------
 # Checks
