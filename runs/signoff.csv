@@ -6,17 +6,18 @@ tdic,bench_idle_start_ns,26209
 tdic,bench_lanes,2
 tdic,bench_load_end_ns,552846
 tdic,bench_load_start_ns,539982
-tdic,cell_area_um2,987239
+tdic,cell_area_um2,969285
 tdic,core_area_um2,1.09102e+07
 tdic,die_area_um2,1.10578e+07
-tdic,excepted_endpoints,424
-tdic,exceptions,22
-tdic,hold_slack_ns,0.045892
+tdic,die_aspect,1.57489
+tdic,excepted_endpoints,448
+tdic,exceptions,28
+tdic,hold_slack_ns,0.006318
 tdic,max_delays_ns,71.186
 tdic,period_ns,11.186
-tdic,power_mw,40.2354
-tdic,setup_slack_ns,0.762896
-tdic,synth_cells,45931
+tdic,power_mw,39.1545
+tdic,setup_slack_ns,0.867195
+tdic,synth_cells,45806
 tdic,throughput_margin,1001
-tdic,timed_endpoints,77756
-tdic,wire_length_um,5.84354e+06
+tdic,timed_endpoints,103154
+tdic,wire_length_um,5.35796e+06
