@@ -64,7 +64,7 @@ FLOW_HOOKS_ROUTE     = flow/config.mk
 FLOW_ROUTE_CORES ?= 8
 
 .PHONY: synth floorplan place place-gp cts grt route eco final ci-flow flow-image flow-check flow-timing \
-        flow-clocks flow-congestion flow-census flow-clean
+        flow-clocks flow-congestion flow-census flow-clean layout-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -181,6 +181,12 @@ flow-clocks:
 	        $(PNR_RUN) flow/clock_report.tcl > $(FLOW_REPORTS)/clocks_$(FLOW_STAGE)_$$(basename $$sdc .sdc)_$$corner.log 2>&1 || exit 1; \
 	done; done
 	cat $(FLOW_REPORTS)/clocks_$(FLOW_STAGE).txt
+
+# The README picture of the final layout, 640 pixels across the 4,173 um die
+layout-picture:
+	[ $(FLOW_RESULTS)/6_final.def -nt $(FLOW_RESULTS)/6_final.odb ] || $(MAKE) --no-print-directory flow-image FLOW_STAGE=6_final
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(FLOW_RESULTS))/6_final.def FLOW_PNG=$(CURDIR)/doc/layout.png \
+	    FLOW_RESOLUTION=6.93 FLOW_ROOT=$(CURDIR) openroad -no_init -exit flow/layout_image.tcl
 
 flow-congestion:
 	set -o pipefail; \

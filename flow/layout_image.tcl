@@ -14,4 +14,9 @@ set options {}
 foreach layer {Metal4 Metal5 TopMetal1 TopMetal2} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 2.0 {*}$options $::env(FLOW_PNG)
+# Microns per pixel: 2 for the stage pictures, coarser for the README.
+set resolution 2.0
+if {[info exists ::env(FLOW_RESOLUTION)]} {
+    set resolution $::env(FLOW_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(FLOW_PNG)
