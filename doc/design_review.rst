@@ -96,3 +96,38 @@ The second review worked further cases through the plan. They are listed below.
                    between HCLK and core trees in capture is       SCAN_CLK through every scan mux) is timed on     on the same layout as the other modes (run r13)
                    never checked.                                  the same layout (Specification, section 10).
    ====  ========  ==============================================  ===============================================  =====================================================
+
+4. Results in the release run
+=============================
+
+Each covering test or run was repeated on the released commit. The bench runs
+and the sign-off checks are those of sign-off run r18 (a fresh clone, one
+``make signoff``) and the release run r19 on the same build, and the Murphi
+models were run with ``make model`` in the same checkout. The results are
+listed below.
+
+.. table:: Results of the covering tests
+
+   ====  ======================================================================  ================================================
+   No.   Covered by                                                              Result
+   ====  ======================================================================  ================================================
+   R1    Murphi models, bench run lockstep                                       models pass, variants fail; bench passes
+   R2    Murphi models, bench runs lockstep and skew                             models pass; both runs pass
+   R3    bench run skew, pairing model                                           pass
+   R4    sign-off slack with the port budgets, bench run skew                    setup +0.867 ns worst; run passes
+   R5    pairing model, bench run lost                                           pass
+   R6    bench runs halfrate and rateswitch, timed rate-switch check             pass; shortest phase 5.533 ns slow, 5.570 fast
+   R7    scan shift simulation of every chain on the final netlist               8 chains pass
+   R8    clock report, both rates, every corner                                  insertion 2.671 ns worst against 3.0
+   R9    bench run config                                                        pass
+   R10   bench run resets                                                        pass
+   R11   bench run resets, sign-off crossings                                    pass; crossings 17 of 17
+   R12   sign-off slack of the column-select stage                               setup +0.867 ns worst in func_fr
+   R13   sign-off corners                                                        18 of 18
+   R14   floorplan check in CI, sign-off goals on the outline                    CI passes; 11.06 mm2, 1.575:1
+   R15   rate-switch test and clock report                                       shortest static phase 5.519 ns against 5.5
+   S1    pairing model drain variant, reference model test, bench run lost       variant fails; tests and run pass
+   S2    reference model tests, bench run wrap                                   pass
+   S3    pairing model variants, reference model test, bench run single4         variants fail; tests and run pass
+   S4    sign-off slack, clocks and crossings in scan_capture                    hold +0.092 ns worst, crossings pass
+   ====  ======================================================================  ================================================
