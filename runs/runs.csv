@@ -16,3 +16,6 @@ r13,full RTL be719f7 flow 43bcf1d,6_final,0.867,0.000,0.009,0,0,979331,scan capt
 r14,full RTL be719f7,6_final,0.887,0.000,0.109,16,0,968126,repair cells by cause (make flow-census): crosstalk cures off and hold alone repaired on global routes; 16090 to 14043 added buffers and inverters; sign-off slack electrical and clocks pass; worst SRAM pin slew 0.512 against 0.595 ns
 r15,full RTL be719f7,6_final,-,-,-,-,-,-,timed rateswitch on the routed netlist with SDF at slow and fast: shortest core clock phase 5.509 ns (bank 7 root gate low; slow) and 5.560 ns (fast); bench passes with its output window at half the CLK_FR period
 r16,full RTL be719f7 flow 43f917e,6_final,-,-,-,-,-,-,hand-off views of the r12 layout with the scan_capture block SDC: 80 view checks pass; each Liberty view within 0.010 ns of the flat block (tolerance 0.025) once the top derates its nominal delay arcs; 17 planted faults caught
+r17,full RTL be719f7 flow 882d63d,6_final,0.867,0.000,0.006,0,0,969285,fresh clone; make signoff with --record: SIGNOFF PASS with 29 checks; figures written to runs/signoff.csv
+r18,full RTL be719f7 flow ef8aa11,6_final,0.867,0.000,0.006,0,0,969285,fresh clone; one make signoff: SIGNOFF PASS with 30 checks and the record; own checks pass; same final DEF as r17
+r19,full RTL be719f7 flow ef8aa11,6_final,0.867,0.000,0.006,0,0,969285,release run on the build of r18: SIGNOFF PASS with all nine faults planted; hand-off views 80 checks and 17 view faults pass
