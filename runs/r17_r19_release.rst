@@ -181,8 +181,15 @@ of clk_fr in func_fr at the slow corner:
 ``make handoff-note HANDOFF_LAYOUT_RUN=r18 HANDOFF_RUN=r19`` rewrote the
 generated tables of the TDIC Integration Note from this build.
 
-5. What was not run
-===================
+5. Landing checks
+=================
+
+The CI entry (``.ci/run``, which calls ``make ci``) ran in a fresh clone of
+commit df5cd07 with an empty ``HOME`` and printed ``8 passed, 0 failed`` in
+about 13 minutes.
+
+6. What was not run
+====================
 
 The lock check was not applicable in these clones, which stood apart from
 the folder that holds the locked limits. The committed limits are an
