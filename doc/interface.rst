@@ -79,14 +79,64 @@ The slave follows AHB-Lite with 32-bit data and a 12-bit address. The ports are 
    ahb_hwdata        in     32     write data, in the data phase
    ahb_hready        in     1      previous transfer complete
    ahb_hreadyout     out    1      this slave's transfer complete
-   ahb_hresp         out    1      always OKAY (0)
+   ahb_hresp         out    1      response: OKAY (0), or ERROR (1) in release 1.1, section 1.3.1
    ahb_hrdata        out    32     read data, in the data phase
    ahb_irq           out    1      interrupt, level, high while any enabled status bit is set
    ================  =====  =====  ========================================================
 
-Every transfer completes with zero wait states. Byte and halfword writes change only the addressed
-bytes. Reads of undefined addresses return zero and writes to them are ignored. Input and output delays
-are 9.0 ns against HCLK.
+In release 1.0 every transfer completes with OKAY and zero wait states. Byte and halfword writes change
+only the addressed bytes. Reads of undefined addresses return zero and writes to them are ignored. Input
+and output delays are 9.0 ns against HCLK, for ``ahb_hresp`` too.
+
+A transfer is sampled at an HCLK edge where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
+IDLE and BUSY are never sampled and complete with OKAY and zero wait states. The interconnect must return
+``ahb_hreadyout`` as ``ahb_hready`` while the block's data phase lasts, as AHB-Lite requires.
+
+1.3.1 ERROR response (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 answers every access that the block can't serve with the two-cycle AHB-Lite ERROR response.
+The cases are listed below, with release 1.0's answer beside them.
+
+.. table:: Transfers and their response
+
+   ==========================================  ============================  ==============================
+   Transfer                                    Release 1.0                   Release 1.1
+   ==========================================  ============================  ==============================
+   read or write of offset 0x020 to 0xFFC      OKAY, zero wait states; a     ERROR; a read returns zero, a
+   (no register), any size                     read returns zero, a write    write is ignored
+                                               is ignored
+   write of ID, STATUS, MON0 or MON1,          OKAY, zero wait states; the   ERROR; the write is ignored
+   any size                                    write is ignored
+   every other read or write                   OKAY, zero wait states        unchanged
+   IDLE and BUSY                               OKAY, zero wait states        unchanged
+   ==========================================  ============================  ==============================
+
+The size and the byte address bits [1:0] play no part in the decision. The two cycles of an ERROR
+response are given below. Cycle 1 is the first HCLK cycle of the data phase.
+
+.. table:: ERROR response cycles
+
+   =====  ===============  ==========  ==========  ============================================
+   Cycle  ahb_hreadyout    ahb_hresp   ahb_hrdata  Bus
+   =====  ===============  ==========  ==========  ============================================
+   1      0                1           zero        the address phase on the bus is not sampled;
+                                                   the master may change it, to IDLE for example
+   2      1                1           zero        the address phase on the bus is sampled
+   =====  ===============  ==========  ==========  ============================================
+
+No register changes in an ERROR response, and no interrupt status bit is cleared. A transfer sampled
+in cycle 2 is served as any other, so an ERROR response can follow another at once. A master that turns
+its next transfer to IDLE in cycle 1 gets that IDLE sampled in cycle 2. After an ERROR response the read
+data of the block stays zero until the next transfer is sampled.
+
+``hresetn`` is the AHB-Lite bus reset, which resets the master too. An ERROR response that ``hresetn``
+cuts short is abandoned with the master's transfer: ``ahb_hreadyout`` and ``ahb_hresp`` go low at once,
+and the block then holds ``ahb_hreadyout`` low until the HCLK domain leaves reset (section 3). A master
+that is not reset would see an OKAY wait state after the first ERROR cycle, which AHB-Lite forbids, so
+``hresetn`` must not be asserted while a transfer to the block is in progress unless the master is reset
+with it. After the release the first transfer is accepted as after any reset and answered as the table
+of transfers gives.
 
 1.4 Clocks, resets and test
 ---------------------------
@@ -121,7 +171,7 @@ The registers are 32 bits wide and word aligned. They are listed below.
    =======  ============  ======  ===========  ======================================================
    Offset   Name          Access  Reset        Content
    =======  ============  ======  ===========  ======================================================
-   0x000    ID            RO      0x7D1C0100   block identification
+   0x000    ID            RO      0x7D1C0101   block identification and revision (1.0: 0x7D1C0100)
    0x004    CTRL          RW      0x00000000   enable, branch mode, OFDM mode, interleave, rate
    0x008    HOLD          RW      0x000006E0   hold time
    0x00C    STATUS        RO      0x00000000   core state
@@ -138,6 +188,9 @@ The fields of each register are given below. Bits that are not listed read zero.
    ============  =======  ============  =================================================================
    Register      Bits     Field         Meaning
    ============  =======  ============  =================================================================
+   ID            31:16    BLOCK         0x7D1C, the block's code
+   ID            15:8     MAJOR         0x01, major revision
+   ID            7:0      MINOR         0x01 in release 1.1, 0x00 in release 1.0
    CTRL          0        ENABLE        1 runs the core with the configuration below
    CTRL          1        DIVERSITY     1 combines both branches, 0 uses one branch
    CTRL          2        BRANCH_SEL    the branch used when DIVERSITY is 0
@@ -214,6 +267,13 @@ The outcome of every case in which two requests meet on one address or resource 
    an AHB transfer while hresetn is low or in the        ``ahb_hreadyout`` is low until the HCLK domain leaves reset,
    two HCLK cycles of its release                        so no transfer is accepted; the first one after it completes
                                                          normally
+   an AHB transfer sampled in the second cycle of an     served as any other, so ERROR responses can follow each other
+   ERROR response (release 1.1)                          at once
+   hresetn in either cycle of an ERROR response          the response is abandoned with the master's transfer; no
+   (release 1.1)                                         register changes, and the first transfer after the release is
+                                                         answered as section 1.3.1 gives
+   an ERROR read right after a CTRL, HOLD or             ERROR with zero read data; the register write completes, and
+   IRQ_ENABLE write (release 1.1)                        its register takes the value
    an AHB access while core_rst_n is low                 completes normally; STATUS reads the core as inactive
    a beat offered while core_rst_n is low, during the    not taken: ready is low; with ENABLE set at the release, ready
    bank clear, or in the first cycle after the release   first rises after the edge count in the TDIC Specification,

@@ -466,7 +466,10 @@ The minimum lengths are chosen so that every synchronizer and handshake that a r
 least two edges of its clock while the reset is low. ``core_rst_n`` must be low for at least four
 CLK_FR cycles (44.7 ns), which covers two CLK_HR edges for the switch's CLK_HR registers.
 ``hresetn`` must be low for at least three HCLK cycles (60 ns). No port accepts a transfer while the
-logic behind it is in reset, and the first transfer after the release completes normally.
+logic behind it is in reset, and the first transfer after the release completes normally. ``hresetn``
+is the AHB-Lite bus reset, which resets the master too. It must not be asserted while a transfer to the
+block is in progress unless the master is reset with it, because in release 1.1 it cuts an ERROR
+response short (TDIC Interface, section 1.3.1).
 
 When ENABLE is set at the release of ``core_rst_n``, with a valid configuration and RATE_HALF clear,
 the core comes back on the fixed count of CLK_FR rising edges below. Edge 1 is the first edge at which
@@ -552,7 +555,7 @@ The targets and where each is measured are listed below.
    ====================================================  ==========================  =============================================
    Target                                                Figure                      Measured by
    ====================================================  ==========================  =============================================
-   setup and hold, three modes, slow and fast            no negative slack           sign-off command
+   setup and hold, four modes, slow and fast             no negative slack           sign-off command
    clock insertion delay and skew, both rates            3.0 ns, 0.6 ns              project script on the routed layout
    idle standard-cell power at full rate                 15% of full load or less    project script, two windows of the workload
    rate switch under traffic, RTL and netlist            no lost cell, no phase      testbench run and project script
@@ -563,3 +566,46 @@ The targets and where each is measured are listed below.
    latency                                               10 core cycles              testbench assertion
    throughput                                            LANES cells per two cycles  testbench figures, sign-off goal
    ====================================================  ==========================  =============================================
+
+15. Release 1.1
+===============
+
+Release 1.1 adds the AHB-Lite ERROR response to the register slave. The behaviour at the ports is given
+in the TDIC Interface, section 1.3.1, and the ID register reads 0x7D1C0101. Nothing else changes: the
+core, the crossings, the SRAMs and the clock structure are those of release 1.0.
+
+The change is built as an ECO on the signed-off 1.0 routed database, so that 1.0 stays as it was built
+and the new cells are the only difference. The RTL change is kept as a patch against 1.0, and the
+patched RTL is synthesized with the 1.0 settings as the reference for equivalence.
+
+15.1 Response logic
+-------------------
+
+An access is refused when its offset is 0x020 or above, or when it writes ID, STATUS, MON0 or MON1.
+The slave's registers then work as shown below. Both response registers are HCLK scan flops on a clock
+that passes no clock gate, because the register file's gated clock runs only after a register write.
+
+.. table:: Response registers
+
+   ===========  ================================================  ==========================================
+   Register     Next state at an HCLK edge                        Drives
+   ===========  ================================================  ==========================================
+   ready_q      0 when a refused access is sampled, else 1        ``ahb_hreadyout``, low in the first ERROR
+                                                                  cycle and in the first cycle after reset
+   resp_q       1 when a refused access is sampled or in the      ``ahb_hresp``, high in both ERROR cycles
+                first ERROR cycle, else 0
+   word_q[3]    at a sampled transfer, 1 if it is refused, else   the read data mux, which then selects no
+                address bit 5; held otherwise                     register, so the read data is zero
+   ===========  ================================================  ==========================================
+
+A refused access never sets the register file's write enable or the IRQ_STATUS clear, because those
+decode only the writable offsets. Its write is therefore ignored without a change to the write path.
+``ahb_hresp`` is a register output, timed to the 9.0 ns output budget against HCLK like the other AHB
+outputs.
+
+15.2 Scan
+---------
+
+resp_q is stitched into the HCLK scan chain (``scan_in[7]`` to ``scan_out[7]``), which grows by one
+flop. The other chains are unchanged.
+
