@@ -25,6 +25,7 @@ help:
 -include handoff/handoff.mk
 -include signoff/checks.mk
 -include tests/timed/timed.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
