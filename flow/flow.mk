@@ -182,11 +182,18 @@ flow-clocks:
 	done; done
 	cat $(FLOW_REPORTS)/clocks_$(FLOW_STAGE).txt
 
-# The README picture of the final layout, 640 pixels across the 4,173 um die
+# The README picture of a final layout, 960 pixels wide: the SRAM macros with
+# their pin edges, the top-level pins by group and the standard-cell density,
+# without routing or power grid. LAYOUT_DEF names another layout to draw, e.g.
+# make layout-picture LAYOUT_DEF=path/to/6_final.def
+LAYOUT_DEF ?= $(FLOW_RESULTS)/6_final.def
+LAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+                          RM_IHPSG13_1P_2048x64_c2_bm_bist.lef)
 layout-picture:
+	[ "$(abspath $(LAYOUT_DEF))" != "$(abspath $(FLOW_RESULTS))/6_final.def" ] || \
 	[ $(FLOW_RESULTS)/6_final.def -nt $(FLOW_RESULTS)/6_final.odb ] || $(MAKE) --no-print-directory flow-image FLOW_STAGE=6_final
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(abspath $(FLOW_RESULTS))/6_final.def FLOW_PNG=$(CURDIR)/doc/layout.png \
-	    FLOW_RESOLUTION=6.93 FLOW_ROOT=$(CURDIR) openroad -no_init -exit flow/layout_image.tcl
+	$(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/readme_picture.py --def $(abspath $(LAYOUT_DEF)) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --out $(CURDIR)/doc/layout.png
 
 flow-congestion:
 	set -o pipefail; \

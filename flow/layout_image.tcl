@@ -14,7 +14,8 @@ set options {}
 foreach layer {Metal4 Metal5 TopMetal1 TopMetal2} {
     lappend options -display_option [list Layers/$layer false]
 }
-# Microns per pixel: 2 for the stage pictures, coarser for the README.
+# Microns per pixel: 2 for the stage pictures (the README picture is drawn
+# by readme_picture.py).
 set resolution 2.0
 if {[info exists ::env(FLOW_RESOLUTION)]} {
     set resolution $::env(FLOW_RESOLUTION)
