@@ -190,7 +190,7 @@
  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expect_value, input string what,
                            input logic [31:0] mask = 32'hFFFF_FFFF);
    logic [31:0] data;
-@@ -1249,6 +1346,162 @@
+@@ -1249,6 +1346,160 @@
  endtask
  
  // ----------------------------------------------------------------------------
@@ -245,8 +245,8 @@
 +
 +function automatic ahb_step_t step_idle(logic [1:0] trans, bit write, logic [11:0] addr);
 +  ahb_step_t s;
-+  s       = step_of(write, addr, 32'hFFFF_FFFF, 1'b0);
-+  s.trans = trans;
++  s         = step_of(write, addr, 32'hFFFF_FFFF, 1'b0);
++  s.trans   = trans;
 +  s.compare = 1'b0;
 +  return s;
 +endfunction
@@ -255,9 +255,9 @@
 +// ahb_hsel gates it.
 +function automatic ahb_step_t step_other(bit write, int waits);
 +  ahb_step_t s;
-+  s       = step_of(write, 12'h020, 32'hFFFF_FFFF, 1'b0);
-+  s.sel   = 1'b0;
-+  s.waits = waits;
++  s         = step_of(write, 12'h020, 32'hFFFF_FFFF, 1'b0);
++  s.sel     = 1'b0;
++  s.waits   = waits;
 +  s.compare = 1'b0;
 +  return s;
 +endfunction
@@ -298,14 +298,12 @@
 +  bit cancelled;
 +  bit done;
 +  current   = -1;
-+  next      = 1;
++  next      = 0;
 +  cycle     = 0;
 +  cancelled = 1'b0;
 +  @(posedge hclk);
 +  #(AHB_DRIVE_NS);
 +  ahb_put_address(steps[0]);
-+  current = -1;
-+  next    = 0;
 +  forever begin
 +    @(negedge hclk);
 +    cycle++;
@@ -353,7 +351,7 @@
  // Waits
  // ----------------------------------------------------------------------------
  task automatic wait_fr(int n);
-@@ -1911,6 +2164,132 @@
+@@ -1911,6 +2162,132 @@
    reg_write(ADDR_IRQ_ENABLE, 32'h0);
  endtask
  
@@ -486,7 +484,7 @@
  // R9: register map and every unsupported configuration
  task automatic t_config();
    cfg_t        cfg;
-@@ -1919,7 +2298,7 @@
+@@ -1919,7 +2296,7 @@
    int          tag;
  
    // register map
@@ -495,7 +493,7 @@
    reg_expect(ADDR_ID, ID_VALUE, "ID is read-only");
    reg_write(ADDR_CTRL, 32'hFFFF_FEFE);
    reg_expect(ADDR_CTRL, 32'h0000_00FE, "CTRL fields");
-@@ -1930,15 +2309,17 @@
+@@ -1930,15 +2307,17 @@
    reg_expect(ADDR_IRQ_ENABLE, 32'h0000_007F, "IRQ_ENABLE field");
    reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
    reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS is not set by a write");
@@ -519,7 +517,7 @@
    end
    reg_expect(ADDR_IRQ_ENABLE, 32'h0000_007F, "IRQ_ENABLE after undefined writes");
    reg_expect(ADDR_HOLD, 32'h0000_1234, "HOLD after undefined writes");
-@@ -1957,6 +2338,8 @@
+@@ -1957,6 +2336,8 @@
    reg_expect(ADDR_IRQ_ENABLE, 32'h0000_0011, "IRQ_ENABLE after a byte write");
    ahb_access(1'b0, ADDR_ID + 12'd2, 3'b001, 32'h0, v);
    if (v !== ID_VALUE) fail($sformatf("halfword read of ID gives %h", v));
@@ -528,7 +526,7 @@
  
    // transfers that must be ignored, and SEQ
    ahb_access(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h0000_0022, v, 2'b00);
-@@ -2024,6 +2407,7 @@
+@@ -2024,6 +2405,7 @@
      source_flush(1);
      disable_wait(Cell::name(bad[i]));
    end
@@ -536,7 +534,7 @@
  
    // accepted edge cases: Mode 2 with I = 1 and every single-branch I
    begin
-@@ -2194,6 +2578,69 @@
+@@ -2194,6 +2576,69 @@
    reg_expect(ADDR_MON1, values[1], {what, ": MON1"});
  endtask
  
@@ -606,7 +604,7 @@
  // R10, R11: each reset alone and both together in mid-traffic, accesses right after each release
  task automatic t_resets();
    cfg_t        cfg;
-@@ -2204,6 +2651,12 @@
+@@ -2204,6 +2649,12 @@
    logic [31:0] mon [2];
    cfg = Cell::make(1, 0, 0, 1, 0, 100);
  
