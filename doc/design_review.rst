@@ -97,7 +97,40 @@ The second review worked further cases through the plan. They are listed below.
                    never checked.                                  the same layout (Specification, section 10).
    ====  ========  ==============================================  ===============================================  =====================================================
 
-4. Results in the release run
+4. Findings on the functional ECO
+=================================
+
+Release 1.1 adds the AHB-Lite ERROR response as an ECO on the signed-off 1.0 layout (Specification,
+section 15). The change was reviewed against the plan, the interface description and the AHB slave's
+RTL. The findings are listed below.
+
+.. table:: Review of the ECO
+
+   ====  ========  ==============================================  ===============================================  =====================================================
+   No.   Severity  Failing case                                    Fix                                              Cover
+   ====  ========  ==============================================  ===============================================  =====================================================
+   E1    serious   The response flop is hung on the nearest HCLK   The ECO hangs the flop on a leaf that reaches    bench run config (error read right after a CTRL
+                   leaf. Beside the slave that is the register     the HCLK scan mux through buffers alone and has  write); sign-off equivalence, electrical and clocks of
+                   file's write-gated clock, so the flop sets on   room under eight sinks, and takes reset and      the ECO configuration
+                   the cycle after a CTRL write and never clears.  scan enable from nets with room
+                   ``ahb_hreadyout`` stays low and the bus hangs.  (Specification, section 15.1).
+                   The leaves hold eight sinks, so a ninth also
+                   breaks the fanout limit.
+   E2    minor     ``hresetn`` in the second ERROR cycle clears    ``hresetn`` is the bus reset, which resets the   bench run resets (``hresetn`` in each ERROR cycle)
+                   ``ahb_hreadyout`` and ``ahb_hresp`` at once,    master too. A response that it cuts short is
+                   so a master that is not reset sees an OKAY      abandoned, and it must not be asserted in a
+                   wait state after the first ERROR cycle.         transfer to the block unless the master is
+                                                                   reset with it (Interface, section 1.3.1).
+   E3    minor     The plan served the first transfer after an     It is accepted as after any reset and answered   bench run resets (error read after the release)
+                   ``hresetn`` as in 1.0, which contradicts the    as the table of transfers gives (Interface,
+                   ERROR table for an undefined offset.            section 1.3.1).
+   E4    none      The ECO configuration was held to need a        The sign-off command asks for that only where    sign-off lock check of the ECO configuration
+                   locked limits file of its own name.             such a file is locked. The ECO configuration
+                                                                   includes the locked limits of 1.0, which passes
+                                                                   the lock check. No change.
+   ====  ========  ==============================================  ===============================================  =====================================================
+
+5. Results in the release run
 =============================
 
 Each covering test or run was repeated on the released commit. The bench runs

@@ -17,8 +17,46 @@ results = "build/flow/results/ihp-sg13g2/tdic/eco"
 # The patched RTL synthesized with the 1.0 settings is the reference netlist.
 [files]
 synth = "build/eco/synth/1_2_yosys.v"
+odb   = "$results/6_final.odb"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Start of the ECO
+# ----------------------------------------------------------------------------
+# The ECO adds its cells on free sites and rewires pins, so only the 1.0
+# cells' places and the block's boundary are kept. Logic and wires change
+# by design.
+[frozen]
+start  = "$base/6_final.odb"
+keep   = ["pins", "pin_order", "outline", "placement"]
+except = ["u_ahb/ready_q$_DFF_PN0__81", "_16790__1"]
+reason = "The two tie cells drove the D input of ready_q and the ahb_hresp port in 1.0. The ERROR response drives both from logic, so the ECO removes the ties."
+
+# Size of the change: one response flop, ten gates of the address decode,
+# next states and read-back, and the ahb_hresp port buffer make 12 cells. A
+# hold delay cell can be needed on at most four touched endpoints (the new
+# flop's D and scan input, the next chain flop's scan input and ready_q's
+# D), so at most 16 cells are added and the two ties removed. The change
+# joins 11 new nets and 22 of 1.0 (the 14 address and control inputs, the
+# clock leaf, reset, scan enable, chain and ready_q output nets, the
+# ahb_hresp port net, and the read data bit 0 and ID decode nets), and a
+# delay cell adds one net more. No 1.0 cell moves.
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 37
 
 # ----------------------------------------------------------------------------
 # Modes
