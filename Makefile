@@ -44,15 +44,18 @@ ci-early:
 # Full sign-off from committed files
 # ----------------------------------------------------------------------------
 # Every stage is rebuilt when its inputs change, so from a clean checkout this
-# runs synthesis to GDS and the ECO stage, then the sign-off command, then the
-# project's own checks on the final layout and netlist.
-.PHONY: signoff signoff-run signoff-own
-SIGNOFF_OUT ?= $(BUILD)/signoff/tdic
+# runs synthesis to GDS for release 1.0, then the release 1.1 ECO on its final
+# database, then the sign-off command on both, and last the project's own
+# checks on the ECO layout.
+.PHONY: signoff signoff-run signoff-run-eco signoff-own signoff-own-eco
+SIGNOFF_OUT     ?= $(BUILD)/signoff/tdic
+SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/tdic_eco
 
-signoff: final
+signoff: final eco-final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-own-eco || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -60,6 +63,9 @@ SIGNOFF_ARGS ?=
 
 signoff-run:
 	signoff run signoff/tdic.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+signoff-run-eco:
+	signoff run signoff/tdic_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_OUT)
 
 # Each own check runs even after another has failed.
 signoff-own:
@@ -71,3 +77,8 @@ signoff-own:
 	$(MAKE) --no-print-directory timed-rateswitch || status=1; \
 	echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# The same checks on the ECO layout, against the patched design, with their
+# work under the ECO's own build folder
+signoff-own-eco:
+	$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_DIR) FLOW_RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_DESIGN)

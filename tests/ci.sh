@@ -39,6 +39,14 @@ step model       python3 -m pytest -q model/test_tdic_ref.py
 step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff/ci-function \
                      --only lock,design,bench,coverage,mutants
 
+# The release 1.1 ECO's patched copy
+eco_function() {
+    make eco-src && \
+    signoff run signoff/tdic_eco.toml -j "$threads" --out build/signoff/ci-eco-function \
+        --only lock,design,bench,coverage,mutants
+}
+step eco-function eco_function
+
 # ----------------------------------------------------------------------------
 # Layout through global placement, its checks and equivalence
 # ----------------------------------------------------------------------------
