@@ -18,14 +18,42 @@ left to the SoC grid, which crosses the block freely. Its function, ports and
 registers are given in *TDIC Time Deinterleaver and Diversity Combiner:
 Specification* and *TDIC Interface: Ports and Registers*.
 
+This edition covers release 1.1. Release 1.1 answers every access that the
+block cannot serve with the AHB-Lite ERROR response, which is described in
+*TDIC Interface: Ports and Registers*, section 1.3.1 (ERROR response). It is
+built as an ECO on the routed database of release 1.0, and the core, the
+SRAMs and the clock structure are unchanged. The differences at the block's
+edge are listed below.
+
+.. table:: Release differences
+
+   ==========================  ==========================  ==========================================
+   Item                        Release 1.0                 Release 1.1
+   ==========================  ==========================  ==========================================
+   ID register (offset 0x000)  0x7D1C0100                  0x7D1C0101
+   ahb_hresp                   constant 0 (OKAY)           OKAY or ERROR, from the HCLK register
+                                                           u_ahb/resp_q through a port buffer
+   ahb_hresp in the views      no arc                      clock-to-output arc from hclk
+   HCLK scan chain             170 flops                   171 flops (section 11)
+   ==========================  ==========================  ==========================================
+
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
-layout and checks them. The check report is ``handoff_check.txt`` in the same
-folder. ``make handoff-faults`` plants seventeen faults, one in each copy of the
-views, and fails unless the check meant for each fault catches it.
+layout of release 1.0 and checks them. The check report is
+``handoff_check.txt`` in the same folder. The views of release 1.1 are written
+by ``make handoff HANDOFF_RESULTS=build/flow/results/ihp-sg13g2/tdic/eco
+HANDOFF_SIGNOFF=signoff/tdic_eco.toml`` into ``build/handoff-eco/``, from the
+ECO layout and checked against the patched RTL and the ECO's sign-off
+configuration. ``make handoff-faults`` plants one fault in each copy of the
+views and fails unless the check meant for each fault catches it. There are
+eighteen faults. The one that removes the hclk arc of ahb_hresp from a view
+is planted only where ahb_hresp is not a constant output of the sign-off
+configuration, so release 1.0 runs seventeen.
+
 ``make handoff-note`` rewrites the tables of sections 3, 4, 5 and 8 from the
 routed DEF and the timing of the views, and each of those tables is marked as
-generated. The figures of this edition come from the layout of sign-off run
-r18 and the views built from it in run r19.
+generated. The generated figures of this edition still come from the release
+1.0 layout of sign-off run r18 and the views built from it in run r19. They
+have not been regenerated from the release 1.1 layout.
 
 2. Views
 ========
@@ -84,10 +112,13 @@ the intended 64 fF, and a top that times the SRAMs flat must do the same.
 
 In the mission views, clk_fr, hclk and scan_clk are clock pins. Three ports
 have no arc, because the mode holds them. scan_mode and scan_en are set to 0,
-and scan_clk stops at the scan muxes. The constant outputs ahb_hresp and
-ahb_hrdata[31] and the unread inputs ahb_htrans[0] and ahb_hwdata[31:16] have
-no arc either. All other ports have arcs, the branch and output ports against
-clk_fr and the AHB ports against hclk.
+and scan_clk stops at the scan muxes. The constant output ahb_hrdata[31] and
+the unread inputs ahb_htrans[0] and ahb_hwdata[31:16] have no arc either. All
+other ports have arcs, the branch and output ports against clk_fr and the AHB
+ports against hclk. Every AHB output that is driven by a register has a
+clock-to-output arc from the rising edge of hclk. In release 1.1 this
+includes ahb_hresp. In release 1.0 ahb_hresp is a constant output and has no
+arc.
 
 3. Pins
 =======
@@ -377,6 +408,10 @@ supplied by the top.
                         block's cell, whose delay arcs and clock tree paths are nominal, and
                         no check derate, since its setup and hold arcs carry the block's
    Antennas             the top's antenna check run with the pin figures of the LEF
+   AHB response         ahb_hresp routed to the interconnect's response mux in release 1.1,
+                        where release 1.0 could leave it unconnected
+   Bus reset            hresetn asserted only with the master's reset or with no transfer to
+                        the block in progress (section 10)
    ===================  ======================================================================
 
 10. Resets
@@ -397,6 +432,12 @@ synchronizers inside the block. Their minimum lengths are listed below.
 ``ahb_hreadyout`` is low until the HCLK domain has left reset. The branch
 ready outputs and ``out_valid`` are low while the core is in reset.
 
+``hresetn`` is the AHB-Lite bus reset. It must not be asserted while a
+transfer to the block is in progress unless the master is reset with it. An
+ERROR response that ``hresetn`` cuts short is abandoned at once, and a master
+that stays out of reset would see an OKAY wait state after the first ERROR
+cycle, which AHB-Lite does not allow.
+
 11. Scan
 ========
 
@@ -409,13 +450,18 @@ dynamic signal of the tester.
 
 .. table:: Scan chains
 
-   ============================  ==============  =================================
-   Chains                        Flops each      Functional clock
-   ============================  ==============  =================================
-   scan_in[5:0], scan_out[5:0]   1372 or 1373    core clock (CLK_FR or CLK_HR)
-   scan_in[6], scan_out[6]       8               CLK_FR
-   scan_in[7], scan_out[7]       170             HCLK
-   ============================  ==============  =================================
+   ============================  ==================================  =================================
+   Chains                        Flops each                          Functional clock
+   ============================  ==================================  =================================
+   scan_in[5:0], scan_out[5:0]   1372 or 1373                        core clock (CLK_FR or CLK_HR)
+   scan_in[6], scan_out[6]       8                                   CLK_FR
+   scan_in[7], scan_out[7]       171 in release 1.1 (170 in 1.0)     HCLK
+   ============================  ==================================  =================================
+
+Release 1.1 stitches the response register u_ahb/resp_q into the HCLK chain
+and leaves the other chains as they were. Its length of 171 is release 1.0's
+traced length plus that flop, and it has not yet been traced on the ECO
+netlist.
 
 The toggle and rate-switch registers of the clock unit are not scan flops,
 since they make the clock that the chains use. The SRAMs are disabled while
@@ -444,6 +490,10 @@ items, which is empty for this edition.
    merged checks               antenna, DRC and LVS of the top with this GDS merged are not run
    flat timing at the top      the views were compared with the flat block alone (section 8),
                                not with flat timing of the block inside the top
+   release 1.1 figures         the generated tables of sections 3, 4, 5 and 8 show the release
+                               1.0 layout
+   release 1.1 chain 7         the length of 171 (section 11) is derived, not traced on the ECO
+                               netlist
    ==========================  ================================================================
 
 Items found during integration are added to this table.

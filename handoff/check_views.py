@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import json
 import pathlib
 import re
 import tomllib
@@ -29,11 +30,18 @@ def listed(items, limit=6):
 # ----------------------------------------------------------------------------
 # Reference ports from the RTL
 # ----------------------------------------------------------------------------
-def rtl_ports(path):
-    text = path.read_text()
-    header = re.search(r"\bmodule\s+tdic\b.*?\)\s*\((.*?)\);", text, re.S)
+def rtl_ports(design):
+    files = json.loads(design.read_text()).get("files", [])
+    header = None
+    for name in files:
+        path = pathlib.Path(name)
+        if not path.exists():
+            raise SystemExit(f"check_views: FAIL {design} lists {path}, which is missing")
+        header = re.search(r"\bmodule\s+tdic\b.*?\)\s*\((.*?)\);", path.read_text(), re.S)
+        if header:
+            break
     if not header:
-        raise SystemExit(f"check_views: FAIL no port list of module tdic in {path}")
+        raise SystemExit(f"check_views: FAIL no port list of module tdic in the files of {design}")
     ports = {}
     for direction, high, low, name in re.findall(
             r"\b(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)", header.group(1)):
@@ -173,8 +181,10 @@ def read_dump(path):
             current = views.setdefault(words[1], {"library": words[2], "ports": {}, "arcs": []})
         elif words[:1] == ["port"]:
             current["ports"][words[1]] = (words[2], words[3] == "1")
-        elif words[:1] == ["arc"]:
-            current["arcs"].append((words[1], words[2], " ".join(words[3:])))
+        elif words[:1] == ["arc"] and len(words) >= 5:
+            current["arcs"].append((words[1], words[2], set(words[3].split("/")), " ".join(words[4:])))
+        elif words:
+            raise SystemExit(f"check_views: FAIL unparsed line in {path.name}: '{line}'")
     return views
 
 
@@ -245,7 +255,7 @@ def check_liberty(path, ports, view_modes, corners, held, allowed):
 
             # Each interface is timed against its own clock
             related = {}
-            for source, target, role in view["arcs"]:
+            for source, target, _, role in view["arcs"]:
                 if source in clocks and target != source:
                     related.setdefault(target, set()).add(source)
             astray = set()
@@ -257,6 +267,34 @@ def check_liberty(path, ports, view_modes, corners, held, allowed):
                     astray.add(f"{port} to {'/'.join(sorted(related[port]))}")
             check(f"liberty: {name} branch and output ports on clk_fr, AHB ports on hclk",
                   not astray, listed(astray) if astray else "")
+
+            # AHB outputs come from HCLK registers, ahb_hresp too unless the
+            # configuration makes it a constant.
+            launched = {target for source, target, edges, role in view["arcs"]
+                        if source == "hclk" and role == "Reg Clk to Q" and "rise" in edges}
+            outputs = {port for port, direction in ports.items()
+                       if port.startswith("ahb_") and direction == "output" and port not in exempt}
+            unlaunched = outputs - launched
+            response = "ahb_hresp " + ("included" if "ahb_hresp" in outputs else
+                                       f"left out as {exempt.get('ahb_hresp', 'not a port')}")
+            check(f"liberty: {name} AHB outputs clocked from the rising edge of hclk", bool(outputs) and not unlaunched,
+                  f"no such arc at {listed(unlaunched)}" if unlaunched else f"{len(outputs)} outputs, {response}")
+
+
+# ----------------------------------------------------------------------------
+# Sign-off configuration
+# ----------------------------------------------------------------------------
+def check_configuration(path, design, flow_results):
+    config = tomllib.loads(path.read_text())
+    names = dict(config.get("vars", {}))
+    gds = config.get("files", {}).get("gds", "")
+    for _ in range(len(names) + 1):
+        gds = re.sub(r"\$(\w+)", lambda match: names.get(match.group(1), match.group(0)), gds)
+    named = pathlib.Path(config.get("design", "")).resolve()
+    layout = pathlib.Path(gds).resolve().parent if gds else None
+    check("stage: sign-off configuration names this layout and design",
+          named == design.resolve() and layout == flow_results.resolve(),
+          f"{path}: design {config.get('design', 'not given')}, GDS {gds or 'not given'}")
 
 
 # ----------------------------------------------------------------------------
@@ -440,7 +478,7 @@ def check_flat(folder, view_modes, corners):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", required=True, type=pathlib.Path)
+    parser.add_argument("--design", required=True, type=pathlib.Path)
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("--held", nargs="*", default=[])
     parser.add_argument("--folder", required=True, type=pathlib.Path)
@@ -452,8 +490,9 @@ def main():
     parser.add_argument("--capacitance", nargs="*", default=[])
     args = parser.parse_args()
 
-    ports = rtl_ports(args.rtl)
+    ports = rtl_ports(args.design)
     check("stage: views of the routed layout", args.stage == "6_final", args.stage)
+    check_configuration(args.signoff, args.design, args.flow_results)
 
     # A layout run that ends while the views are written leaves them mixed.
     written = [path for path in args.folder.glob("tdic*") if path.is_file()]

@@ -24,7 +24,19 @@ foreach view $::env(HANDOFF_VIEWS) {
         } else {
             set from_name [$from name]
         }
-        puts $out "arc $from_name [[$arcs to] name] [$arcs role]"
+
+        # Related pin edges
+        set edges {}
+        foreach arc [$arcs timing_arcs] {
+            set edge [$arc from_edge_name]
+            if {[lsearch -exact $edges $edge] < 0} {
+                lappend edges $edge
+            }
+        }
+        if {$edges eq {}} {
+            set edges -
+        }
+        puts $out "arc $from_name [[$arcs to] name] [join [lsort $edges] /] [$arcs role]"
     }
 }
 close $out

@@ -8,14 +8,28 @@ HANDOFF_TIMEOUT  ?= 1800
 HANDOFF_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SRAM     := RM_IHPSG13_1P_2048x64_c2_bm_bist
 
-# Trials on an earlier stage go to a folder of their own, so that a view of
-# the placed layout is never taken for one of the routed layout.
-HANDOFF_DIR  := $(BUILD)/handoff$(if $(filter-out 6_final,$(HANDOFF_STAGE)),/$(HANDOFF_STAGE))
+# ----------------------------------------------------------------------------
+# Layout and sign-off configuration
+# ----------------------------------------------------------------------------
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_SIGNOFF ?= signoff/tdic.toml
+HANDOFF_DESIGN  ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' \
+                       $(HANDOFF_SIGNOFF))
+
+# Views of another layout or configuration than the release's go to a folder
+# named after it (build/handoff-eco for the eco results), so that the views of
+# two releases never mix. Trials on an earlier stage go to a folder of their
+# own, so that a view of the placed layout is never taken for one of the
+# routed layout.
+HANDOFF_NAME := handoff$(strip \
+    $(if $(filter-out $(abspath $(FLOW_RESULTS)),$(abspath $(HANDOFF_RESULTS))),-$(notdir $(HANDOFF_RESULTS)),\
+    $(if $(filter-out signoff/tdic.toml,$(HANDOFF_SIGNOFF)),-$(basename $(notdir $(HANDOFF_SIGNOFF))))))
+HANDOFF_DIR  := $(BUILD)/$(HANDOFF_NAME)$(if $(filter-out 6_final,$(HANDOFF_STAGE)),/$(HANDOFF_STAGE))
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_WORK := $(HANDOFF_DIR)/check
 
-HANDOFF_DB  = $(FLOW_RESULTS)/$(HANDOFF_STAGE).odb
-HANDOFF_DEF = $(FLOW_RESULTS)/$(HANDOFF_STAGE).def
+HANDOFF_DB  = $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb
+HANDOFF_DEF = $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).def
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -90,7 +104,7 @@ $(HANDOFF_DIR)/lib/%.lib: $(HANDOFF_PLATFORM)/lib/%.lib
 # ----------------------------------------------------------------------------
 # GDS, abstract and netlist
 # ----------------------------------------------------------------------------
-$(HANDOFF_GDS): $(FLOW_RESULTS)/$(HANDOFF_STAGE).gds
+$(HANDOFF_GDS): $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -227,8 +241,8 @@ $(HANDOFF_WORK)/liberty.txt: $(HANDOFF_VIEWS) handoff/dump_liberty.tcl
 	    { tail -5 $(HANDOFF_LOGS)/liberty.log; rm -f $@; exit 1; }
 
 HANDOFF_CHECK = python3 handoff/check_views.py \
-    --rtl rtl/tdic.v --signoff signoff/tdic.toml --held $(HANDOFF_HELD) \
-    --stage $(HANDOFF_STAGE) --flow-results $(FLOW_RESULTS) \
+    --design $(HANDOFF_DESIGN) --signoff $(HANDOFF_SIGNOFF) --held $(HANDOFF_HELD) \
+    --stage $(HANDOFF_STAGE) --flow-results $(HANDOFF_RESULTS) \
     --view-modes $(HANDOFF_VIEW_MODES) --sdc-modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_CORNERS) \
     --capacitance slow=$(HANDOFF_CAP_slow) fast=$(HANDOFF_CAP_fast)
 
@@ -240,7 +254,7 @@ handoff-check: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)
 handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt) \
                 $(HANDOFF_FLAT) $(HANDOFF_TIMED) $(HANDOFF_WORK)/mixed_func_fr_fast.txt
 	set -o pipefail; python3 handoff/plant_faults.py --folder $(HANDOFF_DIR) --work $(HANDOFF_DIR)/faults \
-	    -- $(HANDOFF_CHECK) --folder {folder} | tee $(HANDOFF_DIR)/handoff_faults.txt
+	    --signoff $(HANDOFF_SIGNOFF) -- $(HANDOFF_CHECK) --folder {folder} | tee $(HANDOFF_DIR)/handoff_faults.txt
 
 # ----------------------------------------------------------------------------
 # Integration note

@@ -10,6 +10,8 @@ import shutil
 import subprocess
 import sys
 
+from check_views import allowed_ports
+
 # Fault, the file it breaks, and the check that must then fail
 FAULTS = [
     ("br1_valid moved to the east edge", "tdic.lef", "lef: pins on their edges"),
@@ -30,7 +32,12 @@ FAULTS = [
     ("input delay changed", "check/block_func_fr.sdc", "sdc: tdic_func_fr.sdc gives the sign-off constraints"),
     ("fast view written with the slow libraries loaded too", "check/view_func_fr_fast.txt",
      "flat: tdic_func_fr_fast port timing"),
+    ("ahb_hresp without its hclk arc", "check/liberty.txt",
+     "liberty: tdic_func_hr_slow AHB outputs clocked from the rising edge of hclk"),
 ]
+
+# Faults that only a configuration with a registered ahb_hresp can show
+RESPONSE_FAULTS = {"ahb_hresp without its hclk arc"}
 
 
 def break_file(name, path):
@@ -61,9 +68,12 @@ def break_file(name, path):
     elif name == "br0_valid without arcs":
         part = re.search(r"view tdic_func_fr_slow\.lib.*?(?=\nview |\Z)", text, re.S).group(0)
         text = text.replace(part, re.sub(r"^arc \S+ br0_valid .*\n", "", part, flags=re.M))
+    elif name == "ahb_hresp without its hclk arc":
+        part = re.search(r"view tdic_func_hr_slow\.lib.*?(?=\nview |\Z)", text, re.S).group(0)
+        text = text.replace(part, re.sub(r"^arc hclk ahb_hresp .*\n", "", part, flags=re.M))
     elif name == "AHB input timed on clk_fr":
         text = text.replace("view tdic_func_fr_typ.lib tdic_func_fr_typ\n",
-                            "view tdic_func_fr_typ.lib tdic_func_fr_typ\narc clk_fr ahb_hsel setup\n", 1)
+                            "view tdic_func_fr_typ.lib tdic_func_fr_typ\narc clk_fr ahb_hsel rise setup\n", 1)
     elif name == "driver kept in a view":
         text = text.replace("view: set_driving_cell left out\n", "")
     elif name == "slow libraries in a typical view":
@@ -88,12 +98,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True, type=pathlib.Path)
     parser.add_argument("--work", required=True, type=pathlib.Path)
+    parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("check", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
     sources = [path for path in args.folder.rglob("*") if path.is_file() and args.work not in path.parents]
+    constant = allowed_ports(args.signoff).get("ahb_hresp") == "constant output"
     failed = 0
+    skipped = 0
     for name, target, expected in FAULTS:
+        # With ahb_hresp a constant, its arc is not required, and the fault
+        # is left out rather than counted as caught.
+        if name in RESPONSE_FAULTS and constant:
+            print(f"SKIP  fault '{name}' not planted, ahb_hresp is a constant output of {args.signoff}")
+            skipped += 1
+            continue
+
         # A copy that links every view and holds its own copy of the broken one
         copy = args.work / re.sub(r"\W+", "_", name)
         shutil.rmtree(copy, ignore_errors=True)
@@ -116,7 +136,7 @@ def main():
               + (f", also {len(others)} other failures" if others else ""))
         shutil.rmtree(copy)
 
-    print(f"{len(FAULTS) - failed} passed, {failed} failed")
+    print(f"{len(FAULTS) - skipped - failed} passed, {failed} failed" + (f", {skipped} not planted" if skipped else ""))
     raise SystemExit(1 if failed else 0)
 
 
