@@ -2,12 +2,17 @@
 # eqcheck.mk : equivalence of the flow netlists against the RTL
 # ============================================================================
 
+DESIGN_JSON ?= design.json
 EQ_EXE     ?= eqcheck
 EQ_THREADS ?= 4
 EQ_BUDGET  ?= 540
 EQ_WORK    ?= $(BUILD)/eqcheck
 EQ_STAGE   ?= 3_place
 EQ_JOB     := tools/eqcheck_job.yaml.in
+# The reference: the RTL list of the design description
+EQ_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# Synthesis stages that guide the search, used where they exist
+EQ_HINTS   ?= $(FLOW_SYNTH)/stages
 EQ_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(FLOW_SRAM_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 
@@ -24,14 +29,14 @@ EQ_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 # them. A time-out, no answer (exit 2) or a refused input fails like a
 # difference.
 define eq_run
-	@set -e; \
+	@set -e;$(if $(strip $(EQ_RTL)),, echo "eqcheck: no RTL files in $(DESIGN_JSON)"; exit 1;) \
 	dir=$$(realpath -m $(EQ_WORK)/$(1)); \
 	rm -rf $$dir; \
 	mkdir -p $$dir/in; \
 	start=$$(date +%s); \
 	\
 	$(SYNTH_EXE) ref --top tdic $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out --threads $(EQ_THREADS) \
-	    -o $$dir/in/reference.v --findings $$dir/in/reference.found $(abspath $(FLOW_RTL)) \
+	    -o $$dir/in/reference.v --findings $$dir/in/reference.found $(abspath $(EQ_RTL)) \
 	    > $$dir/reference.log 2>&1 || { tail -5 $$dir/reference.log; exit 1; }; \
 	\
 	sed -z -e 's/,\s*scan_out\s*);/);/' -e 's/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
@@ -39,8 +44,8 @@ define eq_run
 	grep -q 'wire \[7:0\] scan_out;' $$dir/in/netlist.v || { echo "eqcheck: scan_out not found in $(2)"; exit 1; }; \
 	\
 	hints=; \
-	if [ -f $(FLOW_SYNTH)/stages/hints.lec ]; then \
-	    cp -r $(FLOW_SYNTH)/stages $$dir/in/stages; \
+	if [ -f $(EQ_HINTS)/hints.lec ]; then \
+	    cp -r $(EQ_HINTS) $$dir/in/stages; \
 	    hints="'in/stages'"; \
 	fi; \
 	libs=$$(realpath $(EQ_LIBS) | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g'); \
@@ -68,7 +73,10 @@ equivalence-flow: place
 	$(call eq_run,$(EQ_STAGE),$(abspath $(EQ_WORK))/$(EQ_STAGE).v)
 
 # Any netlist of the design, for example one edited by hand: make
-# equivalence-netlist EQ_NETLIST=file.
-equivalence-netlist: $(FLOW_SRAM_LIBS)
+# equivalence-netlist EQ_NETLIST=file. The SRAM views are named in flow.mk,
+# which is read after this file, so the list is expanded when the rule runs
+# (in a new BUILD the views are made, not missed).
+.SECONDEXPANSION:
+equivalence-netlist: $$(FLOW_SRAM_LIBS)
 	test -f "$(EQ_NETLIST)"
 	$(call eq_run,netlist,$(abspath $(EQ_NETLIST)))
