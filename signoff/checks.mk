@@ -2,6 +2,7 @@
 # checks.mk : clock, power and layer checks of the routed layout
 # ============================================================================
 
+DESIGN_JSON    ?= design.json
 CHECK_WORK     ?= $(BUILD)/checks
 CHECK_STAGE    ?= 6_final
 CHECK_THREADS  ?= 4
@@ -78,11 +79,11 @@ clock-report: $(CHECK_SPEF)
 # Idle against full-load power
 # ----------------------------------------------------------------------------
 # The workload run of the bench, with the period of the first clock
-CHECK_WORKLOAD = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+CHECK_WORKLOAD = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
     runs = [r for r in d["bench"]["plusargs"] if "test=workload" in r]; \
     print(runs[0] if runs else "", "+period_ns=%g" % d["clocks"][0]["period_ns"])')
 
-CHECK_SIM_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+CHECK_SIM_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))') \
                     signoff/scripts/power_window.sv $(CHECK_NETLIST) \
                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(CHECK_SRAM).v \
                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -93,7 +94,7 @@ CHECK_POWER = $(CHECK_WORK)/power/$(CHECK_STAGE)
 power-ratio: $(CHECK_SPEF) $(CHECK_NETLIST)
 	rm -rf $(CHECK_POWER)
 	mkdir -p $(CHECK_POWER)
-	@test -n "$(word 1,$(CHECK_WORKLOAD))" || { echo "power-ratio: FAIL design.json has no workload run"; exit 1; }
+	@test -n "$(word 1,$(CHECK_WORKLOAD))" || { echo "power-ratio: FAIL $(DESIGN_JSON) has no workload run"; exit 1; }
 	$(CHECK_SIM) $(CHECK_WORKLOAD) > $(CHECK_POWER)/full.log 2>&1 || { tail -5 $(CHECK_POWER)/full.log; exit 1; }
 	python3 signoff/scripts/power_ratio.py figures --log $(CHECK_POWER)/full.log > $(CHECK_POWER)/windows.txt || \
 	    { cat $(CHECK_POWER)/windows.txt; exit 1; }

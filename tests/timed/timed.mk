@@ -2,6 +2,7 @@
 # timed.mk : rate switch on the routed netlist with routed delays
 # ============================================================================
 
+DESIGN_JSON   ?= design.json
 TIMED_BUILD   ?= $(BUILD)/timed
 TIMED_STAGE   ?= 6_final
 TIMED_DB       = $(FLOW_RESULTS)/$(TIMED_STAGE).odb
@@ -25,16 +26,20 @@ TIMED_SPEF     = $(TIMED_BUILD)/tdic_typ.spef
 # ----------------------------------------------------------------------------
 # Bench run
 # ----------------------------------------------------------------------------
-# The rate switch run as design.json lists it, at the first clock's period.
+# The rate switch run as $(DESIGN_JSON) lists it, at the first clock's period.
 # The bench samples core outputs at the CLK_FR falling edge, half a period
 # after the core edge, so a change is accepted up to that half period less one
 # 1 ps time step (5.592 ns at 11.186 ns) and can never reach the sample.
-TIMED_PLUSARGS = $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+TIMED_PLUSARGS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
     runs = [r for r in d["bench"]["plusargs"] if "test=rateswitch" in r]; \
     period = d["clocks"][0]["period_ns"]; \
     print(runs[0] if runs else "", "+period_ns=%g" % period, "+output_window_ns=%.3f" % (period / 2 - 0.001))')
 
-TIMED_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+TIMED_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+# The clock unit of the design's RTL list, whose generator flops the probes name
+TIMED_CLOCKS_RTL = $(shell python3 -c 'import json; \
+    print(" ".join(f for f in json.load(open("$(DESIGN_JSON)"))["files"] if f.split("/")[-1] == "tdic_clocks.v"))')
 
 .PHONY: timed-rateswitch timed-clean
 
@@ -70,9 +75,9 @@ $(TIMED_BUILD)/%/tdic.sdf $(TIMED_BUILD)/%/ports.sdf &: $(TIMED_BUILD)/%/tdic.sp
 # ----------------------------------------------------------------------------
 # Probes
 # ----------------------------------------------------------------------------
-$(TIMED_POINTS): $(TIMED_NETLIST) rtl/tdic_clocks.v tests/timed/probe_points.py
+$(TIMED_POINTS): $(TIMED_NETLIST) $(TIMED_CLOCKS_RTL) tests/timed/probe_points.py
 	mkdir -p $(@D)
-	python3 tests/timed/probe_points.py --netlist $(TIMED_NETLIST) --rtl rtl/tdic_clocks.v \
+	python3 tests/timed/probe_points.py --netlist $(TIMED_NETLIST) --rtl $(TIMED_CLOCKS_RTL) \
 	    --scope tdic_tb.dut --out $@ > $(TIMED_BUILD)/probe_points.txt || { cat $(TIMED_BUILD)/probe_points.txt; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -91,7 +96,7 @@ timed-rateswitch-%: SIM_SDF_FILES   = $(TIMED_BUILD)/$*/tdic.sdf $(TIMED_BUILD)/
 timed-rateswitch-%: SIM_VIOLATION_REPORT = $(TIMED_BUILD)/$*/violations.txt
 
 timed-rateswitch-%: $(TIMED_BUILD)/%/tdic.sdf $(TIMED_BUILD)/%/ports.sdf $(TIMED_POINTS)
-	@test -n "$(word 1,$(TIMED_PLUSARGS))" || { echo "timed-rateswitch: FAIL design.json has no rateswitch run"; exit 1; }
+	@test -n "$(word 1,$(TIMED_PLUSARGS))" || { echo "timed-rateswitch: FAIL $(DESIGN_JSON) has no rateswitch run"; exit 1; }
 	@rm -f $(TIMED_BUILD)/$*/sim.log $(TIMED_BUILD)/$*/violations.txt $(TIMED_BUILD)/$*/status \
 	    $(TIMED_BUILD)/$*/annotation.txt $(TIMED_BUILD)/$*/annotation_status
 	@timeout $(TIMED_TIMEOUT) $(SIM_TIMED_RUN) $(TIMED_PLUSARGS) +phase_limit_ns=$(CHECK_PHASE_NS) \

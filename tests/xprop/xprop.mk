@@ -2,8 +2,9 @@
 # xprop.mk : four-state reset check of the RTL and the synthesized netlist
 # ============================================================================
 
+DESIGN_JSON   ?= design.json
 XPROP_BUILD   ?= $(BUILD)/xprop
-XPROP_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 XPROP_NETLIST ?= $(FLOW_SYNTH)/1_2_yosys.v
 XPROP_SEED    ?= 1
 
