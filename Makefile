@@ -2,9 +2,10 @@
 # Makefile : TDIC build, test and hand-off targets
 # ============================================================================
 
-SHELL      := /bin/bash
-BUILD      ?= build
-THREADS    ?= 4
+SHELL       := /bin/bash
+BUILD       ?= build
+DESIGN_JSON ?= design.json
+THREADS     ?= 4
 
 .PHONY: all help
 all: help
@@ -81,4 +82,5 @@ signoff-own:
 # The same checks on the ECO layout, against the patched design, with their
 # work under the ECO's own build folder
 signoff-own-eco:
-	$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_DIR) FLOW_RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_DESIGN)
+	$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_DIR) FLOW_RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_DESIGN) \
+	    EQ_HINTS=$(ECO_SYNTH)/stages

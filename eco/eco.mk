@@ -111,8 +111,13 @@ eco-layout: eco-synth final
 # ----------------------------------------------------------------------------
 # Final database, DEF, netlist, SPEF and GDS of the ECO
 # ----------------------------------------------------------------------------
+# The steps alone serve a planted fault, whose copy keeps the 1.0 results.
+.PHONY: eco-final-steps
+
+eco-final-steps:
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+
 eco-final: eco-layout
 	$(call flow_stage,eco-final,eco-layout,flow/config.mk,$(ECO_RESULTS)/6_final.gds,\
-	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
-	    $(ECO_ORFS) do-6_report do-gds)
-
+	    $(MAKE) --no-print-directory eco-final-steps)

@@ -17,18 +17,18 @@ results = "build/flow/results/ihp-sg13g2/tdic/eco"
 # The patched RTL synthesized with the 1.0 settings is the reference netlist.
 [files]
 synth = "build/eco/synth/1_2_yosys.v"
-odb   = "$results/6_final.odb"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Start of the ECO
 # ----------------------------------------------------------------------------
-# The ECO adds its cells on free sites and rewires pins, so only the 1.0
-# cells' places and the block's boundary are kept. Logic and wires change
+# The start is the 1.0 final layout as DEF. The ECO adds its cells on free
+# sites and rewires pins, so only the 1.0 cells' places and the block's
+# boundary are kept. Logic and wires change
 # by design.
 [frozen]
-start  = "$base/6_final.odb"
+start  = "$base/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement"]
 except = ["u_ahb/ready_q$_DFF_PN0__81", "_16790__1"]
 reason = "The two tie cells drove the D input of ready_q and the ahb_hresp port in 1.0. The ERROR response drives both from logic, so the ECO removes the ties."
@@ -179,3 +179,24 @@ from   = ["u_clocks.toggle_q", "u_clocks.sw_fr_q1", "u_clocks.sw_hr_q2"]
 to     = ["u_clocks.edge_now_q", "u_in0.u_ready_port.port_q", "u_in1.u_ready_port.port_q", "u_out.u_valid_port.port_q", "u_cdc.u_sync_rate_is_half.meta_q"]
 reason = "The edge prediction and the rate status leave the non-scan CLK_FR registers, which are not aligned with SCAN_CLK during capture. Test generation treats these registers as unknown sources and masks the captured bits of the five scan flops they feed."
 
+
+# ----------------------------------------------------------------------------
+# Planted faults of the ECO
+# ----------------------------------------------------------------------------
+# Each copy runs the ECO steps again on the 1.0 final database.
+[[fault]]
+name    = "eco_gated_leaf"
+patch   = "tests/faults/eco_gated_leaf.patch"
+build   = "make eco-src eco-layout-steps eco-final-steps"
+fails   = "equiv"
+release = true
+needs   = ["$base/6_final.odb", "$base/6_final.def", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib", "build/eco/synth/1_2_yosys.v"]
+
+[[fault]]
+name    = "eco_chain_open"
+patch   = "tests/faults/eco_chain_open.patch"
+build   = "make eco-src eco-layout-steps eco-final-steps"
+command = "make scan-shift BUILD=build/eco SCAN_NETLIST=build/flow/results/ihp-sg13g2/tdic/eco/6_final.v"
+says    = "flush FAIL"
+release = true
+needs   = ["$base/6_final.odb", "$base/6_final.def", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"]
