@@ -34,7 +34,7 @@ edge are listed below.
    ahb_hresp                   constant 0 (OKAY)           OKAY or ERROR, from the HCLK register
                                                            u_ahb/resp_q through a port buffer
    ahb_hresp in the views      no arc                      clock-to-output arc from hclk
-   HCLK scan chain             170 flops                   171 flops (section 11)
+   HCLK scan chain (7)         170 flops                   171 flops (section 11)
    ==========================  ==========================  ==========================================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the routed
@@ -52,8 +52,10 @@ configuration, so release 1.0 runs seventeen.
 ``make handoff-note`` rewrites the tables of sections 3, 4, 5 and 8 from the
 routed DEF and the timing of the views, and each of those tables is marked as
 generated. The generated figures of this edition still come from the release
-1.0 layout of sign-off run r18 and the views built from it in run r19. They
-have not been regenerated from the release 1.1 layout.
+1.0 layout of sign-off run r18 and the views built from it in run r19. The
+views of the release 1.1 ECO layout were built and passed their checks, and
+all eighteen faults were caught in them, but the tables have not been
+regenerated from them.
 
 2. Views
 ========
@@ -458,10 +460,10 @@ dynamic signal of the tester.
    scan_in[7], scan_out[7]       171 in release 1.1 (170 in 1.0)     HCLK
    ============================  ==================================  =================================
 
-Release 1.1 stitches the response register u_ahb/resp_q into the HCLK chain
-and leaves the other chains as they were. Its length of 171 is release 1.0's
-traced length plus that flop, and it has not yet been traced on the ECO
-netlist.
+Release 1.1 stitches the response register u_ahb/resp_q into the HCLK chain.
+The chain trace of the ECO's final netlist gives 171 flops on chain 7 and the
+same lengths as release 1.0 on the other chains. The shift simulation of that
+netlist was not run for this edition.
 
 The toggle and rate-switch registers of the clock unit are not scan flops,
 since they make the clock that the chains use. The SRAMs are disabled while
@@ -491,9 +493,11 @@ items, which is empty for this edition.
    flat timing at the top      the views were compared with the flat block alone (section 8),
                                not with flat timing of the block inside the top
    release 1.1 figures         the generated tables of sections 3, 4, 5 and 8 show the release
-                               1.0 layout
-   release 1.1 chain 7         the length of 171 (section 11) is derived, not traced on the ECO
-                               netlist
+                               1.0 layout. The ECO views give a later AHB clock-to-output, at
+                               most 6.31 ns (ahb_hrdata[0]) in the slow views against 3.99 ns
+                               (ahb_hrdata[6]) in release 1.0, timed as in section 8
+   release 1.1 scan shift      the chains of the ECO netlist were traced (section 11) but not
+                               shifted in simulation
    ==========================  ================================================================
 
 Items found during integration are added to this table.
