@@ -394,12 +394,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The port buffer of ahb_hresp goes to its pin, and the read data OR to the
+# port buffer of bit 0, which the placer put beside the read mux.
 set pin_box [[lindex [$hresp_port getBPins] 0] getBBox]
+set data0_box [$data0_buffer getBBox]
 foreach inst $added {
-    if {[$inst getName] eq "u_ahb/eco_hresp_buffer"} {
-        $inst setLocation [$pin_box xMin] [$pin_box yMin]
-    } else {
-        $inst setLocation $target_x $target_y
+    switch -- [$inst getName] {
+        u_ahb/eco_hresp_buffer {
+            $inst setLocation [$pin_box xMin] [$pin_box yMin]
+        }
+        u_ahb/eco_read_data0_cell {
+            $inst setLocation [$data0_box xMin] [$data0_box yMin]
+        }
+        default {
+            $inst setLocation $target_x $target_y
+        }
     }
     $inst setPlacementStatus PLACED
 }
