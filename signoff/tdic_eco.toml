@@ -197,6 +197,6 @@ name    = "eco_chain_open"
 patch   = "tests/faults/eco_chain_open.patch"
 build   = "make eco-src eco-layout-steps eco-final-steps"
 command = "make scan-shift BUILD=build/eco SCAN_NETLIST=build/flow/results/ihp-sg13g2/tdic/eco/6_final.v"
-says    = "flush FAIL"
+says    = "scan trace: FAIL"
 release = true
 needs   = ["$base/6_final.odb", "$base/6_final.def", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"]
