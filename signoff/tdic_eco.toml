@@ -181,6 +181,14 @@ reason = "The edge prediction and the rate status leave the non-scan CLK_FR regi
 
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The die is over 11 mm2, where the kit's extra rules alone take over an hour.
+# A release leaves them out at this size too; the main rules all run.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Planted faults of the ECO
 # ----------------------------------------------------------------------------
 # Each copy runs the ECO steps again on the 1.0 final database.
