@@ -46,8 +46,8 @@ ci-early:
 # ----------------------------------------------------------------------------
 # Every stage is rebuilt when its inputs change, so from a clean checkout this
 # runs synthesis to GDS for release 1.0, then the release 1.1 ECO on its final
-# database, then the sign-off command on both, and last the project's own
-# checks on the ECO layout.
+# database, then the sign-off command on both, the project's own checks on the
+# ECO layout, and last the ECO's HCLK tree and AHB outputs against 1.0.
 .PHONY: signoff signoff-run signoff-run-eco signoff-own signoff-own-eco
 SIGNOFF_OUT     ?= $(BUILD)/signoff/tdic
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/tdic_eco
@@ -57,6 +57,7 @@ signoff: final eco-final
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-own-eco || status=1; \
+	$(MAKE) --no-print-directory eco-compare || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.

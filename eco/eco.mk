@@ -121,3 +121,26 @@ eco-final-steps:
 eco-final: eco-layout
 	$(call flow_stage,eco-final,eco-layout,flow/config.mk,$(ECO_RESULTS)/6_final.gds,\
 	    $(MAKE) --no-print-directory eco-final-steps)
+
+# ----------------------------------------------------------------------------
+# ECO against 1.0: HCLK tree and AHB output slack in func_fr
+# ----------------------------------------------------------------------------
+# The parasitics are the own checks' extraction of each final layout.
+ECO_COMPARE := $(ECO_DIR)/compare.txt
+
+.PHONY: eco-compare
+
+eco-compare: $(CHECK_WORK)/6_final.spef
+	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) FLOW_RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_DESIGN) \
+	    $(ECO_DIR)/checks/6_final.spef
+	rm -f $(ECO_COMPARE)
+	for layout in 1.0 1.1; do for corner in slow fast; do \
+	    if [ $$layout = 1.0 ]; then results=$(FLOW_RESULTS); spef=$(CHECK_WORK)/6_final.spef; \
+	    else results=$(ECO_RESULTS); spef=$(ECO_DIR)/checks/6_final.spef; fi; \
+	    libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
+	    ECO_LIBS="$$libs" ECO_DEF=$$results/6_final.def ECO_SPEF=$$spef ECO_SDC=constraints/tdic_func_fr.sdc \
+	    ECO_LAYOUT=$$layout ECO_CORNER=$$corner ECO_REPORT=$(ECO_COMPARE) \
+	        $(CHECK_TIMER) eco/eco_report.tcl > $(ECO_DIR)/compare_$${layout}_$$corner.log 2>&1 || \
+	        { tail -5 $(ECO_DIR)/compare_$${layout}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(ECO_COMPARE)
