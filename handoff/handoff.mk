@@ -11,14 +11,16 @@ HANDOFF_SRAM     := RM_IHPSG13_1P_2048x64_c2_bm_bist
 # ----------------------------------------------------------------------------
 # Layout and sign-off configuration
 # ----------------------------------------------------------------------------
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
-HANDOFF_SIGNOFF ?= signoff/tdic.toml
+# Release 1.1 is the ECO layout. The views of release 1.0 are built with
+# HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_SIGNOFF=signoff/tdic.toml.
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tdic/eco
+HANDOFF_SIGNOFF ?= signoff/tdic_eco.toml
 HANDOFF_DESIGN  ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' \
                        $(HANDOFF_SIGNOFF))
 
-# Views of another layout or configuration than the release's go to a folder
-# named after it (build/handoff-eco for the eco results), so that the views of
-# two releases never mix. Trials on an earlier stage go to a folder of their
+# Views of a layout or configuration other than 1.0's go to a folder named
+# after it (build/handoff-eco for the ECO results), so that the views of two
+# releases never mix. Trials on an earlier stage go to a folder of their
 # own, so that a view of the placed layout is never taken for one of the
 # routed layout.
 HANDOFF_NAME := handoff$(strip \
