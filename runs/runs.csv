@@ -19,3 +19,5 @@ r16,full RTL be719f7 flow 43f917e,6_final,-,-,-,-,-,-,hand-off views of the r12 
 r17,full RTL be719f7 flow 882d63d,6_final,0.867,0.000,0.006,0,0,969285,fresh clone; make signoff with --record: SIGNOFF PASS with 29 checks; figures written to runs/signoff.csv
 r18,full RTL be719f7 flow ef8aa11,6_final,0.867,0.000,0.006,0,0,969285,fresh clone; one make signoff: SIGNOFF PASS with 30 checks and the record; own checks pass; same final DEF as r17
 r19,full RTL be719f7 flow ef8aa11,6_final,0.867,0.000,0.006,0,0,969285,release run on the build of r18: SIGNOFF PASS with all nine faults planted; hand-off views 80 checks and 17 view faults pass
+r20,full RTL be719f7 with the 1.1 patch,6_final ECO,0.867,0.000,0.006,0,-,969452,first ECO layout on the 1.0 final database (12 cells added and 2 removed); ECO configuration passed every check up to LVS and was stopped in DRC with the kit's extra rules left in; ahb_hrdata[0] 6.31 ns clock-to-output in the views
+r21,full RTL be719f7 with the 1.1 patch,6_final ECO,0.867,0.000,0.006,0,0,969452,second ECO layout with the read data OR at its port buffer; ECO configuration 30 checks passed and record failed without a row; own checks pass on the ECO layout
