@@ -1,14 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# readme_picture.py : the README picture of a final layout
-# ============================================================================
-# Draws the die with its macros (the edge that carries their pins in a dark
-# strip), the top-level pins on the die edges, coloured by group, and the
-# standard-cell placement as a local density map (filler and decap cells left
-# out). Signal routing and the power grid are left out, so that the floorplan
-# reads at README size. Rendered with the klayout Python module.
-#
-#   readme_picture.py --def 6_final.def --lef a.lef --lef b.lef --out layout.png
+# readme_picture.py : README picture of a final layout
 # ============================================================================
 
 import argparse
