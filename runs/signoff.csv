@@ -21,3 +21,25 @@ tdic,synth_cells,45806
 tdic,throughput_margin,1001
 tdic,timed_endpoints,103154
 tdic,wire_length_um,5.35796e+06
+tdic_eco,bench_cells_per_kcycle,2001
+tdic_eco,bench_cycles,50125
+tdic_eco,bench_idle_end_ns,42988
+tdic_eco,bench_idle_start_ns,26209
+tdic_eco,bench_lanes,2
+tdic_eco,bench_load_end_ns,552846
+tdic_eco,bench_load_start_ns,539982
+tdic_eco,cell_area_um2,969452
+tdic_eco,core_area_um2,1.09102e+07
+tdic_eco,die_area_um2,1.10578e+07
+tdic_eco,die_aspect,1.57489
+tdic_eco,excepted_endpoints,448
+tdic_eco,exceptions,28
+tdic_eco,hold_slack_ns,0.006317
+tdic_eco,max_delays_ns,71.186
+tdic_eco,period_ns,11.186
+tdic_eco,power_mw,39.1579
+tdic_eco,setup_slack_ns,0.867195
+tdic_eco,synth_cells,45805
+tdic_eco,throughput_margin,1001
+tdic_eco,timed_endpoints,103174
+tdic_eco,wire_length_um,5.35981e+06
