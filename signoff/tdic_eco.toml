@@ -191,7 +191,9 @@ extra_rules = false
 # ----------------------------------------------------------------------------
 # Planted faults of the ECO
 # ----------------------------------------------------------------------------
-# Each copy runs the ECO steps again on the 1.0 final database.
+# Each planted copy runs the ECO steps again on the 1.0 final database. The
+# clean copy of the chain fault runs its command on the ECO netlist itself,
+# which the copy holds only when it is named under needs.
 [[fault]]
 name    = "eco_gated_leaf"
 patch   = "tests/faults/eco_gated_leaf.patch"
@@ -207,4 +209,4 @@ build   = "make eco-src eco-layout-steps eco-final-steps"
 command = "make scan-shift BUILD=build/eco SCAN_NETLIST=build/flow/results/ihp-sg13g2/tdic/eco/6_final.v"
 says    = "scan trace: FAIL"
 release = true
-needs   = ["$base/6_final.odb", "$base/6_final.def", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib"]
+needs   = ["$base/6_final.odb", "$base/6_final.def", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", "build/flow/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib", "$results/6_final.v"]
