@@ -133,11 +133,13 @@ RTL. The findings are listed below.
 5. Results in the release run
 =============================
 
-Each covering test or run was repeated on the released commit. The bench runs
-and the sign-off checks are those of sign-off run r18 (a fresh clone, one
-``make signoff``) and the release run r19 on the same build, and the Murphi
-models were run with ``make model`` in the same checkout. The results are
-listed below.
+Each covering test or run of the R and S rows was repeated on the commit of
+release 1.0. The bench runs and the sign-off checks are those of sign-off run
+r18 (a fresh clone, one ``make signoff``) and the release run r19 on the same
+build, and the Murphi models were run with ``make model`` in the same checkout.
+The E rows were covered in release 1.1 by sign-off run r22 (a fresh clone, one
+``make signoff`` of both configurations) and the release runs r23 and r25 on
+its build. The results are listed below.
 
 .. table:: Results of the covering tests
 
@@ -163,4 +165,10 @@ listed below.
    S2    reference model tests, bench run wrap                                   pass
    S3    pairing model variants, reference model test, bench run single4         variants fail; tests and run pass
    S4    sign-off slack, clocks and crossings in scan_capture                    hold +0.092 ns worst, crossings pass
+   E1    ECO bench run config; ECO sign-off equiv, electrical and clocks         run passes; equiv 6 of 6, electrical 37 of 37,
+                                                                                 clocks 29 of 29; resp_q on an ungated leaf of
+                                                                                 7 sinks; planted gated-leaf fault caught (r25)
+   E2    ECO bench run resets (hresetn in each ERROR cycle)                      pass
+   E3    ECO bench run resets (error read after the release)                     pass
+   E4    sign-off lock check of the ECO configuration                            2 of 2 (r25, 52 locked files equal)
    ====  ======================================================================  ================================================

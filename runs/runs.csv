@@ -21,3 +21,7 @@ r18,full RTL be719f7 flow ef8aa11,6_final,0.867,0.000,0.006,0,0,969285,fresh clo
 r19,full RTL be719f7 flow ef8aa11,6_final,0.867,0.000,0.006,0,0,969285,release run on the build of r18: SIGNOFF PASS with all nine faults planted; hand-off views 80 checks and 17 view faults pass
 r20,full RTL be719f7 with the 1.1 patch,6_final ECO,0.867,0.000,0.006,0,-,969452,first ECO layout on the 1.0 final database (12 cells added and 2 removed); ECO configuration passed every check up to LVS and was stopped in DRC with the kit's extra rules left in; ahb_hrdata[0] 6.31 ns clock-to-output in the views
 r21,full RTL be719f7 with the 1.1 patch,6_final ECO,0.867,0.000,0.006,0,0,969452,second ECO layout with the read data OR at its port buffer; ECO configuration 30 checks passed and record failed without a row; own checks pass on the ECO layout
+r22,full RTL be719f7 with the 1.1 patch flow 479fe58,6_final ECO,0.867,0.000,0.006,0,0,969452,fresh clone; one make signoff with --record: 1.0 and ECO configurations SIGNOFF PASS with 29 checks each; own checks on the ECO layout pass; ECO DEF equals r21's and 1.0 DEF r18's
+r23,full RTL be719f7 flow d4606ed,6_final,0.867,0.000,0.006,0,0,969285,release run of 1.0 on the build of r22: SIGNOFF PASS with 31 checks; lock passes; nine faults caught
+r24,full RTL be719f7 with the 1.1 patch flow d4606ed,6_final ECO,0.867,0.000,0.006,0,0,969452,release run of the ECO configuration on the build of r22: SIGNOFF FAIL with 31 checks passed; the gated-leaf fault was caught and the chain fault's clean copy lacked the ECO netlist
+r25,full RTL be719f7 with the 1.1 patch flow bf14b0f,6_final ECO,0.867,0.000,0.006,0,0,969452,release run of the ECO configuration on the build of r22 after the chain fault named the ECO netlist: SIGNOFF PASS with 32 checks; both ECO faults caught; lock passes
