@@ -2,6 +2,7 @@
   "top": "tdic",
   "files": [
     "rtl/tdic_clk_gate.v",
+    "rtl/tdic_gated_reg.v",
     "rtl/tdic_clk_mux.v",
     "rtl/tdic_clk_or.v",
     "rtl/tdic_sync.v",

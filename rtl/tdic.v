@@ -426,6 +426,8 @@ module tdic #(
         .LANES (LANES)
     ) u_lookup (
         .clk          (gclk_lookup),
+        .clk_free     (clk_core),
+        .scan_en      (scan_en),
         .rst_n        (rst_core_n),
         .run          (run),
         .start        (start),

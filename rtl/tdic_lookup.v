@@ -6,6 +6,8 @@ module tdic_lookup #(
     parameter LANES = 4
 ) (
     input  wire        clk,
+    input  wire        clk_free,
+    input  wire        scan_en,
     input  wire        rst_n,
     input  wire        run,
     input  wire        start,
@@ -364,10 +366,11 @@ module tdic_lookup #(
     // Class table update
     // ------------------------------------------------------------------------
 
-    // Each port writes its selected entry every cycle, with the old value where
-    // nothing changes, so the late decisions steer one value per port instead
-    // of 96 entry enables. Port 0 wins where both select one entry, and its
-    // values then include branch 1's write.
+    // Each port writes its selected entry with the old value where nothing
+    // changes, so the late decisions steer one value per port and reach the
+    // data pins, while the entry's clock gates open on the index decode alone.
+    // Port 0 wins where both select one entry, and its values then include
+    // branch 1's write.
     wire [8:0] next_wp0;
     wire [8:0] next_wp1;
     wire [8:0] next_rp0;
@@ -405,15 +408,32 @@ module tdic_lookup #(
     assign init_tag    = tag_back(start_tag, 2'd1);
     assign no_delay    = (cfg_ilen == 4'd0);
 
+    // The initialisation loads every entry in one cycle. The port values are
+    // shared by all entries; only rp and lead choose between the ports.
+    wire [16:0] port0_next;
+    wire [16:0] port1_next;
+
+    assign port0_next = table_init ? {9'd0, init_tag} : {wp0_value, tag0_value};
+    assign port1_next = table_init ? {9'd0, init_tag} : {wp1_value, tag1_value};
+
+    // Field groups and their writers: tag0 and wp0 are written by port 0
+    // alone, tag1 and wp1 by port 1 alone, rp and lead by either. Each group
+    // is clocked when its writer selects the entry, or at the initialisation,
+    // and only while the lookup's unit enable is high, which the table's
+    // gates take over from the unit gate.
     generate
         for (c = 0; c < CLASSES; c = c + 1) begin : g_entry
-            reg  [7:0] tag0;
-            reg  [7:0] tag1;
-            reg  [8:0] wp0;
-            reg  [8:0] wp1;
-            reg  [8:0] rp;
-            reg  [2:0] lead;
-            wire [8:0] rp_start;
+            wire [7:0]  tag0;
+            wire [7:0]  tag1;
+            wire [8:0]  wp0;
+            wire [8:0]  wp1;
+            wire [8:0]  rp;
+            wire [2:0]  lead;
+            wire [8:0]  rp_start;
+            wire        en_port0;
+            wire        en_port1;
+            wire        en_shared;
+            wire [11:0] shared_next;
 
             // rp starts at 3 mod L(c), and L(c) = 3 for class 95 and for I = 0
             if (c == CLASSES - 1) begin : g_last
@@ -422,37 +442,38 @@ module tdic_lookup #(
                 assign rp_start = no_delay ? 9'd0 : 9'd3;
             end
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    tag0 <= 8'd0;
-                    tag1 <= 8'd0;
-                    wp0 <= 9'd0;
-                    wp1 <= 9'd0;
-                    rp <= 9'd0;
-                    lead <= 3'd0;
-                end else if (table_init) begin
-                    tag0 <= init_tag;
-                    tag1 <= init_tag;
-                    wp0 <= 9'd0;
-                    wp1 <= 9'd0;
-                    rp <= rp_start;
-                    lead <= 3'd0;
-                end else begin
-                    if (select0[c]) begin
-                        tag0 <= tag0_value;
-                        wp0 <= wp0_value;
-                        rp <= rp0_value;
-                        lead <= lead0_value;
-                    end else if (select1[c]) begin
-                        rp <= rp1_value;
-                        lead <= lead1_value;
-                    end
-                    if (select1[c]) begin
-                        tag1 <= tag1_value;
-                        wp1 <= wp1_value;
-                    end
-                end
-            end
+            assign en_port0    = clk_en & (table_init | select0[c]);
+            assign en_port1    = clk_en & (table_init | select1[c]);
+            assign en_shared   = clk_en & (table_init | select0[c] | select1[c]);
+            assign shared_next = table_init ? {3'd0, rp_start} :
+                                 select0[c] ? {lead0_value, rp0_value} : {lead1_value, rp1_value};
+
+            tdic_gated_reg #(.WIDTH(17)) u_port0 (
+                .clk   (clk_free),
+                .rst_n (rst_n),
+                .en    (en_port0),
+                .te    (scan_en),
+                .d     (port0_next),
+                .q     ({wp0, tag0})
+            );
+
+            tdic_gated_reg #(.WIDTH(17)) u_port1 (
+                .clk   (clk_free),
+                .rst_n (rst_n),
+                .en    (en_port1),
+                .te    (scan_en),
+                .d     (port1_next),
+                .q     ({wp1, tag1})
+            );
+
+            tdic_gated_reg #(.WIDTH(12)) u_shared (
+                .clk   (clk_free),
+                .rst_n (rst_n),
+                .en    (en_shared),
+                .te    (scan_en),
+                .d     (shared_next),
+                .q     ({lead, rp})
+            );
 
             assign tag0_all[8*c +: 8] = tag0;
             assign tag1_all[8*c +: 8] = tag1;
