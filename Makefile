@@ -21,12 +21,13 @@ help:
 -include tb/tb.mk
 -include tests/tests.mk
 -include flow/flow.mk
+-include flow/frozen.mk
 -include tests/scan/scan.mk
 -include tests/xprop/xprop.mk
 -include handoff/handoff.mk
 -include signoff/checks.mk
 -include tests/timed/timed.mk
--include eco/eco.mk
+-include tests/review/review.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -45,19 +46,16 @@ ci-early:
 # Full sign-off from committed files
 # ----------------------------------------------------------------------------
 # Every stage is rebuilt when its inputs change, so from a clean checkout this
-# runs synthesis to GDS for release 1.0, then the release 1.1 ECO on its final
-# database, then the sign-off command on both, the project's own checks on the
-# ECO layout, and last the ECO's HCLK tree and AHB outputs against 1.0.
-.PHONY: signoff signoff-run signoff-run-eco signoff-own signoff-own-eco
-SIGNOFF_OUT     ?= $(BUILD)/signoff/tdic
-SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/tdic_eco
+# runs synthesis to GDS, builds release 1.1's placed pins for the frozen
+# outline check, and then runs the sign-off command and the project's own
+# checks on the final layout.
+.PHONY: signoff signoff-run signoff-own
+SIGNOFF_OUT ?= $(BUILD)/signoff/tdic
 
-signoff: final eco-final
+signoff: final frozen-start
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-run-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-own-eco || status=1; \
-	$(MAKE) --no-print-directory eco-compare || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -65,9 +63,6 @@ SIGNOFF_ARGS ?=
 
 signoff-run:
 	signoff run signoff/tdic.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
-
-signoff-run-eco:
-	signoff run signoff/tdic_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_OUT)
 
 # Each own check runs even after another has failed.
 signoff-own:
@@ -79,9 +74,3 @@ signoff-own:
 	$(MAKE) --no-print-directory timed-rateswitch || status=1; \
 	echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
-
-# The same checks on the ECO layout, against the patched design, with their
-# work under the ECO's own build folder
-signoff-own-eco:
-	$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_DIR) FLOW_RESULTS=$(ECO_RESULTS) DESIGN_JSON=$(ECO_DESIGN) \
-	    EQ_HINTS=$(ECO_SYNTH)/stages

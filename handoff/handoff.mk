@@ -11,18 +11,17 @@ HANDOFF_SRAM     := RM_IHPSG13_1P_2048x64_c2_bm_bist
 # ----------------------------------------------------------------------------
 # Layout and sign-off configuration
 # ----------------------------------------------------------------------------
-# Release 1.1 is the ECO layout. The views of release 1.0 are built with
-# HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_SIGNOFF=signoff/tdic.toml.
-HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tdic/eco
-HANDOFF_SIGNOFF ?= signoff/tdic_eco.toml
+# The views of another layout or configuration are built with
+# HANDOFF_RESULTS=DIR HANDOFF_SIGNOFF=FILE.
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_SIGNOFF ?= signoff/tdic.toml
 HANDOFF_DESIGN  ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' \
                        $(HANDOFF_SIGNOFF))
 
-# Views of a layout or configuration other than 1.0's go to a folder named
-# after it (build/handoff-eco for the ECO results), so that the views of two
-# releases never mix. Trials on an earlier stage go to a folder of their
-# own, so that a view of the placed layout is never taken for one of the
-# routed layout.
+# Views of a layout or configuration other than the project's own go to a
+# folder named after it, so that the views of two layouts never mix. Trials
+# on an earlier stage go to a folder of their own, so that a view of the
+# placed layout is never taken for one of the routed layout.
 HANDOFF_NAME := handoff$(strip \
     $(if $(filter-out $(abspath $(FLOW_RESULTS)),$(abspath $(HANDOFF_RESULTS))),-$(notdir $(HANDOFF_RESULTS)),\
     $(if $(filter-out signoff/tdic.toml,$(HANDOFF_SIGNOFF)),-$(basename $(notdir $(HANDOFF_SIGNOFF))))))

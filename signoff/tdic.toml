@@ -20,6 +20,43 @@ def   = "$layout"
 gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Outline and pins of release 1.1
+# ----------------------------------------------------------------------------
+# The block is a drop-in replacement for release 1.1. The start is 1.1 built
+# from its tag up to pin placement (make frozen-start), as DEF. Placement,
+# logic and wires are new, so only the boundary is kept.
+[frozen]
+start  = "build/frozen/v1.1_place_iop.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "The SoC floorplan, the abstract and the top's routing to the pins stay those of release 1.1."
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+# No more placed cells than release 1.1 (57,376 in its sign-off run), and
+# hold repaired in every mode with 20 ps in hand at the fast corner. The
+# power goal is judged by the project's power script (make power-goal).
+[[goal]]
+figure = "placed_cells"
+max = 57376
+
+[[goal]]
+figure = "hold_slack_func_fr_fast_1p32V_m40C_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_hr_fast_1p32V_m40C_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_scan_shift_fast_1p32V_m40C_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_scan_capture_fast_1p32V_m40C_ns"
+min = 0.020
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
@@ -49,8 +86,8 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "constant_output"
-names  = ["ahb_hresp", "ahb_hrdata[31]"]
-reason = "The slave always answers OKAY, and no register has a field in bit 31."
+names  = ["ahb_hrdata[31]"]
+reason = "No register has a field in bit 31."
 
 [[allow]]
 what   = "unread_input"

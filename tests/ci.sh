@@ -38,26 +38,8 @@ step() {
 step unit        make unit THREADS="$threads"
 step model       python3 -m pytest -q model/test_tdic_ref.py
 
-# Release 1.0 and the release 1.1 ECO's patched copy, side by side, since
-# together they take most of the time
-function_checks() {
-    signoff run signoff/tdic.toml -j "$threads" --out build/signoff/ci-function \
-        --only lock,design,bench,coverage,mutants
-}
-eco_function_checks() {
-    make eco-src && \
-    signoff run signoff/tdic_eco.toml -j "$threads" --out build/signoff/ci-eco-function \
-        --only lock,design,bench,coverage,mutants
-}
-step eco-function eco_function_checks &
-eco_job=$!
-step function function_checks
-if wait $eco_job; then
-    passed=$((passed + 1))
-else
-    failed=$((failed + 1))
-    failures+=("eco-function")
-fi
+step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff/ci-function \
+                     --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Layout through global placement, its checks and equivalence
