@@ -500,6 +500,8 @@ module tdic #(
 
     tdic_arbiter u_arb (
         .clk           (gclk_arb),
+        .clk_free      (clk_core),
+        .scan_en       (scan_en),
         .rst_n         (rst_core_n),
         .cfg_div       (cfg_div),
         .cfg_sel       (cfg_sel),

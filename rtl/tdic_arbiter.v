@@ -4,6 +4,8 @@
 
 module tdic_arbiter (
     input  wire         clk,
+    input  wire         clk_free,
+    input  wire         scan_en,
     input  wire         rst_n,
     input  wire         cfg_div,
     input  wire         cfg_sel,
@@ -28,18 +30,18 @@ module tdic_arbiter (
     output reg  [9:0]   sram_men,
     output reg  [9:0]   sram_wen,
     output reg  [9:0]   sram_ren,
-    output reg  [109:0] sram_addr,
-    output reg  [639:0] sram_din,
+    output wire [109:0] sram_addr,
+    output wire [639:0] sram_din,
     output reg          rd2_valid,
-    output reg  [3:0]   rd2_bank,
-    output reg  [6:0]   rd2_class,
-    output reg  [7:0]   rd2_symbol,
-    output reg          rd2_zero0,
-    output reg          rd2_zero1,
-    output reg          rd2_fwd0,
-    output reg          rd2_fwd1,
-    output reg  [63:0]  rd2_fwd0_data,
-    output reg  [63:0]  rd2_fwd1_data
+    output wire [3:0]   rd2_bank,
+    output wire [6:0]   rd2_class,
+    output wire [7:0]   rd2_symbol,
+    output wire         rd2_zero0,
+    output wire         rd2_zero1,
+    output wire         rd2_fwd0,
+    output wire         rd2_fwd1,
+    output wire [63:0]  rd2_fwd0_data,
+    output wire [63:0]  rd2_fwd1_data
 );
 
     localparam BANKS = 10;
@@ -62,6 +64,9 @@ module tdic_arbiter (
 
     tdic_write_queue u_queue0 (
         .clk         (clk),
+        .clk_free    (clk_free),
+        .clk_en      (clk_en),
+        .scan_en     (scan_en),
         .rst_n       (rst_n),
         .push        (push0),
         .push_addr   (wr0_addr),
@@ -75,6 +80,9 @@ module tdic_arbiter (
 
     tdic_write_queue u_queue1 (
         .clk         (clk),
+        .clk_free    (clk_free),
+        .clk_en      (clk_en),
+        .scan_en     (scan_en),
         .rst_n       (rst_n),
         .push        (push1),
         .push_addr   (wr1_addr),
@@ -175,29 +183,36 @@ module tdic_arbiter (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rd2_bank <= 4'd0;
-            rd2_class <= 7'd0;
-            rd2_symbol <= 8'd0;
-            rd2_zero0 <= 1'b0;
-            rd2_zero1 <= 1'b0;
-            rd2_fwd0 <= 1'b0;
-            rd2_fwd1 <= 1'b0;
-            rd2_fwd0_data <= 64'd0;
-            rd2_fwd1_data <= 64'd0;
-        end else if (rd_valid) begin
-            rd2_bank <= read_high;
-            rd2_class <= rd_class;
-            rd2_symbol <= rd_symbol;
-            rd2_zero0 <= rd_zero0;
-            rd2_zero1 <= rd_zero1;
-            rd2_fwd0 <= fwd0;
-            rd2_fwd1 <= fwd1;
-            rd2_fwd0_data <= fwd0_data;
-            rd2_fwd1_data <= match1_data;
-        end
-    end
+    wire read_load;
+
+    assign read_load = clk_en & rd_valid;
+
+    tdic_gated_reg #(.WIDTH(23)) u_read_info (
+        .clk   (clk_free),
+        .rst_n (rst_n),
+        .en    (read_load),
+        .te    (scan_en),
+        .d     ({read_high, rd_class, rd_symbol, rd_zero0, rd_zero1, fwd0, fwd1}),
+        .q     ({rd2_bank, rd2_class, rd2_symbol, rd2_zero0, rd2_zero1, rd2_fwd0, rd2_fwd1})
+    );
+
+    tdic_gated_reg #(.WIDTH(64)) u_read_fwd0 (
+        .clk   (clk_free),
+        .rst_n (rst_n),
+        .en    (read_load),
+        .te    (scan_en),
+        .d     (fwd0_data),
+        .q     (rd2_fwd0_data)
+    );
+
+    tdic_gated_reg #(.WIDTH(64)) u_read_fwd1 (
+        .clk   (clk_free),
+        .rst_n (rst_n),
+        .en    (read_load),
+        .te    (scan_en),
+        .d     (match1_data),
+        .q     (rd2_fwd1_data)
+    );
 
     // ------------------------------------------------------------------------
     // Bank clear
@@ -268,23 +283,37 @@ module tdic_arbiter (
                 end
             end
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    sram_addr[11*b +: 11] <= 11'd0;
-                    sram_din[64*b +: 64] <= 64'd0;
-                end else if (clear_load) begin
-                    sram_addr[11*b +: 11] <= load_row;
-                    sram_din[64*b +: 64] <= 64'd0;
-                end else if (read_hit) begin
-                    sram_addr[11*b +: 11] <= rd_addr[10:0];
-                end else if (write0_hit) begin
-                    sram_addr[11*b +: 11] <= write0_addr[10:0];
-                    sram_din[64*b +: 64] <= write0_data;
-                end else if (write1_hit) begin
-                    sram_addr[11*b +: 11] <= write1_addr[10:0];
-                    sram_din[64*b +: 64] <= write1_data;
-                end
-            end
+            // Address on every access, data on every write
+            wire        addr_load;
+            wire        din_load;
+            wire [10:0] addr_next;
+            wire [63:0] din_next;
+
+            assign addr_load = clk_en & (clear_load | read_hit | write0_hit | write1_hit);
+            assign din_load  = clk_en & (clear_load | (~read_hit & (write0_hit | write1_hit)));
+            assign addr_next = clear_load ? load_row :
+                               read_hit   ? rd_addr[10:0] :
+                               write0_hit ? write0_addr[10:0] : write1_addr[10:0];
+            assign din_next  = clear_load ? 64'd0 :
+                               write0_hit ? write0_data : write1_data;
+
+            tdic_gated_reg #(.WIDTH(11)) u_addr (
+                .clk   (clk_free),
+                .rst_n (rst_n),
+                .en    (addr_load),
+                .te    (scan_en),
+                .d     (addr_next),
+                .q     (sram_addr[11*b +: 11])
+            );
+
+            tdic_gated_reg #(.WIDTH(64)) u_din (
+                .clk   (clk_free),
+                .rst_n (rst_n),
+                .en    (din_load),
+                .te    (scan_en),
+                .d     (din_next),
+                .q     (sram_din[64*b +: 64])
+            );
         end
     endgenerate
 

@@ -32,21 +32,21 @@ module tdic_lookup #(
     output wire        pop0,
     output wire        pop1,
     output reg         wr0_valid,
-    output reg  [14:0] wr0_addr,
-    output reg  [63:0] wr0_data,
-    output reg         wr0_real,
-    output reg  [7:0]  wr0_symbol,
+    output wire [14:0] wr0_addr,
+    output wire [63:0] wr0_data,
+    output wire        wr0_real,
+    output wire [7:0]  wr0_symbol,
     output reg         wr1_valid,
-    output reg  [14:0] wr1_addr,
-    output reg  [63:0] wr1_data,
-    output reg         wr1_real,
-    output reg  [7:0]  wr1_symbol,
+    output wire [14:0] wr1_addr,
+    output wire [63:0] wr1_data,
+    output wire        wr1_real,
+    output wire [7:0]  wr1_symbol,
     output reg         rd_valid,
-    output reg  [14:0] rd_addr,
-    output reg  [6:0]  rd_class,
-    output reg  [7:0]  rd_symbol,
-    output reg         rd_zero0,
-    output reg         rd_zero1,
+    output wire [14:0] rd_addr,
+    output wire [6:0]  rd_class,
+    output wire [7:0]  rd_symbol,
+    output wire        rd_zero0,
+    output wire        rd_zero1,
     output wire        lk_busy,
     output wire        clk_en,
     output reg         lost0,
@@ -712,33 +712,47 @@ module tdic_lookup #(
     end
 
     // The fields follow the candidate, so a stalled beat reloads the same values.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            wr0_addr <= 15'd0;
-            wr0_data <= 64'd0;
-            wr0_real <= 1'b0;
-            wr0_symbol <= 8'd0;
-        end else if (cand0) begin
-            wr0_addr <= base0 + {6'd0, port0_wp0};
-            wr0_data <= step1_0 ? beat0 : 64'd0;
-            wr0_real <= step1_0;
-            wr0_symbol <= new_tag0;
-        end
-    end
+    wire write0_load;
+    wire write1_load;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            wr1_addr <= 15'd0;
-            wr1_data <= 64'd0;
-            wr1_real <= 1'b0;
-            wr1_symbol <= 8'd0;
-        end else if (cand1) begin
-            wr1_addr <= base1 + {6'd0, port1_wp1};
-            wr1_data <= step1_1 ? beat1 : 64'd0;
-            wr1_real <= step1_1;
-            wr1_symbol <= new_tag1;
-        end
-    end
+    assign write0_load = clk_en & cand0;
+    assign write1_load = clk_en & cand1;
+
+    tdic_gated_reg #(.WIDTH(24)) u_write0_info (
+        .clk   (clk_free),
+        .rst_n (rst_n),
+        .en    (write0_load),
+        .te    (scan_en),
+        .d     ({base0 + {6'd0, port0_wp0}, step1_0, new_tag0}),
+        .q     ({wr0_addr, wr0_real, wr0_symbol})
+    );
+
+    tdic_gated_reg #(.WIDTH(64)) u_write0_data (
+        .clk   (clk_free),
+        .rst_n (rst_n),
+        .en    (write0_load),
+        .te    (scan_en),
+        .d     (step1_0 ? beat0 : 64'd0),
+        .q     (wr0_data)
+    );
+
+    tdic_gated_reg #(.WIDTH(24)) u_write1_info (
+        .clk   (clk_free),
+        .rst_n (rst_n),
+        .en    (write1_load),
+        .te    (scan_en),
+        .d     ({base1 + {6'd0, port1_wp1}, step1_1, new_tag1}),
+        .q     ({wr1_addr, wr1_real, wr1_symbol})
+    );
+
+    tdic_gated_reg #(.WIDTH(64)) u_write1_data (
+        .clk   (clk_free),
+        .rst_n (rst_n),
+        .en    (write1_load),
+        .te    (scan_en),
+        .d     (step1_1 ? beat1 : 64'd0),
+        .q     (wr1_data)
+    );
 
     // ------------------------------------------------------------------------
     // E1 read registers
@@ -767,27 +781,21 @@ module tdic_lookup #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rd_addr <= 15'd0;
-            rd_class <= 7'd0;
-            rd_symbol <= 8'd0;
-            rd_zero0 <= 1'b0;
-            rd_zero1 <= 1'b0;
-        end else if (port0_read) begin
-            rd_addr <= read_addr0;
-            rd_class <= index0;
-            rd_symbol <= read_tag0;
-            rd_zero0 <= lost0;
-            rd_zero1 <= lost1;
-        end else if (read1) begin
-            rd_addr <= read_addr1;
-            rd_class <= index1;
-            rd_symbol <= new_tag1;
-            rd_zero0 <= lost0;
-            rd_zero1 <= lost1;
-        end
-    end
+    // This equals port0_read | read1, but leaves out read1's wait on read0 so
+    // that the enable settles earlier.
+    wire read_load;
+
+    assign read_load = clk_en & ~spacing_hold & (read0_req | read1_req | drain_need);
+
+    tdic_gated_reg #(.WIDTH(32)) u_read (
+        .clk   (clk_free),
+        .rst_n (rst_n),
+        .en    (read_load),
+        .te    (scan_en),
+        .d     (port0_read ? {read_addr0, index0, read_tag0, lost0, lost1} :
+                             {read_addr1, index1, new_tag1, lost0, lost1}),
+        .q     ({rd_addr, rd_class, rd_symbol, rd_zero0, rd_zero1})
+    );
 
     // ------------------------------------------------------------------------
     // Busy and clock enable

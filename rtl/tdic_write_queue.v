@@ -4,6 +4,9 @@
 
 module tdic_write_queue (
     input  wire         clk,
+    input  wire         clk_free,
+    input  wire         clk_en,
+    input  wire         scan_en,
     input  wire         rst_n,
     input  wire         push,
     input  wire [14:0]  push_addr,
@@ -59,12 +62,16 @@ module tdic_write_queue (
     // Entries
     // ------------------------------------------------------------------------
 
+    // An entry loads on a take or a pop. Without a pop kept equals valid, and
+    // the enable uses valid to skip the pop multiplexer.
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
-            reg  [14:0] addr;
-            reg  [63:0] data;
+            wire [14:0] addr;
+            wire [63:0] data;
             wire [14:0] shift_addr;
             wire [63:0] shift_data;
+            wire        take_early;
+            wire        load;
 
             if (i == DEPTH - 1) begin : g_top
                 assign shift_addr = addr;
@@ -74,18 +81,31 @@ module tdic_write_queue (
                 assign shift_data = entry_data[64*(i+1) +: 64];
             end
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    addr <= 15'd0;
-                    data <= 64'd0;
-                end else if (take[i]) begin
-                    addr <= push_addr;
-                    data <= push_data;
-                end else if (pop) begin
-                    addr <= shift_addr;
-                    data <= shift_data;
-                end
+            if (i == 0) begin : g_head
+                assign take_early = push & ~valid[i];
+            end else begin : g_body
+                assign take_early = push & ~valid[i] & valid[i-1];
             end
+
+            assign load = clk_en & (pop | take_early);
+
+            tdic_gated_reg #(.WIDTH(15)) u_addr (
+                .clk   (clk_free),
+                .rst_n (rst_n),
+                .en    (load),
+                .te    (scan_en),
+                .d     (take[i] ? push_addr : shift_addr),
+                .q     (addr)
+            );
+
+            tdic_gated_reg #(.WIDTH(64)) u_data (
+                .clk   (clk_free),
+                .rst_n (rst_n),
+                .en    (load),
+                .te    (scan_en),
+                .d     (take[i] ? push_data : shift_data),
+                .q     (data)
+            );
 
             assign entry_addr[15*i +: 15] = addr;
             assign entry_data[64*i +: 64] = data;

@@ -162,6 +162,8 @@ module tb_core;
         .LANES (LANES)
     ) u_lookup (
         .clk          (gclk_lookup),
+        .clk_free     (clk),
+        .scan_en      (1'b0),
         .rst_n        (rst_n),
         .run          (run),
         .start        (start),
@@ -231,6 +233,8 @@ module tb_core;
 
     tdic_arbiter u_arb (
         .clk           (gclk_arb),
+        .clk_free      (clk),
+        .scan_en       (1'b0),
         .rst_n         (rst_n),
         .cfg_div       (cfg_div),
         .cfg_sel       (cfg_sel),
