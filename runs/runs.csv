@@ -25,3 +25,4 @@ r22,full RTL be719f7 with the 1.1 patch flow 479fe58,6_final ECO,0.867,0.000,0.0
 r23,full RTL be719f7 flow d4606ed,6_final,0.867,0.000,0.006,0,0,969285,release run of 1.0 on the build of r22: SIGNOFF PASS with 31 checks; lock passes; nine faults caught
 r24,full RTL be719f7 with the 1.1 patch flow d4606ed,6_final ECO,0.867,0.000,0.006,0,0,969452,release run of the ECO configuration on the build of r22: SIGNOFF FAIL with 31 checks passed; the gated-leaf fault was caught and the chain fault's clean copy lacked the ECO netlist
 r25,full RTL be719f7 with the 1.1 patch flow bf14b0f,6_final ECO,0.867,0.000,0.006,0,0,969452,release run of the ECO configuration on the build of r22 after the chain fault named the ECO netlist: SIGNOFF PASS with 32 checks; both ECO faults caught; lock passes
+r26,full RTL be719f7 with the 1.1 patch flow 6139a61,6_final ECO,-,-,-,-,-,-,release 1.1 built from tag v1.1 (DEF equal to r22's); power-ratio with the breakdown by unit and group at typ in func_fr: load window 39.222 mW in standard cells (SRAMs 2.043 mW not counted) and idle 2.113 mW (5.4%); largest u_lookup then clock tree then u_arb; 1.2 goal 33.339 mW

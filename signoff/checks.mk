@@ -23,6 +23,11 @@ CHECK_SKEW_NS      := 0.6
 CHECK_PHASE_NS     := 5.5
 CHECK_IDLE_PCT     := 15
 
+# Release 1.2 draws at most 0.85 times release 1.1's standard-cell power in
+# the load window, measured by this script on the 1.1 layout (run r26).
+CHECK_POWER_BASELINE_MW := 39.222
+CHECK_POWER_GOAL        := 0.85
+
 # ----------------------------------------------------------------------------
 # Corners and modes
 # ----------------------------------------------------------------------------
@@ -43,7 +48,7 @@ CHECK_POWER_CORNER := typ
 CHECK_ENV = CHECK_ROOT=$(CURDIR) CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_SRAM=$(CHECK_SRAM) \
             CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_SPEF=$(abspath $(CHECK_SPEF))
 
-.PHONY: own-checks clock-report power-ratio tm2-check
+.PHONY: own-checks clock-report power-ratio power-goal tm2-check
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -91,6 +96,9 @@ CHECK_SIM_CELLS   = $(CHECK_PLATFORM)/verilog/sg13g2_stdcell.v
 
 CHECK_POWER = $(CHECK_WORK)/power/$(CHECK_STAGE)
 
+# Each window also gets its standard-cell power by unit and group (load_units.txt,
+# idle_units.txt). The ratio is decided first, and a breakdown that does not
+# add up fails the target after it.
 power-ratio: $(CHECK_SPEF) $(CHECK_NETLIST)
 	rm -rf $(CHECK_POWER)
 	mkdir -p $(CHECK_POWER)
@@ -109,11 +117,24 @@ power-ratio: $(CHECK_SPEF) $(CHECK_NETLIST)
 	        --scope tdic_tb/dut --out $(CHECK_POWER)/$$window.tsv || exit 1; \
 	    $(CHECK_ENV) CHECK_SDC=$(CHECK_SDC_$(CHECK_POWER_MODE)) CHECK_LIBS="$(CHECK_LIBS_$(CHECK_POWER_CORNER))" \
 	        CHECK_ACTIVITY=$(abspath $(CHECK_POWER))/$$window.tsv CHECK_RESULT=$(abspath $(CHECK_POWER))/$$window.txt \
+	        CHECK_INSTANCES=$(abspath $(CHECK_POWER))/$${window}_instances.tsv \
 	        $(CHECK_TIMER) signoff/scripts/power_report.tcl > $(CHECK_POWER)/$${window}_power.log 2>&1 || \
 	        { tail -5 $(CHECK_POWER)/$${window}_power.log; exit 1; }; \
 	done < $(CHECK_POWER)/windows.txt
 	python3 signoff/scripts/power_ratio.py ratio --load $(CHECK_POWER)/load.txt --idle $(CHECK_POWER)/idle.txt \
-	    --limit $(CHECK_IDLE_PCT) | tee $(CHECK_POWER)/power_ratio.txt; exit $${PIPESTATUS[0]}
+	    --limit $(CHECK_IDLE_PCT) | tee $(CHECK_POWER)/power_ratio.txt; status=$${PIPESTATUS[0]}; \
+	for window in load idle; do \
+	    python3 signoff/scripts/power_units.py --window $$window --power $(CHECK_POWER)/$$window.txt \
+	        --instances $(CHECK_POWER)/$${window}_instances.tsv --out $(CHECK_POWER)/$${window}_units.txt || status=1; \
+	done; \
+	exit $$status
+
+# Against the baseline, from the windows of the last power-ratio run
+power-goal:
+	@test -f $(CHECK_POWER)/load.txt || { echo "power-goal: FAIL no load window; make power-ratio first"; exit 1; }
+	python3 signoff/scripts/power_ratio.py goal --load $(CHECK_POWER)/load.txt \
+	    --baseline $(CHECK_POWER_BASELINE_MW) --ratio $(CHECK_POWER_GOAL) | tee $(CHECK_POWER)/power_goal.txt; \
+	exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------
 # Layers of the GDS
@@ -128,7 +149,7 @@ tm2-check: $(CHECK_GDS)
 # ----------------------------------------------------------------------------
 own-checks:
 	status=0; \
-	for target in clock-report power-ratio tm2-check; do \
+	for target in clock-report power-ratio power-goal tm2-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -110,6 +110,22 @@ def ratio(args):
     return 0 if verdict == "PASS" else 1
 
 
+# ----------------------------------------------------------------------------
+# Load-window power against a baseline
+# ----------------------------------------------------------------------------
+def goal(args):
+    load = read_power(args.load)
+    if load["cells_mw"] <= 0:
+        fail("no standard-cell power under full load")
+    if args.baseline <= 0:
+        fail(f"baseline of {args.baseline:g} mW")
+    share = load["cells_mw"] / args.baseline
+    verdict = "PASS" if share <= args.ratio else "FAIL"
+    print(f"load standard-cell power {load['cells_mw']:.3f} mW, {share:.3f} of the baseline {args.baseline:.3f} mW "
+          f"against {args.ratio:g}  {verdict}")
+    return 0 if verdict == "PASS" else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -128,8 +144,13 @@ def main():
     command.add_argument("--limit", type=float, required=True, help="percent")
     command.add_argument("--coverage", type=float, default=95.0, help="least share of annotated pins, percent")
 
+    command = commands.add_parser("goal")
+    command.add_argument("--load", required=True)
+    command.add_argument("--baseline", type=float, required=True, help="mW")
+    command.add_argument("--ratio", type=float, required=True)
+
     args = parser.parse_args()
-    return {"figures": figures, "activity": activity, "ratio": ratio}[args.command](args) or 0
+    return {"figures": figures, "activity": activity, "ratio": ratio, "goal": goal}[args.command](args) or 0
 
 
 if __name__ == "__main__":

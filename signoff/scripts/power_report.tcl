@@ -87,3 +87,55 @@ foreach group $groups index {0 1 2 3 4 5} {
 }
 close $result
 puts [format "power_report: %d of %d pins annotated" $pins_annotated $pins_total]
+
+# ----------------------------------------------------------------------------
+# Power by instance
+# ----------------------------------------------------------------------------
+# Each instance takes the group that the timer gives it above. A cell whose
+# outputs all carry a clock counts as clock network, and so does a cell with
+# no output at all (antenna diodes, fillers). An output that case analysis
+# holds constant carries no clock, as in the timer's groups (the HR switch
+# gate in func_fr).
+set scene [sta::cmd_scene]
+set table [open $::env(CHECK_INSTANCES) w]
+puts $table "# instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+set written 0
+foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    # Cells without a library model are left out of the timer's groups.
+    if {[catch {get_property $inst liberty_cell} liberty] || $liberty eq ""} {
+        puts $table "[get_full_name $inst]\t$cell\tnone\t0\t0\t0\t0"
+        incr written
+        continue
+    }
+
+    if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+        set group macro
+    } else {
+        set clock 1
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[get_property $pin direction] in {output tristate bidirect} &&
+                (![sta::is_clock $pin] || [sta::pin_sim_logic_value $pin] in {0 1})} {
+                set clock 0
+                break
+            }
+        }
+        if {$clock} {
+            set group clock
+        } elseif {[get_property $inst is_sequential]} {
+            set group sequential
+        } else {
+            set group combinational
+        }
+    }
+
+    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    puts $table [format "%s\t%s\t%s\t%.9e\t%.9e\t%.9e\t%.9e" [get_full_name $inst] $cell $group \
+        $internal $switching $leakage $total]
+    incr written
+}
+close $table
+if {$written == 0} {
+    fail "no instance written to $::env(CHECK_INSTANCES)"
+}
+puts "power_report: $written instances written to $::env(CHECK_INSTANCES)"
