@@ -35,6 +35,9 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # Floorplan
 # ----------------------------------------------------------------------------
 export TDIC_START_UTIL    = 52
+# Release 1.1's outline of 4,173.12 x 2,649.78 um, kept as a drop-in
+# replacement: its 695 rows fix the core height in place of the utilization.
+export TDIC_CORE_ROWS       = 695
 export TDIC_MACRO_HALO      = 40
 export TDIC_MACRO_SIDE_HALO = 10
 export TDIC_PIN_CHANNEL     = 170

@@ -6,25 +6,40 @@ set platform $::env(PLATFORM_DIR)
 set results  $::env(RESULTS_DIR)
 
 # ----------------------------------------------------------------------------
-# Libraries, layout and constraints
+# Libraries, layout and the four sign-off modes
 # ----------------------------------------------------------------------------
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+# Hold is repaired in every mode at the fast corner and setup kept at the
+# slow one, each mode and corner a scene of its own. Read so, every scene's
+# slack equals that of a session with the one mode and corner alone.
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    read_liberty $lib
 }
 read_db $results/5_route.odb
 
 set ::clock_tree_built 1
-read_sdc $::env(TDIC_FLOW_SDC)
-set_propagated_clock [all_clocks]
+set ::modes {func_fr func_hr scan_shift scan_capture}
+foreach mode $::modes {
+    read_sdc -mode $mode $::env(FLOW_ROOT)/constraints/tdic_$mode.sdc
+}
+foreach mode $::modes {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES)
+    set_propagated_clock [all_clocks]
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
 source $platform/setRC.tcl
 source $::env(FLOW_ROOT)/flow/fastroute.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 define_process_corner -ext_model_index 0 X
+
+proc ::eco_slack {label} {
+    set line "ECO $label:"
+    foreach mode $::modes {
+        append line [format " %s setup %.3f hold %.3f" $mode \
+            [worst_slack -max -scene ${mode}_slow] [worst_slack -min -scene ${mode}_fast]]
+    }
+    puts $line
+}
 
 # ----------------------------------------------------------------------------
 # Net signatures, to find the wires that a repair invalidates
@@ -77,7 +92,7 @@ global_route -start_incremental
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/5_route_eco.spef
 read_spef  $results/5_route_eco.spef
-puts [format "ECO before: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+eco_slack before
 
 # An input port whose buffer repair has taken out gets a new one, since the
 # port's driver is then an outside load on a logic gate.
@@ -165,6 +180,6 @@ global_connect
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_1_fill.spef
 read_spef  $results/6_1_fill.spef
-puts [format "ECO after: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+eco_slack after
 
 write_db $results/6_1_fill.odb

@@ -19,8 +19,10 @@
 #   channel  2 x 40 halo + 90 um (92 pins, 0.96 um)   170.00 um
 #   core width, each column on the 0.48 um site grid 4152.96 um
 #
-# The core height is chosen so that the synthesized cells and the macros
-# (10 x 491,634 um2) fill 52% of the core, rounded up to whole 3.78 um rows.
+# Release 1.0 chose the core height so that the synthesized cells and the
+# macros (10 x 491,634 um2) filled 52% of the core, rounded up to whole 3.78 um
+# rows. Later releases keep that outline by giving its row count, and the
+# start utilization is then reported.
 # The die adds 10.08 um (x) and 11.34 um (y) on every side for the pins.
 # With about 750,000 um2 of synthesized cells this gives a core of 4152.96 x
 # 2623 um (694 rows) and a die of 4173.12 x 2646 um, aspect 1.58. The macro
@@ -70,9 +72,14 @@ set core_w [expr {ceil($end / $site_w - 1e-6) * $site_w}]
 # ----------------------------------------------------------------------------
 # Core height from the start utilization
 # ----------------------------------------------------------------------------
-set util   [expr {$::env(TDIC_START_UTIL) / 100.0}]
-set core_h [expr {($cell_area + $macro_area) / $util / $core_w}]
-set core_h [expr {ceil($core_h / $row_h) * $row_h}]
+# A fixed core height keeps an earlier release's outline and pins.
+if {[info exists ::env(TDIC_CORE_ROWS)] && $::env(TDIC_CORE_ROWS) ne ""} {
+    set core_h [expr {$::env(TDIC_CORE_ROWS) * $row_h}]
+} else {
+    set util   [expr {$::env(TDIC_START_UTIL) / 100.0}]
+    set core_h [expr {($cell_area + $macro_area) / $util / $core_w}]
+    set core_h [expr {ceil($core_h / $row_h) * $row_h}]
+}
 
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]

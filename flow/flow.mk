@@ -18,7 +18,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(abspath $(FLOW_WORK)) NUM_CORES=$(FLOW_CORES) \
     OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(FLOW_SDC)) TDIC_FLOW_SDC=$(abspath $(FLOW_SDC)) \
     TDIC_CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" TDIC_TOOL_SETTINGS=$(if $(PNR_SETTINGS_TCL),$(abspath $(PNR_SETTINGS_TCL))) \
-    SYNTH_NETLIST_FILES=$(abspath $(FLOW_SYNTH))/1_2_yosys.v
+    SYNTH_NETLIST_FILES=$(abspath $(FLOW_SYNTH))/1_2_yosys.v TDIC_PIN_DEF=$(abspath $(FROZEN_DEF))
 
 # ----------------------------------------------------------------------------
 # SRAM timing views
@@ -55,7 +55,7 @@ endef
 
 FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                        flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl flow/tracks.tcl
-FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl $(PNR_SETTINGS_TCL)
+FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl $(PNR_SETTINGS_TCL) $(FROZEN_DEF)
 FLOW_HOOKS_CTS       = flow/config.mk flow/cts.tcl flow/cts_repair.tcl
 FLOW_HOOKS_GRT       = flow/config.mk flow/fastroute.tcl flow/antenna.tcl
 FLOW_HOOKS_ROUTE     = flow/config.mk
@@ -64,7 +64,7 @@ FLOW_HOOKS_ROUTE     = flow/config.mk
 FLOW_ROUTE_CORES ?= 8
 
 .PHONY: synth floorplan place place-gp cts grt route eco final ci-flow flow-image flow-check flow-timing \
-        flow-clocks flow-congestion flow-census flow-clean layout-picture
+        flow-clocks flow-gates flow-congestion flow-census flow-clean layout-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -89,14 +89,14 @@ floorplan: synth
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-place-gp: floorplan
+place-gp: floorplan $(FROZEN_DEF)
 	$(call flow_stage,place-gp,floorplan,$(FLOW_HOOKS_PLACE),$(FLOW_RESULTS)/3_3_place_gp.odb,\
 	    $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place: place-gp
 	$(call flow_stage,place,place-gp,flow/config.mk,$(FLOW_RESULTS)/3_place.odb,\
 	    $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-	$(MAKE) --no-print-directory flow-image flow-timing flow-congestion FLOW_STAGE=3_place
+	$(MAKE) --no-print-directory flow-image flow-timing flow-congestion flow-gates FLOW_STAGE=3_place
 
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
@@ -172,6 +172,16 @@ flow-timing:
 	cat $(FLOW_REPORTS)/timing_$(FLOW_STAGE).txt
 
 FLOW_CLOCK_MODES ?= $(wildcard constraints/tdic_func_fr.sdc constraints/tdic_func_hr.sdc)
+
+# Register clock gates: sinks, distance to their registers and enable slack
+flow-gates:
+	rm -f $(FLOW_REPORTS)/gates_$(FLOW_STAGE).txt
+	for sdc in $(abspath $(FLOW_CLOCK_MODES)); do \
+	    $(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/$(FLOW_STAGE).odb FLOW_SDC=$$sdc \
+	    FLOW_REPORT=$(abspath $(FLOW_REPORTS))/gates_$(FLOW_STAGE).txt \
+	        $(PNR_RUN) flow/gate_report.tcl > $(FLOW_REPORTS)/gates_$(FLOW_STAGE)_$$(basename $$sdc .sdc).log 2>&1 || exit 1; \
+	done
+	cat $(FLOW_REPORTS)/gates_$(FLOW_STAGE).txt
 
 flow-clocks:
 	rm -f $(FLOW_REPORTS)/clocks_$(FLOW_STAGE).txt

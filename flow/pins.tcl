@@ -68,3 +68,37 @@ set_io_pin_constraint -pin_names [port_names {ahb_* clk_fr hclk core_rst_n hrese
     -region top:[microns [lindex $channel(north) 0]]-[microns [lindex $channel(north) 1]]
 set_io_pin_constraint -pin_names [port_names {scan_*}] \
     -region bottom:[microns [lindex $channel(south) 0]]-[microns [lindex $channel(south) 1]]
+
+# ----------------------------------------------------------------------------
+# Pins of an earlier release
+# ----------------------------------------------------------------------------
+# A drop-in replacement keeps every pin where the earlier release put it.
+# The pins are read from that release's placed DEF and fixed, so that the
+# pin placer leaves them.
+if {[info exists ::env(TDIC_PIN_DEF)] && $::env(TDIC_PIN_DEF) ne ""} {
+    set def [open $::env(TDIC_PIN_DEF)]
+    set text [read $def]
+    close $def
+    set def_dbu 1000.0
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_dbu
+    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set fixed 0
+    foreach {entry name layer x0 y0 x1 y1 x y} [regexp -all -inline -- \
+        {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) [NSEW]+ ;} $section] {
+        set scale [expr {1.0 / $def_dbu}]
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x + ($x0 + $x1) / 2.0) * $scale}] [expr {($y + ($y0 + $y1) / 2.0) * $scale}]] \
+            -pin_size [list [expr {($x1 - $x0) * $scale}] [expr {($y1 - $y0) * $scale}]]
+        incr fixed
+    }
+    set ports 0
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] ni {POWER GROUND}} {
+            incr ports
+        }
+    }
+    if {$fixed != $ports} {
+        utl::error FLW 930 "$::env(TDIC_PIN_DEF) places $fixed of the $ports signal pins"
+    }
+    puts "Pins: $fixed signal pins fixed where $::env(TDIC_PIN_DEF) has them"
+}
