@@ -130,7 +130,66 @@ RTL. The findings are listed below.
                                                                    the lock check. No change.
    ====  ========  ==============================================  ===============================================  =====================================================
 
-5. Results in the release run
+5. Findings on the power recovery
+=================================
+
+Release 1.2 recovers standard-cell power by replacing hold multiplexers with clock gates and is laid
+out again in the outline and pins of release 1.1 (Specification, section 16). The plan of the change
+was reviewed in the same way as the earlier plans. The findings are listed below.
+
+.. table:: Review of the power recovery
+
+   ====  ========  ==============================================  ===============================================  =====================================================
+   No.   Severity  Failing case                                    Fix                                              Cover
+   ====  ========  ==============================================  ===============================================  =====================================================
+   P1    serious   One clock gate per entry drives its 46 flops    No gate drives more than six flops, each gate    sign-off electrical and clocks checks; the project's
+                   as one leaf. That is 46 sinks against the       is placed beside its flops, and the budgets      clock report on the routed layout in both rate modes
+                   fanout limit of eight and about 135 fF of       include the gate level (Specification,
+                   clock pins, which gives a clock slew of about   sections 16.2 and 16.4).
+                   0.55 ns at typical against 150 ps and 0.64 to
+                   0.74 ns of gate delay at slow, over twice the
+                   0.33 ns of insertion left in func_hr. The
+                   94 ps between the gate's rise and fall delays
+                   alone exceeds the 44 ps of high-phase margin
+                   in func_hr.
+   P2    serious   One gate per entry cannot replace the hold      Each field group is gated by its own writer's    bench runs wrap and skip, in which the two ports
+                   multiplexers, because an entry has two          select. tag0 and wp0 open on port 0's select,    write different classes in one cycle (639 and 136
+                   writers. Port 0 writes class 5 while port 1     tag1 and wp1 on port 1's, rp and lead on either  such cycles); the planted one-gate-per-entry variant,
+                   writes class 7. Entry 7's gate opens for        (Specification, section 16.1).                   which 7 of 12 bench runs fail (TDIC Pointer Table
+                   port 1, and its tag0 loads port 0's symbol 40                                                    Write Cases and Gate Mutants, sections 3 and 4)
+                   over 38. The next branch 0 beat of class 7
+                   (symbol 39) then gives delta 203 and is
+                   dropped with TAG_ERR.
+   P3    serious   An enable made of the beat's class decode and   The enable is 1.1's multiplexer select, which    every initialisation of the twelve bench runs, all 51
+                   the write decision misses the table             is the index decode of each port with the drain  at a nonzero start symbol; re-enables after a disable
+                   initialisation, which loads all 96 entries in   class included, or the initialisation. It is     in lockstep (4), skew (4), wrap (5), single4 (1),
+                   one cycle at enable and at a core reset         decoded from registers, and the write decision   skip (4), lost (3), config (5), halfrate (2) and
+                   release while enabled. It also misses the       stays on the data pins. The registered           resets (3); initialisations after a core reset
+                   drain after a lost branch, in which rp          write-back fallback is dropped (Specification,   release while enabled in resets (2) and resetsweep
+                   advances with no beat. Enabled with I = 1 and   section 16.1).                                   (4); drain after a lost branch in lost (383 drain
+                   start symbol 100, the entries keep tag 0, so                                                     reads) and skip (4); the planted variants without the
+                   every first beat gives delta 100 and is                                                          initialisation (all 12 runs fail) and without the
+                   dropped. After a drain read rp stays where it                                                    drain (skip and lost fail); counts from TDIC Pointer
+                   was.                                                                                             Table Write Cases and Gate Mutants, section 3
+   P4    serious   The power baseline of 39.16 mW was the          The baseline is the script's load-window         the 1.2 power record, with both layouts measured by
+                   sign-off command's figure, an average over the  standard-cell figure on the 1.1 layout           one script; ``make power-goal``, which fails at 1.000
+                   whole workload with the SRAMs, while the        (39.222 mW, run r26), and the goal is 0.85       on the 1.1 layout
+                   project's script measures the standard cells    times it. The sign-off figure is recorded
+                   in the load window. The finding took 25 mW of   beside it (Specification, section 16.7).
+                   the 39.16 mW for SRAM power, so that a goal of
+                   33.3 mW on the script's figure could pass on
+                   1.1 unchanged. The measurement did not bear
+                   that out. The SRAMs are 1.612 mW of the
+                   sign-off figure of 39.158 mW, and the script
+                   gives 39.222 mW for 1.1 (run r26). The finding
+                   stands, because the two figures measure
+                   different things.
+   P5    minor     33.3 mW is 14.96% below 39.16 mW, not 15%.      The goal is the ratio of P4, 0.85 times the      as P4
+                                                                   baseline or 33.339 mW (Specification,
+                                                                   section 16.7).
+   ====  ========  ==============================================  ===============================================  =====================================================
+
+6. Results in the release run
 =============================
 
 Each covering test or run of the R and S rows was repeated on the commit of
@@ -139,7 +198,8 @@ r18 (a fresh clone, one ``make signoff``) and the release run r19 on the same
 build, and the Murphi models were run with ``make model`` in the same checkout.
 The E rows were covered in release 1.1 by sign-off run r22 (a fresh clone, one
 ``make signoff`` of both configurations) and the release runs r23 and r25 on
-its build. The results are listed below.
+its build. The P rows are covered in release 1.2 by the release 1.2 sign-off
+run. The results are listed below.
 
 .. table:: Results of the covering tests
 

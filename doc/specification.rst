@@ -363,7 +363,9 @@ this order.
 3. A scan mux, on which ``scan_mode`` selects ``scan_clk``.
 4. One buffer level and the root clock gates, one per unit (each input stage, lookup, arbiter, each
    bank with its capture registers, column select, combiner, output stage, each monitor), each with a
-   test enable driven by ``scan_en``.
+   test enable driven by ``scan_en``. From release 1.2 the register gates of the lookup and of the
+   arbiter hang on a root buffer of their own per unit beside the root gates. They clock the registers
+   of section 16.5 in place of the unit's root gate (section 16.2).
 
 No driver in this structure has more than eight loads. HCLK passes a scan mux of its own, and the
 register file's clock is gated on register writes. The CLK_FR port registers take CLK_FR through a
@@ -407,6 +409,10 @@ a single cell.
    tree to the farthest sink (about 2.9 mm, Metal5, TopMetal1)  1.40 ns
    total, against 3.0 ns                                        3.00 ns
    ===========================================================  ========
+
+This budget holds for the registers and SRAMs behind a root gate. From release 1.2 the registers
+behind a register gate have the register gate after the tree in place of the root gate, and their
+budget is given in section 16.4.
 
 The skew target is 0.6 ns at every corner in both rate modes, measured from ``clk_fr`` to every
 register clock pin and every SRAM clock pin.
@@ -576,7 +582,8 @@ core, the crossings, the SRAMs and the clock structure are those of release 1.0.
 
 The change is built as an ECO on the signed-off 1.0 routed database, so that 1.0 stays as it was built
 and the new cells are the only difference. The RTL change is kept as a patch against 1.0, and the
-patched RTL is synthesized with the 1.0 settings as the reference for equivalence.
+patched RTL is synthesized with the 1.0 settings as the reference for equivalence. Release 1.2 folds
+the 1.1 change into the RTL, and release 1.1 is rebuilt from its tag.
 
 15.1 Response logic
 -------------------
@@ -609,3 +616,175 @@ outputs.
 resp_q is stitched into the HCLK scan chain (``scan_in[7]`` to ``scan_out[7]``), which grows by one
 flop. The other chains are unchanged.
 
+16. Release 1.2
+===============
+
+Release 1.2 recovers standard-cell power. In release 1.1 the largest consumers of the load window were
+the lookup, the clock tree and the arbiter, and three quarters of the sequential power lay in the lookup
+and the arbiter (run r26). Most of their flops hold their value through a multiplexer and are clocked
+on every edge of their unit's clock. Release 1.2 replaces these hold multiplexers with clock gates, so
+that a register is clocked only in the cycles in which it may load. The values that the registers take
+are those of release 1.1, and the block is laid out again in release 1.1's outline and pins.
+
+16.1 Pointer table
+------------------
+
+The pointer table holds 96 entries of 46 flops (tag0 8, wp0 9, tag1 8, wp1 9, rp 9, lead 3), 4,416
+flops in all. In release 1.1 every entry was clocked on every edge of the lookup's clock and held its
+value through a multiplexer. The select of that multiplexer was the index decode of either port, or
+the table initialisation. In release 1.2 the select opens clock gates instead, in three field groups
+per entry, because an entry has two writers. Every gate opens only under the unit enable, which is
+the enable of the lookup's root gate. The groups and their writers are listed below.
+
+.. table:: Field groups of a pointer table entry
+
+   ===========  =====  =====  =============  =======================================  ====================================
+   Group        Flops  Gates  Writer         Gate enable                              Data pins
+   ===========  =====  =====  =============  =======================================  ====================================
+   tag0, wp0    17     3      port 0         unit enable and (initialisation or       port 0's value, shared by every
+                                             port 0's index decode of the entry)      entry
+   tag1, wp1    17     3      port 1         unit enable and (initialisation or       port 1's value, shared by every
+                                             port 1's index decode of the entry)      entry
+   rp, lead     12     2      either port    unit enable and (initialisation or       port 0's value where port 0 selects
+                                             either port's index decode)              the entry, else port 1's value
+   ===========  =====  =====  =============  =======================================  ====================================
+
+A gate per entry would not do. When port 0 writes class 5 and port 1 writes class 7 in one cycle, a
+single gate of entry 7 opens for port 1 and loads port 0's tag0 and wp0 into entry 7.
+
+The initialisation of section 4.2 loads all 96 entries in one cycle. It comes once the start beats are
+held, after every enable and after every core reset release while the block is enabled. At the initialisation every group opens, and the data
+pins carry tag S - 1, wp 0, rp 3 mod L(c) and lead 0. In the drain, port 0's index is the drain class
+of section 4.6, so its decode opens the entry whose rp the drain read advances.
+
+The index decode comes early in the cycle, from the class of each input buffer's head beat and from
+the drain class register. The write decision comes late, after the table read and the beat
+classification, and it stays on the data pins. Each port presents its selected entry's old value
+wherever nothing changes, so a group whose gate opens without a write loads its own value again.
+The update is made in the cycle of the decision, as in release 1.1, without a registered write-back.
+At placement the setup slack of the enables at the gates is +2.713 ns in func_fr and +13.563 ns in
+func_hr at the slow corner, in the flow's placed report.
+
+16.2 Gate level
+---------------
+
+The gated registers are clocked in slices of at most six flops (``tdic_gated_reg``). Each slice has
+one latch-based clock gate with a test enable (sg13g2_slgcp_1, through ``tdic_clk_gate``). An entry of
+the pointer table has eight gates, so the table has 768.
+
+The register gates take the free-running core clock after the core scan mux, not the unit's gated
+clock. The unit enable is part of every gate's enable, so the register gates take over the work of the
+unit's root gate, and a gated flop passes a single gate level like every other register. The unit's
+root gate still clocks the unit's registers that have no register gate.
+
+The register gates of each unit hang on a root buffer of their own beside the root gates at the clock
+root (nets ``clk_root_u_lookup`` and ``clk_root_u_arb``). The tree is built from that buffer to the
+gates and is balanced with the branches of the root gates. Below a gate the tree builder adds up to two
+inverters where the spread of the slice needs them to keep the slew at the clock pins. No driver drives
+more than eight loads.
+
+Each gate is placed at the centre of its slice. At placement the farthest flop of a slice is a mean of
+79 um from its gate in the lookup and 51 um in the arbiter, at most 248 um and 277 um, in the flow's
+placed report.
+
+16.3 Scan
+---------
+
+The register gates take ``scan_en`` as their test enable, as the root gates do. In scan_shift every
+gate is open, and every chain shifts on every SCAN_CLK edge. In scan_capture each gate follows its
+functional enable, so that a capture tests the enable logic through the flops behind the gate. Every
+gated flop stays a scan flop.
+
+16.4 Clock budgets
+------------------
+
+The budget of section 9.4 holds for the registers and SRAMs behind a root gate. For the registers
+behind a register gate the root gate level is now the register gate after the tree. These registers
+take the core clock through their unit's root buffer and the tree to their gate, and the gate with up
+to two inverters is the last level before the flops. The two budgets at the slow corner are shown below.
+
+.. table:: Clock insertion budgets with the register gates, slow corner
+
+   ===========================================================  ==========  ==============
+   Stage                                                        Root gate   Register gate
+   ===========================================================  ==========  ==============
+   ``clk_fr`` pin to the clock root, on TopMetal1               0.25 ns     0.25 ns
+   CLK_HR gate                                                  0.20 ns     0.20 ns
+   switch gate and OR                                           0.40 ns     0.40 ns
+   scan mux                                                     0.30 ns     0.30 ns
+   one buffer level and a root gate                             0.45 ns     --
+   the unit's root buffer                                       --          0.20 ns
+   tree to the farthest sink                                    1.40 ns     --
+   tree to the farthest register gate                           --          1.15 ns
+   register gate and up to two inverters                        --          0.50 ns
+   total, against 3.0 ns                                        3.00 ns     3.00 ns
+   ===========================================================  ==========  ==============
+
+A gate into six clock pins and the wire of its slice takes about 0.35 ns at the slow corner, and the
+inverters take the rest of its share. The skew target of section 9.4 is unchanged.
+
+The flow's routed report at the final stage, on the extracted layout, gives the insertion to the
+register clock pins at the slow corner as 2.254 to 2.540 ns at full rate and 2.329 to 2.615 ns at half
+rate, against 3.0 ns. The skew is 0.378 ns at the slow corner and 0.142 ns at the fast corner in both
+rate modes, against 0.6 ns. The sign-off figures follow in the record of the release 1.2 sign-off run.
+
+16.5 Further gated registers
+----------------------------
+
+The next largest held registers of the lookup and the arbiter are gated in the same way, each slice on
+its unit enable and its load condition. They are listed below with the pointer table.
+
+.. table:: Registers behind register gates
+
+   ======================================  ========  =====  =====  ==============================================
+   Registers                               Unit      Flops  Gates  Load
+   ======================================  ========  =====  =====  ==============================================
+   pointer table                           lookup    4,416    768  at the initialisation or an index decode
+   E1 write registers                      lookup      176     30  while the port's head beat is a write
+                                                                   candidate
+   E1 read registers                       lookup       32      6  at a read request or a drain read
+   write queue entries                     arbiter     632    112  at a take or a pop
+   SRAM input address registers            arbiter     110     20  at every access of the bank, the clear
+                                                                   included
+   SRAM input data registers               arbiter     640    110  at every write of the bank, the clear
+                                                                   included
+   E2 read registers and forwarded words   arbiter     151     26  at every read
+   total                                   both      6,157  1,072  804 gates in the lookup, 268 in the arbiter
+   ======================================  ========  =====  =====  ==============================================
+
+The bank capture registers are not gated. The layout places them by name at each bank's pin edge, and
+their bank's root gate already stops them while the bank is idle. They are left for a later release.
+
+16.6 Outline and pins
+---------------------
+
+Release 1.2 keeps the outline of release 1.1 (4,173.12 by 2,649.78 um), its macro placement, its pins
+and its pin order. The floorplan takes release 1.1's rows, and the pin step fixes every signal pin
+where release 1.1's placed pins stand, which are built from the release 1.1 tag. The starting
+utilization is 51.48%, against 51.99% in release 1.1.
+
+Hold is repaired in every mode at the fast corner. The routed repair times the four sign-off modes as
+scenes at the slow and fast corners. Releases 1.0 and 1.1 repaired hold at full rate only, which left
+a slack of +6 ps in func_hr.
+
+16.7 Goals
+----------
+
+The baseline of the power goal is the load-window standard-cell power of release 1.1, measured by the
+project's power script on the release 1.1 layout (39.222 mW, run r26). The sign-off command's figure
+for release 1.1 (39.158 mW) averages the whole workload and includes the SRAMs, so it is recorded
+beside the baseline and is not used for the goal. The goals of release 1.2 are listed below.
+
+.. table:: Goals of release 1.2
+
+   ====================================================  ==========================  =============================================
+   Goal                                                  Figure                      Measured by
+   ====================================================  ==========================  =============================================
+   standard-cell power in the load window                0.85 x 39.222 mW,           project script, the 1.1 and 1.2 layouts
+                                                         at most 33.339 mW
+   idle standard-cell power at full rate                 15% of full load or less    project script, two windows of the workload
+   placed cells                                          at most 57,376 (1.1)        sign-off command
+   worst hold, four modes, fast corner                   +20 ps in each mode         sign-off command
+   outline, macro placement, pins and pin order          those of release 1.1        sign-off command
+   every target of releases 1.0 and 1.1                  unchanged                   as in section 14
+   ====================================================  ==========================  =============================================
