@@ -55,5 +55,6 @@ equiv:
 	    $(abspath $(FLOW_SRAM_LIB_DIR))/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 -include tools/eqcheck.mk
 -include tools/eq_release.mk
+-include tools/eq_units.mk
 -include tools/checks.mk
 -include tools/handoff.mk
