@@ -57,7 +57,9 @@ module tdic #(
     wire       gclk_in0;
     wire       gclk_in1;
     wire       gclk_lookup;
+    wire       gclk_lookup_regs;
     wire       gclk_arb;
+    wire       gclk_arb_regs;
     wire [9:0] gclk_bank;
     wire       gclk_col;
     wire       gclk_comb;
@@ -108,7 +110,9 @@ module tdic #(
         .gclk_in0       (gclk_in0),
         .gclk_in1       (gclk_in1),
         .gclk_lookup    (gclk_lookup),
+        .gclk_lookup_regs (gclk_lookup_regs),
         .gclk_arb       (gclk_arb),
+        .gclk_arb_regs  (gclk_arb_regs),
         .gclk_bank      (gclk_bank),
         .gclk_col       (gclk_col),
         .gclk_comb      (gclk_comb),
@@ -426,7 +430,7 @@ module tdic #(
         .LANES (LANES)
     ) u_lookup (
         .clk          (gclk_lookup),
-        .clk_free     (clk_core),
+        .gate_clk     (gclk_lookup_regs),
         .scan_en      (scan_en),
         .rst_n        (rst_core_n),
         .run          (run),
@@ -500,7 +504,7 @@ module tdic #(
 
     tdic_arbiter u_arb (
         .clk           (gclk_arb),
-        .clk_free      (clk_core),
+        .gate_clk      (gclk_arb_regs),
         .scan_en       (scan_en),
         .rst_n         (rst_core_n),
         .cfg_div       (cfg_div),

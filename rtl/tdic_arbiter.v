@@ -4,7 +4,7 @@
 
 module tdic_arbiter (
     input  wire         clk,
-    input  wire         clk_free,
+    input  wire         gate_clk,
     input  wire         scan_en,
     input  wire         rst_n,
     input  wire         cfg_div,
@@ -64,8 +64,7 @@ module tdic_arbiter (
 
     tdic_write_queue u_queue0 (
         .clk         (clk),
-        .clk_free    (clk_free),
-        .clk_en      (clk_en),
+        .gate_clk    (gate_clk),
         .scan_en     (scan_en),
         .rst_n       (rst_n),
         .push        (push0),
@@ -80,8 +79,7 @@ module tdic_arbiter (
 
     tdic_write_queue u_queue1 (
         .clk         (clk),
-        .clk_free    (clk_free),
-        .clk_en      (clk_en),
+        .gate_clk    (gate_clk),
         .scan_en     (scan_en),
         .rst_n       (rst_n),
         .push        (push1),
@@ -185,10 +183,10 @@ module tdic_arbiter (
 
     wire read_load;
 
-    assign read_load = clk_en & rd_valid;
+    assign read_load = rd_valid;
 
     tdic_gated_reg #(.WIDTH(23)) u_read_info (
-        .clk   (clk_free),
+        .clk   (gate_clk),
         .rst_n (rst_n),
         .en    (read_load),
         .te    (scan_en),
@@ -197,7 +195,7 @@ module tdic_arbiter (
     );
 
     tdic_gated_reg #(.WIDTH(64)) u_read_fwd0 (
-        .clk   (clk_free),
+        .clk   (gate_clk),
         .rst_n (rst_n),
         .en    (read_load),
         .te    (scan_en),
@@ -206,7 +204,7 @@ module tdic_arbiter (
     );
 
     tdic_gated_reg #(.WIDTH(64)) u_read_fwd1 (
-        .clk   (clk_free),
+        .clk   (gate_clk),
         .rst_n (rst_n),
         .en    (read_load),
         .te    (scan_en),
@@ -289,8 +287,8 @@ module tdic_arbiter (
             wire [10:0] addr_next;
             wire [63:0] din_next;
 
-            assign addr_load = clk_en & (clear_load | read_hit | write0_hit | write1_hit);
-            assign din_load  = clk_en & (clear_load | (~read_hit & (write0_hit | write1_hit)));
+            assign addr_load = clear_load | read_hit | write0_hit | write1_hit;
+            assign din_load  = clear_load | (~read_hit & (write0_hit | write1_hit));
             assign addr_next = clear_load ? load_row :
                                read_hit   ? rd_addr[10:0] :
                                write0_hit ? write0_addr[10:0] : write1_addr[10:0];
@@ -298,7 +296,7 @@ module tdic_arbiter (
                                write0_hit ? write0_data : write1_data;
 
             tdic_gated_reg #(.WIDTH(11)) u_addr (
-                .clk   (clk_free),
+                .clk   (gate_clk),
                 .rst_n (rst_n),
                 .en    (addr_load),
                 .te    (scan_en),
@@ -307,7 +305,7 @@ module tdic_arbiter (
             );
 
             tdic_gated_reg #(.WIDTH(64)) u_din (
-                .clk   (clk_free),
+                .clk   (gate_clk),
                 .rst_n (rst_n),
                 .en    (din_load),
                 .te    (scan_en),

@@ -26,7 +26,9 @@ module tdic_clocks (
     output wire       gclk_in0,
     output wire       gclk_in1,
     output wire       gclk_lookup,
+    output wire       gclk_lookup_regs,
     output wire       gclk_arb,
+    output wire       gclk_arb_regs,
     output wire [9:0] gclk_bank,
     output wire       gclk_col,
     output wire       gclk_comb,
@@ -192,11 +194,29 @@ module tdic_clocks (
         .gclk (gclk_lookup)
     );
 
+    // The lookup's and the arbiter's register gates take their clock from a
+    // root gate of their own with the unit's enable, so that the tree to them
+    // stops while the unit is idle and is balanced apart from the unit's
+    // other registers.
+    tdic_clk_gate #(.TEST(1)) u_gate_lookup_regs (
+        .clk  (clk_core),
+        .en   (en_lookup),
+        .te   (scan_en),
+        .gclk (gclk_lookup_regs)
+    );
+
     tdic_clk_gate #(.TEST(1)) u_gate_arb (
         .clk  (clk_core),
         .en   (en_arb),
         .te   (scan_en),
         .gclk (gclk_arb)
+    );
+
+    tdic_clk_gate #(.TEST(1)) u_gate_arb_regs (
+        .clk  (clk_core),
+        .en   (en_arb),
+        .te   (scan_en),
+        .gclk (gclk_arb_regs)
     );
 
     tdic_clk_gate #(.TEST(1)) u_gate_bank0 (

@@ -2,12 +2,10 @@
 // tdic_gated_reg.v : register with clock gates in place of a hold multiplexer
 // ============================================================================
 //
-// WIDTH flip-flops load d on every free-running clock edge at which en is
-// high, and keep their value otherwise. The clock is gated in slices of at
-// most SINKS flip-flops, one latch-based gate with test enable each, so that
-// no gate drives more than SINKS clock pins and each gate can stand beside
-// the flip-flops it drives. te opens every gate in scan shift; in capture the
-// gates follow en, so the enable logic is tested.
+// The flip-flops load d on each clock edge at which en is high. The clock is
+// gated in slices of at most SINKS flip-flops, so that no gate drives more
+// than SINKS clock pins and each can stand beside its flip-flops. te opens
+// the gates in scan shift, and in capture they follow en.
 
 module tdic_gated_reg #(
     parameter WIDTH = 8,

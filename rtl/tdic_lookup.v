@@ -6,7 +6,7 @@ module tdic_lookup #(
     parameter LANES = 4
 ) (
     input  wire        clk,
-    input  wire        clk_free,
+    input  wire        gate_clk,
     input  wire        scan_en,
     input  wire        rst_n,
     input  wire        run,
@@ -418,9 +418,9 @@ module tdic_lookup #(
 
     // Field groups and their writers: tag0 and wp0 are written by port 0
     // alone, tag1 and wp1 by port 1 alone, rp and lead by either. Each group
-    // is clocked when its writer selects the entry, or at the initialisation,
-    // and only while the lookup's unit enable is high, which the table's
-    // gates take over from the unit gate.
+    // is clocked when its writer selects the entry, or at the initialisation.
+    // The gates run on the lookup's register gate clock, whose root gate
+    // stops them all while the lookup is idle.
     generate
         for (c = 0; c < CLASSES; c = c + 1) begin : g_entry
             wire [7:0]  tag0;
@@ -442,14 +442,14 @@ module tdic_lookup #(
                 assign rp_start = no_delay ? 9'd0 : 9'd3;
             end
 
-            assign en_port0    = clk_en & (table_init | select0[c]);
-            assign en_port1    = clk_en & (table_init | select1[c]);
-            assign en_shared   = clk_en & (table_init | select0[c] | select1[c]);
+            assign en_port0    = table_init | select0[c];
+            assign en_port1    = table_init | select1[c];
+            assign en_shared   = table_init | select0[c] | select1[c];
             assign shared_next = table_init ? {3'd0, rp_start} :
                                  select0[c] ? {lead0_value, rp0_value} : {lead1_value, rp1_value};
 
             tdic_gated_reg #(.WIDTH(17)) u_port0 (
-                .clk   (clk_free),
+                .clk   (gate_clk),
                 .rst_n (rst_n),
                 .en    (en_port0),
                 .te    (scan_en),
@@ -458,7 +458,7 @@ module tdic_lookup #(
             );
 
             tdic_gated_reg #(.WIDTH(17)) u_port1 (
-                .clk   (clk_free),
+                .clk   (gate_clk),
                 .rst_n (rst_n),
                 .en    (en_port1),
                 .te    (scan_en),
@@ -467,7 +467,7 @@ module tdic_lookup #(
             );
 
             tdic_gated_reg #(.WIDTH(12)) u_shared (
-                .clk   (clk_free),
+                .clk   (gate_clk),
                 .rst_n (rst_n),
                 .en    (en_shared),
                 .te    (scan_en),
@@ -715,11 +715,11 @@ module tdic_lookup #(
     wire write0_load;
     wire write1_load;
 
-    assign write0_load = clk_en & cand0;
-    assign write1_load = clk_en & cand1;
+    assign write0_load = cand0;
+    assign write1_load = cand1;
 
     tdic_gated_reg #(.WIDTH(24)) u_write0_info (
-        .clk   (clk_free),
+        .clk   (gate_clk),
         .rst_n (rst_n),
         .en    (write0_load),
         .te    (scan_en),
@@ -728,7 +728,7 @@ module tdic_lookup #(
     );
 
     tdic_gated_reg #(.WIDTH(64)) u_write0_data (
-        .clk   (clk_free),
+        .clk   (gate_clk),
         .rst_n (rst_n),
         .en    (write0_load),
         .te    (scan_en),
@@ -737,7 +737,7 @@ module tdic_lookup #(
     );
 
     tdic_gated_reg #(.WIDTH(24)) u_write1_info (
-        .clk   (clk_free),
+        .clk   (gate_clk),
         .rst_n (rst_n),
         .en    (write1_load),
         .te    (scan_en),
@@ -746,7 +746,7 @@ module tdic_lookup #(
     );
 
     tdic_gated_reg #(.WIDTH(64)) u_write1_data (
-        .clk   (clk_free),
+        .clk   (gate_clk),
         .rst_n (rst_n),
         .en    (write1_load),
         .te    (scan_en),
@@ -785,10 +785,10 @@ module tdic_lookup #(
     // that the enable settles earlier.
     wire read_load;
 
-    assign read_load = clk_en & ~spacing_hold & (read0_req | read1_req | drain_need);
+    assign read_load = ~spacing_hold & (read0_req | read1_req | drain_need);
 
     tdic_gated_reg #(.WIDTH(32)) u_read (
-        .clk   (clk_free),
+        .clk   (gate_clk),
         .rst_n (rst_n),
         .en    (read_load),
         .te    (scan_en),

@@ -4,8 +4,7 @@
 
 module tdic_write_queue (
     input  wire         clk,
-    input  wire         clk_free,
-    input  wire         clk_en,
+    input  wire         gate_clk,
     input  wire         scan_en,
     input  wire         rst_n,
     input  wire         push,
@@ -87,10 +86,10 @@ module tdic_write_queue (
                 assign take_early = push & ~valid[i] & valid[i-1];
             end
 
-            assign load = clk_en & (pop | take_early);
+            assign load = pop | take_early;
 
             tdic_gated_reg #(.WIDTH(15)) u_addr (
-                .clk   (clk_free),
+                .clk   (gate_clk),
                 .rst_n (rst_n),
                 .en    (load),
                 .te    (scan_en),
@@ -99,7 +98,7 @@ module tdic_write_queue (
             );
 
             tdic_gated_reg #(.WIDTH(64)) u_data (
-                .clk   (clk_free),
+                .clk   (gate_clk),
                 .rst_n (rst_n),
                 .en    (load),
                 .te    (scan_en),

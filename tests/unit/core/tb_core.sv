@@ -162,7 +162,7 @@ module tb_core;
         .LANES (LANES)
     ) u_lookup (
         .clk          (gclk_lookup),
-        .clk_free     (clk),
+        .gate_clk     (gclk_lookup),
         .scan_en      (1'b0),
         .rst_n        (rst_n),
         .run          (run),
@@ -233,7 +233,7 @@ module tb_core;
 
     tdic_arbiter u_arb (
         .clk           (gclk_arb),
-        .clk_free      (clk),
+        .gate_clk      (gclk_arb),
         .scan_en       (1'b0),
         .rst_n         (rst_n),
         .cfg_div       (cfg_div),
