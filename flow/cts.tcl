@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
         lappend root_gates $inst
     }
 }
-if {[llength $structure] != 12 || [llength $root_gates] != 19} {
-    utl::error FLW 920 "clock structure has [llength $structure] of 12 cells and [llength $root_gates] of 19 root gates"
+if {[llength $structure] != 12 || [llength $root_gates] != 21} {
+    utl::error FLW 920 "clock structure has [llength $structure] of 12 cells and [llength $root_gates] of 21 root gates"
 }
 
 # ----------------------------------------------------------------------------
@@ -117,38 +117,6 @@ for {set group 0} {$group < $groups} {incr group} {
         incr slot
     }
     lappend level $cell
-}
-
-# ----------------------------------------------------------------------------
-# Register gates on the free-running core clock
-# ----------------------------------------------------------------------------
-# Gates that stand in for a unit's root gate sit beside their registers, so
-# each unit's gates get a root buffer of their own here and the tree builder
-# takes the gates as the sinks of that buffer's net.
-set register_gates [dict create]
-foreach iterm [$core getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" &&
-        [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-        dict lappend register_gates [lindex [split [$inst getName] /] 0] $inst
-    }
-}
-set slot 0
-foreach unit [lsort [dict keys $register_gates]] {
-    set cell [odb::dbInst_create $block $buffer "clk_root_buf_$unit"]
-    set net  [odb::dbNet_create $block "clk_root_$unit"]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $core
-    [$cell findITerm X] connect $net
-    foreach gate [dict get $register_gates $unit] {
-        set pin [$gate findITerm CLK]
-        $pin disconnect
-        $pin connect $net
-    }
-    cts_put $cell [expr {$anchor_x + ($slot - 1) * 3 * $pitch_x}] [expr {$anchor_y - 3 * $pitch_y}]
-    lappend level $cell
-    puts "Clock root: [llength [dict get $register_gates $unit]] register gates of $unit on clk_root_$unit"
-    incr slot
 }
 global_connect
 

@@ -147,18 +147,21 @@ global_connect
 detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 
 # ----------------------------------------------------------------------------
-# Limits on the final wires
+# Limits and hold on the final wires
 # ----------------------------------------------------------------------------
 # The reroute can lengthen a net that the repair judged on its old wires (an
 # SRAM A_DIN net grew from 40 to 60 fF and read 0.65 ns at sign-off against
-# the pin's 0.595 ns), so the limits are repaired once more on a new
-# extraction, and only the nets that this changes are routed again.
+# the pin's 0.595 ns), and the routes of the hold cells move the paths they
+# pad (an SRAM input read +0.111 ns before its route and +0.013 ns after).
+# So the limits and hold are repaired once more on a new extraction, and
+# only the nets that this changes are routed again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_0_eco_routed.spef
 read_spef  $results/6_0_eco_routed.spef
 eco_snapshot
 global_route -start_incremental
 repair_design -cap_margin $::env(TDIC_ECO_LIMIT_MARGIN) -slew_margin $::env(TDIC_ECO_LIMIT_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TDIC_ECO_HOLD_MARGIN) -verbose
 detailed_placement
 set changed [eco_unroute_changes]
 global_route -end_incremental

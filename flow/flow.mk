@@ -56,7 +56,7 @@ endef
 FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                        flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl flow/tracks.tcl
 FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl $(PNR_SETTINGS_TCL) $(FROZEN_DEF)
-FLOW_HOOKS_CTS       = flow/config.mk flow/cts.tcl flow/cts_repair.tcl
+FLOW_HOOKS_CTS       = flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/clock_duty.tcl
 FLOW_HOOKS_GRT       = flow/config.mk flow/fastroute.tcl flow/antenna.tcl
 FLOW_HOOKS_ROUTE     = flow/config.mk
 
@@ -101,9 +101,19 @@ place: place-gp
 # ----------------------------------------------------------------------------
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
+# After the tree and its repair, the tree's cells on the paths with the
+# shortest core clock phases, then on the latest path, are resized to widen
+# the phases and shorten the insertion (flow/clock_duty.tcl). The insertion
+# aim at full rate leaves room for the CLK_HR gate at half rate.
+FLOW_DUTY_ENV = TDIC_CLOCK_PHASE_NS=5.5 TDIC_CLOCK_HIGH_MARGIN=0.07 TDIC_CLOCK_LOW_MARGIN=0.04 \
+                TDIC_CLOCK_INSERTION_NS=2.7 TDIC_CLOCK_SKEW_NS=0.45 TDIC_CLOCK_DUTY_ROUNDS=16
+
 cts: place
 	$(call flow_stage,cts,place,$(FLOW_HOOKS_CTS),$(FLOW_RESULTS)/4_cts.odb,\
-	    $(FLOW_ORFS) do-cts)
+	    $(FLOW_ORFS) do-cts && \
+	    $(FLOW_CHECK_ENV) $(FLOW_DUTY_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/4_cts.odb \
+	        $(PNR_RUN) flow/clock_duty.tcl > $(FLOW_LOGS)/4_2_clock_duty.log 2>&1 && \
+	    grep '^Clock duty' $(FLOW_LOGS)/4_2_clock_duty.log)
 	$(MAKE) --no-print-directory flow-clocks flow-timing FLOW_STAGE=4_cts
 
 # ----------------------------------------------------------------------------

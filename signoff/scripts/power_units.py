@@ -26,9 +26,9 @@ UNIT_NAME = re.compile(r"^(\w+)(\[\d+\]\.\w+)?/")
 OTHERS = (
     ("top-level logic",      r"_\d+_",                                     None),
     ("top-level ties",       r"_\d+__\d+",                                 r"sg13g2_tie(hi|lo)"),
-    ("clock tree",           r"(clkbuf|clkinv)_.+|clk_root_buf_\d+",       None),
+    ("clock tree",           r"(clkbuf|clkinv)_.+|clk_root_buf_\w+",       None),
     ("hold buffers",         r"hold\d+",                                   None),
-    ("port buffers",         r"(input|output)\d+",                         None),
+    ("port buffers",         r"(input|output|eco_port_buf)\d+",            None),
     ("repair buffers",       r"(rebuffer|fanout|max_cap|load_slew)\d+",    None),
     ("setup restructuring",  r"(remap|split|clone)\d+",                    None),
     ("antenna diodes",       r"ANTENNA_\d+",                               r"sg13g2_antennanp"),
