@@ -129,6 +129,11 @@ reason = "Core status levels reach the register file through one two-flop synchr
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_clocks.sw_hr_q2"]
+reason = "The rate status (STATUS.RATE_IS_HALF) is the CLK_HR side's switch register, a level that the register file takes through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_mon0.toggle_q", "u_mon1.toggle_q"]
 reason = "Each monitor toggles a level when a new result is ready, and the register file synchronizes it before taking the result."
 
@@ -274,4 +279,4 @@ name    = "scan_stitch_twice"
 patch   = "tests/faults/scan_stitch_twice.patch"
 command = "make ci-flow"
 says    = "FAIL scan_chains"
-needs   = ["$results/1_synth.odb", "$results/2_floorplan.odb", "$results/3_3_place_gp.odb"]
+needs   = ["$results/1_synth.odb", "$results/2_floorplan.odb", "$results/3_3_place_gp.odb", "$results/3_place.odb"]
