@@ -20,8 +20,8 @@ help:
 -include model/model.mk
 -include tb/tb.mk
 -include tests/tests.mk
--include flow/flow.mk
 -include flow/frozen.mk
+-include flow/flow.mk
 -include tests/scan/scan.mk
 -include tests/xprop/xprop.mk
 -include handoff/handoff.mk
