@@ -293,6 +293,8 @@ module tb_core;
     int          cycle;
     int          close_reads;
     int          queue_peak;
+    int          lookup_writes;
+    int          bank_writes;
     logic [63:0] memory[10][ROWS];
 
     typedef struct {
@@ -441,6 +443,7 @@ module tb_core;
             if (wr1_valid) begin
                 record_write(1, wr1_addr, wr1_data, wr1_real, wr1_symbol);
             end
+            lookup_writes += int'(wr0_valid) + int'(wr1_valid);
             if (wr0_valid && wr1_valid && rd_valid && wr0_addr == wr1_addr) begin
                 lockstep_pairs++;
             end
@@ -475,6 +478,9 @@ module tb_core;
                 end
                 if (sram_men[k] && sram_wen[k]) begin
                     memory[k][sram_addr[11*k +: 11]] = sram_din[64*k +: 64];
+                    if (!clearing) begin
+                        bank_writes++;
+                    end
                 end
             end
         end
@@ -535,6 +541,8 @@ module tb_core;
         read_cycles = 0;
         close_reads = 0;
         queue_peak = 0;
+        lookup_writes = 0;
+        bank_writes = 0;
         last_read_cycle = -10;
         case_errors = 0;
         tick(3);
@@ -623,6 +631,11 @@ module tb_core;
         disable_all();
         if (LANES < 4 && close_reads != 0) begin
             fail($sformatf("%0d reads less than two cycles after the previous one", close_reads));
+        end
+
+        // Every write reaches its bank once, whether direct or from its queue
+        if (bank_writes != lookup_writes) begin
+            fail($sformatf("%0d bank writes for %0d writes from the lookup", bank_writes, lookup_writes));
         end
         if (case_errors == 0) begin
             passed++;
