@@ -32,6 +32,54 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 define_process_corner -ext_model_index 0 X
 
+# The core outputs' budget counts from the registers' mean clock arrival, so
+# sign-off passes an output path that ends late after the clock edge at the
+# pin, where the timed netlist run samples the outputs half a period later
+# (two buf_1 stages of about 0.9 ns each took one to 5.72 ns against 5.59).
+# The buffers between the output registers and the out_* pins are therefore
+# given the port buffer's drive.
+proc ::output_arrival {} {
+    set latest 0.0
+    foreach port [get_ports {out_*}] {
+        foreach transition {rise fall} {
+            set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::get_port_pin $port] vertices] 0] $transition max]
+            if {$path ne "NULL" && $path ne ""} {
+                set latest [expr {max($latest, [$path arrival] * 1e9)}]
+            }
+        }
+    }
+    return $latest
+}
+
+proc ::size_output_paths {} {
+    set sized 0
+    foreach port [get_ports {out_*}] {
+        set net [get_nets -of_objects $port]
+        while {1} {
+            set driver {}
+            foreach pin [get_pins -quiet -of_objects $net] {
+                if {[get_property $pin direction] eq "output"} {
+                    set driver $pin
+                }
+            }
+            if {$driver eq {}} {
+                break
+            }
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            if {![regexp {^sg13g2_buf_(\d+)$} $master -> drive]} {
+                break
+            }
+            if {$drive < 4} {
+                replace_cell $inst $::env(TDIC_PORT_BUFFER)
+                incr sized
+            }
+            set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+        }
+    }
+    return $sized
+}
+
 proc ::eco_slack {label} {
     set line "ECO $label:"
     foreach mode $::modes {
@@ -120,6 +168,12 @@ foreach port [$block getBTerms] {
     incr port_buffers
 }
 puts "ECO: $port_buffers input ports buffered"
+
+set_mode func_fr
+set output_latest [output_arrival]
+set output_sized  [size_output_paths]
+puts [format "ECO: %d output path buffers sized, latest core output %.3f ns before, %.3f ns after (func_fr, slow)" \
+    $output_sized $output_latest [output_arrival]]
 
 repair_timing -hold -hold_margin $::env(TDIC_ECO_HOLD_MARGIN) -verbose
 
