@@ -79,7 +79,7 @@ The slave follows AHB-Lite with 32-bit data and a 12-bit address. The ports are 
    ahb_hwdata        in     32     write data, in the data phase
    ahb_hready        in     1      previous transfer complete
    ahb_hreadyout     out    1      this slave's transfer complete
-   ahb_hresp         out    1      response: OKAY (0), or ERROR (1) in release 1.1, section 1.3.1
+   ahb_hresp         out    1      response: OKAY (0), or ERROR (1) from release 1.1, section 1.3.1
    ahb_hrdata        out    32     read data, in the data phase
    ahb_irq           out    1      interrupt, level, high while any enabled status bit is set
    ================  =====  =====  ========================================================
@@ -181,7 +181,9 @@ The registers are 32 bits wide and word aligned. They are listed below.
    0x01C    MON1          RO      0x00000000   CSI monitor of branch 1
    =======  ============  ======  ===========  ======================================================
 
-The fields of each register are given below. Bits that are not listed read zero.
+The fields of each register are given below. Bits that are not listed read zero. MINOR counts
+revisions of the register interface, so release 1.2, which changes no register, keeps 0x01. The SoC's
+own revision register tells the silicon apart.
 
 .. table:: Register fields
 
@@ -190,7 +192,7 @@ The fields of each register are given below. Bits that are not listed read zero.
    ============  =======  ============  =================================================================
    ID            31:16    BLOCK         0x7D1C, the block's code
    ID            15:8     MAJOR         0x01, major revision
-   ID            7:0      MINOR         0x01 in release 1.1, 0x00 in release 1.0
+   ID            7:0      MINOR         0x01 from release 1.1, 0x00 in release 1.0
    CTRL          0        ENABLE        1 runs the core with the configuration below
    CTRL          1        DIVERSITY     1 combines both branches, 0 uses one branch
    CTRL          2        BRANCH_SEL    the branch used when DIVERSITY is 0

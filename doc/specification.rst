@@ -363,9 +363,8 @@ this order.
 3. A scan mux, on which ``scan_mode`` selects ``scan_clk``.
 4. One buffer level and the root clock gates, one per unit (each input stage, lookup, arbiter, each
    bank with its capture registers, column select, combiner, output stage, each monitor), each with a
-   test enable driven by ``scan_en``. From release 1.2 the register gates of the lookup and of the
-   arbiter hang on a root buffer of their own per unit beside the root gates. They clock the registers
-   of section 16.5 in place of the unit's root gate (section 16.2).
+   test enable driven by ``scan_en``. From release 1.2 the lookup and the arbiter have a second root
+   gate each with the same enable, which clocks the register gates of section 16.2.
 
 No driver in this structure has more than eight loads. HCLK passes a scan mux of its own, and the
 register file's clock is gated on register writes. The CLK_FR port registers take CLK_FR through a
@@ -410,9 +409,9 @@ a single cell.
    total, against 3.0 ns                                        3.00 ns
    ===========================================================  ========
 
-This budget holds for the registers and SRAMs behind a root gate. From release 1.2 the registers
-behind a register gate have the register gate after the tree in place of the root gate, and their
-budget is given in section 16.4.
+This budget holds for the registers and SRAMs behind a root gate alone. From release 1.2 the
+registers behind a register gate pass that gate after the tree, and their budget is given in section
+16.4.
 
 The skew target is 0.6 ns at every corner in both rate modes, measured from ``clk_fr`` to every
 register clock pin and every SRAM clock pin.
@@ -633,36 +632,38 @@ The pointer table holds 96 entries of 46 flops (tag0 8, wp0 9, tag1 8, wp1 9, rp
 flops in all. In release 1.1 every entry was clocked on every edge of the lookup's clock and held its
 value through a multiplexer. The select of that multiplexer was the index decode of either port, or
 the table initialisation. In release 1.2 the select opens clock gates instead, in three field groups
-per entry, because an entry has two writers. Every gate opens only under the unit enable, which is
-the enable of the lookup's root gate. The groups and their writers are listed below.
+per entry, because an entry has two writers. The gates take their clock from a root gate that carries
+the lookup's unit enable, so they all stand still while the lookup is idle. The groups and their
+writers are listed below.
 
 .. table:: Field groups of a pointer table entry
 
    ===========  =====  =====  =============  =======================================  ====================================
    Group        Flops  Gates  Writer         Gate enable                              Data pins
    ===========  =====  =====  =============  =======================================  ====================================
-   tag0, wp0    17     3      port 0         unit enable and (initialisation or       port 0's value, shared by every
-                                             port 0's index decode of the entry)      entry
-   tag1, wp1    17     3      port 1         unit enable and (initialisation or       port 1's value, shared by every
-                                             port 1's index decode of the entry)      entry
-   rp, lead     12     2      either port    unit enable and (initialisation or       port 0's value where port 0 selects
-                                             either port's index decode)              the entry, else port 1's value
+   tag0, wp0    17     3      port 0         initialisation or port 0's index         port 0's value, shared by every
+                                             decode of the entry                      entry
+   tag1, wp1    17     3      port 1         initialisation or port 1's index         port 1's value, shared by every
+                                             decode of the entry                      entry
+   rp, lead     12     2      either port    initialisation or either port's index    port 0's value where port 0 selects
+                                             decode of the entry                      the entry, else port 1's value
    ===========  =====  =====  =============  =======================================  ====================================
 
 A gate per entry would not do. When port 0 writes class 5 and port 1 writes class 7 in one cycle, a
 single gate of entry 7 opens for port 1 and loads port 0's tag0 and wp0 into entry 7.
 
 The initialisation of section 4.2 loads all 96 entries in one cycle. It comes once the start beats are
-held, after every enable and after every core reset release while the block is enabled. At the initialisation every group opens, and the data
-pins carry tag S - 1, wp 0, rp 3 mod L(c) and lead 0. In the drain, port 0's index is the drain class
-of section 4.6, so its decode opens the entry whose rp the drain read advances.
+held, after every enable and after every core reset release while the block is enabled. At the
+initialisation every group opens, and the data pins carry tag S - 1, wp 0, rp 3 mod L(c) and lead 0.
+In the drain, port 0's index is the drain class of section 4.6, so its decode opens the entry whose
+rp the drain read advances.
 
 The index decode comes early in the cycle, from the class of each input buffer's head beat and from
 the drain class register. The write decision comes late, after the table read and the beat
 classification, and it stays on the data pins. Each port presents its selected entry's old value
 wherever nothing changes, so a group whose gate opens without a write loads its own value again.
 The update is made in the cycle of the decision, as in release 1.1, without a registered write-back.
-At placement the setup slack of the enables at the gates is +2.713 ns in func_fr and +13.563 ns in
+At placement the setup slack of the enables at the gates is +3.131 ns in func_fr and +13.981 ns in
 func_hr at the slow corner, in the flow's placed report.
 
 16.2 Gate level
@@ -672,20 +673,23 @@ The gated registers are clocked in slices of at most six flops (``tdic_gated_reg
 one latch-based clock gate with a test enable (sg13g2_slgcp_1, through ``tdic_clk_gate``). An entry of
 the pointer table has eight gates, so the table has 768.
 
-The register gates take the free-running core clock after the core scan mux, not the unit's gated
-clock. The unit enable is part of every gate's enable, so the register gates take over the work of the
-unit's root gate, and a gated flop passes a single gate level like every other register. The unit's
-root gate still clocks the unit's registers that have no register gate.
+The register gates of the lookup and of the arbiter take their clock from a root gate of their own
+(``u_gate_lookup_regs`` and ``u_gate_arb_regs``), which stands beside the unit's root gate at the
+clock root and has the same enable. A gated flop therefore passes two gate levels, the root gate and
+its register gate. The register gate's enable is the register's load condition alone, because the
+root gate already stops the clock while the unit is idle. The unit's root gate still clocks the
+unit's other registers. A first layout hung the register gates on the free-running core clock with
+the unit enable in every gate's enable. Its tree to the 1,072 gates then ran while the block was
+idle, and the idle window drew 22.9% of full load, against 15% (run r27).
 
-The register gates of each unit hang on a root buffer of their own beside the root gates at the clock
-root (nets ``clk_root_u_lookup`` and ``clk_root_u_arb``). The tree is built from that buffer to the
-gates and is balanced with the branches of the root gates. Below a gate the tree builder adds up to two
-inverters where the spread of the slice needs them to keep the slew at the clock pins. No driver drives
-more than eight loads.
+The tree builder builds a tree from each of the two root gates to the register gates and balances
+them with the other branches. Below a register gate it adds two levels of inverters, which keep the
+slew at the clock pins. No driver drives more than eight loads.
 
-Each gate is placed at the centre of its slice. At placement the farthest flop of a slice is a mean of
-79 um from its gate in the lookup and 51 um in the arbiter, at most 248 um and 277 um, in the flow's
-placed report.
+Each gate is placed at the centre of its slice. The flops of a slice belong to one entry or word but
+to different bits, and the placer spreads them along the bit-wise read multiplexers and, for the SRAM
+input registers, along the bank's pins. In the flow's placed report the farthest flop of a slice is a
+mean of 96 um from its gate in the lookup (at most 461 um) and 55 um in the arbiter (at most 587 um).
 
 16.3 Scan
 ---------
@@ -698,10 +702,10 @@ gated flop stays a scan flop.
 16.4 Clock budgets
 ------------------
 
-The budget of section 9.4 holds for the registers and SRAMs behind a root gate. For the registers
-behind a register gate the root gate level is now the register gate after the tree. These registers
-take the core clock through their unit's root buffer and the tree to their gate, and the gate with up
-to two inverters is the last level before the flops. The two budgets at the slow corner are shown below.
+The budget of section 9.4 holds for the registers and SRAMs behind a root gate alone. The registers
+behind a register gate take the core clock through the root gate of their unit's register gates, the
+tree to their gate, the gate and its two inverter levels. The two budgets at the slow corner are
+shown below.
 
 .. table:: Clock insertion budgets with the register gates, slow corner
 
@@ -712,27 +716,32 @@ to two inverters is the last level before the flops. The two budgets at the slow
    CLK_HR gate                                                  0.20 ns     0.20 ns
    switch gate and OR                                           0.40 ns     0.40 ns
    scan mux                                                     0.30 ns     0.30 ns
-   one buffer level and a root gate                             0.45 ns     --
-   the unit's root buffer                                       --          0.20 ns
+   one buffer level and a root gate                             0.45 ns     0.45 ns
    tree to the farthest sink                                    1.40 ns     --
-   tree to the farthest register gate                           --          1.15 ns
-   register gate and up to two inverters                        --          0.50 ns
+   tree to the farthest register gate                           --          1.10 ns
+   register gate and its two inverter levels                    --          0.30 ns
    total, against 3.0 ns                                        3.00 ns     3.00 ns
    ===========================================================  ==========  ==============
 
-A gate into six clock pins and the wire of its slice takes about 0.35 ns at the slow corner, and the
-inverters take the rest of its share. The skew target of section 9.4 is unchanged.
+In the routed layout a register gate drives its first inverter in about 0.13 ns at the slow corner,
+and the two inverter levels, which split a slice into leaves of about three flops, take about 0.13 ns
+more. The tree builder balances the other branches against the register gates' branches, so the
+whole tree comes later than in release 1.1.
 
-The flow's routed report at the final stage, on the extracted layout, gives the insertion to the
-register clock pins at the slow corner as 2.254 to 2.540 ns at full rate and 2.329 to 2.615 ns at half
-rate, against 3.0 ns. The skew is 0.378 ns at the slow corner and 0.142 ns at the fast corner in both
-rate modes, against 0.6 ns. The sign-off figures follow in the record of the release 1.2 sign-off run.
+Inverters and buffers of the tree rise and fall at different speeds, and the shortest core clock
+phase had only 19 ps of margin in release 1.1. After the tree is built, the flow therefore resizes
+the tree's cells on the paths of the sinks with the shortest high and low phases, and then on the
+path of the latest sink, at the slow corner in func_fr. A change is kept where it widens the shorter
+phase, or shortens the insertion, without taking the other figures past their bounds. The high phase
+gets the larger margin, because the CLK_HR gate shortens it at half rate. The skew target of section
+9.4 is unchanged. The figures of the routed layout are given in the record of the release 1.2
+sign-off run.
 
 16.5 Further gated registers
 ----------------------------
 
 The next largest held registers of the lookup and the arbiter are gated in the same way, each slice on
-its unit enable and its load condition. They are listed below with the pointer table.
+its load condition. They are listed below with the pointer table.
 
 .. table:: Registers behind register gates
 

@@ -26,3 +26,5 @@ r23,full RTL be719f7 flow d4606ed,6_final,0.867,0.000,0.006,0,0,969285,release r
 r24,full RTL be719f7 with the 1.1 patch flow d4606ed,6_final ECO,0.867,0.000,0.006,0,0,969452,release run of the ECO configuration on the build of r22: SIGNOFF FAIL with 31 checks passed; the gated-leaf fault was caught and the chain fault's clean copy lacked the ECO netlist
 r25,full RTL be719f7 with the 1.1 patch flow bf14b0f,6_final ECO,0.867,0.000,0.006,0,0,969452,release run of the ECO configuration on the build of r22 after the chain fault named the ECO netlist: SIGNOFF PASS with 32 checks; both ECO faults caught; lock passes
 r26,full RTL be719f7 with the 1.1 patch flow 6139a61,6_final ECO,-,-,-,-,-,-,release 1.1 built from tag v1.1 (DEF equal to r22's); power-ratio with the breakdown by unit and group at typ in func_fr: load window 39.222 mW in standard cells (SRAMs 2.043 mW not counted) and idle 2.113 mW (5.4%); largest u_lookup then clock tree then u_arb; 1.2 goal 33.339 mW
+r27,1.2 RTL e4780a5 (register gates on the free-running core clock),6_final,0.860,0.000,0.100,0,0,930020,first 1.2 layout in 1.1's outline and pins; sign-off 31 passed and record failed; own checks failed on the shortest clock phase (5.446 ns) and idle power (22.9%); power 29.819 mW in the load window (0.760 of 1.1)
+r28,1.2 RTL a5ebb49 flow fcde1db,6_final,0.717,0.000,0.106,0,0,931386,register gates under a second root gate per unit and tree cells resized after the tree; sign-off 29 passed with crossings faults and record failed; clock report passes (func_hr insertion 2.985 ns); idle 7.0% and power 0.774 of 1.1 pass; timed rate switch failed at slow (core outputs 5.72 ns after the edge)
