@@ -237,11 +237,12 @@ says    = "clock_report: FAIL high phase"
 needs   = ["$results/6_final.def"]
 release = true
 
-# Idle power, with every clock gate that has a test enable held open by it,
-# the root gates and the register gates alike
+# Idle power, with the root clock gates held open by their test enable. The
+# register gates are left alone, because they take the place of hold
+# multiplexers: held open they load every cycle and the workload fails.
 [[fault]]
 name    = "idle_power"
-build   = "python3 tests/faults/netlist_pin.py build/flow/results/ihp-sg13g2/tdic/base/6_final.v --connect '*g_test.u_cell' SCE high"
+build   = "python3 tests/faults/netlist_pin.py build/flow/results/ihp-sg13g2/tdic/base/6_final.v --connect 'u_clocks/u_gate_*/g_test.u_cell' SCE high --count 21"
 command = "make power-ratio"
 says    = "against 15%  FAIL"
 needs   = ["$results/6_final.def", "$results/6_final.v"]
