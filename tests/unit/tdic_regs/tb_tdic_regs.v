@@ -337,14 +337,14 @@ module tb_tdic_regs;
         check(ahb_hreadyout, "hreadyout low after reset");
 
         // Reset values and plain access
-        expect_read(12'h000, 32'h7D1C0100);
+        expect_read(12'h000, 32'h7D1C0101);
         expect_read(12'h004, 32'h0);
         expect_read(12'h008, 32'h06E0);
         expect_read(12'h00C, 32'h0);
         expect_read(12'h020, 32'h0);
         ahb_write(12'h000, 32'hffff_ffff, 3'd2);
         ahb_write(12'h020, 32'hffff_ffff, 3'd2);
-        expect_read(12'h000, 32'h7D1C0100);
+        expect_read(12'h000, 32'h7D1C0101);
         ahb_write(12'h008, 32'h0000_1234, 3'd2);
         ahb_write(12'h009, 32'h0000_ab00, 3'd0);
         expect_read(12'h008, 32'h0000_ab34);
