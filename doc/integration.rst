@@ -18,17 +18,41 @@ left to the SoC grid, which crosses the block freely. Its function, ports and
 registers are given in *TDIC Time Deinterleaver and Diversity Combiner:
 Specification* and *TDIC Interface: Ports and Registers*.
 
-This edition covers release 1.1. Release 1.1 answers every access that the
-block cannot serve with the AHB-Lite ERROR response, which is described in
-*TDIC Interface: Ports and Registers*, section 1.3.1 (ERROR response). It is
-built as an ECO on the routed database of release 1.0, and the core, the
-SRAMs and the clock structure are unchanged. The differences at the block's
-edge are listed below.
+This edition covers release 1.2. Release 1.2 keeps the function, ports,
+registers and ID of release 1.1, whose AHB-Lite ERROR response is described in
+*TDIC Interface: Ports and Registers*, section 1.3.1 (ERROR response). It
+clock-gates the held registers of the lookup and the arbiter to recover
+standard-cell power, and it is laid out again in release 1.1's outline, macro
+placement, pins and pin order, so that it replaces release 1.1 without a
+change to the SoC floorplan. What a top must redo and what it keeps is listed
+below.
+
+.. table:: Release 1.1 to release 1.2 at the top
+
+   ============================  ================================================================
+   Item                          At the top
+   ============================  ================================================================
+   floorplan and placement       kept: outline 4,173.12 by 2,649.78 um, the same macro rows
+   pins and pin order            kept: every pin's shape and place equal release 1.1's, as the
+                                 sign-off frozen check and the LEF show
+   routing to the pins           kept
+   supply straps                 kept: the same TopMetal1 straps (section 4)
+   timing views                  redo: new Liberty views, SPEF and netlist; the clock insertion
+                                 delays of section 5 moved, so the top's tree is balanced again
+   power figures                 redo: the block draws about a quarter less in the load window,
+                                 as the release record gives
+   scan chains                   kept: the same eight chains and lengths (section 11)
+   test generation masks         kept (section 7)
+   GDS, DRC, LVS of the top      redo with the new GDS
+   ============================  ================================================================
+
+The differences between release 1.0 and release 1.1 at the block's edge are
+listed below, for a top that still carries release 1.0.
 
 .. table:: Release differences
 
    ==========================  ==========================  ==========================================
-   Item                        Release 1.0                 Release 1.1
+   Item                        Release 1.0                 Release 1.1 and 1.2
    ==========================  ==========================  ==========================================
    ID register (offset 0x000)  0x7D1C0100                  0x7D1C0101
    ahb_hresp                   constant 0 (OKAY)           OKAY or ERROR, from the HCLK register
@@ -37,23 +61,18 @@ edge are listed below.
    HCLK scan chain (7)         170 flops                   171 flops (section 11)
    ==========================  ==========================  ==========================================
 
-``make handoff`` writes the views of release 1.1 below into
-``build/handoff-eco/`` from the ECO layout and checks them against the patched
-RTL and the ECO's sign-off configuration. The check report is
-``handoff_check.txt`` in the same folder. The views of release 1.0 are written
-into ``build/handoff/`` by ``make handoff
-HANDOFF_RESULTS=build/flow/results/ihp-sg13g2/tdic/base
-HANDOFF_SIGNOFF=signoff/tdic.toml``. ``make handoff-faults`` plants one fault
-in each copy of the views and fails unless the check meant for each fault
-catches it. There are eighteen faults. The one that removes the hclk arc of
-ahb_hresp from a view is planted only where ahb_hresp is not a constant output
-of the sign-off configuration, so release 1.0 runs seventeen.
+``make handoff`` writes the views below into ``build/handoff/`` from the final
+layout and checks them against the RTL and the sign-off configuration. The
+check report is ``handoff_check.txt`` in the same folder. ``make
+handoff-faults`` plants one fault in each copy of the views and fails unless
+the check meant for each fault catches it. There are eighteen faults.
 
 ``make handoff-note`` rewrites the tables of sections 3, 4, 5 and 8 from the
 routed DEF and the timing of the views, and each of those tables is marked as
-generated. The generated figures of this edition come from the release 1.1
-layout of sign-off run r22 and the views built from it beside the release
-runs r23 and r24, which passed 87 checks with all eighteen faults caught.
+generated. The generated figures of this edition come from the release 1.2
+layout of sign-off run r29 and the views built from it in run r31, which
+passed 87 checks with all eighteen faults caught, beside the release runs r30
+and r32.
 
 2. Views
 ========
@@ -116,9 +135,8 @@ and scan_clk stops at the scan muxes. The constant output ahb_hrdata[31] and
 the unread inputs ahb_htrans[0] and ahb_hwdata[31:16] have no arc either. All
 other ports have arcs, the branch and output ports against clk_fr and the AHB
 ports against hclk. Every AHB output that is driven by a register has a
-clock-to-output arc from the rising edge of hclk. In release 1.1 this
-includes ahb_hresp. In release 1.0 ahb_hresp is a constant output and has no
-arc.
+clock-to-output arc from the rising edge of hclk, ahb_hresp included. In
+release 1.0 ahb_hresp is a constant output and has no arc.
 
 3. Pins
 =======
@@ -133,7 +151,7 @@ The LEF gives every pin's exact shape.
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
 The 353 signal pins are listed below by edge, with the pin centers along the
-edge, as placed in the routed layout of run r22.
+edge, as placed in the routed layout of run r29.
 
 .. table:: Signal pins by edge
 
@@ -188,7 +206,7 @@ The block is fed through its TopMetal1 straps alone.
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
 The supply pins are the straps below, running north to south, as placed in the
-routed layout of run r22 on a die of 4173.12 by 2649.78 um.
+routed layout of run r29 on a die of 4173.12 by 2649.78 um.
 
 .. table:: Supply straps
 
@@ -214,7 +232,7 @@ budget is shared as below.
    ========================================  =============  ========================
    Share                                     Budget         Measured
    ========================================  =============  ========================
-   block, from its TopMetal1 straps          0.5% (6 mV)    0.096% (1.15 mV), run r22
+   block, from its TopMetal1 straps          0.5% (6 mV)    0.087% (1.05 mV), run r29
    SoC grid, down to the TopMetal1 straps    2.5% (30 mV)   not measured
    total                                     3.0% (36 mV)   --
    ========================================  =============  ========================
@@ -248,16 +266,16 @@ and the top's registers on the same clock see each edge together.
 
 The insertion delays below are the earliest and latest arrival at the block's
 registers and SRAM clock pins in the flat routed block, with the block's
-derates, from an edge of zero slew at the pin (run r24).
+derates, from an edge of zero slew at the pin (run r31).
 
 .. table:: Clock insertion delay (ns)
 
    ======  ===============  ===============  ============
    Corner  clk_fr, func_fr  clk_fr, func_hr  hclk
    ======  ===============  ===============  ============
-   slow    1.91 to 2.57     2.00 to 2.66     0.85 to 0.97
-   typ     1.21 to 1.60     1.27 to 1.66     0.53 to 0.61
-   fast    0.82 to 1.07     0.85 to 1.11     0.35 to 0.41
+   slow    2.18 to 2.83     2.24 to 3.04     0.86 to 1.00
+   typ     1.37 to 1.75     1.39 to 1.87     0.53 to 0.62
+   fast    0.91 to 1.14     0.91 to 1.22     0.35 to 0.41
    ======  ===============  ===============  ============
 
 .. end generated insertion
@@ -299,7 +317,7 @@ SCAN_CLK with the 16 ns budget.
 
 The block is timed in four modes. Their case analysis is listed below, and
 the top must hold the same values in the matching top-level mode. All four
-were timed in sign-off run r22 on the same layout.
+were timed in sign-off run r29 on the same layout.
 
 .. table:: Modes and case analysis
 
@@ -356,29 +374,29 @@ handoff-check`` fails where any difference exceeds the tolerance given below.
 .. Generated by handoff/note_tables.py from the flat timing of the hand-off views. Edit the generator, not this table.
 
 The differences below are the view's figure less the flat block's, in ns (run
-r24). Each may be 0.025 ns at most, and the largest is 0.014 ns.
+r31). Each may be 0.025 ns at most, and the largest is 0.009 ns.
 
 .. table:: Views less the flat block
 
    ========================  ====================  ============  ===========  ============  ============  ===========  ============
    Figure                    Ports or pin          func_fr slow  func_fr typ  func_fr fast  func_hr slow  func_hr typ  func_hr fast
    ========================  ====================  ============  ===========  ============  ============  ===========  ============
-   setup requirement         branch 0 inputs       +0.001        0.000        +0.001        +0.002        0.000        +0.001
-   hold requirement          branch 0 inputs       -0.004        -0.005       -0.002        -0.004        -0.005       -0.002
-   setup requirement         branch 1 inputs       0.000         0.000        -0.001        0.000         0.000        -0.001
-   hold requirement          branch 1 inputs       -0.011        -0.005       0.000         -0.011        -0.006       0.000
-   setup requirement         AHB inputs            +0.001        0.000        0.000         +0.001        0.000        0.000
-   hold requirement          AHB inputs            -0.002        -0.001       0.000         -0.002        -0.001       0.000
-   latest clock to output    br0_ready, br1_ready  -0.013        -0.007       -0.002        -0.013        -0.007       -0.002
+   setup requirement         branch 0 inputs       -0.001        0.000        -0.001        0.000         0.000        -0.001
+   hold requirement          branch 0 inputs       +0.003        +0.002       +0.001        +0.003        +0.001       0.000
+   setup requirement         branch 1 inputs       0.000         -0.001       -0.001        0.000         0.000        0.000
+   hold requirement          branch 1 inputs       +0.001        +0.001       +0.001        +0.001        +0.001       +0.001
+   setup requirement         AHB inputs            +0.001        +0.001       +0.001        +0.001        +0.001       +0.001
+   hold requirement          AHB inputs            -0.009        -0.004       -0.001        -0.009        -0.004       -0.001
+   latest clock to output    br0_ready, br1_ready  -0.009        -0.004       -0.001        -0.009        -0.004       -0.001
    earliest clock to output  br0_ready, br1_ready  -0.001        -0.001       0.000         -0.001        -0.001       0.000
-   latest clock to output    out_*                 -0.007        -0.004       -0.001        -0.008        -0.004       -0.001
-   earliest clock to output  out_*                 0.000         +0.001       0.000         -0.001        -0.001       0.000
-   latest clock to output    AHB outputs           +0.003        -0.001       -0.001        +0.003        -0.001       -0.001
-   earliest clock to output  AHB outputs           0.000         0.000        0.000         0.000         0.000        0.000
-   earliest clock insertion  clk_fr                +0.003        +0.004       -0.004        -0.001        -0.001       -0.001
-   latest clock insertion    clk_fr                -0.014        0.000        -0.004        -0.009        +0.001       -0.008
-   earliest clock insertion  hclk                  -0.003        0.000        +0.002        -0.003        0.000        +0.002
-   latest clock insertion    hclk                  +0.002        +0.002       -0.001        +0.002        +0.002       -0.001
+   latest clock to output    out_*                 +0.001        -0.001       0.000         0.000         -0.001       0.000
+   earliest clock to output  out_*                 0.000         0.000        0.000         -0.001        0.000        0.000
+   latest clock to output    AHB outputs           -0.009        -0.004       -0.001        -0.009        -0.004       -0.001
+   earliest clock to output  AHB outputs           0.000         -0.001       0.000         0.000         -0.001       0.000
+   earliest clock insertion  clk_fr                +0.005        0.000        +0.004        +0.005        -0.003       +0.004
+   latest clock insertion    clk_fr                +0.001        -0.004       +0.003        -0.008        +0.002       +0.006
+   earliest clock insertion  hclk                  -0.001        0.000        0.000         -0.001        0.000        0.000
+   latest clock insertion    hclk                  -0.005        -0.006       -0.002        -0.005        -0.006       -0.002
    ========================  ====================  ============  ===========  ============  ============  ===========  ============
 
 .. end generated flat
@@ -408,8 +426,8 @@ supplied by the top.
                         block's cell, whose delay arcs and clock tree paths are nominal, and
                         no check derate, since its setup and hold arcs carry the block's
    Antennas             the top's antenna check run with the pin figures of the LEF
-   AHB response         ahb_hresp routed to the interconnect's response mux in release 1.1,
-                        where release 1.0 could leave it unconnected
+   AHB response         ahb_hresp routed to the interconnect's response mux, where release
+                        1.0 could leave it unconnected
    Bus reset            hresetn asserted only with the master's reset or with no transfer to
                         the block in progress (section 10)
    ===================  ======================================================================
@@ -443,7 +461,7 @@ cycle, which AHB-Lite does not allow.
 
 The block has eight scan chains, which are listed below with their lengths as
 the scan shift check traced them on the final netlist of the layout of run
-r22. Each chain shifts on SCAN_CLK at 25 MHz with scan_mode at 1 and scan_en
+r29. Each chain shifts on SCAN_CLK at 25 MHz with scan_mode at 1 and scan_en
 at 1, and captures with scan_en at 0 (section 7). scan_mode is a
 static test-mode pin and must not toggle during a test. scan_en is a
 dynamic signal of the tester.
@@ -455,13 +473,14 @@ dynamic signal of the tester.
    ============================  ==================================  =================================
    scan_in[5:0], scan_out[5:0]   1372 or 1373                        core clock (CLK_FR or CLK_HR)
    scan_in[6], scan_out[6]       8                                   CLK_FR
-   scan_in[7], scan_out[7]       171 in release 1.1 (170 in 1.0)     HCLK
+   scan_in[7], scan_out[7]       171 (170 in release 1.0)            HCLK
    ============================  ==================================  =================================
 
-Release 1.1 stitches the response register u_ahb/resp_q into the HCLK chain.
-The chain trace of the ECO's final netlist gives 171 flops on chain 7 and the
-same lengths as release 1.0 on the other chains, and the shift simulation of
-that netlist passed its flush, load and unload of every chain (run r22).
+Release 1.1 stitched the response register u_ahb/resp_q into the HCLK chain.
+Release 1.2 is stitched again by location and keeps every chain's length.
+The shift simulation of its final netlist passed its flush, load and unload
+of every chain (run r29). The register clock gates are open during shift, so
+the chains shift through them on every SCAN_CLK edge.
 
 The toggle and rate-switch registers of the clock unit are not scan flops,
 since they make the clock that the chains use. The SRAMs are disabled while
@@ -478,10 +497,11 @@ items, which is empty for this edition.
    ==========================  ================================================================
    Item                        State
    ==========================  ================================================================
-   hold margin                 6 ps on the scan inputs into the arbiter's SRAM data registers in
-                               func_hr at the fast corner (run r22)
-   surviving mutants           3 of 30 mutants survive the release 1.1 draw (run r22), each with
-                               the port trace tried in the testbench notes
+   clock margins               the half-rate insertion delay is 15 ps under its 3.0 ns limit at
+                               the slow corner (run r29), measured on the block alone
+   surviving mutants           2 of 30 mutants and 3 of 20 control mutants survive the release
+                               1.2 draw (run r29), each with the port trace tried in the
+                               testbench notes
    scan views                  there is no timing view of scan_shift or scan_capture
    corner parasitics           the slow and fast SPEFs scale capacitance only, from nominal
                                rules

@@ -770,7 +770,8 @@ their bank's root gate already stops them while the bank is idle. They are left 
 Release 1.2 keeps the outline of release 1.1 (4,173.12 by 2,649.78 um), its macro placement, its pins
 and its pin order. The floorplan takes release 1.1's rows, and the pin step fixes every signal pin
 where release 1.1's placed pins stand, which are built from the release 1.1 tag. The starting
-utilization is 51.48%, against 51.99% in release 1.1.
+utilization is 51.49%, against 51.93% for release 1.1 from the same floorplan step on its tag. Release
+1.1's README gave 51.99%, read from a later stage of an earlier run.
 
 Hold is repaired in every mode at the fast corner. The routed repair times the four sign-off modes as
 scenes at the slow and fast corners. Releases 1.0 and 1.1 repaired hold at full rate only, which left
