@@ -198,8 +198,10 @@ r18 (a fresh clone, one ``make signoff``) and the release run r19 on the same
 build, and the Murphi models were run with ``make model`` in the same checkout.
 The E rows were covered in release 1.1 by sign-off run r22 (a fresh clone, one
 ``make signoff`` of both configurations) and the release runs r23 and r25 on
-its build. The P rows are covered in release 1.2 by the release 1.2 sign-off
-run. The results are listed below.
+its build. The P rows were covered in release 1.2 by sign-off run r29 (a fresh
+clone, one ``make signoff``) and the release run r32 on its build, and by
+``make review-counts`` and ``make review-mutants`` on the same commit. The
+results are listed below.
 
 .. table:: Results of the covering tests
 
@@ -231,4 +233,18 @@ run. The results are listed below.
    E2    ECO bench run resets (hresetn in each ERROR cycle)                      pass
    E3    ECO bench run resets (error read after the release)                     pass
    E4    sign-off lock check of the ECO configuration                            2 of 2 (r25, 52 locked files equal)
+   P1    sign-off electrical and clocks; clock report, both rate modes           electrical 37 of 37, clocks 29 of 29; at most
+                                                                                 six flops a gate; insertion 2.788 ns (func_fr)
+                                                                                 and 2.985 ns (func_hr), skew 0.395 and 0.489 ns,
+                                                                                 shortest phase 5.532 ns, slow corner
+   P2    bench runs wrap and skip; one-gate-per-entry variant                    639 and 136 cycles of two ports writing
+                                                                                 different classes, runs pass; variant caught
+                                                                                 in 7 of 12 runs
+   P3    every run's initialisations, re-enables and drains; variants            51 initialisations at a nonzero start symbol,
+                                                                                 31 re-enables, 387 drain reads, runs pass;
+                                                                                 variants caught in 12 and 2 of 12 runs
+   P4    power script on the 1.1 and 1.2 layouts, ``make power-goal``            30.380 mW against 39.222 mW, 0.775 against
+                                                                                 0.85 (r29); sign-off figure 28.911 mW against
+                                                                                 39.158 mW
+   P5    as P4                                                                   as P4
    ====  ======================================================================  ================================================

@@ -28,3 +28,7 @@ r25,full RTL be719f7 with the 1.1 patch flow bf14b0f,6_final ECO,0.867,0.000,0.0
 r26,full RTL be719f7 with the 1.1 patch flow 6139a61,6_final ECO,-,-,-,-,-,-,release 1.1 built from tag v1.1 (DEF equal to r22's); power-ratio with the breakdown by unit and group at typ in func_fr: load window 39.222 mW in standard cells (SRAMs 2.043 mW not counted) and idle 2.113 mW (5.4%); largest u_lookup then clock tree then u_arb; 1.2 goal 33.339 mW
 r27,1.2 RTL e4780a5 (register gates on the free-running core clock),6_final,0.860,0.000,0.100,0,0,930020,first 1.2 layout in 1.1's outline and pins; sign-off 31 passed and record failed; own checks failed on the shortest clock phase (5.446 ns) and idle power (22.9%); power 29.819 mW in the load window (0.760 of 1.1)
 r28,1.2 RTL a5ebb49 flow fcde1db,6_final,0.717,0.000,0.106,0,0,931386,register gates under a second root gate per unit and tree cells resized after the tree; sign-off 29 passed with crossings faults and record failed; clock report passes (func_hr insertion 2.985 ns); idle 7.0% and power 0.774 of 1.1 pass; timed rate switch failed at slow (core outputs 5.72 ns after the edge)
+r29,1.2 RTL a5ebb49 flow 08c263a,6_final,0.717,0.000,0.106,0,0,932460,fresh clone; one make signoff with --record: SIGNOFF PASS with 31 checks; own checks pass (insertion 2.985 ns and shortest phase 5.532 ns at half rate; power 30.380 mW in the load window 0.775 of 1.1; idle 7.0%; timed outputs 5.080 ns)
+r30,1.2 RTL a5ebb49 flow 08c263a,6_final,0.717,0.000,0.106,0,0,932460,release run on the build of r29: SIGNOFF FAIL with 31 checks passed; the idle-power fault held the register gates open too and the faulty workload failed before measuring
+r31,1.2 RTL a5ebb49 flow 08c263a,6_final,-,-,-,-,-,-,hand-off views of the r29 layout: 87 checks and 18 view faults pass; LEF outline and all 353 signal pins equal release 1.1's placed pins
+r32,1.2 RTL a5ebb49 flow 22a34e4,6_final,0.717,0.000,0.106,0,0,932460,release run on the build of r29 with the idle-power fault on the 21 root gates: SIGNOFF PASS with 32 checks; all nine faults caught; lock and record pass

@@ -7,121 +7,127 @@ branches carrier by carrier, weighted by each cell's CSI. It is one flat block o
 core clock of 89.40 MHz (full rate) or 44.70 MHz (half rate) and an AHB-Lite register slave on a 50 MHz
 fabric clock.
 
-![Release 1.1 layout](doc/layout.png)
+![Release 1.2 layout](doc/layout.png)
 
-The release 1.1 layout (run r22): ten SRAMs in two rows with their pin edges toward the logic band,
+The release 1.2 layout (run r29): ten SRAMs in two rows with their pin edges toward the logic band,
 the north channel for the AHB, clock and reset pins, the south channel for the test pins, the branch
 inputs on the west edge, the combined output on the east edge, and the standard-cell density.
 
 ## Status
 
-Release 1.1 (tag `v1.1`, the commit that records its runs) adds the AHB-Lite ERROR response to the
-register slave, built as an ECO on the signed-off routed database of release 1.0. One `make signoff`
-from a fresh clone of commit 479fe58, with an empty `build/` link, built 1.0 from synthesis to GDS, then
-the ECO on its final database, then ran the sign-off command on both configurations. Both verdicts were
-**SIGNOFF PASS** (run r22, 29 checks passed in each: `signoff/tdic.toml` for 1.0 and
-`signoff/tdic_eco.toml` for 1.1). The project's own checks on the ECO layout then all passed. The
-release runs of the sign-off command (`--release`) on that build gave SIGNOFF PASS for 1.0 (run r23, 31
-checks, its nine planted faults caught) and for 1.1 (run r25, 32 checks, the ECO's two planted
-faults caught; the first try, r24, failed its faults check because one fault's clean copy lacked the ECO
-netlist), and the hand-off views of the ECO layout passed their checks (`make handoff`, 87 checks passed
-and 18 planted view faults caught). `runs/r22_r25_release.rst` holds the check lists as printed, the own
-checks and the ECO's figures against 1.0.
+Release 1.2 (tag `v1.2`, the commit that records its runs) recovers standard-cell power by clock-gating
+the held registers of the lookup and the arbiter, and replaces release 1.1 in its outline, macro
+placement, pins and pin order. One `make signoff` from a fresh clone of commit 08c263a, with an empty
+`build/` link, built release 1.1's placed pins from its commit, built 1.2 from synthesis to GDS and ran
+the sign-off command on `signoff/tdic.toml`: **SIGNOFF PASS** (run r29, 31 checks passed, with
+`--record`). The project's own checks then all passed. The release runs of the sign-off command
+(`--release`) on that build first failed the idle-power fault, which this release had widened to hold
+the register gates open too (run r30); with the fault back on the root gates the release run gave
+**SIGNOFF PASS** (run r32, 32 checks, all nine faults caught). The hand-off views passed their checks
+(`make handoff`, 87 checks passed and 18 planted view faults caught, run r31).
+`runs/r29_r32_release.rst` holds the check lists as printed and the figures of 1.1 and 1.2 side by side,
+and `runs/r27_r28_gated_layouts.rst` the first two layouts and what each fix changed.
+
+The commits after 08c263a change only the sign-off figures' record, the idle-power fault, the register
+file unit test's expected ID (which a CI run of a fresh clone found still at 1.0's value) and the
+documents, so the layout built and signed off is that of 08c263a.
 
 `signoff/pending` is empty. What was measured close to its limit, and what was not measured, is listed
 under Open points below.
 
-The 1.0 RTL is frozen at commit be719f7, and the files that build the 1.0 database (`rtl/`, the
-testbench, the bench's case file, `design.json`, the constraints, the synthesis script and the layout
-scripts) are unchanged since release 1.0. `make` therefore rebuilds the 1.0 database byte for byte, and
-`git checkout v1.0` gives release 1.0 as it was released.
+How the earlier releases are rebuilt: `git checkout v1.1` and `make signoff` build release 1.0 from
+synthesis to GDS, then the release 1.1 ECO on its final database, and run both configurations;
+`git checkout v1.0` and `make signoff` build and judge release 1.0 alone. Each tag keeps the
+commands and records of its own README.
 
 The planned size was about 32,000 placed cells. The class table of the pointer lookup alone is about
-22,500 cells in flip-flops, so LANES is set to 2, the value that comes nearest the plan. The block then
-has 45,806 synthesized and 57,366 placed cells in 1.0 and 57,376 in 1.1; the specification records the
-corrected size. The design was neither padded nor cut to reach the estimate.
+4,416 flip-flops, so LANES is set to 2, the value that comes nearest the plan. Release 1.2 has 37,696
+synthesized and 50,516 placed cells, against 45,806 and 57,376 in release 1.1, since its clock gates
+replace about 6,000 hold multiplexers. The design was neither padded nor cut to reach the estimate.
 
-### Changes from release 1.0
+### Changes from release 1.1
 
-| Item | 1.0 | 1.1 |
+| Item | 1.1 | 1.2 |
 |---|---|---|
-| Access to offsets 0x020 to 0xFFC, write of ID, STATUS, MON0 or MON1 | OKAY, zero wait states | two-cycle ERROR, read data zero, no register change (doc/interface.rst, section 1.3.1) |
-| `ahb_hresp` | tied low | HCLK register `u_ahb/resp_q` through a port buffer, 9.0 ns output budget |
-| ID register | 0x7D1C0100 | 0x7D1C0101 (MINOR revision field 1) |
-| HCLK scan chain 7 | 170 flops | 171 flops |
-| Layout | routed database of r18 | 12 cells added on free sites beside the AHB slave, 2 tie cells removed, no 1.0 cell moved, 36 nets rerouted |
-
-The ECO is kept as patches and a script: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy under
-`build/eco/`, the patched RTL is synthesized with the 1.0 settings as the reference for equivalence, and
-`eco/ahb_error.tcl` edits the 1.0 final database. Its sign-off configuration is `signoff/tdic_eco.toml`,
-which includes the same locked limits, freezes the 1.0 pins, pin order, outline and placement, and
-bounds the cells and nets that the change may touch.
+| Held registers of the lookup and the arbiter (pointer table, write queues, SRAM input registers, E1 and E2 registers, 6,157 flip-flops) | hold multiplexer, clocked on every edge of the unit clock | 1,072 clock gates of at most six flip-flops each, opened by the register's load condition (doc/specification.rst, section 16) |
+| Clock structure | 19 root gates | 21: a second root gate for the register gates of the lookup and of the arbiter, with the unit's enable |
+| Clock tree | as built | tree cells on the worst phase and insertion paths resized after the tree (flow/clock_duty.tcl) |
+| Hold repair | full rate only | every mode at the fast corner, four modes as scenes on the routed layout |
+| RTL and testbench | the 1.0 source with the ECO patches applied in `build/eco/` | the patches folded into `rtl/` and `tb/`; the ECO stage and its configuration left main |
+| Outline, macros, pins, pin order | release 1.1 | unchanged, held by the frozen check against 1.1's placed pins built from its tag |
+| Function, ports, registers, ID | 0x7D1C0101 | unchanged |
 
 ## Targets and results
 
-The figures come from sign-off run r22 on commit 479fe58: the ECO configuration, its own checks on the
-ECO layout, and `make eco-compare` (see `runs/` for the records). Every figure that the ECO does not
-touch equals 1.0's in the same run.
+The figures of 1.2 come from run r29 on commit 08c263a (see `runs/` for the records). Those of 1.1 come
+from its run r22, and its load-window power from run r26 on its layout rebuilt from the tag.
 
-| Target | Limit | Result | Measured by |
-|---|---|---|---|
-| Setup, four modes, slow, typical and fast | no negative slack | +0.867 ns worst (func_fr, slow); func_hr +2.459, scan_shift and scan_capture +2.363 | sign-off command |
-| Hold, four modes, slow, typical and fast | no negative slack | +0.006 ns worst (func_hr, fast, `scan_in[5]` to a scan input); func_fr +0.081, scan modes +0.092 | sign-off command |
-| Clock insertion delay, both rate modes | 3.0 ns | 2.578 ns (func_fr), 2.671 ns (func_hr), slow | `make clock-report` |
-| Clock skew, both rate modes | 0.6 ns | 0.404 ns (func_fr and func_hr), slow | `make clock-report` |
-| Shortest core clock phase, static | 5.5 ns | 5.519 ns (func_fr low, slow), 5.544 ns (func_hr high, slow) | `make clock-report` |
-| Rate switch under traffic | no lost cell, no phase under 5.5 ns | passes on RTL and the synthesized netlist; on the final netlist with SDF, shortest phase 5.533 ns (slow) and 5.570 ns (fast) | testbench, sign-off gatesim, `make timed-rateswitch` |
-| Idle standard-cell power at full rate | 15% of full load | 5.4% (typical corner) | `make power-ratio` |
-| Outline | 10.95 to 11.10 mm2, 1.5 to 1.7:1 | 4,173.12 x 2,649.78 um, 11.06 mm2, 1.575:1, 51.99% at the start | sign-off goals |
-| Layers | Metal1 to TopMetal1 | TopMetal1 highest, no TopMetal2 shape | sign-off routing, `make tm2-check` |
-| Static IR drop per rail | 3% (0.5% the block's share) | 0.096% (1.15 mV, VSS) | sign-off command |
-| Latency | 10 core cycles | within 10 on every paced pair | testbench assertion |
-| Throughput | LANES cells every two cycles | 2,001 cells per 1,000 cycles against 1,000 (LANES = 2) | testbench figures, sign-off goal |
-| ERROR response | AHB-Lite two-cycle ERROR for every refused access | every row of the ERROR table, hresetn in each ERROR cycle, protocol monitor in every run | testbench (ECO patch), sign-off bench and gatesim |
-| `ahb_hresp` output, HCLK tree | 9.0 ns output budget against HCLK | setup +9.561 ns (slow), hold +0.215 ns (fast); HCLK insertion 0.910 to 1.041 ns and skew 0.131 ns (slow), as in 1.0 | `make eco-compare`, sign-off command |
-| ECO size | goals of the ECO configuration | 12 cells added (16), 2 removed (2), 0 moved (0), 36 nets rerouted (37) | sign-off frozen and goals |
-| Mutant score | 85%, control logic 70% | 1.1 draw on the patched RTL: 27 of 30 (90%), control 19 of 20 (95%) | sign-off command |
-| Coverage | sign-off bars | 99.58% lines, 99.61% branches (patched RTL) | sign-off command |
-| DRC and LVS | no marker | 0 and clean | sign-off command |
+| Target | Limit | 1.1 | 1.2 | Measured by |
+|---|---|---|---|---|
+| Setup, four modes, slow, typical and fast | no negative slack | +0.867 ns (func_fr, slow) | +0.717 ns (func_fr, slow); func_hr +1.914, scan modes +2.171 | sign-off command |
+| Hold, four modes, slow, typical and fast | no negative slack; from 1.2 +20 ps in each mode at fast | +0.006 ns (func_hr, fast) | +0.106 ns in each of the four modes (fast) | sign-off command, goals |
+| Standard-cell power, load window, typical | from 1.2 at most 0.85 x 39.222 mW | 39.222 mW | 30.380 mW (0.775) | `make power-goal` |
+| Idle standard-cell power at full rate | 15% of full load | 5.4% | 7.0% (2.120 mW) | `make power-ratio` |
+| Placed cells | from 1.2 at most 57,376 | 57,376 | 50,516 | sign-off goals |
+| Clock insertion delay, both rate modes | 3.0 ns | 2.578 ns (func_fr), 2.671 ns (func_hr), slow | 2.788 ns (func_fr), 2.985 ns (func_hr), slow | `make clock-report` |
+| Clock skew, both rate modes | 0.6 ns | 0.404 ns, slow | 0.395 ns (func_fr), 0.489 ns (func_hr), slow | `make clock-report` |
+| Shortest core clock phase, static | 5.5 ns | 5.519 ns (func_fr low, slow) | 5.532 ns (func_hr high, slow) | `make clock-report` |
+| Rate switch under traffic | no lost cell, no phase under 5.5 ns | shortest phase 5.533 ns (slow) | passes on RTL and the synthesized netlist; on the final netlist with SDF, shortest phase 5.530 ns (slow), 5.562 ns (fast), outputs settled 5.080 ns after the edge (slow) | testbench, sign-off gatesim, `make timed-rateswitch` |
+| Outline, macros, pins, pin order | those of 1.1 from 1.2 | 4,173.12 x 2,649.78 um, 1.575:1 | unchanged; 51.49% at the start (1.1: 51.93% by the same step) | sign-off frozen and goals |
+| Layers | Metal1 to TopMetal1 | TopMetal1 highest | TopMetal1 highest, no TopMetal2 shape | sign-off routing, `make tm2-check` |
+| Static IR drop per rail | 3% (0.5% the block's share) | 0.096% | 0.087% (1.05 mV) | sign-off command |
+| Latency | 10 core cycles | within 10 | within 10 on every paced pair | testbench assertion |
+| Throughput | LANES cells every two cycles | 2,001 per 1,000 cycles | 2,001 cells per 1,000 cycles against 1,000 (LANES = 2) | testbench figures, sign-off goal |
+| Equivalence of 1.2 with 1.1 | proved or said plainly | -- | proved unit by unit for the three changed units; the whole-block proof ended undecided | `make eq-units`, `make eq-release` |
+| Mutant score | 85%, control logic 70% | 90%, 95% | 28 of 30 (93.3%), control 17 of 20 (85%) | sign-off command |
+| Coverage | sign-off bars | 99.58% lines, 99.61% branches | 99.54% lines, 99.60% branches | sign-off command |
+| DRC and LVS | no marker | 0 and clean | 0 and clean | sign-off command |
 
 The IR drop figure feeds each rail over all its TopMetal1 pins. The 3% budget is shared with the SoC
 grid, whose drop down to those pins adds to it: doc/integration.rst gives the block 0.5% of it.
 
 ### Open points
 
-- The worst hold slack is 6 ps, on the scan inputs into the arbiter's SRAM data registers in func_hr
-  at the fast corner. The flow repairs hold at full rate only, and the CLK_HR gate delays the capture
-  clock at half rate by about 75 ps more than the port budget's mean arrival assumes. The ECO does not
-  touch these paths.
-- The shortest static core clock phase is 19 ps above its limit. The switch OR and the core scan mux
-  fall slower than they rise; the core scan mux is sized down to the more balanced cell at the clock
-  root, which moved the full-rate low phase from 5.503 to 5.519 ns.
-- Four mutants of the 1.1 draw survive (a write queue entry that no traffic fills, an input stage clock
-  gate held open, a duplicate queue push, and in control logic a bank capture flag). tb/README.rst gives
-  the traces tried and why no port shows them.
+- The half-rate clock insertion delay is 15 ps under its 3.0 ns limit at the slow corner. The register
+  gates add a second gate level to the gated registers' clock path, and the tree builder balances the
+  rest of the tree against it. The flow resizes the tree's cells on the latest path after the tree,
+  which took 57 ps off in the flow's estimate, and it stops where no single change gains more.
+- The shortest static core clock phase is 32 ps above its limit (func_hr high phase at the slow corner),
+  after the same resizing; 1.1 had 19 ps.
+- The flip-flops of a register gate's slice belong to different bits and are spread by the placer: the
+  farthest lies a mean of 96 um from its gate in the lookup and 55 um in the arbiter (at most 461 and
+  587 um). The tree builder adds two inverter levels below each gate to keep the clock slew.
+- The whole-block equivalence of 1.2 with 1.1 (`make eq-release`) ended undecided (exit 2) and reports
+  FAIL; the three changed units are proved equal one by one (`make eq-units`), with the clock tie
+  between a unit's two root gates assumed, not proved (tools/README.rst, section 7).
+- Five mutants of the 1.2 draw survive (two of 30, three of 20 in control logic). tb/README.rst gives the
+  traces tried and why no port shows them; a new core unit check catches one and the core unit test
+  another.
+- The core outputs are timed by sign-off from the registers' mean clock arrival. Their absolute time
+  after the CLK_FR edge at the pin is held by the routed repair's output-path sizing and checked only by
+  the timed rate-switch run (5.080 ns against 5.592 ns at slow).
 - hresetn cuts an ERROR response short, so a master that is not reset with it would see an OKAY wait
   state. The integration note states the rule; no test asserts hresetn without the master's reset,
   which the specification forbids.
 - The Liberty views carry the block's derates on their check arcs only; the top must derate the
   block's delay arcs as its own cells (doc/integration.rst, section 8).
-- The sign-off command reads the 1.0 start of the ECO's frozen check as DEF, because its reader can't
-  open the database schema that the layout program writes.
-- Not run: the merged DRC, LVS and antenna checks of a top with this GDS, flat timing of the block
-  inside a top, the SoC grid's share of the static drop, and Liberty views of the two scan modes.
+- Not run: the kit's extra DRC rules (left out at this size, as in 1.0 and 1.1), the merged DRC, LVS
+  and antenna checks of a top with this GDS, flat timing of the block inside a top, the SoC grid's share
+  of the static drop, and Liberty views of the two scan modes.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | the specification: memory organization, pairing, pipeline, arithmetic, clocks, modes, resets, floorplan, margins |
-| doc/interface.rst | ports, registers, the ERROR response of 1.1 and the outcome wherever requests meet |
+| doc/specification.rst | the specification: memory organization, pairing, pipeline, arithmetic, clocks, modes, resets, floorplan, margins, releases 1.1 and 1.2 |
+| doc/interface.rst | ports, registers, the ERROR response and the outcome wherever requests meet |
 | doc/design_review.rst | review findings, their fixes and the run or test that covers each |
 | doc/protocol_model.rst | Murphi model checks of the pairing protocol |
 | doc/integration.rst | notes for the SoC top-level owner and the hand-off views |
-| tb/README.rst | the top-level testbench and its runs |
-| eco/ | the release 1.1 ECO: the RTL and testbench patches, the ECO script on the 1.0 database and its make stages |
+| tb/README.rst | the top-level testbench, its runs and the surviving mutants |
+| tests/review/README.rst | counts of the pointer table's gating cases in the bench runs and the bench against the faulty gatings |
 | runs/ | the run table (runs.csv) and a record of each run that decided something |
-| tools/README.rst | the tool set, its versions and which program runs each step |
+| tools/README.rst | the tool set, its versions, which program runs each step, and the equivalence of 1.2 with 1.1 |
 
 ## Build and test
 
@@ -131,21 +137,21 @@ SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the CI test command): unit tests, reference model, the sign-off's function checks of 1.0 and of the ECO's patched copy, the flow through global placement with its floorplan and scan checks, equivalence, the early constraint check, the reset propagation check and the scan shift simulation |
-| `make bench` | the top-level testbench in Verilator (`DESIGN_JSON=build/eco/design.json` for the patched copy) |
+| `make ci` | the landing checks (the CI test command): unit tests, reference model, the sign-off's function checks, the flow through placement with its floorplan and scan checks, equivalence, the early constraint check, the reset propagation check and the scan shift simulation |
+| `make bench` | the top-level testbench in Verilator |
 | `make unit` | the unit tests (lane arithmetic, clock unit, input stage, monitor, registers, pointer core) |
 | `make model` | the Murphi protocol models (needs Debian's rumur; outside CI) |
-| `make place`, `make route`, `make final` | the 1.0 layout flow to placement, routing and GDS |
-| `make eco-final` | the release 1.1 ECO: patched copy, its synthesis, the ECO script on the 1.0 final database, incremental route, hold in four modes on the touched paths, final database, DEF, netlist, SPEF and GDS |
-| `make signoff` | 1.0 and the ECO from a clean checkout to GDS, the sign-off command on both configurations, the project's own checks on the ECO layout, and `make eco-compare` |
-| `make eco-compare` | HCLK insertion and skew and the AHB output slack of the 1.0 and ECO layouts |
-| `make handoff` | GDS, LEF, Liberty per rate mode and corner, netlist, SPEF and the SDC of each of the four modes, built into `build/handoff-eco/` from the ECO layout and checked (`make handoff-faults` plants the view faults) |
+| `make frozen-start` | release 1.1 from its commit as far as pin placement, as DEF, the start of the frozen check and the source of the pins |
+| `make place`, `make route`, `make final` | the layout flow to placement, routing and GDS |
+| `make signoff` | the layout from a clean checkout to GDS, the frozen start, the sign-off command and the project's own checks (clock report, power ratio and goal, TopMetal2, scan shift, four-state reset, final netlist equivalence, timed rate switch) |
+| `make power-ratio`, `make power-goal` | idle against load power and the load window against 0.85 times release 1.1's, with the breakdown by unit and group |
+| `make eq-units`, `make eq-release` | equivalence of the changed units, and of the block, with the release 1.1 RTL |
+| `make review-counts`, `make review-mutants` | the gating cases in the bench runs, and the bench against the three faulty gatings |
+| `make handoff` | GDS, LEF, Liberty per rate mode and corner, netlist, SPEF and the SDC of each of the four modes, built into `build/handoff/` and checked (`make handoff-faults` plants the view faults) |
 | `make timed-rateswitch` | the rate switch case on the final netlist with SDF delays at the slow and fast corners |
 | `make layout-picture LAYOUT_DEF=...` | redraws `doc/layout.png` from a final DEF |
 
 `build/` is a link to a folder outside the checkout; `make` creates it if it is missing. A release is
 built from a fresh clone with an empty `build/` link by `make signoff`, then
-`signoff run signoff/tdic.toml --release --out build/signoff/release` and
-`signoff run signoff/tdic_eco.toml --release --out build/signoff/release_eco`, then `make handoff`. The
-views are built, never committed. Release 1.0 is rebuilt from `git checkout v1.0` by the same commands
-(its `make handoff` wrote `build/handoff/`).
+`signoff run signoff/tdic.toml --release --out build/signoff/release`, then `make handoff`. The
+views are built, never committed.
