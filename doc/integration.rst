@@ -425,7 +425,11 @@ supplied by the top.
    Derates              the top's cell-delay derates (0.95 early, 1.05 late) applied to the
                         block's cell, whose delay arcs and clock tree paths are nominal, and
                         no check derate, since its setup and hold arcs carry the block's
-   Antennas             the top's antenna check run with the pin figures of the LEF
+   Antennas             the top's antenna check run with the pin figures of the LEF, and
+                        with the strict form of the kit's antenna rules (``make
+                        antenna-strict``), in which a driver that only a higher metal joins
+                        is no diode for the lower metals; the block's GDS alone passes it
+                        (run r33), nets across its edge are the top's
    AHB response         ahb_hresp routed to the interconnect's response mux, where release
                         1.0 could leave it unconnected
    Bus reset            hresetn asserted only with the master's reset or with no transfer to
@@ -507,7 +511,8 @@ items, which is empty for this edition.
                                rules
    SoC grid drop               the SoC grid's share of the static drop (section 4) is not
                                measured
-   merged checks               antenna, DRC and LVS of the top with this GDS merged are not run
+   merged checks               antenna, DRC and LVS of the top with this GDS merged are not run;
+                               the block's GDS alone passes the strict antenna rules (run r33)
    flat timing at the top      the views were compared with the flat block alone (section 8),
                                not with flat timing of the block inside the top
    ==========================  ================================================================

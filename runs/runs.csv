@@ -32,3 +32,4 @@ r29,1.2 RTL a5ebb49 flow 08c263a,6_final,0.717,0.000,0.106,0,0,932460,fresh clon
 r30,1.2 RTL a5ebb49 flow 08c263a,6_final,0.717,0.000,0.106,0,0,932460,release run on the build of r29: SIGNOFF FAIL with 31 checks passed; the idle-power fault held the register gates open too and the faulty workload failed before measuring
 r31,1.2 RTL a5ebb49 flow 08c263a,6_final,-,-,-,-,-,-,hand-off views of the r29 layout: 87 checks and 18 view faults pass; LEF outline and all 353 signal pins equal release 1.1's placed pins
 r32,1.2 RTL a5ebb49 flow 22a34e4,6_final,0.717,0.000,0.106,0,0,932460,release run on the build of r29 with the idle-power fault on the 21 root gates: SIGNOFF PASS with 32 checks; all nine faults caught; lock and record pass
+r33,1.2 RTL a5ebb49 flow 08c263a,6_final,-,-,-,-,-,-,strict antenna rules (make antenna-strict) on the GDS of r29: 31 rules read and 0 markers; the planted antenna_gate copy 14 markers and FAIL

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : clock, power and layer checks of the routed layout
+# checks.mk : clock, power, layer and antenna checks of the routed layout
 # ============================================================================
 
 DESIGN_JSON    ?= design.json
@@ -48,7 +48,7 @@ CHECK_POWER_CORNER := typ
 CHECK_ENV = CHECK_ROOT=$(CURDIR) CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_SRAM=$(CHECK_SRAM) \
             CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_SPEF=$(abspath $(CHECK_SPEF))
 
-.PHONY: own-checks clock-report power-ratio power-goal tm2-check
+.PHONY: own-checks clock-report power-ratio power-goal tm2-check antenna-strict
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -145,11 +145,26 @@ tm2-check: $(CHECK_GDS)
 	    tee $(CHECK_WORK)/tm2_check_$(CHECK_STAGE).txt
 
 # ----------------------------------------------------------------------------
-# All three, each run even after a failure
+# Antenna rules with each diode counted from the metal that joins it
+# ----------------------------------------------------------------------------
+# The kit's antenna deck, made stricter at run time (signoff/scripts/
+# antenna_strict.py): a gate whose driver only a higher metal joins is held
+# to the limits without a diode on the lower metals. It reads the whole GDS
+# in about 20 minutes on one thread.
+CHECK_ANTENNA = $(CHECK_WORK)/antenna/$(CHECK_STAGE)
+
+antenna-strict: $(CHECK_GDS)
+	rm -rf $(CHECK_ANTENNA)
+	mkdir -p $(CHECK_ANTENNA)
+	set -o pipefail; $(CHECK_PYTHON) signoff/scripts/antenna_strict.py --gds $(CHECK_GDS) --top tdic \
+	    --work $(CHECK_ANTENNA) --threads $(CHECK_THREADS) | tee $(CHECK_ANTENNA)/antenna_strict.txt
+
+# ----------------------------------------------------------------------------
+# All of them, each run even after a failure
 # ----------------------------------------------------------------------------
 own-checks:
 	status=0; \
-	for target in clock-report power-ratio power-goal tm2-check; do \
+	for target in clock-report power-ratio power-goal tm2-check antenna-strict; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -257,6 +257,17 @@ says    = "shapes on TopMetal2, above the top layer TopMetal1"
 needs   = ["$results/6_final.gds"]
 release = true
 
+# Antenna rules with each diode counted from the metal that joins it: an
+# inverter input on 300 um of Metal1 whose driver only Metal2 joins, which
+# the kit's deck passes
+[[fault]]
+name    = "antenna_gate"
+build   = "python3 tests/faults/antenna_gate.py build/flow/results/ihp-sg13g2/tdic/base/6_final.gds"
+command = "make antenna-strict"
+says    = "antenna-strict: FAIL"
+needs   = ["$results/6_final.gds"]
+release = true
+
 # Scan shift, with one register file flop clocked ahead of the HCLK scan mux
 [[fault]]
 name    = "scan_clock_bypass"

@@ -29,8 +29,11 @@ the register gates open too (run r30); with the fault back on the root gates the
 and `runs/r27_r28_gated_layouts.rst` the first two layouts and what each fix changed.
 
 The commits after 08c263a change only the sign-off figures' record, the idle-power fault, the register
-file unit test's expected ID (which a CI run of a fresh clone found still at 1.0's value) and the
-documents, so the layout built and signed off is that of 08c263a.
+file unit test's expected ID (which a CI run of a fresh clone found still at 1.0's value), the
+documents and, after the tag, one more own check, so the layout built and signed off is that of
+08c263a. The added check, `make antenna-strict`, runs the kit's antenna rules with a driver that
+only a higher metal joins counted as no diode on the lower metals, which the kit's deck takes as
+protected; on the release 1.2 GDS it found no marker, and its planted fault was caught (run r33).
 
 `signoff/pending` is empty. What was measured close to its limit, and what was not measured, is listed
 under Open points below.
@@ -82,6 +85,7 @@ from its run r22, and its load-window power from run r26 on its layout rebuilt f
 | Mutant score | 85%, control logic 70% | 90%, 95% | 28 of 30 (93.3%), control 17 of 20 (85%) | sign-off command |
 | Coverage | sign-off bars | 99.58% lines, 99.61% branches | 99.54% lines, 99.60% branches | sign-off command |
 | DRC and LVS | no marker | 0 and clean | 0 and clean | sign-off command |
+| Antenna rules, a diode counted from the metal that joins it | no marker | not run | 0 markers (run r33) | `make antenna-strict` |
 
 The IR drop figure feeds each rail over all its TopMetal1 pins. The 3% budget is shared with the SoC
 grid, whose drop down to those pins adds to it: doc/integration.rst gives the block 0.5% of it.
@@ -143,11 +147,12 @@ SIGNOFF PASS signs the block off.
 | `make model` | the Murphi protocol models (needs Debian's rumur; outside CI) |
 | `make frozen-start` | release 1.1 from its commit as far as pin placement, as DEF, the start of the frozen check and the source of the pins |
 | `make place`, `make route`, `make final` | the layout flow to placement, routing and GDS |
-| `make signoff` | the layout from a clean checkout to GDS, the frozen start, the sign-off command and the project's own checks (clock report, power ratio and goal, TopMetal2, scan shift, four-state reset, final netlist equivalence, timed rate switch) |
+| `make signoff` | the layout from a clean checkout to GDS, the frozen start, the sign-off command and the project's own checks (clock report, power ratio and goal, TopMetal2, strict antenna rules, scan shift, four-state reset, final netlist equivalence, timed rate switch) |
 | `make power-ratio`, `make power-goal` | idle against load power and the load window against 0.85 times release 1.1's, with the breakdown by unit and group |
 | `make eq-units`, `make eq-release` | equivalence of the changed units, and of the block, with the release 1.1 RTL |
 | `make review-counts`, `make review-mutants` | the gating cases in the bench runs, and the bench against the three faulty gatings |
 | `make handoff` | GDS, LEF, Liberty per rate mode and corner, netlist, SPEF and the SDC of each of the four modes, built into `build/handoff/` and checked (`make handoff-faults` plants the view faults) |
+| `make antenna-strict` | the kit's antenna rules on the final GDS, with a diode counted only from the metal that joins it to the gate (about 20 minutes) |
 | `make timed-rateswitch` | the rate switch case on the final netlist with SDF delays at the slow and fast corners |
 | `make layout-picture LAYOUT_DEF=...` | redraws `doc/layout.png` from a final DEF |
 
