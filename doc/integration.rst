@@ -72,7 +72,9 @@ routed DEF and the timing of the views, and each of those tables is marked as
 generated. The generated figures of this edition come from the release 1.2
 layout of sign-off run r29 and the views built from it in run r31, which
 passed 87 checks with all eighteen faults caught, beside the release runs r30
-and r32.
+and r32. After the release, the same GDS passed the kit's main and extra DRC
+rules together (run r35, 862 rules, no marker) and the strict antenna rules
+(run r33).
 
 2. Views
 ========
@@ -430,6 +432,10 @@ supplied by the top.
                         antenna-strict``), in which a driver that only a higher metal joins
                         is no diode for the lower metals; the block's GDS alone passes it
                         (run r33), nets across its edge are the top's
+   Fill                 the block's GDS has no metal or Activ fill, and the kit's density
+                        rules were not run on it; the top fills the merged GDS over the
+                        block's outline, which the LEF blocks to routing on Metal1 to
+                        TopMetal1
    AHB response         ahb_hresp routed to the interconnect's response mux, where release
                         1.0 could leave it unconnected
    Bus reset            hresetn asserted only with the master's reset or with no transfer to
@@ -511,6 +517,7 @@ items, which is empty for this edition.
                                rules
    SoC grid drop               the SoC grid's share of the static drop (section 4) is not
                                measured
+   density                     the kit's density rules were not run; the block has no fill
    merged checks               antenna, DRC and LVS of the top with this GDS merged are not run;
                                the block's GDS alone passes the strict antenna rules (run r33)
    flat timing at the top      the views were compared with the flat block alone (section 8),

@@ -89,8 +89,9 @@ the driver that Metal2 joins as the gate's diode on every layer.
 4. Not run
 ==========
 
-The fault was planted by hand in a copy of the GDS, through the same script
-and make target as its entry in the sign-off configuration; no release run of
-the sign-off command has planted it yet. The strict deck was not run on a top
+The fault was first planted by hand in a copy of the GDS, through the same
+script and make target as its entry in the sign-off configuration; the
+release run r34 then planted it with the other nine faults and caught it. The
+strict deck was not run on a top
 with this GDS merged, which is where nets across the block's edge are
 judged.

@@ -185,10 +185,11 @@ reason = "The edge prediction and the rate status leave the non-scan CLK_FR regi
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The die is over 11 mm2, where the kit's extra rules alone take over an hour.
-# A release leaves them out at this size too; the main rules all run.
+# The kit's extra rules run in every whole sign-off but a release, which
+# leaves them out over 10,000 cells. On this 11 mm2 die they took 2 h 4 min
+# at -j 8 (run r35), so the drc check sets the length of the whole run.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # ----------------------------------------------------------------------------
 # Timed rate switch

@@ -33,7 +33,11 @@ file unit test's expected ID (which a CI run of a fresh clone found still at 1.0
 documents and, after the tag, one more own check, so the layout built and signed off is that of
 08c263a. The added check, `make antenna-strict`, runs the kit's antenna rules with a driver that
 only a higher metal joins counted as no diode on the lower metals, which the kit's deck takes as
-protected; on the release 1.2 GDS it found no marker, and its planted fault was caught (run r33).
+protected; on the release 1.2 GDS it found no marker, and its planted fault was caught (run r33),
+also by a release run of the sign-off command on the 1.2 build at that commit (run r34: **SIGNOFF
+PASS**, 32 checks, all ten faults caught). The same GDS passed the kit's extra DRC rules, which a
+release leaves out at this size (run r35, the drc check alone: 862 rules, no marker), and the
+configuration now runs them in every whole run but a release.
 
 `signoff/pending` is empty. What was measured close to its limit, and what was not measured, is listed
 under Open points below.
@@ -84,7 +88,7 @@ from its run r22, and its load-window power from run r26 on its layout rebuilt f
 | Equivalence of 1.2 with 1.1 | proved or said plainly | -- | proved unit by unit for the three changed units; the whole-block proof ended undecided | `make eq-units`, `make eq-release` |
 | Mutant score | 85%, control logic 70% | 90%, 95% | 28 of 30 (93.3%), control 17 of 20 (85%) | sign-off command |
 | Coverage | sign-off bars | 99.58% lines, 99.61% branches | 99.54% lines, 99.60% branches | sign-off command |
-| DRC and LVS | no marker | 0 and clean | 0 and clean | sign-off command |
+| DRC and LVS | no marker | 0 and clean | 0 and clean; with the kit's extra rules 0 (run r35) | sign-off command |
 | Antenna rules, a diode counted from the metal that joins it | no marker | not run | 0 markers (run r33) | `make antenna-strict` |
 
 The IR drop figure feeds each rail over all its TopMetal1 pins. The 3% budget is shared with the SoC
@@ -115,7 +119,8 @@ grid, whose drop down to those pins adds to it: doc/integration.rst gives the bl
   which the specification forbids.
 - The Liberty views carry the block's derates on their check arcs only; the top must derate the
   block's delay arcs as its own cells (doc/integration.rst, section 8).
-- Not run: the kit's extra DRC rules (left out at this size, as in 1.0 and 1.1), the merged DRC, LVS
+- Not run: the kit's density rules (the block has no fill, which the top adds), a whole sign-off run
+  with the kit's extra DRC rules (run r35 ran the drc check alone), the merged DRC, LVS
   and antenna checks of a top with this GDS, flat timing of the block inside a top, the SoC grid's share
   of the static drop, and Liberty views of the two scan modes.
 
@@ -147,7 +152,7 @@ SIGNOFF PASS signs the block off.
 | `make model` | the Murphi protocol models (needs Debian's rumur; outside CI) |
 | `make frozen-start` | release 1.1 from its commit as far as pin placement, as DEF, the start of the frozen check and the source of the pins |
 | `make place`, `make route`, `make final` | the layout flow to placement, routing and GDS |
-| `make signoff` | the layout from a clean checkout to GDS, the frozen start, the sign-off command and the project's own checks (clock report, power ratio and goal, TopMetal2, strict antenna rules, scan shift, four-state reset, final netlist equivalence, timed rate switch) |
+| `make signoff` | the layout from a clean checkout to GDS, the frozen start, the sign-off command and the project's own checks (clock report, power ratio and goal, TopMetal2, strict antenna rules, scan shift, four-state reset, final netlist equivalence, timed rate switch); the kit's extra DRC rules make the drc check about two hours at `-j 8` |
 | `make power-ratio`, `make power-goal` | idle against load power and the load window against 0.85 times release 1.1's, with the breakdown by unit and group |
 | `make eq-units`, `make eq-release` | equivalence of the changed units, and of the block, with the release 1.1 RTL |
 | `make review-counts`, `make review-mutants` | the gating cases in the bench runs, and the bench against the three faulty gatings |
