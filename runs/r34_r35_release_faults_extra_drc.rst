@@ -72,6 +72,6 @@ true``, so that every whole run but a release includes them.
 ==========
 
 The kit's density rules (``density``) were not run: the block's GDS holds no
-fill, which the top adds to the merged GDS (Integration notes, section 9). No
-whole run of the sign-off command with ``extra_rules = true`` has been made;
-r35 ran its drc check alone.
+fill, which the top adds to the merged GDS (TDIC Integration: Views and
+Requirements, section 9). Run r35 ran the drc check alone; the whole run r36
+then ran it with every other check.

@@ -35,3 +35,4 @@ r32,1.2 RTL a5ebb49 flow 22a34e4,6_final,0.717,0.000,0.106,0,0,932460,release ru
 r33,1.2 RTL a5ebb49 flow 08c263a,6_final,-,-,-,-,-,-,strict antenna rules (make antenna-strict) on the GDS of r29: 31 rules read and 0 markers; the planted antenna_gate copy 14 markers and FAIL
 r34,1.2 RTL a5ebb49 flow 93faca8,6_final,0.717,0.000,0.106,0,0,932460,release run on the build of r29 with the strict antenna check and its fault: SIGNOFF PASS with 32 checks; all ten faults caught; lock and record pass
 r35,1.2 RTL a5ebb49 flow 22a34e4,6_final,-,-,-,-,0,-,drc check alone with the kit's extra rules on the GDS of r29: 862 rules and no marker in 124 minutes at -j 8; SIGNOFF PARTIAL since only drc ran
+r36,1.2 RTL a5ebb49 flow e54d5b5,6_final,0.717,0.000,0.106,0,0,932460,whole sign-off on the build of r29 with the kit's extra DRC rules (862 rules; drc 8273 s): SIGNOFF PASS with 32 checks; own checks pass with the strict antenna check

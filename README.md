@@ -30,14 +30,16 @@ and `runs/r27_r28_gated_layouts.rst` the first two layouts and what each fix cha
 
 The commits after 08c263a change only the sign-off figures' record, the idle-power fault, the register
 file unit test's expected ID (which a CI run of a fresh clone found still at 1.0's value), the
-documents and, after the tag, one more own check, so the layout built and signed off is that of
-08c263a. The added check, `make antenna-strict`, runs the kit's antenna rules with a driver that
+documents and, after the tag, one more own check and the kit's extra DRC rules in the
+configuration, so the layout built and signed off is that of 08c263a. The added check, `make antenna-strict`, runs the kit's antenna rules with a driver that
 only a higher metal joins counted as no diode on the lower metals, which the kit's deck takes as
 protected; on the release 1.2 GDS it found no marker, and its planted fault was caught (run r33),
 also by a release run of the sign-off command on the 1.2 build at that commit (run r34: **SIGNOFF
 PASS**, 32 checks, all ten faults caught). The same GDS passed the kit's extra DRC rules, which a
 release leaves out at this size (run r35, the drc check alone: 862 rules, no marker), and the
-configuration now runs them in every whole run but a release.
+configuration now runs them in every whole run but a release. The whole sign-off of commit e54d5b5
+on that build, with those rules, gave **SIGNOFF PASS** (run r36, 32 checks, 139 minutes), and the
+own checks, the strict antenna check among them, all passed.
 
 `signoff/pending` is empty. What was measured close to its limit, and what was not measured, is listed
 under Open points below.
@@ -88,8 +90,8 @@ from its run r22, and its load-window power from run r26 on its layout rebuilt f
 | Equivalence of 1.2 with 1.1 | proved or said plainly | -- | proved unit by unit for the three changed units; the whole-block proof ended undecided | `make eq-units`, `make eq-release` |
 | Mutant score | 85%, control logic 70% | 90%, 95% | 28 of 30 (93.3%), control 17 of 20 (85%) | sign-off command |
 | Coverage | sign-off bars | 99.58% lines, 99.61% branches | 99.54% lines, 99.60% branches | sign-off command |
-| DRC and LVS | no marker | 0 and clean | 0 and clean; with the kit's extra rules 0 (run r35) | sign-off command |
-| Antenna rules, a diode counted from the metal that joins it | no marker | not run | 0 markers (run r33) | `make antenna-strict` |
+| DRC and LVS | no marker | 0 and clean | 0 and clean; with the kit's extra rules 0 (runs r35, r36) | sign-off command |
+| Antenna rules, a diode counted from the metal that joins it | no marker | not run | 0 markers (runs r33, r36) | `make antenna-strict` |
 
 The IR drop figure feeds each rail over all its TopMetal1 pins. The 3% budget is shared with the SoC
 grid, whose drop down to those pins adds to it: doc/integration.rst gives the block 0.5% of it.
@@ -119,8 +121,7 @@ grid, whose drop down to those pins adds to it: doc/integration.rst gives the bl
   which the specification forbids.
 - The Liberty views carry the block's derates on their check arcs only; the top must derate the
   block's delay arcs as its own cells (doc/integration.rst, section 8).
-- Not run: the kit's density rules (the block has no fill, which the top adds), a whole sign-off run
-  with the kit's extra DRC rules (run r35 ran the drc check alone), the merged DRC, LVS
+- Not run: the kit's density rules (the block has no fill, which the top adds), the merged DRC, LVS
   and antenna checks of a top with this GDS, flat timing of the block inside a top, the SoC grid's share
   of the static drop, and Liberty views of the two scan modes.
 
