@@ -9,6 +9,7 @@
     "rtl/tdic_rst_sync.v",
     "rtl/tdic_port_reg.v",
     "rtl/tdic_clocks.v",
+    "rtl/tdic_revision.v",
     "rtl/tdic_ahb_regs.v",
     "rtl/tdic_cdc.v",
     "rtl/tdic_ctrl.v",

@@ -51,7 +51,7 @@ module tdic_ahb_regs (
     localparam [9:0] WORD_MON0       = 10'h006;
     localparam [9:0] WORD_MON1       = 10'h007;
 
-    localparam [31:0] ID_VALUE    = 32'h7D1C0101;
+    localparam [15:0] ID_PART     = 16'h7D1C;
     localparam [15:0] HOLD_RESET  = 16'h06E0;
 
     // ------------------------------------------------------------------------
@@ -217,6 +217,18 @@ module tdic_ahb_regs (
     assign ahb_irq = irq_q;
 
     // ------------------------------------------------------------------------
+    // Revision
+    // ------------------------------------------------------------------------
+
+    wire [7:0] major;
+    wire [7:0] minor;
+
+    tdic_revision u_rev (
+        .major (major),
+        .minor (minor)
+    );
+
+    // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
 
@@ -229,7 +241,7 @@ module tdic_ahb_regs (
     always @(*) begin
         case (word_q)
             WORD_ID: begin
-                read_data = ID_VALUE;
+                read_data = {ID_PART, major, minor};
             end
             WORD_CTRL: begin
                 read_data = {23'd0, ctrl_q};
