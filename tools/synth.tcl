@@ -38,6 +38,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_1"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_2"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_or2_2"]
 
+# The revision ties stay as named cells, and no constant passes the border
+# of their module, so the read logic keeps an input for each MAJOR and MINOR
+# bit in place of a folded constant.
+set_dont_touch [get_cells u_ahb/u_rev]
+
 # ----------------------------------------------------------------------------
 # Build and reports
 # ----------------------------------------------------------------------------
