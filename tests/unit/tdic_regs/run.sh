@@ -13,8 +13,8 @@ mkdir -p "$out"
 verilator --binary --timing -j 4 --Mdir "$out/obj" -o tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module tb_tdic_regs \
-    "$here/tb_tdic_regs.v" "$rtl/tdic_ahb_regs.v" "$rtl/tdic_cdc.v" "$rtl/tdic_ctrl.v" \
-    "$rtl/tdic_sync.v" "$rtl/tdic_clk_gate.v" \
+    "$here/tb_tdic_regs.v" "$rtl/tdic_revision.v" "$rtl/tdic_ahb_regs.v" "$rtl/tdic_cdc.v" \
+    "$rtl/tdic_ctrl.v" "$rtl/tdic_sync.v" "$rtl/tdic_clk_gate.v" \
     -v "$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
 status=0

@@ -336,8 +336,10 @@ module tb_tdic_regs;
         wait_hclk(3);
         check(ahb_hreadyout, "hreadyout low after reset");
 
-        // Reset values and plain access
+        // ID from the revision tie cells
         expect_read(12'h000, 32'h7D1C0101);
+
+        // Reset values and plain access
         expect_read(12'h004, 32'h0);
         expect_read(12'h008, 32'h06E0);
         expect_read(12'h00C, 32'h0);
