@@ -227,9 +227,11 @@ verdict pins [expr {[llength $misplaced] == 0}] \
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+# Spare flip-flops belong to no chain. ci_check.tcl holds them to their
+# own rule, and one on a chain or on the shift enable is still counted below.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }

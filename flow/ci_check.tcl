@@ -1,5 +1,5 @@
 # ============================================================================
-# ci_check.tcl : constraints, macros and supplies of a placed design
+# ci_check.tcl : constraints, macros, supplies and spares of a placed design
 # ============================================================================
 
 set failed 0
@@ -124,6 +124,93 @@ foreach net {VDD VSS} {
     set ok [expr {![catch {check_power_grid -net $net {*}$grid_options} message]}]
     verdict grid_$net $ok [expr {$ok ? "connected" : $message}]
 }
+
+# ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+# The spare groups are added after the chains are stitched. Their flip-flops
+# carry scan pins but must stay off every chain, with the scan input and the
+# shift enable on a tie cell.
+proc tie_source {net} {
+    if {$net eq "NULL"} {
+        return "no net"
+    }
+    foreach port [$net getBTerms] {
+        return "port [$port getName]"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[regexp {^sg13g2_tie(lo|hi)$} [[$driver getMaster] getName]]} {
+                return ""
+            }
+            return [$driver getName]
+        }
+    }
+    return "no driver"
+}
+
+# Loads of a flip-flop output, through buffers and inverters, that belong to
+# a chain: scan inputs and scan_out ports.
+proc chain_loads {net} {
+    set found {}
+    set todo [list $net]
+    set seen {}
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach port [$net getBTerms] {
+            if {[string match scan_out* [$port getName]]} {
+                lappend found [$port getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set cell [$iterm getInst]
+            set kind [[$cell getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found "[$cell getName]/SCD"
+            } elseif {[regexp {_(buf|inv|dlygate)} $kind]} {
+                lappend todo [[$cell findITerm [expr {[string match *_inv_* $kind] ? "Y" : "X"}]] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set spares 0
+set breaches {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [$inst findITerm SCE] eq "NULL"} {
+        continue
+    }
+    incr spares
+    foreach pin {SCD SCE} {
+        set source [tie_source [[$inst findITerm $pin] getNet]]
+        if {$source ne ""} {
+            lappend breaches "[$inst getName] $pin from $source, not a tie cell"
+        }
+    }
+    foreach pin {Q Q_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            foreach load [chain_loads [$iterm getNet]] {
+                lappend breaches "[$inst getName] $pin drives $load"
+            }
+        }
+    }
+}
+if {$spares == 0} {
+    lappend breaches "no spare flip-flop (spare_*) in the design"
+}
+verdict spare_flops [expr {[llength $breaches] == 0}] \
+    [expr {[llength $breaches] ? "[llength $breaches] breaches: [join [lrange $breaches 0 4] "; "]" : \
+        "$spares spare flip-flops on no chain, scan input and shift enable on tie cells"}]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -15,6 +15,8 @@ INVERTER_CELLS = re.compile(r"^sg13g2_inv_")
 SCAN_IN_PIN    = "SCD"
 SCAN_EN_PIN    = "SCE"
 FLOP_OUTPUTS   = {"Q": 0, "Q_N": 1}
+TIE_CELLS      = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE_NAME     = re.compile(r"^\\?spare_")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{};,.:=#]")
 
@@ -207,7 +209,7 @@ def single_output(net, models, name):
     return inputs[0][0], outputs[0][0]
 
 
-def successors(starts, net, models, loads, scan_flops):
+def successors(starts, net, models, loads, scan_flops, spare_flops=()):
     found = []
     stack = list(starts)
     seen = set()
@@ -225,6 +227,9 @@ def successors(starts, net, models, loads, scan_flops):
             cell = net.insts[name][0]
             if name in scan_flops and pin == SCAN_IN_PIN:
                 found.append(("flop", name, parity))
+                continue
+            if name in spare_flops and pin == SCAN_IN_PIN:
+                found.append(("spare", name, parity))
                 continue
             inversion = transparent(cell)
             if inversion is not None:
@@ -280,7 +285,7 @@ def write_include(path, chains):
         out.write("endtask\n")
 
 
-def write_report(path, chains, scan_count, plain, errors):
+def write_report(path, chains, scan_count, plain, spares, errors):
     with open(path, "w") as out:
         out.write("%-6s %7s %7s  %-50s %s\n" % ("chain", "length", "invert", "first", "last"))
         for index, chain in enumerate(chains):
@@ -288,10 +293,12 @@ def write_report(path, chains, scan_count, plain, errors):
             out.write("%-6d %7d %7d  %-50s %s\n" % (
                 index, len(flops), chain["parity"],
                 flops[0][0].lstrip("\\") if flops else "-", flops[-1][0].lstrip("\\") if flops else "-"))
-        out.write("\nscan flops %d, on chains %d, plain flops %d\n"
-                  % (scan_count, sum(len(chain["flops"]) for chain in chains), len(plain)))
+        out.write("\nscan flops %d, on chains %d, plain flops %d, spare flops %d\n"
+                  % (scan_count, sum(len(chain["flops"]) for chain in chains), len(plain), len(spares)))
         for name in sorted(plain):
             out.write("plain %s\n" % name.lstrip("\\"))
+        for name in sorted(spares):
+            out.write("spare %s %s\n" % (name.lstrip("\\"), spares[name]))
         for line in errors:
             out.write("ERROR %s\n" % line)
 
@@ -311,10 +318,13 @@ def main():
     net = read_netlist(args.netlist, models)
     loads, driver = connectivity(net, models)
 
-    scan_flops = {name for name, (cell, pins) in net.insts.items()
-                  if SCAN_IN_PIN in models[cell] and SCAN_EN_PIN in models[cell]}
+    # Spare flip-flops have scan pins but belong to no chain.
+    with_scan = {name for name, (cell, pins) in net.insts.items()
+                 if SCAN_IN_PIN in models[cell] and SCAN_EN_PIN in models[cell]}
+    spare_flops = {name for name in with_scan if SPARE_NAME.match(name)}
+    scan_flops = with_scan - spare_flops
     plain = {name for name, (cell, pins) in net.insts.items()
-             if name not in scan_flops and "CLK" in models[cell]
+             if name not in with_scan and "CLK" in models[cell]
              and any(pin in models[cell] for pin in FLOP_OUTPUTS) and "GCLK" not in models[cell]}
     chain_count = len([bit for bit in net.ports if bit.startswith("scan_in[")])
     errors = []
@@ -329,7 +339,7 @@ def main():
         starts = [("scan_in[%d]" % index, 0)]
         parity = 0
         while True:
-            found = successors(starts, net, models, loads, scan_flops)
+            found = successors(starts, net, models, loads, scan_flops, spare_flops)
             where = flops[-1][0] if flops else "scan_in[%d]" % index
             if not found:
                 errors.append("chain %d broken after %s (position %d)" % (index, where, len(flops)))
@@ -338,6 +348,9 @@ def main():
                 errors.append("chain %d forks after %s into %s" % (index, where, ", ".join(item[1] for item in found)))
                 break
             kind, name, parity = found[0]
+            if kind == "spare":
+                errors.append("chain %d reaches spare flop %s after %s" % (index, name.lstrip("\\"), where))
+                break
             if kind == "port":
                 if name != "scan_out[%d]" % index:
                     errors.append("chain %d ends at %s" % (index, name))
@@ -366,13 +379,38 @@ def main():
     if wrong_enable > 1:
         errors.append("%d scan flops in all take no plain scan_en" % wrong_enable)
 
-    write_report(args.report, chains, len(scan_flops), plain, errors)
+    # Spare flops: scan input and shift enable on tie cells, outputs on no chain
+    spares = {}
+    for name in sorted(spare_flops):
+        pins = net.insts[name][1]
+        ties = []
+        for pin in (SCAN_IN_PIN, SCAN_EN_PIN):
+            if pin not in pins:
+                errors.append("spare flop %s has no %s connection" % (name.lstrip("\\"), pin))
+                continue
+            source, parity = source_of(pins[pin][0], net, models, driver)
+            tied = source in net.insts and TIE_CELLS.match(net.insts[source][0])
+            if not tied:
+                errors.append("spare flop %s takes its %s from %s, not from a tie cell"
+                              % (name.lstrip("\\"), pin, source.lstrip("\\") if not parity else "~" + source.lstrip("\\")))
+                continue
+            level = (net.insts[source][0] == "sg13g2_tiehi") ^ parity
+            ties.append("%s=%d" % (pin, level))
+        outputs = [(pins[pin][0], inversion) for pin, inversion in FLOP_OUTPUTS.items() if pins.get(pin)]
+        reached = successors(outputs, net, models, loads, scan_flops, spare_flops)
+        for kind, other, _ in reached:
+            errors.append("spare flop %s drives the scan %s %s"
+                          % (name.lstrip("\\"), "output" if kind == "port" else "input of", other.lstrip("\\")))
+        spares[name] = " ".join(ties)
+
+    write_report(args.report, chains, len(scan_flops), plain, spares, errors)
     write_include(args.include, chains)
     print(open(args.report).read(), end="")
     if errors:
         print("scan trace: FAIL, %d errors" % len(errors))
         return 1
-    print("scan trace: %d chains, %d scan flops, all on exactly one chain" % (chain_count, len(scan_flops)))
+    print("scan trace: %d chains, %d scan flops, all on exactly one chain; %d spare flops on none, scan pins tied"
+          % (chain_count, len(scan_flops), len(spare_flops)))
     return 0
 
 
