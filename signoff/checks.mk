@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : clock, power, layer and antenna checks of the routed layout
+# checks.mk : clock, power, layer, antenna and spare checks of the layout
 # ============================================================================
 
 DESIGN_JSON    ?= design.json
@@ -48,7 +48,7 @@ CHECK_POWER_CORNER := typ
 CHECK_ENV = CHECK_ROOT=$(CURDIR) CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_SRAM=$(CHECK_SRAM) \
             CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_SPEF=$(abspath $(CHECK_SPEF))
 
-.PHONY: own-checks clock-report power-ratio power-goal tm2-check antenna-strict
+.PHONY: own-checks clock-report power-ratio power-goal tm2-check antenna-strict spare-report
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -160,11 +160,27 @@ antenna-strict: $(CHECK_GDS)
 	    --work $(CHECK_ANTENNA) --threads $(CHECK_THREADS) | tee $(CHECK_ANTENNA)/antenna_strict.txt
 
 # ----------------------------------------------------------------------------
+# Spare groups and revision tie pairs
+# ----------------------------------------------------------------------------
+# The GDS keeps no instance names, so a spare is found there by its cell,
+# origin and orientation.
+CHECK_SPARE          = $(CHECK_WORK)/spare
+CHECK_SPARE_REACH_UM := 200
+CHECK_SPARE_PAIR_UM  := 20
+
+spare-report: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+	mkdir -p $(CHECK_SPARE)
+	$(CHECK_PYTHON) signoff/scripts/spare_report.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --gds $(CHECK_GDS) \
+	    --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(CHECK_PLATFORM)/lef/$(CHECK_SRAM).lef \
+	    --limit $(CHECK_SPARE_REACH_UM) --pair-limit $(CHECK_SPARE_PAIR_UM) \
+	    --report $(CHECK_SPARE)/spare_report_$(CHECK_STAGE).txt
+
+# ----------------------------------------------------------------------------
 # All of them, each run even after a failure
 # ----------------------------------------------------------------------------
 own-checks:
 	status=0; \
-	for target in clock-report power-ratio power-goal tm2-check antenna-strict; do \
+	for target in clock-report power-ratio power-goal tm2-check antenna-strict spare-report; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -293,3 +293,12 @@ patch   = "tests/faults/scan_stitch_twice.patch"
 command = "make ci-flow"
 says    = "FAIL scan_chains"
 needs   = ["$results/1_synth.odb", "$results/2_floorplan.odb", "$results/3_3_place_gp.odb", "$results/3_place.odb"]
+
+# Spare report, with one spare group left out of the final DEF
+[[fault]]
+name    = "spare_group_removed"
+build   = "python3 tests/faults/spare_group_removed.py build/flow/results/ihp-sg13g2/tdic/base/6_final.def --group 01"
+command = "make spare-report"
+says    = "missing from the DEF"
+needs   = ["$results/6_final.def", "$results/6_final.v", "$results/6_final.gds"]
+release = true
