@@ -21,6 +21,9 @@ CHECK_SPEF      = $(CHECK_WORK)/$(CHECK_STAGE).spef
 CHECK_INSERTION_NS := 3.0
 CHECK_SKEW_NS      := 0.6
 CHECK_PHASE_NS     := 5.5
+# Release 1.3 may not end with less clock margin than release 1.2 at slow
+CHECK_INSERTION_GOAL_NS := 2.985
+CHECK_PHASE_GOAL_NS     := 5.532
 CHECK_IDLE_PCT     := 15
 
 # Release 1.2 draws at most 0.85 times release 1.1's standard-cell power in
@@ -77,7 +80,8 @@ clock-report: $(CHECK_SPEF)
 	    grep 'clock_report: FAIL' $(CHECK_CLOCK)/$(mode)_$(corner).log || tail -5 $(CHECK_CLOCK)/$(mode)_$(corner).log;))
 	python3 signoff/scripts/clock_table.py --rows $(CHECK_CLOCK)/*.tsv \
 	    --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
-	    --insertion $(CHECK_INSERTION_NS) --skew $(CHECK_SKEW_NS) --phase $(CHECK_PHASE_NS) | \
+	    --insertion $(CHECK_INSERTION_NS) --skew $(CHECK_SKEW_NS) --phase $(CHECK_PHASE_NS) \
+	    --insertion-goal $(CHECK_INSERTION_GOAL_NS) --phase-goal $(CHECK_PHASE_GOAL_NS) | \
 	    tee $(CHECK_CLOCK)/clock_report.txt; exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,9 @@ def main():
     parser.add_argument("--insertion", type=float, required=True, help="ns")
     parser.add_argument("--skew", type=float, required=True, help="ns")
     parser.add_argument("--phase", type=float, required=True, help="ns")
+    parser.add_argument("--goal-corner", default="slow")
+    parser.add_argument("--insertion-goal", type=float, help="ns, largest insertion at the goal corner")
+    parser.add_argument("--phase-goal", type=float, help="ns, shortest phase at the goal corner")
     args = parser.parse_args()
 
     found = {}
@@ -49,6 +52,22 @@ def main():
             print(f"{mode:<10}{corner:<7}{sinks:>7}{macros:>7}{insertion:>8.3f}{skew:>9.3f}{high:>9.3f}{low:>8.3f}  {verdict}")
 
     print(f"Limits: insertion {args.insertion:g} ns, skew {args.skew:g} ns, each phase {args.phase:g} ns or more")
+
+    # Goals against the previous release, over both modes at one corner
+    rows = [found.get((mode, args.goal_corner)) for mode in args.modes]
+    if args.insertion_goal is not None or args.phase_goal is not None:
+        if None in rows:
+            print(f"Goals: FAIL, a mode is missing at {args.goal_corner}")
+            return 1
+        # Goals are set to the ps, as the table prints them.
+        insertion = round(max(float(row[4]) for row in rows), 3)
+        phase = round(min(min(float(row[6]), float(row[7])) for row in rows), 3)
+        for name, value, goal, met in (
+                ("insertion", insertion, args.insertion_goal, args.insertion_goal is None or insertion <= args.insertion_goal),
+                ("shortest phase", phase, args.phase_goal, args.phase_goal is None or phase >= args.phase_goal)):
+            if goal is not None:
+                print(f"Goal at {args.goal_corner}: {name} {value:.3f} ns against {goal:.3f} ns  {'PASS' if met else 'FAIL'}")
+                failed += not met
     return 1 if failed else 0
 
 
