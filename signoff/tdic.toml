@@ -185,11 +185,12 @@ reason = "The edge prediction and the rate status leave the non-scan CLK_FR regi
 # ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
-# The kit's extra rules run in every whole sign-off but a release, which
-# leaves them out over 10,000 cells. On this 11 mm2 die they took 2 h 4 min
-# at -j 8 (run r35), so the drc check sets the length of the whole run.
+# The kit's extra rules took 2 h 4 min on this 11 mm2 die (run r35), twice
+# the rest of a whole run, so they run in a drc run of their own beside it
+# (make drc-extra, signoff/tdic_extra_drc.toml), and a release leaves them
+# out at this size as well.
 [decks]
-extra_rules = true
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Timed rate switch
