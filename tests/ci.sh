@@ -37,6 +37,7 @@ step() {
 # ----------------------------------------------------------------------------
 step unit        make unit THREADS="$threads"
 step model       python3 -m pytest -q model/test_tdic_ref.py
+step revision    make eq-revision THREADS="$threads"
 
 step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff/ci-function \
                      --only lock,design,bench,coverage,mutants
@@ -49,6 +50,7 @@ step equivalence make equivalence-flow THREADS="$threads"
 step early       make ci-early THREADS="$threads"
 step xprop       make xprop THREADS="$threads"
 step scan        make scan-shift THREADS="$threads"
+step scan-spare  make scan-spare-planted THREADS="$threads"
 
 echo
 if [ "$failed" -ne 0 ]; then
