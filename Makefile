@@ -49,7 +49,7 @@ ci-early:
 # runs synthesis to GDS, builds release 1.1's placed pins for the frozen
 # outline check, and then runs the sign-off command and the project's own
 # checks on the final layout.
-.PHONY: signoff signoff-run signoff-own
+.PHONY: signoff signoff-run signoff-own drc-extra
 SIGNOFF_OUT ?= $(BUILD)/signoff/tdic
 
 signoff: final frozen-start
@@ -63,6 +63,11 @@ SIGNOFF_ARGS ?=
 
 signoff-run:
 	signoff run signoff/tdic.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+
+# The kit's extra DRC rules on the final GDS, a drc run of its own that can
+# go beside the whole run.
+drc-extra: final
+	signoff run signoff/tdic_extra_drc.toml -j $(THREADS) --only drc --out $(BUILD)/signoff/drc_extra
 
 # Each own check runs even after another has failed.
 signoff-own:
