@@ -198,87 +198,109 @@ def allowed_ports(path):
     return allowed
 
 
-def check_sessions(logs, view_modes, corners):
-    for mode in view_modes:
-        for corner in corners:
-            log = logs / f"view_{mode}_{corner}.log"
-            if not log.exists():
-                check(f"views: tdic_{mode}_{corner} session", False, f"{log.name} is missing")
-                continue
-            text = log.read_text()
-            libraries = re.findall(r"^view: library (\S+)$", text, re.M)
-            parasitics = re.findall(r"^view: parasitics (\S+)$", text, re.M)
-            left_out = "view: set_driving_cell left out" in text
-            one_corner = libraries and all(f"_{corner}_" in name for name in libraries)
-            check(f"views: tdic_{mode}_{corner} from one corner, its SPEF and no port driver",
-                  one_corner and parasitics == [f"tdic_{corner}.spef"] and left_out,
-                  f"{' '.join(libraries) or 'no library'}; {' '.join(parasitics) or 'no SPEF'}"
-                  + ("" if left_out else "; driver kept"))
+def check_sessions(logs, views):
+    for mode, corner in views:
+        log = logs / f"view_{mode}_{corner}.log"
+        if not log.exists():
+            check(f"views: tdic_{mode}_{corner} session", False, f"{log.name} is missing")
+            continue
+        text = log.read_text()
+        libraries = re.findall(r"^view: library (\S+)$", text, re.M)
+        parasitics = re.findall(r"^view: parasitics (\S+)$", text, re.M)
+        left_out = "view: set_driving_cell left out" in text
+        one_corner = libraries and all(f"_{corner}_" in name for name in libraries)
+        check(f"views: tdic_{mode}_{corner} from one corner, its SPEF and no port driver",
+              one_corner and parasitics == [f"tdic_{corner}.spef"] and left_out,
+              f"{' '.join(libraries) or 'no library'}; {' '.join(parasitics) or 'no SPEF'}"
+              + ("" if left_out else "; driver kept"))
 
 
-def check_liberty(path, ports, view_modes, corners, held, allowed):
+def check_liberty(path, ports, views, held, allowed):
     if not path.exists():
         check("liberty: views read in OpenSTA", False, f"{path} is missing")
         return
-    views = read_dump(path)
+    dump = read_dump(path)
     clocks = {"clk_fr", "hclk", "scan_clk"}
-    exempt = dict(allowed) | {name: "held by the mode" for name in held}
-    unknown = set(exempt) - set(ports)
+    named = set(allowed) | {port for names in held.values() for port in names}
+    unknown = named - set(ports)
     check("liberty: exempt ports are ports of the RTL", not unknown, listed(unknown) if unknown else
-          f"{len(exempt)} ports: {listed(exempt, 30)}")
+          f"{len(named)} ports: {listed(named, 30)}")
 
-    for mode in view_modes:
-        for corner in corners:
-            name = f"tdic_{mode}_{corner}"
-            view = views.get(f"{name}.lib")
-            if view is None:
-                check(f"liberty: {name} read in OpenSTA", False, "not in the dump")
-                continue
-            bits = {port: value for port, value in view["ports"].items()
-                    if port in ports or not any(other.startswith(port + "[") for other in view["ports"])}
-            missing = set(ports) - set(bits)
-            extra = set(bits) - set(ports)
-            wrong = {port for port in set(ports) & set(bits) if bits[port][0] != ports[port]}
-            check(f"liberty: {name} has every port with its direction",
-                  view["library"] == name and not missing and not extra and not wrong,
-                  f"library {view['library']}, {len(bits)} ports"
-                  + (f", missing {listed(missing)}" if missing else "") + (f", extra {listed(extra)}" if extra else "")
-                  + (f", direction of {listed(wrong)}" if wrong else ""))
+    for mode, corner in views:
+        name = f"tdic_{mode}_{corner}"
+        scan = flat_timing.is_scan(mode)
+        exempt = dict(allowed) | {port: "held by the mode" for port in held.get(mode, [])}
+        view = dump.get(f"{name}.lib")
+        if view is None:
+            check(f"liberty: {name} read in OpenSTA", False, "not in the dump")
+            continue
+        bits = {port: value for port, value in view["ports"].items()
+                if port in ports or not any(other.startswith(port + "[") for other in view["ports"])}
+        missing = set(ports) - set(bits)
+        extra = set(bits) - set(ports)
+        wrong = {port for port in set(ports) & set(bits) if bits[port][0] != ports[port]}
+        check(f"liberty: {name} has every port with its direction",
+              view["library"] == name and not missing and not extra and not wrong,
+              f"library {view['library']}, {len(bits)} ports"
+              + (f", missing {listed(missing)}" if missing else "") + (f", extra {listed(extra)}" if extra else "")
+              + (f", direction of {listed(wrong)}" if wrong else ""))
 
-            marked = {port for port, value in bits.items() if value[1]}
-            check(f"liberty: {name} clock pins", marked == clocks, "/".join(sorted(marked)) or "none")
+        marked = {port for port, value in bits.items() if value[1]}
+        check(f"liberty: {name} clock pins", marked == clocks, "/".join(sorted(marked)) or "none")
 
-            touched = {port for arc in view["arcs"] for port in arc[:2]}
-            bare = {port for port in ports if port not in touched and port not in exempt}
-            check(f"liberty: {name} has an arc at every port", not bare,
-                  listed(bare) if bare else f"{len(view['arcs'])} arc sets")
+        touched = {port for arc in view["arcs"] for port in arc[:2]}
+        bare = {port for port in ports if port not in touched and port not in exempt}
+        check(f"liberty: {name} has an arc at every port", not bare,
+              listed(bare) if bare else f"{len(view['arcs'])} arc sets")
 
-            # Each interface is timed against its own clock
-            related = {}
-            for source, target, _, role in view["arcs"]:
-                if source in clocks and target != source:
-                    related.setdefault(target, set()).add(source)
-            astray = set()
-            for port in ports:
+        # Each interface is timed against its own clock, every one against
+        # scan_clk in the scan modes
+        related = {}
+        for source, target, _, role in view["arcs"]:
+            if source in clocks and target != source:
+                related.setdefault(target, set()).add(source)
+        astray = set()
+        for port in ports:
+            if scan:
+                want = "scan_clk" if group(port) in ("br0", "br1", "out", "scan") or port.startswith("ahb_") else None
+            else:
                 want = {"br0": "clk_fr", "br1": "clk_fr", "out": "clk_fr"}.get(group(port))
                 if port.startswith("ahb_"):
                     want = "hclk"
-                if want and port in related and related[port] != {want}:
-                    astray.add(f"{port} to {'/'.join(sorted(related[port]))}")
-            check(f"liberty: {name} branch and output ports on clk_fr, AHB ports on hclk",
-                  not astray, listed(astray) if astray else "")
+            if want and port in related and related[port] != {want}:
+                astray.add(f"{port} to {'/'.join(sorted(related[port]))}")
+        title = "data and scan ports on scan_clk" if scan else "branch and output ports on clk_fr, AHB ports on hclk"
+        check(f"liberty: {name} {title}", not astray, listed(astray) if astray else "")
 
-            # AHB outputs come from HCLK registers, ahb_hresp too unless the
-            # configuration makes it a constant.
-            launched = {target for source, target, edges, role in view["arcs"]
-                        if source == "hclk" and role == "Reg Clk to Q" and "rise" in edges}
-            outputs = {port for port, direction in ports.items()
-                       if port.startswith("ahb_") and direction == "output" and port not in exempt}
-            unlaunched = outputs - launched
-            response = "ahb_hresp " + ("included" if "ahb_hresp" in outputs else
-                                       f"left out as {exempt.get('ahb_hresp', 'not a port')}")
-            check(f"liberty: {name} AHB outputs clocked from the rising edge of hclk", bool(outputs) and not unlaunched,
-                  f"no such arc at {listed(unlaunched)}" if unlaunched else f"{len(outputs)} outputs, {response}")
+        if scan:
+            check_chains(name, ports, view["arcs"])
+            continue
+
+        # AHB outputs come from HCLK registers, ahb_hresp too unless the
+        # configuration makes it a constant.
+        launched = {target for source, target, edges, role in view["arcs"]
+                    if source == "hclk" and role == "Reg Clk to Q" and "rise" in edges}
+        outputs = {port for port, direction in ports.items()
+                   if port.startswith("ahb_") and direction == "output" and port not in exempt}
+        unlaunched = outputs - launched
+        response = "ahb_hresp " + ("included" if "ahb_hresp" in outputs else
+                                   f"left out as {exempt.get('ahb_hresp', 'not a port')}")
+        check(f"liberty: {name} AHB outputs clocked from the rising edge of hclk", bool(outputs) and not unlaunched,
+              f"no such arc at {listed(unlaunched)}" if unlaunched else f"{len(outputs)} outputs, {response}")
+
+
+def check_chains(name, ports, arcs):
+    """Setup and hold at every scan_in bit, clock to output at every scan_out bit."""
+    chains = sorted(port for port in ports if port.startswith(("scan_in[", "scan_out[")))
+    short = set()
+    for port in chains:
+        wanted = {"setup", "hold"} if ports[port] == "input" else {"Reg Clk to Q"}
+        found = {role for source, target, edges, role in arcs
+                 if source == "scan_clk" and target == port and "rise" in edges}
+        if not wanted <= found:
+            short.add(f"{port} without {'/'.join(sorted(wanted - found))}")
+    check(f"liberty: {name} scan chains timed on the rising edge of scan_clk", bool(chains) and not short,
+          listed(short) if short else f"{len(chains)} chain ports")
 
 
 # ----------------------------------------------------------------------------
@@ -453,24 +475,23 @@ def check_sdc(folder, modes):
 # ----------------------------------------------------------------------------
 # Views against the flat block
 # ----------------------------------------------------------------------------
-def check_flat(folder, view_modes, corners):
+def check_flat(folder, views):
     tolerance = flat_timing.TOLERANCE
-    for mode in view_modes:
-        for corner in corners:
-            name = f"tdic_{mode}_{corner}"
-            try:
-                rows = flat_timing.compare(folder, mode, corner)
-            except (OSError, ValueError) as error:
-                check(f"flat: {name} timed against the flat block", False, str(error))
-                continue
-            for part, kinds in (("port timing", ("requirement", "output")), ("clock insertion", ("insertion",))):
-                chosen = [row for row in rows if any(kind in row[0] for kind in kinds)]
-                worst = max(chosen, key=lambda row: abs(row[4]))
-                beyond = [row for row in chosen if abs(row[4]) > tolerance]
-                detail = "; ".join(f"{figure} of {ports} {theirs:.3f} against {ours:.3f}"
-                                   for figure, ports, ours, theirs, _ in beyond[:3])
-                check(f"flat: {name} {part} within {tolerance} ns of the flat block", bool(chosen) and not beyond,
-                      detail or f"{len(chosen)} figures, worst {worst[4]:+.4f} ns ({worst[0]} of {worst[1]})")
+    for mode, corner in views:
+        name = f"tdic_{mode}_{corner}"
+        try:
+            rows = flat_timing.compare(folder, mode, corner)
+        except (OSError, ValueError) as error:
+            check(f"flat: {name} timed against the flat block", False, str(error))
+            continue
+        for part, kinds in (("port timing", ("requirement", "output")), ("clock insertion", ("insertion",))):
+            chosen = [row for row in rows if any(kind in row[0] for kind in kinds)]
+            worst = max(chosen, key=lambda row: abs(row[4]))
+            beyond = [row for row in chosen if abs(row[4]) > tolerance]
+            detail = "; ".join(f"{figure} of {ports} {theirs:.3f} against {ours:.3f}"
+                               for figure, ports, ours, theirs, _ in beyond[:3])
+            check(f"flat: {name} {part} within {tolerance} ns of the flat block", bool(chosen) and not beyond,
+                  detail or f"{len(chosen)} figures, worst {worst[4]:+.4f} ns ({worst[0]} of {worst[1]})")
 
 
 # ----------------------------------------------------------------------------
@@ -481,16 +502,30 @@ def main():
     parser.add_argument("--design", required=True, type=pathlib.Path)
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("--held", nargs="*", default=[])
+    parser.add_argument("--scan-held", nargs="*", default=[])
     parser.add_argument("--folder", required=True, type=pathlib.Path)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--flow-results", required=True, type=pathlib.Path)
     parser.add_argument("--view-modes", nargs="+", required=True)
     parser.add_argument("--sdc-modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--scan-modes", nargs="*", default=[])
+    parser.add_argument("--scan-corners", nargs="*", default=[])
     parser.add_argument("--capacitance", nargs="*", default=[])
     args = parser.parse_args()
 
+    # Groups and clocks follow the mode's name, so a mode in the wrong list
+    # would be checked against the wrong clocks.
+    misfiled = [mode for mode in args.view_modes if flat_timing.is_scan(mode)]
+    misfiled += [mode for mode in args.scan_modes if not flat_timing.is_scan(mode)]
+    if misfiled or bool(args.scan_modes) != bool(args.scan_corners):
+        raise SystemExit(f"check_views: FAIL scan modes {' '.join(args.scan_modes) or 'none'} at corners "
+                         f"{' '.join(args.scan_corners) or 'none'}" + (f", misfiled {' '.join(misfiled)}" if misfiled else ""))
+
     ports = rtl_ports(args.design)
+    views = [(mode, corner) for mode in args.view_modes for corner in args.corners]
+    views += [(mode, corner) for mode in args.scan_modes for corner in args.scan_corners]
+    held = {mode: args.held for mode in args.view_modes} | {mode: args.scan_held for mode in args.scan_modes}
     check("stage: views of the routed layout", args.stage == "6_final", args.stage)
     check_configuration(args.signoff, args.design, args.flow_results)
 
@@ -504,14 +539,13 @@ def main():
     lef = check_lef(args.folder / "tdic.lef", ports)
     check_gds(args.folder / "tdic.gds", args.flow_results / f"{args.stage}.gds", lef)
     check_netlist(args.folder / "tdic.v", ports)
-    check_sessions(args.folder / "logs", args.view_modes, args.corners)
-    check_liberty(args.folder / "check" / "liberty.txt", ports, args.view_modes, args.corners,
-                  args.held, allowed_ports(args.signoff))
+    check_sessions(args.folder / "logs", views)
+    check_liberty(args.folder / "check" / "liberty.txt", ports, views, held, allowed_ports(args.signoff))
     factors = {item.split("=")[0]: float(item.split("=")[1]) for item in args.capacitance}
     check_spef(args.folder, args.corners, factors,
                [args.folder / "logs" / f"block_{mode}.log" for mode in args.sdc_modes])
     check_sdc(args.folder, args.sdc_modes)
-    check_flat(args.folder, args.view_modes, args.corners)
+    check_flat(args.folder, views)
 
     print(f"{results.count(True)} passed, {results.count(False)} failed")
     raise SystemExit(0 if all(results) else 1)

@@ -19,6 +19,10 @@ GROUPS = [
     ("ahb_out", "AHB outputs", "output"),
 ]
 
+# The scan modes time the same groups against SCAN_CLK, and the chains too
+SCAN_GROUPS = GROUPS[:3] + [("scan_in", "scan_in[7:0]", "input")] + GROUPS[3:] + \
+    [("scan_out", "scan_out[7:0]", "output")]
+
 FIGURES = {
     ("input", "max"): "setup requirement",
     ("input", "min"): "hold requirement",
@@ -26,8 +30,22 @@ FIGURES = {
     ("output", "min"): "earliest clock to output",
 }
 
-# Clock pins of the views and the flat clocks that reach their sinks
+# Clock pins of the views and the flat clocks that reach their sinks. In the
+# scan modes hclk stops at its scan mux.
 PINS = {"clk_fr": ("CLK_FR", "CLK_HR"), "hclk": ("HCLK",)}
+SCAN_PINS = {"scan_clk": ("SCAN_CLK",), "clk_fr": ("CLK_FR", "CLK_HR")}
+
+
+def is_scan(mode):
+    return mode.startswith("scan_")
+
+
+def mode_groups(mode):
+    return SCAN_GROUPS if is_scan(mode) else GROUPS
+
+
+def mode_pins(mode):
+    return SCAN_PINS if is_scan(mode) else PINS
 
 
 def read_session(path):
@@ -88,7 +106,7 @@ def compare(folder, mode, corner):
     rows = []
 
     # Port groups
-    for name, ports, direction in GROUPS:
+    for name, ports, direction in mode_groups(mode):
         for min_max in ("max", "min"):
             key = (name, min_max)
             if key not in flat["groups"] or key not in view["groups"]:
@@ -100,7 +118,7 @@ def compare(folder, mode, corner):
 
     # Clock insertion, with the derates that the top applies to the view
     early, late = derates(folder / f"tdic_{mode}.sdc")
-    for pin, clocks in PINS.items():
+    for pin, clocks in mode_pins(mode).items():
         reached = [flat["insertion"][clock] for clock in clocks if clock in flat["insertion"]]
         if not reached:
             raise ValueError(f"no flat insertion of {pin} in {mode} {corner}")

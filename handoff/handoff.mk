@@ -52,12 +52,16 @@ HANDOFF_CAP_fast := 0.88
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
-HANDOFF_VIEW_MODES := func_fr func_hr
-HANDOFF_SDC_MODES  := func_fr func_hr scan_shift scan_capture
+HANDOFF_VIEW_MODES   := func_fr func_hr
+HANDOFF_SCAN_MODES   := scan_shift scan_capture
+HANDOFF_SCAN_CORNERS := slow fast
+HANDOFF_SDC_MODES    := func_fr func_hr scan_shift scan_capture
 
-# Ports that a mission view leaves without an arc, beside the constant and
-# unread ports of the sign-off configuration
-HANDOFF_HELD := scan_mode scan_en scan_clk
+# Ports that a view leaves without an arc, beside the constant and unread
+# ports of the sign-off configuration. In the scan modes hclk stops at the
+# HCLK scan mux.
+HANDOFF_HELD      := scan_mode scan_en scan_clk
+HANDOFF_SCAN_HELD := scan_mode scan_en hclk
 
 # ----------------------------------------------------------------------------
 # Views
@@ -66,7 +70,8 @@ HANDOFF_GDS     := $(HANDOFF_DIR)/tdic.gds
 HANDOFF_LEF     := $(HANDOFF_DIR)/tdic.lef
 HANDOFF_NETLIST := $(HANDOFF_DIR)/tdic.v
 HANDOFF_SPEFS   := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tdic_%.spef)
-HANDOFF_VIEWS   := $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tdic_$(mode)_%.lib))
+HANDOFF_VIEWS   := $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tdic_$(mode)_%.lib)) \
+                   $(foreach mode,$(HANDOFF_SCAN_MODES),$(HANDOFF_SCAN_CORNERS:%=$(HANDOFF_DIR)/tdic_$(mode)_%.lib))
 HANDOFF_SDCS    := $(HANDOFF_SDC_MODES:%=$(HANDOFF_DIR)/tdic_%.sdc)
 HANDOFF_REPORT  := $(HANDOFF_DIR)/handoff_check.txt
 
@@ -143,6 +148,8 @@ $(HANDOFF_DIR)/tdic_$(1)_$(2).lib: $(HANDOFF_DB) $(call handoff_spef,$(2)) $(HAN
 endef
 $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_view,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_SCAN_MODES),$(foreach corner,$(HANDOFF_SCAN_CORNERS),\
+    $(eval $(call handoff_view,$(mode),$(corner)))))
 
 # ----------------------------------------------------------------------------
 # Block constraints
@@ -182,7 +189,8 @@ $(HANDOFF_WORK)/block_%.txt: $(HANDOFF_DIR)/tdic_%.sdc $(HANDOFF_TIMING_INPUTS)
 # Each view and the flat routed block of its mode and corner are timed alike
 # in the open timer, the view through a top netlist that holds one instance.
 HANDOFF_WRAPPER := $(HANDOFF_WORK)/tdic_view.v
-HANDOFF_FLAT    := $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_$(mode)_%.txt))
+HANDOFF_FLAT    := $(foreach mode,$(HANDOFF_VIEW_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_$(mode)_%.txt)) \
+                   $(foreach mode,$(HANDOFF_SCAN_MODES),$(HANDOFF_SCAN_CORNERS:%=$(HANDOFF_WORK)/flat_$(mode)_%.txt))
 HANDOFF_TIMED   := $(HANDOFF_FLAT:$(HANDOFF_WORK)/flat_%=$(HANDOFF_WORK)/view_%)
 HANDOFF_PORTS    = sta -no_init -threads 1 -exit handoff/time_ports.tcl
 
@@ -215,22 +223,28 @@ endef
 $(foreach mode,$(HANDOFF_VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_flat,$(mode),$(corner))) \
     $(eval $(call handoff_timed_view,$(mode),$(corner),view,$(HANDOFF_DIR)/tdic_$(mode)_$(corner).lib))))
+$(foreach mode,$(HANDOFF_SCAN_MODES),$(foreach corner,$(HANDOFF_SCAN_CORNERS),\
+    $(eval $(call handoff_flat,$(mode),$(corner))) \
+    $(eval $(call handoff_timed_view,$(mode),$(corner),view,$(HANDOFF_DIR)/tdic_$(mode)_$(corner).lib))))
 
-# A fast view written with the slow libraries loaded after the fast ones,
+# Fast views written with the slow libraries loaded after the fast ones,
 # which the comparison must reject. The libraries read last win, so the
-# order matters. It is kept apart from the views and only planted.
-HANDOFF_MIXED := $(HANDOFF_DIR)/faults/mixed/tdic_func_fr_fast.lib
+# order matters. They are kept apart from the views and only planted.
+HANDOFF_MIXED_MODES := func_fr scan_shift
 
-$(HANDOFF_MIXED): $(HANDOFF_DB) $(HANDOFF_DIR)/tdic_fast.spef $(HANDOFF_LIBS_slow) $(HANDOFF_LIBS_fast) \
-                  $(HANDOFF_CONSTRAINTS) handoff/write_view.tcl
-	mkdir -p $(@D) $(HANDOFF_LOGS)
+define handoff_mixed
+$(HANDOFF_DIR)/faults/mixed/tdic_$(1)_fast.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/tdic_fast.spef $(HANDOFF_LIBS_slow) \
+                                                $(HANDOFF_LIBS_fast) $(HANDOFF_CONSTRAINTS) handoff/write_view.tcl
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
 	$(HANDOFF_ENV) HANDOFF_LIBS="$(abspath $(HANDOFF_LIBS_fast) $(HANDOFF_LIBS_slow))" \
-	    HANDOFF_SDC=$(abspath constraints/tdic_func_fr.sdc) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/tdic_fast.spef) \
-	    HANDOFF_LIBRARY=tdic_func_fr_fast HANDOFF_VIEW=$(abspath $@) timeout $(HANDOFF_TIMEOUT) \
-	    $(HANDOFF_PNR) handoff/write_view.tcl > $(HANDOFF_LOGS)/mixed_func_fr_fast.log 2>&1 || \
-	    { tail -5 $(HANDOFF_LOGS)/mixed_func_fr_fast.log; rm -f $@; exit 1; }
-
-$(eval $(call handoff_timed_view,func_fr,fast,mixed,$(HANDOFF_MIXED)))
+	    HANDOFF_SDC=$(abspath constraints/tdic_$(1).sdc) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/tdic_fast.spef) \
+	    HANDOFF_LIBRARY=tdic_$(1)_fast HANDOFF_VIEW=$$(abspath $$@) timeout $(HANDOFF_TIMEOUT) \
+	    $(HANDOFF_PNR) handoff/write_view.tcl > $(HANDOFF_LOGS)/mixed_$(1)_fast.log 2>&1 || \
+	    { tail -5 $(HANDOFF_LOGS)/mixed_$(1)_fast.log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MIXED_MODES),\
+    $(eval $(call handoff_mixed,$(mode))) \
+    $(eval $(call handoff_timed_view,$(mode),fast,mixed,$(HANDOFF_DIR)/faults/mixed/tdic_$(mode)_fast.lib)))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -245,6 +259,7 @@ HANDOFF_CHECK = python3 handoff/check_views.py \
     --design $(HANDOFF_DESIGN) --signoff $(HANDOFF_SIGNOFF) --held $(HANDOFF_HELD) \
     --stage $(HANDOFF_STAGE) --flow-results $(HANDOFF_RESULTS) \
     --view-modes $(HANDOFF_VIEW_MODES) --sdc-modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_CORNERS) \
+    --scan-modes $(HANDOFF_SCAN_MODES) --scan-corners $(HANDOFF_SCAN_CORNERS) --scan-held $(HANDOFF_SCAN_HELD) \
     --capacitance slow=$(HANDOFF_CAP_slow) fast=$(HANDOFF_CAP_fast)
 
 handoff-check: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt) \
@@ -253,7 +268,7 @@ handoff-check: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)
 
 # Each check must fail on a copy of the views with one fault planted.
 handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt) \
-                $(HANDOFF_FLAT) $(HANDOFF_TIMED) $(HANDOFF_WORK)/mixed_func_fr_fast.txt
+                $(HANDOFF_FLAT) $(HANDOFF_TIMED) $(HANDOFF_MIXED_MODES:%=$(HANDOFF_WORK)/mixed_%_fast.txt)
 	set -o pipefail; python3 handoff/plant_faults.py --folder $(HANDOFF_DIR) --work $(HANDOFF_DIR)/faults \
 	    --signoff $(HANDOFF_SIGNOFF) -- $(HANDOFF_CHECK) --folder {folder} | tee $(HANDOFF_DIR)/handoff_faults.txt
 
@@ -268,4 +283,5 @@ HANDOFF_RUN        ?= r31
 handoff-note: $(HANDOFF_FLAT) $(HANDOFF_TIMED)
 	python3 handoff/note_tables.py --note doc/integration.rst --def $(HANDOFF_DEF) --folder $(HANDOFF_DIR) \
 	    --view-modes $(HANDOFF_VIEW_MODES) --corners $(HANDOFF_CORNERS) \
+	    --scan-modes $(HANDOFF_SCAN_MODES) --scan-corners $(HANDOFF_SCAN_CORNERS) \
 	    --layout-run $(HANDOFF_LAYOUT_RUN) --run $(HANDOFF_RUN)

@@ -140,7 +140,8 @@ def insertion_span(folder, mode, corner, pin):
     session = flat_timing.read_session(folder / "check" / f"flat_{mode}_{corner}.txt")
     if session is None:
         sys.exit(f"note_tables: FAIL no flat timing of {mode} {corner}")
-    reached = [session["insertion"][clock] for clock in flat_timing.PINS[pin] if clock in session["insertion"]]
+    reached = [session["insertion"][clock] for clock in flat_timing.mode_pins(mode)[pin]
+               if clock in session["insertion"]]
     if not reached:
         sys.exit(f"note_tables: FAIL no insertion of {pin} in {mode} {corner}")
     return f"{min(low for low, _ in reached):.2f} to {max(high for _, high in reached):.2f}"
@@ -162,7 +163,7 @@ def signed(value):
     return "0.000" if round(value, 3) == 0 else f"{value:+.3f}"
 
 
-def flat_table(folder, modes, corners, run):
+def flat_table(folder, modes, corners, caption, intro):
     columns = [(mode, corner) for mode in modes for corner in corners]
     differences = {}
     order = []
@@ -175,10 +176,9 @@ def flat_table(folder, modes, corners, run):
     rows = [(figure, ports, *(signed(differences[(figure, ports)][column]) for column in columns))
             for figure, ports in order]
     worst = max(abs(value) for entry in differences.values() for value in entry.values())
-    intro = (f"The differences below are the view's figure less the flat block's, in ns (run {run}). "
-             f"Each may be {flat_timing.TOLERANCE} ns at most, and the largest is {worst:.3f} ns.")
+    intro += f" Each may be {flat_timing.TOLERANCE} ns at most, and the largest is {worst:.3f} ns."
     header = ("Figure", "Ports or pin", *(f"{mode} {corner}" for mode, corner in columns))
-    return [intro, ""] + table("Views less the flat block", header, rows)
+    return [intro, ""] + table(caption, header, rows)
 
 
 # ----------------------------------------------------------------------------
@@ -201,6 +201,8 @@ def main():
     parser.add_argument("--folder", required=True, type=pathlib.Path)
     parser.add_argument("--view-modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--scan-modes", nargs="+", required=True)
+    parser.add_argument("--scan-corners", nargs="+", required=True)
     parser.add_argument("--layout-run", required=True)
     parser.add_argument("--run", required=True)
     args = parser.parse_args()
@@ -212,7 +214,15 @@ def main():
     text = replace(text, "insertion", "the flat timing of the hand-off views",
                    insertion_table(args.folder, args.view_modes, args.corners, args.run))
     text = replace(text, "flat", "the flat timing of the hand-off views",
-                   flat_table(args.folder, args.view_modes, args.corners, args.run))
+                   flat_table(args.folder, args.view_modes, args.corners, "Views less the flat block",
+                              f"The differences below are the view's figure less the flat block's, in ns "
+                              f"(run {args.run})."))
+    text = replace(text, "scan", "the flat timing of the hand-off views",
+                   flat_table(args.folder, args.scan_modes, args.scan_corners, "Scan views less the flat block",
+                              f"The scan views are compared in the same way, with every port group and the "
+                              f"scan chains timed against SCAN_CLK and the resets left out. The differences "
+                              f"below are the view's figure less the flat block's, in ns, on the routed "
+                              f"layout of run {args.layout_run}."))
     args.note.write_text(text)
     print(f"note_tables: {args.note.name}, {len(pins)} pins, die {die[2]:.2f} x {die[3]:.2f} um")
 

@@ -34,6 +34,12 @@ FAULTS = [
      "flat: tdic_func_fr_fast port timing"),
     ("ahb_hresp without its hclk arc", "check/liberty.txt",
      "liberty: tdic_func_hr_slow AHB outputs clocked from the rising edge of hclk"),
+    ("scan_in[5] without its setup arc", "check/liberty.txt",
+     "liberty: tdic_scan_shift_fast scan chains timed on the rising edge of scan_clk"),
+    ("scan_out[2] without its clock-to-output arc", "check/liberty.txt",
+     "liberty: tdic_scan_capture_slow scan chains timed on the rising edge of scan_clk"),
+    ("fast scan view written with the slow libraries loaded too", "check/view_scan_shift_fast.txt",
+     "flat: tdic_scan_shift_fast port timing"),
 ]
 
 # Faults that only a configuration with a registered ahb_hresp can show
@@ -71,6 +77,12 @@ def break_file(name, path):
     elif name == "ahb_hresp without its hclk arc":
         part = re.search(r"view tdic_func_hr_slow\.lib.*?(?=\nview |\Z)", text, re.S).group(0)
         text = text.replace(part, re.sub(r"^arc hclk ahb_hresp .*\n", "", part, flags=re.M))
+    elif name == "scan_in[5] without its setup arc":
+        part = re.search(r"view tdic_scan_shift_fast\.lib.*?(?=\nview |\Z)", text, re.S).group(0)
+        text = text.replace(part, re.sub(r"^arc scan_clk scan_in\[5\] \S+ setup\n", "", part, flags=re.M))
+    elif name == "scan_out[2] without its clock-to-output arc":
+        part = re.search(r"view tdic_scan_capture_slow\.lib.*?(?=\nview |\Z)", text, re.S).group(0)
+        text = text.replace(part, re.sub(r"^arc scan_clk scan_out\[2\] \S+ Reg Clk to Q\n", "", part, flags=re.M))
     elif name == "AHB input timed on clk_fr":
         text = text.replace("view tdic_func_fr_typ.lib tdic_func_fr_typ\n",
                             "view tdic_func_fr_typ.lib tdic_func_fr_typ\narc clk_fr ahb_hsel rise setup\n", 1)
@@ -86,6 +98,8 @@ def break_file(name, path):
         text = "source /opt/signoff/sdc.tcl\n" + text
     elif name == "fast view written with the slow libraries loaded too":
         text = (path.parent / "mixed_func_fr_fast.txt").read_text()
+    elif name == "fast scan view written with the slow libraries loaded too":
+        text = (path.parent / "mixed_scan_shift_fast.txt").read_text()
     elif name == "input delay changed":
         text = re.sub(r"(set_input_delay\s+)([\d.]+)", lambda match: f"{match.group(1)}{float(match.group(2)) + 0.1:g}",
                       text, count=1)

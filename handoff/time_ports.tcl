@@ -52,13 +52,26 @@ set_clock_uncertainty 0 [all_clocks]
 unset_input_delay  [all_inputs -no_clocks]
 unset_output_delay [all_outputs]
 
-set groups {
-    br0_in    CLK_FR  input   {br0_valid br0_data* br0_symbol* br0_class*}
-    br1_in    CLK_FR  input   {br1_valid br1_data* br1_symbol* br1_class*}
-    ahb_in    HCLK    input   {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}
-    ready_out CLK_FR  output  {br0_ready br1_ready}
-    out_out   CLK_FR  output  {out_*}
-    ahb_out   HCLK    output  {ahb_hreadyout ahb_hresp ahb_irq ahb_hrdata*}
+if {[string match scan_* $::env(HANDOFF_MODE)]} {
+    set groups {
+        br0_in    SCAN_CLK  input   {br0_valid br0_data* br0_symbol* br0_class*}
+        br1_in    SCAN_CLK  input   {br1_valid br1_data* br1_symbol* br1_class*}
+        ahb_in    SCAN_CLK  input   {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}
+        scan_in   SCAN_CLK  input   {scan_in*}
+        ready_out SCAN_CLK  output  {br0_ready br1_ready}
+        out_out   SCAN_CLK  output  {out_*}
+        ahb_out   SCAN_CLK  output  {ahb_hreadyout ahb_hresp ahb_irq ahb_hrdata*}
+        scan_out  SCAN_CLK  output  {scan_out*}
+    }
+} else {
+    set groups {
+        br0_in    CLK_FR    input   {br0_valid br0_data* br0_symbol* br0_class*}
+        br1_in    CLK_FR    input   {br1_valid br1_data* br1_symbol* br1_class*}
+        ahb_in    HCLK      input   {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}
+        ready_out CLK_FR    output  {br0_ready br1_ready}
+        out_out   CLK_FR    output  {out_*}
+        ahb_out   HCLK      output  {ahb_hreadyout ahb_hresp ahb_irq ahb_hrdata*}
+    }
 }
 
 foreach {name clock direction patterns} $groups {
