@@ -32,6 +32,24 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+# The floorplan step next removes dead logic and then replaces every tie
+# that is not dont_touch by a new one at each load pin. The 16 revision ties
+# must reach the final database under their names, so they are held here,
+# ahead of both.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[string match u_ahb/u_rev/u_m* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+if {$revision_ties != 16} {
+    utl::error FLW 940 "$revision_ties revision ties found, 16 expected"
+}
+
+# ----------------------------------------------------------------------------
 # Areas of the synthesized netlist
 # ----------------------------------------------------------------------------
 set macro_area 0.0
