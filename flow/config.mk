@@ -82,6 +82,11 @@ export GPL_TIMING_DRIVEN   = 1
 # Settings of the layout program's own, kept in the database from here on.
 export PRE_GLOBAL_PLACE_TCL = $(TDIC_TOOL_SETTINGS)
 
+# After global placement, each gated register's flip-flops are dealt out
+# among its gates by location, and the spare groups and revision tie
+# partners are added where the logic stands.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/global_place_post.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

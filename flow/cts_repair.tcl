@@ -20,5 +20,10 @@ source $::env(FLOW_ROOT)/flow/fastroute.tcl
 # Repair
 # ----------------------------------------------------------------------------
 repair_timing_helper
+
+# Spare groups for the cells that the tree and the repair put out of reach
+set ::spare_top_up 1
+source $::env(FLOW_ROOT)/flow/spares.tcl
+
 detailed_placement
 check_placement -verbose

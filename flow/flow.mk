@@ -55,8 +55,10 @@ endef
 
 FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                        flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl flow/tracks.tcl
-FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl $(PNR_SETTINGS_TCL) $(FROZEN_DEF)
-FLOW_HOOKS_CTS       = flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/clock_duty.tcl
+FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/global_place_post.tcl \
+                       flow/gate_regroup.tcl flow/spares.tcl flow/spare_sites.py $(PNR_SETTINGS_TCL) $(FROZEN_DEF)
+FLOW_HOOKS_CTS       = flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/clock_duty.tcl flow/spares.tcl \
+                       flow/spare_sites.py
 FLOW_HOOKS_GRT       = flow/config.mk flow/fastroute.tcl flow/antenna.tcl
 FLOW_HOOKS_ROUTE     = flow/config.mk
 
