@@ -67,6 +67,10 @@ proc ::arrival {pin transition} {
 proc ::phases {} {
     set high_min 1e9
     set low_min  1e9
+    set high_short 0.0
+    set low_short  0.0
+    set high_pins  {}
+    set low_pins   {}
     set latest   0.0
     set earliest 1e9
     foreach pin $::sinks {
@@ -82,6 +86,14 @@ proc ::phases {} {
         set earliest [expr {min($earliest, $rise)}]
         set high [expr {fmod($fall - $rise + $::period, $::period)}]
         set low  [expr {$::period - $high}]
+        if {$high < $::high_limit} {
+            set high_short [expr {$high_short + $::high_limit - $high}]
+            lappend high_pins [list $high $pin]
+        }
+        if {$low < $::low_limit} {
+            set low_short [expr {$low_short + $::low_limit - $low}]
+            lappend low_pins [list $low $pin]
+        }
         if {$high < $high_min} {
             set high_min $high
             set high_pin $pin
@@ -91,7 +103,8 @@ proc ::phases {} {
             set low_pin $pin
         }
     }
-    return [list $high_min $high_pin $low_min $low_pin $latest [expr {$latest - $earliest}] $latest_pin]
+    return [list $high_min $high_pin $low_min $low_pin $latest [expr {$latest - $earliest}] $latest_pin \
+        $high_short $low_short [lsort -real -index 0 $high_pins] [lsort -real -index 0 $low_pins]]
 }
 
 # ----------------------------------------------------------------------------
@@ -132,7 +145,7 @@ proc ::report {label} {
         $label $high $low $latest $skew]
 }
 report before
-lassign [phases] high_min high_pin low_min low_pin latest skew latest_pin
+lassign [phases] high_min high_pin low_min low_pin latest skew latest_pin high_short low_short
 set latest_bound [expr {max($latest, $::env(TDIC_CLOCK_INSERTION_NS))}]
 set skew_bound   [expr {max($skew, $::env(TDIC_CLOCK_SKEW_NS))}]
 
@@ -166,14 +179,20 @@ proc ::resize_round {target score} {
 }
 
 # Phases: the kind with the smaller margin over its limit is widened, and
-# the other may not fall below the smaller margin.
+# the other may not fall below the smaller margin. Where several branches
+# hold the shortest phase, one change can't raise it, so a change is scored
+# by how much it takes off the sum of every sink's shortfall under the
+# limit, and may not shorten the shortest phase.
 proc ::phase_gain {trial} {
-    lassign $trial high - low - latest skew
+    lassign $trial high - low - latest skew - high_short low_short
     set margin [expr {min($::high_min - $::high_limit, $::low_min - $::low_limit)}]
     if {min($high - $::high_limit, $low - $::low_limit) < $margin || $latest > $::latest_bound || $skew > $::skew_bound} {
         return {}
     }
-    return [expr {$::high_min - $::high_limit < $::low_min - $::low_limit ? $high - $::high_min : $low - $::low_min}]
+    if {$::high_min - $::high_limit < $::low_min - $::low_limit} {
+        return [expr {$high < $::high_min ? {} : $::high_short - $high_short}]
+    }
+    return [expr {$low < $::low_min ? {} : $::low_short - $low_short}]
 }
 
 set changes 0
@@ -181,12 +200,27 @@ for {set round 0} {$round < $::env(TDIC_CLOCK_DUTY_ROUNDS)} {incr round} {
     if {$high_min >= $high_limit && $low_min >= $low_limit} {
         break
     }
-    set target [expr {$high_min - $high_limit < $low_min - $low_limit ? $high_pin : $low_pin}]
-    if {![resize_round $target phase_gain]} {
+    # The shortest sinks are tried in turn until one path gives a change.
+    set short [lindex [phases] [expr {$high_min - $high_limit < $low_min - $low_limit ? 9 : 10}]]
+    set changed 0
+    set tried {}
+    foreach entry [lrange $short 0 $::env(TDIC_CLOCK_DUTY_TARGETS)] {
+        set target [lindex $entry 1]
+        set path [lmap inst [tree_cells $target rise] {get_full_name $inst}]
+        if {$path in $tried} {
+            continue
+        }
+        lappend tried $path
+        if {[resize_round $target phase_gain]} {
+            set changed 1
+            break
+        }
+    }
+    if {!$changed} {
         break
     }
     incr changes
-    lassign [phases] high_min high_pin low_min low_pin latest skew latest_pin
+    lassign [phases] high_min high_pin low_min low_pin latest skew latest_pin high_short low_short
 }
 report "after the phases"
 
@@ -209,7 +243,7 @@ for {set round 0} {$round < $::env(TDIC_CLOCK_DUTY_ROUNDS)} {incr round} {
         break
     }
     incr changes
-    lassign [phases] high_min high_pin low_min low_pin latest skew latest_pin
+    lassign [phases] high_min high_pin low_min low_pin latest skew latest_pin high_short low_short
 }
 report "after $changes changes"
 

@@ -107,8 +107,9 @@ place: place-gp
 # shortest core clock phases, then on the latest path, are resized to widen
 # the phases and shorten the insertion (flow/clock_duty.tcl). The insertion
 # aim at full rate leaves room for the CLK_HR gate at half rate.
-FLOW_DUTY_ENV = TDIC_CLOCK_PHASE_NS=5.5 TDIC_CLOCK_HIGH_MARGIN=0.07 TDIC_CLOCK_LOW_MARGIN=0.04 \
-                TDIC_CLOCK_INSERTION_NS=2.7 TDIC_CLOCK_SKEW_NS=0.45 TDIC_CLOCK_DUTY_ROUNDS=16
+FLOW_DUTY_ENV = TDIC_CLOCK_PHASE_NS=5.5 TDIC_CLOCK_HIGH_MARGIN=0.09 TDIC_CLOCK_LOW_MARGIN=0.04 \
+                TDIC_CLOCK_INSERTION_NS=2.7 TDIC_CLOCK_SKEW_NS=0.45 TDIC_CLOCK_DUTY_ROUNDS=24 \
+                TDIC_CLOCK_DUTY_TARGETS=8
 
 cts: place
 	$(call flow_stage,cts,place,$(FLOW_HOOKS_CTS),$(FLOW_RESULTS)/4_cts.odb,\
