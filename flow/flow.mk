@@ -3,7 +3,9 @@
 # ============================================================================
 
 FLOW_WORK    ?= $(BUILD)/flow
-FLOW_CORES   ?= 4
+# Placement and the clock tree come out the same for one thread count, not
+# across counts, so the release is built at this count.
+FLOW_CORES   ?= 8
 FLOW_SYNTH   := $(FLOW_WORK)/synth
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/tdic/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tdic/base
@@ -37,11 +39,12 @@ $(FLOW_SRAM_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q 'max_capacitance  : 0.064' $@
 
 # A stage runs again only when the content of its inputs changes: the hash
-# of the previous stage's stamp and of every input file is compared with the
-# stamp left by the last good run.
+# of the previous stage's stamp, the thread counts and every input file is
+# compared with the stamp left by the last good run.
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS); \
-	sum=$$( { cat $(FLOW_STAMPS)/$(2).sha 2>/dev/null; cat $(3); } | sha256sum | cut -c1-64 ); \
+	sum=$$( { cat $(FLOW_STAMPS)/$(2).sha 2>/dev/null; echo threads $(FLOW_CORES) $(FLOW_ROUTE_CORES); cat $(3); } | \
+	    sha256sum | cut -c1-64 ); \
 	if [ -f $(4) ] && [ "$$(cat $(FLOW_STAMPS)/$(1).sha 2>/dev/null)" = "$$sum" ]; then \
 	    echo "flow: $(1) is up to date"; \
 	else \
