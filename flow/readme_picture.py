@@ -30,6 +30,8 @@ MACRO_FILL = "#a9b4c2"
 MACRO_FRAME = "#2f3b4a"
 MACRO_PINS = "#2f3b4a"
 TEXT = "#202020"
+SPARE_FILL = "#1f78b4"
+SPARE_FRAME = "#08306b"
 
 
 def parse_lefs(paths):
@@ -261,6 +263,19 @@ def main():
         label = "SRAM " + bank[0] if bank else name.split("/")[-1]
         text(l_macro_text, label, x + w // 2, y + h // 2, 16, "centre")
 
+    # Spare groups: a square at the centre of each group's cells.
+    l_spare = layer("spare groups", SPARE_FILL, SPARE_FRAME, 1)
+    spare_at = {}
+    for name, master, at in comps:
+        match = re.match(r"spare_g(\d+)_", name)
+        if match and at is not None:
+            spare_at.setdefault(match.group(1), []).append(at)
+    mark = px(4)
+    for places in spare_at.values():
+        x = sum(at[0] for at in places) // len(places)
+        y = sum(at[1] for at in places) // len(places)
+        top.shapes(l_spare).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
+
     # Top-level pins: ticks outside the die edge, one layer per group colour.
     tick = px(margin_x - 4)
     half = px(1.5)
@@ -313,6 +328,10 @@ def main():
     top.shapes(l_macro_pins).insert(db.Box(die[0], y_leg + px(6) - strip,
                                            die[0] + px(30), y_leg + px(6)))
     text(l_text, "SRAM, PIN EDGE DARK", die[0] + px(36), y_leg, 13, "left")
+    if spare_at:
+        y_spare = die[3] + tick + px(10)
+        top.shapes(l_spare).insert(db.Box(die[0], y_spare - mark, die[0] + 2 * mark, y_spare + mark))
+        text(l_text, "SPARE GROUP", die[0] + 2 * mark + px(6), y_spare, 13, "left")
     swatch = px(16)
     x_leg = die[2] - text(l_text, "100 PER CENT", die[2], y_leg, 13, "right") - px(6) - 10 * swatch
     for i, l_d in enumerate(density_layers):
