@@ -43,7 +43,7 @@ The findings of the first review are listed below.
    R5    serious   Branch 1 stops: branch 0 reaches a lead of 2    Programmable hold time, lost branch with zero    pairing model (progress, drain); bench run test=lost
                    everywhere and stalls, layer A output stops.    weight, drain of stored pairs, interrupt;
                    Disable with a stalled beat never completes.    disable drops stalled beats (section 4.5, 4.6).
-   R6    serious   At half rate a core-register ready stays high   Ready and out_valid leave from CLK_FR registers   bench runs test=halfrate and test=rateswitch;
+   R6    serious   At half rate a core-register ready stays high   Ready and out_valid leave from CLK_FR registers  bench runs test=halfrate and test=rateswitch;
                    for two CLK_FR cycles, so two beats are taken   that are high only in a cycle ending with a      netlist rate-switch script
                    for one. During a switch, beats are retired     core edge and low during the switch; out_phase
                    that no flop captured.                          (Specification, section 9.3).
@@ -92,7 +92,7 @@ The second review worked further cases through the plan. They are listed below.
    S3    serious   Forwarding by class and tag returns the new     Forwarding compares the physical word address    pairing protocol model (tag variant fails); reference
                    word when D is a multiple of the tag period     (bank and row), never the tag (Specification,    model test; bench run test=single4
                    (single branch, I = 4, class 44, D = 204).      section 5).
-   S4    serious   Scan capture is not timed in any mode, so hold  Mode scan_capture (scan_mode 1, scan_en 0,        sign-off slack, clocks and crossings in scan_capture
+   S4    serious   Scan capture is not timed in any mode, so hold  Mode scan_capture (scan_mode 1, scan_en 0,       sign-off slack, clocks and crossings in scan_capture
                    between HCLK and core trees in capture is       SCAN_CLK through every scan mux) is timed on     on the same layout as the other modes (run r13)
                    never checked.                                  the same layout (Specification, section 10).
    ====  ========  ==============================================  ===============================================  =====================================================
@@ -189,7 +189,77 @@ was reviewed in the same way as the earlier plans. The findings are listed below
                                                                    section 16.7).
    ====  ========  ==============================================  ===============================================  =====================================================
 
-6. Results in the release run
+6. Findings on the ECO-ready base
+=================================
+
+Release 1.3 adds spare cell groups and a metal-programmable revision to release 1.2, so that a later
+fix costs only metal masks (Specification, section 17). A trial change on the release 1.3 layout shows
+the base ready (Specification, section 17.6). The plan of the change was reviewed in the same way as
+the earlier plans. The findings are listed below.
+
+.. table:: Review of the ECO-ready base
+
+   ====  ========  ==============================================  ===============================================  =====================================================
+   No.   Severity  Failing case                                    Fix                                              Cover
+   ====  ========  ==============================================  ===============================================  =====================================================
+   T1    serious   The revision tie pairs would not survive the    The 16 ties are made dont_touch in the first     spare report on the final database, and the frozen
+                   floorplan step. MINOR bit 0's tie drives a      hook of the floorplan step, ahead of the         check of the trial's sign-off run
+                   read multiplexer input, and its unused partner  dead-logic removal and the tie replacement. The
+                   drives nothing. The floorplan step removes      partners are created with the spares. The spare
+                   dead logic, which takes the partner, and then   report checks each pair by name and position,
+                   replaces every tie that is not dont_touch by a  and a metal-only change clears dont_touch on
+                   new tie at each load pin, named after the       the ties that it reconnects (Specification,
+                   load. No named tie or pair reaches the final    section 17.3).
+                   database, and the trial would have to add two
+                   tie cells, which fails the base layers check.
+   T2    serious   A grid over the main logic area misses the      Groups stand along each capture row and in the   spare report, distances per unit
+                   SRAM capture flip-flops and the AHB slave. The  north channel. The distance is measured per
+                   640 capture flip-flops stand in two rows over   unit, with the capture flip-flops and the slave
+                   the banks' read data pins. From the nearest     included (Specification, section 17.2).
+                   group of a 10 x 5 grid over 1,850 x 1,060 um,
+                   bank 9's bit 63 capture flip-flop is about
+                   1,670 um away and bank 0's bit 0 about
+                   1,220 um, and about 500 of the 640 lie beyond
+                   200 um. The slave in the north channel is
+                   about 510 um above the grid.
+   T3    serious   The scan checks count every flip-flop with a    Both checks take spare_* out of the scan         chain trace and CI's check on release 1.3, and the
+                   scan pin. The spare flip-flops, with a tied     flip-flop set and require each spare flip-flop   planted cases
+                   shift enable and on no chain, would fail the    to be off every chain with its shift enable
+                   chain trace ("scan flops on no chain", shift    tied. Each has a planted case (Specification,
+                   enable from a tie) and the chain and            section 17.4).
+                   shift-enable counts of CI's check.
+   T4    minor     The integration note left the merged GDS        The note lists the merged DRC, LVS and antenna   the integration note
+                   checks out of what a top redoes, although       checks among the items that a top redoes, with
+                   every cell of the block is placed anew.         the timing views and power figures
+                                                                   (Integration, section 1).
+   T5    serious   A trial that reconnects ties and one buffer     The trial also hangs one spare flip-flop on a    the trial's run record and its sign-off run
+                   only does not show the hardest reuse, a         clock leaf and joins it into its unit's chain.
+                   register. A spare flip-flop needs a clock leaf  It records the leaf, the loads found and the
+                   of its unit with room under eight sinks, reset  hold slack of the new hops (Specification,
+                   and shift-enable nets within their fanout       section 17.6).
+                   limit, and chain hops that meet +20 ps of hold
+                   at the fast corner, with no buffer or delay
+                   cell to help.
+   T6    minor     Groups 400 um apart along a capture row do not  The spacing along a row is derived from the      spare report, distances of the capture flip-flops per
+                   meet the 200 um rule. A capture flip-flop       200 um rule with 20 um kept for legalization,    unit
+                   halfway between two of them is 200 um from      at most 2 x (180 um - d) for group centres d
+                   each along the row, and the distance of the     from the row. 400 um remains only as the outer
+                   group centres from the row comes on top,        bound (Specification, section 17.2).
+                   because a group stands beside the capture
+                   flip-flops and not on them.
+   T7    minor     Two tie cells cannot hold a group's 27 inputs.  Four ties per group, two of each polarity, with  the sign-off command's electrical check on the final
+                   The Liberty fanout limit of 8 holds on tie      at most 8 loads each (Specification, section     layout, and the spare report's tie net loads
+                   nets, and one tie of each polarity would drive  17.1).
+                   16 and 11 inputs.
+   T8    serious   A cover of the main area and the capture rows   The sites are a greedy cover of every placed     spare report, largest distance over all logic cells
+                   leaves cells out of reach. The first 1.3        cell, and after the tree and its repair every    and per unit, on the final layout
+                   layout had cells that stand alone in the empty  cell farther than 195 um from all groups gets a
+                   band after global placement, and tree and       group of its own cover (Specification, section
+                   repair buffers added along the band after the   17.2).
+                   groups, up to 333 um from the nearest group.
+   ====  ========  ==============================================  ===============================================  =====================================================
+
+7. Results in the release run
 =============================
 
 Each covering test or run of the R and S rows was repeated on the commit of

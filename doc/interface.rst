@@ -191,8 +191,10 @@ own revision register tells the silicon apart.
    Register      Bits     Field         Meaning
    ============  =======  ============  =================================================================
    ID            31:16    BLOCK         0x7D1C, the block's code
-   ID            15:8     MAJOR         0x01, major revision
-   ID            7:0      MINOR         0x01 from release 1.1, 0x00 in release 1.0
+   ID            15:8     MAJOR         0x01, major revision. From release 1.3 it is set by tie cells
+                                        and can be changed in metal (TDIC Specification, section 17.3)
+   ID            7:0      MINOR         0x01 from release 1.1, 0x00 in release 1.0. From release 1.3 it
+                                        is set by tie cells and can be changed in metal, as MAJOR
    CTRL          0        ENABLE        1 runs the core with the configuration below
    CTRL          1        DIVERSITY     1 combines both branches, 0 uses one branch
    CTRL          2        BRANCH_SEL    the branch used when DIVERSITY is 0

@@ -798,3 +798,230 @@ beside the baseline and is not used for the goal. The goals of release 1.2 are l
    outline, macro placement, pins and pin order          those of release 1.1        sign-off command
    every target of releases 1.0 and 1.1                  unchanged                   as in section 14
    ====================================================  ==========================  =============================================
+
+17. Release 1.3
+===============
+
+Release 1.3 prepares the block for a later fix that costs only metal masks. Such a fix can add no
+cell and can only reconnect cells that already stand in the base layers. Release 1.3 therefore places
+groups of spare cells where the logic stands, and it builds the MAJOR and MINOR fields of the ID
+register from tie cells that a metal change can swap. Nothing else changes. The function, ports,
+registers and ID (0x7D1C0101) are those of release 1.2, and so are the outline, the macro placement,
+the pins and the pin order. The groups of 16 cells stand where the placed logic needs them, so
+their number follows the placement (section 17.2), and the 16 revision tie partners come with them.
+
+17.1 Spare group
+----------------
+
+A group contains twelve gates and a flip-flop for the logic of a fix, and four ties that hold their
+inputs. Groups are numbered from 00, and group NN names its cells and nets with the prefix
+``spare_gNN_``. The cells of a group are listed below.
+
+.. table:: Cells of a spare group
+
+   ===================  =================
+   Instance             Cell
+   ===================  =================
+   spare_gNN_dff        sg13g2_sdfrbp_1
+   spare_gNN_nand2_0    sg13g2_nand2_1
+   spare_gNN_nand2_1    sg13g2_nand2_1
+   spare_gNN_nor2_0     sg13g2_nor2_1
+   spare_gNN_nor2_1     sg13g2_nor2_1
+   spare_gNN_inv_0      sg13g2_inv_1
+   spare_gNN_inv_1      sg13g2_inv_1
+   spare_gNN_aoi21      sg13g2_a21oi_1
+   spare_gNN_oai21      sg13g2_o21ai_1
+   spare_gNN_mux2       sg13g2_mux2_1
+   spare_gNN_xor2       sg13g2_xor2_1
+   spare_gNN_buf4       sg13g2_buf_4
+   spare_gNN_tielo_0    sg13g2_tielo
+   spare_gNN_tielo_1    sg13g2_tielo
+   spare_gNN_tiehi_0    sg13g2_tiehi
+   spare_gNN_tiehi_1    sg13g2_tiehi
+   ===================  =================
+
+Every input of the group is held by one of its own ties. The Liberty fanout limit of 8 applies to a
+tie output as to any other, and the group has 27 inputs. Two ties would drive 16 low and 11 high
+inputs, so the group has four ties, whose nets are listed below.
+
+.. table:: Tie nets of a spare group
+
+   ================  ===================  =====  ==========================================================
+   Net               Driver               Loads  Input pins
+   ================  ===================  =====  ==========================================================
+   spare_gNN_lo_0    spare_gNN_tielo_0    8      CLK, D, SCD, SCE and RESET_B of dff, A of buf4, inv_0 and
+                                                 inv_1
+   spare_gNN_lo_1    spare_gNN_tielo_1    8      A and B of nand2_0, nand2_1, nor2_0 and nor2_1
+   spare_gNN_hi_0    spare_gNN_tiehi_0    8      A1, A2 and B1 of aoi21 and oai21, A and B of xor2
+   spare_gNN_hi_1    spare_gNN_tiehi_1    3      A0, A1 and S of mux2
+   total                                  27
+   ================  ===================  =====  ==========================================================
+
+The outputs of the gates and of the flip-flop are left without a net. The gates and the ties are
+dont_touch, to keep every repair and resizing step off them. The flip-flop is left free, because a
+dont_touch flip-flop stops the tree builder. With every input on a tie low it is no clock sink and no
+chain member, and since RESET_B is held low its Q is a static 0.
+
+17.2 Placement of the groups
+----------------------------
+
+The groups are created after global placement, where the logic stands, and they are in the globally
+placed database and every later stage. They are not laid on a grid over the outline, because the
+logic stands in a main area west of the centre and the east half of the logic band is empty. The
+groups fall into the sets below.
+
+.. table:: Sets of spare groups
+
+   ===================  ==============================================================  ========================
+   Set                  Place                                                           Groups
+   ===================  ==============================================================  ========================
+   main logic area      a cover of about 1,850 by 1,060 um west of the centre           as the cover needs
+   capture rows         along each row of SRAM capture flip-flops (y about 684 and      at most 400 um apart
+                        1,962 um, x from 21 to 4,152 um, 640 flip-flops in all)
+   north channel        beside the AHB slave                                            as the cover needs
+   port boundaries      beside the boundary cells of the branch inputs (br*), the       one per port group
+                        combined output (out_*) and the AHB port (ahb_*)
+   band cells           beside cells that stand alone in the empty parts of the logic   as the cover needs
+                        band, and tree and repair buffers placed after the groups
+   ===================  ==============================================================  ========================
+
+No logic cell may lie farther than 200 um (Manhattan) from the centre of the nearest group. A logic
+cell is any placed standard cell that is not fill, tap, antenna diode, decap or spare. The distance is
+measured per unit, the unit being the first level of the instance name (u_lookup, u_arb or u_ahb, for
+example), and a cell with no level counts as the top. The capture flip-flops and the AHB slave are
+included.
+
+The sites are chosen so that every logic cell lies within 180 um of a group centre after global
+placement. The other 20 um are kept for legalization, which moves both the groups and the logic.
+The sites are picked by a greedy cover of the placed cells, so a group stands where the most
+uncovered cells lie within reach. Global placement leaves single cells in the empty parts of the
+logic band (buffers and gates between the main area and the far ends of the capture rows), and each
+such cell needs a group within reach too. The clock tree and its timing repair then add buffers,
+some of them along the band between the main area and the far capture rows. After that repair,
+every cell farther than 195 um from all groups gets a group of its own cover, ahead of the
+legalization of the tree. The count therefore follows the layout and is given in the run record,
+and it is well over the 75 groups that a cover of the main area and the capture rows alone needs.
+Along a capture row, a capture flip-flop halfway between two groups lies half their spacing from each
+along the row, plus the distance d of the group centres from the row. The spacing is therefore at
+most 2 x (180 um - d). The 400 um of the table is the bound for a group centred on the row with no
+allowance, and groups that stand beside the row are closer.
+
+17.3 Revision ties
+------------------
+
+Each bit of the MAJOR and MINOR fields of the ID register (TDIC Interface, section 2) comes from a tie
+cell of its own. The 16 ties stand in the module ``tdic_revision``, instance u_rev of the AHB slave
+``tdic_ahb_regs`` (u_ahb). They are listed below with their partners.
+
+.. table:: Revision ties and their partners
+
+   =========================  =========  ==============  =======================  ==============
+   Tie                        ID bits    Cell            Partner                  Partner cell
+   =========================  =========  ==============  =======================  ==============
+   u_ahb/u_rev/u_minor0       0          sg13g2_tiehi    spare_rev_minor0         sg13g2_tielo
+   u_ahb/u_rev/u_minor1 to 7  1 to 7     sg13g2_tielo    spare_rev_minor1 to 7    sg13g2_tiehi
+   u_ahb/u_rev/u_major0       8          sg13g2_tiehi    spare_rev_major0         sg13g2_tielo
+   u_ahb/u_rev/u_major1 to 7  9 to 15    sg13g2_tielo    spare_rev_major1 to 7    sg13g2_tiehi
+   =========================  =========  ==============  =======================  ==============
+
+The ties give MAJOR 0x01 and MINOR 0x01. They pass synthesis as named instances, because the module
+holds nothing but the ties and no constant crosses its border. The read multiplexer therefore keeps an
+input for each bit. The floorplan step removes dead logic and then replaces every tie that is not
+dont_touch by a new tie at each load pin, named after the load. The first hook of the floorplan step
+therefore makes the 16 ties dont_touch, ahead of both steps.
+
+The partners are created with the spares, unconnected, each within 20 um of its tie. A revision
+change moves one connection per bit in the lower metals, from the tie to its partner, and clears
+dont_touch on the ties that it reconnects.
+
+17.4 Scan
+---------
+
+The spare flip-flops are on no chain, and their shift enable is tied low. The chain trace and the
+floorplan and scan check in CI take every instance named spare_* out of the scan flip-flop set. Both
+require instead that each spare flip-flop is on no chain and has its SCE driven by a tie, and both
+fail on any other connection.
+
+17.5 Register gates
+-------------------
+
+A register's gates are those with the same enable, clock and test enable. After global placement the
+flip-flops of a register are dealt out again among its gates by location, at most six per gate, and
+each gate is placed at the centre of its flip-flops, so that each gate's flip-flops stand near it.
+The flip-flops are split by recursive bisection along the wider side of their spread, with the
+gates split in the same order. Because the gates are alike, the function is unchanged. A register
+of one gate keeps its flip-flops and its place. In release 1.3 this regroups 131 registers, and the
+other 801 registers have a single gate.
+
+The tree's cells are resized after the tree on the paths to the sinks with the shortest phases, as
+in release 1.2 (section 16). A change is scored by how much it takes off the sum of every sink's
+shortfall under the aim, rather than by the shortest phase alone, because several branches reach
+nearly the same shortest phase and one change can't raise them all. The aim of the high phase is
+5.59 ns, 90 ps over the limit, since at half rate the CLK_HR gate shortens the high phase by about
+40 ps against full rate, and the aim of the low phase is 5.54 ns.
+
+17.6 Metal-only change
+----------------------
+
+A later fix is made on a copy of the final database, as a variant of the flow. The spares are
+reconnected, the wires of every touched net are removed, and the nets are routed again by
+incremental global and detailed routing. A new GDS is then written. The change has a sign-off run of
+its own, with the checks listed below.
+
+.. table:: Sign-off of a metal-only change
+
+   ============================================  ===================================================
+   Check                                         Against
+   ============================================  ===================================================
+   base layers (the same cells in the same       the final database of the release
+   places), pins, pin order and outline
+   equivalence                                   the patched RTL
+   timing                                        every mode and corner
+   DRC and LVS                                   the kit's rules, on the new GDS
+   ============================================  ===================================================
+
+A spare flip-flop that is put to use takes its connections from nets that already exist, with no cell
+added. The rules for its pins are given below.
+
+.. table:: Connections of a spare flip-flop in use
+
+   ============  ==============================================  ==============================================
+   Pin           Connection                                      Limit
+   ============  ==============================================  ==============================================
+   CLK           a clock leaf of its unit                        the leaf has room under eight sinks
+   RESET_B       a reset net of its unit                         within the net's fanout limit
+   SCE           a shift-enable net of its unit                  within the net's fanout limit
+   SCD and Q     its unit's chain, between two neighbours        the hold goal of section 17.7 on both hops
+   D             the logic of the fix                            --
+   ============  ==============================================  ==============================================
+
+The base is shown ready by a trial change of this kind on the release 1.3 layout. The trial reconnects
+revision ties, puts a spare buffer to use, and puts one spare flip-flop to use as above. Its run
+record gives the clock leaf, the loads found on the leaf and on the reset and shift-enable nets, and
+the hold slack of each new hop.
+
+17.7 Goals
+----------
+
+Every target of release 1.2 holds for release 1.3 with the spares counted. The goals are listed below.
+
+.. table:: Goals of release 1.3
+
+   ====================================================  ==========================  =============================================
+   Goal                                                  Figure                      Measured by
+   ====================================================  ==========================  =============================================
+   standard-cell power in the load window                0.85 x 39.222 mW,           project script, the 1.3 layout
+                                                         at most 33.339 mW
+   idle standard-cell power at full rate                 15% of full load or less    project script, two windows of the workload
+   placed cells                                          at most 57,376              sign-off command
+   worst hold, four modes, fast corner                   +20 ps in each mode         sign-off command
+   clock insertion and skew, both rate modes             3.0 ns, 0.6 ns              project script on the routed layout
+   shortest clock phase, both rate modes                 5.5 ns                      project script on the routed layout
+   worst clock insertion, both rate modes, slow corner   at most 2.985 ns            project script on the routed layout
+                                                         (release 1.2, func_hr)
+   shortest clock phase, slow corner                     at least 5.532 ns           project script on the routed layout
+                                                         (release 1.2)
+   distance from a logic cell to a group                 section 17.2                project spare report on the final layout
+   outline, macro placement, pins and pin order          those of release 1.2        sign-off command
+   every target of releases 1.0 to 1.2                   unchanged                   as in sections 14 and 16.7
+   ====================================================  ==========================  =============================================
