@@ -536,7 +536,34 @@ The toggle and rate-switch registers of the clock unit are not scan flops,
 since they make the clock that the chains use. The SRAMs are disabled while
 scan_mode is high.
 
-12. Open items
+12. Spares and revision ties
+============================
+
+The block carries spare cell groups and a metal-programmable revision, so a
+later fix can be made in the metal layers alone (*TDIC Time Deinterleaver and
+Diversity Combiner: Specification*, section 17). A fix of that kind changes the
+block's GDS above the base layers, its netlist and its timing views, and it is
+delivered as a new release of the views. The top's floorplan, pins and routing
+to the pins stay.
+
+Each group holds a scan flip-flop with reset, two NAND2, two NOR2, two
+inverters, an AOI21, an OAI21, a MUX2, an XOR2, a buffer of drive 4 and four
+tie cells. Every input is tied and no output has a load, so the spares draw
+only leakage and take no part in timing, test or the clock tree. The spare
+flip-flops are on no scan chain.
+
+.. begin generated spares
+.. end generated spares
+
+Each bit of the ID register's MAJOR and MINOR fields comes from a tie cell of
+its own, with an unconnected tie of the other polarity beside it. A revision
+change moves the read logic's connection of each changed bit from the tie to
+its partner.
+
+.. begin generated revision
+.. end generated revision
+
+13. Open items
 ==============
 
 The items below are open. None of them is on the sign-off's list of pending

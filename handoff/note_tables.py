@@ -184,6 +184,71 @@ def flat_table(folder, modes, corners, caption, intro):
 # ----------------------------------------------------------------------------
 # Note
 # ----------------------------------------------------------------------------
+def read_spares(path):
+    """Spare and revision tie cells of the routed DEF: name, cell and place in um."""
+    scale = None
+    cells = []
+    with open(path) as source:
+        inside = False
+        for line in source:
+            words = line.replace("(", " ").replace(")", " ").split()
+            if not words:
+                continue
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = float(words[3])
+            elif words[0] == "COMPONENTS":
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and words[0] == "-" and re.match(r"^(spare_|u_ahb/u_rev/)", words[1]):
+                for status in ("PLACED", "FIXED"):
+                    if status in words:
+                        at = words.index(status)
+                        cells.append((words[1], words[2], float(words[at + 1]) / scale,
+                                      float(words[at + 2]) / scale))
+    if not any(name.startswith("spare_g") for name, _, _, _ in cells):
+        sys.exit(f"note_tables: FAIL {path} has no spare group")
+    return cells
+
+
+def spare_table(cells, layout_run):
+    groups = {}
+    for name, _, x, y in cells:
+        match = re.match(r"^spare_g(\d+)_", name)
+        if match:
+            groups.setdefault(int(match.group(1)), []).append((x, y))
+    rows = []
+    for number in sorted(groups):
+        places = groups[number]
+        xs = [x for x, _ in places]
+        ys = [y for _, y in places]
+        rows.append((f"spare_g{number:02d}", len(places), f"{min(xs):.2f}", f"{min(ys):.2f}",
+                     f"{max(xs):.2f}", f"{max(ys):.2f}"))
+    intro = (f"The {len(groups)} spare groups of the routed layout of run {layout_run} are listed below, each "
+             f"by the lower left corners of its lowest and highest cells. Every group holds the sixteen cells "
+             f"of the specification's spare group, named after the group.")
+    return [intro, ""] + table("Spare groups", ("Group", "Cells", "x low (um)", "y low (um)", "x high (um)",
+                                                "y high (um)"), rows)
+
+
+def revision_table(cells, layout_run):
+    place = {name: (cell, x, y) for name, cell, x, y in cells}
+    rows = []
+    for field in ("minor", "major"):
+        for bit in range(8):
+            tie = f"u_ahb/u_rev/u_{field}{bit}"
+            partner = f"spare_rev_{field}{bit}"
+            if tie not in place or partner not in place:
+                sys.exit(f"note_tables: FAIL revision pair {field}{bit} is not in the routed DEF")
+            id_bit = bit + (8 if field == "major" else 0)
+            rows.append((id_bit, tie, place[tie][0], f"{place[tie][1]:.2f}, {place[tie][2]:.2f}",
+                         partner, place[partner][0], f"{place[partner][1]:.2f}, {place[partner][2]:.2f}"))
+    intro = (f"The revision ties and their partners stand as listed below in the routed layout of run "
+             f"{layout_run}, by the lower left corner of each cell.")
+    return [intro, ""] + table("Revision tie pairs", ("ID bit", "Tie", "Cell", "Place (um)", "Partner", "Cell",
+                                                      "Place (um)"), rows)
+
+
 def replace(text, name, source, lines):
     begin, end = BEGIN.format(name=name), END.format(name=name)
     pattern = re.compile(re.escape(begin) + r"\n.*?" + re.escape(end), re.S)
@@ -223,6 +288,9 @@ def main():
                               f"scan chains timed against SCAN_CLK and the resets left out. The differences "
                               f"below are the view's figure less the flat block's, in ns, on the routed "
                               f"layout of run {args.layout_run}."))
+    spares = read_spares(args.layout)
+    text = replace(text, "spares", "the routed DEF", spare_table(spares, args.layout_run))
+    text = replace(text, "revision", "the routed DEF", revision_table(spares, args.layout_run))
     args.note.write_text(text)
     print(f"note_tables: {args.note.name}, {len(pins)} pins, die {die[2]:.2f} x {die[3]:.2f} um")
 
