@@ -22,20 +22,22 @@ gds   = "$results/6_final.gds"
 # ----------------------------------------------------------------------------
 # Outline and pins of release 1.1
 # ----------------------------------------------------------------------------
-# The block is a drop-in replacement for release 1.1. The start is 1.1 built
-# from its tag up to pin placement (make frozen-start), as DEF. Placement,
-# logic and wires are new, so only the boundary is kept.
+# The block is a drop-in replacement for releases 1.1 and 1.2, whose pins are
+# equal. The start is 1.1 built from its commit up to pin placement (make
+# frozen-start), as DEF. Placement, logic and wires are new, so only the
+# boundary is kept.
 [frozen]
 start  = "build/frozen/v1.1_place_iop.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "The SoC floorplan, the abstract and the top's routing to the pins stay those of release 1.1."
+reason = "The SoC floorplan, the abstract and the top's routing to the pins stay those of releases 1.1 and 1.2."
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of releases 1.2 and 1.3
 # ----------------------------------------------------------------------------
-# No more placed cells than release 1.1 (57,376 in its sign-off run), and
-# hold repaired in every mode with 20 ps in hand at the fast corner. The
-# power goal is judged by the project's power script (make power-goal).
+# No more placed cells than release 1.1 (57,376 in its sign-off run), spares
+# counted, and hold repaired in every mode with 20 ps in hand at the fast
+# corner. The power, clock margin and spare goals are judged by the
+# project's own checks (make power-goal, clock-report, spare-report).
 [[goal]]
 figure = "placed_cells"
 max = 57376
