@@ -169,6 +169,38 @@ foreach port [$block getBTerms] {
 }
 puts "ECO: $port_buffers input ports buffered"
 
+# A switch gate's enable that shares its net with a synchronizer's first
+# stage gets a buffer of its own. The mission modes hold those enables by
+# case analysis, which the crossing check applies to the whole net, so the
+# crossing into the synchronizer would vanish from it (release 1.2 had such
+# a buffer from its repair).
+set enable_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || ![string match u_clocks/u_sw_* [$inst getName]]} {
+        continue
+    }
+    set enable [$inst findITerm GATE]
+    set net [$enable getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set shared 0
+    foreach iterm [$net getITerms] {
+        if {[string match $::env(TDIC_SYNC_FIRST) [[$iterm getInst] getName]]} {
+            set shared 1
+        }
+    }
+    if {!$shared} {
+        continue
+    }
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins [$inst getName]/GATE] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_enable_buf -net_name eco_enable_net
+    incr enable_buffers
+}
+puts "ECO: $enable_buffers switch gate enables taken off a synchronizer's net"
+
 set_mode func_fr
 set output_latest [output_arrival]
 set output_sized  [size_output_paths]
