@@ -16,21 +16,28 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Only the tie cells' second outputs may lack a net in the SPEF.
+# Only the tie cells' second outputs and the spare cells' outputs, which
+# have no net, may lack parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> drivers]} {
     fail "no parasitic annotation report"
 }
 set unannotated {}
+set spare_outputs 0
 foreach line [split $annotation "\n"] {
-    if {[regexp {^\s+(\S+)$} $line -> pin] && ![regexp {/L_(LO|HI)$} $pin]} {
-        lappend unannotated $pin
+    if {![regexp {^\s+(\S+)$} $line -> pin] || [regexp {/L_(LO|HI)$} $pin]} {
+        continue
     }
+    if {[string match spare_* $pin] && [get_nets -quiet -of_objects [get_pins $pin]] in {{} NULL}} {
+        incr spare_outputs
+        continue
+    }
+    lappend unannotated $pin
 }
 if {[llength $unannotated] > 0} {
     fail "[llength $unannotated] drivers without parasitics, first [lrange $unannotated 0 4]"
 }
-puts "write_sdf: $drivers drivers without parasitics, all of them tie cell outputs"
+puts "write_sdf: $drivers drivers without parasitics, all of them tie cell outputs or the $spare_outputs unconnected spare outputs"
 
 # ----------------------------------------------------------------------------
 # Delays
