@@ -28,6 +28,7 @@ help:
 -include signoff/checks.mk
 -include tests/timed/timed.mk
 -include tests/review/review.mk
+-include flow/trial.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
