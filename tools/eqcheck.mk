@@ -28,6 +28,11 @@ EQ_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 # The synthesis stages only guide the search, which takes longer without
 # them. A time-out, no answer (exit 2) or a refused input fails like a
 # difference.
+# The layout deals the flip-flops of a gated register out among its alike
+# gates, which the search can't pair with the RTL's slices. The copy given to
+# it has each such flip-flop's clock put back on its own gate, once the two
+# gates are shown to take the same clock, enable and test enable
+# (signoff/scripts/regroup_undo.py).
 define eq_run
 	@set -e;$(if $(strip $(EQ_RTL)),, echo "eqcheck: no RTL files in $(DESIGN_JSON)"; exit 1;) \
 	dir=$$(realpath -m $(EQ_WORK)/$(1)); \
@@ -42,6 +47,8 @@ define eq_run
 	sed -z -e 's/,\s*scan_out\s*);/);/' -e 's/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
 	    $(2) > $$dir/in/netlist.v; \
 	grep -q 'wire \[7:0\] scan_out;' $$dir/in/netlist.v || { echo "eqcheck: scan_out not found in $(2)"; exit 1; }; \
+	python3 $(CURDIR)/signoff/scripts/regroup_undo.py --netlist $$dir/in/netlist.v --out $$dir/in/netlist.v \
+	    --report $$dir/regroup.txt; \
 	\
 	hints=; \
 	if [ -f $(EQ_HINTS)/hints.lec ]; then \
