@@ -31,6 +31,7 @@ OTHERS = (
     ("port buffers",         r"(input|output|eco_port_buf)\d+",            None),
     ("repair buffers",       r"(rebuffer|fanout|max_cap|load_slew)\d+",    None),
     ("setup restructuring",  r"(remap|split|clone)\d+",                    None),
+    ("spare cells",          r"spare_(g\d+|rev)_\w+",                       None),
     ("antenna diodes",       r"ANTENNA_\d+",                               r"sg13g2_antennanp"),
     ("fillers",              r"FILLER_\d+_\d+",                            r"sg13g2_fill_\d+"),
 )
