@@ -277,8 +277,8 @@ handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK
 # ----------------------------------------------------------------------------
 # The tables that follow the layout are rewritten in place from the routed
 # DEF and the flat timing. Name the runs that made them for a release.
-HANDOFF_LAYOUT_RUN ?= r29
-HANDOFF_RUN        ?= r31
+HANDOFF_LAYOUT_RUN ?= r38
+HANDOFF_RUN        ?= r40
 
 handoff-note: $(HANDOFF_FLAT) $(HANDOFF_TIMED)
 	python3 handoff/note_tables.py --note doc/integration.rst --def $(HANDOFF_DEF) --folder $(HANDOFF_DIR) \
