@@ -36,3 +36,6 @@ r33,1.2 RTL a5ebb49 flow 08c263a,6_final,-,-,-,-,-,-,strict antenna rules (make 
 r34,1.2 RTL a5ebb49 flow 93faca8,6_final,0.717,0.000,0.106,0,0,932460,release run on the build of r29 with the strict antenna check and its fault: SIGNOFF PASS with 32 checks; all ten faults caught; lock and record pass
 r35,1.2 RTL a5ebb49 flow 22a34e4,6_final,-,-,-,-,0,-,drc check alone with the kit's extra rules on the GDS of r29: 862 rules and no marker in 124 minutes at -j 8; SIGNOFF PARTIAL since only drc ran
 r36,1.2 RTL a5ebb49 flow e54d5b5,6_final,0.717,0.000,0.106,0,0,932460,whole sign-off on the build of r29 with the kit's extra DRC rules (862 rules; drc 8273 s): SIGNOFF PASS with 32 checks; own checks pass with the strict antenna check
+r37,1.3 RTL 645564a flow d42db5f to 92f234d,6_final,0.728,0.000,0.103,0,0,959144,development layouts L1 to L9 of 1.3: spare groups after global placement and register gates regrouped by location; L8 passed both clock goals (2.964 ns and 5.538 ns at slow) and the spare report (190.7 um); L9 adds the ECO stage's buffer on the half-rate switch gate's enable; figures of L9
+r38,1.3 RTL 645564a flow 7f73412,6_final,0.728,0.000,0.103,0,0,959144,fresh clone; one make signoff with --record: SIGNOFF PASS with 31 checks; own checks pass (insertion 2.967 ns and shortest phase 5.538 ns at slow against 1.2's 2.985 and 5.532; power 30.082 mW in the load window 0.767 of 1.1; idle 7.1%; spare report 190.7 um; timed outputs 4.646 ns); 53030 placed cells with 1920 spares
+r42,1.3 RTL with eco/trial_minor_sync.patch flow 7f73412,6_final trial,0.728,0.000,0.103,0,0,-,trial metal-only change on the final database of r38 (not released): MINOR 0x02 by the tie partners; a spare flip-flop as third clearing synchronizer stage on a clock leaf 7 to 8 sinks and in chain 7; a spare buffer on a 572 um net; instance list unchanged, base layers unchanged; frozen counts 2 added and 2 removed (the MINOR ties and partners that changed connections), 0 resized, 0 moved, 13 nets rerouted; 11 sign-off checks pass (SIGNOFF PARTIAL with --only)
