@@ -39,3 +39,6 @@ r36,1.2 RTL a5ebb49 flow e54d5b5,6_final,0.717,0.000,0.106,0,0,932460,whole sign
 r37,1.3 RTL 645564a flow d42db5f to 92f234d,6_final,0.728,0.000,0.103,0,0,959144,development layouts L1 to L9 of 1.3: spare groups after global placement and register gates regrouped by location; L8 passed both clock goals (2.964 ns and 5.538 ns at slow) and the spare report (190.7 um); L9 adds the ECO stage's buffer on the half-rate switch gate's enable; figures of L9
 r38,1.3 RTL 645564a flow 7f73412,6_final,0.728,0.000,0.103,0,0,959144,fresh clone; one make signoff with --record: SIGNOFF PASS with 31 checks; own checks pass (insertion 2.967 ns and shortest phase 5.538 ns at slow against 1.2's 2.985 and 5.532; power 30.082 mW in the load window 0.767 of 1.1; idle 7.1%; spare report 190.7 um; timed outputs 4.646 ns); 53030 placed cells with 1920 spares
 r42,1.3 RTL with eco/trial_minor_sync.patch flow 7f73412,6_final trial,0.728,0.000,0.103,0,0,-,trial metal-only change on the final database of r38 (not released): MINOR 0x02 by the tie partners; a spare flip-flop as third clearing synchronizer stage on a clock leaf 7 to 8 sinks and in chain 7; a spare buffer on a 572 um net; instance list unchanged, base layers unchanged; frozen counts 2 added and 2 removed (the MINOR ties and partners that changed connections), 0 resized, 0 moved, 13 nets rerouted; 11 sign-off checks pass (SIGNOFF PARTIAL with --only)
+r39,1.3 RTL 645564a flow 7f73412,6_final,0.728,0.000,0.103,0,0,959144,release run on the build of r38 (-j 8; 94 minutes): SIGNOFF PASS with 32 checks; all eleven faults caught including the spare report's spare_group_removed; lock and record pass
+r40,1.3 RTL 645564a flow 7f73412,6_final,-,-,-,-,-,-,hand-off views of the r38 layout with the scan_shift and scan_capture views at slow and fast: 119 checks and 21 view faults pass; LEF outline and all 353 signal pins equal release 1.1's placed pins that 1.2 kept
+r41,1.3 RTL 645564a flow 7f73412,6_final,-,-,-,-,0,-,drc check alone with the kit's extra rules on the GDS of r38 (make drc-extra at -j 4): 862 rules and no marker in 166 minutes; SIGNOFF PARTIAL since only drc ran

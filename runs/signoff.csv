@@ -6,21 +6,21 @@ tdic,bench_idle_start_ns,26209
 tdic,bench_lanes,2
 tdic,bench_load_end_ns,552846
 tdic,bench_load_start_ns,539982
-tdic,cell_area_um2,932460
+tdic,cell_area_um2,959144
 tdic,core_area_um2,1.09102e+07
 tdic,die_area_um2,1.10578e+07
 tdic,die_aspect,1.57489
 tdic,excepted_endpoints,452
 tdic,exceptions,28
-tdic,hold_slack_ns,0.106172
+tdic,hold_slack_ns,0.102516
 tdic,max_delays_ns,71.186
 tdic,period_ns,11.186
-tdic,power_mw,28.9112
-tdic,setup_slack_ns,0.717125
-tdic,synth_cells,37696
+tdic,power_mw,28.6003
+tdic,setup_slack_ns,0.728202
+tdic,synth_cells,37564
 tdic,throughput_margin,1001
 tdic,timed_endpoints,107472
-tdic,wire_length_um,5.40023e+06
+tdic,wire_length_um,5.498e+06
 tdic_eco,bench_cells_per_kcycle,2001
 tdic_eco,bench_cycles,50125
 tdic_eco,bench_idle_end_ns,42988
