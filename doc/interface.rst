@@ -171,7 +171,8 @@ The registers are 32 bits wide and word aligned. They are listed below.
    =======  ============  ======  ===========  ======================================================
    Offset   Name          Access  Reset        Content
    =======  ============  ======  ===========  ======================================================
-   0x000    ID            RO      0x7D1C0101   block identification and revision (1.0: 0x7D1C0100)
+   0x000    ID            RO      0x7D1C0102   block identification and revision (1.0: 0x7D1C0100,
+                                                 1.1 to 1.3: 0x7D1C0101)
    0x004    CTRL          RW      0x00000000   enable, branch mode, OFDM mode, interleave, rate
    0x008    HOLD          RW      0x000006E0   hold time
    0x00C    STATUS        RO      0x00000000   core state
@@ -182,8 +183,9 @@ The registers are 32 bits wide and word aligned. They are listed below.
    =======  ============  ======  ===========  ======================================================
 
 The fields of each register are given below. Bits that are not listed read zero. MINOR counts
-revisions of the register interface, so release 1.2, which changes no register, keeps 0x01. The SoC's
-own revision register tells the silicon apart.
+revisions of the register interface, so releases 1.2 and 1.3, which change no register, keep 0x01, and
+release 1.3.1, which adds IRQ_STATUS and IRQ_ENABLE bits 7 and 8, reads 0x02. The SoC's own revision
+register tells the silicon apart.
 
 .. table:: Register fields
 
@@ -193,8 +195,9 @@ own revision register tells the silicon apart.
    ID            31:16    BLOCK         0x7D1C, the block's code
    ID            15:8     MAJOR         0x01, major revision. From release 1.3 it is set by tie cells
                                         and can be changed in metal (TDIC Specification, section 17.3)
-   ID            7:0      MINOR         0x01 from release 1.1, 0x00 in release 1.0. From release 1.3 it
-                                        is set by tie cells and can be changed in metal, as MAJOR
+   ID            7:0      MINOR         0x02 from release 1.3.1, 0x01 in releases 1.1 to 1.3, 0x00 in
+                                        release 1.0. From release 1.3 it is set by tie cells and can be
+                                        changed in metal, as MAJOR
    CTRL          0        ENABLE        1 runs the core with the configuration below
    CTRL          1        DIVERSITY     1 combines both branches, 0 uses one branch
    CTRL          2        BRANCH_SEL    the branch used when DIVERSITY is 0
@@ -215,7 +218,9 @@ own revision register tells the silicon apart.
    IRQ_STATUS    4        SKIP1         the same for branch 1
    IRQ_STATUS    5        TAG_ERR0      branch 0 sent a beat with a tag or class out of range or order
    IRQ_STATUS    6        TAG_ERR1      the same for branch 1
-   IRQ_ENABLE    6:0      (same bits)   1 lets the bit drive ``ahb_irq``
+   IRQ_STATUS    7        MON0          set when MON0 takes a value (release 1.3.1)
+   IRQ_STATUS    8        MON1          set when MON1 takes a value (release 1.3.1)
+   IRQ_ENABLE    8:0      (same bits)   1 lets the bit drive ``ahb_irq`` (bits 8:7 from release 1.3.1)
    MON0, MON1    7:0      MEAN          mean CSI of the last complete symbol, unsigned 4.4, truncated
    MON0, MON1    15:8     SYMBOL        tag of that symbol
    MON0, MON1    25:16    COUNT         cells counted in that symbol
@@ -224,8 +229,11 @@ own revision register tells the silicon apart.
 The core reports its status as levels, which are cleared by a core reset. CFG_ERR is cleared when
 ENABLE is cleared. LOST0, LOST1 and the levels behind SKIP and TAG_ERR are cleared when pairing starts
 at the end of the bank clear, so a loss of the previous enable still reads in STATUS during the clear. An
-IRQ_STATUS bit is set on the rising edge of the synchronized level and cleared by writing 1 to it.
-``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. After
+IRQ_STATUS bit 0 to 6 is set on the rising edge of the synchronized level. Every IRQ_STATUS bit is
+cleared by writing 1 to it with the write's byte strobe of its byte lane (lane 0 for bits 0 to 7, lane
+1 for bit 8); a set in the same cycle as its clear wins. IRQ_ENABLE bits 0 to 7 are written with lane
+0 and bit 8 with lane 1. ``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is
+set in both, so it follows a set or a clear one HCLK cycle later. After
 ENABLE is cleared, ACTIVE reads 1 until the last combined beat has left, within the HCLK edges given in
 the TDIC Specification, section 4.7.
 
@@ -235,16 +243,29 @@ MON1 and the copy. A reset of one domain alone therefore counts as a new result 
 published an odd number of results since the last core reset. The outcomes are listed below, and each
 holds from the eighth HCLK cycle after the reset pulse until the next result is published.
 
+From release 1.3.1, IRQ_STATUS bit 7 (MON0) and bit 8 (MON1) are set in the HCLK cycle in which MON0
+or MON1 takes a value, that is, on the edge on which the register file's copy of the monitor's toggle
+changes and the 26 result bits are loaded. A read that finds the bit set therefore finds the new
+result in MONn. A second result before software has read the first is not flagged apart: the bit stays
+set and MONn holds the newer result. Every case of the table below in which MONn takes a value also
+sets its IRQ_STATUS bit, including those in which MONn reads zero or the last result again; software
+tells such a case by a COUNT of zero or an unchanged SYMBOL. An HCLK reset clears both bits.
+
 .. table:: MON0 and MON1 after a reset of one domain
 
    ================  =================================  ===========================================
    Reset             Results since the last core reset  MON0 and MON1 read
    ================  =================================  ===========================================
-   core_rst_n alone  even                               the last result, unchanged
-   core_rst_n alone  odd                                zero
-   hresetn alone     even                               zero, the reset value
+   core_rst_n alone  even                               the last result, unchanged; IRQ_STATUS bit
+                                                        7 or 8 not set by the reset
+   core_rst_n alone  odd                                zero, taken as a value: IRQ_STATUS bit 7
+                                                        or 8 set (release 1.3.1)
+   hresetn alone     even                               zero, the reset value; IRQ_STATUS bits 7
+                                                        and 8 cleared by the reset and not set
    hresetn alone     odd                                the last result, taken again after the
-                                                        HCLK domain has left reset
+                                                        HCLK domain has left reset: IRQ_STATUS bit
+                                                        7 or 8 cleared by the reset, then set when
+                                                        the result is taken (release 1.3.1)
    ================  =================================  ===========================================
 
 The configuration fields (DIVERSITY, BRANCH_SEL, MODE2, ILEN and HOLD) are copied into a held copy
@@ -291,4 +312,9 @@ The outcome of every case in which two requests meet on one address or resource 
    completes                                             configuration written last
    a write of 1 to an IRQ_STATUS bit in the cycle in     the bit stays set (the event wins)
    which its event occurs
+   a write of 1 to IRQ_STATUS bit 7 or 8 in the cycle    the bit stays set, and MONn holds the new result
+   in which MON0 or MON1 takes a value (release 1.3.1)
+   a write to IRQ_STATUS or IRQ_ENABLE without the       bits of the other byte lane are unchanged: bit 8
+   strobe of a bit's byte lane (release 1.3.1)           ignores a write of byte lane 0 alone, and bits
+                                                         0 to 7 a write of byte lane 1 alone
    ====================================================  ==============================================================
