@@ -29,6 +29,7 @@ help:
 -include tests/timed/timed.mk
 -include tests/review/review.mk
 -include flow/trial.mk
+-include flow/mon_irq.mk
 
 # ----------------------------------------------------------------------------
 # Landing checks
