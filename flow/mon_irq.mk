@@ -60,3 +60,83 @@ mon-irq-unit: $(MON_IRQ_JSON)
 	cp tools/*.mk $(MON_IRQ_SRC)/tools/
 	cp tests/tests.mk $(MON_IRQ_SRC)/tests/
 	$(MAKE) --no-print-directory -C $(MON_IRQ_SRC) unit BUILD=$(abspath $(MON_IRQ_DIR))/unit
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL, the reference for equivalence
+# ----------------------------------------------------------------------------
+MON_IRQ_SYNTH := $(MON_IRQ_DIR)/synth
+
+.PHONY: mon-irq-synth mon-irq-change mon-irq-route mon-irq-final mon-irq
+
+mon-irq-synth: FLOW_SYNTH = $(MON_IRQ_SYNTH)
+mon-irq-synth: FLOW_RTL = $(MON_IRQ_RTL)
+mon-irq-synth: $(MON_IRQ_JSON) $(FLOW_SRAM_LIBS)
+	$(call flow_stage,mon-irq-synth,none,$(MON_IRQ_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(FLOW_SRAM_LIBS),$(MON_IRQ_SYNTH)/1_2_yosys.v,\
+	    mkdir -p $(MON_IRQ_SYNTH) && $(SYNTH_RUN))
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the 1.3 final layout
+# ----------------------------------------------------------------------------
+# The start is this build's final layout once its cells equal the 1.3
+# digest. A base from another build folder (MON_IRQ_BASE=...) is only read.
+MON_IRQ_BASE     ?= $(FLOW_RESULTS)
+MON_IRQ_OWN_BASE := $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(MON_IRQ_BASE)))
+MON_IRQ_VARIANT  := mon_irq
+MON_IRQ_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/tdic/$(MON_IRQ_VARIANT)
+MON_IRQ_REPORTS  := $(FLOW_WORK)/reports/ihp-sg13g2/tdic/$(MON_IRQ_VARIANT)
+MON_IRQ_LOGS     := $(FLOW_WORK)/logs/ihp-sg13g2/tdic/$(MON_IRQ_VARIANT)
+
+# Decodes of the 1.3 netlist that the change reads, by role. The change
+# script proves each against its function before it connects anything.
+MON_IRQ_DECODES ?= select4 _04572_ select5 _04568_ clear_lane0 net16499 enable_lane0_n u_ahb/_057_
+
+# HCLK scan chain and its length in 1.3, and the cell count of the 1.3 layout
+MON_IRQ_CHAIN        ?= 7
+MON_IRQ_CHAIN_LENGTH ?= 171
+MON_IRQ_CELLS        ?= 395740
+
+# The router's result follows the thread count, so the change always runs
+# at the count of its record.
+MON_IRQ_CORES ?= 4
+
+mon-irq-change mon-irq-route mon-irq-final: private FLOW_CORES = $(MON_IRQ_CORES)
+
+MON_IRQ_ENV = FLOW_ROOT=$(CURDIR) MON_IRQ_START_DB=$(abspath $(MON_IRQ_BASE))/6_final.odb \
+    MON_IRQ_RESULTS=$(abspath $(MON_IRQ_RESULTS)) MON_IRQ_REPORTS=$(abspath $(MON_IRQ_REPORTS)) \
+    MON_IRQ_DECODES='$(MON_IRQ_DECODES)' MON_IRQ_CHAIN=$(MON_IRQ_CHAIN) MON_IRQ_CHAIN_LENGTH=$(MON_IRQ_CHAIN_LENGTH) \
+    MON_IRQ_CELLS=$(MON_IRQ_CELLS) MON_IRQ_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    MON_IRQ_PLATFORM=$(FLOW_HOME)/platforms/ihp-sg13g2 MON_IRQ_SRAM=RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+MON_IRQ_CHANGE_INPUTS = $(MON_IRQ_BASE)/6_final.odb flow/mon_irq_change.tcl flow/cone_check.py flow/mon_irq.mk
+
+mon-irq-change: $(if $(MON_IRQ_OWN_BASE),base-digest)
+	$(call flow_stage,mon-irq-change,none,$(MON_IRQ_CHANGE_INPUTS),$(MON_IRQ_RESULTS)/mon_irq_patched.def,\
+	    mkdir -p $(MON_IRQ_RESULTS) $(MON_IRQ_REPORTS) $(MON_IRQ_LOGS) && \
+	    rm -f $(MON_IRQ_RESULTS)/mon_irq_patched.def && \
+	    set -o pipefail && $(MON_IRQ_ENV) $(PNR_RUN) flow/mon_irq_change.tcl 2>&1 | \
+	        tee $(MON_IRQ_LOGS)/6_0_change.log | grep '^mon_irq' && \
+	    test -f $(MON_IRQ_RESULTS)/mon_irq_patched.def)
+
+# Route in the scratch session, splice the wiring of the changed nets into
+# the patched DEF and read that back as the variant's fill database.
+mon-irq-route: mon-irq-change
+	$(call flow_stage,mon-irq-route,mon-irq-change,flow/mon_irq_route.tcl flow/def_splice.py flow/mon_irq_load.tcl flow/fastroute.tcl,$(MON_IRQ_RESULTS)/6_1_fill.odb,\
+	    rm -f $(MON_IRQ_RESULTS)/6_1_fill.odb && \
+	    set -o pipefail && $(MON_IRQ_ENV) $(PNR_RUN) flow/mon_irq_route.tcl 2>&1 | \
+	        tee $(MON_IRQ_LOGS)/6_0_route.log | grep '^mon_irq' && \
+	    python3 flow/def_splice.py --patched $(MON_IRQ_RESULTS)/mon_irq_patched.def \
+	        --routed $(MON_IRQ_RESULTS)/mon_irq_routed.def --nets $(MON_IRQ_REPORTS)/mon_irq_nets.txt \
+	        --out $(MON_IRQ_RESULTS)/mon_irq_spliced.def && \
+	    $(MON_IRQ_ENV) $(PNR_RUN) flow/mon_irq_load.tcl 2>&1 | tee $(MON_IRQ_LOGS)/6_0_load.log | grep '^mon_irq' && \
+	    test -f $(MON_IRQ_RESULTS)/6_1_fill.odb && \
+	    cp $(MON_IRQ_BASE)/6_final.sdc $(MON_IRQ_RESULTS)/6_1_fill.sdc && \
+	    cp $(MON_IRQ_BASE)/6_final.sdc $(MON_IRQ_RESULTS)/6_final.sdc)
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist and GDS of the variant
+# ----------------------------------------------------------------------------
+mon-irq-final: mon-irq-route $(FLOW_SRAM_LIBS)
+	$(call flow_stage,mon-irq-final,mon-irq-route,flow/config.mk,$(MON_IRQ_RESULTS)/6_final.gds,\
+	    $(FLOW_ORFS) FLOW_VARIANT=$(MON_IRQ_VARIANT) do-6_report do-gds)
+
+mon-irq: mon-irq-synth mon-irq-final
