@@ -24,6 +24,9 @@ CHECK_PHASE_NS     := 5.5
 # Release 1.3 may not end with less clock margin than release 1.2 at slow
 CHECK_INSERTION_GOAL_NS := 2.985
 CHECK_PHASE_GOAL_NS     := 5.532
+# Figures of the release that a change starts from, printed beside its own
+CHECK_INSERTION_BEFORE_NS ?=
+CHECK_PHASE_BEFORE_NS     ?=
 CHECK_IDLE_PCT     := 15
 
 # Release 1.2 draws at most 0.85 times release 1.1's standard-cell power in
@@ -81,7 +84,9 @@ clock-report: $(CHECK_SPEF)
 	python3 signoff/scripts/clock_table.py --rows $(CHECK_CLOCK)/*.tsv \
 	    --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
 	    --insertion $(CHECK_INSERTION_NS) --skew $(CHECK_SKEW_NS) --phase $(CHECK_PHASE_NS) \
-	    --insertion-goal $(CHECK_INSERTION_GOAL_NS) --phase-goal $(CHECK_PHASE_GOAL_NS) | \
+	    --insertion-goal $(CHECK_INSERTION_GOAL_NS) --phase-goal $(CHECK_PHASE_GOAL_NS) \
+	    $(if $(CHECK_INSERTION_BEFORE_NS),--insertion-before $(CHECK_INSERTION_BEFORE_NS)) \
+	    $(if $(CHECK_PHASE_BEFORE_NS),--phase-before $(CHECK_PHASE_BEFORE_NS)) | \
 	    tee $(CHECK_CLOCK)/clock_report.txt; exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------

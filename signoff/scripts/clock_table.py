@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--goal-corner", default="slow")
     parser.add_argument("--insertion-goal", type=float, help="ns, largest insertion at the goal corner")
     parser.add_argument("--phase-goal", type=float, help="ns, shortest phase at the goal corner")
+    parser.add_argument("--insertion-before", type=float, help="ns, insertion of the release changed")
+    parser.add_argument("--phase-before", type=float, help="ns, shortest phase of the release changed")
     args = parser.parse_args()
 
     found = {}
@@ -62,11 +64,14 @@ def main():
         # Goals are set to the ps, as the table prints them.
         insertion = round(max(float(row[4]) for row in rows), 3)
         phase = round(min(min(float(row[6]), float(row[7])) for row in rows), 3)
-        for name, value, goal, met in (
-                ("insertion", insertion, args.insertion_goal, args.insertion_goal is None or insertion <= args.insertion_goal),
-                ("shortest phase", phase, args.phase_goal, args.phase_goal is None or phase >= args.phase_goal)):
+        for name, value, goal, met, before in (
+                ("insertion", insertion, args.insertion_goal, args.insertion_goal is None or insertion <= args.insertion_goal,
+                 args.insertion_before),
+                ("shortest phase", phase, args.phase_goal, args.phase_goal is None or phase >= args.phase_goal,
+                 args.phase_before)):
             if goal is not None:
-                print(f"Goal at {args.goal_corner}: {name} {value:.3f} ns against {goal:.3f} ns  {'PASS' if met else 'FAIL'}")
+                change = "" if before is None else f", {1000 * (value - before):+.0f} ps from {before:.3f} ns before"
+                print(f"Goal at {args.goal_corner}: {name} {value:.3f} ns against {goal:.3f} ns{change}  {'PASS' if met else 'FAIL'}")
                 failed += not met
     return 1 if failed else 0
 
