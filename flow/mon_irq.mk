@@ -140,3 +140,23 @@ mon-irq-final: mon-irq-route $(FLOW_SRAM_LIBS)
 	    $(FLOW_ORFS) FLOW_VARIANT=$(MON_IRQ_VARIANT) do-6_report do-gds)
 
 mon-irq: mon-irq-synth mon-irq-final
+
+# ----------------------------------------------------------------------------
+# Slack of the changed pins, one mode and corner a session
+# ----------------------------------------------------------------------------
+MON_IRQ_TIMING := $(MON_IRQ_REPORTS)/mon_irq_timing.txt
+MON_IRQ_CHECKS := func_fr:slow func_fr:fast scan_shift:slow scan_shift:fast
+
+.PHONY: mon-irq-report
+mon-irq-report:
+	rm -f $(MON_IRQ_TIMING)
+	for check in $(MON_IRQ_CHECKS); do \
+	    mode=$${check%%:*}; corner=$${check##*:}; \
+	    libs="$(CHECK_LIBS_slow)"; [ $$corner = fast ] && libs="$(CHECK_LIBS_fast)"; \
+	    MON_IRQ_DB=$(abspath $(MON_IRQ_RESULTS))/6_final.odb MON_IRQ_LIBS="$$libs" MON_IRQ_MODE=$$mode \
+	    MON_IRQ_CORNER=$$corner MON_IRQ_SDC=$(CURDIR)/constraints/tdic_$$mode.sdc MON_IRQ_USED=$(abspath $(MON_IRQ_USED)) \
+	    MON_IRQ_SPEF=$(abspath $(MON_IRQ_REPORTS))/timing_$${mode}_$$corner.spef MON_IRQ_TIMING=$(abspath $(MON_IRQ_TIMING)) \
+	        $(PNR_RUN) eco/mon_irq_timing.tcl > $(MON_IRQ_REPORTS)/timing_$${mode}_$$corner.log 2>&1 || \
+	        { tail -5 $(MON_IRQ_REPORTS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	done
+	cat $(MON_IRQ_TIMING)
