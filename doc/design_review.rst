@@ -259,7 +259,51 @@ the earlier plans. The findings are listed below.
                    groups, up to 333 um from the nearest group.
    ====  ========  ==============================================  ===============================================  =====================================================
 
-7. Results in the release run
+7. Findings on the monitor interrupts
+=====================================
+
+Release 1.3.1 adds the two monitor interrupts in the metal layers of release 1.3 (Specification,
+section 18). Its plan was reviewed in the same way as the earlier plans. The findings are listed below.
+
+.. table:: Review of the monitor interrupts
+
+   ====  ========  ==============================================  ===============================================  =====================================================
+   No.   Severity  Failing case                                    Fix                                              Cover
+   ====  ========  ==============================================  ===============================================  =====================================================
+   M1    serious   The HCLK chain grows, but the plan told the     The integration note gives the new chain         scan shift check on the changed database with its
+                   top that nothing else changes. Chain 7 has 171  lengths and lists new test patterns among what   length assertion, and the integration note
+                   flip-flops in 1.3 and 175 with the four spare   a top redoes. The scan shift check asserts 175
+                   flip-flops. A top that reuses its 1.3 patterns  flip-flops on chain 7 and the 1.3 lengths on
+                   shifts 171 cycles, every unload comes out four  the other chains (Specification, section 18.2).
+                   bits out of step and the new captures are
+                   missing, so every pattern fails on the tester.
+   M2    serious   A clock goal equal to 1.3's to the ps was       The changed nets are routed in a scratch         clock wiring comparison and clock report on the
+                   neither enforced nor stable. The router moves   session with every untouched net, every clock    changed database
+                   neighbouring wires and clock trunks whatever    net among them, held as special wiring, and
+                   their wire type or dont_touch. The trial        spliced back. A check compares each clock net's
+                   rerouted 13 nets for 11 touched, and a change   wiring in the 1.3 and 1.3.1 DEFs, and the clock
+                   of about 40 cells beside the clock root and     report judges insertion and phase against 1.3's
+                   the north capture row moves a core clock wire   goals and prints the change (Specification,
+                   and its load, so a correct change fails a goal  sections 18.3 and 18.5).
+                   with margins of 18 ps and 6 ps.
+   M3    minor     The planned count of changed cells did not      Goals of cells moved and resized 0, and cells    frozen check and the goals of the change's
+                   match what the frozen check counts. Only a      added and removed as the check counts them,      configuration
+                   cell that gains or loses every connection is    each named in the configuration with its reason
+                   counted: the trial gave 2 added and 2 removed,  (Specification, section 18.5).
+                   the MINOR partner and old ties. A spare whose
+                   inputs move from ties to logic is not counted,
+                   while a group tie whose loads all move is
+                   counted as removed.
+   M4    serious   Two checks of 1.3 would fail on the changed     The change script writes the list of the spares  chain trace and spare report with their planted
+                   database by design. The chain trace rejects     it used and the revision bits it moved. Both     cases in the change's sign-off
+                   a spare flip-flop with its shift enable on      checks read it, hold listed cells to the list
+                   scan_en or on a chain, and the spare report     and every other spare to the 1.3 rules, and a
+                   fails when MINOR bits 0 and 1 sit on their      planted case shows each failing (an unlisted
+                   partners.                                       spare on a chain, a listed bit left on its old
+                                                                   tie).
+   ====  ========  ==============================================  ===============================================  =====================================================
+
+8. Results in the release run
 =============================
 
 Each covering test or run of the R and S rows was repeated on the commit of

@@ -1025,3 +1025,139 @@ Every target of release 1.2 holds for release 1.3 with the spares counted. The g
    outline, macro placement, pins and pin order          those of release 1.2        sign-off command
    every target of releases 1.0 to 1.2                   unchanged                   as in sections 14 and 16.7
    ====================================================  ==========================  =============================================
+
+18. Release 1.3.1
+=================
+
+Release 1.3.1 adds one interrupt per monitor to the register file. IRQ_STATUS bit 7 (MON0) and bit 8
+(MON1) are set in the HCLK cycle in which MON0 or MON1 takes a value, and IRQ_ENABLE bits 7 and 8 let
+them drive ``ahb_irq`` (TDIC Interface, section 2). MINOR reads 0x02. The change is made in the metal
+layers alone on the release 1.3 base layers, from spare cells, so that the 1.3 masks below Metal1 are
+reused. Ports, the other registers, the core, the clocks and every constraint are unchanged.
+
+18.1 Logic
+----------
+
+The change is 24 spare cells in four groups and two revision partner ties. Each status bit is a spare
+flip-flop on HCLK whose next state is the set term or the bit held without its clear term, so a set in
+the same cycle as a clear wins. The set term is the load event of the monitor register in the crossing
+unit, the XNOR of the synchronized toggle and its copy, which is low in the cycle in which MONn takes a
+value. Each enable bit is a spare flip-flop on a leaf of the write-gated register file clock with a
+spare multiplexer that holds it unless its byte lane is written. The read-back and interrupt terms are
+added ahead of the output buffers of ``ahb_hrdata[7]`` and ``ahb_hrdata[8]`` and ahead of the
+interrupt register. The cells are listed below with their groups and their distance from the mean
+place of the 1.3 cells that each group's cells connect to (the anchor), as the change script chose
+them in run r43.
+
+.. table:: Functions of release 1.3.1 and the spares that build them
+
+   ================================  ====================  =====  ===============
+   Function                          Spare cell            Group  From anchor, um
+   ================================  ====================  =====  ===============
+   IRQ_STATUS bit 7 register         spare_g56_dff         56     121.8
+   clear of bit 7, inverted          spare_g56_nand2_0     56     133.9
+   clear of bit 7                    spare_g56_inv_0       56     144.1
+   next state of bit 7               spare_g56_oai21       56     126.7
+   read-back of bit 7, status term   spare_g56_aoi21       56     124.3
+   read-back of bit 7                spare_g56_nand2_1     56     137.6
+   IRQ_STATUS bit 8 register         spare_g104_dff        104    200.1
+   clear of bit 8, write term        spare_g104_nand2_0    104    214.9
+   clear of bit 8, data term         spare_g104_nand2_1    104    214.0
+   clear of bit 8                    spare_g104_nor2_0     104    216.0
+   next state of bit 8               spare_g104_oai21      104    194.1
+   read-back of bit 8, status term   spare_g104_aoi21      104    191.7
+   IRQ_ENABLE bit 7 register         spare_g44_dff         44     219.6
+   hold of enable bit 7              spare_g44_mux2        44     216.6
+   read-back of enable bit 7         spare_g44_nand2_0     44     209.5
+   interrupt term of bit 7           spare_g44_aoi21       44     233.2
+   next state of ``ahb_irq``         spare_g44_oai21       44     225.1
+   read-back of bit 8                spare_g44_nand2_1     44     211.4
+   IRQ_ENABLE bit 8 register         spare_g67_dff         67     117.3
+   lane 1 write, inverted            spare_g67_nand2_0     67     117.5
+   IRQ_ENABLE select, inverted       spare_g67_inv_0       67     128.6
+   write of enable bit 8             spare_g67_nor2_0      67     105.3
+   hold of enable bit 8              spare_g67_mux2        67     118.7
+   read-back of enable bit 8         spare_g67_nand2_1     67     106.9
+   MINOR bit 0                       spare_rev_minor0      --     beside its tie
+   MINOR bit 1                       spare_rev_minor1      --     beside its tie
+   ================================  ====================  =====  ===============
+
+The four groups are the nearest to the register file, 100 to 230 um from it, since the north channel
+holds no nearer group. The change script takes the decodes of the 1.3 netlist that it reads (IRQ_STATUS
+and IRQ_ENABLE selects, the lane 0 clear select of bits 0 to 6, the lane 0 enable write) and the two
+load events, and proves each against its function over the registers of its cone before it connects
+anything. Each group keeps its other cells on their ties, and a group tie whose loads all moved (the
+high tie of the multiplexer in groups 44 and 67) is left without a net.
+
+18.2 Flip-flops
+---------------
+
+Each spare flip-flop takes its clock, reset and shift enable from the nearest net of the same source
+with room for one more load, and joins chain 7 between the two neighbours that give the shortest
+detour. A synchronizer's first stage keeps its scan neighbours. The connections of run r43 are listed
+below.
+
+.. table:: Connections of the spare flip-flops
+
+   ==========  ===============================  ============  ==========  ==============================================
+   Flip-flop   Clock leaf, sinks                Reset, loads  SCE, loads  Chain 7 neighbours
+   ==========  ===============================  ============  ==========  ==============================================
+   spare_g56   HCLK leaf 5, 7 to 8              6 to 7        6 to 7      u_cdc/u_sync_mon0/sync_q, u_cdc/mon0_q[21]
+   spare_g104  HCLK leaf 10, 7 to 8             7 to 8        5 to 6      u_cdc/held_q[6], u_cdc/held_q[5]
+   spare_g44   register file leaf 0, 5 to 6     3 to 4        3 to 4      u_ahb/irq_status_q[0], u_ahb/event_prev[0]
+   spare_g67   register file leaf 1, 6 to 7     4 to 5        7 to 8      u_ahb/strobe_q[0], u_ahb/ctrl_q[8]
+   ==========  ===============================  ============  ==========  ==============================================
+
+Chain 7 grows from 171 to 175 flip-flops, and the other chains keep their lengths (1,372, five of
+1,373 and 8). A top's test patterns must be generated again.
+
+18.3 Route
+----------
+
+The router moves wires in its way, clock trunks among them, whatever their wire type or dont_touch.
+The changed nets are therefore routed in a scratch session read from the patched DEF, in which every
+other net is made special with its shapes as special wires. Their wiring is then spliced into the
+patched DEF, which is read back as the variant's database. The outputs of the used spares and partner
+ties had no net in 1.3, so a signal net whose Metal1, Via1 or Metal2 shapes lie over one of them is
+routed again with the change, and a clock net there would stop it. The clock leaves that gain a spare
+flip-flop are the only clock nets routed again. An antenna fault on a changed net is mended by routing
+alone (the router's metal bridges), because a diode is a new cell, and the change stops if one
+remains.
+
+18.4 Base
+---------
+
+``make`` rebuilds the 1.3 final database from the 1.3 files at the fixed thread count and compares
+every component of its DEF (name, master, placement status, place and orientation, fill and spares
+included) with the committed digest of the release 1.3 layout, which was written from the DEF whose
+sha256 the 1.3 record gives. The change starts only if they are equal.
+
+18.5 Sign-off
+-------------
+
+The change has its own sign-off configuration with the whole set of checks: the patched testbench on
+the patched RTL, mutants and coverage, equivalence with the resynthesized patched RTL, crossings,
+timing in every mode and corner, electrical rules, DRC, LVS, antenna and IR drop. It holds the 1.3
+base layers, pins, pin order and outline against the rebuilt 1.3 database. The project's checks run on
+the changed database as on release 1.3 and add the following.
+
+.. table:: Checks of release 1.3.1
+
+   ======================================  ===========================================================
+   Check                                   Rule
+   ======================================  ===========================================================
+   chain trace and scan shift              a listed spare flip-flop sits between its listed neighbours;
+                                           chain 7 has 175 flip-flops and the others their 1.3 lengths
+   spare report                            a listed spare is connected as listed and every other spare
+                                           keeps the rules of section 17; a listed revision bit sits on
+                                           its partner
+   clock wiring                            every clock net has the pins and wiring of 1.3, except the
+                                           listed leaves that gain a flip-flop
+   mask list                               no layer below Metal1 differs between the 1.3 and 1.3.1 GDS
+   clock report                            insertion and shortest phase at slow within 2.985 ns and
+                                           5.532 ns, with the change from 1.3 printed
+   ======================================  ===========================================================
+
+The goals of release 1.3.1 are those of section 17.7, with no cell moved or resized, and the cells
+added and removed as the frozen check counts them: the two MINOR partner ties added, and the two old
+MINOR ties and the two group ties left without a load removed.
