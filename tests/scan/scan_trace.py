@@ -57,6 +57,56 @@ def expand(name, width):
 
 
 # ----------------------------------------------------------------------------
+# List of the spares that a metal change put to use
+# ----------------------------------------------------------------------------
+def read_used(path):
+    spares = set()
+    chains = {}
+    problems = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit("scan trace: FAIL, cannot read %s: %s" % (path, error.strerror))
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind == "spare" and len(words) >= 4 and all(re.match(r"^[^=]+=[^=]+$", word) for word in words[3:]):
+            if words[1] in spares:
+                problems.append("line %d lists %s twice" % (number, words[1]))
+            spares.add(words[1])
+        elif kind == "revision" and len(words) == 4:
+            pass
+        elif kind == "chain" and len(words) == 5 and words[1].isdigit():
+            if words[3] in chains:
+                problems.append("line %d joins %s a second time" % (number, words[3]))
+            chains[words[3]] = (int(words[1]), words[2], words[4])
+        else:
+            problems.append("line %d not understood: %s" % (number, line.strip()))
+    if not any(line.split("#", 1)[0].split() for line in lines):
+        problems.append("no spare, revision or chain line")
+    for name in sorted(chains):
+        if name not in spares:
+            problems.append("chain line for %s, which has no spare line" % name)
+    if problems:
+        for problem in problems:
+            print("%s: %s" % (path, problem))
+        sys.exit("scan trace: FAIL, %d faults in the list %s" % (len(problems), path))
+    return chains
+
+
+def read_lengths(text, chain_count):
+    try:
+        lengths = [int(word) for word in text.split(",")]
+    except ValueError:
+        sys.exit("scan trace: FAIL, --lengths %s is not a list of whole numbers" % text)
+    if len(lengths) != chain_count:
+        sys.exit("scan trace: FAIL, --lengths gives %d chains, the netlist has %d" % (len(lengths), chain_count))
+    return lengths
+
+
+# ----------------------------------------------------------------------------
 # Cell pin directions from the kit models
 # ----------------------------------------------------------------------------
 def read_models(paths):
@@ -285,7 +335,7 @@ def write_include(path, chains):
         out.write("endtask\n")
 
 
-def write_report(path, chains, scan_count, plain, spares, errors):
+def write_report(path, chains, scan_count, plain, spares, used, errors):
     with open(path, "w") as out:
         out.write("%-6s %7s %7s  %-50s %s\n" % ("chain", "length", "invert", "first", "last"))
         for index, chain in enumerate(chains):
@@ -299,6 +349,8 @@ def write_report(path, chains, scan_count, plain, spares, errors):
             out.write("plain %s\n" % name.lstrip("\\"))
         for name in sorted(spares):
             out.write("spare %s %s\n" % (name.lstrip("\\"), spares[name]))
+        for line in used:
+            out.write("used %s\n" % line)
         for line in errors:
             out.write("ERROR %s\n" % line)
 
@@ -312,6 +364,8 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--include", required=True)
+    parser.add_argument("--used", help="list of the spares that a metal change put to use")
+    parser.add_argument("--lengths", help="expected length of each chain, comma separated")
     args = parser.parse_args()
 
     models = read_models(args.models)
@@ -322,12 +376,23 @@ def main():
     with_scan = {name for name, (cell, pins) in net.insts.items()
                  if SCAN_IN_PIN in models[cell] and SCAN_EN_PIN in models[cell]}
     spare_flops = {name for name in with_scan if SPARE_NAME.match(name)}
+    errors = []
+
+    # Listed spare flops join the scan set
+    joined = {}
+    if args.used:
+        by_plain = {name.lstrip("\\"): name for name in spare_flops}
+        for name, place in sorted(read_used(args.used).items()):
+            if name not in by_plain:
+                errors.append("listed spare flop %s is no spare flip-flop of the netlist" % name)
+                continue
+            joined[by_plain[name]] = place
+        spare_flops -= set(joined)
     scan_flops = with_scan - spare_flops
     plain = {name for name, (cell, pins) in net.insts.items()
              if name not in with_scan and "CLK" in models[cell]
              and any(pin in models[cell] for pin in FLOP_OUTPUTS) and "GCLK" not in models[cell]}
     chain_count = len([bit for bit in net.ports if bit.startswith("scan_in[")])
-    errors = []
     if chain_count == 0:
         errors.append("no scan_in port")
 
@@ -362,6 +427,32 @@ def main():
             flops.append((name, parity))
             starts = flop_starts(net, name, parity)
         chains.append({"flops": flops, "parity": parity})
+
+    # Listed spare flops between their listed neighbours
+    used = []
+    for name, (index, previous, following) in sorted(joined.items()):
+        label = name.lstrip("\\")
+        if name not in owner:
+            errors.append("listed spare flop %s is on no chain" % label)
+            continue
+        if owner[name] != index:
+            errors.append("listed spare flop %s is on chain %d, listed on chain %d" % (label, owner[name], index))
+            continue
+        flops = [flop.lstrip("\\") for flop, _ in chains[index]["flops"]]
+        position = flops.index(label)
+        before = flops[position - 1] if position > 0 else "scan_in[%d]" % index
+        after = flops[position + 1] if position + 1 < len(flops) else "scan_out[%d]" % index
+        if (before, after) != (previous, following):
+            errors.append("listed spare flop %s on chain %d follows %s and precedes %s, listed between %s and %s"
+                          % (label, index, before, after, previous, following))
+            continue
+        used.append("%s chain %d position %d between %s and %s" % (label, index, position + 1, before, after))
+
+    # Chain lengths against the expected ones
+    if args.lengths:
+        for index, length in enumerate(read_lengths(args.lengths, chain_count)):
+            if len(chains[index]["flops"]) != length:
+                errors.append("chain %d length %d, expected %d" % (index, len(chains[index]["flops"]), length))
 
     # Every scan flop on a chain
     missing = sorted(scan_flops - set(owner))
@@ -403,14 +494,16 @@ def main():
                           % (name.lstrip("\\"), "output" if kind == "port" else "input of", other.lstrip("\\")))
         spares[name] = " ".join(ties)
 
-    write_report(args.report, chains, len(scan_flops), plain, spares, errors)
+    write_report(args.report, chains, len(scan_flops), plain, spares, used, errors)
     write_include(args.include, chains)
     print(open(args.report).read(), end="")
     if errors:
         print("scan trace: FAIL, %d errors" % len(errors))
         return 1
-    print("scan trace: %d chains, %d scan flops, all on exactly one chain; %d spare flops on none, scan pins tied"
-          % (chain_count, len(scan_flops), len(spare_flops)))
+    listed = " (%d listed spare flops among them)" % len(joined) if args.used else ""
+    lengths = "; lengths as expected" if args.lengths else ""
+    print("scan trace: %d chains, %d scan flops%s, all on exactly one chain; %d spare flops on none, scan pins tied%s"
+          % (chain_count, len(scan_flops), listed, len(spare_flops), lengths))
     return 0
 
 
