@@ -173,16 +173,19 @@ antenna-strict: $(CHECK_GDS)
 # ----------------------------------------------------------------------------
 # The GDS keeps no instance names, so a spare is found there by its cell,
 # origin and orientation.
+# A metal change names the spares that it put to use in CHECK_SPARE_USED.
 CHECK_SPARE          = $(CHECK_WORK)/spare
 CHECK_SPARE_REACH_UM := 200
 CHECK_SPARE_PAIR_UM  := 20
+CHECK_SPARE_USED     ?=
+CHECK_SPARE_ARGS      = --gds $(CHECK_GDS) \
+    --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(CHECK_PLATFORM)/lef/$(CHECK_SRAM).lef \
+    --limit $(CHECK_SPARE_REACH_UM) --pair-limit $(CHECK_SPARE_PAIR_UM)
 
-spare-report: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+spare-report: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS) $(CHECK_SPARE_USED)
 	mkdir -p $(CHECK_SPARE)
-	$(CHECK_PYTHON) signoff/scripts/spare_report.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --gds $(CHECK_GDS) \
-	    --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(CHECK_PLATFORM)/lef/$(CHECK_SRAM).lef \
-	    --limit $(CHECK_SPARE_REACH_UM) --pair-limit $(CHECK_SPARE_PAIR_UM) \
-	    --report $(CHECK_SPARE)/spare_report_$(CHECK_STAGE).txt
+	$(CHECK_PYTHON) signoff/scripts/spare_report.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) $(CHECK_SPARE_ARGS) \
+	    $(if $(CHECK_SPARE_USED),--used $(CHECK_SPARE_USED)) --report $(CHECK_SPARE)/spare_report_$(CHECK_STAGE).txt
 
 # ----------------------------------------------------------------------------
 # All of them, each run even after a failure

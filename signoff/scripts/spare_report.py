@@ -176,6 +176,48 @@ def read_netlist(path):
 
 
 # ----------------------------------------------------------------------------
+# List of the spares that a metal change put to use
+# ----------------------------------------------------------------------------
+# A pin given as PIN=- , or left out, is to be on no net.
+def read_used(path):
+    spares = {}
+    revisions = {}
+    problems = []
+    entries = 0
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"spare_report: cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        pairs = [word.split("=") for word in words[3:]]
+        if words[0] == "spare" and len(words) >= 4 and all(len(pair) == 2 and all(pair) for pair in pairs):
+            pins = {pin: (None if net == "-" else net) for pin, net in pairs}
+            if words[1] in spares or len(pins) != len(pairs):
+                problems.append(f"line {number} lists {words[1]} or one of its pins twice")
+            spares[words[1]] = (words[2], pins)
+        elif words[0] == "revision" and len(words) == 4:
+            if words[1] in revisions:
+                problems.append(f"line {number} lists {words[1]} twice")
+            revisions[words[1]] = (words[2], words[3])
+        elif words[0] == "chain" and len(words) == 5 and words[1].isdigit():
+            pass
+        else:
+            problems.append(f"line {number} not understood: {line.strip()}")
+            continue
+        entries += 1
+    if not entries:
+        problems.append("no spare, revision or chain line")
+    if problems:
+        for problem in problems:
+            print(f"{path}: {problem}")
+        sys.exit(f"spare_report: FAIL, {len(problems)} faults in the list {path}")
+    return spares, revisions
+
+
+# ----------------------------------------------------------------------------
 # GDS: top-level instances of the spare cells
 # ----------------------------------------------------------------------------
 def read_gds(path, top_name, cell_names):
@@ -249,11 +291,13 @@ def main():
     parser.add_argument("--limit", type=float, default=200.0, help="largest distance to a group, um")
     parser.add_argument("--pair-limit", type=float, default=20.0, help="largest distance of a revision pair, um")
     parser.add_argument("--report")
+    parser.add_argument("--used", help="list of the spares that a metal change put to use")
     args = parser.parse_args()
 
     lefs = read_lefs(args.lef)
     units, components, nets = read_def(args.def_path)
     netlist = read_netlist(args.netlist)
+    used, moved = read_used(args.used) if args.used else ({}, {})
     report = Report(args.report)
     report.say(f"Spare report of {args.def_path}")
 
@@ -293,6 +337,9 @@ def main():
             partners[name] = components[name][0]
         else:
             strangers.append(name)
+
+    used_groups = {f"spare_g{number}" for number, members in groups.items()
+                   if any(name in used for name in members.values())}
 
     report.title("Spare cells by type")
     by_cell = Counter(components[name][0] for name in spares)
@@ -340,6 +387,51 @@ def main():
                 f"{len(partners)} of 16 revision partners, {len(strangers)} other spares, {len(spares)} spare cells")
 
     # ------------------------------------------------------------------------
+    # Spares in use, each connected exactly as listed
+    # ------------------------------------------------------------------------
+    if args.used:
+        report.title("Spares in use")
+        report.say(f"{'Group':<12}{'Spare':<22}{'Cell':<18}{'Function':<24}Faults")
+        wrong = []
+        for name in sorted(used):
+            function, listed_pins = used[name]
+            match = GROUP_NAME.match(name)
+            group = f"spare_g{match.group(1)}" if match else "-"
+            faults = []
+            if not name.startswith("spare_") or name not in components:
+                faults.append("no spare cell of this name in the DEF")
+                cell = "-"
+            else:
+                cell = components[name][0]
+                signal = {pin: pin_direction for pin, pin_direction in lefs[cell]["pins"].items()
+                          if pin_direction in ("INPUT", "OUTPUT")}
+                for pin in sorted(set(listed_pins) - set(signal)):
+                    faults.append(f"{cell} has no signal pin {pin}")
+                for pin, pin_direction in sorted(signal.items()):
+                    want, have = listed_pins.get(pin), pins_of[name].get(pin)
+                    if have != want:
+                        faults.append(f"{pin} on {have or 'no net'}, listed {want or 'on no net'}")
+                    elif have is None and pin_direction == "INPUT":
+                        faults.append(f"{pin} floating")
+            if faults:
+                wrong.append(name)
+            report.say(f"{group:<12}{name:<22}{cell:<18}{function:<24}{'; '.join(faults) or '-'}")
+
+        # Remaining spares by cell, the revision partners apart
+        report.title("Spare cells left")
+        report.say(f"{'Cell':<20}{'Count':>8}{'In use':>8}{'Left':>8}")
+        group_cells = [name for name in spares if not PARTNER_NAME.match(name)]
+        for cell in sorted({components[name][0] for name in group_cells}):
+            count = len([name for name in group_cells if components[name][0] == cell])
+            taken = len([name for name in group_cells if components[name][0] == cell and name in used])
+            report.say(f"{cell:<20}{count:>8}{taken:>8}{count - taken:>8}")
+        report.say(f"{'revision partner':<20}{len(partners):>8}{len(moved):>8}{len(partners) - len(moved):>8}")
+        report.say(f"{len(groups) - len(used_groups)} of {len(groups)} groups have no cell in use.")
+        report.item("used", not wrong,
+                    f"{len(used) - len(wrong)} of {len(used)} listed spares connected as listed"
+                    + (f", {len(wrong)} not as listed ({listed(wrong)})" if wrong else ""))
+
+    # ------------------------------------------------------------------------
     # Distance from every logic cell to the nearest group centre
     # ------------------------------------------------------------------------
     logic = []
@@ -351,23 +443,32 @@ def main():
             unplaced_logic += 1
             continue
         logic.append(name)
-    centres = list(group_centre.items())
-    sets = defaultdict(list)
-    for name in logic:
-        x, y = centre(name)
-        if centres:
-            distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres)
-        else:
-            distance, group = float("inf"), "-"
-        row = (distance, name, group)
-        sets["all logic cells"].append(row)
-        if "capture_q" in name:
-            sets["SRAM capture flip-flops"].append(row)
-        if name.startswith("u_ahb/"):
-            sets["AHB slave"].append(row)
-        sets["unit " + (name.split("/")[0] if "/" in name else "(top)")].append(row)
 
-    report.title(f"Distance to the nearest group centre (limit {args.limit:g} um)")
+    def nearest(centres):
+        sets = defaultdict(list)
+        for name in logic:
+            x, y = centre(name)
+            if centres:
+                distance, group = min((abs(x - gx) + abs(y - gy), group) for group, (gx, gy) in centres)
+            else:
+                distance, group = float("inf"), "-"
+            row = (distance, name, group)
+            sets["all logic cells"].append(row)
+            if "capture_q" in name:
+                sets["SRAM capture flip-flops"].append(row)
+            if name.startswith("u_ahb/"):
+                sets["AHB slave"].append(row)
+            sets["unit " + (name.split("/")[0] if "/" in name else "(top)")].append(row)
+        return sets
+
+    # A group with a cell in use no longer counts for reach.
+    judged = [(group, place) for group, place in group_centre.items() if group not in used_groups]
+    sets = nearest(judged)
+
+    if args.used:
+        report.title(f"Distance to the nearest group centre, groups with no cell in use (limit {args.limit:g} um)")
+    else:
+        report.title(f"Distance to the nearest group centre (limit {args.limit:g} um)")
     if unplaced_logic:
         report.say(f"{unplaced_logic} unplaced logic cells are left out.")
     report.say(f"{'Set':<32}{'Cells':>8}{'Largest um':>12}  {'Group':<12}Farthest cell")
@@ -386,8 +487,17 @@ def main():
         if distance > args.limit:
             far.append(f"{key} {distance:.1f} um")
     worst = max(sets["all logic cells"]) if sets["all logic cells"] else (float("inf"), "-", "-")
+    with_all = ""
+    if args.used:
+        every = nearest(list(group_centre.items()))["all logic cells"]
+        top = max(every) if every else (float("inf"), "-", "-")
+        report.say()
+        report.say(f"With all {len(group_centre)} groups counted, the largest distance is {top[0]:.1f} um "
+                   f"({top[1]}, group {top[2]}).")
+        with_all = f"; {top[0]:.1f} um with all {len(group_centre)} groups"
     report.item("distance", not far,
                 f"largest {worst[0]:.1f} um ({worst[1]}) over {len(logic)} logic cells, limit {args.limit:g} um"
+                + (f", {len(judged)} groups with no cell in use{with_all}" if args.used else "")
                 + (f"; above it: {listed(far, 4)}" if far else ""))
 
     # ------------------------------------------------------------------------
@@ -396,8 +506,11 @@ def main():
     untied = []
     loaded = []
     fanout = {}
+    idle = []
     for number, members in sorted(groups.items()):
         for kind, name in members.items():
+            if name in used:
+                continue
             cell = components[name][0]
             wanted = GROUP_CELLS[kind][1]
             for pin, pin_direction in lefs[cell]["pins"].items():
@@ -418,14 +531,23 @@ def main():
         for tie_key, tie_kind in TIE_OF_NET.items():
             net = f"spare_g{number}_{tie_key}"
             pins = nets.get(net, [])
-            fanout[net] = len(pins) - 1
+            fanout[net] = len([other for other, _ in pins if other != f"spare_g{number}_{tie_kind}"])
             strangers_on_net = [f"{other}/{pin}" for other, pin in pins
-                                if other == "PIN" or not other.startswith(f"spare_g{number}_")]
+                                if (other == "PIN" or not other.startswith(f"spare_g{number}_"))
+                                and used.get(other, ("", {}))[1].get(pin) != net]
+            if fanout[net] == 0:
+                held = [f"spare_g{number}_{kind}" for kind, (_, wanted) in GROUP_CELLS.items() if tie_key in wanted.values()]
+                taken = [name for name in held if name in used]
+                state = "has no load" if net in nets else "is not in the DEF"
+                idle.append(f"{net} {state}, with every cell it held in use ({listed(taken)})" if taken == held
+                            else f"{net} {state}, with {len(taken)} of the {len(held)} cells it held in use")
             if strangers_on_net:
                 untied.append(f"{net} also reaches {listed(strangers_on_net)}")
             if fanout[net] > FANOUT_LIMIT:
                 untied.append(f"{net} has {fanout[net]} loads, over {FANOUT_LIMIT}")
     for name in partners:
+        if name in used or name in {partner for partner, _ in moved.values()}:
+            continue
         for pin, pin_direction in lefs[partners[name]]["pins"].items():
             net = pins_of[name].get(pin)
             others = [pair for pair in nets.get(net, []) if pair != (name, pin)] if net else []
@@ -438,12 +560,15 @@ def main():
                + ", ".join(f"{loads} on {nets_with}" for loads, nets_with in sorted(counts.items())))
     for line in untied[:20] + loaded[:20]:
         report.say("  " + line)
+    for line in idle:
+        report.say("  " + line)
     if not groups:
         report.item("inputs", False, "no spare group in the DEF")
         report.item("outputs", False, "no spare group in the DEF")
     else:
         report.item("inputs", not untied, f"{len(untied)} spare inputs or tie nets off their own group tie, "
-                    f"tie nets at most {max(fanout.values())} loads")
+                    f"tie nets at most {max(fanout.values())} loads"
+                    + (f", {len(idle)} without a load" if idle else ""))
         report.item("outputs", not loaded, f"{len(loaded)} spare outputs with a load")
 
     # ------------------------------------------------------------------------
@@ -511,7 +636,7 @@ def main():
             return {pin for pin in pins if pin.startswith("GATE")}
         return {pin for pin in pins if pin == "CLK" or pin.endswith("_CLK")}
 
-    # Nets of the clock network: back from every clock pin but a spare's,
+    # Nets of the clock network: back from every clock pin but an unused spare's,
     # through clock gates by their clock input and through any other
     # combinational cell by all of its inputs.
     driver_of = {}
@@ -522,7 +647,7 @@ def main():
     clock_nets = set()
     todo = []
     for name, (cell, _) in components.items():
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             continue
         for pin in clock_pins(cell):
             net = pins_of[name].get(pin)
@@ -549,6 +674,8 @@ def main():
     on_chain = []
     on_clock = []
     for name in spares:
+        if name in used:
+            continue
         for pin, net in pins_of[name].items():
             if net in clock_nets:
                 on_clock.append(f"{name}/{pin} on {net}")
@@ -566,13 +693,18 @@ def main():
                            if other_pin == "SCD" or (other == "PIN" and other_pin.startswith("scan_"))]
                 if reached:
                     on_chain.append(f"{name}/{pin} reaches {listed(reached)}")
-    flops = [name for name in spares if "SCD" in lefs[components[name][0]]["pins"]]
+    flops = [name for name in spares if "SCD" in lefs[components[name][0]]["pins"] and name not in used]
+    flops_in_use = [name for name in used if name in components and "SCD" in lefs[components[name][0]]["pins"]]
     clock_on_tie = [name for name in flops if GROUP_NAME.match(name)
                     and pins_of[name].get("CLK") == f"spare_g{GROUP_NAME.match(name).group(1)}_lo_0"]
 
     report.title("Scan chains and clock tree")
-    report.say(f"{len(flops)} spare flip-flops, {len(clock_on_tie)} with CLK on their own tie, "
-               f"{len(clock_nets)} clock network nets")
+    if args.used:
+        report.say(f"{len(flops)} spare flip-flops out of use, {len(clock_on_tie)} of them with CLK on their own tie, "
+                   f"{len(flops_in_use)} in use and left to the list, {len(clock_nets)} clock network nets")
+    else:
+        report.say(f"{len(flops)} spare flip-flops, {len(clock_on_tie)} with CLK on their own tie, "
+                   f"{len(clock_nets)} clock network nets")
     for line in on_chain[:20] + on_clock[:20]:
         report.say("  " + line)
     if not flops:
@@ -604,6 +736,10 @@ def main():
                 faults.append("tie missing from the DEF")
             elif components[tie][0] != want:
                 faults.append(f"tie is {components[tie][0]}")
+            elif tie in moved:
+                net = next(iter(pins_of[tie].values()), None)
+                if net:
+                    faults.append(f"old tie still on {net}")
             else:
                 net = next(iter(pins_of[tie].values()), None)
                 loads = len([pair for pair in nets.get(net, []) if pair[0] != tie and pair[0] != "PIN"
@@ -616,6 +752,17 @@ def main():
                 faults.append("partner missing from the DEF")
             elif components[partner][0] != other:
                 faults.append(f"partner is {components[partner][0]}")
+            elif tie in moved:
+                listed_partner, listed_net = moved[tie]
+                net = next(iter(pins_of[partner].values()), None)
+                partner_loads = len([pair for pair in nets.get(net, []) if pair[0] != partner and pair[0] != "PIN"
+                                     and not pair[0].startswith("spare_")])
+                if listed_partner != partner:
+                    faults.append(f"listed with partner {listed_partner}")
+                if net != listed_net:
+                    faults.append(f"partner on {net or 'no net'}, listed {listed_net}")
+                elif partner_loads == 0:
+                    faults.append("partner drives no read logic")
             else:
                 net = next(iter(pins_of[partner].values()), None)
                 partner_loads = len([pair for pair in nets.get(net, []) if pair[0] != partner])
@@ -628,10 +775,18 @@ def main():
                     faults.append(f"{apart:.1f} um apart")
             if faults:
                 bad_pairs.append(f"{field}{bit}")
+            state = "moved to the partner" if tie in moved else "-"
             report.say(f"{field + str(bit):<8}{tie[len(REVISION_PREFIX):]:<14}{loads:>6}  "
-                       f"{partner[len('spare_rev_'):]:<14}{partner_loads:>6}{apart:>10.2f}  {', '.join(faults) or '-'}")
-    report.item("revision", not bad_pairs,
-                f"{16 - len(bad_pairs)} of 16 pairs in order" + (f", faults on {listed(bad_pairs, 4)}" if bad_pairs else ""))
+                       f"{partner[len('spare_rev_'):]:<14}{partner_loads:>6}{apart:>10.2f}  {', '.join(faults) or state}")
+    known = {f"{REVISION_PREFIX}{field}{bit}" for field in ("minor", "major") for bit in range(8)}
+    unknown = sorted(set(moved) - known)
+    if unknown:
+        report.say(f"The list moves {listed(unknown)}, which are no revision ties.")
+    report.item("revision", not bad_pairs and not unknown,
+                f"{16 - len(bad_pairs)} of 16 pairs in order"
+                + (f", {len(moved) - len(unknown)} listed as moved to their partners" if args.used else "")
+                + (f", faults on {listed(bad_pairs, 4)}" if bad_pairs else "")
+                + (f", {len(unknown)} listed ties unknown" if unknown else ""))
 
     return report.close()
 
