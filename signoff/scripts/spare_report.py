@@ -340,6 +340,11 @@ def main():
 
     used_groups = {f"spare_g{number}" for number, members in groups.items()
                    if any(name in used for name in members.values())}
+    # A group still serves a later fix while any of its logic cells is free.
+    logic_kinds = [kind for kind in GROUP_CELLS if not kind.startswith("tie")]
+    spent_groups = {f"spare_g{number}" for number, members in groups.items()
+                    if all(members.get(kind) in used for kind in logic_kinds)}
+    flop_groups = {f"spare_g{number}" for number, members in groups.items() if members.get("dff") in used}
 
     report.title("Spare cells by type")
     by_cell = Counter(components[name][0] for name in spares)
@@ -461,12 +466,12 @@ def main():
             sets["unit " + (name.split("/")[0] if "/" in name else "(top)")].append(row)
         return sets
 
-    # A group with a cell in use no longer counts for reach.
-    judged = [(group, place) for group, place in group_centre.items() if group not in used_groups]
+    # A group with every logic cell in use no longer counts for reach.
+    judged = [(group, place) for group, place in group_centre.items() if group not in spent_groups]
     sets = nearest(judged)
 
     if args.used:
-        report.title(f"Distance to the nearest group centre, groups with no cell in use (limit {args.limit:g} um)")
+        report.title(f"Distance to the nearest group centre, groups with a free logic cell (limit {args.limit:g} um)")
     else:
         report.title(f"Distance to the nearest group centre (limit {args.limit:g} um)")
     if unplaced_logic:
@@ -495,9 +500,14 @@ def main():
         report.say(f"With all {len(group_centre)} groups counted, the largest distance is {top[0]:.1f} um "
                    f"({top[1]}, group {top[2]}).")
         with_all = f"; {top[0]:.1f} um with all {len(group_centre)} groups"
+        for label, kept in (("no cell in use", used_groups), ("a free flip-flop", flop_groups)):
+            rows = nearest([(group, place) for group, place in group_centre.items() if group not in kept])["all logic cells"]
+            far_row = max(rows) if rows else (float("inf"), "-", "-")
+            report.say(f"With the groups that have {label} only, the largest distance is {far_row[0]:.1f} um "
+                       f"({far_row[1]}, group {far_row[2]}).")
     report.item("distance", not far,
                 f"largest {worst[0]:.1f} um ({worst[1]}) over {len(logic)} logic cells, limit {args.limit:g} um"
-                + (f", {len(judged)} groups with no cell in use{with_all}" if args.used else "")
+                + (f", {len(judged)} groups with a free logic cell{with_all}" if args.used else "")
                 + (f"; above it: {listed(far, 4)}" if far else ""))
 
     # ------------------------------------------------------------------------
