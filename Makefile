@@ -26,6 +26,7 @@ help:
 -include tests/xprop/xprop.mk
 -include handoff/handoff.mk
 -include signoff/checks.mk
+-include signoff/spare_used.mk
 -include tests/timed/timed.mk
 -include tests/review/review.mk
 -include flow/trial.mk
