@@ -160,3 +160,11 @@ mon-irq-report:
 	        { tail -5 $(MON_IRQ_REPORTS)/timing_$${mode}_$$corner.log; exit 1; }; \
 	done
 	cat $(MON_IRQ_TIMING)
+
+# ----------------------------------------------------------------------------
+# README picture of the changed layout, the groups in use marked
+# ----------------------------------------------------------------------------
+.PHONY: mon-irq-picture
+mon-irq-picture:
+	$(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/readme_picture.py --def $(abspath $(MON_IRQ_RESULTS))/6_final.def \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --used $(abspath $(MON_IRQ_REPORTS))/mon_irq_used.txt --out $(CURDIR)/doc/layout.png

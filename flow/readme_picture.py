@@ -32,6 +32,8 @@ MACRO_PINS = "#2f3b4a"
 TEXT = "#202020"
 SPARE_FILL = "#1f78b4"
 SPARE_FRAME = "#08306b"
+USED_FILL = "#33a02c"
+USED_FRAME = "#00441b"
 
 
 def parse_lefs(paths):
@@ -138,6 +140,7 @@ def main():
     ap.add_argument("--def", dest="def_file", required=True)
     ap.add_argument("--lef", action="append", required=True)
     ap.add_argument("--out", required=True)
+    ap.add_argument("--used", help="list of a metal-only change, whose groups in use are marked")
     ap.add_argument("--width", type=int, default=960, help="picture width in pixels")
     ap.add_argument("--bin", type=float, default=4, help="density bin in pixels")
     ap.add_argument("--smooth", type=int, default=2, help="density window half-width in bins")
@@ -270,11 +273,21 @@ def main():
         match = re.match(r"spare_g(\d+)_", name)
         if match and at is not None:
             spare_at.setdefault(match.group(1), []).append(at)
+    used_groups = set()
+    if args.used:
+        with open(args.used) as used:
+            for line in used:
+                fields = line.split()
+                match = re.match(r"spare_g(\d+)_", fields[1]) if len(fields) > 1 and fields[0] == "spare" else None
+                if match:
+                    used_groups.add(match.group(1))
+    l_used = layer("spare groups in use", USED_FILL, USED_FRAME, 1)
     mark = px(4)
-    for places in spare_at.values():
+    for group, places in spare_at.items():
         x = sum(at[0] for at in places) // len(places)
         y = sum(at[1] for at in places) // len(places)
-        top.shapes(l_spare).insert(db.Box(x - mark, y - mark, x + mark, y + mark))
+        size = mark + px(2) if group in used_groups else mark
+        top.shapes(l_used if group in used_groups else l_spare).insert(db.Box(x - size, y - size, x + size, y + size))
 
     # Top-level pins: ticks outside the die edge, one layer per group colour.
     tick = px(margin_x - 4)
@@ -331,7 +344,12 @@ def main():
     if spare_at:
         y_spare = die[3] + tick + px(10)
         top.shapes(l_spare).insert(db.Box(die[0], y_spare - mark, die[0] + 2 * mark, y_spare + mark))
-        text(l_text, "SPARE GROUP", die[0] + 2 * mark + px(6), y_spare, 13, "left")
+        width = text(l_text, "SPARE GROUP", die[0] + 2 * mark + px(6), y_spare, 13, "left")
+        if used_groups:
+            x_used = die[0] + 2 * mark + px(30) + width
+            top.shapes(l_used).insert(db.Box(x_used, y_spare - mark - px(2), x_used + 2 * mark + px(4),
+                                             y_spare + mark + px(2)))
+            text(l_text, "IN USE", x_used + 2 * mark + px(10), y_spare, 13, "left")
     swatch = px(16)
     x_leg = die[2] - text(l_text, "100 PER CENT", die[2], y_leg, 13, "right") - px(6) - 10 * swatch
     for i, l_d in enumerate(density_layers):

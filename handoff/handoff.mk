@@ -11,10 +11,11 @@ HANDOFF_SRAM     := RM_IHPSG13_1P_2048x64_c2_bm_bist
 # ----------------------------------------------------------------------------
 # Layout and sign-off configuration
 # ----------------------------------------------------------------------------
-# The views of another layout or configuration are built with
+# The views of release 1.3.1 are built from its changed layout. Those of
+# another layout or configuration, release 1.3 among them, are built with
 # HANDOFF_RESULTS=DIR HANDOFF_SIGNOFF=FILE.
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
-HANDOFF_SIGNOFF ?= signoff/tdic.toml
+HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tdic/mon_irq
+HANDOFF_SIGNOFF ?= signoff/tdic_mon_irq.toml
 HANDOFF_DESIGN  ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' \
                        $(HANDOFF_SIGNOFF))
 
@@ -87,10 +88,21 @@ HANDOFF_ENV = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_DB=$(abspath $(HANDOF
 # clock pins out of the mean as the sign-off does.
 HANDOFF_STA = openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
-.PHONY: handoff handoff-views handoff-check handoff-faults handoff-note handoff-clean
+.PHONY: handoff handoff-views handoff-check handoff-faults handoff-note handoff-clean handoff-lef
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
+	$(if $(filter-out $(abspath $(FLOW_RESULTS)),$(abspath $(HANDOFF_RESULTS))),$(MAKE) --no-print-directory handoff-lef)
+
+# A metal-only change keeps the abstract of the release that it changes, so
+# its LEF must equal the one written from the 1.3 layout.
+HANDOFF_BASE_LEF := $(BUILD)/handoff/tdic.lef
+
+handoff-lef: $(HANDOFF_LEF)
+	$(MAKE) --no-print-directory $(HANDOFF_BASE_LEF) HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_SIGNOFF=signoff/tdic.toml
+	diff <(grep -v '^#' $(HANDOFF_BASE_LEF)) <(grep -v '^#' $(HANDOFF_LEF)) > $(HANDOFF_DIR)/lef_against_1.3.txt && \
+	    echo "handoff-lef: PASS, $(HANDOFF_LEF) equals the 1.3 abstract" | tee -a $(HANDOFF_DIR)/lef_against_1.3.txt || \
+	    { echo "handoff-lef: FAIL, $(HANDOFF_LEF) differs from the 1.3 abstract"; head -20 $(HANDOFF_DIR)/lef_against_1.3.txt; exit 1; }
 
 handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 
