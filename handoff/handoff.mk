@@ -95,16 +95,16 @@ handoff: handoff-views
 	$(if $(filter-out $(abspath $(FLOW_RESULTS)),$(abspath $(HANDOFF_RESULTS))),$(MAKE) --no-print-directory handoff-lef)
 
 # A metal-only change keeps the abstract of the release that it changes, so
-# its LEF must equal the one written from the 1.3 layout.
+# its LEF must equal the one written from the 1.3 layout, pin order aside.
+# The comparison must also fail on a copy with one pin renamed.
 HANDOFF_BASE_LEF := $(BUILD)/handoff/tdic.lef
 
 handoff-lef: $(HANDOFF_LEF)
 	$(MAKE) --no-print-directory $(HANDOFF_BASE_LEF) HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_SIGNOFF=signoff/tdic.toml
-	diff <(grep -v '^#' $(HANDOFF_BASE_LEF)) <(grep -v '^#' $(HANDOFF_LEF)) > $(HANDOFF_DIR)/lef_against_1.3.txt && \
-	    echo "handoff-lef: PASS, $(HANDOFF_LEF) equals the 1.3 abstract" | tee -a $(HANDOFF_DIR)/lef_against_1.3.txt || \
-	    { echo "handoff-lef: FAIL, $(HANDOFF_LEF) differs from the 1.3 abstract"; head -20 $(HANDOFF_DIR)/lef_against_1.3.txt; exit 1; }
-
-handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
+	sed 's/^  PIN ahb_irq$$/  PIN ahb_irq_planted/' $(HANDOFF_LEF) > $(HANDOFF_WORK)/lef_planted.lef
+	! python3 handoff/lef_compare.py --before $(HANDOFF_BASE_LEF) --after $(HANDOFF_WORK)/lef_planted.lef
+	set -o pipefail; python3 handoff/lef_compare.py --before $(HANDOFF_BASE_LEF) --after $(HANDOFF_LEF) | \
+	    tee $(HANDOFF_DIR)/lef_against_1.3.txt
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
