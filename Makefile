@@ -94,25 +94,17 @@ signoff-own:
 # The same checks on the release 1.3.1 layout, with the patched RTL and
 # testbench, the list of used spares and the new chain lengths, and the
 # checks of the change itself: clock wiring and masks against 1.3, and the
-# planted cases of the checks that read the list.
-MON_IRQ_USED    = $(MON_IRQ_REPORTS)/mon_irq_used.txt
-MON_IRQ_LENGTHS = 1372,1373,1373,1373,1373,1373,8,175
-MON_IRQ_OWN     = FLOW_RESULTS=$(MON_IRQ_RESULTS) DESIGN_JSON=$(MON_IRQ_JSON)
-
+# planted cases of the checks that read the list (targets in flow/mon_irq.mk).
 signoff-own-mon-irq: mon-irq-src
 	status=0; \
-	$(MAKE) --no-print-directory own-checks $(MON_IRQ_OWN) CHECK_WORK=$(BUILD)/checks/mon_irq \
-	    CHECK_SPARE_USED=$(MON_IRQ_USED) CHECK_INSERTION_BEFORE_NS=2.967 CHECK_PHASE_BEFORE_NS=5.538 || status=1; \
-	$(MAKE) --no-print-directory scan-shift $(MON_IRQ_OWN) SCAN_NETLIST=$(MON_IRQ_RESULTS)/6_final.v \
-	    SCAN_BUILD=$(BUILD)/scan/mon_irq SCAN_USED=$(MON_IRQ_USED) SCAN_LENGTHS=$(MON_IRQ_LENGTHS) || status=1; \
+	$(MAKE) --no-print-directory mon-irq-own-checks || status=1; \
+	$(MAKE) --no-print-directory mon-irq-scan-shift || status=1; \
 	$(MAKE) --no-print-directory xprop-netlist $(MON_IRQ_OWN) XPROP_NETLIST=$(MON_IRQ_RESULTS)/6_final.v \
 	    XPROP_BUILD=$(BUILD)/xprop/mon_irq || status=1; \
 	$(MAKE) --no-print-directory equivalence-netlist $(MON_IRQ_OWN) EQ_NETLIST=$(MON_IRQ_RESULTS)/6_final.v \
 	    EQ_WORK=$(BUILD)/eqcheck/mon_irq EQ_HINTS=$(MON_IRQ_SYNTH)/stages || status=1; \
 	$(MAKE) --no-print-directory timed-rateswitch $(MON_IRQ_OWN) TIMED_BUILD=$(BUILD)/timed/mon_irq || status=1; \
-	$(MAKE) --no-print-directory clock-wiring mask-list MON_IRQ_BASE_DEF=$(MON_IRQ_BASE)/6_final.def \
-	    MON_IRQ_BASE_GDS=$(MON_IRQ_BASE)/6_final.gds MON_IRQ_DEF=$(MON_IRQ_RESULTS)/6_final.def \
-	    MON_IRQ_GDS=$(MON_IRQ_RESULTS)/6_final.gds MON_IRQ_CLOCK_LIST=$(MON_IRQ_REPORTS)/clock_leaves.txt || status=1; \
-	$(MAKE) --no-print-directory mon-irq-check-faults scan-used-planted spare-used-planted || status=1; \
+	$(MAKE) --no-print-directory mon-irq-clock-wiring mon-irq-mask-list || status=1; \
+	$(MAKE) --no-print-directory mon-irq-planted || status=1; \
 	echo "own checks of 1.3.1: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status

@@ -22,8 +22,10 @@ MON_IRQ_COPY  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_J
 MON_IRQ_FILES := $(addprefix $(MON_IRQ_SRC)/,$(MON_IRQ_COPY))
 MON_IRQ_RTL   := $(addprefix $(MON_IRQ_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 
-# Runs of the patched testbench beside the twelve of release 1.3
-MON_IRQ_RUNS ?= +test=monirq +seed=13
+# Runs of the patched testbench beside the twelve of release 1.3. The
+# sign-off takes at most twelve, so the directed test of the interrupts runs
+# in the config run.
+MON_IRQ_RUNS ?=
 
 mon-irq-src: $(MON_IRQ_JSON)
 
@@ -168,3 +170,48 @@ mon-irq-report:
 mon-irq-picture:
 	$(or $(PYTHON_EXE),/opt/eda/bin/python3) flow/readme_picture.py --def $(abspath $(MON_IRQ_RESULTS))/6_final.def \
 	    $(addprefix --lef ,$(LAYOUT_LEFS)) --used $(abspath $(MON_IRQ_REPORTS))/mon_irq_used.txt --out $(CURDIR)/doc/layout.png
+
+# ----------------------------------------------------------------------------
+# Own checks on the changed layout
+# ----------------------------------------------------------------------------
+# The 1.3 checks, pointed at the changed layout, the patched design
+# description, the list of used spares and the chain lengths of 1.3.1.
+MON_IRQ_USED    = $(MON_IRQ_REPORTS)/mon_irq_used.txt
+MON_IRQ_LENGTHS = 1372,1373,1373,1373,1373,1373,8,175
+MON_IRQ_OWN     = FLOW_RESULTS=$(MON_IRQ_RESULTS) DESIGN_JSON=$(MON_IRQ_JSON)
+MON_IRQ_CHECKS  = $(MON_IRQ_OWN) CHECK_WORK=$(BUILD)/checks/mon_irq CHECK_SPARE_USED=$(MON_IRQ_USED) \
+                  CHECK_INSERTION_BEFORE_NS=2.967 CHECK_PHASE_BEFORE_NS=5.538
+MON_IRQ_SCAN    = $(MON_IRQ_OWN) SCAN_NETLIST=$(MON_IRQ_RESULTS)/6_final.v SCAN_BUILD=$(BUILD)/scan/mon_irq \
+                  SCAN_USED=$(MON_IRQ_USED) SCAN_LENGTHS=$(MON_IRQ_LENGTHS)
+MON_IRQ_COMPARE = MON_IRQ_BASE_DEF=$(MON_IRQ_BASE)/6_final.def MON_IRQ_BASE_GDS=$(MON_IRQ_BASE)/6_final.gds \
+                  MON_IRQ_DEF=$(MON_IRQ_RESULTS)/6_final.def MON_IRQ_GDS=$(MON_IRQ_RESULTS)/6_final.gds \
+                  MON_IRQ_CLOCK_LIST=$(MON_IRQ_REPORTS)/clock_leaves.txt
+
+.PHONY: mon-irq-own-checks mon-irq-clock-report mon-irq-spare-report mon-irq-scan-shift \
+        mon-irq-clock-wiring mon-irq-mask-list mon-irq-planted
+
+mon-irq-own-checks:
+	$(MAKE) --no-print-directory own-checks $(MON_IRQ_CHECKS)
+
+mon-irq-clock-report:
+	$(MAKE) --no-print-directory clock-report $(MON_IRQ_CHECKS)
+
+mon-irq-spare-report:
+	$(MAKE) --no-print-directory spare-report $(MON_IRQ_CHECKS)
+
+mon-irq-scan-shift:
+	$(MAKE) --no-print-directory scan-shift $(MON_IRQ_SCAN)
+
+mon-irq-clock-wiring:
+	$(MAKE) --no-print-directory clock-wiring $(MON_IRQ_COMPARE)
+
+mon-irq-mask-list:
+	$(MAKE) --no-print-directory mask-list $(MON_IRQ_COMPARE)
+
+# Planted cases of the checks that read the list, and of the comparisons
+mon-irq-planted:
+	status=0; \
+	$(MAKE) --no-print-directory scan-used-planted $(MON_IRQ_SCAN) || status=1; \
+	$(MAKE) --no-print-directory spare-used-planted $(MON_IRQ_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory mon-irq-check-faults $(MON_IRQ_COMPARE) || status=1; \
+	exit $$status

@@ -66,6 +66,28 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Cells that gain or lose every connection, as the frozen check counts them.
+# Added: spare_rev_minor0 (tielo) and spare_rev_minor1 (tiehi), which now
+# drive MINOR bits 0 and 1 for the value 0x02.
+[[goal]]
+figure = "cells_added"
+max = 2
+
+# Removed: u_ahb/u_rev/u_minor0 and u_ahb/u_rev/u_minor1, the ties of 0x01
+# that their partners replace, and spare_g44_tiehi_1 and spare_g67_tiehi_1,
+# whose only loads were the multiplexers put to use in their groups. All
+# four stay placed, so the base layers are those of 1.3.
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+# The 74 nets of the change's list (run r43): the nets whose pins changed
+# and the 11 signal nets over new output pins, as the frozen check counts
+# them with the two group tie nets left without a load.
+[[goal]]
+figure = "nets_rerouted"
+max = 75
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -206,3 +228,63 @@ extra_rules = false
 # Timed rate switch
 # ----------------------------------------------------------------------------
 # The switch OR of the written SDF rises 0.5 ns late, which shortens every
+
+# ----------------------------------------------------------------------------
+# Planted faults of the checks of release 1.3.1
+# ----------------------------------------------------------------------------
+# Each is planted in the build of the change and must turn its check from
+# pass to fail.
+
+# Chain trace, with one used spare flip-flop left out of the change's list
+[[fault]]
+name    = "mon_irq_unlisted_spare"
+build   = "sed -i '/spare_g56_dff/d' build/flow/reports/ihp-sg13g2/tdic/mon_irq/mon_irq_used.txt"
+command = "make mon-irq-scan-shift"
+says    = "reaches spare flop spare_g56_dff"
+needs   = ["$results/6_final.v", "build/flow/reports/ihp-sg13g2/tdic/mon_irq/mon_irq_used.txt"]
+release = true
+
+# Scan shift check, with chain 7 expected one flip-flop longer
+[[fault]]
+name    = "mon_irq_chain_length"
+patch   = "tests/faults/mon_irq_chain_length.patch"
+command = "make mon-irq-scan-shift"
+says    = "length 175, expected 176"
+needs   = ["$results/6_final.v", "build/flow/reports/ihp-sg13g2/tdic/mon_irq/mon_irq_used.txt"]
+release = true
+
+# Spare report, with MINOR bit 0 moved back onto its old tie in the layout
+[[fault]]
+name    = "mon_irq_revision_on_old_tie"
+build   = "python3 signoff/scripts/spare_used_plant.py --def build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def --netlist build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.v --used build/flow/reports/ihp-sg13g2/tdic/mon_irq/mon_irq_used.txt --fault revision --out-def build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def --out-netlist build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.v"
+command = "make mon-irq-spare-report"
+says    = "old tie still on"
+needs   = ["$results/6_final.def", "$results/6_final.v", "$results/6_final.gds", "build/flow/reports/ihp-sg13g2/tdic/mon_irq/mon_irq_used.txt"]
+release = true
+
+# Clock wiring, with one segment of an unlisted clock leaf moved
+[[fault]]
+name    = "mon_irq_clock_wire_moved"
+build   = "python3 signoff/scripts/mon_irq_plant.py def --def build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def --net clknet_leaf_3__04529_ --out build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def"
+command = "make mon-irq-clock-wiring"
+says    = "clock wiring: FAIL"
+needs   = ["$base/6_final.def", "$results/6_final.def", "build/flow/reports/ihp-sg13g2/tdic/mon_irq/clock_leaves.txt"]
+release = true
+
+# Mask list, with a rectangle on Activ in the changed GDS
+[[fault]]
+name    = "mon_irq_base_layer_shape"
+build   = "$PYTHON_EXE signoff/scripts/mon_irq_plant.py gds --gds build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.gds --map $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --layer Activ.drawing --box 2 2 3 3 --out build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.gds"
+command = "make mon-irq-mask-list"
+says    = "mask list: FAIL"
+needs   = ["$base/6_final.gds", "$results/6_final.gds"]
+release = true
+
+# Base digest, with one cell of the committed digest moved
+[[fault]]
+name    = "mon_irq_base_cell_moved"
+build   = "python3 signoff/scripts/mon_irq_plant.py digest --digest eco/base_1.3.digest.gz --cell spare_g18_dff --out eco/base_1.3.digest.gz"
+command = "python3 signoff/scripts/base_digest.py check --def build/flow/results/ihp-sg13g2/tdic/base/6_final.def --digest eco/base_1.3.digest.gz"
+says    = "base digest: FAIL"
+needs   = ["$base/6_final.def"]
+release = true

@@ -42,6 +42,12 @@ step revision    make eq-revision THREADS="$threads"
 step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff/ci-function \
                      --only lock,design,bench,coverage,mutants
 
+# Release 1.3.1: the patched RTL and testbench, and the unit tests on them
+step mon-irq-src make mon-irq-src
+step mon-irq-unit make mon-irq-unit THREADS="$threads"
+step mon-irq-fn  signoff run signoff/tdic_mon_irq.toml -j "$threads" --out build/signoff/ci-mon-irq \
+                     --only lock,design,bench,coverage,mutants
+
 # ----------------------------------------------------------------------------
 # Layout through global placement, its checks and equivalence
 # ----------------------------------------------------------------------------
