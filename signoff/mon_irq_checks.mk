@@ -1,0 +1,51 @@
+# ============================================================================
+# mon_irq_checks.mk : layout checks of the release 1.3.1 metal-only change
+# ============================================================================
+
+MON_IRQ_BASE_DEF   ?= $(FLOW_RESULTS)/6_final.def
+MON_IRQ_CHECK_DIR  ?= $(BUILD)/checks/mon_irq
+
+# The digest is written from the release 1.3 final DEF of run r38 and from
+# no other.
+MON_IRQ_RELEASE_DEF_SHA := bb07aac88400ad0bf8ebe2f33e482e8e4776c60eaca8642b0e2347056ee14a9a
+MON_IRQ_DIGEST          := eco/base_1.3.digest.gz
+
+# A base in this build's own results is rebuilt first. A base from another
+# build folder is only read.
+mon_irq_rebuild = $(if $(filter $(abspath $(FLOW_RESULTS))/%,$(abspath $(1))),final)
+
+.PHONY: base-digest base-digest-write mon-irq-check-faults mon-irq-fault-digest
+
+# ----------------------------------------------------------------------------
+# Placed cells of the rebuilt base against the release digest
+# ----------------------------------------------------------------------------
+base-digest: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
+	mkdir -p $(MON_IRQ_CHECK_DIR)
+	python3 signoff/scripts/base_digest.py check --def $(MON_IRQ_BASE_DEF) --digest $(MON_IRQ_DIGEST) \
+	    --report $(MON_IRQ_CHECK_DIR)/base_digest.txt
+
+base-digest-write:
+	python3 signoff/scripts/base_digest.py write --def $(MON_IRQ_BASE_DEF) --out $(MON_IRQ_DIGEST) \
+	    --expect-sha256 $(MON_IRQ_RELEASE_DEF_SHA)
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Each fault target passes only if its check fails on the planted copy with
+# the message of that fault.
+MON_IRQ_FAULT_DIR     = $(MON_IRQ_CHECK_DIR)/faults
+MON_IRQ_FAULT_CELL   := spare_g18_dff
+
+MON_IRQ_FAULT_SAYS_digest = ^changed +$(MON_IRQ_FAULT_CELL) +location
+
+mon-irq-check-faults: mon-irq-fault-digest
+	@echo "mon-irq-check-faults: PASS, each planted fault caught"
+
+mon-irq-fault-digest: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
+	mkdir -p $(MON_IRQ_FAULT_DIR)
+	python3 signoff/scripts/mon_irq_plant.py digest --digest $(MON_IRQ_DIGEST) --cell $(MON_IRQ_FAULT_CELL) \
+	    --out $(MON_IRQ_FAULT_DIR)/moved_cell.digest.gz
+	! python3 signoff/scripts/base_digest.py check --def $(MON_IRQ_BASE_DEF) \
+	    --digest $(MON_IRQ_FAULT_DIR)/moved_cell.digest.gz > $(MON_IRQ_FAULT_DIR)/base_digest.log 2>&1
+	grep -E '$(MON_IRQ_FAULT_SAYS_digest)' $(MON_IRQ_FAULT_DIR)/base_digest.log
+	grep '^base digest: FAIL' $(MON_IRQ_FAULT_DIR)/base_digest.log
