@@ -3,6 +3,8 @@
 # ============================================================================
 
 MON_IRQ_BASE_DEF   ?= $(FLOW_RESULTS)/6_final.def
+MON_IRQ_DEF        ?= $(BUILD)/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def
+MON_IRQ_CLOCK_LIST ?= $(BUILD)/flow/reports/ihp-sg13g2/tdic/mon_irq/clock_leaves.txt
 MON_IRQ_CHECK_DIR  ?= $(BUILD)/checks/mon_irq
 
 # The digest is written from the release 1.3 final DEF of run r38 and from
@@ -14,7 +16,8 @@ MON_IRQ_DIGEST          := eco/base_1.3.digest.gz
 # build folder is only read.
 mon_irq_rebuild = $(if $(filter $(abspath $(FLOW_RESULTS))/%,$(abspath $(1))),final)
 
-.PHONY: base-digest base-digest-write mon-irq-check-faults mon-irq-fault-digest
+.PHONY: base-digest base-digest-write clock-wiring mon-irq-check-faults mon-irq-fault-digest \
+        mon-irq-fault-clock
 
 # ----------------------------------------------------------------------------
 # Placed cells of the rebuilt base against the release digest
@@ -29,16 +32,29 @@ base-digest-write:
 	    --expect-sha256 $(MON_IRQ_RELEASE_DEF_SHA)
 
 # ----------------------------------------------------------------------------
+# Clock nets, equal but for the listed leaves
+# ----------------------------------------------------------------------------
+# MON_IRQ_CLOCK_LIST= (empty) compares with no net listed.
+clock-wiring: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
+	mkdir -p $(MON_IRQ_CHECK_DIR)
+	python3 signoff/scripts/clock_wiring.py --base $(MON_IRQ_BASE_DEF) --changed $(MON_IRQ_DEF) \
+	    $(if $(MON_IRQ_CLOCK_LIST),--allow $(MON_IRQ_CLOCK_LIST)) --report $(MON_IRQ_CHECK_DIR)/clock_wiring.txt
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 # Each fault target passes only if its check fails on the planted copy with
-# the message of that fault.
+# the message of that fault. The clock fault lists another leaf, as the
+# change's own list does, so that the list is read too.
 MON_IRQ_FAULT_DIR     = $(MON_IRQ_CHECK_DIR)/faults
 MON_IRQ_FAULT_CELL   := spare_g18_dff
+MON_IRQ_FAULT_NET    := clknet_leaf_3__04529_
+MON_IRQ_FAULT_LISTED := clknet_leaf_10__04529_
 
 MON_IRQ_FAULT_SAYS_digest = ^changed +$(MON_IRQ_FAULT_CELL) +location
+MON_IRQ_FAULT_SAYS_clock  = clock wiring: FAIL (unlisted clock nets changed (1): $(MON_IRQ_FAULT_NET))
 
-mon-irq-check-faults: mon-irq-fault-digest
+mon-irq-check-faults: mon-irq-fault-digest mon-irq-fault-clock
 	@echo "mon-irq-check-faults: PASS, each planted fault caught"
 
 mon-irq-fault-digest: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
@@ -49,3 +65,13 @@ mon-irq-fault-digest: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
 	    --digest $(MON_IRQ_FAULT_DIR)/moved_cell.digest.gz > $(MON_IRQ_FAULT_DIR)/base_digest.log 2>&1
 	grep -E '$(MON_IRQ_FAULT_SAYS_digest)' $(MON_IRQ_FAULT_DIR)/base_digest.log
 	grep '^base digest: FAIL' $(MON_IRQ_FAULT_DIR)/base_digest.log
+
+mon-irq-fault-clock: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
+	mkdir -p $(MON_IRQ_FAULT_DIR)
+	python3 signoff/scripts/mon_irq_plant.py def --def $(MON_IRQ_BASE_DEF) --net $(MON_IRQ_FAULT_NET) \
+	    --out $(MON_IRQ_FAULT_DIR)/shifted_segment.def
+	echo $(MON_IRQ_FAULT_LISTED) > $(MON_IRQ_FAULT_DIR)/clock_leaves.txt
+	! python3 signoff/scripts/clock_wiring.py --base $(MON_IRQ_BASE_DEF) --changed $(MON_IRQ_FAULT_DIR)/shifted_segment.def \
+	    --allow $(MON_IRQ_FAULT_DIR)/clock_leaves.txt --report $(MON_IRQ_FAULT_DIR)/clock_wiring.txt \
+	    > $(MON_IRQ_FAULT_DIR)/clock_wiring.log 2>&1
+	grep -F '$(MON_IRQ_FAULT_SAYS_clock)' $(MON_IRQ_FAULT_DIR)/clock_wiring.log
