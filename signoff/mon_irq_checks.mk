@@ -3,7 +3,9 @@
 # ============================================================================
 
 MON_IRQ_BASE_DEF   ?= $(FLOW_RESULTS)/6_final.def
+MON_IRQ_BASE_GDS   ?= $(FLOW_RESULTS)/6_final.gds
 MON_IRQ_DEF        ?= $(BUILD)/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def
+MON_IRQ_GDS        ?= $(BUILD)/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.gds
 MON_IRQ_CLOCK_LIST ?= $(BUILD)/flow/reports/ihp-sg13g2/tdic/mon_irq/clock_leaves.txt
 MON_IRQ_CHECK_DIR  ?= $(BUILD)/checks/mon_irq
 
@@ -11,13 +13,14 @@ MON_IRQ_CHECK_DIR  ?= $(BUILD)/checks/mon_irq
 # no other.
 MON_IRQ_RELEASE_DEF_SHA := bb07aac88400ad0bf8ebe2f33e482e8e4776c60eaca8642b0e2347056ee14a9a
 MON_IRQ_DIGEST          := eco/base_1.3.digest.gz
+MON_IRQ_LAYER_MAP        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # A base in this build's own results is rebuilt first. A base from another
 # build folder is only read.
 mon_irq_rebuild = $(if $(filter $(abspath $(FLOW_RESULTS))/%,$(abspath $(1))),final)
 
-.PHONY: base-digest base-digest-write clock-wiring mon-irq-check-faults mon-irq-fault-digest \
-        mon-irq-fault-clock
+.PHONY: base-digest base-digest-write clock-wiring mask-list mon-irq-check-faults \
+        mon-irq-fault-digest mon-irq-fault-clock mon-irq-fault-mask
 
 # ----------------------------------------------------------------------------
 # Placed cells of the rebuilt base against the release digest
@@ -41,6 +44,14 @@ clock-wiring: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
 	    $(if $(MON_IRQ_CLOCK_LIST),--allow $(MON_IRQ_CLOCK_LIST)) --report $(MON_IRQ_CHECK_DIR)/clock_wiring.txt
 
 # ----------------------------------------------------------------------------
+# GDS layers that the change alters
+# ----------------------------------------------------------------------------
+mask-list: $(call mon_irq_rebuild,$(MON_IRQ_BASE_GDS))
+	mkdir -p $(MON_IRQ_CHECK_DIR)
+	$(CHECK_PYTHON) signoff/scripts/mask_list.py --base $(MON_IRQ_BASE_GDS) --changed $(MON_IRQ_GDS) \
+	    --map $(MON_IRQ_LAYER_MAP) --report $(MON_IRQ_CHECK_DIR)/mask_list.txt
+
+# ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 # Each fault target passes only if its check fails on the planted copy with
@@ -50,11 +61,14 @@ MON_IRQ_FAULT_DIR     = $(MON_IRQ_CHECK_DIR)/faults
 MON_IRQ_FAULT_CELL   := spare_g18_dff
 MON_IRQ_FAULT_NET    := clknet_leaf_3__04529_
 MON_IRQ_FAULT_LISTED := clknet_leaf_10__04529_
+MON_IRQ_FAULT_LAYER  := Activ.drawing
+MON_IRQ_FAULT_BOX_UM := 2 2 3 3
 
 MON_IRQ_FAULT_SAYS_digest = ^changed +$(MON_IRQ_FAULT_CELL) +location
 MON_IRQ_FAULT_SAYS_clock  = clock wiring: FAIL (unlisted clock nets changed (1): $(MON_IRQ_FAULT_NET))
+MON_IRQ_FAULT_SAYS_mask   = mask list: FAIL (changed outside Metal1 to TopMetal2: $(MON_IRQ_FAULT_LAYER)
 
-mon-irq-check-faults: mon-irq-fault-digest mon-irq-fault-clock
+mon-irq-check-faults: mon-irq-fault-digest mon-irq-fault-clock mon-irq-fault-mask
 	@echo "mon-irq-check-faults: PASS, each planted fault caught"
 
 mon-irq-fault-digest: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
@@ -75,3 +89,11 @@ mon-irq-fault-clock: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
 	    --allow $(MON_IRQ_FAULT_DIR)/clock_leaves.txt --report $(MON_IRQ_FAULT_DIR)/clock_wiring.txt \
 	    > $(MON_IRQ_FAULT_DIR)/clock_wiring.log 2>&1
 	grep -F '$(MON_IRQ_FAULT_SAYS_clock)' $(MON_IRQ_FAULT_DIR)/clock_wiring.log
+
+mon-irq-fault-mask: $(call mon_irq_rebuild,$(MON_IRQ_BASE_GDS))
+	mkdir -p $(MON_IRQ_FAULT_DIR)
+	$(CHECK_PYTHON) signoff/scripts/mon_irq_plant.py gds --gds $(MON_IRQ_BASE_GDS) --map $(MON_IRQ_LAYER_MAP) \
+	    --layer $(MON_IRQ_FAULT_LAYER) --box $(MON_IRQ_FAULT_BOX_UM) --out $(MON_IRQ_FAULT_DIR)/base_layer_box.gds
+	! $(CHECK_PYTHON) signoff/scripts/mask_list.py --base $(MON_IRQ_BASE_GDS) --changed $(MON_IRQ_FAULT_DIR)/base_layer_box.gds \
+	    --map $(MON_IRQ_LAYER_MAP) --report $(MON_IRQ_FAULT_DIR)/mask_list.txt > $(MON_IRQ_FAULT_DIR)/mask_list.log 2>&1
+	grep -F '$(MON_IRQ_FAULT_SAYS_mask)' $(MON_IRQ_FAULT_DIR)/mask_list.log

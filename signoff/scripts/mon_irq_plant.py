@@ -77,6 +77,29 @@ def plant_def(args):
     print(f"plant: net {args.net} segment on {planted} in {args.out}")
 
 
+# ----------------------------------------------------------------------------
+# One rectangle on a base layer in the top cell of a GDS
+# ----------------------------------------------------------------------------
+def plant_gds(args):
+    import klayout.db as db
+
+    text = open(args.map).read()
+    sources = dict(re.findall(r"<name>([^<]*)</name>\s*<source>(\d+/\d+)</source>", text))
+    if args.layer not in sources:
+        sys.exit(f"plant: the layer map {args.map} has no layer {args.layer}")
+    layer, datatype = (int(value) for value in sources[args.layer].split("/"))
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"plant: {args.gds} has no cell {args.top}")
+    box = db.DBox(*args.box)
+    top.shapes(layout.layer(layer, datatype)).insert(box)
+    layout.write(args.out)
+    print(f"plant: {args.layer} ({layer}/{datatype}) box {box} um in {args.top} of {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -92,8 +115,16 @@ def main():
     def_parser.add_argument("--net", required=True)
     def_parser.add_argument("--out", required=True)
 
+    gds = commands.add_parser("gds")
+    gds.add_argument("--gds", required=True)
+    gds.add_argument("--map", required=True, help="the kit's KLayout layer table (.lyp)")
+    gds.add_argument("--layer", required=True, help="kit name, such as Activ.drawing")
+    gds.add_argument("--box", type=float, nargs=4, required=True, metavar=("X1", "Y1", "X2", "Y2"))
+    gds.add_argument("--top", default="tdic")
+    gds.add_argument("--out", required=True)
+
     args = parser.parse_args()
-    {"digest": plant_digest, "def": plant_def}[args.command](args)
+    {"digest": plant_digest, "def": plant_def, "gds": plant_gds}[args.command](args)
 
 
 if __name__ == "__main__":
