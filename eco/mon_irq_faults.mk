@@ -1,5 +1,5 @@
 # ============================================================================
-# mon_irq_faults.mk : release 1.3.1, planted faults that the monirq run must catch
+# mon_irq_faults.mk : planted faults of the monitor interrupt test
 # ============================================================================
 # Included after flow/mon_irq.mk, whose patched sources it copies:
 #
@@ -7,13 +7,14 @@
 #
 # Each patch under eco/faults/ plants one fault in a copy of the patched RTL
 # of release 1.3.1 (build/mon_irq/src, with the testbench patch applied). The
-# bench is built from the copy and the monirq run must end with BENCH FAIL on
-# it. A fault patch that does not apply, a copy that does not build, or a run
-# that passes or stops without BENCH FAIL fails the target.
+# bench is built from the copy, and the config run, which ends with the
+# monitor interrupt test, must end with BENCH FAIL on it. A fault patch that
+# does not apply, a copy that does not build, or a run that passes or stops
+# without BENCH FAIL fails the target.
 
-MON_IRQ_FAULTS     ?= $(sort $(wildcard eco/faults/mon_irq_*.patch))
-MON_IRQ_FAULT_DIR  := $(MON_IRQ_DIR)/faults
-MON_IRQ_FAULT_RUNS ?= +test=monirq +seed=13
+MON_IRQ_FAULTS          ?= $(sort $(wildcard eco/faults/mon_irq_*.patch))
+MON_IRQ_BENCH_FAULT_DIR := $(MON_IRQ_DIR)/faults
+MON_IRQ_FAULT_RUNS      ?= +test=config +seed=8
 
 .PHONY: mon-irq-bench-faults
 
@@ -22,7 +23,7 @@ mon-irq-bench-faults: $(MON_IRQ_JSON)
 	@status=0; \
 	for fault in $(MON_IRQ_FAULTS); do \
 	    name=$$(basename $$fault .patch); \
-	    dir=$(MON_IRQ_FAULT_DIR)/$$name; \
+	    dir=$(MON_IRQ_BENCH_FAULT_DIR)/$$name; \
 	    rm -rf $$dir; \
 	    mkdir -p $$dir; \
 	    cp -r $(MON_IRQ_SRC) $$dir/src; \

@@ -111,7 +111,7 @@ MON_IRQ_ENV = FLOW_ROOT=$(CURDIR) MON_IRQ_START_DB=$(abspath $(MON_IRQ_BASE))/6_
 
 MON_IRQ_CHANGE_INPUTS = $(MON_IRQ_BASE)/6_final.odb flow/mon_irq_change.tcl flow/cone_check.py flow/mon_irq.mk
 
-mon-irq-change: $(if $(MON_IRQ_OWN_BASE),base-digest)
+mon-irq-change: $(if $(MON_IRQ_OWN_BASE),final base-digest)
 	$(call flow_stage,mon-irq-change,none,$(MON_IRQ_CHANGE_INPUTS),$(MON_IRQ_RESULTS)/mon_irq_patched.def,\
 	    mkdir -p $(MON_IRQ_RESULTS) $(MON_IRQ_REPORTS) $(MON_IRQ_LOGS) && \
 	    rm -f $(MON_IRQ_RESULTS)/mon_irq_patched.def && \

@@ -15,9 +15,8 @@ MON_IRQ_RELEASE_DEF_SHA := bb07aac88400ad0bf8ebe2f33e482e8e4776c60eaca8642b0e234
 MON_IRQ_DIGEST          := eco/base_1.3.digest.gz
 MON_IRQ_LAYER_MAP        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-# A base in this build's own results is rebuilt first. A base from another
-# build folder is only read.
-mon_irq_rebuild = $(if $(filter $(abspath $(FLOW_RESULTS))/%,$(abspath $(1))),final)
+# The checks read the layouts as they are: make signoff builds them first,
+# and a planted copy of the build must not set the flow going again.
 
 .PHONY: base-digest base-digest-write clock-wiring mask-list mon-irq-check-faults \
         mon-irq-fault-digest mon-irq-fault-clock mon-irq-fault-mask
@@ -25,7 +24,7 @@ mon_irq_rebuild = $(if $(filter $(abspath $(FLOW_RESULTS))/%,$(abspath $(1))),fi
 # ----------------------------------------------------------------------------
 # Placed cells of the rebuilt base against the release digest
 # ----------------------------------------------------------------------------
-base-digest: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
+base-digest:
 	mkdir -p $(MON_IRQ_CHECK_DIR)
 	python3 signoff/scripts/base_digest.py check --def $(MON_IRQ_BASE_DEF) --digest $(MON_IRQ_DIGEST) \
 	    --report $(MON_IRQ_CHECK_DIR)/base_digest.txt
@@ -38,7 +37,7 @@ base-digest-write:
 # Clock nets, equal but for the listed leaves
 # ----------------------------------------------------------------------------
 # MON_IRQ_CLOCK_LIST= (empty) compares with no net listed.
-clock-wiring: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
+clock-wiring:
 	mkdir -p $(MON_IRQ_CHECK_DIR)
 	python3 signoff/scripts/clock_wiring.py --base $(MON_IRQ_BASE_DEF) --changed $(MON_IRQ_DEF) \
 	    $(if $(MON_IRQ_CLOCK_LIST),--allow $(MON_IRQ_CLOCK_LIST)) --report $(MON_IRQ_CHECK_DIR)/clock_wiring.txt
@@ -46,7 +45,7 @@ clock-wiring: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
 # ----------------------------------------------------------------------------
 # GDS layers that the change alters
 # ----------------------------------------------------------------------------
-mask-list: $(call mon_irq_rebuild,$(MON_IRQ_BASE_GDS))
+mask-list:
 	mkdir -p $(MON_IRQ_CHECK_DIR)
 	$(CHECK_PYTHON) signoff/scripts/mask_list.py --base $(MON_IRQ_BASE_GDS) --changed $(MON_IRQ_GDS) \
 	    --map $(MON_IRQ_LAYER_MAP) --report $(MON_IRQ_CHECK_DIR)/mask_list.txt
@@ -71,7 +70,7 @@ MON_IRQ_FAULT_SAYS_mask   = mask list: FAIL (changed outside Metal1 to TopMetal2
 mon-irq-check-faults: mon-irq-fault-digest mon-irq-fault-clock mon-irq-fault-mask
 	@echo "mon-irq-check-faults: PASS, each planted fault caught"
 
-mon-irq-fault-digest: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
+mon-irq-fault-digest:
 	mkdir -p $(MON_IRQ_FAULT_DIR)
 	python3 signoff/scripts/mon_irq_plant.py digest --digest $(MON_IRQ_DIGEST) --cell $(MON_IRQ_FAULT_CELL) \
 	    --out $(MON_IRQ_FAULT_DIR)/moved_cell.digest.gz
@@ -80,7 +79,7 @@ mon-irq-fault-digest: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
 	grep -E '$(MON_IRQ_FAULT_SAYS_digest)' $(MON_IRQ_FAULT_DIR)/base_digest.log
 	grep '^base digest: FAIL' $(MON_IRQ_FAULT_DIR)/base_digest.log
 
-mon-irq-fault-clock: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
+mon-irq-fault-clock:
 	mkdir -p $(MON_IRQ_FAULT_DIR)
 	python3 signoff/scripts/mon_irq_plant.py def --def $(MON_IRQ_BASE_DEF) --net $(MON_IRQ_FAULT_NET) \
 	    --out $(MON_IRQ_FAULT_DIR)/shifted_segment.def
@@ -90,7 +89,7 @@ mon-irq-fault-clock: $(call mon_irq_rebuild,$(MON_IRQ_BASE_DEF))
 	    > $(MON_IRQ_FAULT_DIR)/clock_wiring.log 2>&1
 	grep -F '$(MON_IRQ_FAULT_SAYS_clock)' $(MON_IRQ_FAULT_DIR)/clock_wiring.log
 
-mon-irq-fault-mask: $(call mon_irq_rebuild,$(MON_IRQ_BASE_GDS))
+mon-irq-fault-mask:
 	mkdir -p $(MON_IRQ_FAULT_DIR)
 	$(CHECK_PYTHON) signoff/scripts/mon_irq_plant.py gds --gds $(MON_IRQ_BASE_GDS) --map $(MON_IRQ_LAYER_MAP) \
 	    --layer $(MON_IRQ_FAULT_LAYER) --box $(MON_IRQ_FAULT_BOX_UM) --out $(MON_IRQ_FAULT_DIR)/base_layer_box.gds
