@@ -940,7 +940,8 @@ dont_touch on the ties that it reconnects.
 The spare flip-flops are on no chain, and their shift enable is tied low. The chain trace and the
 floorplan and scan check in CI take every instance named spare_* out of the scan flip-flop set. Both
 require instead that each spare flip-flop is on no chain and has its SCE driven by a tie, and both
-fail on any other connection.
+fail on any other connection. A metal-only change lists the spares it puts to use, and the chain
+trace and the spare report then hold the listed ones to the list (section 18.5).
 
 17.5 Register gates
 -------------------

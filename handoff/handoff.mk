@@ -291,9 +291,10 @@ handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK
 # DEF and the flat timing. Name the runs that made them for a release.
 HANDOFF_LAYOUT_RUN ?= r38
 HANDOFF_RUN        ?= r40
+HANDOFF_USED       ?= $(wildcard $(FLOW_WORK)/reports/ihp-sg13g2/tdic/mon_irq/mon_irq_used.txt)
 
 handoff-note: $(HANDOFF_FLAT) $(HANDOFF_TIMED)
 	python3 handoff/note_tables.py --note doc/integration.rst --def $(HANDOFF_DEF) --folder $(HANDOFF_DIR) \
 	    --view-modes $(HANDOFF_VIEW_MODES) --corners $(HANDOFF_CORNERS) \
 	    --scan-modes $(HANDOFF_SCAN_MODES) --scan-corners $(HANDOFF_SCAN_CORNERS) \
-	    --layout-run $(HANDOFF_LAYOUT_RUN) --run $(HANDOFF_RUN)
+	    --layout-run $(HANDOFF_LAYOUT_RUN) --run $(HANDOFF_RUN) $(if $(HANDOFF_USED),--used $(HANDOFF_USED))

@@ -211,7 +211,23 @@ def read_spares(path):
     return cells
 
 
-def spare_table(cells, layout_run):
+def read_used(path):
+    """Spare cells that a metal-only change put to use, by group number"""
+    used = {}
+    if path is None:
+        return used
+    for line in open(path):
+        words = line.split()
+        if len(words) > 1 and words[0] == "spare":
+            match = re.match(r"^spare_g(\d+)_(\w+)$", words[1])
+            if match:
+                used.setdefault(int(match.group(1)), []).append(match.group(2))
+    if not used:
+        sys.exit(f"note_tables: FAIL {path} lists no spare cell in use")
+    return used
+
+
+def spare_table(cells, layout_run, used):
     groups = {}
     for name, _, x, y in cells:
         match = re.match(r"^spare_g(\d+)_", name)
@@ -222,13 +238,20 @@ def spare_table(cells, layout_run):
         places = groups[number]
         xs = [x for x, _ in places]
         ys = [y for _, y in places]
-        rows.append((f"spare_g{number:02d}", len(places), f"{min(xs):.2f}", f"{min(ys):.2f}",
-                     f"{max(xs):.2f}", f"{max(ys):.2f}"))
+        row = (f"spare_g{number:02d}", len(places), f"{min(xs):.2f}", f"{min(ys):.2f}",
+               f"{max(xs):.2f}", f"{max(ys):.2f}")
+        if used:
+            row += (", ".join(sorted(used.get(number, []))) or "--",)
+        rows.append(row)
     intro = (f"The {len(groups)} spare groups of the routed layout of run {layout_run} are listed below, each "
              f"by the lower left corners of its lowest and highest cells. Every group holds the sixteen cells "
              f"of the specification's spare group, named after the group.")
-    return [intro, ""] + table("Spare groups", ("Group", "Cells", "x low (um)", "y low (um)", "x high (um)",
-                                                "y high (um)"), rows)
+    heads = ("Group", "Cells", "x low (um)", "y low (um)", "x high (um)", "y high (um)")
+    if used:
+        intro += (f" The last column names the cells that release 1.3.1 put to use, in "
+                  f"{len(used)} groups. Every other cell of every group is still free.")
+        heads += ("In use",)
+    return [intro, ""] + table("Spare groups", heads, rows)
 
 
 def revision_table(cells, layout_run):
@@ -270,6 +293,7 @@ def main():
     parser.add_argument("--scan-corners", nargs="+", required=True)
     parser.add_argument("--layout-run", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--used", help="list of the spares that a metal-only change put to use")
     args = parser.parse_args()
 
     die, pins = read_def(args.layout)
@@ -289,7 +313,7 @@ def main():
                               f"below are the view's figure less the flat block's, in ns, on the routed "
                               f"layout of run {args.layout_run}."))
     spares = read_spares(args.layout)
-    text = replace(text, "spares", "the routed DEF", spare_table(spares, args.layout_run))
+    text = replace(text, "spares", "the routed DEF", spare_table(spares, args.layout_run, read_used(args.used)))
     text = replace(text, "revision", "the routed DEF", revision_table(spares, args.layout_run))
     args.note.write_text(text)
     print(f"note_tables: {args.note.name}, {len(pins)} pins, die {die[2]:.2f} x {die[3]:.2f} um")
