@@ -18,35 +18,42 @@ left to the SoC grid, which crosses the block freely. Its function, ports and
 registers are given in *TDIC Time Deinterleaver and Diversity Combiner:
 Specification* and *TDIC Interface: Ports and Registers*.
 
-This edition covers release 1.3. Release 1.3 keeps the function, ports,
-registers and ID of release 1.2, whose AHB-Lite ERROR response is described in
-*TDIC Interface: Ports and Registers*, section 1.3.1 (ERROR response). It adds
-spare cell groups and takes the ID register's MAJOR and MINOR fields from tie
-cells, so that a later fix can be made in the metal layers alone (section 12),
-and it is laid out again in the outline, macro placement, pins and pin order of
-releases 1.1 and 1.2, so that it replaces release 1.2 without a change to the
-SoC floorplan. Every cell is placed anew. What a top must redo and what it
-keeps is listed below.
+This edition covers release 1.3.1. Release 1.3.1 adds one interrupt per
+monitor to the register file (IRQ_STATUS and IRQ_ENABLE bits 7 and 8) and
+reads ID 0x7D1C0102, as *TDIC Interface: Ports and Registers*, section 2
+gives. It is made in the metal layers alone on the release 1.3 base layers,
+from spare cells (*TDIC Time Deinterleaver and Diversity Combiner:
+Specification*, section 18), so the 1.3 masks below Metal1 are reused. Every
+cell keeps its master, place and orientation, and the outline, pins, pin order
+and supply straps are those of 1.3. What a top must redo and what it keeps is
+listed below.
 
-.. table:: Release 1.2 to release 1.3 at the top
+.. table:: Release 1.3 to release 1.3.1 at the top
 
    ============================  ================================================================
    Item                          At the top
    ============================  ================================================================
    floorplan and placement       kept: outline 4,173.12 by 2,649.78 um, the same macro rows
-   pins and pin order            kept: every pin's shape and place equal release 1.2's, as the
-                                 sign-off frozen check and the LEF show
+   pins and pin order            kept: the LEF equals the 1.3 abstract, pin for pin
    routing to the pins           kept
    supply straps                 kept: the same TopMetal1 straps (section 4)
-   timing views                  redo: new Liberty views (now also of the two scan modes), SPEF
-                                 and netlist; the clock insertion delays of section 5 moved, so
-                                 the top's tree is balanced again
-   power figures                 redo: every cell is placed anew, and the spares add leakage only
-   scan chains                   kept: the same eight chains and lengths (section 11); the spare
-                                 flip-flops are on no chain
+   masks                         new: Metal1 to TopMetal1 and Via1 to TopVia1 as the mask list
+                                 of the change gives (section 12); every mask below Metal1 is
+                                 the 1.3 one
+   timing views                  redo with the new Liberty views, SPEF and netlist; 74 nets
+                                 carry new wiring, four clock leaves among them, and every
+                                 other clock net has the wiring of 1.3
+   power figures                 redo: 24 spare cells now switch
+   scan chains                   redo the test patterns: chain 7 grows from 171 to 175 flops,
+                                 the other chains keep their lengths (section 11)
    test generation masks         kept (section 7)
-   merged DRC, LVS and antenna   redo with the new GDS, since every cell and wire is new
+   merged DRC, LVS and antenna   redo with the new GDS, since the metal layers changed
+   software                      the new interrupt bits, and MINOR 0x02 in the ID
    ============================  ================================================================
+
+The differences from release 1.2 to release 1.3 at the top are those of the
+1.3 edition of this note: every cell was placed anew in the same outline, pins
+and pin order, and the scan chains kept their lengths.
 
 The differences between release 1.0 and release 1.1 at the block's edge are
 listed below, for a top that still carries release 1.0.
@@ -63,16 +70,17 @@ listed below, for a top that still carries release 1.0.
    HCLK scan chain (7)         170 flops                   171 flops (section 11)
    ==========================  ==========================  ==========================================
 
-``make handoff`` writes the views below into ``build/handoff/`` from the final
-layout and checks them against the RTL and the sign-off configuration. The
+``make handoff`` writes the views below into ``build/handoff-mon_irq/`` from
+the final layout of release 1.3.1 and checks them against the RTL and the
+sign-off configuration, and its LEF against the abstract of the 1.3 layout. The
 check report is ``handoff_check.txt`` in the same folder. ``make
 handoff-faults`` plants one fault in each copy of the views and fails unless
 the check meant for each fault catches it. There are twenty-one faults.
 
 ``make handoff-note`` rewrites the tables of sections 3, 4, 5, 8 and 12 from
 the routed DEF and the timing of the views, and each of those tables is marked
-as generated. The generated figures of this edition come from the release 1.3
-layout of sign-off run r38 and the views built from it in run r40.
+as generated. The generated figures of this edition come from the release
+1.3.1 layout of run r43 and the views built from it in the same run.
 
 2. Views
 ========
@@ -154,7 +162,7 @@ The LEF gives every pin's exact shape.
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
 The 353 signal pins are listed below by edge, with the pin centers along the
-edge, as placed in the routed layout of run r38.
+edge, as placed in the routed layout of run r43.
 
 .. table:: Signal pins by edge
 
@@ -209,7 +217,7 @@ The block is fed through its TopMetal1 straps alone.
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
 The supply pins are the straps below, running north to south, as placed in the
-routed layout of run r38 on a die of 4173.12 by 2649.78 um.
+routed layout of run r43 on a die of 4173.12 by 2649.78 um.
 
 .. table:: Supply straps
 
@@ -269,16 +277,16 @@ and the top's registers on the same clock see each edge together.
 
 The insertion delays below are the earliest and latest arrival at the block's
 registers and SRAM clock pins in the flat routed block, with the block's
-derates, from an edge of zero slew at the pin (run r40).
+derates, from an edge of zero slew at the pin (run r43).
 
 .. table:: Clock insertion delay (ns)
 
    ======  ===============  ===============  ============
    Corner  clk_fr, func_fr  clk_fr, func_hr  hclk
    ======  ===============  ===============  ============
-   slow    2.23 to 2.85     2.23 to 3.01     0.92 to 1.06
-   typ     1.37 to 1.77     1.38 to 1.88     0.58 to 0.66
-   fast    0.90 to 1.15     0.91 to 1.22     0.39 to 0.44
+   slow    2.23 to 2.85     2.23 to 3.01     0.93 to 1.09
+   typ     1.38 to 1.77     1.38 to 1.87     0.58 to 0.68
+   fast    0.90 to 1.15     0.92 to 1.22     0.39 to 0.45
    ======  ===============  ===============  ============
 
 .. end generated insertion
@@ -377,7 +385,7 @@ handoff-check`` fails where any difference exceeds the tolerance given below.
 .. Generated by handoff/note_tables.py from the flat timing of the hand-off views. Edit the generator, not this table.
 
 The differences below are the view's figure less the flat block's, in ns (run
-r40). Each may be 0.025 ns at most, and the largest is 0.020 ns.
+r43). Each may be 0.025 ns at most, and the largest is 0.019 ns.
 
 .. table:: Views less the flat block
 
@@ -389,17 +397,17 @@ r40). Each may be 0.025 ns at most, and the largest is 0.020 ns.
    setup requirement         branch 1 inputs       -0.001        0.000        -0.001        0.000         0.000        -0.001
    hold requirement          branch 1 inputs       -0.008        -0.004       -0.002        -0.008        -0.005       -0.002
    setup requirement         AHB inputs            0.000         +0.001       0.000         0.000         +0.001       0.000
-   hold requirement          AHB inputs            -0.015        -0.007       -0.002        -0.015        -0.007       -0.002
+   hold requirement          AHB inputs            -0.015        -0.007       -0.003        -0.015        -0.007       -0.003
    latest clock to output    br0_ready, br1_ready  -0.012        -0.008       -0.002        -0.012        -0.008       -0.002
    earliest clock to output  br0_ready, br1_ready  -0.001        -0.001       0.000         -0.001        -0.001       0.000
    latest clock to output    out_*                 -0.002        -0.003       -0.001        -0.002        -0.003       -0.001
-   earliest clock to output  out_*                 0.000         0.000        0.000         0.000         -0.001       0.000
-   latest clock to output    AHB outputs           -0.013        -0.008       -0.002        -0.013        -0.008       -0.002
+   earliest clock to output  out_*                 0.000         0.000        0.000         -0.001        0.000        0.000
+   latest clock to output    AHB outputs           -0.008        -0.006       -0.001        -0.008        -0.006       -0.001
    earliest clock to output  AHB outputs           0.000         -0.001       0.000         0.000         -0.001       0.000
-   earliest clock insertion  clk_fr                -0.004        +0.004       -0.002        +0.003        +0.003       +0.005
-   latest clock insertion    clk_fr                -0.010        -0.007       0.000         -0.010        -0.013       0.000
-   earliest clock insertion  hclk                  +0.003        0.000        -0.001        +0.003        0.000        -0.001
-   latest clock insertion    hclk                  -0.020        -0.008       -0.006        -0.020        -0.008       -0.006
+   earliest clock insertion  clk_fr                0.000         -0.001       -0.001        +0.005        +0.004       -0.005
+   latest clock insertion    clk_fr                -0.010        -0.007       0.000         -0.010        -0.003       0.000
+   earliest clock insertion  hclk                  -0.003        +0.002       0.000         -0.003        +0.002       0.000
+   latest clock insertion    hclk                  -0.019        -0.010       -0.002        -0.019        -0.010       -0.002
    ========================  ====================  ============  ===========  ============  ============  ===========  ============
 
 .. end generated flat
@@ -413,7 +421,7 @@ compared.
 The scan views are compared in the same way, with every port group and the
 scan chains timed against SCAN_CLK and the resets left out. The differences
 below are the view's figure less the flat block's, in ns, on the routed layout
-of run r38. Each may be 0.025 ns at most, and the largest is 0.017 ns.
+of run r43. Each may be 0.025 ns at most, and the largest is 0.017 ns.
 
 .. table:: Scan views less the flat block
 
@@ -425,21 +433,21 @@ of run r38. Each may be 0.025 ns at most, and the largest is 0.017 ns.
    setup requirement         branch 1 inputs       0.000            -0.001           0.000              -0.001
    hold requirement          branch 1 inputs       -0.008           -0.001           -0.008             -0.001
    setup requirement         AHB inputs            +0.001           0.000            +0.001             0.000
-   hold requirement          AHB inputs            -0.015           -0.002           -0.015             -0.002
+   hold requirement          AHB inputs            -0.015           -0.003           -0.015             -0.003
    setup requirement         scan_in[7:0]          0.000            -0.001           0.000              -0.001
    hold requirement          scan_in[7:0]          -0.017           -0.003           -0.017             -0.003
    latest clock to output    br0_ready, br1_ready  -0.016           -0.002           -0.016             -0.002
    earliest clock to output  br0_ready, br1_ready  -0.001           0.000            -0.001             0.000
    latest clock to output    out_*                 -0.005           -0.001           -0.005             -0.001
    earliest clock to output  out_*                 -0.001           0.000            -0.001             0.000
-   latest clock to output    AHB outputs           -0.014           -0.002           -0.014             -0.002
+   latest clock to output    AHB outputs           -0.007           -0.002           -0.007             -0.001
    earliest clock to output  AHB outputs           -0.001           0.000            -0.001             0.000
    latest clock to output    scan_out[7:0]         -0.006           0.000            -0.006             0.000
-   earliest clock to output  scan_out[7:0]         -0.001           0.000            -0.001             0.000
-   earliest clock insertion  scan_clk              -0.004           -0.001           -0.004             -0.001
+   earliest clock to output  scan_out[7:0]         -0.001           0.000            -0.002             0.000
+   earliest clock insertion  scan_clk              0.000            -0.001           0.000              -0.001
    latest clock insertion    scan_clk              -0.004           -0.004           -0.004             -0.004
-   earliest clock insertion  clk_fr                +0.003           +0.005           +0.003             +0.005
-   latest clock insertion    clk_fr                -0.002           +0.001           -0.002             +0.001
+   earliest clock insertion  clk_fr                +0.005           -0.005           +0.005             -0.005
+   latest clock insertion    clk_fr                0.000            +0.002           0.000              +0.002
    ========================  ====================  ===============  ===============  =================  =================
 
 .. end generated scan
@@ -521,14 +529,19 @@ dynamic signal of the tester.
    ============================  ==================================  =================================
    scan_in[5:0], scan_out[5:0]   1372 or 1373                        core clock (CLK_FR or CLK_HR)
    scan_in[6], scan_out[6]       8                                   CLK_FR
-   scan_in[7], scan_out[7]       171 (170 in release 1.0)            HCLK
+   scan_in[7], scan_out[7]       175 (171 in releases 1.1 to 1.3,    HCLK
+                                 170 in release 1.0)
    ============================  ==================================  =================================
 
 Release 1.1 stitched the response register u_ahb/resp_q into the HCLK chain.
 Releases 1.2 and 1.3 are stitched again by location and keep every chain's
-length. The spare flip-flops of release 1.3 are on no chain, with their scan
-input and shift enable tied low. The shift simulation of the final netlist
-passed its flush, load and unload of every chain (run r38). The register clock gates are open during shift, so
+length. Release 1.3.1 joins its four spare flip-flops into chain 7 between
+neighbours of the same domain (*TDIC Time Deinterleaver and Diversity
+Combiner: Specification*, section 18.2), so the chain has 175 flops and a top's
+patterns for it must be generated again. The other spare flip-flops are on no
+chain, with their scan input and shift enable tied low. The shift simulation of
+the final netlist passed its flush, load and unload of every chain with the
+lengths above (run r43). The register clock gates are open during shift, so
 the chains shift through them on every SCAN_CLK edge.
 
 The toggle and rate-switch registers of the clock unit are not scan flops,
@@ -551,138 +564,150 @@ tie cells. Every input is tied and no output has a load, so the spares draw
 only leakage and take no part in timing, test or the clock tree. The spare
 flip-flops are on no scan chain.
 
+Release 1.3.1 puts 24 spare cells of groups 44, 56, 67 and 104 to use, four
+spare flip-flops among them, and moves MINOR bits 0 and 1 onto their partner
+ties (*TDIC Time Deinterleaver and Diversity Combiner: Specification*, section
+18.1). The change script writes the list of what it used, and the spare report
+holds the listed cells to it and every other spare to the rules above. The
+other cells of those four groups and every cell of the other 115 groups stay
+free, so every logic cell is still within 190.7 um of a group with a free
+logic cell. The nearest group with a free flip-flop can now be up to 268 um
+away (run r43). The groups in use are marked in the table below.
+
 .. begin generated spares
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
-The 119 spare groups of the routed layout of run r38 are listed below, each by
+The 119 spare groups of the routed layout of run r43 are listed below, each by
 the lower left corners of its lowest and highest cells. Every group holds the
-sixteen cells of the specification's spare group, named after the group.
+sixteen cells of the specification's spare group, named after the group. The
+last column names the cells that release 1.3.1 put to use, in 4 groups. Every
+other cell of every group is still free.
 
 .. table:: Spare groups
 
-   ==========  =====  ==========  ==========  ===========  ===========
-   Group       Cells  x low (um)  y low (um)  x high (um)  y high (um)
-   ==========  =====  ==========  ==========  ===========  ===========
-   spare_g00   16     1116.48     1228.50     1165.92      1236.06
-   spare_g01   16     3861.60     1791.72     3889.44      1799.28
-   spare_g02   16     1724.16     2268.00     1752.00      2275.56
-   spare_g03   16     1471.20     805.14      1497.12      816.48
-   spare_g04   16     1267.68     1485.54     1300.80      1496.88
-   spare_g05   16     1752.48     888.30      1783.68      899.64
-   spare_g06   16     1535.04     1651.86     1567.20      1659.42
-   spare_g07   16     2083.68     1205.82     2127.36      1213.38
-   spare_g08   16     1715.52     1466.64     1741.92      1474.20
-   spare_g09   16     1954.08     1682.10     1982.40      1693.44
-   spare_g10   16     1347.36     1024.38     1384.32      1035.72
-   spare_g11   16     2350.56     1844.64     2382.72      1852.20
-   spare_g12   16     1491.36     1345.68     1519.68      1360.80
-   spare_g13   16     1629.60     1149.12     1664.64      1156.68
-   spare_g14   16     2153.76     1504.44     2177.76      1519.56
-   spare_g15   16     1891.20     1069.74     1921.92      1073.52
-   spare_g16   16     2651.52     1886.22     2682.24      1901.34
-   spare_g17   16     2089.44     1886.22     2121.60      1897.56
-   spare_g18   16     1797.12     1867.32     1820.16      1878.66
-   spare_g19   16     2116.80     767.34      2140.80      778.68
-   spare_g20   16     1834.56     1285.20     1864.80      1296.54
-   spare_g21   16     1852.80     691.74      1876.80      703.08
-   spare_g22   16     2338.56     687.96      2382.24      699.30
-   spare_g23   16     1211.04     986.58      1241.76      997.92
-   spare_g24   16     2148.96     986.58      2184.96      994.14
-   spare_g25   16     2512.32     1685.88     2542.56      1697.22
-   spare_g26   16     2208.96     1651.86     2245.92      1655.64
-   spare_g27   16     1335.84     1186.92     1360.32      1198.26
-   spare_g28   16     2732.16     691.74      2760.48      703.08
-   spare_g29   16     3611.52     1946.70     3641.76      1954.26
-   spare_g30   16     2253.12     1266.30     2287.20      1277.64
-   spare_g31   16     1253.76     1946.70     1281.12      1958.04
-   spare_g32   16     1274.40     687.96      1299.36      699.30
-   spare_g33   16     3070.56     691.74      3108.00      706.86
-   spare_g34   16     2994.24     1946.70     3023.52      1954.26
-   spare_g35   16     1992.96     1447.74     2018.40      1459.08
-   spare_g36   16     1572.96     725.76      1597.92      737.10
-   spare_g37   16     448.80      1946.70     484.80       1954.26
-   spare_g38   16     1432.80     1651.86     1462.08      1655.64
-   spare_g39   16     1694.88     1625.40     1716.48      1636.74
-   spare_g40   16     1573.92     1047.06     1601.76      1054.62
-   spare_g41   16     3890.88     1946.70     3927.36      1954.26
-   spare_g42   16     3735.36     687.96      3764.64      695.52
-   spare_g43   16     508.32      687.96      538.56       699.30
-   spare_g44   16     1572.96     1946.70     1602.24      1958.04
-   spare_g45   16     953.28      687.96      981.60       699.30
-   spare_g46   16     1071.84     1489.32     1105.44      1493.10
-   spare_g47   16     3291.36     1942.92     3323.52      1954.26
-   spare_g48   16     912.00      1942.92     936.00       1958.04
-   spare_g49   16     151.20      687.96      179.52       695.52
-   spare_g50   16     3381.60     684.18      3420.00      699.30
-   spare_g51   16     151.68      1946.70     180.48       1954.26
-   spare_g52   16     3971.52     687.96      4004.16      695.52
-   spare_g53   16     2370.24     1946.70     2401.44      1958.04
-   spare_g54   16     1912.80     884.52      1941.12      895.86
-   spare_g55   16     1249.92     1406.16     1287.36      1417.50
-   spare_g56   16     1854.72     1946.70     1883.04      1958.04
-   spare_g57   16     2796.48     1890.00     2821.44      1897.56
-   spare_g58   16     1915.68     1587.60     1948.80      1595.16
-   spare_g59   16     2534.88     805.14      2559.84      816.48
-   spare_g60   16     2271.84     971.46      2302.56      975.24
-   spare_g61   16     589.92      1950.48     622.56       1958.04
-   spare_g62   16     953.28      1065.96     980.16       1077.30
-   spare_g63   16     4008.48     1927.80     4039.68      1939.14
-   spare_g64   16     633.12      687.96      663.36       699.30
-   spare_g65   16     1193.28     850.50      1224.00      854.28
-   spare_g66   16     1153.92     1704.78     1183.20      1716.12
-   spare_g67   16     1609.44     2067.66     1632.48      2079.00
-   spare_g68   16     2551.20     1625.40     2582.88      1636.74
-   spare_g69   16     1393.44     1848.42     1421.76      1855.98
-   spare_g70   16     1474.08     1489.32     1505.28      1496.88
-   spare_g71   16     3871.68     1285.20     3906.24      1296.54
-   spare_g72   16     2045.28     687.96      2095.20      695.52
-   spare_g73   16     2151.36     1908.90     2181.60      1916.46
-   spare_g74   16     2529.60     1270.08     2565.60      1277.64
-   spare_g75   16     1596.96     1746.36     1624.80      1761.48
-   spare_g76   16     1655.04     1186.92     1679.52      1198.26
-   spare_g77   16     2143.68     1451.52     2180.16      1459.08
-   spare_g78   16     2794.56     687.96      2820.96      699.30
-   spare_g79   16     1647.84     151.20      1682.40      158.76
-   spare_g80   16     2134.08     1126.44     2162.88      1137.78
-   spare_g81   16     3253.92     1428.84     3280.80      1436.40
-   spare_g82   16     201.60      687.96      243.36       695.52
-   spare_g83   16     831.36      1591.38     859.68       1595.16
-   spare_g84   16     1430.88     1065.96     1464.00      1077.30
-   spare_g85   16     3321.60     1946.70     3346.08      1954.26
-   spare_g86   16     3492.96     1708.56     3521.28      1716.12
-   spare_g87   16     1655.52     2547.72     1681.92      2555.28
-   spare_g88   16     396.00      1050.84     422.40       1058.40
-   spare_g89   16     1010.88     687.96      1041.60      695.52
-   spare_g90   16     1512.00     687.96      1546.08      699.30
-   spare_g91   16     1910.88     1323.00     1948.32      1334.34
-   spare_g92   16     2972.16     1504.44     3012.48      1512.00
-   spare_g93   16     3548.16     1251.18     3579.84      1258.74
-   spare_g94   16     613.44      1406.16     638.40       1417.50
-   spare_g95   16     937.44      1942.92     963.36       1954.26
-   spare_g96   16     2213.76     1666.98     2244.96      1678.32
-   spare_g97   16     2931.84     1867.32     2959.20      1878.66
-   spare_g98   16     3072.00     687.96      3107.04      699.30
-   spare_g99   16     3412.80     687.96      3447.36      703.08
-   spare_g100  16     3516.00     1069.74     3546.72      1077.30
-   spare_g101  16     3614.40     1871.10     3643.20      1874.88
-   spare_g102  16     1609.44     548.10      1631.04      559.44
-   spare_g103  16     1615.20     1107.54     1645.44      1118.88
-   spare_g104  16     1792.80     1890.00     1820.64      1893.78
-   spare_g105  16     2161.92     1546.02     2180.16      1557.36
-   spare_g106  16     2287.68     948.78      2317.92      956.34
-   spare_g107  16     2354.88     1871.10     2381.28      1878.66
-   spare_g108  16     2533.92     687.96      2568.48      699.30
-   spare_g109  16     3813.12     1368.36     3840.96      1375.92
-   spare_g110  16     2674.56     1311.66     2703.36      1315.44
-   spare_g111  16     1694.40     529.20      1723.20      532.98
-   spare_g112  16     2454.24     1028.16     2483.04      1031.94
-   spare_g113  16     2894.40     1228.50     2923.20      1232.28
-   spare_g114  16     554.40      1088.64     583.20       1092.42
-   spare_g115  16     1609.44     26.46       1633.44      37.80
-   spare_g116  16     3134.40     910.98      3163.20      914.76
-   spare_g117  16     3534.24     1050.84     3563.04      1054.62
-   spare_g118  16     3554.40     1731.24     3583.20      1735.02
-   ==========  =====  ==========  ==========  ===========  ===========
+   ==========  =====  ==========  ==========  ===========  ===========  ===========================================
+   Group       Cells  x low (um)  y low (um)  x high (um)  y high (um)  In use
+   ==========  =====  ==========  ==========  ===========  ===========  ===========================================
+   spare_g00   16     1116.48     1228.50     1165.92      1236.06      --
+   spare_g01   16     3861.60     1791.72     3889.44      1799.28      --
+   spare_g02   16     1724.16     2268.00     1752.00      2275.56      --
+   spare_g03   16     1471.20     805.14      1497.12      816.48       --
+   spare_g04   16     1267.68     1485.54     1300.80      1496.88      --
+   spare_g05   16     1752.48     888.30      1783.68      899.64       --
+   spare_g06   16     1535.04     1651.86     1567.20      1659.42      --
+   spare_g07   16     2083.68     1205.82     2127.36      1213.38      --
+   spare_g08   16     1715.52     1466.64     1741.92      1474.20      --
+   spare_g09   16     1954.08     1682.10     1982.40      1693.44      --
+   spare_g10   16     1347.36     1024.38     1384.32      1035.72      --
+   spare_g11   16     2350.56     1844.64     2382.72      1852.20      --
+   spare_g12   16     1491.36     1345.68     1519.68      1360.80      --
+   spare_g13   16     1629.60     1149.12     1664.64      1156.68      --
+   spare_g14   16     2153.76     1504.44     2177.76      1519.56      --
+   spare_g15   16     1891.20     1069.74     1921.92      1073.52      --
+   spare_g16   16     2651.52     1886.22     2682.24      1901.34      --
+   spare_g17   16     2089.44     1886.22     2121.60      1897.56      --
+   spare_g18   16     1797.12     1867.32     1820.16      1878.66      --
+   spare_g19   16     2116.80     767.34      2140.80      778.68       --
+   spare_g20   16     1834.56     1285.20     1864.80      1296.54      --
+   spare_g21   16     1852.80     691.74      1876.80      703.08       --
+   spare_g22   16     2338.56     687.96      2382.24      699.30       --
+   spare_g23   16     1211.04     986.58      1241.76      997.92       --
+   spare_g24   16     2148.96     986.58      2184.96      994.14       --
+   spare_g25   16     2512.32     1685.88     2542.56      1697.22      --
+   spare_g26   16     2208.96     1651.86     2245.92      1655.64      --
+   spare_g27   16     1335.84     1186.92     1360.32      1198.26      --
+   spare_g28   16     2732.16     691.74      2760.48      703.08       --
+   spare_g29   16     3611.52     1946.70     3641.76      1954.26      --
+   spare_g30   16     2253.12     1266.30     2287.20      1277.64      --
+   spare_g31   16     1253.76     1946.70     1281.12      1958.04      --
+   spare_g32   16     1274.40     687.96      1299.36      699.30       --
+   spare_g33   16     3070.56     691.74      3108.00      706.86       --
+   spare_g34   16     2994.24     1946.70     3023.52      1954.26      --
+   spare_g35   16     1992.96     1447.74     2018.40      1459.08      --
+   spare_g36   16     1572.96     725.76      1597.92      737.10       --
+   spare_g37   16     448.80      1946.70     484.80       1954.26      --
+   spare_g38   16     1432.80     1651.86     1462.08      1655.64      --
+   spare_g39   16     1694.88     1625.40     1716.48      1636.74      --
+   spare_g40   16     1573.92     1047.06     1601.76      1054.62      --
+   spare_g41   16     3890.88     1946.70     3927.36      1954.26      --
+   spare_g42   16     3735.36     687.96      3764.64      695.52       --
+   spare_g43   16     508.32      687.96      538.56       699.30       --
+   spare_g44   16     1572.96     1946.70     1602.24      1958.04      aoi21, dff, mux2, nand2_0, nand2_1, oai21
+   spare_g45   16     953.28      687.96      981.60       699.30       --
+   spare_g46   16     1071.84     1489.32     1105.44      1493.10      --
+   spare_g47   16     3291.36     1942.92     3323.52      1954.26      --
+   spare_g48   16     912.00      1942.92     936.00       1958.04      --
+   spare_g49   16     151.20      687.96      179.52       695.52       --
+   spare_g50   16     3381.60     684.18      3420.00      699.30       --
+   spare_g51   16     151.68      1946.70     180.48       1954.26      --
+   spare_g52   16     3971.52     687.96      4004.16      695.52       --
+   spare_g53   16     2370.24     1946.70     2401.44      1958.04      --
+   spare_g54   16     1912.80     884.52      1941.12      895.86       --
+   spare_g55   16     1249.92     1406.16     1287.36      1417.50      --
+   spare_g56   16     1854.72     1946.70     1883.04      1958.04      aoi21, dff, inv_0, nand2_0, nand2_1, oai21
+   spare_g57   16     2796.48     1890.00     2821.44      1897.56      --
+   spare_g58   16     1915.68     1587.60     1948.80      1595.16      --
+   spare_g59   16     2534.88     805.14      2559.84      816.48       --
+   spare_g60   16     2271.84     971.46      2302.56      975.24       --
+   spare_g61   16     589.92      1950.48     622.56       1958.04      --
+   spare_g62   16     953.28      1065.96     980.16       1077.30      --
+   spare_g63   16     4008.48     1927.80     4039.68      1939.14      --
+   spare_g64   16     633.12      687.96      663.36       699.30       --
+   spare_g65   16     1193.28     850.50      1224.00      854.28       --
+   spare_g66   16     1153.92     1704.78     1183.20      1716.12      --
+   spare_g67   16     1609.44     2067.66     1632.48      2079.00      dff, inv_0, mux2, nand2_0, nand2_1, nor2_0
+   spare_g68   16     2551.20     1625.40     2582.88      1636.74      --
+   spare_g69   16     1393.44     1848.42     1421.76      1855.98      --
+   spare_g70   16     1474.08     1489.32     1505.28      1496.88      --
+   spare_g71   16     3871.68     1285.20     3906.24      1296.54      --
+   spare_g72   16     2045.28     687.96      2095.20      695.52       --
+   spare_g73   16     2151.36     1908.90     2181.60      1916.46      --
+   spare_g74   16     2529.60     1270.08     2565.60      1277.64      --
+   spare_g75   16     1596.96     1746.36     1624.80      1761.48      --
+   spare_g76   16     1655.04     1186.92     1679.52      1198.26      --
+   spare_g77   16     2143.68     1451.52     2180.16      1459.08      --
+   spare_g78   16     2794.56     687.96      2820.96      699.30       --
+   spare_g79   16     1647.84     151.20      1682.40      158.76       --
+   spare_g80   16     2134.08     1126.44     2162.88      1137.78      --
+   spare_g81   16     3253.92     1428.84     3280.80      1436.40      --
+   spare_g82   16     201.60      687.96      243.36       695.52       --
+   spare_g83   16     831.36      1591.38     859.68       1595.16      --
+   spare_g84   16     1430.88     1065.96     1464.00      1077.30      --
+   spare_g85   16     3321.60     1946.70     3346.08      1954.26      --
+   spare_g86   16     3492.96     1708.56     3521.28      1716.12      --
+   spare_g87   16     1655.52     2547.72     1681.92      2555.28      --
+   spare_g88   16     396.00      1050.84     422.40       1058.40      --
+   spare_g89   16     1010.88     687.96      1041.60      695.52       --
+   spare_g90   16     1512.00     687.96      1546.08      699.30       --
+   spare_g91   16     1910.88     1323.00     1948.32      1334.34      --
+   spare_g92   16     2972.16     1504.44     3012.48      1512.00      --
+   spare_g93   16     3548.16     1251.18     3579.84      1258.74      --
+   spare_g94   16     613.44      1406.16     638.40       1417.50      --
+   spare_g95   16     937.44      1942.92     963.36       1954.26      --
+   spare_g96   16     2213.76     1666.98     2244.96      1678.32      --
+   spare_g97   16     2931.84     1867.32     2959.20      1878.66      --
+   spare_g98   16     3072.00     687.96      3107.04      699.30       --
+   spare_g99   16     3412.80     687.96      3447.36      703.08       --
+   spare_g100  16     3516.00     1069.74     3546.72      1077.30      --
+   spare_g101  16     3614.40     1871.10     3643.20      1874.88      --
+   spare_g102  16     1609.44     548.10      1631.04      559.44       --
+   spare_g103  16     1615.20     1107.54     1645.44      1118.88      --
+   spare_g104  16     1792.80     1890.00     1820.64      1893.78      aoi21, dff, nand2_0, nand2_1, nor2_0, oai21
+   spare_g105  16     2161.92     1546.02     2180.16      1557.36      --
+   spare_g106  16     2287.68     948.78      2317.92      956.34       --
+   spare_g107  16     2354.88     1871.10     2381.28      1878.66      --
+   spare_g108  16     2533.92     687.96      2568.48      699.30       --
+   spare_g109  16     3813.12     1368.36     3840.96      1375.92      --
+   spare_g110  16     2674.56     1311.66     2703.36      1315.44      --
+   spare_g111  16     1694.40     529.20      1723.20      532.98       --
+   spare_g112  16     2454.24     1028.16     2483.04      1031.94      --
+   spare_g113  16     2894.40     1228.50     2923.20      1232.28      --
+   spare_g114  16     554.40      1088.64     583.20       1092.42      --
+   spare_g115  16     1609.44     26.46       1633.44      37.80        --
+   spare_g116  16     3134.40     910.98      3163.20      914.76       --
+   spare_g117  16     3534.24     1050.84     3563.04      1054.62      --
+   spare_g118  16     3554.40     1731.24     3583.20      1735.02      --
+   ==========  =====  ==========  ==========  ===========  ===========  ===========================================
 
 .. end generated spares
 
@@ -695,7 +720,7 @@ its partner.
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
 The revision ties and their partners stand as listed below in the routed
-layout of run r38, by the lower left corner of each cell.
+layout of run r43, by the lower left corner of each cell.
 
 .. table:: Revision tie pairs
 
