@@ -317,11 +317,12 @@ note $result
 # ----------------------------------------------------------------------------
 # Each line: function, spare kind, output pins and signals, then input pins
 # and signals. A flip-flop's clock, reset, shift enable and scan input are
-# found later.
+# found later. An output that nothing reads stays off any net, since a net
+# with a driver alone gets no parasitics.
 set gates {
     status_mon0    dff   {Q status0 Q_N status0_n}  {D next_status0}
     status_mon1    dff   {Q status1 Q_N status1_n}  {D next_status1}
-    enable_mon0    dff   {Q enable0 Q_N enable0_n}  {D next_enable0}
+    enable_mon0    dff   {Q enable0}                {D next_enable0}
     enable_mon1    dff   {Q enable1 Q_N enable1_n}  {D next_enable1}
     clear_mon0_n   nand2 {Y clear0_n}               {A clear_lane0 B data7}
     clear_mon0     inv   {Y clear0}                 {A clear0_n}
@@ -649,8 +650,16 @@ foreach name [lsort [array names tie_loads_before]] {
 }
 
 # ----------------------------------------------------------------------------
-# Fanout of every net that gained a load
+# Every new net read, and the fanout of every net that gained a load
 # ----------------------------------------------------------------------------
+foreach {function kind outputs inputs} $gates {
+    foreach {pin name} $outputs {
+        if {[llength [loads $signal($name)]] == 0} {
+            fail "[$signal($name) getName] from $function has no load"
+        }
+    }
+}
+
 # Nets over the limit in 1.3 already (none is expected) are left to the
 # electrical rules check.
 set over_before {}

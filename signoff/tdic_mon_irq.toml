@@ -81,9 +81,9 @@ max = 2
 figure = "cells_removed"
 max = 4
 
-# The 74 nets of the change's list (run r43): the nets whose pins changed
-# and the 11 signal nets over new output pins, as the frozen check counts
-# them with the two group tie nets left without a load.
+# The 73 nets of the change's list (run r43): the nets whose pins changed
+# and the 11 signal nets over new output pins, with the two group tie nets
+# left without a load, as the frozen check counts them.
 [[goal]]
 figure = "nets_rerouted"
 max = 75
