@@ -37,10 +37,10 @@ listed below.
    pins and pin order            kept: the LEF equals the 1.3 abstract, pin for pin
    routing to the pins           kept
    supply straps                 kept: the same TopMetal1 straps (section 4)
-   masks                         new: Metal1 to TopMetal1 and Via1 to TopVia1 as the mask list
-                                 of the change gives (section 12); every mask below Metal1 is
-                                 the 1.3 one
-   timing views                  redo with the new Liberty views, SPEF and netlist; 74 nets
+   masks                         new: Metal2 to TopMetal1 and Via1 to TopVia1, as the mask list
+                                 of the change gives; Metal1 and every mask below it are the
+                                 1.3 ones
+   timing views                  redo with the new Liberty views, SPEF and netlist; 73 nets
                                  carry new wiring, four clock leaves among them, and every
                                  other clock net has the wiring of 1.3
    power figures                 redo: 24 spare cells now switch

@@ -7,53 +7,59 @@ branches carrier by carrier, weighted by each cell's CSI. It is one flat block o
 core clock of 89.40 MHz (full rate) or 44.70 MHz (half rate) and an AHB-Lite register slave on a 50 MHz
 fabric clock.
 
-![Release 1.3 layout](doc/layout.png)
+![Release 1.3.1 layout](doc/layout.png)
 
-The release 1.3 layout (run r38): ten SRAMs in two rows with their pin edges toward the logic band,
+The release 1.3.1 layout (run r44): ten SRAMs in two rows with their pin edges toward the logic band,
 the north channel for the AHB, clock and reset pins, the south channel for the test pins, the branch
-inputs on the west edge, the combined output on the east edge, the standard-cell density, and the
-119 spare groups.
+inputs on the west edge, the combined output on the east edge, the standard-cell density, the 119
+spare groups, and in green the four groups whose cells release 1.3.1 put to use beside the register
+file.
 
 ## Status
 
-Release 1.3 (tag `v1.3`, the commit that records its runs) makes the block ready for a fix in the
-metal layers alone. It adds 119 spare groups of 16 cells where the placed logic needs them and
-takes the ID register's MAJOR and MINOR bits from 16 tie cells, each with an unconnected tie of the
-other polarity beside it, and it is laid out again in the outline, macro placement, pins and pin
-order of releases 1.1 and 1.2 (Specification, section 17). Function, ports, registers and the ID
-(0x7D1C0101) are those of 1.2: the locked testbench passes all twelve runs, and the changed register
-file is proved equal to 1.2's (`make eq-revision`).
+Release 1.3.1 (tag `v1.3.1`, the commit that records its runs) adds one interrupt per monitor to the
+register file: IRQ_STATUS bit 7 (MON0) and bit 8 (MON1) are set in the HCLK cycle in which MON0 or
+MON1 takes a value, IRQ_ENABLE bits 7 and 8 let them drive `ahb_irq`, and the ID reads 0x7D1C0102
+(doc/interface.rst, section 2). It is made in the metal layers alone on the release 1.3 base layers
+(Specification, section 18). `make` rebuilds the 1.3 final layout from the 1.3 files, compares its
+395,740 components with the digest of the released 1.3 layout (`eco/base_1.3.digest.gz`), and a
+script then connects 24 spare cells of four groups beside the register file, four spare flip-flops
+among them, and moves MINOR bits 0 and 1 to their partner ties. The changed nets are routed with
+every other net, every clock net among them, held as it was. The RTL and testbench changes are
+patches in `eco/` that make applies to a copy.
 
-**Release 1.3 is signed off.** `make signoff` from a fresh clone of commit 7f73412 with an empty
-`build/` link (run r38) built the layout and gave SIGNOFF PASS with 31 checks, and every own check
-passed: the clock goals against 1.2 (half-rate insertion 2.967 ns, shortest phase 5.538 ns at slow),
-load-window power 0.767 of release 1.1's, idle power 7.1%, no TopMetal2 shape, the strict antenna
-rules, the spare report (every logic cell within 190.7 um of a group), scan shift on all eight
-chains, the four-state reset check, equivalence of the final netlist with the RTL and the timed rate
-switch. On that build, the release run (r39) gave SIGNOFF PASS with 32 checks and caught all eleven
-planted faults, the hand-off views (r40) passed 119 checks and caught 21 planted view faults, and the
-drc check with the kit's extra rules (r41) found no marker in 862 rules. `make ci` passed its ten steps in a fresh
-clone of commit b6fc4ad, whose sources, flow and scripts the release commit keeps, with an empty
-`HOME`. A trial metal-only change on the final database (run r42, not released)
-moved MINOR to 0x02 by the revision tie partners, used a spare flip-flop as a third synchronizer stage
-on a clock leaf and in its scan chain and a spare buffer on a long net, with the base layers and the
-instance list unchanged, and passed the 11 checks of the sign-off command that such a change can
-break. The run records of r38 to r42 in `runs/` give the details.
+@@SIGNOFF@@
 
-`signoff/pending` is empty. What was measured close to its limit, and what was not measured, is listed
-under Open points below.
+Release 1.3 (tag `v1.3`, commit 0e1ed5a) is signed off by runs r38 to r41, as its README gives: SIGNOFF
+PASS with 31 checks from a fresh clone (r38), the release run with all eleven faults caught (r39),
+the hand-off views with 119 checks and 21 faults (r40) and the kit's extra DRC rules clean (r41).
 
-How the earlier releases are rebuilt: `git checkout v1.2` (commit 2b047ea) and `make signoff` build
-and judge release 1.2; `git checkout v1.1` (commit 6139a61) and `make signoff` build release 1.0 from
-synthesis to GDS, then the release 1.1 ECO on its final database, and run both configurations;
-`git checkout v1.0` (commit df5cd07) and `make signoff` build and judge release 1.0 alone. Each tag keeps the commands and records of its own README.
+How the earlier releases are rebuilt: `git checkout v1.3` (commit 0e1ed5a) and `make signoff` build and
+judge release 1.3; `git checkout v1.2` (commit 2b047ea) and `make signoff` build and judge release
+1.2; `git checkout v1.1` (commit 6139a61) and `make signoff` build release 1.0 from synthesis to GDS,
+then the release 1.1 ECO on its final database, and run both configurations; `git checkout v1.0`
+(commit df5cd07) and `make signoff` build and judge release 1.0 alone. Each tag keeps the commands and
+records of its own README.
 
 The planned size was about 32,000 placed cells. The class table of the pointer lookup alone is about
-4,416 flip-flops, so LANES is set to 2, the value that comes nearest the plan. Release 1.3 has 37,564
-synthesized and 53,030 placed cells, of which 1,920 are spares, against 37,696 and 50,516 in release
-1.2. The design was neither padded nor cut to reach the estimate.
+4,416 flip-flops, so LANES is set to 2, the value that comes nearest the plan. Release 1.3.1 has the
+53,030 placed cells of 1.3, of which 1,920 are spares (24 of them now in use), and 37,564 synthesized
+cells in 1.3 (37,534 for the patched RTL). The design was neither padded nor cut to reach the
+estimate.
 
-### Changes from release 1.2
+### Changes from release 1.3
+
+| Item | 1.3 | 1.3.1 |
+|---|---|---|
+| IRQ_STATUS, IRQ_ENABLE | bits 6:0 | bits 8:0; bit 7 MON0 and bit 8 MON1, set when MONn takes a value, cleared by a write of 1 with the strobe of its byte lane |
+| ID | 0x7D1C0101 | 0x7D1C0102, MINOR bits 0 and 1 on their partner ties |
+| Spare cells in use | none of 1,920 | 24 in groups 44, 56, 67 and 104 (four flip-flops, eight NAND2, two NOR2, two inverters, three AOI21, three OAI21, two MUX2), and the two MINOR partner ties |
+| HCLK scan chain (7) | 171 flops | 175 flops; the other chains unchanged |
+| Masks | -- | Metal2 to TopMetal1 and Via1 to TopVia1 new; Metal1 and every layer below it those of 1.3 |
+| Cells, places, outline, pins, pin order, clock wiring | -- | those of 1.3, but for the four clock leaves that gain a spare flip-flop |
+| Testbench | twelve runs | the same twelve runs on the patched RTL, the config run ending with the directed test of the interrupts |
+
+### Changes of release 1.3 from release 1.2
 
 | Item | 1.2 | 1.3 |
 |---|---|---|
@@ -138,7 +144,7 @@ grid, whose drop down to those pins adds to it: doc/integration.rst gives the bl
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | the specification: memory organization, pairing, pipeline, arithmetic, clocks, modes, resets, floorplan, margins, releases 1.1, 1.2 and 1.3 (spares and revision ties) |
+| doc/specification.rst | the specification: memory organization, pairing, pipeline, arithmetic, clocks, modes, resets, floorplan, margins, releases 1.1, 1.2, 1.3 (spares and revision ties) and 1.3.1 (monitor interrupts in metal) |
 | doc/interface.rst | ports, registers, the ERROR response and the outcome wherever requests meet |
 | doc/design_review.rst | review findings, their fixes and the run or test that covers each |
 | doc/protocol_model.rst | Murphi model checks of the pairing protocol |
@@ -156,28 +162,35 @@ SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the CI test command): unit tests, reference model, the revision equivalence with 1.2, the sign-off's function checks, the flow through placement with its floorplan and scan checks, equivalence, the early constraint check, the reset propagation check, the scan shift simulation and the planted spare flip-flop cases of the scan checks |
+| `make ci` | the landing checks (the CI test command): unit tests, reference model, the revision equivalence with 1.2, the sign-off's function checks, the same for the patched sources of release 1.3.1 with their unit tests, the flow through placement with its floorplan and scan checks, equivalence, the early constraint check, the reset propagation check, the scan shift simulation and the planted spare flip-flop cases of the scan checks |
 | `make bench` | the top-level testbench in Verilator |
 | `make unit` | the unit tests (lane arithmetic, clock unit, input stage, monitor, registers, pointer core) |
 | `make model` | the Murphi protocol models (needs Debian's rumur; outside CI) |
 | `make frozen-start` | release 1.1 from its commit as far as pin placement, as DEF, the start of the frozen check and the source of the pins |
 | `make place`, `make route`, `make final` | the layout flow to placement, routing and GDS |
-| `make signoff` | the layout from a clean checkout to GDS, the frozen start, the sign-off command and the project's own checks (clock report with the goals against 1.2, power ratio and goal, TopMetal2, strict antenna rules, spare report, scan shift, four-state reset, final netlist equivalence, timed rate switch) |
+| `make signoff` | the 1.3 layout from a clean checkout to GDS, the frozen start, the release 1.3.1 change (`make mon-irq`), then the sign-off command with `signoff/tdic.toml` and the project's own checks on the 1.3 layout (clock report with the goals against 1.2, power ratio and goal, TopMetal2, strict antenna rules, spare report, scan shift, four-state reset, final netlist equivalence, timed rate switch), and the same with `signoff/tdic_mon_irq.toml` and `make signoff-own-mon-irq` on the 1.3.1 layout |
 | `make drc-extra` | the drc check alone with the kit's extra rules on the final GDS (about two hours), which the whole run leaves out |
 | `make spare-report` | the spare groups and revision tie pairs of the final layout against their rules |
 | `make flow-gates FLOW_STAGE=3_place` | the register gates of the placed layout by unit: sinks, distance from each gate to its farthest flip-flop and enable slack |
 | `make scan-spare-planted` | the chain trace and the floorplan and scan check on copies with a spare flip-flop put on a chain or on scan_en; passes only if both checks fail |
 | `make eq-revision` | the 1.3 register file proved equal to release 1.2's, and every other source file unchanged |
-| `make trial`, `make trial-signoff` | the trial metal-only change on a flow variant of the final database, and its sign-off run |
+| `make trial`, `make trial-signoff` | the trial metal-only change on a flow variant of the final database, and its sign-off run (release 1.3, not released) |
+| `make mon-irq` | release 1.3.1: the 1.3 final layout, its digest check (`make base-digest`), the patched RTL's synthesis, the change script, the scratch route around held wiring, and the variant's final report and GDS |
+| `make mon-irq-report` | setup and hold of the pins that the change touched, at slow and fast, in func_fr and scan_shift |
+| `make mon-irq-bench`, `make mon-irq-unit` | the patched testbench (twelve runs) and the unit tests on the patched RTL |
+| `make mon-irq-bench-faults` | the patched bench against three planted RTL faults of the interrupts; passes only if the config run fails on each |
+| `make signoff-own-mon-irq` | the own checks on the 1.3.1 layout (as for 1.3, with the change's list and chain 7 at 175), the clock wiring and mask comparisons with 1.3 (`make mon-irq-clock-wiring`, `make mon-irq-mask-list`) and the planted cases of the checks that read the list (`make mon-irq-planted`) |
+| `make mon-irq-picture` | redraws `doc/layout.png` from the 1.3.1 DEF with the spare groups in use marked |
 | `make power-ratio`, `make power-goal` | idle against load power and the load window against 0.85 times release 1.1's, with the breakdown by unit and group |
 | `make eq-units`, `make eq-release` | equivalence of the changed units, and of the block, with the release 1.1 RTL |
 | `make review-counts`, `make review-mutants` | the gating cases in the bench runs, and the bench against the three faulty gatings |
-| `make handoff` | GDS, LEF, Liberty per rate mode and corner and of the two scan modes at the slow and fast corners, netlist, SPEF and the SDC of each of the four modes, built into `build/handoff/` and checked (`make handoff-faults` plants the view faults) |
+| `make handoff` | GDS, LEF, Liberty per rate mode and corner and of the two scan modes at the slow and fast corners, netlist, SPEF and the SDC of each of the four modes of the release 1.3.1 layout, built into `build/handoff-mon_irq/` and checked, with the LEF compared pin by pin with the one written from the 1.3 layout (`make handoff-faults` plants the view faults; `HANDOFF_RESULTS=build/flow/results/ihp-sg13g2/tdic/base HANDOFF_SIGNOFF=signoff/tdic.toml` gives the 1.3 views in `build/handoff/`) |
 | `make antenna-strict` | the kit's antenna rules on the final GDS, with a diode counted only from the metal that joins it to the gate (about 20 minutes) |
 | `make timed-rateswitch` | the rate switch case on the final netlist with SDF delays at the slow and fast corners |
 | `make layout-picture LAYOUT_DEF=...` | redraws `doc/layout.png` from a final DEF |
 
 `build/` is a link to a folder outside the checkout; `make` creates it if it is missing. A release is
 built from a fresh clone with an empty `build/` link by `make signoff`, then
-`signoff run signoff/tdic.toml --release --out build/signoff/release`, then `make handoff`. The
-views are built, never committed.
+`signoff run signoff/tdic.toml --release --out build/signoff/release` and
+`signoff run signoff/tdic_mon_irq.toml --release --out build/signoff/release_mon_irq`, then
+`make handoff`. The views are built, never committed.
