@@ -31,6 +31,7 @@ help:
 -include tests/review/review.mk
 -include flow/trial.mk
 -include flow/mon_irq.mk
+-include tools/eq_mon_irq.mk
 -include eco/mon_irq_faults.mk
 -include signoff/mon_irq_checks.mk
 

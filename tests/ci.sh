@@ -45,6 +45,7 @@ step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff
 # Release 1.3.1: the patched RTL and testbench, and the unit tests on them
 step mon-irq-src make mon-irq-src
 step mon-irq-unit make mon-irq-unit THREADS="$threads"
+step mon-irq-eq  make eq-mon-irq eq-mon-irq-planted THREADS="$threads"
 step mon-irq-fn  signoff run signoff/tdic_mon_irq.toml -j "$threads" --out build/signoff/ci-mon-irq \
                      --only lock,design,bench,coverage,mutants
 
