@@ -96,8 +96,9 @@ signoff-own:
 
 # The same checks on the release 1.3.1 layout, with the patched RTL and
 # testbench, the list of used spares and the new chain lengths, and the
-# checks of the change itself: clock wiring and masks against 1.3, and the
-# planted cases of the checks that read the list (targets in flow/mon_irq.mk).
+# checks of the change itself: clock wiring and masks against 1.3, the
+# planted cases of the checks that read the list (targets in flow/mon_irq.mk)
+# and the proof of the patched RTL against the 1.3 RTL.
 signoff-own-mon-irq: mon-irq-src
 	status=0; \
 	$(MAKE) --no-print-directory mon-irq-own-checks || status=1; \
@@ -109,5 +110,6 @@ signoff-own-mon-irq: mon-irq-src
 	$(MAKE) --no-print-directory timed-rateswitch $(MON_IRQ_OWN) TIMED_BUILD=$(BUILD)/timed/mon_irq || status=1; \
 	$(MAKE) --no-print-directory mon-irq-clock-wiring mon-irq-mask-list || status=1; \
 	$(MAKE) --no-print-directory mon-irq-planted || status=1; \
+	$(MAKE) --no-print-directory eq-mon-irq eq-mon-irq-planted || status=1; \
 	echo "own checks of 1.3.1: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
