@@ -265,7 +265,7 @@ release = true
 # Clock wiring, with one segment of an unlisted clock leaf moved
 [[fault]]
 name    = "mon_irq_clock_wire_moved"
-build   = "python3 signoff/scripts/mon_irq_plant.py def --def build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def --net clknet_leaf_3__04529_ --out build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def"
+build   = "python3 signoff/scripts/mon_irq_plant.py def --def build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def --net clknet_leaf_3__04529_ --out build/flow/results/ihp-sg13g2/tdic/mon_irq/planted.def && mv build/flow/results/ihp-sg13g2/tdic/mon_irq/planted.def build/flow/results/ihp-sg13g2/tdic/mon_irq/6_final.def"
 command = "make mon-irq-clock-wiring"
 says    = "clock wiring: FAIL"
 needs   = ["$base/6_final.def", "$results/6_final.def", "build/flow/reports/ihp-sg13g2/tdic/mon_irq/clock_leaves.txt"]
