@@ -1157,6 +1157,10 @@ the changed database as on release 1.3 and add the following.
    mask list                               no layer below Metal1 differs between the 1.3 and 1.3.1 GDS
    clock report                            insertion and shortest phase at slow within 2.985 ns and
                                            5.532 ns, with the change from 1.3 printed
+   RTL against 1.3                         every other RTL file unchanged; the crossing unit equal on
+                                           its 1.3 ports and the register file equal from reset on every
+                                           output but ``ahb_irq``, with bits 8:7 of an IRQ_STATUS or
+                                           IRQ_ENABLE read and bits 1:0 of an ID read masked
    ======================================  ===========================================================
 
 The goals of release 1.3.1 are those of section 17.7, with no cell moved or resized, and the cells
