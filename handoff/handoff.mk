@@ -94,6 +94,8 @@ handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
 	$(if $(filter-out $(abspath $(FLOW_RESULTS)),$(abspath $(HANDOFF_RESULTS))),$(MAKE) --no-print-directory handoff-lef)
 
+handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
+
 # A metal-only change keeps the abstract of the release that it changes, so
 # its LEF must equal the one written from the 1.3 layout, pin order aside.
 # The comparison must also fail on a copy with one pin renamed.
