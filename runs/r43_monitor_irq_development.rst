@@ -126,3 +126,31 @@ The hand-off views passed 119 checks. The LEF first differed from the 1.3
 abstract, because the database read back from DEF lists the supply pins
 first. The comparison is now made pin by pin and passes with all 355 pins
 equal.
+
+5. Later development runs
+=========================
+
+The own checks of the first layout passed but for the timed rate switch:
+its SDF step stopped on ``spare_g44_dff/Q_N``, whose net had a driver and no
+load and so no parasitics. The enable bit 7 flip-flop now keeps Q_N off any
+net, and the change script fails on any new net without a load. The change
+then routed 73 nets, the frozen check still counted 75 nets rerouted (the
+73 and the two tie nets removed), and the final DEF of the fixed layout has
+sha256 4bc81922f782, which run r44 reproduced. On the fixed layout:
+
+- the timed rate switch passed (gates 5.538 ns low at slow, outputs 3.456 to
+  4.648 ns after the edge at slow, 1.388 to 1.801 ns at fast),
+- the six planted faults of ``signoff/tdic_mon_irq.toml`` were each caught, in
+  a run of a copy of the configuration with ``release = false`` (the faults
+  check runs only with ``--release`` otherwise). The clock-wire fault first
+  failed in its build, because its planting script wrote the DEF it read;
+  it now writes beside the layout and replaces the DEF,
+- ``make eq-mon-irq`` gave EQUIVALENT in all four proofs and ``make
+  eq-mon-irq-planted`` caught the planted leak,
+- the hand-off views first passed 117 of 118 checks: an edit of the
+  hand-off fragment had dropped the prerequisites of ``handoff-views``, so the
+  GDS was not copied. After the fix they passed 119 checks and 21 view
+  faults, and the LEF equals the 1.3 abstract pin for pin,
+- the clock report, power (30.091 mW, 0.767; idle 7.2%) and TopMetal2 checks
+  passed again; the rerun of the remaining own checks was still going when
+  this record was written.

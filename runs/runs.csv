@@ -42,3 +42,5 @@ r42,1.3 RTL with eco/trial_minor_sync.patch flow 7f73412,6_final trial,0.728,0.0
 r39,1.3 RTL 645564a flow 7f73412,6_final,0.728,0.000,0.103,0,0,959144,release run on the build of r38 (-j 8; 94 minutes): SIGNOFF PASS with 32 checks; all eleven faults caught including the spare report's spare_group_removed; lock and record pass
 r40,1.3 RTL 645564a flow 7f73412,6_final,-,-,-,-,-,-,hand-off views of the r38 layout with the scan_shift and scan_capture views at slow and fast: 119 checks and 21 view faults pass; LEF outline and all 353 signal pins equal release 1.1's placed pins that 1.2 kept
 r41,1.3 RTL 645564a flow 7f73412,6_final,-,-,-,-,0,-,drc check alone with the kit's extra rules on the GDS of r38 (make drc-extra at -j 4): 862 rules and no marker in 166 minutes; SIGNOFF PARTIAL since only drc ran
+r43,1.3.1 RTL with eco/mon_irq_rtl.patch flow 7f73412,6_final mon_irq,0.728,0.000,0.103,0,0,959144,development of the 1.3.1 change on the r38 layout: 24 spares in groups 44 56 67 104 and the MINOR partner ties; 73 nets routed around held wiring with no marker or antenna fault; frozen 2 added 4 removed 0 resized 0 moved 75 rerouted; every other net and clock net equal; whole sign-off 29 passed with design (13 bench runs) and record failing before their fixes; own checks pass but the timed rate switch before the Q_N fix and after it the timed rate switch passes; six planted faults caught; hand-off 119 checks and 21 faults
+r44,1.3.1 RTL with eco/mon_irq_rtl.patch flow 2a47273,6_final mon_irq,0.728,0.000,0.103,0,0,959144,fresh clone of 2a47273 make signoff with --record: 1.3 rebuilt to the r38 DEF and its digest equal; 1.3 SIGNOFF PASS 31 checks and own checks PASS; 1.3.1 SIGNOFF PASS 30 checks (final DEF sha256 4bc81922f782); the own checks of 1.3.1 still running when recorded

@@ -43,3 +43,25 @@ tdic_eco,synth_cells,45805
 tdic_eco,throughput_margin,1001
 tdic_eco,timed_endpoints,103174
 tdic_eco,wire_length_um,5.35981e+06
+tdic_mon_irq,bench_cells_per_kcycle,2001
+tdic_mon_irq,bench_cycles,50161
+tdic_mon_irq,bench_idle_end_ns,43167
+tdic_mon_irq,bench_idle_start_ns,26388
+tdic_mon_irq,bench_lanes,2
+tdic_mon_irq,bench_load_end_ns,553427
+tdic_mon_irq,bench_load_start_ns,540563
+tdic_mon_irq,cell_area_um2,959144
+tdic_mon_irq,core_area_um2,1.09102e+07
+tdic_mon_irq,die_area_um2,1.10578e+07
+tdic_mon_irq,die_aspect,1.57489
+tdic_mon_irq,excepted_endpoints,452
+tdic_mon_irq,exceptions,28
+tdic_mon_irq,hold_slack_ns,0.102516
+tdic_mon_irq,max_delays_ns,71.186
+tdic_mon_irq,period_ns,11.186
+tdic_mon_irq,power_mw,28.5847
+tdic_mon_irq,setup_slack_ns,0.728178
+tdic_mon_irq,synth_cells,37534
+tdic_mon_irq,throughput_margin,1001
+tdic_mon_irq,timed_endpoints,107520
+tdic_mon_irq,wire_length_um,5.50498e+06
