@@ -759,19 +759,26 @@ items, which is empty for this edition.
    Item                        State
    ==========================  ================================================================
    clock margins               the half-rate insertion delay is 33 ps under its 3.0 ns limit and
-                               the shortest phase 38 ps over its 5.5 ns limit at the slow
-                               corner (run r38), measured on the block alone
-   surviving mutants           2 of 30 mutants and 3 of 20 control mutants survive the release
-                               1.3 draw (run r38), each with the port trace tried in the
-                               testbench notes
+                               the shortest phase 40 ps over its 5.5 ns limit at the slow
+                               corner (run r43), measured on the block alone
+   spare flip-flops            after release 1.3.1 a logic cell can be up to 268 um from the
+                               nearest group with a free flip-flop (run r43), over the 200 um
+                               that the groups were placed for
+   resets run at other seeds   the testbench's resets run fails at seed 34 on the 1.3 RTL (a
+                               pair completed just before an HCLK reset does not leave the
+                               block); whether the testbench or the disable path is at fault
+                               was not investigated
+   surviving mutants           mutants of the draw survive in releases 1.3 and 1.3.1, each with
+                               the port trace tried in the testbench notes
    corner parasitics           the slow and fast SPEFs scale capacitance only, from nominal
                                rules
    SoC grid drop               the SoC grid's share of the static drop (section 4) is not
                                measured
    density                     the kit's density rules were not run; the block has no fill
    merged checks               antenna, DRC and LVS of the top with this GDS merged are not run;
-                               the block's GDS alone passes the kit's main and extra DRC rules
-                               and the strict antenna rules (runs r38 and r41)
+                               the block's GDS alone passes the kit's main DRC rules and the
+                               strict antenna rules; the kit's extra DRC rules were run on the
+                               1.3 GDS (run r41), not on the 1.3.1 GDS
    flat timing at the top      the views were compared with the flat block alone (section 8),
                                not with flat timing of the block inside the top
    ==========================  ================================================================

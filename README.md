@@ -17,7 +17,7 @@ file.
 
 ## Status
 
-Release 1.3.1 (tag `v1.3.1`, the commit that records its runs) adds one interrupt per monitor to the
+Release 1.3.1 (to be tagged `v1.3.1` on the commit that records its release runs) adds one interrupt per monitor to the
 register file: IRQ_STATUS bit 7 (MON0) and bit 8 (MON1) are set in the HCLK cycle in which MON0 or
 MON1 takes a value, IRQ_ENABLE bits 7 and 8 let them drive `ahb_irq`, and the ID reads 0x7D1C0102
 (doc/interface.rst, section 2). It is made in the metal layers alone on the release 1.3 base layers
@@ -28,7 +28,32 @@ among them, and moves MINOR bits 0 and 1 to their partner ties. The changed nets
 every other net, every clock net among them, held as it was. The RTL and testbench changes are
 patches in `eco/` that make applies to a copy.
 
-@@SIGNOFF@@
+**Release 1.3.1 is not signed off yet.** `make signoff` from a fresh clone of commit 2a47273 with an
+empty `build/` link (run r44) rebuilt the 1.3 layout, whose final DEF has the sha256 of the release
+(bb07aac88400), found all 395,740 components equal to the digest, and made the change. The sign-off
+command gave SIGNOFF PASS for release 1.3 with 31 checks, and every own check on the 1.3 layout passed as
+in r38; it gave SIGNOFF PASS for release 1.3.1 with 30 checks, among them the patched testbench's twelve
+runs, mutants and coverage of the patched design, equivalence of the layout with the patched RTL, the
+frozen base layers, pins, pin order and outline, and timing, DRC, LVS, antenna and IR drop. The own
+checks of the 1.3.1 layout were still running in r44 when this commit was written. The development run
+r43 ran them on the 1.3.1 layout before its last fix, which took a spare flip-flop's unread Q_N output
+off a net of its own, and all passed but the timed rate switch, which that net stopped: the clock goals
+(insertion +0 ps, phase +2 ps against 1.3), power 0.767 of 1.1 and idle 7.2%, no TopMetal2 shape, the
+strict antenna rules, the spare report with the change's list, scan shift with chain 7 at 175, the
+four-state reset check, equivalence of the final netlist with the patched RTL, the clock wiring and
+mask comparisons and the planted cases. On the fixed layout, which r44 built again bit for bit (final
+DEF sha256 4bc81922f782), r43 passed the timed rate switch, the clock report, power, TopMetal2, the
+proof of the patched RTL against 1.3 (`make eq-mon-irq`) and the hand-off views (119 checks, 21 view
+faults, the LEF equal to the 1.3 abstract pin for pin); its rerun of the other own checks was still
+running when this commit was written. The six planted faults of the change's configuration were each
+caught in a development run. `make ci` passed its 14 steps in a fresh clone of commit 2a47273 with an
+empty `HOME` (42 minutes). The commits after 2a47273 mend the hand-off target (an edit had
+dropped the prerequisites of its views, so the GDS was not copied) and add documents and records only.
+The release runs of both configurations, the hand-off views of the
+release build and the tag `v1.3.1` are still to come; the run records of r43 and r44 in `runs/` give
+the details.
+
+`signoff/pending` is empty.
 
 Release 1.3 (tag `v1.3`, commit 0e1ed5a) is signed off by runs r38 to r41, as its README gives: SIGNOFF
 PASS with 31 checks from a fresh clone (r38), the release run with all eleven faults caught (r39),
@@ -74,63 +99,79 @@ estimate.
 
 ## Targets and results
 
-The figures of 1.3 come from run r38, `make signoff` from a fresh clone of commit 7f73412, and those
-of 1.2 from its run r29 on commit 08c263a (see `runs/` for the records).
+The figures of 1.3 come from run r38, `make signoff` from a fresh clone of commit 7f73412. Those of
+1.3.1 come from run r44, `make signoff` from a fresh clone of commit 2a47273, where it had made them
+when this commit was written, and otherwise from the development run r43 on the same 1.3.1 layout
+(the final DEF of both has sha256 4bc81922f782); each cell names its run (see `runs/` for the records).
 
-| Target | Limit | 1.2 | 1.3 | Measured by |
+| Target | Limit | 1.3 | 1.3.1 | Measured by |
 |---|---|---|---|---|
-| Setup, four modes, slow, typical and fast | no negative slack | +0.717 ns (func_fr, slow); func_hr +1.914, scan modes +2.171 | +0.728 ns (func_fr, slow); func_hr +2.093, scan modes +2.101 | sign-off command |
-| Hold, four modes, slow, typical and fast | no negative slack; +20 ps in each mode at fast | +0.106 ns in each of the four modes (fast) | +0.103 ns in each of the four modes (fast) | sign-off command, goals |
-| Standard-cell power, load window, typical | at most 0.85 x 39.222 mW (1.1) | 30.380 mW (0.775) | 30.082 mW (0.767), spares counted | `make power-goal` |
-| Idle standard-cell power at full rate | 15% of full load | 7.0% (2.120 mW) | 7.1% (2.151 mW) | `make power-ratio` |
-| Placed cells | at most 57,376 (1.1) | 50,516 | 53,030, of which 1,920 spares | sign-off goals |
-| Clock insertion delay, both rate modes | 3.0 ns; from 1.3 no worse than 1.2 at slow | 2.788 ns (func_fr), 2.985 ns (func_hr), slow | 2.807 ns (func_fr), 2.967 ns (func_hr), slow | `make clock-report` |
-| Clock skew, both rate modes | 0.6 ns | 0.395 ns (func_fr), 0.489 ns (func_hr), slow | 0.374 ns (func_fr), 0.494 ns (func_hr), slow | `make clock-report` |
-| Shortest core clock phase, static | 5.5 ns; from 1.3 no worse than 1.2 at slow | 5.532 ns (func_hr high, slow) | 5.538 ns (func_fr low, slow) | `make clock-report` |
-| Register gate to its farthest flip-flop, placed | reported against 1.2 | lookup 461 um, arbiter 587 um | lookup 434 um, arbiter 275 um | `make flow-gates FLOW_STAGE=3_place` |
-| Rate switch under traffic | no lost cell, no phase under 5.5 ns | on the final netlist with SDF, shortest phase 5.530 ns (slow), outputs settled 5.080 ns after the edge | on the final netlist with SDF, shortest phase 5.539 ns (slow), 5.571 ns (fast), outputs settled 4.646 ns after the edge (slow) | testbench, sign-off gatesim, `make timed-rateswitch` |
-| Spare groups | every logic cell within 200 um of a group; inputs tied, outputs unloaded, off chains and tree | -- | 119 groups and 16 tie partners; largest distance 190.7 um (capture flip-flops 171.7, AHB slave 183.6) | `make spare-report` |
-| Outline, macros, pins, pin order | those of 1.1 | unchanged; 51.49% at the start | unchanged; 51.47% at the start | sign-off frozen and goals |
-| Layers | Metal1 to TopMetal1 | TopMetal1 highest, no TopMetal2 shape | TopMetal1 highest, no TopMetal2 shape | sign-off routing, `make tm2-check` |
-| Static IR drop per rail | 3% (0.5% the block's share) | 0.087% (1.05 mV) | 0.085% (1.02 mV) | sign-off command |
+| Setup, four modes, slow, typical and fast | no negative slack | +0.728 ns (func_fr, slow); func_hr +2.093, scan modes +2.101 | +0.728 ns (func_fr, slow); func_hr +2.095, scan modes +2.100 (r44) | sign-off command |
+| Hold, four modes, slow, typical and fast | no negative slack; +20 ps in each mode at fast | +0.103 ns in each of the four modes (fast) | +0.103 ns in each of the four modes (fast) (r44) | sign-off command, goals |
+| Base layers, pins, pin order, outline | those of 1.3 for 1.3.1 | -- | equal: 395,740 components equal to the 1.3 digest, 0 cells moved or resized, 2 added and 4 removed as the frozen check counts them (the MINOR ties and the two emptied group ties), LEF equal pin for pin (r44, r43) | `make base-digest`, sign-off frozen and goals, `make handoff` |
+| Nets rerouted | at most the change's record | -- | 75 as the frozen check counts them: 73 changed nets and 2 tie nets removed (r43) | sign-off goals |
+| Clock nets | wiring of 1.3 | -- | 4,204 of 4,208 equal in pins and wiring; the 4 leaves that gained a spare flip-flop rerouted (r43) | `make mon-irq-clock-wiring` |
+| Masks | none below Metal1 changed | -- | Metal2 to TopMetal1 and Via1 to TopVia1 changed, Metal1 and every layer below it equal (r43) | `make mon-irq-mask-list` |
+| Standard-cell power, load window, typical | at most 0.85 x 39.222 mW (1.1) | 30.082 mW (0.767), spares counted | 30.091 mW (0.767), the 24 cells in use counted (r43) | `make power-goal` |
+| Idle standard-cell power at full rate | 15% of full load | 7.1% (2.151 mW) | 7.2% (r43) | `make power-ratio` |
+| Placed cells | at most 57,376 (1.1) | 53,030, of which 1,920 spares | 53,030, of which 1,920 spares and 24 of them in use | sign-off goals |
+| Clock insertion delay, both rate modes | 3.0 ns; no worse than 1.2 at slow (2.985 ns) | 2.807 ns (func_fr), 2.967 ns (func_hr), slow | 2.807 ns (func_fr), 2.967 ns (func_hr), slow, +0 ps (r43) | `make clock-report` |
+| Clock skew, both rate modes | 0.6 ns | 0.374 ns (func_fr), 0.494 ns (func_hr), slow | 0.368 ns (func_fr), 0.494 ns (func_hr), slow (r43) | `make clock-report` |
+| Shortest core clock phase, static | 5.5 ns; no worse than 1.2 at slow (5.532 ns) | 5.538 ns (func_fr low, slow) | 5.540 ns (func_fr low, slow), +2 ps (r43) | `make clock-report` |
+| Rate switch under traffic | no lost cell, no phase under 5.5 ns | shortest phase 5.539 ns (slow), outputs settled 4.646 ns after the edge (slow) | shortest gate phase 5.538 ns (slow), outputs settled 4.648 ns after the edge (slow) (r43) | testbench, sign-off gatesim, `make timed-rateswitch` |
+| Spare groups | every logic cell within 200 um of a group | 190.7 um, inputs tied, outputs unloaded, off chains and tree | 190.7 um to a group with a free logic cell, 24 listed spares as listed, the rest as in 1.3; 268.0 um to a free flip-flop (r43) | `make spare-report` with the change's list |
+| Scan chains | chain 7 at 175 for 1.3.1, the others as in 1.3 | 8 chains, chain 7 at 171 | 8 chains, chain 7 at 175, flush, load and unload pass (r43) | `make mon-irq-scan-shift` |
+| Layers | Metal1 to TopMetal1 | TopMetal1 highest, no TopMetal2 shape | TopMetal1 highest, no TopMetal2 shape (r43) | sign-off routing, `make tm2-check` |
+| Static IR drop per rail | 3% (0.5% the block's share) | 0.085% (1.02 mV) | 0.085% (1.02 mV) (r44) | sign-off command |
 | Latency | 10 core cycles | within 10 on every paced pair | within 10 on every paced pair | testbench assertion |
 | Throughput | LANES cells every two cycles | 2,001 cells per 1,000 cycles against 1,000 (LANES = 2) | 2,001 cells per 1,000 cycles against 1,000 (LANES = 2) | testbench figures, sign-off goal |
-| Equivalence with the release before | proved or said plainly | 1.1: the three changed units proved one by one; the whole-block proof ended undecided | 1.2: the register file proved equal and every other source file unchanged | `make eq-units`, `make eq-release`, `make eq-revision` |
-| Mutant score | 85%, control logic 70% | 28 of 30 (93.3%), control 17 of 20 (85%) | 28 of 30 (93.3%), control 17 of 20 (85%) | sign-off command |
-| Coverage | sign-off bars | 99.54% lines, 99.60% branches | 99.54% lines, 99.60% branches | sign-off command |
-| DRC and LVS | no marker | 0 and clean; with the kit's extra rules 0 (runs r35, r36) | 0 and clean; with the kit's extra rules 0 (run r41) | sign-off command, `make drc-extra` |
-| Antenna rules, a diode counted from the metal that joins it | no marker | 0 markers (runs r33, r36) | 0 markers | `make antenna-strict` |
+| Equivalence with the release before | proved or said plainly | 1.2: the register file proved equal and every other source file unchanged | 1.3: the register file (changed bits masked, from reset) and the crossing unit proved equal, every other source file unchanged, the top level equal but for the two new wires | `make eq-revision`, `make eq-mon-irq` |
+| Final netlist against the RTL | equivalent | equivalent to the 1.3 RTL | equivalent to the patched RTL (r43) | sign-off equiv, `make equivalence-netlist` |
+| Mutant score | 85%, control logic 70% | 28 of 30 (93.3%), control 17 of 20 (85%) | 28 of 30 (93.3%), control 17 of 20 (85%), on the patched RTL and testbench (r44) | sign-off command |
+| Coverage | sign-off bars | 99.54% lines, 99.60% branches | 99.54% lines, 99.60% branches (r44) | sign-off command |
+| DRC and LVS | no marker | 0 and clean; with the kit's extra rules 0 (run r41) | 0 and clean (r44); the extra rules not run on the 1.3.1 GDS | sign-off command |
+| Antenna rules, a diode counted from the metal that joins it | no marker | 0 markers | 0 markers (r43) | `make antenna-strict` |
 
 The IR drop figure feeds each rail over all its TopMetal1 pins. The 3% budget is shared with the SoC
 grid, whose drop down to those pins adds to it: doc/integration.rst gives the block 0.5% of it.
 
 ### Open points
 
-- The clock goals of 1.3 pass with little room: the half-rate insertion is 18 ps under 1.2's 2.985 ns
-  (33 ps under the 3.0 ns limit) and the shortest phase 6 ps over 1.2's 5.532 ns (38 ps over 5.5 ns),
-  at the slow corner. During the 1.3 layouts (run r37) both moved by tens of ps between layouts that
-  differed only in the place of a few spare cells, so the margin holds for this layout, not for the
-  method.
-- The regrouping of register gates (Specification, section 17) brought the farthest flip-flop of a
-  gate to 434 um in the lookup and 275 um in the arbiter (mean 77 and 52 um), against 461 and 587 um in
-  1.2. The tree builder still adds inverter levels below each gate to keep the clock slew.
+- Release 1.3.1 is not released yet: its release runs, the hand-off views of the release build and the
+  tag are still to be made (see Status above).
+- The clock goals pass with little room: the half-rate insertion is 18 ps under 1.2's 2.985 ns (33 ps
+  under the 3.0 ns limit) and the shortest phase 8 ps over 1.2's 5.532 ns (40 ps over 5.5 ns), at the
+  slow corner. Release 1.3.1 moved them by 0 and +2 ps against 1.3, since every clock net but the four
+  leaves that gained a spare flip-flop keeps its wiring.
+- After release 1.3.1 a logic cell can be up to 268 um from the nearest group with a free flip-flop
+  (`g_bank[6].u_bank/u_sram/hold19649`), because the four groups beside the register file gave their
+  flip-flops; every logic cell is still within 190.7 um of a group with free logic cells. The next change
+  that needs a flip-flop there must reach farther or use a flip-flop group outside the north channel.
+- The spare groups nearest the register file stand 100 to 230 um from the cells they connect, so the
+  read-back and interrupt paths of the new bits and their clock leaf branches are long wires (the leaf
+  of the enable bit 7 flip-flop grew from 49 to 199 um). They meet timing with margin (read-back
+  outputs +8.7 ns of setup, new chain hops +0.169 ns of hold or more at fast, run r43).
+- The testbench's resets run fails at seed 34 on the 1.3 RTL, and the patched testbench at seed 14: a
+  pair completed about five core cycles before an HCLK reset in Mode 2 does not leave the block. The
+  listed seeds pass. Whether the testbench's tolerance or the design's disable path is at fault was not
+  investigated (tb/README.rst, section 7).
+- The kit's extra DRC rules ran on the 1.3 GDS (run r41), not on the 1.3.1 GDS, whose metal layers
+  changed.
 - The placed logic still sits west of the band's centre at up to full local density, with the east
-  half of the band nearly empty but for repair and port buffers, as in 1.2 (the picture above). 1.3
-  kept 1.2's placement settings; the layout routes with no marker and meets timing, and no placement
-  with the logic spread over the band was tried. The spare groups follow the cells, so the east half
-  holds fewer of them.
-- The trial metal-only change (run r42) is not released. Its sign-off ran the 11 checks that such a
-  change can break, all passing; the kit's extra DRC rules, a shift simulation through its new chain
-  hop and the testbench on its patched RTL were not run.
+  half of the band nearly empty but for repair and port buffers, as in 1.2 (the picture above). No
+  placement with the logic spread over the band was tried. The spare groups follow the cells, so the
+  east half holds fewer of them.
+- The trial metal-only change of 1.3 (run r42) is not released; release 1.3.1 is the first change on
+  the 1.3 base layers.
 - The whole-block equivalence of 1.2 with 1.1 (`make eq-release`) ended undecided (exit 2) and reports
   FAIL; the three changed units are proved equal one by one (`make eq-units`), with the clock tie
-  between a unit's two root gates assumed, not proved (tools/README.rst, section 7). 1.3 changes only
-  the register file against 1.2, and `make eq-revision` proves it equal.
-- Five mutants of the draw survive (two of 30, three of 20 in control logic), as in 1.2. tb/README.rst
-  gives the traces tried and why no port shows them.
+  between a unit's two root gates assumed, not proved (tools/README.rst, section 7). 1.3 is proved
+  against 1.2 by `make eq-revision`, and 1.3.1 against 1.3 by `make eq-mon-irq`, unit by unit.
+- Mutants of the draw survive in 1.3 and 1.3.1; tb/README.rst gives the traces tried and why no port
+  shows them.
 - The core outputs are timed by sign-off from the registers' mean clock arrival. Their absolute time
   after the CLK_FR edge at the pin is held by the routed repair's output-path sizing and checked only by
-  the timed rate-switch run (4.646 ns against 5.592 ns at slow).
+  the timed rate-switch run (4.648 ns against 5.592 ns at slow on the 1.3.1 layout, run r43).
 - hresetn cuts an ERROR response short, so a master that is not reset with it would see an OKAY wait
   state. The integration note states the rule; no test asserts hresetn without the master's reset,
   which the specification forbids.
