@@ -228,11 +228,11 @@ register tells the silicon apart.
 
 The core reports its status as levels, which are cleared by a core reset. CFG_ERR is cleared when
 ENABLE is cleared. LOST0, LOST1 and the levels behind SKIP and TAG_ERR are cleared when pairing starts
-at the end of the bank clear, so a loss of the previous enable still reads in STATUS during the clear. An
-IRQ_STATUS bit 0 to 6 is set on the rising edge of the synchronized level. Every IRQ_STATUS bit is
-cleared by writing 1 to it with the write's byte strobe of its byte lane (lane 0 for bits 0 to 7, lane
-1 for bit 8); a set in the same cycle as its clear wins. IRQ_ENABLE bits 0 to 7 are written with lane
-0 and bit 8 with lane 1. ``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is
+at the end of the bank clear, so a loss of the previous enable still reads in STATUS during the clear. IRQ_STATUS
+bits 0 to 6 are set on the rising edge of the synchronized level. Every IRQ_STATUS bit is cleared by
+writing 1 to it with the byte strobe of its byte lane (lane 0 for bits 0 to 7, lane 1 for bit 8), and a
+set in the same cycle as its clear wins. IRQ_ENABLE bits 0 to 7 are written with lane 0 and bit 8 with
+lane 1. ``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is
 set in both, so it follows a set or a clear one HCLK cycle later. After
 ENABLE is cleared, ACTIVE reads 1 until the last combined beat has left, within the HCLK edges given in
 the TDIC Specification, section 4.7.
