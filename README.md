@@ -17,10 +17,10 @@ file.
 
 ## Status
 
-Release 1.3.1 (to be tagged `v1.3.1` on the commit that records its release runs) adds one interrupt per monitor to the
-register file: IRQ_STATUS bit 7 (MON0) and bit 8 (MON1) are set in the HCLK cycle in which MON0 or
+Release 1.3.1 (to be tagged `v1.3.1` on the commit that records its release runs) adds one
+interrupt per monitor to the register file: IRQ_STATUS bit 7 (MON0) and bit 8 (MON1) are set in the HCLK cycle in which MON0 or
 MON1 takes a value, IRQ_ENABLE bits 7 and 8 let them drive `ahb_irq`, and the ID reads 0x7D1C0102
-(doc/interface.rst, section 2). It is made in the metal layers alone on the release 1.3 base layers
+(Interface, section 2). It is made in the metal layers alone on the release 1.3 base layers
 (Specification, section 18). `make` rebuilds the 1.3 final layout from the 1.3 files, compares its
 395,740 components with the digest of the released 1.3 layout (`eco/base_1.3.digest.gz`), and a
 script then connects 24 spare cells of four groups beside the register file, four spare flip-flops
@@ -154,7 +154,7 @@ grid, whose drop down to those pins adds to it: doc/integration.rst gives the bl
 - The testbench's resets run fails at seed 34 on the 1.3 RTL, and the patched testbench at seed 14: a
   pair completed about five core cycles before an HCLK reset in Mode 2 does not leave the block. The
   listed seeds pass. Whether the testbench's tolerance or the design's disable path is at fault was not
-  investigated (tb/README.rst, section 7).
+  investigated (testbench notes, section 7).
 - The kit's extra DRC rules ran on the 1.3 GDS (run r41), not on the 1.3.1 GDS, whose metal layers
   changed.
 - The placed logic still sits west of the band's centre at up to full local density, with the east
