@@ -152,5 +152,5 @@ sha256 4bc81922f782, which run r44 reproduced. On the fixed layout:
   GDS was not copied. After the fix they passed 119 checks and 21 view
   faults, and the LEF equals the 1.3 abstract pin for pin,
 - the clock report, power (30.091 mW, 0.767; idle 7.2%) and TopMetal2 checks
-  passed again; the rerun of the remaining own checks was still going when
-  this record was written.
+  passed again; the rerun of the remaining own checks was stopped during
+  the strict antenna check, to leave the machine to run r44.

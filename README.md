@@ -44,8 +44,8 @@ four-state reset check, equivalence of the final netlist with the patched RTL, t
 mask comparisons and the planted cases. On the fixed layout, which r44 built again bit for bit (final
 DEF sha256 4bc81922f782), r43 passed the timed rate switch, the clock report, power, TopMetal2, the
 proof of the patched RTL against 1.3 (`make eq-mon-irq`) and the hand-off views (119 checks, 21 view
-faults, the LEF equal to the 1.3 abstract pin for pin); its rerun of the other own checks was still
-running when this commit was written. The six planted faults of the change's configuration were each
+faults, the LEF equal to the 1.3 abstract pin for pin); its rerun of the other own checks was stopped
+during the strict antenna check to leave the machine to r44. The six planted faults of the change's configuration were each
 caught in a development run. `make ci` passed its 14 steps in a fresh clone of commit 2a47273 with an
 empty `HOME` (42 minutes). The commits after 2a47273 mend the hand-off target (an edit had
 dropped the prerequisites of its views, so the GDS was not copied) and add documents and records only.
