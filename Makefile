@@ -57,7 +57,7 @@ ci-early:
 # the release 1.3 cells, makes the release 1.3.1 change on it, and then runs
 # the sign-off command and the project's own checks on both layouts, one
 # whole sign-off at a time.
-.PHONY: signoff signoff-run signoff-own signoff-run-mon-irq signoff-own-mon-irq drc-extra
+.PHONY: signoff signoff-run signoff-own signoff-run-mon-irq signoff-own-mon-irq drc-extra drc-extra-mon-irq
 SIGNOFF_OUT         ?= $(BUILD)/signoff/tdic
 SIGNOFF_MON_IRQ_OUT ?= $(BUILD)/signoff/tdic_mon_irq
 
@@ -82,6 +82,9 @@ signoff-run-mon-irq: mon-irq-src
 # go beside the whole run.
 drc-extra: final
 	signoff run signoff/tdic_extra_drc.toml -j $(THREADS) --only drc --out $(BUILD)/signoff/drc_extra
+
+drc-extra-mon-irq: mon-irq
+	signoff run signoff/tdic_mon_irq_extra_drc.toml -j $(THREADS) --only drc --out $(BUILD)/signoff/drc_extra_mon_irq
 
 # Each own check runs even after another has failed.
 signoff-own:
