@@ -83,7 +83,8 @@ signoff-run-mon-irq: mon-irq-src
 drc-extra: final
 	signoff run signoff/tdic_extra_drc.toml -j $(THREADS) --only drc --out $(BUILD)/signoff/drc_extra
 
-drc-extra-mon-irq: mon-irq
+# Like signoff-run-mon-irq, it reads the change that make mon-irq built.
+drc-extra-mon-irq: mon-irq-src
 	signoff run signoff/tdic_mon_irq_extra_drc.toml -j $(THREADS) --only drc --out $(BUILD)/signoff/drc_extra_mon_irq
 
 # Each own check runs even after another has failed.
