@@ -764,10 +764,11 @@ items, which is empty for this edition.
    spare flip-flops            after release 1.3.1 a logic cell can be up to 268 um from the
                                nearest group with a free flip-flop (run r43), over the 200 um
                                that the groups were placed for
-   resets run at other seeds   the testbench's resets run fails at seed 34 on the 1.3 RTL (a
-                               pair completed just before an HCLK reset does not leave the
-                               block); whether the testbench or the disable path is at fault
-                               was not investigated
+   resets run at other seeds   the testbench's resets run fails at seed 34 on the 1.3 RTL: a
+                               pair still in the input buffers when an HCLK reset's disable
+                               reaches the core is dropped, as the specification allows, and
+                               the testbench expects it to leave; the locked testbench keeps
+                               the miss
    surviving mutants           mutants of the draw survive in releases 1.3 and 1.3.1, each with
                                the port trace tried in the testbench notes
    corner parasitics           the slow and fast SPEFs scale capacitance only, from nominal

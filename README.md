@@ -151,10 +151,12 @@ grid, whose drop down to those pins adds to it: doc/integration.rst gives the bl
   read-back and interrupt paths of the new bits and their clock leaf branches are long wires (the leaf
   of the enable bit 7 flip-flop grew from 49 to 199 um). They meet timing with margin (read-back
   outputs +8.7 ns of setup, new chain hops +0.169 ns of hold or more at fast, run r43).
-- The testbench's resets run fails at seed 34 on the 1.3 RTL, and the patched testbench at seed 14: a
-  pair completed about five core cycles before an HCLK reset in Mode 2 does not leave the block. The
-  listed seeds pass. Whether the testbench's tolerance or the design's disable path is at fault was not
-  investigated (testbench notes, section 7).
+- The testbench's resets run fails at seed 34 on the 1.3 RTL, and the patched testbench at seed 14,
+  which no listed run uses. A trace of seed 34 showed the cause in the testbench: a pair accepted at
+  the ports two core cycles before an HCLK reset was still in the input buffers when the disable
+  reached the core, and the core dropped it as the specification allows (sections 4.7 and 11), while
+  the `hresetn` sections of the resets run expect every pair completed before the reset to leave. The
+  locked testbench of this release cannot take the fix (testbench notes, section 7).
 - The kit's extra DRC rules ran on the 1.3 GDS (run r41), not on the 1.3.1 GDS, whose metal layers
   changed.
 - The placed logic still sits west of the band's centre at up to full local density, with the east
