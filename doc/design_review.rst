@@ -315,10 +315,9 @@ The E rows were covered in release 1.1 by sign-off run r22 (a fresh clone, one
 its build. The P rows were covered in release 1.2 by sign-off run r29 (a fresh
 clone, one ``make signoff``) and the release run r32 on its build, and by
 ``make review-counts`` and ``make review-mutants`` on the same commit. The
-M rows were covered in release 1.3.1 by the development run r43 and by
-sign-off run r44 (a fresh clone, one ``make signoff``), whose 1.3.1 layout
-equals r43's; the release runs of 1.3.1 are still to be made. The results
-are listed below.
+M rows were covered in release 1.3.1 by sign-off run r44 (a fresh clone,
+one ``make signoff``), the own checks r45 and the release run r47 on its
+build. The results are listed below.
 
 .. table:: Results of the covering tests
 
@@ -364,13 +363,13 @@ are listed below.
                                                                                  0.85 (r29); sign-off figure 28.911 mW against
                                                                                  39.158 mW
    P5    as P4                                                                   as P4
-   M1    scan shift check with the change's list and lengths (r43); the          chain 7 at 175, the others as in 1.3, flush,
+   M1    scan shift check with the change's list and lengths (r45); the          chain 7 at 175, the others as in 1.3, flush,
          integration note                                                        load and unload pass; the note gives 175
-   M2    clock wiring comparison and clock report (r43), frozen check (r44)      4,204 of 4,208 clock nets equal, the 4 listed
+   M2    clock wiring comparison and clock report (r45), frozen check (r44)      4,204 of 4,208 clock nets equal, the 4 listed
                                                                                  leaves rerouted; insertion +0 ps, phase +2 ps
    M3    frozen check and goals of the change's configuration (r44)              2 added, 4 removed, 0 resized, 0 moved, 75
                                                                                  nets rerouted; goals 15 of 15
    M4    chain trace and spare report with the list, and their planted cases     both pass on the change; the unlisted spare,
-         (r43)                                                                   the wrong length, the bit on its old tie and
+         (r45)                                                                   the wrong length, the bit on its old tie and
                                                                                  the miswired spare are caught
    ====  ======================================================================  ================================================

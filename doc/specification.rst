@@ -1048,7 +1048,7 @@ spare multiplexer that holds it unless its byte lane is written. The read-back a
 added ahead of the output buffers of ``ahb_hrdata[7]`` and ``ahb_hrdata[8]`` and ahead of the
 interrupt register. The cells are listed below with their groups and their distance from the mean
 place of the 1.3 cells that each group's cells connect to (the anchor), as the change script chose
-them in run r43.
+them in run r44, as in the development run r43.
 
 .. table:: Functions of release 1.3.1 and the spares that build them
 
@@ -1095,8 +1095,8 @@ high tie of the multiplexer in groups 44 and 67) is left without a net.
 
 Each spare flip-flop takes its clock, reset and shift enable from the nearest net of the same source
 with room for one more load, and joins chain 7 between the two neighbours that give the shortest
-detour. A synchronizer's first stage keeps its scan neighbours. The connections of run r43 are listed
-below.
+detour. A synchronizer's first stage keeps its scan neighbours. The connections of run r44, those of
+run r43, are listed below.
 
 .. table:: Connections of the spare flip-flops
 

@@ -44,3 +44,8 @@ r40,1.3 RTL 645564a flow 7f73412,6_final,-,-,-,-,-,-,hand-off views of the r38 l
 r41,1.3 RTL 645564a flow 7f73412,6_final,-,-,-,-,0,-,drc check alone with the kit's extra rules on the GDS of r38 (make drc-extra at -j 4): 862 rules and no marker in 166 minutes; SIGNOFF PARTIAL since only drc ran
 r43,1.3.1 RTL with eco/mon_irq_rtl.patch flow 7f73412,6_final mon_irq,0.728,0.000,0.103,0,0,959144,development of the 1.3.1 change on the r38 layout: 24 spares in groups 44 56 67 104 and the MINOR partner ties; 73 nets routed around held wiring with no marker or antenna fault; frozen 2 added 4 removed 0 resized 0 moved 75 rerouted; every other net and clock net equal; whole sign-off 29 passed with design (13 bench runs) and record failing before their fixes; own checks pass but the timed rate switch before the Q_N fix and after it the timed rate switch passes; six planted faults caught; hand-off 119 checks and 21 faults
 r44,1.3.1 RTL with eco/mon_irq_rtl.patch flow 2a47273,6_final mon_irq,0.728,0.000,0.103,0,0,959144,fresh clone of 2a47273 make signoff with --record: 1.3 rebuilt to the r38 DEF and its digest equal; 1.3 SIGNOFF PASS 31 checks and own checks PASS; 1.3.1 SIGNOFF PASS 30 checks (final DEF sha256 4bc81922f782); the own checks of 1.3.1 still running when recorded
+r45,1.3.1 RTL with eco/mon_irq_rtl.patch flow c9f9cfc,6_final mon_irq,-,-,-,-,-,-,own checks of 1.3.1 on the build of r44 (make signoff-own-mon-irq; 63 minutes): PASS; insertion 2.967 ns and shortest phase 5.540 ns at slow (+0 and +2 ps against 1.3); power 30.091 mW 0.767 of 1.1; idle 7.2%; strict antenna 0 markers; spare report with the list 190.7 um; chain 7 at 175; final netlist EQUIVALENT; timed outputs 4.648 ns; clock wiring 4204 equal and 4 listed; masks Metal2 to TopMetal1; planted cases caught; RTL proof against 1.3 PASS
+r46,1.3 RTL 645564a flow c9f9cfc,6_final,0.728,0.000,0.103,0,0,959144,release run of 1.3 on the build of r44 (-j 8; 92 minutes): SIGNOFF PASS with 32 checks; all eleven faults caught; lock and record pass
+r47,1.3.1 RTL with eco/mon_irq_rtl.patch flow e4df5e2,6_final mon_irq,0.728,0.000,0.103,0,0,959144,release run of 1.3.1 on the build of r44 (-j 8; 37 minutes): SIGNOFF PASS with 32 checks; all six change faults caught; lock and record pass
+r48,1.3.1 RTL with eco/mon_irq_rtl.patch flow 3a16151,6_final mon_irq,-,-,-,-,-,-,hand-off views of the 1.3.1 layout on the build of r44: 119 checks and 21 view faults pass; LEF header obstructions and all 355 pins equal to the 1.3 LEF; views within 0.019 ns (rate modes) and 0.017 ns (scan modes) of the flat block
+r49,1.3.1 RTL with eco/mon_irq_rtl.patch flow 3a16151,6_final mon_irq,-,-,-,-,0,-,drc check alone with the kit's extra rules on the 1.3.1 GDS of r44 (make drc-extra-mon-irq at -j 4): 862 rules and no marker in 162 minutes; SIGNOFF PARTIAL since only drc ran

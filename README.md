@@ -17,7 +17,7 @@ file.
 
 ## Status
 
-Release 1.3.1 (to be tagged `v1.3.1` on the commit that records its release runs) adds one
+Release 1.3.1 (tag `v1.3.1`, on the commit that records its release runs) adds one
 interrupt per monitor to the register file: IRQ_STATUS bit 7 (MON0) and bit 8 (MON1) are set in the HCLK cycle in which MON0 or
 MON1 takes a value, IRQ_ENABLE bits 7 and 8 let them drive `ahb_irq`, and the ID reads 0x7D1C0102
 (Interface, section 2). It is made in the metal layers alone on the release 1.3 base layers
@@ -28,30 +28,25 @@ among them, and moves MINOR bits 0 and 1 to their partner ties. The changed nets
 every other net, every clock net among them, held as it was. The RTL and testbench changes are
 patches in `eco/` that make applies to a copy.
 
-**Release 1.3.1 is not signed off yet.** `make signoff` from a fresh clone of commit 2a47273 with an
-empty `build/` link (run r44) rebuilt the 1.3 layout, whose final DEF has the sha256 of the release
-(bb07aac88400), found all 395,740 components equal to the digest, and made the change. The sign-off
-command gave SIGNOFF PASS for release 1.3 with 31 checks, and every own check on the 1.3 layout passed as
-in r38; it gave SIGNOFF PASS for release 1.3.1 with 30 checks, among them the patched testbench's twelve
-runs, mutants and coverage of the patched design, equivalence of the layout with the patched RTL, the
-frozen base layers, pins, pin order and outline, and timing, DRC, LVS, antenna and IR drop. The own
-checks of the 1.3.1 layout were still running in r44 when this commit was written. The development run
-r43 ran them on the 1.3.1 layout before its last fix, which took a spare flip-flop's unread Q_N output
-off a net of its own, and all passed but the timed rate switch, which that net stopped: the clock goals
-(insertion +0 ps, phase +2 ps against 1.3), power 0.767 of 1.1 and idle 7.2%, no TopMetal2 shape, the
-strict antenna rules, the spare report with the change's list, scan shift with chain 7 at 175, the
-four-state reset check, equivalence of the final netlist with the patched RTL, the clock wiring and
-mask comparisons and the planted cases. On the fixed layout, which r44 built again bit for bit (final
-DEF sha256 4bc81922f782), r43 passed the timed rate switch, the clock report, power, TopMetal2, the
-proof of the patched RTL against 1.3 (`make eq-mon-irq`) and the hand-off views (119 checks, 21 view
-faults, the LEF equal to the 1.3 abstract pin for pin); its rerun of the other own checks was stopped
-during the strict antenna check to leave the machine to r44. The six planted faults of the change's configuration were each
-caught in a development run. `make ci` passed its 14 steps in a fresh clone of commit 2a47273 with an
-empty `HOME` (42 minutes). The commits after 2a47273 mend the hand-off target (an edit had
-dropped the prerequisites of its views, so the GDS was not copied) and add documents and records only.
-The release runs of both configurations, the hand-off views of the
-release build and the tag `v1.3.1` are still to come; the run records of r43 and r44 in `runs/` give
-the details.
+**Release 1.3.1 is signed off.** `make signoff THREADS=12 SIGNOFF_ARGS=--record` from a fresh clone of
+commit 2a47273 with an empty `build/` link (run r44) rebuilt the 1.3 layout, whose final DEF has the
+sha256 of the release (bb07aac88400), found all 395,740 components equal to the digest, and made the
+change (final DEF sha256 4bc81922f782). The sign-off command gave SIGNOFF PASS for release 1.3 with 31
+checks, and every own check on the 1.3 layout passed as in r38. It gave SIGNOFF PASS for release 1.3.1
+with 30 checks, among them the patched testbench's twelve runs, mutants and coverage of the patched
+design, equivalence of the layout with the patched RTL, the frozen base layers, pins, pin order and
+outline, and timing, DRC, LVS, antenna and IR drop. The end of that session stopped r44 during the own
+checks of 1.3.1, which then ran in the same clone and build (run r45, commit c9f9cfc, no stage rebuilt)
+and passed: the clock goals (insertion +0 ps, phase +2 ps against 1.3), power 0.767 of 1.1 and idle
+7.2%, no TopMetal2 shape, the strict antenna rules, the spare report with the change's list, scan
+shift with chain 7 at 175, the four-state reset check, equivalence of the final netlist with the
+patched RTL, the timed rate switch, the clock wiring and mask comparisons, the proof of the patched
+RTL against 1.3 and the planted cases. In the same build, the release runs gave SIGNOFF PASS for 1.3
+with 32 checks, its eleven faults caught (r46), and SIGNOFF PASS for 1.3.1 with 32 checks, its six faults caught (r47). `make handoff`
+wrote and checked the views of the 1.3.1 layout (119 checks, 21 view faults caught, the LEF equal to
+the 1.3 abstract pin for pin, r48), and the kit's extra DRC rules found no marker on the 1.3.1 GDS (r49). `make ci` passed its 14 steps in a fresh clone of
+commit e4df5e2 with an empty `HOME` (39 minutes). The run records r44 and r45 to r49 in `runs/` give
+the details, and the tag `v1.3.1` marks the commit that records them.
 
 `signoff/pending` is empty.
 
@@ -100,45 +95,44 @@ estimate.
 ## Targets and results
 
 The figures of 1.3 come from run r38, `make signoff` from a fresh clone of commit 7f73412. Those of
-1.3.1 come from run r44, `make signoff` from a fresh clone of commit 2a47273, where it had made them
-when this commit was written, and otherwise from the development run r43 on the same 1.3.1 layout
-(the final DEF of both has sha256 4bc81922f782); each cell names its run (see `runs/` for the records).
+1.3.1 come from run r44, `make signoff` from a fresh clone of commit 2a47273, from the own checks r45
+and the hand-off r48 in the same build, and, where the release build does not print the figure, from
+the development run r43 on the same 1.3.1 layout (the final DEF of both has sha256 4bc81922f782). Each
+cell names its run (see `runs/` for the records).
 
 | Target | Limit | 1.3 | 1.3.1 | Measured by |
 |---|---|---|---|---|
 | Setup, four modes, slow, typical and fast | no negative slack | +0.728 ns (func_fr, slow); func_hr +2.093, scan modes +2.101 | +0.728 ns (func_fr, slow); func_hr +2.095, scan modes +2.100 (r44) | sign-off command |
 | Hold, four modes, slow, typical and fast | no negative slack; +20 ps in each mode at fast | +0.103 ns in each of the four modes (fast) | +0.103 ns in each of the four modes (fast) (r44) | sign-off command, goals |
-| Base layers, pins, pin order, outline | those of 1.3 for 1.3.1 | -- | equal: 395,740 components equal to the 1.3 digest, 0 cells moved or resized, 2 added and 4 removed as the frozen check counts them (the MINOR ties and the two emptied group ties), LEF equal pin for pin (r44, r43) | `make base-digest`, sign-off frozen and goals, `make handoff` |
-| Nets rerouted | at most the change's record | -- | 75 as the frozen check counts them: 73 changed nets and 2 tie nets removed (r43) | sign-off goals |
-| Clock nets | wiring of 1.3 | -- | 4,204 of 4,208 equal in pins and wiring; the 4 leaves that gained a spare flip-flop rerouted (r43) | `make mon-irq-clock-wiring` |
-| Masks | none below Metal1 changed | -- | Metal2 to TopMetal1 and Via1 to TopVia1 changed, Metal1 and every layer below it equal (r43) | `make mon-irq-mask-list` |
-| Standard-cell power, load window, typical | at most 0.85 x 39.222 mW (1.1) | 30.082 mW (0.767), spares counted | 30.091 mW (0.767), the 24 cells in use counted (r43) | `make power-goal` |
-| Idle standard-cell power at full rate | 15% of full load | 7.1% (2.151 mW) | 7.2% (r43) | `make power-ratio` |
+| Base layers, pins, pin order, outline | those of 1.3 for 1.3.1 | -- | equal: 395,740 components equal to the 1.3 digest, 0 cells moved or resized, 2 added and 4 removed as the frozen check counts them (the MINOR ties and the two emptied group ties), LEF equal pin for pin (r44, r48) | `make base-digest`, sign-off frozen and goals, `make handoff` |
+| Nets rerouted | at most the change's record | -- | 75 as the frozen check counts them: 73 changed nets and 2 tie nets removed (r44) | sign-off goals |
+| Clock nets | wiring of 1.3 | -- | 4,204 of 4,208 equal in pins and wiring; the 4 leaves that gained a spare flip-flop rerouted (r45) | `make mon-irq-clock-wiring` |
+| Masks | none below Metal1 changed | -- | Metal2 to TopMetal1 and Via1 to TopVia1 changed, Metal1 and every layer below it equal (r45) | `make mon-irq-mask-list` |
+| Standard-cell power, load window, typical | at most 0.85 x 39.222 mW (1.1) | 30.082 mW (0.767), spares counted | 30.091 mW (0.767), the 24 cells in use counted (r45) | `make power-goal` |
+| Idle standard-cell power at full rate | 15% of full load | 7.1% (2.151 mW) | 7.2% (r45) | `make power-ratio` |
 | Placed cells | at most 57,376 (1.1) | 53,030, of which 1,920 spares | 53,030, of which 1,920 spares and 24 of them in use | sign-off goals |
-| Clock insertion delay, both rate modes | 3.0 ns; no worse than 1.2 at slow (2.985 ns) | 2.807 ns (func_fr), 2.967 ns (func_hr), slow | 2.807 ns (func_fr), 2.967 ns (func_hr), slow, +0 ps (r43) | `make clock-report` |
-| Clock skew, both rate modes | 0.6 ns | 0.374 ns (func_fr), 0.494 ns (func_hr), slow | 0.368 ns (func_fr), 0.494 ns (func_hr), slow (r43) | `make clock-report` |
-| Shortest core clock phase, static | 5.5 ns; no worse than 1.2 at slow (5.532 ns) | 5.538 ns (func_fr low, slow) | 5.540 ns (func_fr low, slow), +2 ps (r43) | `make clock-report` |
-| Rate switch under traffic | no lost cell, no phase under 5.5 ns | shortest phase 5.539 ns (slow), outputs settled 4.646 ns after the edge (slow) | shortest gate phase 5.538 ns (slow), outputs settled 4.648 ns after the edge (slow) (r43) | testbench, sign-off gatesim, `make timed-rateswitch` |
-| Spare groups | every logic cell within 200 um of a group | 190.7 um, inputs tied, outputs unloaded, off chains and tree | 190.7 um to a group with a free logic cell, 24 listed spares as listed, the rest as in 1.3; 268.0 um to a free flip-flop (r43) | `make spare-report` with the change's list |
-| Scan chains | chain 7 at 175 for 1.3.1, the others as in 1.3 | 8 chains, chain 7 at 171 | 8 chains, chain 7 at 175, flush, load and unload pass (r43) | `make mon-irq-scan-shift` |
-| Layers | Metal1 to TopMetal1 | TopMetal1 highest, no TopMetal2 shape | TopMetal1 highest, no TopMetal2 shape (r43) | sign-off routing, `make tm2-check` |
+| Clock insertion delay, both rate modes | 3.0 ns; no worse than 1.2 at slow (2.985 ns) | 2.807 ns (func_fr), 2.967 ns (func_hr), slow | 2.807 ns (func_fr), 2.967 ns (func_hr), slow, +0 ps (r45) | `make clock-report` |
+| Clock skew, both rate modes | 0.6 ns | 0.374 ns (func_fr), 0.494 ns (func_hr), slow | 0.368 ns (func_fr), 0.494 ns (func_hr), slow (r45) | `make clock-report` |
+| Shortest core clock phase, static | 5.5 ns; no worse than 1.2 at slow (5.532 ns) | 5.538 ns (func_fr low, slow) | 5.540 ns (func_fr low, slow), +2 ps (r45) | `make clock-report` |
+| Rate switch under traffic | no lost cell, no phase under 5.5 ns | shortest phase 5.539 ns (slow), outputs settled 4.646 ns after the edge (slow) | shortest gate phase 5.538 ns (slow), outputs settled 4.648 ns after the edge (slow) (r45) | testbench, sign-off gatesim, `make timed-rateswitch` |
+| Spare groups | every logic cell within 200 um of a group | 190.7 um, inputs tied, outputs unloaded, off chains and tree | 190.7 um to a group with a free logic cell, 24 listed spares as listed, the rest as in 1.3 (r45); 268.0 um to a free flip-flop (r43) | `make spare-report` with the change's list |
+| Scan chains | chain 7 at 175 for 1.3.1, the others as in 1.3 | 8 chains, chain 7 at 171 | 8 chains, chain 7 at 175, flush, load and unload pass (r45) | `make mon-irq-scan-shift` |
+| Layers | Metal1 to TopMetal1 | TopMetal1 highest, no TopMetal2 shape | TopMetal1 highest, no TopMetal2 shape (r45) | sign-off routing, `make tm2-check` |
 | Static IR drop per rail | 3% (0.5% the block's share) | 0.085% (1.02 mV) | 0.085% (1.02 mV) (r44) | sign-off command |
 | Latency | 10 core cycles | within 10 on every paced pair | within 10 on every paced pair | testbench assertion |
 | Throughput | LANES cells every two cycles | 2,001 cells per 1,000 cycles against 1,000 (LANES = 2) | 2,001 cells per 1,000 cycles against 1,000 (LANES = 2) | testbench figures, sign-off goal |
 | Equivalence with the release before | proved or said plainly | 1.2: the register file proved equal and every other source file unchanged | 1.3: the register file (changed bits masked, from reset) and the crossing unit proved equal, every other source file unchanged, the top level equal but for the two new wires | `make eq-revision`, `make eq-mon-irq` |
-| Final netlist against the RTL | equivalent | equivalent to the 1.3 RTL | equivalent to the patched RTL (r43) | sign-off equiv, `make equivalence-netlist` |
+| Final netlist against the RTL | equivalent | equivalent to the 1.3 RTL | equivalent to the patched RTL (r44, r45) | sign-off equiv, `make equivalence-netlist` |
 | Mutant score | 85%, control logic 70% | 28 of 30 (93.3%), control 17 of 20 (85%) | 28 of 30 (93.3%), control 17 of 20 (85%), on the patched RTL and testbench (r44) | sign-off command |
 | Coverage | sign-off bars | 99.54% lines, 99.60% branches | 99.54% lines, 99.60% branches (r44) | sign-off command |
-| DRC and LVS | no marker | 0 and clean; with the kit's extra rules 0 (run r41) | 0 and clean (r44); the extra rules not run on the 1.3.1 GDS | sign-off command |
-| Antenna rules, a diode counted from the metal that joins it | no marker | 0 markers | 0 markers (r43) | `make antenna-strict` |
+| DRC and LVS | no marker | 0 and clean; with the kit's extra rules 0 (run r41) | 0 and clean (r44, r47); with the kit's extra rules 0 (r49) | sign-off command |
+| Antenna rules, a diode counted from the metal that joins it | no marker | 0 markers | 0 markers (r45) | `make antenna-strict` |
 
 The IR drop figure feeds each rail over all its TopMetal1 pins. The 3% budget is shared with the SoC
 grid, whose drop down to those pins adds to it: doc/integration.rst gives the block 0.5% of it.
 
 ### Open points
 
-- Release 1.3.1 is not released yet: its release runs, the hand-off views of the release build and the
-  tag are still to be made (see Status above).
 - The clock goals pass with little room: the half-rate insertion is 18 ps under 1.2's 2.985 ns (33 ps
   under the 3.0 ns limit) and the shortest phase 8 ps over 1.2's 5.532 ns (40 ps over 5.5 ns), at the
   slow corner. Release 1.3.1 moved them by 0 and +2 ps against 1.3, since every clock net but the four
@@ -157,8 +151,6 @@ grid, whose drop down to those pins adds to it: doc/integration.rst gives the bl
   reached the core, and the core dropped it as the specification allows (sections 4.7 and 11), while
   the `hresetn` sections of the resets run expect every pair completed before the reset to leave. The
   locked testbench of this release cannot take the fix (testbench notes, section 7).
-- The kit's extra DRC rules ran on the 1.3 GDS (run r41), not on the 1.3.1 GDS, whose metal layers
-  changed.
 - The placed logic still sits west of the band's centre at up to full local density, with the east
   half of the band nearly empty but for repair and port buffers, as in 1.2 (the picture above). No
   placement with the logic spread over the band was tried. The spare groups follow the cells, so the
@@ -173,7 +165,7 @@ grid, whose drop down to those pins adds to it: doc/integration.rst gives the bl
   shows them.
 - The core outputs are timed by sign-off from the registers' mean clock arrival. Their absolute time
   after the CLK_FR edge at the pin is held by the routed repair's output-path sizing and checked only by
-  the timed rate-switch run (4.648 ns against 5.592 ns at slow on the 1.3.1 layout, run r43).
+  the timed rate-switch run (4.648 ns against 5.592 ns at slow on the 1.3.1 layout, run r45).
 - hresetn cuts an ERROR response short, so a master that is not reset with it would see an OKAY wait
   state. The integration note states the rule; no test asserts hresetn without the master's reset,
   which the specification forbids.
@@ -213,6 +205,7 @@ SIGNOFF PASS signs the block off.
 | `make place`, `make route`, `make final` | the layout flow to placement, routing and GDS |
 | `make signoff` | the 1.3 layout from a clean checkout to GDS, the frozen start, the release 1.3.1 change (`make mon-irq`), then the sign-off command with `signoff/tdic.toml` and the project's own checks on the 1.3 layout (clock report with the goals against 1.2, power ratio and goal, TopMetal2, strict antenna rules, spare report, scan shift, four-state reset, final netlist equivalence, timed rate switch), and the same with `signoff/tdic_mon_irq.toml` and `make signoff-own-mon-irq` on the 1.3.1 layout |
 | `make drc-extra` | the drc check alone with the kit's extra rules on the final GDS (about two hours), which the whole run leaves out |
+| `make drc-extra-mon-irq` | the same on the release 1.3.1 GDS (`signoff/tdic_mon_irq_extra_drc.toml`) |
 | `make spare-report` | the spare groups and revision tie pairs of the final layout against their rules |
 | `make flow-gates FLOW_STAGE=3_place` | the register gates of the placed layout by unit: sinks, distance from each gate to its farthest flip-flop and enable slack |
 | `make scan-spare-planted` | the chain trace and the floorplan and scan check on copies with a spare flip-flop put on a chain or on scan_en; passes only if both checks fail |
