@@ -17,7 +17,7 @@ file.
 
 ## Status
 
-Release 1.3.1 (tag `v1.3.1`, on the commit that records its release runs) adds one
+Release 1.3.1 (tag `v1.3.1`, commit aa96f37, which records its release runs) adds one
 interrupt per monitor to the register file: IRQ_STATUS bit 7 (MON0) and bit 8 (MON1) are set in the HCLK cycle in which MON0 or
 MON1 takes a value, IRQ_ENABLE bits 7 and 8 let them drive `ahb_irq`, and the ID reads 0x7D1C0102
 (Interface, section 2). It is made in the metal layers alone on the release 1.3 base layers
@@ -46,7 +46,7 @@ with 32 checks, its eleven faults caught (r46), and SIGNOFF PASS for 1.3.1 with 
 wrote and checked the views of the 1.3.1 layout (119 checks, 21 view faults caught, the LEF equal to
 the 1.3 abstract pin for pin, r48), and the kit's extra DRC rules found no marker on the 1.3.1 GDS (r49). `make ci` passed its 14 steps in a fresh clone of
 commit e4df5e2 with an empty `HOME` (39 minutes). The run records r44 and r45 to r49 in `runs/` give
-the details, and the tag `v1.3.1` marks the commit that records them.
+the details.
 
 `signoff/pending` is empty.
 
@@ -54,7 +54,8 @@ Release 1.3 (tag `v1.3`, commit 0e1ed5a) is signed off by runs r38 to r41, as it
 PASS with 31 checks from a fresh clone (r38), the release run with all eleven faults caught (r39),
 the hand-off views with 119 checks and 21 faults (r40) and the kit's extra DRC rules clean (r41).
 
-How the earlier releases are rebuilt: `git checkout v1.3` (commit 0e1ed5a) and `make signoff` build and
+How the releases are rebuilt: `git checkout v1.3.1` (commit aa96f37) and `make signoff` build and judge
+releases 1.3 and 1.3.1 as above; `git checkout v1.3` (commit 0e1ed5a) and `make signoff` build and
 judge release 1.3; `git checkout v1.2` (commit 2b047ea) and `make signoff` build and judge release
 1.2; `git checkout v1.1` (commit 6139a61) and `make signoff` build release 1.0 from synthesis to GDS,
 then the release 1.1 ECO on its final database, and run both configurations; `git checkout v1.0`
