@@ -21,9 +21,11 @@ CHECK_SPEF      = $(CHECK_WORK)/$(CHECK_STAGE).spef
 CHECK_INSERTION_NS := 3.0
 CHECK_SKEW_NS      := 0.6
 CHECK_PHASE_NS     := 5.5
-# Release 1.3 may not end with less clock margin than release 1.2 at slow
-CHECK_INSERTION_GOAL_NS := 2.985
-CHECK_PHASE_GOAL_NS     := 5.532
+# Release 1.4 goals at slow on the sign-off basis: insertion 0.10 ns under
+# the limit for the spread between layouts, and a shortest phase no worse
+# than release 1.3.1's on the same basis (run r50)
+CHECK_INSERTION_GOAL_NS := 2.90
+CHECK_PHASE_GOAL_NS     := 5.535
 # Figures of the release that a change starts from, printed beside its own
 CHECK_INSERTION_BEFORE_NS ?=
 CHECK_PHASE_BEFORE_NS     ?=
@@ -68,26 +70,45 @@ $(CHECK_SPEF): $(CHECK_DEF)
 # ----------------------------------------------------------------------------
 # Clock insertion, skew and phases
 # ----------------------------------------------------------------------------
+# Each corner is timed on the parasitics that the sign-off gives it: the
+# nominal extraction with every capacitance scaled by 1.12 at slow (maximum
+# RC) and 0.88 at fast (minimum RC), as its SPEF units state.
 CHECK_CLOCK = $(CHECK_WORK)/clock/$(CHECK_STAGE)
+CHECK_CAP_slow := 1.12
+CHECK_CAP_typ  := 1
+CHECK_CAP_fast := 0.88
+CHECK_RC_slow  := maximum RC
+CHECK_RC_typ   := nominal RC
+CHECK_RC_fast  := minimum RC
 
-clock-report: $(CHECK_SPEF)
+$(CHECK_WORK)/$(CHECK_STAGE)_%.spef: $(CHECK_SPEF)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CHECK_CAP_$*) PF/' $< > $@.part
+	test "$$(grep -c '^\*C_UNIT $(CHECK_CAP_$*) PF$$' $@.part)" = 1 || { echo "clock-report: FAIL no capacitance unit in $<"; exit 1; }
+	mv $@.part $@
+
+clock-report: $(CHECK_CORNERS:%=$(CHECK_WORK)/$(CHECK_STAGE)_%.spef)
 	rm -rf $(CHECK_CLOCK)
 	mkdir -p $(CHECK_CLOCK)
 	@$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
 	    echo "clock-report: $(mode) at $(corner)"; \
 	    $(CHECK_ENV) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(CHECK_SDC_$(mode)) \
+	    CHECK_SPEF=$(abspath $(CHECK_WORK)/$(CHECK_STAGE)_$(corner).spef) CHECK_PARASITICS="$(CHECK_RC_$(corner))" \
 	    CHECK_LIBS="$(CHECK_LIBS_$(corner))" CHECK_CLOCK_PORT=clk_fr CHECK_CLOCKS='^CLK_(FR|HR)' CHECK_GENERATOR='^u_clocks/(toggle_q|sw_(fr|hr)_q[12])' \
 	    CHECK_INSERTION_NS=$(CHECK_INSERTION_NS) CHECK_SKEW_NS=$(CHECK_SKEW_NS) CHECK_PHASE_NS=$(CHECK_PHASE_NS) \
-	    CHECK_ROW=$(abspath $(CHECK_CLOCK))/$(mode)_$(corner).tsv \
+	    CHECK_ROW=$(abspath $(CHECK_CLOCK))/$(mode)_$(corner).tsv CHECK_STAGES=$(abspath $(CHECK_CLOCK))/stages_$(mode)_$(corner).txt \
 	    $(CHECK_TIMER) signoff/scripts/clock_report.tcl > $(CHECK_CLOCK)/$(mode)_$(corner).log 2>&1 || \
 	    grep 'clock_report: FAIL' $(CHECK_CLOCK)/$(mode)_$(corner).log || tail -5 $(CHECK_CLOCK)/$(mode)_$(corner).log;))
+	@{ echo "Parasitics: slow maximum RC (capacitance x $(CHECK_CAP_slow)), typ nominal, fast minimum RC (x $(CHECK_CAP_fast))"; \
+	   echo "Latency: from the clk_fr pin under the modes' derates, the driving cell's delay left out and its slew kept"; \
+	   echo "Insertion: latest rising arrival, late derate. Skew: spread of arrivals under that one derate"; } | \
+	    tee $(CHECK_CLOCK)/clock_report.txt
 	python3 signoff/scripts/clock_table.py --rows $(CHECK_CLOCK)/*.tsv \
 	    --modes $(CHECK_MODES) --corners $(CHECK_CORNERS) \
 	    --insertion $(CHECK_INSERTION_NS) --skew $(CHECK_SKEW_NS) --phase $(CHECK_PHASE_NS) \
 	    --insertion-goal $(CHECK_INSERTION_GOAL_NS) --phase-goal $(CHECK_PHASE_GOAL_NS) \
 	    $(if $(CHECK_INSERTION_BEFORE_NS),--insertion-before $(CHECK_INSERTION_BEFORE_NS)) \
 	    $(if $(CHECK_PHASE_BEFORE_NS),--phase-before $(CHECK_PHASE_BEFORE_NS)) | \
-	    tee $(CHECK_CLOCK)/clock_report.txt; exit $${PIPESTATUS[0]}
+	    tee -a $(CHECK_CLOCK)/clock_report.txt; exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------
 # Idle against full-load power

@@ -14,16 +14,61 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_def $::env(CHECK_DEF)
 read_spef $::env(CHECK_SPEF)
-
-# The mode's SDC sources its neighbours by relative path.
-cd $::env(CHECK_ROOT)
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
+puts "Basis: $corner corner, parasitics [file tail $::env(CHECK_SPEF)] ($::env(CHECK_PARASITICS)),\
+    the mode's derates, latency from the $::env(CHECK_CLOCK_PORT) pin"
 
 proc fail {message} {
     puts "clock_report: FAIL $message"
     exit 1
 }
+
+# ----------------------------------------------------------------------------
+# Clock port
+# ----------------------------------------------------------------------------
+# Latency counts from the clock pin. The timer folds the delay of the
+# driving cell that the constraints put on the port into the port's first
+# wire, so a first session reads the slew that the driving cell gives, and
+# a second one times the block from an edge of that slew with no driver.
+set clock_port $::env(CHECK_CLOCK_PORT)
+if {![info exists ::env(CHECK_PORT_SLEWS)]} {
+    # The mode's SDC sources its neighbours by relative path.
+    cd $::env(CHECK_ROOT)
+    read_sdc $::env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+    set slews {}
+    foreach name {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        set value [get_property [get_ports $clock_port] $name]
+        if {$value eq "" || $value <= 0} {
+            fail "no driving cell slew at $clock_port in $mode"
+        }
+        lappend slews $value
+    }
+    set ::env(CHECK_PORT_SLEWS) $slews
+    set status [catch {exec [info nameofexecutable] -no_init -threads 1 -exit [info script] >@ stdout 2>@ stderr}]
+    exit $status
+}
+
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+    set others {}
+    foreach port [lindex $args end] {
+        if {[get_full_name $port] ne $::clock_port} {
+            lappend others $port
+        }
+    }
+    if {[llength $others]} {
+        sdc_set_driving_cell {*}[lrange $args 0 end-1] $others
+    }
+}
+cd $::env(CHECK_ROOT)
+read_sdc $::env(CHECK_SDC)
+lassign $::env(CHECK_PORT_SLEWS) max_rise max_fall min_rise min_fall
+set_input_transition -max -rise $max_rise [get_ports $clock_port]
+set_input_transition -max -fall $max_fall [get_ports $clock_port]
+set_input_transition -min -rise $min_rise [get_ports $clock_port]
+set_input_transition -min -fall $min_fall [get_ports $clock_port]
+set_propagated_clock [all_clocks]
+puts "Clock port: $clock_port from an edge of [format %.4f $max_rise] ns rising, [format %.4f $max_fall] ns falling, no driver"
 
 # ----------------------------------------------------------------------------
 # Sinks
@@ -72,6 +117,15 @@ proc edge_latency {vertex transition min_max clock} {
     return [list [expr {([$path arrival] - $edge_time) * 1e9}] [expr {[$path arrival] * 1e9}]]
 }
 
+set port_arrival [dict create]
+foreach min_max {max min} {
+    set value [get_property [get_ports $::env(CHECK_CLOCK_PORT)] arrival_${min_max}_rise]
+    if {$value eq ""} {
+        fail "no arrival at $::env(CHECK_CLOCK_PORT) in $mode"
+    }
+    dict set port_arrival $min_max $value
+}
+
 set generated_sources {}
 foreach clock [all_clocks] {
     if {[$clock is_generated]} {
@@ -114,7 +168,7 @@ dict for {name pin} $sinks {
             fail "$name has no $min_max clock arrival in $mode"
         }
         if {$min_max eq "max"} {
-            set insertion [lindex $rise 0]
+            set insertion [expr {[lindex $rise 0] - [dict get $port_arrival max]}]
         }
         set width [expr {fmod([lindex $fall 1] - [lindex $rise 1] + $period, $period)}]
         lappend high $width
@@ -207,6 +261,90 @@ foreach sink [lrange [lsort -real -index 4 $narrow] 0 9] {
     lassign $sink sink_name sink_clock sink_insertion sink_high sink_low
     puts [format "    %-60s %-7s high %.3f low %.3f" $sink_name $sink_clock $sink_high $sink_low]
 }
+
+# ----------------------------------------------------------------------------
+# Stages of the latest sink
+# ----------------------------------------------------------------------------
+# A sink behind the CLK_HR gate is timed from the generated clock at the
+# gate's output, so the master clock's path up to the gate comes first.
+proc path_rows {pin} {
+    sta::with_output_to_variable text [list report_path -max -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 4 $pin rise]
+    set rows {}
+    foreach line [split $text "\n"] {
+        set words [regexp -inline -all {\S+} $line]
+        if {[llength $words] == 8 && [lindex $words 5] in {^ v}} {
+            lappend rows [lrange $words 0 7]
+        } elseif {[llength $words] == 7 && [lindex $words 4] in {^ v}} {
+            lappend rows [list - {*}$words]
+        } elseif {[llength $words] == 6 && [lindex $words 3] in {^ v}} {
+            lappend rows [list - - {*}$words]
+        }
+    }
+    if {[llength $rows] == 0} {
+        fail "no clock path to $pin"
+    }
+    return $rows
+}
+
+proc wire_lengths {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        return "-"
+    }
+    set lengths [dict create]
+    set shapes [odb::dbWireShapeItr]
+    set shape  [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        set long [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
+        dict incr lengths [[$shape getTechLayer] getName] $long
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set words {}
+    foreach layer [lsort [dict keys $lengths]] {
+        lappend words [format "%s %.0f" $layer [expr {[dict get $lengths $layer] / double($dbu)}]]
+    }
+    return [join $words ", "]
+}
+
+set latest_pin [dict get $sinks [lindex $latest 0]]
+set rows [path_rows $latest_pin]
+if {[lindex [lindex $rows 0] 6] ne $::env(CHECK_CLOCK_PORT)} {
+    set clock [get_clocks [lindex $latest 1]]
+    set source [lindex [$clock sources] 0]
+    set gate_input [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == input && is_clock"]
+    set rows [concat [path_rows $gate_input] $rows]
+}
+if {[lindex [lindex $rows 0] 6] ne $::env(CHECK_CLOCK_PORT)} {
+    fail "the path to [lindex $latest 0] does not start at $::env(CHECK_CLOCK_PORT)"
+}
+
+set stages [open $::env(CHECK_STAGES) w]
+puts $stages [format "Stages of the latest sink in %s at %s, rising edge, late derate, from the %s pin" \
+    $mode $corner $::env(CHECK_CLOCK_PORT)]
+puts $stages [format "%-52s %-18s %6s %7s %7s %7s  %s" Pin Cell Fanout "Cap pF" "Slew ns" "Delay" "At ns" ]
+set previous [dict get $port_arrival max]
+foreach row $rows {
+    lassign $row fanout cap slew delay time edge pin cell
+    set cell [string trim $cell ()]
+    set at [expr {$time - [dict get $port_arrival max]}]
+    set wires ""
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+        set object [get_ports -quiet $pin]
+    }
+    if {$object ne "" && $fanout ne "-"} {
+        set wires [wire_lengths [get_full_name [get_nets -of_objects $object]]]
+    }
+    puts $stages [format "%-52s %-18s %6s %7s %7s %7.3f %7.3f  %s" \
+        "$edge $pin" $cell $fanout $cap $slew [expr {$time - $previous}] $at $wires]
+    set previous $time
+}
+close $stages
 
 set row [open $::env(CHECK_ROW) w]
 puts $row [join [list $mode $corner [llength $measured] $macros \
