@@ -196,7 +196,7 @@ mon-irq-own-checks:
 mon-irq-clock-report:
 	$(MAKE) --no-print-directory clock-report $(MON_IRQ_CHECKS)
 
-mon-irq-spare-report:
+mon-irq-spare-report: mon-irq-src
 	$(MAKE) --no-print-directory spare-report $(MON_IRQ_CHECKS)
 
 mon-irq-scan-shift:

@@ -54,7 +54,7 @@ CHECK_POWER_CORNER := typ
 CHECK_ENV = CHECK_ROOT=$(CURDIR) CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_SRAM=$(CHECK_SRAM) \
             CHECK_DEF=$(abspath $(CHECK_DEF)) CHECK_SPEF=$(abspath $(CHECK_SPEF))
 
-.PHONY: own-checks clock-report power-ratio power-goal tm2-check antenna-strict spare-report
+.PHONY: own-checks clock-report power-ratio power-goal tm2-check antenna-strict spare-report spare-pair-planted
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -174,18 +174,46 @@ antenna-strict: $(CHECK_GDS)
 # The GDS keeps no instance names, so a spare is found there by its cell,
 # origin and orientation.
 # A metal change names the spares that it put to use in CHECK_SPARE_USED.
+# The revision ties take their levels from the RTL of the design description.
 CHECK_SPARE          = $(CHECK_WORK)/spare
 CHECK_SPARE_REACH_UM := 200
 CHECK_SPARE_PAIR_UM  := 20
 CHECK_SPARE_USED     ?=
-CHECK_SPARE_ARGS      = --gds $(CHECK_GDS) \
+CHECK_SPARE_RTL      ?= $(filter %/tdic_revision.v,$(shell python3 -c 'import json; \
+                            print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+CHECK_SPARE_ARGS      = --gds $(CHECK_GDS) --rtl $(CHECK_SPARE_RTL) \
     --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(CHECK_PLATFORM)/lef/$(CHECK_SRAM).lef \
     --limit $(CHECK_SPARE_REACH_UM) --pair-limit $(CHECK_SPARE_PAIR_UM)
 
-spare-report: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS) $(CHECK_SPARE_USED)
+spare-report: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS) $(CHECK_SPARE_USED) $(CHECK_SPARE_RTL)
 	mkdir -p $(CHECK_SPARE)
 	$(CHECK_PYTHON) signoff/scripts/spare_report.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) $(CHECK_SPARE_ARGS) \
 	    $(if $(CHECK_SPARE_USED),--used $(CHECK_SPARE_USED)) --report $(CHECK_SPARE)/spare_report_$(CHECK_STAGE).txt
+
+# Planted case: a copy of the DEF and netlist in which one free revision
+# partner has the cell of its tie. The pairs must be in order before the plant.
+CHECK_SPARE_PLANT := $(CHECK_SPARE)/pair_equal
+CHECK_SPARE_PAIR  := minor3
+
+spare-pair-planted: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS) $(CHECK_SPARE_USED) $(CHECK_SPARE_RTL)
+	rm -rf $(CHECK_SPARE_PLANT)
+	mkdir -p $(CHECK_SPARE_PLANT)
+	$(CHECK_PYTHON) signoff/scripts/spare_report.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) $(CHECK_SPARE_ARGS) \
+	    $(if $(CHECK_SPARE_USED),--used $(CHECK_SPARE_USED)) > $(CHECK_SPARE_PLANT)/clean.log 2>&1 || true
+	grep -E '^(PASS|FAIL)  revision ' $(CHECK_SPARE_PLANT)/clean.log || tail -3 $(CHECK_SPARE_PLANT)/clean.log
+	@grep -q '^PASS  revision ' $(CHECK_SPARE_PLANT)/clean.log || \
+	    { echo "spare-pair-planted: FAIL the revision pairs are not in order before the plant"; exit 1; }
+	cp $(CHECK_DEF) $(CHECK_SPARE_PLANT)/planted.def
+	cp $(CHECK_NETLIST) $(CHECK_SPARE_PLANT)/planted.v
+	python3 tests/faults/revision_pair_equal.py $(CHECK_SPARE_PLANT)/planted.def \
+	    --netlist $(CHECK_SPARE_PLANT)/planted.v --pair $(CHECK_SPARE_PAIR)
+	! $(CHECK_PYTHON) signoff/scripts/spare_report.py --def $(CHECK_SPARE_PLANT)/planted.def \
+	    --netlist $(CHECK_SPARE_PLANT)/planted.v $(CHECK_SPARE_ARGS) $(if $(CHECK_SPARE_USED),--used $(CHECK_SPARE_USED)) \
+	    > $(CHECK_SPARE_PLANT)/planted.log 2>&1
+	grep -E '^$(CHECK_SPARE_PAIR) .*tie and partner both' $(CHECK_SPARE_PLANT)/planted.log
+	grep '^FAIL  revision ' $(CHECK_SPARE_PLANT)/planted.log
+	grep -q '^spare-report: FAIL' $(CHECK_SPARE_PLANT)/planted.log
+	@echo "spare-pair-planted: PASS, the equal pair $(CHECK_SPARE_PAIR) caught"
 
 # ----------------------------------------------------------------------------
 # All of them, each run even after a failure

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -218,6 +219,71 @@ def read_used(path):
 
 
 # ----------------------------------------------------------------------------
+# RTL: revision value of the ties and the ID of the register file
+# ----------------------------------------------------------------------------
+COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+TIE_BIT = re.compile(r"\b(sg13g2_tie(?:hi|lo))\s+u_(minor|major)([0-7])\s*"
+                     r"\(\s*\.L_(HI|LO)\s*\(\s*(minor|major)\s*\[\s*([0-7])\s*\]\s*\)\s*\)\s*;")
+STATED = re.compile(r"MAJOR\s+0x([0-9A-Fa-f]{2})\s*,\s*MINOR\s+0x([0-9A-Fa-f]{2})")
+ID_WORD = re.compile(r"\b(?:localparam|parameter)\s+(?:logic\s+)?\[31:0\]\s*(ID\w*)\s*=\s*32'h([0-9A-Fa-f_]+)\s*;")
+ID_PART = re.compile(r"\b(?:localparam|parameter)\s+(?:logic\s+)?\[15:0\]\s*ID_PART\s*=\s*16'h([0-9A-Fa-f_]+)\s*;")
+ID_READ = re.compile(r"\{\s*ID_PART\s*,\s*major\s*,\s*minor\s*\}")
+
+
+def read_source(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"spare_report: cannot read {path}: {error.strerror}")
+    return COMMENT.sub(" ", text), " ".join(COMMENT.findall(text))
+
+
+def read_revision(rtl_path, regs_path):
+    code, comments = read_source(rtl_path)
+    value = {"major": 0, "minor": 0}
+    found = set()
+    problems = []
+    for cell, field, bit, level, port, port_bit in TIE_BIT.findall(code):
+        if (field, bit) in found:
+            problems.append(f"u_{field}{bit} twice")
+        found.add((field, bit))
+        if (port, port_bit) != (field, bit):
+            problems.append(f"u_{field}{bit} drives {port}[{port_bit}]")
+        if cell[-2:].upper() != level:
+            problems.append(f"u_{field}{bit} is {cell} on pin L_{level}")
+        if level == "HI":
+            value[field] |= 1 << int(bit)
+    ties = len(re.findall(r"\bsg13g2_tie", code))
+    if ties != 16 or len(found) != 16:
+        problems.append(f"{ties} tie cells, {len(found)} of the 16 bits u_minor0 to u_major7 understood")
+    if re.search(r"\bassign\b", code):
+        problems.append("an assign beside the ties")
+    stated = STATED.search(comments)
+    if stated and (int(stated.group(1), 16), int(stated.group(2), 16)) != (value["major"], value["minor"]):
+        problems.append(f"the ties give MAJOR 0x{value['major']:02X}, MINOR 0x{value['minor']:02X}, "
+                        f"the comment states MAJOR 0x{stated.group(1)}, MINOR 0x{stated.group(2)}")
+
+    # The register file may hold the whole ID or only its upper half.
+    code, _ = read_source(regs_path)
+    word, part = ID_WORD.search(code), ID_PART.search(code)
+    identity = None
+    if word:
+        identity = int(word.group(2).replace("_", ""), 16)
+        if identity & 0xFFFF != value["major"] << 8 | value["minor"]:
+            problems.append(f"{regs_path} holds {word.group(1)} 0x{identity:08X}, against the ties' "
+                            f"MAJOR 0x{value['major']:02X}, MINOR 0x{value['minor']:02X}")
+    elif part and ID_READ.search(code):
+        identity = int(part.group(1).replace("_", ""), 16) << 16 | value["major"] << 8 | value["minor"]
+    else:
+        problems.append(f"{regs_path} holds no 32-bit ID and reads no {{ID_PART, major, minor}}")
+    if problems:
+        for problem in problems:
+            print(f"{rtl_path}: {problem}")
+        sys.exit(f"spare_report: FAIL, no revision read from {rtl_path}")
+    return value, identity
+
+
+# ----------------------------------------------------------------------------
 # GDS: top-level instances of the spare cells
 # ----------------------------------------------------------------------------
 def read_gds(path, top_name, cell_names):
@@ -292,14 +358,19 @@ def main():
     parser.add_argument("--pair-limit", type=float, default=20.0, help="largest distance of a revision pair, um")
     parser.add_argument("--report")
     parser.add_argument("--used", help="list of the spares that a metal change put to use")
+    parser.add_argument("--rtl", default="rtl/tdic_revision.v", help="RTL of the revision ties")
+    parser.add_argument("--regs", help="register file RTL, by default beside --rtl")
     args = parser.parse_args()
 
+    revision, identity = read_revision(args.rtl, args.regs or os.path.join(os.path.dirname(args.rtl), "tdic_ahb_regs.v"))
     lefs = read_lefs(args.lef)
     units, components, nets = read_def(args.def_path)
     netlist = read_netlist(args.netlist)
     used, moved = read_used(args.used) if args.used else ({}, {})
     report = Report(args.report)
     report.say(f"Spare report of {args.def_path}")
+    report.say(f"Revision of {args.rtl}: MAJOR 0x{revision['major']:02X}, MINOR 0x{revision['minor']:02X}, "
+               f"ID 0x{identity:08X}")
 
     pins_of = defaultdict(dict)
     for net, pins in nets.items():
@@ -731,21 +802,26 @@ def main():
     # Revision tie pairs
     # ------------------------------------------------------------------------
     report.title(f"Revision tie pairs (limit {args.pair_limit:g} um)")
-    report.say(f"{'Bit':<8}{'Tie':<14}{'Loads':>6}  {'Partner':<14}{'Loads':>6}{'Apart um':>10}  Faults")
+    report.say(f"{'Bit':<8}{'Value':>5}  {'Tie':<14}{'Loads':>6}  {'Partner':<14}{'Loads':>6}{'Apart um':>10}  Faults")
     bad_pairs = []
     for field in ("minor", "major"):
         for bit in range(8):
             tie = f"{REVISION_PREFIX}{field}{bit}"
             partner = f"spare_rev_{field}{bit}"
-            want = "sg13g2_tiehi" if bit == 0 else "sg13g2_tielo"
-            other = "sg13g2_tielo" if bit == 0 else "sg13g2_tiehi"
+            value = revision[field] >> bit & 1
+            driver, idle = ("sg13g2_tiehi", "sg13g2_tielo") if value else ("sg13g2_tielo", "sg13g2_tiehi")
+            # A bit that a metal change moved is driven by its partner, and
+            # its old tie is left with the other level.
+            want, other = (idle, driver) if tie in moved else (driver, idle)
             faults = []
             loads = partner_loads = 0
             apart = float("nan")
+            if tie in components and partner in components and components[tie][0] == components[partner][0]:
+                faults.append(f"tie and partner both {components[tie][0]}")
             if tie not in components or components[tie][1] is None:
                 faults.append("tie missing from the DEF")
             elif components[tie][0] != want:
-                faults.append(f"tie is {components[tie][0]}")
+                faults.append(f"tie is {components[tie][0]}, wants {want}")
             elif tie in moved:
                 net = next(iter(pins_of[tie].values()), None)
                 if net:
@@ -761,7 +837,7 @@ def main():
             if partner not in components or components[partner][1] is None:
                 faults.append("partner missing from the DEF")
             elif components[partner][0] != other:
-                faults.append(f"partner is {components[partner][0]}")
+                faults.append(f"partner is {components[partner][0]}, wants {other}")
             elif tie in moved:
                 listed_partner, listed_net = moved[tie]
                 net = next(iter(pins_of[partner].values()), None)
@@ -786,14 +862,15 @@ def main():
             if faults:
                 bad_pairs.append(f"{field}{bit}")
             state = "moved to the partner" if tie in moved else "-"
-            report.say(f"{field + str(bit):<8}{tie[len(REVISION_PREFIX):]:<14}{loads:>6}  "
+            report.say(f"{field + str(bit):<8}{value:>5}  {tie[len(REVISION_PREFIX):]:<14}{loads:>6}  "
                        f"{partner[len('spare_rev_'):]:<14}{partner_loads:>6}{apart:>10.2f}  {', '.join(faults) or state}")
     known = {f"{REVISION_PREFIX}{field}{bit}" for field in ("minor", "major") for bit in range(8)}
     unknown = sorted(set(moved) - known)
     if unknown:
         report.say(f"The list moves {listed(unknown)}, which are no revision ties.")
     report.item("revision", not bad_pairs and not unknown,
-                f"{16 - len(bad_pairs)} of 16 pairs in order"
+                f"{16 - len(bad_pairs)} of 16 pairs in order for MAJOR 0x{revision['major']:02X}, "
+                f"MINOR 0x{revision['minor']:02X}"
                 + (f", {len(moved) - len(unknown)} listed as moved to their partners" if args.used else "")
                 + (f", faults on {listed(bad_pairs, 4)}" if bad_pairs else "")
                 + (f", {len(unknown)} listed ties unknown" if unknown else ""))
