@@ -911,15 +911,17 @@ allowance, and groups that stand beside the row are closer.
 
 Each bit of the MAJOR and MINOR fields of the ID register (TDIC Interface, section 2) comes from a tie
 cell of its own. The 16 ties stand in the module ``tdic_revision``, instance u_rev of the AHB slave
-``tdic_ahb_regs`` (u_ahb). They are listed below with their partners.
+``tdic_ahb_regs`` (u_ahb). They are listed below with their partners for MAJOR 0x01 and MINOR 0x02
+(ID 0x7D1C0102).
 
 .. table:: Revision ties and their partners
 
    =========================  =========  ==============  =======================  ==============
    Tie                        ID bits    Cell            Partner                  Partner cell
    =========================  =========  ==============  =======================  ==============
-   u_ahb/u_rev/u_minor0       0          sg13g2_tiehi    spare_rev_minor0         sg13g2_tielo
-   u_ahb/u_rev/u_minor1 to 7  1 to 7     sg13g2_tielo    spare_rev_minor1 to 7    sg13g2_tiehi
+   u_ahb/u_rev/u_minor0       0          sg13g2_tielo    spare_rev_minor0         sg13g2_tiehi
+   u_ahb/u_rev/u_minor1       1          sg13g2_tiehi    spare_rev_minor1         sg13g2_tielo
+   u_ahb/u_rev/u_minor2 to 7  2 to 7     sg13g2_tielo    spare_rev_minor2 to 7    sg13g2_tiehi
    u_ahb/u_rev/u_major0       8          sg13g2_tiehi    spare_rev_major0         sg13g2_tielo
    u_ahb/u_rev/u_major1 to 7  9 to 15    sg13g2_tielo    spare_rev_major1 to 7    sg13g2_tiehi
    =========================  =========  ==============  =======================  ==============
