@@ -103,6 +103,50 @@ foreach index [array names column] {
 }
 verdict macro_placement [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join $bad "; "] : "rows of five, pins facing the band"}]
 
+# ----------------------------------------------------------------------------
+# Macro origins and orientations of release 1.3
+# ----------------------------------------------------------------------------
+set table $::env(FLOW_ROOT)/flow/macro_origins_1.3.txt
+set def_orient {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+set release {}
+set differ {}
+if {[catch {open $table} handle]} {
+    lappend differ "cannot read $table"
+} else {
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name x y orient
+        if {[llength $line] != 4 || ![string is double -strict $x] || ![string is double -strict $y] ||
+            ![dict exists $def_orient $orient] || [dict exists $release $name]} {
+            lappend differ "line not understood: $line"
+            continue
+        }
+        dict set release $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [dict get $def_orient $orient]]
+    }
+    close $handle
+}
+set found {}
+foreach inst $macros {
+    set name  [string map {\\ {}} [$inst getName]]
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    dict set found $name 1
+    if {![dict exists $release $name]} {
+        lappend differ "$name not in the table"
+    } elseif {$place ne [dict get $release $name]} {
+        lappend differ "$name at $place, 1.3 at [dict get $release $name]"
+    }
+}
+foreach name [dict keys $release] {
+    if {![dict exists $found $name]} {
+        lappend differ "$name missing"
+    }
+}
+verdict macro_origins [expr {[dict size $release] > 0 && [llength $differ] == 0}] \
+    [expr {[llength $differ] ? [join $differ "; "] : "[dict size $release] macros at the origins and orientations of 1.3"}]
+
 # Each row has one pin channel, and every other gap holds exactly two side
 # halos.
 set gaps {}
