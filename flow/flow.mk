@@ -168,6 +168,22 @@ ci-flow: place
 	    $(PNR_RUN) flow/ci_check.tcl 2>&1 | tee $(FLOW_REPORTS)/ci_check.txt
 	$(MAKE) --no-print-directory flow-check FLOW_STAGE=3_place
 
+# Planted case of the macro origins: a copy of the legalized placement with
+# one bank moved one site east must fail the floorplan check by its name.
+FLOW_PLANT       = $(FLOW_WORK)/plant
+FLOW_PLANT_MACRO = g_bank[3].u_bank/u_sram/u_macro
+
+.PHONY: ci-flow-planted
+ci-flow-planted: place
+	rm -rf $(FLOW_PLANT)
+	mkdir -p $(FLOW_PLANT)
+	FLOW_DB=$(abspath $(FLOW_RESULTS))/3_place.odb FLOW_PLANT_DB=$(abspath $(FLOW_PLANT))/3_place.odb \
+	FLOW_PLANT_MACRO='$(FLOW_PLANT_MACRO)' $(PNR_RUN) tests/faults/macro_moved.tcl
+	! $(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_PLANT))/3_place.odb \
+	    $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_PLANT)/check_floorplan.txt 2>&1
+	grep -F 'FAIL macro_origins: $(FLOW_PLANT_MACRO) at ' $(FLOW_PLANT)/check_floorplan.txt
+	@echo "ci-flow-planted: PASS, the moved macro caught"
+
 # The final DEF comes from the flow itself, without the routing obstructions,
 # so a DEF newer than its database is kept.
 flow-image:

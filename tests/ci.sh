@@ -53,6 +53,7 @@ step mon-irq-fn  signoff run signoff/tdic_mon_irq.toml -j "$threads" --out build
 # Layout through global placement, its checks and equivalence
 # ----------------------------------------------------------------------------
 step flow        make ci-flow THREADS="$threads"
+step flow-plant  make ci-flow-planted THREADS="$threads"
 step equivalence make equivalence-flow THREADS="$threads"
 step early       make ci-early THREADS="$threads"
 step xprop       make xprop THREADS="$threads"
