@@ -20,22 +20,26 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 set stage [file rootname [file tail $::env(FLOW_DB)]]
+# Extracted wires take the sign-off's corner scaling of capacitance (1.12 at
+# slow, 0.88 at fast), which the SPEF's unit carries.
 if {[regexp {^(5_2|5_3|5_r|6_)} $stage]} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef [file rootname $::env(FLOW_DB)]_extracted.spef
-    read_spef  [file rootname $::env(FLOW_DB)]_extracted.spef
+    set spef [file rootname $::env(FLOW_DB)]_extracted.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(FLOW_DB)]} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+    }
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > ${spef}_$corner
+    read_spef ${spef}_$corner
 } elseif {[regexp {^5_1} $stage]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
 
-# Insertion and skew are read without the on-chip derates, which the
-# sign-off applies to data paths on top.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late  1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late  1.0 -net_delay
+# Insertion and skew carry the mode's derates, as the sign-off reads them.
+# The port's driving cell is kept, which puts about 30 ps of its delay in
+# the figures.
 
 set block [ord::get_db_block]
 set mode  [file rootname [file tail $::env(FLOW_SDC)]]
