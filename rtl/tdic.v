@@ -171,6 +171,8 @@ module tdic #(
     wire        tag_err1_h;
     wire [25:0] mon0_h;
     wire [25:0] mon1_h;
+    wire        mon0_new_h;
+    wire        mon1_new_h;
 
     tdic_ahb_regs u_ahb (
         .clk            (clk_h),
@@ -205,7 +207,9 @@ module tdic #(
         .tag_err0_h     (tag_err0_h),
         .tag_err1_h     (tag_err1_h),
         .mon0_h         (mon0_h),
-        .mon1_h         (mon1_h)
+        .mon1_h         (mon1_h),
+        .mon0_new_h     (mon0_new_h),
+        .mon1_new_h     (mon1_new_h)
     );
 
     wire        en_level;
@@ -277,7 +281,9 @@ module tdic #(
         .mon1_count     (mon1_count),
         .mon1_toggle    (mon1_toggle),
         .mon0_h         (mon0_h),
-        .mon1_h         (mon1_h)
+        .mon1_h         (mon1_h),
+        .mon0_new_h     (mon0_new_h),
+        .mon1_new_h     (mon1_new_h)
     );
 
     // ------------------------------------------------------------------------

@@ -35,7 +35,9 @@ module tdic_ahb_regs (
     input  wire        tag_err0_h,
     input  wire        tag_err1_h,
     input  wire [25:0] mon0_h,
-    input  wire [25:0] mon1_h
+    input  wire [25:0] mon1_h,
+    input  wire        mon0_new_h,
+    input  wire        mon1_new_h
 );
 
     // ------------------------------------------------------------------------
@@ -176,6 +178,22 @@ module tdic_ahb_regs (
         end
     end
 
+    // Monitor interrupt enables (IRQ_ENABLE bits 8:7)
+    reg [1:0] mon_enable_q;
+
+    always @(posedge clk_file or negedge rst_n) begin
+        if (!rst_n) begin
+            mon_enable_q <= 2'd0;
+        end else begin
+            if (irq_enable_write && strobe_q[0]) begin
+                mon_enable_q[0] <= ahb_hwdata[7];
+            end
+            if (irq_enable_write && strobe_q[1]) begin
+                mon_enable_q[1] <= ahb_hwdata[8];
+            end
+        end
+    end
+
     assign ctrl_enable = ctrl_q[0];
     assign ctrl_div = ctrl_q[1];
     assign ctrl_sel = ctrl_q[2];
@@ -198,6 +216,25 @@ module tdic_ahb_regs (
     wire [6:0] event_rise;
     wire [6:0] irq_clear;
 
+    // Monitor interrupts (IRQ_STATUS bits 8:7)
+    // Each bit is set in the cycle in which its monitor register loads a
+    // result, not on a level edge, and a set wins over a clear of the bit.
+    reg  [1:0] mon_status_q;
+    wire [1:0] mon_set;
+    wire [1:0] mon_clear;
+
+    assign mon_set = {mon1_new_h, mon0_new_h};
+    assign mon_clear[0] = write_q && (word_q == WORD_IRQ_STATUS) && strobe_q[0] && ahb_hwdata[7];
+    assign mon_clear[1] = write_q && (word_q == WORD_IRQ_STATUS) && strobe_q[1] && ahb_hwdata[8];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mon_status_q <= 2'd0;
+        end else begin
+            mon_status_q <= (mon_status_q & ~mon_clear) | mon_set;
+        end
+    end
+
     assign event_rise = event_level & ~event_prev;
     assign irq_clear = (write_q && (word_q == WORD_IRQ_STATUS) && strobe_q[0]) ? ahb_hwdata[6:0] : 7'd0;
 
@@ -210,7 +247,7 @@ module tdic_ahb_regs (
         end else begin
             event_prev <= event_level;
             irq_status_q <= (irq_status_q & ~irq_clear) | event_rise;
-            irq_q <= |(irq_status_q & irq_enable_q);
+            irq_q <= |(irq_status_q & irq_enable_q) | |(mon_status_q & mon_enable_q);
         end
     end
 
@@ -253,10 +290,10 @@ module tdic_ahb_regs (
                 read_data = {26'd0, status};
             end
             WORD_IRQ_STATUS: begin
-                read_data = {25'd0, irq_status_q};
+                read_data = {23'd0, mon_status_q, irq_status_q};
             end
             WORD_IRQ_ENABLE: begin
-                read_data = {25'd0, irq_enable_q};
+                read_data = {23'd0, mon_enable_q, irq_enable_q};
             end
             WORD_MON0: begin
                 read_data = {6'd0, mon0_h};

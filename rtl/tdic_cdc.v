@@ -48,7 +48,9 @@ module tdic_cdc (
     input  wire [9:0]  mon1_count,
     input  wire        mon1_toggle,
     output wire [25:0] mon0_h,
-    output wire [25:0] mon1_h
+    output wire [25:0] mon1_h,
+    output wire        mon0_new_h,
+    output wire        mon1_new_h
 );
 
     // ------------------------------------------------------------------------
@@ -237,5 +239,9 @@ module tdic_cdc (
 
     assign mon0_h = mon0_q;
     assign mon1_h = mon1_q;
+
+    // Load strobes for the monitor interrupts
+    assign mon0_new_h = mon0_toggle_h != mon0_seen;
+    assign mon1_new_h = mon1_toggle_h != mon1_seen;
 
 endmodule

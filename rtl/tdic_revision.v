@@ -9,9 +9,9 @@ module tdic_revision (
 
     // One tie cell per bit, kept by name through synthesis and layout, so a
     // revision is changed by moving one connection per bit in the lower
-    // metals. The value is MAJOR 0x01, MINOR 0x01.
-    sg13g2_tiehi u_minor0 (.L_HI(minor[0]));
-    sg13g2_tielo u_minor1 (.L_LO(minor[1]));
+    // metals. The value is MAJOR 0x01, MINOR 0x02.
+    sg13g2_tielo u_minor0 (.L_LO(minor[0]));
+    sg13g2_tiehi u_minor1 (.L_HI(minor[1]));
     sg13g2_tielo u_minor2 (.L_LO(minor[2]));
     sg13g2_tielo u_minor3 (.L_LO(minor[3]));
     sg13g2_tielo u_minor4 (.L_LO(minor[4]));

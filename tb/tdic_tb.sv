@@ -30,7 +30,7 @@ localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h014;
 localparam logic [11:0] ADDR_MON0       = 12'h018;
 localparam logic [11:0] ADDR_MON1       = 12'h01C;
 
-localparam logic [31:0] ID_VALUE     = 32'h7D1C_0101;
+localparam logic [31:0] ID_VALUE     = 32'h7D1C_0102;
 localparam logic [15:0] HOLD_DEFAULT = 16'h06E0;
 
 localparam int STATUS_ACTIVE   = 0;
@@ -47,6 +47,19 @@ localparam int IRQ_SKIP0    = 3;
 localparam int IRQ_SKIP1    = 4;
 localparam int IRQ_TAG_ERR0 = 5;
 localparam int IRQ_TAG_ERR1 = 6;
+localparam int IRQ_MON0     = 7;
+localparam int IRQ_MON1     = 8;
+
+// Release 1.3.1: every IRQ_STATUS and IRQ_ENABLE bit, and the bits of the two monitors
+localparam logic [31:0] IRQ_ALL  = 32'h0000_01FF;
+localparam logic [31:0] IRQ_MONS = 32'h0000_0180;
+
+// A monitor result reaches MONn within this time of the beat that closes its symbol (the beat's
+// lookup write, eight divider steps and the HCLK synchronizer, at half rate), and a second symbol
+// that closes within it may find the divider busy and go unreported. The reset outcomes hold from
+// the eighth HCLK cycle after the reset.
+localparam real MON_PUBLISH_NS = 600.0;
+localparam int  MON_RESET_EDGES = 8;
 
 localparam int START_NONE     = 0;
 localparam int START_FIRST    = 1;
@@ -399,8 +412,38 @@ class RefModel;
 
   bit          trace;
 
+  // Release 1.3.1: IRQ_STATUS bits 7 and 8 and the MONn registers, kept across epochs. Each value has
+  // a known flag: a value is not known to the bench when a result or a reset outcome may or may not
+  // have reached the register file at the time the bench wrote or reset it, and is then not compared.
+  bit          mon_flag        [2];   // expected IRQ_STATUS bit 7 + b
+  bit          mon_flag_known  [2];
+  bit          mon_parity      [2];   // results published since the last core reset, modulo 2
+  bit          mon_parity_known[2];
+  int          mon_results     [2];   // results counted since the last core reset
+  logic [25:0] mon_core        [2];   // the monitor's result registers (zero after a core reset)
+  logic [25:0] mon_reg         [2];   // expected MONn
+  bit          mon_reg_known   [2];   // mon_core is known when mon_parity is
+  realtime     mon_busy_until  [2];   // a set of the bit may still be in flight until then
+  realtime     mon_result_until[2];   // a result may still be in flight (and be dropped) until then
+  realtime     mon_last_t      [2];
+  realtime     hreset_t;
+
   function new();
     trace         = $test$plusargs("trace");
+    hreset_t      = -1.0;
+    for (int b = 0; b < 2; b++) begin
+      mon_flag[b]         = 1'b0;
+      mon_flag_known[b]   = 1'b1;
+      mon_parity[b]       = 1'b0;
+      mon_parity_known[b] = 1'b1;
+      mon_results[b]      = 0;
+      mon_core[b]         = '0;
+      mon_reg[b]          = '0;
+      mon_reg_known[b]    = 1'b1;
+      mon_busy_until[b]   = -1.0;
+      mon_result_until[b] = -1.0;
+      mon_last_t[b]       = -1.0e9;
+    end
     open          = 0;
     ok            = 0;
     hold          = 0;
@@ -458,6 +501,7 @@ class RefModel;
       mon_done_tag[b].push_back(mon_tag[b]);
       mon_done_sum[b].push_back(mon_sum[b]);
       mon_done_count[b].push_back(mon_count[b]);
+      mon_result(b, mon_tag[b], mon_sum[b], mon_count[b]);
       mon_sum[b]   = 0;
       mon_count[b] = 0;
     end
@@ -727,7 +771,133 @@ class RefModel;
     v[IRQ_SKIP1]    = skip[1];
     v[IRQ_TAG_ERR0] = tag_err[0];
     v[IRQ_TAG_ERR1] = tag_err[1];
+    for (int b = 0; b < 2; b++) v[IRQ_MON0 + b] = mon_flag[b];
     return v;
+  endfunction
+
+  // The IRQ_STATUS bits that irq() knows now
+  function logic [31:0] irq_known();
+    logic [31:0] m;
+    m = 32'h0000_007F;
+    for (int b = 0; b < 2; b++) m[IRQ_MON0 + b] = mon_flag_known[b] && $realtime > mon_busy_until[b];
+    return m;
+  endfunction
+
+  // MONn is known now
+  function bit mon_known(int b);
+    return mon_reg_known[b] && $realtime > mon_busy_until[b];
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Release 1.3.1: monitor results, IRQ_STATUS bits 7 and 8, and resets of one domain
+  // ------------------------------------------------------------------------
+  // The value that MONn takes for a result
+  static function logic [25:0] mon_value(int tag, int sum, int count);
+    return {10'(count), 8'(tag), 8'((16 * sum) / count)};
+  endfunction
+
+  // A result leaves the monitor: MONn takes it and IRQ_STATUS bit 7 + b is set
+  function void mon_result(int b, int tag, int sum, int count);
+    logic [25:0] v;
+    v = mon_value(tag, sum, count);
+    if ($realtime - mon_last_t[b] < MON_PUBLISH_NS) begin
+      // the divider may still be busy with the result before, which then stays in MONn
+      mon_parity_known[b] = 1'b0;
+      mon_reg_known[b]    = 1'b0;
+    end else begin
+      mon_parity[b]    = !mon_parity[b];
+      mon_reg_known[b] = 1'b1;
+    end
+    mon_core[b] = v;
+    mon_reg[b]  = v;
+    if (trace) $display("%t monitor %0d result %0d (tag %0d), parity %b (known %b)", $realtime, b, mon_results[b] + 1,
+                        tag, mon_parity[b], mon_parity_known[b]);
+    mon_results[b]++;
+    mon_flag[b]       = 1'b1;
+    mon_flag_known[b] = 1'b1;
+    mon_last_t[b]       = $realtime;
+    mon_busy_until[b]   = $realtime + MON_PUBLISH_NS;
+    mon_result_until[b] = $realtime + MON_PUBLISH_NS;
+  endfunction
+
+  // A result still in flight may be dropped (a disable drops the beats in the input buffers)
+  function void mon_unsure(int b);
+    if (!(mon_flag_known[b] && mon_flag[b])) mon_flag_known[b] = 1'b0;
+    mon_parity_known[b] = 1'b0;
+    mon_reg_known[b]    = 1'b0;
+  endfunction
+
+  function bit mon_pending();
+    return $realtime <= mon_busy_until[0] || $realtime <= mon_busy_until[1];
+  endfunction
+
+  // A completed write to the register file, applied at time t (the HCLK edge at the end of its data
+  // phase). lanes[k] is the byte strobe of lane k.
+  function void bus_write(logic [11:0] addr, logic [3:0] lanes, logic [31:0] data, realtime t);
+    if (addr[11:2] == ADDR_IRQ_STATUS[11:2]) begin
+      for (int b = 0; b < 2; b++)
+        if (lanes[b] && data[IRQ_MON0 + b]) begin
+          mon_flag[b]       = 1'b0;
+          mon_flag_known[b] = t > mon_busy_until[b];
+        end
+    end
+    if (addr[11:2] == ADDR_CTRL[11:2] && lanes[0] && !data[0]) begin
+      for (int b = 0; b < 2; b++)
+        if (t <= mon_result_until[b]) mon_unsure(b);
+    end
+  endfunction
+
+  // core_rst_n falls. With HCLK live, an odd count makes MONn take zero and sets the bit.
+  function void mon_core_reset(bit hclk_live);
+    if (trace) $display("%t core reset: parity %b%b (known %b%b), bits %b%b", $realtime, mon_parity[1], mon_parity[0],
+                        mon_parity_known[1], mon_parity_known[0], mon_flag[1], mon_flag[0]);
+    for (int b = 0; b < 2; b++) begin
+      if (hclk_live) begin
+        if ($realtime <= mon_result_until[b] || !mon_parity_known[b]) begin
+          if (!(mon_flag_known[b] && mon_flag[b])) mon_flag_known[b] = 1'b0;
+          mon_flag[b]      = 1'b1;
+          mon_reg_known[b] = 1'b0;
+        end else if (mon_parity[b]) begin
+          mon_flag[b] = 1'b1;
+          mon_reg[b]  = '0;
+        end
+      end
+      mon_parity[b]       = 1'b0;
+      mon_parity_known[b] = 1'b1;
+      mon_results[b]      = 0;
+      mon_core[b]         = '0;
+    end
+  endfunction
+
+  // core_rst_n rises: the outcome may take until the eighth HCLK cycle
+  function void mon_core_release();
+    for (int b = 0; b < 2; b++)
+      if (mon_busy_until[b] < $realtime + MON_RESET_EDGES * HCLK_PERIOD)
+        mon_busy_until[b] = $realtime + MON_RESET_EDGES * HCLK_PERIOD;
+  endfunction
+
+  // hresetn falls: MONn, the copy of the toggle and both bits are cleared
+  function void mon_hreset();
+    hreset_t = $realtime;
+    for (int b = 0; b < 2; b++) begin
+      mon_flag[b] = 1'b0;
+      mon_reg[b]  = '0;
+    end
+  endfunction
+
+  // hresetn rises: an odd count is taken again and sets the bit
+  function void mon_hreset_release();
+    if (trace) $display("%t HCLK reset released: parity %b%b (known %b%b)", $realtime, mon_parity[1], mon_parity[0],
+                        mon_parity_known[1], mon_parity_known[0]);
+    for (int b = 0; b < 2; b++) begin
+      if (hreset_t >= 0.0 && mon_result_until[b] >= hreset_t) mon_unsure(b);
+      mon_flag[b]       = mon_parity[b];
+      mon_flag_known[b] = mon_parity_known[b];
+      mon_reg[b]        = mon_parity[b] ? mon_core[b] : 26'd0;
+      mon_reg_known[b]  = mon_parity_known[b];
+      if (mon_busy_until[b] < $realtime + MON_RESET_EDGES * HCLK_PERIOD)
+        mon_busy_until[b] = $realtime + MON_RESET_EDGES * HCLK_PERIOD;
+    end
   endfunction
 
   function void latency_report();
@@ -1305,6 +1475,46 @@ always @(negedge hclk) begin
   end
 end
 
+// Release 1.3.1: the byte lanes of a transfer, and an observer that hands every completed write to the
+// reference model, whichever process drove it, so that the model clears IRQ_STATUS bits 7 and 8 as the
+// writes do. A write completes at the HCLK edge that ends its data phase with ahb_hready high and OKAY.
+function automatic logic [3:0] byte_lanes(logic [11:0] addr, logic [2:0] size);
+  case (size)
+    3'b000:  return 4'b0001 << addr[1:0];
+    3'b001:  return addr[1] ? 4'b1100 : 4'b0011;
+    default: return 4'b1111;
+  endcase
+endfunction
+
+bit          obs_pending;
+bit          obs_write;
+logic [11:0] obs_addr;
+logic [2:0]  obs_size;
+
+always @(negedge hclk) begin
+  if (hresetn !== 1'b1) begin
+    obs_pending = 1'b0;
+  end else begin
+    if (obs_pending && ahb_hready === 1'b1) begin
+      obs_pending = 1'b0;
+      if (obs_write && ahb_hresp === 1'b0)
+        model.bus_write(obs_addr, byte_lanes(obs_addr, obs_size), ahb_hwdata, $realtime + HCLK_PERIOD / 2.0);
+    end
+    if (ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1) begin
+      obs_pending = 1'b1;
+      obs_write   = ahb_hwrite;
+      obs_addr    = ahb_haddr;
+      obs_size    = ahb_hsize;
+    end
+  end
+end
+
+// Resets of either domain, however driven, for the model's MONn and IRQ_STATUS bits 7 and 8
+always @(negedge core_rst_n) if (model != null) model.mon_core_reset(hresetn === 1'b1);
+always @(posedge core_rst_n) if (model != null) model.mon_core_release();
+always @(negedge hresetn) if (model != null) model.mon_hreset();
+always @(posedge hresetn) if (model != null) model.mon_hreset_release();
+
 task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
   logic [31:0] unused;
   ahb_access(1'b1, addr, 3'b010, data, unused);
@@ -1580,7 +1790,7 @@ endtask
 // Enable, disable and checks
 // ----------------------------------------------------------------------------
 task automatic enable(cfg_t cfg);
-  reg_write(ADDR_IRQ_STATUS, 32'h7F);
+  reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
   reg_write(ADDR_HOLD, {16'h0, cfg.hold});
   running_cfg = cfg;
   model.start_epoch(cfg);
@@ -1643,12 +1853,33 @@ task automatic enable_wait_body(cfg_t cfg);
     wait_status(32'h1 << STATUS_HALF, {31'h0, cfg.half} << STATUS_HALF, 200, "rate at enable", seen);
 endtask
 
+// A register value against an expected one in the bits that the bench knows. IRQ_STATUS bits 7 and 8
+// compared against the model, and those that it did not know, are counted for the run's report.
+int mon_bits_compared = 0;
+int mon_bits_unknown  = 0;
+
+function automatic bit bits_match(logic [31:0] seen, logic [31:0] expect_value, logic [31:0] known);
+  return ((seen ^ expect_value) & known) === 32'h0;
+endfunction
+
+function automatic void count_mon_bits(logic [31:0] known);
+  for (int b = 0; b < 2; b++)
+    if (known[IRQ_MON0 + b]) mon_bits_compared++;
+    else mon_bits_unknown++;
+endfunction
+
 task automatic check_flags_body(string what);
   logic [31:0] irq;
   logic [31:0] status;
   logic [31:0] ie;
+  logic [31:0] expect_irq;
+  logic [31:0] known;
+  expect_irq = model.irq();
+  known      = model.irq_known();
   reg_read(ADDR_IRQ_STATUS, irq);
-  if (irq !== model.irq()) fail($sformatf("%s: IRQ_STATUS %h, expected %h", what, irq, model.irq()));
+  count_mon_bits(known);
+  if (!bits_match(irq, expect_irq, ~IRQ_MONS | known))
+    fail($sformatf("%s: IRQ_STATUS %h, expected %h (bits 8:7 known %b)", what, irq, expect_irq, known[8:7]));
   reg_read(ADDR_STATUS, status);
   if (status[STATUS_LOST0] !== model.lost[0] || status[STATUS_LOST1] !== model.lost[1] ||
       status[STATUS_CFG_ERR] !== !model.ok)
@@ -1656,8 +1887,27 @@ task automatic check_flags_body(string what);
                    model.lost[1], !model.ok));
   reg_read(ADDR_IRQ_ENABLE, ie);
   repeat (2) @(negedge hclk);
-  if (ahb_irq !== |(irq & ie & 32'h7F))
+  if (!model.mon_pending() && ahb_irq !== |(irq & ie & IRQ_ALL))
     fail($sformatf("%s: ahb_irq %b with IRQ_STATUS %h and IRQ_ENABLE %h", what, ahb_irq, irq, ie));
+endtask
+
+// IRQ_STATUS bits 7 and 8, MON0 and MON1 against the model, where it knows them
+task automatic check_mon_model_body(string what);
+  logic [31:0] v;
+  logic [31:0] expect_irq;
+  logic [31:0] known;
+  expect_irq = model.irq();
+  known      = model.irq_known() & IRQ_MONS;
+  reg_read(ADDR_IRQ_STATUS, v);
+  count_mon_bits(known);
+  if (!bits_match(v, expect_irq, known))
+    fail($sformatf("%s: IRQ_STATUS %h, expected bits 8:7 %b%b (known %b)", what, v, expect_irq[IRQ_MON1],
+                   expect_irq[IRQ_MON0], known[8:7]));
+  for (int b = 0; b < 2; b++) begin
+    reg_read(b ? ADDR_MON1 : ADDR_MON0, v);
+    if (model.mon_known(b) && v !== {6'd0, model.mon_reg[b]})
+      fail($sformatf("%s: MON%0d %h, expected %h", what, b, v, {6'd0, model.mon_reg[b]}));
+  end
 endtask
 
 // Each monitor reports the last complete symbol of its branch
@@ -1713,6 +1963,7 @@ task automatic check_reset_values_body(string what);
   reg_expect(ADDR_MON0, 32'h0, {what, ": MON0"});
   reg_expect(ADDR_MON1, 32'h0, {what, ": MON1"});
   if (ahb_irq !== 1'b0) fail({what, ": ahb_irq high after reset"});
+  check_mon_model_body(what);
 endtask
 
 // Wait for ahb_irq, find the lost branch and hand the loss to the reference model
@@ -1749,6 +2000,7 @@ localparam int REQ_CHECK_FLAGS    = 4;
 localparam int REQ_CHECK_MONITORS = 5;
 localparam int REQ_RESET_VALUES   = 6;
 localparam int REQ_RESOLVE_LOSS   = 7;
+localparam int REQ_CHECK_MON      = 8;
 
 event   service_req_ev;
 event   service_ack_ev;
@@ -1772,6 +2024,7 @@ task automatic run_service();
       REQ_CHECK_MONITORS: check_monitors_body(service_what);
       REQ_RESET_VALUES:   check_reset_values_body(service_what);
       REQ_RESOLVE_LOSS:   resolve_loss_body(service_timeout, service_what, service_out);
+      REQ_CHECK_MON:      check_mon_model_body(service_what);
       default:            fail("unknown service request");
     endcase
     service_ack = service_req;
@@ -1812,6 +2065,10 @@ endtask
 
 task automatic check_reset_values(string what);
   service_call(REQ_RESET_VALUES, what);
+endtask
+
+task automatic check_mon_model(string what);
+  service_call(REQ_CHECK_MON, what);
 endtask
 
 task automatic resolve_loss(int timeout_cycles, string what, output int which);
@@ -2074,7 +2331,7 @@ task automatic t_skip();
   wait_quiet(60);
   if (ahb_irq !== 1'b1) fail("ahb_irq low with SKIP0 set and enabled");
   finish_epoch("skips and tag errors");
-  reg_write(ADDR_IRQ_STATUS, 32'h7F);
+  reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
   reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
   @(negedge hclk);
   @(negedge hclk);
@@ -2304,7 +2561,7 @@ task automatic t_config();
   reg_write(ADDR_HOLD, 32'hABCD_1234);
   reg_expect(ADDR_HOLD, 32'h0000_1234, "HOLD field");
   reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
-  reg_expect(ADDR_IRQ_ENABLE, 32'h0000_007F, "IRQ_ENABLE field");
+  reg_expect(ADDR_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE field");
   reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
   reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS is not set by a write");
   reg_refused(1'b1, ADDR_STATUS, "STATUS write");
@@ -2319,7 +2576,7 @@ task automatic t_config();
     reg_refused(1'b1, a, $sformatf("write of undefined address %h", a));
     reg_refused(1'b0, a, $sformatf("read of undefined address %h", a));
   end
-  reg_expect(ADDR_IRQ_ENABLE, 32'h0000_007F, "IRQ_ENABLE after undefined writes");
+  reg_expect(ADDR_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE after undefined writes");
   reg_expect(ADDR_HOLD, 32'h0000_1234, "HOLD after undefined writes");
 
   // byte and halfword writes
@@ -2333,7 +2590,9 @@ task automatic t_config();
   reg_expect(ADDR_HOLD, 32'h0000_9ABC, "HOLD after a halfword write to bits 15:0");
   ahb_access(1'b1, ADDR_IRQ_ENABLE + 12'd3, 3'b000, 32'h0000_0000, v);
   ahb_access(1'b1, ADDR_IRQ_ENABLE, 3'b000, 32'h0000_0011, v);
-  reg_expect(ADDR_IRQ_ENABLE, 32'h0000_0011, "IRQ_ENABLE after a byte write");
+  reg_expect(ADDR_IRQ_ENABLE, 32'h0000_0111, "IRQ_ENABLE after a byte write to lane 0 (bit 8 is in lane 1)");
+  ahb_access(1'b1, ADDR_IRQ_ENABLE + 12'd1, 3'b000, 32'hFFFF_00FF, v);
+  reg_expect(ADDR_IRQ_ENABLE, 32'h0000_0011, "IRQ_ENABLE after a byte write of zero to lane 1");
   ahb_access(1'b0, ADDR_ID + 12'd2, 3'b001, 32'h0, v);
   if (v !== ID_VALUE) fail($sformatf("halfword read of ID gives %h", v));
   error_cases();
@@ -2569,11 +2828,13 @@ task automatic mon_results(string what, int count, output logic [31:0] values [2
   end
 endtask
 
-// MON0 and MON1 a few HCLK cycles after a reset of one domain
-task automatic mon_expect(string what, logic [31:0] values [2]);
+// MON0 and MON1 a few HCLK cycles after a reset of one domain, and IRQ_STATUS bits 8:7 (release 1.3.1)
+task automatic mon_expect(string what, logic [31:0] values [2], logic [1:0] flags);
   repeat (8) @(posedge hclk);
   reg_expect(ADDR_MON0, values[0], {what, ": MON0"});
   reg_expect(ADDR_MON1, values[1], {what, ": MON1"});
+  reg_expect(ADDR_IRQ_STATUS, {23'd0, flags, 7'd0}, {what, ": IRQ_STATUS bits 8:7"}, IRQ_MONS);
+  check_mon_model(what);
 endtask
 
 // hresetn in cycle 1 or 2 of an ERROR response: both outputs fall at once, the response is abandoned
@@ -2584,7 +2845,7 @@ task automatic hreset_in_error(int cycle, bit write, logic [11:0] addr);
   logic [31:0] v;
   what = $sformatf("hresetn in ERROR cycle %0d", cycle);
   reg_write(ADDR_HOLD, 32'h0000_0321);
-  reg_write(ADDR_IRQ_ENABLE, 32'h0000_0011);
+  reg_write(ADDR_IRQ_ENABLE, 32'h0000_0191);
 
   @(posedge hclk);
   #(AHB_DRIVE_NS);
@@ -2656,7 +2917,7 @@ task automatic t_resets();
   hreset_in_error(2, 1'b1, ADDR_ID);
 
   // core reset alone: banks cleared again, pairing restarts, registers kept
-  reg_write(ADDR_IRQ_ENABLE, 32'h7E);
+  reg_write(ADDR_IRQ_ENABLE, 32'h17E);
   enable_wait(cfg);
   tag = $urandom_range(0, TAGS - 1);
   streams.both(tag, $urandom_range(0, CLASSES - 1), 12, 1, 1, 1);
@@ -2684,7 +2945,7 @@ task automatic t_resets();
   port_checks = 1;
   reg_expect(ADDR_CTRL, Cell::ctrl(cfg, 1'b1), "CTRL kept through a core reset");
   reg_expect(ADDR_HOLD, 32'd100, "HOLD kept through a core reset");
-  reg_expect(ADDR_IRQ_ENABLE, 32'h7E, "IRQ_ENABLE kept through a core reset");
+  reg_expect(ADDR_IRQ_ENABLE, 32'h17E, "IRQ_ENABLE kept through a core reset");
   wait_status(32'h3, 32'h3, 400, "bank clear after a core reset", v);
   finish_epoch("core reset alone");
   if (first_accept >= 0 && first_accept - release_cycle < CLEAR_CYCLES)
@@ -2740,7 +3001,12 @@ task automatic t_resets();
   model.close(at);
   reg_expect(ADDR_CTRL, 32'h0, "CTRL after an HCLK reset");
   reg_expect(ADDR_HOLD, {16'h0, HOLD_DEFAULT}, "HOLD after an HCLK reset");
-  reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after an HCLK reset");
+  reg_read(ADDR_IRQ_STATUS, v);
+  count_mon_bits(model.irq_known());
+  if (!bits_match(v, model.irq() & IRQ_MONS, ~IRQ_MONS | model.irq_known()))
+    fail($sformatf("IRQ_STATUS after an HCLK reset: %h, expected %h (bits 8:7 known %b)", v, model.irq() & IRQ_MONS,
+                   model.irq_known() >> IRQ_MON0));
+  check_mon_model("after an HCLK reset in mid-traffic");
   reg_write(ADDR_IRQ_ENABLE, 32'h0);
 
   // hresetn alone in Mode 2 at I = 0: the beats in flight finish with the core's copy of MODE2
@@ -2792,17 +3058,19 @@ task automatic t_resets();
   // monitor results through a reset of one domain, after one result per branch
   mon_results("after resets", 1, mon);
   hreset_pulse();
-  mon_expect("HCLK reset after one result", mon);
+  mon_expect("HCLK reset after one result", mon, 2'b11);
+  reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
   core_reset_pulse();
-  mon_expect("core reset after one result", '{32'h0, 32'h0});
+  mon_expect("core reset after one result", '{32'h0, 32'h0}, 2'b11);
 
   // and after two results per branch
   enable_wait(cfg);
   streams.both($urandom_range(0, TAGS - 1), 0, 4, 1, 1, 1);
   finish_epoch("two monitor results");
   mon_results("two monitor results", 2, mon);
+  reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
   core_reset_pulse();
-  mon_expect("core reset after two results", mon);
+  mon_expect("core reset after two results", mon, 2'b00);
   model.latency_report();
 endtask
 
@@ -2815,7 +3083,7 @@ task automatic t_resetsweep();
     for (int kind = 0; kind < 3; kind++) begin
       longint at;
       running_cfg = cfg;
-      reg_write(ADDR_IRQ_STATUS, 32'h7F);
+      reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
       model.start_epoch(cfg);
       fork
         reg_write(ADDR_CTRL, Cell::ctrl(cfg, 1'b1));
@@ -2857,6 +3125,570 @@ task automatic t_resetsweep();
   streams.both($urandom_range(0, TAGS - 1), 0, 3, 1, 1, 1);
   finish_epoch("after the reset sweep");
   model.latency_report();
+endtask
+
+// ----------------------------------------------------------------------------
+// Release 1.3.1: monitor interrupts (IRQ_STATUS and IRQ_ENABLE bits 7 and 8)
+// ----------------------------------------------------------------------------
+// A train is a run of transfers, one sampled at every HCLK edge, driven cycle by cycle. Cycle k starts at
+// the HCLK edge train_t[k]; the address phase of step k is in cycle k and its data phase in cycle k + 1.
+// For each cycle the train keeps the read data and ahb_irq seen at its falling edge, and the address
+// whose data phase it is, so a read in cycle k shows the register after the edge that starts cycle k,
+// a write of step k takes effect at the edge that starts cycle k + 2, and ahb_irq in cycle k shows
+// IRQ_STATUS and IRQ_ENABLE after the edge that starts cycle k - 1.
+typedef struct {
+  bit          write;
+  logic [11:0] addr;
+  logic [2:0]  size;
+  logic [31:0] data;
+} train_step_t;
+
+realtime     train_t    [$];
+logic [31:0] train_data [$];
+logic        train_irq  [$];
+logic [11:0] train_addr [$];
+bit          train_read [$];
+
+function automatic train_step_t train_read_of(logic [11:0] addr);
+  train_step_t s;
+  s.write = 1'b0;
+  s.addr  = addr;
+  s.size  = 3'b010;
+  s.data  = $urandom;
+  return s;
+endfunction
+
+function automatic train_step_t train_write_of(logic [11:0] addr, logic [2:0] size, logic [31:0] data);
+  train_step_t s;
+  s.write = 1'b1;
+  s.addr  = addr;
+  s.size  = size;
+  s.data  = data;
+  return s;
+endfunction
+
+// Every step is a transfer that the block answers OKAY with zero wait states; tail idle cycles follow.
+task automatic bus_train(train_step_t steps [$], int tail, string what);
+  int n;
+  n = steps.size();
+  train_t.delete();
+  train_data.delete();
+  train_irq.delete();
+  train_addr.delete();
+  train_read.delete();
+  for (int k = 0; k <= n + tail; k++) begin
+    @(posedge hclk);
+    train_t.push_back($realtime);
+    #(AHB_DRIVE_NS);
+    if (k < n) begin
+      ahb_hsel   = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_hwrite = steps[k].write;
+      ahb_haddr  = steps[k].addr;
+      ahb_hsize  = steps[k].size;
+    end else begin
+      ahb_idle_bus();
+    end
+    ahb_hwdata = (k >= 1 && k <= n) ? steps[k - 1].data : 32'($urandom);
+    @(negedge hclk);
+    train_data.push_back(ahb_hrdata);
+    train_irq.push_back(ahb_irq);
+    train_addr.push_back((k >= 1 && k <= n) ? steps[k - 1].addr : 12'hFFF);
+    train_read.push_back(k >= 1 && k <= n && !steps[k - 1].write);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("%s: train cycle %0d, ahb_hreadyout %b, ahb_hresp %b", what, k, ahb_hreadyout, ahb_hresp));
+  end
+  @(posedge hclk);
+  #(AHB_DRIVE_NS);
+  ahb_idle_bus();
+  ahb_hwdata = $urandom;
+endtask
+
+// n reads of one register, one in every HCLK cycle
+task automatic read_train(logic [11:0] addr, int n, string what);
+  train_step_t steps [$];
+  for (int k = 0; k < n; k++) steps.push_back(train_read_of(addr));
+  bus_train(steps, 2, what);
+endtask
+
+// The cycle of a train in which the reads of addr first show new_value; the reads before it must show
+// old_value and those after it new_value. -1 when no read shows new_value.
+function automatic int train_change(logic [11:0] addr, logic [31:0] old_value, logic [31:0] new_value,
+                                    string what);
+  int first;
+  first = -1;
+  foreach (train_data[k]) begin
+    if (!train_read[k] || train_addr[k] !== addr) continue;
+    if (train_data[k] === new_value) begin
+      if (first < 0) first = k;
+    end else if (first >= 0 || train_data[k] !== old_value) begin
+      fail($sformatf("%s: register %h reads %h in train cycle %0d, expected %h", what, addr, train_data[k], k,
+                     (first >= 0) ? new_value : old_value));
+      return first;
+    end
+  end
+  return first;
+endfunction
+
+// ahb_irq in every cycle of the train: low up to cycle rise, high from cycle rise + 1 (rise < 0: low throughout)
+function automatic void train_irq_rise(int rise, string what);
+  foreach (train_irq[k]) begin
+    logic expect_irq;
+    expect_irq = (rise >= 0 && k > rise);
+    if (train_irq[k] !== expect_irq) begin
+      fail($sformatf("%s: ahb_irq %b in train cycle %0d, expected %b (the register took its value in cycle %0d)",
+                     what, train_irq[k], k, expect_irq, rise));
+      return;
+    end
+  end
+endfunction
+
+// One write in a train of its own, with ahb_irq before and after it: ahb_irq shows the write from the
+// second cycle after its data phase, that is one cycle after the register changed
+task automatic traced_write(logic [11:0] addr, logic [2:0] size, logic [31:0] data, logic irq_before,
+                            logic irq_after, string what);
+  train_step_t steps [$];
+  steps.push_back(train_write_of(addr, size, data));
+  bus_train(steps, 4, what);
+  foreach (train_irq[k]) begin
+    logic expect_irq;
+    expect_irq = (k <= 2) ? irq_before : irq_after;
+    if (train_irq[k] !== expect_irq)
+      fail($sformatf("%s: ahb_irq %b in cycle %0d of the write (data phase in cycle 1), expected %b", what,
+                     train_irq[k], k, expect_irq));
+  end
+endtask
+
+// Both monitors' (or one monitor's) registers and bits against the model once every result has arrived
+task automatic mon_settle();
+  while (model.mon_pending()) @(negedge hclk);
+  repeat (2) @(negedge hclk);
+endtask
+
+// One symbol on the branches that the configuration uses, its first beat after pause core cycles
+int monirq_tag;
+
+task automatic feed_symbol(cfg_t cfg, int pause);
+  if (cfg.div) streams.both(monirq_tag, 0, 1, 1, pause, 0);
+  else streams.gen(int'(cfg.sel), monirq_tag, 0, 1, 1, pause, 0);
+  monirq_tag = Cell::tag_add(monirq_tag, 1);
+endtask
+
+task automatic feed_wait(cfg_t cfg, int symbols, string what);
+  for (int k = 0; k < symbols; k++) feed_symbol(cfg, 0);
+  wait_sources(40000 * symbols, what);
+  mon_settle();
+endtask
+
+// The result of the next symbol boundary seen at MON<b> in a read every HCLK cycle, with IRQ_ENABLE
+// holding only bit 7 + b: the bit is set in the cycle in which MONn takes the value, so ahb_irq rises in
+// the next cycle
+task automatic result_train(cfg_t cfg, int b, string what);
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  int          rise;
+  reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
+  reg_write(ADDR_IRQ_ENABLE, 32'h1 << (IRQ_MON0 + b));
+  reg_read(b ? ADDR_MON1 : ADDR_MON0, old_value);
+  if (ahb_irq !== 1'b0) fail($sformatf("%s: ahb_irq high before the result", what));
+  feed_symbol(cfg, 60);
+  read_train(b ? ADDR_MON1 : ADDR_MON0, 150, what);
+  new_value = {6'd0, model.mon_reg[b]};
+  if (!model.mon_reg_known[b] || new_value === old_value) begin
+    fail($sformatf("%s: no new result of branch %0d in the model (MON%0d %h)", what, b, b, old_value));
+    return;
+  end
+  rise = train_change(b ? ADDR_MON1 : ADDR_MON0, old_value, new_value, what);
+  if (rise < 0) fail($sformatf("%s: MON%0d never took the result %h in the train", what, b, new_value));
+  else train_irq_rise(rise, what);
+  $display("monirq: %s: MON%0d %h -> %h in train cycle %0d, ahb_irq high from cycle %0d", what, b, old_value,
+           new_value, rise, rise + 1);
+  wait_sources(40000, what);
+  mon_settle();
+endtask
+
+// IRQ_STATUS bits 8:7 read as expected, and as the model has them
+task automatic expect_mon_bits(logic [1:0] bits, string what);
+  reg_expect(ADDR_IRQ_STATUS, {23'd0, bits, 7'd0}, what, IRQ_ALL);
+  check_mon_model(what);
+endtask
+
+// Wait until both branches are in the middle of a symbol whose predecessors give an even (parity 0) or
+// odd (1) count of results since the last core reset, with at least min_results of them, and no result in
+// flight
+task automatic wait_mid_symbol(bit parity, int min_results, string what);
+  longint start;
+  int     cells;
+  start = fr_cycle;
+  cells = model.cfg.mode2 ? 2 : 4;
+  forever begin
+    bit ok;
+    @(negedge clk_fr);
+    ok = !model.mon_pending();
+    for (int b = 0; b < 2; b++)
+      ok = ok && model.mon_open[b] && model.mon_count[b] >= 40 * cells && model.mon_count[b] <= 56 * cells &&
+           model.mon_parity_known[b] && model.mon_parity[b] == parity && model.mon_results[b] >= min_results;
+    if (ok) begin
+      $display("monirq: %s: %0d and %0d results since the last core reset, %0d cells into the symbol", what,
+               model.mon_results[0], model.mon_results[1], model.mon_count[0]);
+      break;
+    end
+    if (fr_cycle - start > 200000) begin
+      die($sformatf("%s: no symbol middle with %0s results (at least %0d) in %0d cycles", what,
+                    parity ? "odd" : "even", min_results, fr_cycle - start));
+    end
+  end
+endtask
+
+// A core reset alone in mid-traffic; the core restarts with ENABLE still set, the sources go on
+task automatic monirq_core_reset(cfg_t cfg);
+  longint at;
+  port_checks = 0;
+  at          = core_cycle;
+  model.drain();
+  model.close(at - LATENCY_BOUND - 1);
+  model.start_epoch(cfg);
+  core_reset_pulse();
+  wait_fr(2);
+  port_checks = 1;
+endtask
+
+// An HCLK reset alone in mid-traffic: the core disables, the beats in flight finish, and pairs completed
+// from the reset on may be missing
+longint monirq_hreset_at;
+
+task automatic monirq_hreset();
+  monirq_hreset_at = core_cycle;
+  hreset_pulse();
+endtask
+
+task automatic monirq_hreset_close(string what);
+  logic [31:0] v;
+  wait_status(32'h3, 32'h0, 3000, {what, ": core disable after the HCLK reset"}, v);
+  wait_fr(8);
+  source_flush(0);
+  source_flush(1);
+  wait_quiet(40);
+  model.drain();
+  model.close(monirq_hreset_at);
+endtask
+
+// The outcome of a reset of one domain, read from the eighth HCLK cycle after it: MONn and the bits as
+// the table "MON0 and MON1 after a reset of one domain" gives them from the state before the reset
+task automatic reset_outcome(string what, logic [31:0] mon [2], logic [1:0] bits);
+  repeat (MON_RESET_EDGES) @(posedge hclk);
+  reg_expect(ADDR_MON0, mon[0], {what, ": MON0"});
+  reg_expect(ADDR_MON1, mon[1], {what, ": MON1"});
+  reg_expect(ADDR_IRQ_STATUS, {23'd0, bits, 7'd0}, {what, ": IRQ_STATUS"}, IRQ_ALL);
+  check_mon_model(what);
+endtask
+
+// The monitor interrupt test after another test, from a fresh reset of both domains
+task automatic t_monirq_fresh();
+  wait_quiet(40);
+  port_checks = 0;
+  model.drain();
+  model.close(core_cycle);
+  both_reset_pulse();
+  wait_fr(4);
+  repeat (4) @(posedge hclk);
+  port_checks = 1;
+  check_reset_values("reset ahead of the monitor interrupt test");
+  t_monirq();
+endtask
+
+task automatic t_monirq();
+  cfg_t        cfg;
+  logic [31:0] v;
+  logic [31:0] mon [2];
+  logic [31:0] last [2];
+  int          first;
+  int          pulses;
+  int          pulse_at;
+
+  // ID of release 1.3.1, by word and halfword reads
+  reg_expect(ADDR_ID, 32'h7D1C_0102, "ID of release 1.3.1");
+  ahb_access(1'b0, ADDR_ID + 12'd2, 3'b001, 32'h0, v);
+  if (v !== 32'h7D1C_0102) fail($sformatf("halfword read of ID gives %h", v));
+
+  // IRQ_ENABLE bits 7 and 8: bit 7 in byte lane 0, bit 8 in byte lane 1
+  reg_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE at reset");
+  ahb_access(1'b1, ADDR_IRQ_ENABLE, 3'b000, 32'hFFFF_FF80, v);
+  reg_expect(ADDR_IRQ_ENABLE, 32'h080, "IRQ_ENABLE after a byte write of ones to lane 0");
+  ahb_access(1'b1, ADDR_IRQ_ENABLE + 12'd1, 3'b000, 32'hFFFF_0100, v);
+  reg_expect(ADDR_IRQ_ENABLE, 32'h180, "IRQ_ENABLE after a byte write to lane 1");
+  ahb_access(1'b1, ADDR_IRQ_ENABLE, 3'b000, 32'hFFFF_FF00, v);
+  reg_expect(ADDR_IRQ_ENABLE, 32'h100, "IRQ_ENABLE after a byte write of zero to lane 0 with bit 8 high");
+  ahb_access(1'b1, ADDR_IRQ_ENABLE + 12'd1, 3'b000, 32'h0000_00FF, v);
+  reg_expect(ADDR_IRQ_ENABLE, 32'h000, "IRQ_ENABLE after a byte write of zero to lane 1 with bit 7 high");
+  ahb_access(1'b1, ADDR_IRQ_ENABLE + 12'd2, 3'b000, 32'hFFFF_FFFF, v);
+  ahb_access(1'b1, ADDR_IRQ_ENABLE + 12'd3, 3'b000, 32'hFFFF_FFFF, v);
+  ahb_access(1'b1, ADDR_IRQ_ENABLE + 12'd2, 3'b001, 32'hFFFF_FFFF, v);
+  reg_expect(ADDR_IRQ_ENABLE, 32'h000, "IRQ_ENABLE after byte and halfword writes to lanes 2 and 3");
+  ahb_access(1'b1, ADDR_IRQ_ENABLE, 3'b001, 32'h0000_0180, v);
+  reg_expect(ADDR_IRQ_ENABLE, 32'h180, "IRQ_ENABLE after a halfword write to lanes 0 and 1");
+  ahb_access(1'b1, ADDR_IRQ_ENABLE, 3'b001, 32'hFFFF_0000, v);
+  reg_expect(ADDR_IRQ_ENABLE, 32'h000, "IRQ_ENABLE after a halfword write of zero");
+  reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+  reg_expect(ADDR_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE after a word write of ones");
+  reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+  reg_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS bits 7 and 8 are not set by a write");
+  if (ahb_irq !== 1'b0) fail("ahb_irq high with every bit enabled and none set");
+  reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+  // ------------------------------------------------------------------------
+  // Diversity: each bit set by its monitor, in the cycle in which MONn takes the result
+  // ------------------------------------------------------------------------
+  cfg        = Cell::make(1, 0, 0, 0);
+  monirq_tag = $urandom_range(0, TAGS - 1);
+  enable_wait(cfg);
+  feed_wait(cfg, 2, "diversity start");
+  expect_mon_bits(2'b00, "diversity: no result before the first symbol boundary after the start");
+  reg_expect(ADDR_MON0, 32'h0, "diversity: MON0 before the first result");
+  reg_expect(ADDR_MON1, 32'h0, "diversity: MON1 before the first result");
+  result_train(cfg, 0, "diversity: IRQ_STATUS bit 7 with MON0");
+  expect_mon_bits(2'b11, "diversity: both bits after a result of each branch");
+  result_train(cfg, 1, "diversity: IRQ_STATUS bit 8 with MON1");
+  expect_mon_bits(2'b11, "diversity: both bits after the next result");
+
+  // a read that finds the bit set finds the new result: IRQ_STATUS, MON0 and MON1 read in turn in
+  // every cycle across a result of each branch
+  begin
+    train_step_t steps [$];
+    logic [31:0] old_value [2];
+    logic [31:0] new_value [2];
+    bit          set_seen  [2];
+    bit          new_seen  [2];
+    reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
+    reg_read(ADDR_MON0, old_value[0]);
+    reg_read(ADDR_MON1, old_value[1]);
+    feed_symbol(cfg, 60);
+    for (int k = 0; k < 60; k++) begin
+      steps.push_back(train_read_of(ADDR_IRQ_STATUS));
+      steps.push_back(train_read_of(ADDR_MON0));
+      steps.push_back(train_read_of(ADDR_MON1));
+    end
+    bus_train(steps, 2, "IRQ_STATUS and MONn in turn");
+    for (int b = 0; b < 2; b++) begin
+      new_value[b] = {6'd0, model.mon_reg[b]};
+      set_seen[b]  = 0;
+      new_seen[b]  = 0;
+    end
+    foreach (train_data[k]) begin
+      if (!train_read[k]) continue;
+      if (train_addr[k] == ADDR_IRQ_STATUS) begin
+        for (int b = 0; b < 2; b++) begin
+          if (train_data[k][IRQ_MON0 + b]) set_seen[b] = 1;
+          else if (set_seen[b]) fail($sformatf("IRQ_STATUS and MONn in turn: bit %0d fell in cycle %0d", IRQ_MON0 + b, k));
+          if (new_seen[b] && !train_data[k][IRQ_MON0 + b])
+            fail($sformatf("IRQ_STATUS and MONn in turn: MON%0d held the new result before cycle %0d, IRQ_STATUS %h",
+                           b, k, train_data[k]));
+        end
+      end else begin
+        int b;
+        b = (train_addr[k] == ADDR_MON1);
+        if (train_data[k] === new_value[b]) new_seen[b] = 1;
+        else if (train_data[k] !== old_value[b] || new_seen[b])
+          fail($sformatf("IRQ_STATUS and MONn in turn: MON%0d %h in cycle %0d", b, train_data[k], k));
+        if (set_seen[b] && train_data[k] !== new_value[b])
+          fail($sformatf("IRQ_STATUS and MONn in turn: bit %0d read set before cycle %0d, MON%0d %h, expected %h",
+                         IRQ_MON0 + b, k, b, train_data[k], new_value[b]));
+      end
+    end
+    $display("monirq: IRQ_STATUS and MONn in turn over %0d cycles", train_data.size());
+    for (int b = 0; b < 2; b++)
+      if (!set_seen[b] || !new_seen[b])
+        fail($sformatf("IRQ_STATUS and MONn in turn: result of branch %0d not seen (bit %b, MON %b)", b, set_seen[b],
+                       new_seen[b]));
+    wait_sources(40000, "IRQ_STATUS and MONn in turn");
+    mon_settle();
+  end
+
+  // a second result before software reads: the bit stays set, MONn holds the newer result
+  last[0] = {6'd0, model.mon_reg[0]};
+  last[1] = {6'd0, model.mon_reg[1]};
+  feed_wait(cfg, 1, "second result");
+  expect_mon_bits(2'b11, "second result before a read");
+  for (int b = 0; b < 2; b++) begin
+    if ({6'd0, model.mon_reg[b]} === last[b]) fail($sformatf("second result: branch %0d gave no new result", b));
+    reg_expect(b ? ADDR_MON1 : ADDR_MON0, {6'd0, model.mon_reg[b]}, $sformatf("second result: MON%0d", b));
+  end
+
+  // ------------------------------------------------------------------------
+  // Clear by writing 1 with the strobe of the bit's byte lane, ahb_irq one cycle after the clear
+  // ------------------------------------------------------------------------
+  reg_write(ADDR_IRQ_ENABLE, IRQ_MONS);
+  repeat (2) @(negedge hclk);
+  if (ahb_irq !== 1'b1) fail("ahb_irq low with bits 7 and 8 set and enabled");
+  traced_write(ADDR_IRQ_STATUS + 12'd1, 3'b000, 32'hFFFF_FFFF, 1'b1, 1'b1, "byte write of ones to lane 1");
+  expect_mon_bits(2'b01, "byte write of ones to lane 1 clears bit 8 alone");
+  traced_write(ADDR_IRQ_STATUS + 12'd2, 3'b000, 32'hFFFF_FFFF, 1'b1, 1'b1, "byte write to lane 2");
+  traced_write(ADDR_IRQ_STATUS + 12'd3, 3'b000, 32'hFFFF_FFFF, 1'b1, 1'b1, "byte write to lane 3");
+  traced_write(ADDR_IRQ_STATUS + 12'd2, 3'b001, 32'hFFFF_FFFF, 1'b1, 1'b1, "halfword write to lanes 2 and 3");
+  traced_write(ADDR_IRQ_STATUS, 3'b000, 32'hFFFF_FF7F, 1'b1, 1'b1, "byte write to lane 0 with bit 7 zero");
+  expect_mon_bits(2'b01, "writes to lanes 2 and 3, and of zero to bit 7, leave bit 7");
+  traced_write(ADDR_IRQ_STATUS, 3'b000, 32'h0000_0080, 1'b1, 1'b0, "byte write of bit 7 to lane 0");
+  expect_mon_bits(2'b00, "byte write to lane 0 clears bit 7");
+
+  feed_wait(cfg, 1, "lane 0 clear");
+  expect_mon_bits(2'b11, "both bits set again");
+  traced_write(ADDR_IRQ_STATUS, 3'b000, 32'hFFFF_FFFF, 1'b1, 1'b1, "byte write of ones to lane 0");
+  expect_mon_bits(2'b10, "byte write of ones to lane 0 clears bit 7 alone");
+  traced_write(ADDR_IRQ_STATUS, 3'b001, 32'hFFFF_FEFF, 1'b1, 1'b1, "halfword write with bit 8 zero");
+  expect_mon_bits(2'b10, "halfword write of zero to bit 8 leaves it");
+  traced_write(ADDR_IRQ_STATUS, 3'b001, 32'h0000_0100, 1'b1, 1'b0, "halfword write of bit 8");
+  expect_mon_bits(2'b00, "halfword write to lanes 0 and 1 clears bit 8");
+
+  feed_wait(cfg, 1, "halfword clear");
+  expect_mon_bits(2'b11, "both bits set again");
+  traced_write(ADDR_IRQ_STATUS, 3'b001, 32'h0000_0180, 1'b1, 1'b0, "halfword write of bits 8:7");
+  expect_mon_bits(2'b00, "halfword write clears both bits");
+
+  feed_wait(cfg, 1, "word clear");
+  expect_mon_bits(2'b11, "both bits set again");
+  traced_write(ADDR_IRQ_STATUS, 3'b010, 32'h0000_0080, 1'b1, 1'b1, "word write of bit 7");
+  expect_mon_bits(2'b10, "word write of bit 7 clears bit 7 alone");
+  traced_write(ADDR_IRQ_STATUS, 3'b010, 32'h0000_0100, 1'b1, 1'b0, "word write of bit 8");
+  expect_mon_bits(2'b00, "word write of bit 8 clears bit 8");
+
+  // ------------------------------------------------------------------------
+  // IRQ_ENABLE bits 7 and 8 with their lanes: ahb_irq is the AND one cycle later
+  // ------------------------------------------------------------------------
+  feed_wait(cfg, 1, "enables");
+  expect_mon_bits(2'b11, "both bits set for the enables");
+  traced_write(ADDR_IRQ_ENABLE, 3'b010, 32'h0000_0000, 1'b1, 1'b0, "IRQ_ENABLE cleared with both bits set");
+  traced_write(ADDR_IRQ_ENABLE + 12'd1, 3'b000, 32'hFFFF_00FF, 1'b0, 1'b0, "IRQ_ENABLE lane 1 with bit 7 data high");
+  traced_write(ADDR_IRQ_ENABLE, 3'b000, 32'hFFFF_FF00, 1'b0, 1'b0, "IRQ_ENABLE lane 0 with bit 8 data high");
+  reg_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes of the other lane");
+  traced_write(ADDR_IRQ_ENABLE, 3'b000, 32'h0000_0080, 1'b0, 1'b1, "IRQ_ENABLE bit 7 by lane 0");
+  traced_write(ADDR_IRQ_ENABLE, 3'b010, 32'h0000_0000, 1'b1, 1'b0, "IRQ_ENABLE bit 7 cleared");
+  traced_write(ADDR_IRQ_ENABLE + 12'd1, 3'b000, 32'h0000_0100, 1'b0, 1'b1, "IRQ_ENABLE bit 8 by lane 1");
+  reg_expect(ADDR_IRQ_ENABLE, 32'h100, "IRQ_ENABLE bit 8 alone");
+  traced_write(ADDR_IRQ_STATUS, 3'b010, 32'h0000_0080, 1'b1, 1'b1, "bit 7 cleared, bit 8 still enabled");
+  traced_write(ADDR_IRQ_STATUS + 12'd1, 3'b000, 32'hFFFF_FFFF, 1'b1, 1'b0, "bit 8 cleared by lane 1");
+  expect_mon_bits(2'b00, "both bits cleared");
+
+  // ------------------------------------------------------------------------
+  // A set and a clear in the same cycle: a clear in every cycle across a result. The set wins, so the
+  // bit is 1 for exactly the one cycle before the next clear, and ahb_irq is high for one cycle.
+  // ------------------------------------------------------------------------
+  for (int b = 0; b < 2; b++) begin
+    train_step_t steps [$];
+    string       what;
+    what = $sformatf("clear of bit %0d in every cycle across a result", IRQ_MON0 + b);
+    reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
+    reg_write(ADDR_IRQ_ENABLE, 32'h1 << (IRQ_MON0 + b));
+    for (int k = 0; k < 150; k++)
+      steps.push_back(train_write_of(ADDR_IRQ_STATUS + 12'(b), 3'b000, 32'hFFFF_FFFF));
+    feed_symbol(cfg, 60);
+    bus_train(steps, 4, what);
+    pulses   = 0;
+    pulse_at = -1;
+    foreach (train_irq[k]) begin
+      if (train_irq[k] === 1'b1) begin
+        pulses++;
+        pulse_at = k;
+      end else if (train_irq[k] !== 1'b0) begin
+        fail($sformatf("%s: ahb_irq %b in cycle %0d", what, train_irq[k], k));
+      end
+    end
+    $display("monirq: %s: ahb_irq high in %0d cycle(s), the last in cycle %0d", what, pulses, pulse_at);
+    if (pulses != 1) fail($sformatf("%s: ahb_irq high in %0d cycles, expected one", what, pulses));
+    else if (pulse_at < 3 || pulse_at > 150) fail($sformatf("%s: ahb_irq high in cycle %0d only", what, pulse_at));
+    wait_sources(40000, what);
+    mon_settle();
+    reg_expect(b ? ADDR_MON1 : ADDR_MON0, {6'd0, model.mon_reg[b]}, {what, ": MONn holds the new result"});
+    // the other bit, set by its monitor and not in the lane of the clears, stays
+    expect_mon_bits(b ? 2'b01 : 2'b10, {what, ": bits after it"});
+  end
+  reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
+  reg_write(ADDR_IRQ_ENABLE, IRQ_MONS);
+
+  // ------------------------------------------------------------------------
+  // Resets of one domain in mid-traffic, with the outcomes of the reset table
+  // ------------------------------------------------------------------------
+  for (int k = 0; k < 12; k++) feed_symbol(cfg, 0);
+
+  // core_rst_n alone after an odd count: MON0 and MON1 take zero and set the bits, ahb_irq one cycle later
+  wait_mid_symbol(1'b1, 1, "core reset, odd");
+  mon[0] = {6'd0, model.mon_reg[0]};
+  reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_MON0);
+  reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
+  fork
+    begin
+      repeat (4) @(posedge hclk);
+      #($urandom_range(1, 17) * 1.0);
+      monirq_core_reset(cfg);
+    end
+    read_train(ADDR_MON0, 40, "core reset alone, odd count");
+  join
+  first = train_change(ADDR_MON0, mon[0], 32'h0, "core reset alone, odd count");
+  $display("monirq: core reset alone, odd count (%0d results): MON0 %h -> 0 in train cycle %0d", model.mon_results[0],
+           mon[0], first);
+  if (first < 0) fail("core reset alone, odd count: MON0 never read zero");
+  else train_irq_rise(first, "core reset alone, odd count");
+  reset_outcome("core reset alone, odd count", '{32'h0, 32'h0}, 2'b11);
+  if (ahb_irq !== 1'b1) fail("core reset alone, odd count: ahb_irq low with bit 7 set and enabled");
+
+  // core_rst_n alone after an even count of two or more: MONn unchanged, the bits not set
+  wait_mid_symbol(1'b0, 2, "core reset, even");
+  reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
+  mon[0] = {6'd0, model.mon_reg[0]};
+  mon[1] = {6'd0, model.mon_reg[1]};
+  fork
+    begin
+      repeat (4) @(posedge hclk);
+      #($urandom_range(1, 17) * 1.0);
+      monirq_core_reset(cfg);
+    end
+    read_train(ADDR_MON0, 40, "core reset alone, even count");
+  join
+  void'(train_change(ADDR_MON0, mon[0], mon[0], "core reset alone, even count"));
+  train_irq_rise(-1, "core reset alone, even count");
+  reset_outcome("core reset alone, even count", mon, 2'b00);
+
+  // hresetn alone after an even count, with both bits set: MONn zero, the bits cleared and not set
+  wait_mid_symbol(1'b0, 2, "HCLK reset, even");
+  reg_expect(ADDR_IRQ_STATUS, IRQ_MONS, "HCLK reset, even count: bits set before it", IRQ_ALL);
+  monirq_hreset();
+  reset_outcome("HCLK reset alone, even count", '{32'h0, 32'h0}, 2'b00);
+  monirq_hreset_close("HCLK reset alone, even count");
+
+  // hresetn alone after an odd count: MONn the last result, taken again after the release, which sets the bits
+  enable_wait(cfg);
+  for (int k = 0; k < 8; k++) feed_symbol(cfg, 0);
+  wait_mid_symbol(1'b1, 1, "HCLK reset, odd");
+  reg_write(ADDR_IRQ_STATUS, IRQ_MONS);
+  mon[0] = {6'd0, model.mon_core[0]};
+  mon[1] = {6'd0, model.mon_core[1]};
+  if (mon[0] === 32'h0 || mon[1] === 32'h0) fail("HCLK reset, odd count: no last result in the model");
+  monirq_hreset();
+  reset_outcome("HCLK reset alone, odd count", mon, 2'b11);
+  if (ahb_irq !== 1'b0) fail("HCLK reset alone, odd count: ahb_irq high with IRQ_ENABLE reset");
+  monirq_hreset_close("HCLK reset alone, odd count");
+
+  // ------------------------------------------------------------------------
+  // One branch: only the selected branch's monitor publishes
+  // ------------------------------------------------------------------------
+  for (int sel = 0; sel < 2; sel++) begin
+    string what;
+    cfg  = sel ? Cell::make(0, 1, 1, 1, 1) : Cell::make(0, 0, 0, 2);
+    what = Cell::name(cfg);
+    enable_wait(cfg);
+    feed_wait(cfg, 2, what);
+    last[0] = {6'd0, model.mon_reg[0]};
+    last[1] = {6'd0, model.mon_reg[1]};
+    result_train(cfg, sel, {what, ": result"});
+    expect_mon_bits(sel ? 2'b10 : 2'b01, {what, ": the selected branch's bit alone"});
+    reg_expect(sel ? ADDR_MON0 : ADDR_MON1, last[1 - sel], {what, ": the other monitor unchanged"});
+    reg_write(ADDR_IRQ_ENABLE, IRQ_MONS);
+    repeat (2) @(negedge hclk);
+    if (ahb_irq !== 1'b1) fail({what, ": ahb_irq low"});
+    feed_wait(cfg, 1, what);
+    finish_epoch(what);
+  end
+  reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  reg_expect(ADDR_ID, 32'h7D1C_0102, "ID at the end");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -2965,15 +3797,21 @@ initial begin
     "single4":    t_single4();
     "skip":       t_skip();
     "lost":       t_lost();
-    "config":     t_config();
+    "config": begin
+      t_config();
+      t_monirq_fresh();
+    end
     "halfrate":   t_halfrate();
     "rateswitch": t_rateswitch();
     "resets":     t_resets();
     "resetsweep": t_resetsweep();
+    "monirq":     t_monirq();
     default:      fail($sformatf("unknown test %s", test_name));
   endcase
   $display("%0d outputs checked, %0d and %0d beats accepted, %0d core cycles", model.outputs_total, source_count[0],
            source_count[1], core_cycle);
+  $display("IRQ_STATUS bits 8:7 against the model: %0d compared, %0d not known to it", mon_bits_compared,
+           mon_bits_unknown);
   finish_run();
 end
 

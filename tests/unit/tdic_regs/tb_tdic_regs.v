@@ -52,6 +52,8 @@ module tb_tdic_regs;
     wire        tag_err1_h;
     wire [25:0] mon0_h;
     wire [25:0] mon1_h;
+    wire        mon0_new_h;
+    wire        mon1_new_h;
 
     tdic_ahb_regs u_ahb (
         .clk            (hclk),
@@ -86,7 +88,9 @@ module tb_tdic_regs;
         .tag_err0_h     (tag_err0_h),
         .tag_err1_h     (tag_err1_h),
         .mon0_h         (mon0_h),
-        .mon1_h         (mon1_h)
+        .mon1_h         (mon1_h),
+        .mon0_new_h     (mon0_new_h),
+        .mon1_new_h     (mon1_new_h)
     );
 
     wire        en_level;
@@ -101,6 +105,10 @@ module tb_tdic_regs;
     reg [7:0]   mon0_symbol = 8'd0;
     reg [9:0]   mon0_count = 10'd0;
     reg         mon0_toggle = 1'b0;
+    reg [7:0]   mon1_mean = 8'd0;
+    reg [7:0]   mon1_symbol = 8'd0;
+    reg [9:0]   mon1_count = 10'd0;
+    reg         mon1_toggle = 1'b0;
 
     tdic_cdc u_cdc (
         .clk_h          (hclk),
@@ -143,12 +151,14 @@ module tb_tdic_regs;
         .mon0_symbol    (mon0_symbol),
         .mon0_count     (mon0_count),
         .mon0_toggle    (mon0_toggle),
-        .mon1_mean      (8'd0),
-        .mon1_symbol    (8'd0),
-        .mon1_count     (10'd0),
-        .mon1_toggle    (1'b0),
+        .mon1_mean      (mon1_mean),
+        .mon1_symbol    (mon1_symbol),
+        .mon1_count     (mon1_count),
+        .mon1_toggle    (mon1_toggle),
         .mon0_h         (mon0_h),
-        .mon1_h         (mon1_h)
+        .mon1_h         (mon1_h),
+        .mon0_new_h     (mon0_new_h),
+        .mon1_new_h     (mon1_new_h)
     );
 
     wire        run;
@@ -337,7 +347,7 @@ module tb_tdic_regs;
         check(ahb_hreadyout, "hreadyout low after reset");
 
         // ID from the revision tie cells
-        expect_read(12'h000, 32'h7D1C0101);
+        expect_read(12'h000, 32'h7D1C0102);
 
         // Reset values and plain access
         expect_read(12'h004, 32'h0);
@@ -346,7 +356,7 @@ module tb_tdic_regs;
         expect_read(12'h020, 32'h0);
         ahb_write(12'h000, 32'hffff_ffff, 3'd2);
         ahb_write(12'h020, 32'hffff_ffff, 3'd2);
-        expect_read(12'h000, 32'h7D1C0101);
+        expect_read(12'h000, 32'h7D1C0102);
         ahb_write(12'h008, 32'h0000_1234, 3'd2);
         ahb_write(12'h009, 32'h0000_ab00, 3'd0);
         expect_read(12'h008, 32'h0000_ab34);
@@ -452,6 +462,44 @@ module tb_tdic_regs;
         expect_read(12'h018, {6'd0, 10'd384, 8'd201, 8'hc3});
         expect_read(12'h01C, 32'h0);
 
+        // Release 1.3.1: the load sets IRQ_STATUS bit 7; a write of lane 1
+        // leaves it, a write of lane 0 clears it; IRQ_ENABLE bit 7 drives
+        // the interrupt
+        expect_read(12'h010, 32'h0000_0080);
+        ahb_write(12'h011, 32'hffff_ffff, 3'd0);
+        expect_read(12'h010, 32'h0000_0080);
+        ahb_write(12'h014, 32'hffff_ff00, 3'd0);
+        wait_hclk(2);
+        check(!ahb_irq, "interrupt with IRQ_ENABLE bit 7 clear");
+        ahb_write(12'h014, 32'h0000_0080, 3'd2);
+        expect_read(12'h014, 32'h0000_0080);
+        wait_hclk(2);
+        check(ahb_irq, "no interrupt for MON0");
+        ahb_write(12'h010, 32'hffff_ffff, 3'd0);
+        expect_read(12'h010, 32'h0);
+        wait_hclk(2);
+        check(!ahb_irq, "interrupt stays after the MON0 clear");
+
+        // MON1 sets bit 8; a write of lane 0 leaves it, lane 1 clears it
+        @(posedge clk_core);
+        mon1_mean <= 8'h5a;
+        mon1_symbol <= 8'd17;
+        mon1_count <= 10'd192;
+        mon1_toggle <= 1'b1;
+        wait_hclk(5);
+        expect_read(12'h01C, {6'd0, 10'd192, 8'd17, 8'h5a});
+        expect_read(12'h010, 32'h0000_0100);
+        ahb_write(12'h015, 32'h0000_0100, 3'd0);
+        expect_read(12'h014, 32'h0000_0180);
+        wait_hclk(2);
+        check(ahb_irq, "no interrupt for MON1");
+        ahb_write(12'h010, 32'hffff_ffff, 3'd0);
+        expect_read(12'h010, 32'h0000_0100);
+        ahb_write(12'h010, 32'h0000_0100, 3'd1);
+        expect_read(12'h010, 32'h0);
+        wait_hclk(2);
+        check(!ahb_irq, "interrupt stays after the MON1 clear");
+
         // HCLK reset alone disables the core
         @(negedge hclk);
         hresetn = 1'b0;
@@ -462,6 +510,14 @@ module tb_tdic_regs;
         check(!run && !active, "HCLK reset did not disable the core");
         expect_read(12'h008, 32'h06E0);
         expect_read(12'h018, {6'd0, 10'd384, 8'd201, 8'hc3});
+
+        // Release 1.3.1: each toggle is odd, so both results are taken again
+        // after the HCLK reset and set bits 7 and 8; IRQ_ENABLE is reset
+        expect_read(12'h01C, {6'd0, 10'd192, 8'd17, 8'h5a});
+        ahb_read(12'h010);
+        check(read_value[8:7] == 2'b11, "bits 7 and 8 not set by the results taken again");
+        expect_read(12'h014, 32'h0);
+        check(!ahb_irq, "interrupt with IRQ_ENABLE reset");
 
         if (errors == 0) begin
             $display("1 passed, 0 failed");
