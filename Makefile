@@ -29,6 +29,7 @@ help:
 -include signoff/spare_used.mk
 -include tests/timed/timed.mk
 -include tests/review/review.mk
+-include tests/fold/fold.mk
 -include flow/trial.mk
 -include flow/mon_irq.mk
 -include tools/eq_mon_irq.mk
