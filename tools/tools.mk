@@ -59,3 +59,4 @@ equiv:
 -include tools/eq_revision.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/eq_fold.mk
