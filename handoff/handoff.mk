@@ -11,11 +11,11 @@ HANDOFF_SRAM     := RM_IHPSG13_1P_2048x64_c2_bm_bist
 # ----------------------------------------------------------------------------
 # Layout and sign-off configuration
 # ----------------------------------------------------------------------------
-# The views of release 1.3.1 are built from its changed layout. Those of
-# another layout or configuration, release 1.3 among them, are built with
+# The views are built from the final layout and its sign-off configuration.
+# Those of another layout or configuration are built with
 # HANDOFF_RESULTS=DIR HANDOFF_SIGNOFF=FILE.
-HANDOFF_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/tdic/mon_irq
-HANDOFF_SIGNOFF ?= signoff/tdic_mon_irq.toml
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_SIGNOFF ?= signoff/tdic.toml
 HANDOFF_DESIGN  ?= $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' \
                        $(HANDOFF_SIGNOFF))
 
@@ -293,7 +293,8 @@ handoff-faults: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK
 # DEF and the flat timing. Name the runs that made them for a release.
 HANDOFF_LAYOUT_RUN ?= r38
 HANDOFF_RUN        ?= r40
-HANDOFF_USED       ?= $(wildcard $(FLOW_WORK)/reports/ihp-sg13g2/tdic/mon_irq/mon_irq_used.txt)
+# A metal change names the spares it put to use with HANDOFF_USED=FILE.
+HANDOFF_USED       ?=
 
 handoff-note: $(HANDOFF_FLAT) $(HANDOFF_TIMED)
 	python3 handoff/note_tables.py --note doc/integration.rst --def $(HANDOFF_DEF) --folder $(HANDOFF_DIR) \

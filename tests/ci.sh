@@ -33,20 +33,14 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# Function: unit tests, reference model, sign-off function checks
+# Function: unit tests, reference model, proof against release 1.3.1,
+# sign-off function checks
 # ----------------------------------------------------------------------------
 step unit        make unit THREADS="$threads"
 step model       python3 -m pytest -q model/test_tdic_ref.py
-step revision    make eq-revision THREADS="$threads"
+step fold        make eq-fold eq-fold-planted THREADS="$threads"
 
 step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff/ci-function \
-                     --only lock,design,bench,coverage,mutants
-
-# Release 1.3.1: the patched RTL and testbench, and the unit tests on them
-step mon-irq-src make mon-irq-src
-step mon-irq-unit make mon-irq-unit THREADS="$threads"
-step mon-irq-eq  make eq-mon-irq eq-mon-irq-planted THREADS="$threads"
-step mon-irq-fn  signoff run signoff/tdic_mon_irq.toml -j "$threads" --out build/signoff/ci-mon-irq \
                      --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
