@@ -56,7 +56,6 @@ equiv:
 -include tools/eqcheck.mk
 -include tools/eq_release.mk
 -include tools/eq_units.mk
--include tools/eq_revision.mk
 -include tools/checks.mk
 -include tools/handoff.mk
 -include tools/eq_fold.mk
