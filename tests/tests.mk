@@ -5,9 +5,9 @@
 VERILATE   ?= verilator
 UNIT_BUILD ?= $(BUILD)/unit
 
-.PHONY: unit unit-lane unit-clocks unit-in-stage unit-monitor unit-regs
+.PHONY: unit unit-lane unit-clocks unit-in-stage unit-monitor unit-regs unit-bank unit-cdc
 
-unit: unit-lane unit-clocks unit-in-stage unit-monitor unit-regs
+unit: unit-lane unit-clocks unit-in-stage unit-monitor unit-regs unit-bank unit-cdc
 
 # ----------------------------------------------------------------------------
 # Combiner lane
@@ -22,7 +22,7 @@ unit-lane:
 	$(UNIT_BUILD)/lane/lane_tb
 
 # ----------------------------------------------------------------------------
-# Clock unit, input stage, monitor, register file
+# Clock unit, input stage, monitor, register file, bank, enable request
 # ----------------------------------------------------------------------------
 
 unit-clocks:
@@ -36,6 +36,12 @@ unit-monitor:
 
 unit-regs:
 	OUT=$(abspath $(UNIT_BUILD))/regs bash tests/unit/tdic_regs/run.sh
+
+unit-bank:
+	OUT=$(abspath $(UNIT_BUILD))/bank bash tests/unit/tdic_bank/run.sh
+
+unit-cdc:
+	OUT=$(abspath $(UNIT_BUILD))/cdc bash tests/unit/tdic_cdc/run.sh
 
 # ----------------------------------------------------------------------------
 # Lookup and arbiter
