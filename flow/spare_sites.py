@@ -42,13 +42,23 @@ def main():
 
     # Bins of cells, each with its centroid and the farthest cell from it.
     # Global placement leaves a few cells over a macro, which legalization
-    # moves out, so these count at the nearest edge.
+    # moves out, so these count at the nearest edge that no other macro and
+    # no core boundary closes.
+    core = [float(value) for value in args.core.split()]
+
+    def free(x, y):
+        return (core[0] <= x <= core[2] and core[1] <= y <= core[3]
+                and not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in blocked))
+
     members = defaultdict(list)
     for x, y in read_points(args.points):
         for x0, y0, x1, y1 in blocked:
             if x0 < x < x1 and y0 < y < y1:
-                x, y = min(((x0, y), (x1, y), (x, y0), (x, y1)),
+                edges = [((x0, y), (-1, 0)), ((x1, y), (1, 0)), ((x, y0), (0, -1)), ((x, y1), (0, 1))]
+                reachable = [edge for edge, (dx, dy) in edges if free(edge[0] + 0.01 * dx, edge[1] + 0.01 * dy)]
+                x, y = min(reachable or [edge for edge, _ in edges],
                            key=lambda edge: abs(edge[0] - x) + abs(edge[1] - y))
+                break
         members[(int(x // BIN_UM), int(y // BIN_UM))].append((x, y))
     keys = sorted(members)
     centre = {}
@@ -89,7 +99,6 @@ def main():
 
     # Candidate sites on the bin grid, inside the core, off the macros and
     # near some logic
-    core = [float(value) for value in args.core.split()]
     columns = sorted({key[0] for key in keys})
     rows = sorted({key[1] for key in keys})
     candidates = []
