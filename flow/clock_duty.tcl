@@ -15,6 +15,9 @@ read_sdc $::env(FLOW_ROOT)/constraints/tdic_func_fr.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(FLOW_ROOT)/flow/fastroute.tcl
+if {[info exists ::env(TDIC_TOOL_SETTINGS)] && $::env(TDIC_TOOL_SETTINGS) ne ""} {
+    source $::env(TDIC_TOOL_SETTINGS)
+}
 estimate_parasitics -placement
 sta::find_timing_cmd 1
 
@@ -25,6 +28,18 @@ set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late  1.0 -net_delay
+
+# Aims of the resizing, from the flow's settings
+set file [open $::env(FLOW_ROOT)/flow/config.mk]
+set text [read $file]
+close $file
+foreach name {TDIC_CLOCK_PHASE_NS TDIC_CLOCK_HIGH_MARGIN TDIC_CLOCK_LOW_MARGIN TDIC_CLOCK_INSERTION_NS
+              TDIC_CLOCK_SKEW_NS TDIC_CLOCK_DUTY_ROUNDS TDIC_CLOCK_DUTY_TARGETS} {
+    if {![regexp -line "^export $name\\s*=\\s*(\\S+)\\s*$" $text -> value]} {
+        utl::error FLW 931 "$name missing from flow/config.mk"
+    }
+    set ::env($name) $value
+}
 
 set block      [ord::get_db_block]
 set high_limit [expr {$::env(TDIC_CLOCK_PHASE_NS) + $::env(TDIC_CLOCK_HIGH_MARGIN)}]

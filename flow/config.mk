@@ -81,6 +81,7 @@ export GPL_TIMING_DRIVEN   = 1
 
 # Settings of the layout program's own, kept in the database from here on.
 export PRE_GLOBAL_PLACE_TCL = $(TDIC_TOOL_SETTINGS)
+export TDIC_TOOL_SETTINGS
 
 # After global placement, each gated register's flip-flops are dealt out
 # among its gates by location, and the spare groups and revision tie
@@ -99,6 +100,19 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_ARGS               = -sink_clustering_size 8 -apply_ndr none $(TDIC_CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0.05
+
+# Resizing of the tree's cells after its repair and the last spare group
+# (flow/clock_duty.tcl), on the estimates at full rate without derates. The
+# high phase aim leaves room for the CLK_HR gate, which shortens the high
+# phase by about 30 ps at half rate. The insertion aim lies under what the
+# tree reaches, so that no phase change may make the latest sink later.
+export TDIC_CLOCK_PHASE_NS     = 5.5
+export TDIC_CLOCK_HIGH_MARGIN  = 0.10
+export TDIC_CLOCK_LOW_MARGIN   = 0.03
+export TDIC_CLOCK_INSERTION_NS = 2.20
+export TDIC_CLOCK_SKEW_NS      = 0.30
+export TDIC_CLOCK_DUTY_ROUNDS  = 40
+export TDIC_CLOCK_DUTY_TARGETS = 8
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -2,6 +2,11 @@
 # cts.tcl : clock root placed and buffered before the tree
 # ============================================================================
 
+# Settings of the layout program's own, which the database may not keep
+if {[info exists ::env(TDIC_TOOL_SETTINGS)] && $::env(TDIC_TOOL_SETTINGS) ne ""} {
+    source $::env(TDIC_TOOL_SETTINGS)
+}
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -78,16 +83,6 @@ foreach inst $structure {
     cts_put $inst [expr {$anchor_x + ($slot % 6 - 3) * $pitch_x}] [expr {$anchor_y + ($slot / 6) * $pitch_y}]
     incr slot
 }
-
-# ----------------------------------------------------------------------------
-# Duty cycle of the core clock
-# ----------------------------------------------------------------------------
-# The switch OR and the core scan mux fall slower than they rise, which
-# shortens the core clock's low phase at full rate, while the extra CLK_HR
-# gate on the half-rate side shortens its high phase. The single-drive mux
-# is the more balanced cell and splits the difference between the two rates.
-set balanced [$db findMaster sg13g2_mux2_1]
-[$block findInst u_clocks/u_core_scan_mux/u_cell] swapMaster $balanced
 
 # ----------------------------------------------------------------------------
 # Root gates below the structure, one buffer level ahead of them

@@ -15,6 +15,9 @@ estimate_parasitics -placement
 # Set here already, so that repair prices the clock trunks on the layers the
 # router will give them.
 source $::env(FLOW_ROOT)/flow/fastroute.tcl
+if {[info exists ::env(TDIC_TOOL_SETTINGS)] && $::env(TDIC_TOOL_SETTINGS) ne ""} {
+    source $::env(TDIC_TOOL_SETTINGS)
+}
 
 # ----------------------------------------------------------------------------
 # Repair

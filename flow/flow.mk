@@ -60,7 +60,7 @@ FLOW_HOOKS_FLOORPLAN = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow
                        flow/keepout.tcl flow/capture_place.tcl flow/pdn.tcl flow/tracks.tcl
 FLOW_HOOKS_PLACE     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/global_place_post.tcl \
                        flow/gate_regroup.tcl flow/spares.tcl flow/spare_sites.py $(PNR_SETTINGS_TCL) $(FROZEN_DEF)
-FLOW_HOOKS_CTS       = flow/config.mk flow/cts.tcl flow/cts_repair.tcl flow/clock_duty.tcl flow/spares.tcl \
+FLOW_HOOKS_CTS       = flow/config.mk $(PNR_SETTINGS_TCL) flow/cts.tcl flow/cts_repair.tcl flow/clock_duty.tcl flow/spares.tcl \
                        flow/spare_sites.py
 FLOW_HOOKS_GRT       = flow/config.mk flow/fastroute.tcl flow/antenna.tcl
 FLOW_HOOKS_ROUTE     = flow/config.mk
@@ -108,16 +108,12 @@ place: place-gp
 # ----------------------------------------------------------------------------
 # After the tree and its repair, the tree's cells on the paths with the
 # shortest core clock phases, then on the latest path, are resized to widen
-# the phases and shorten the insertion (flow/clock_duty.tcl). The insertion
-# aim at full rate leaves room for the CLK_HR gate at half rate.
-FLOW_DUTY_ENV = TDIC_CLOCK_PHASE_NS=5.5 TDIC_CLOCK_HIGH_MARGIN=0.09 TDIC_CLOCK_LOW_MARGIN=0.04 \
-                TDIC_CLOCK_INSERTION_NS=2.7 TDIC_CLOCK_SKEW_NS=0.45 TDIC_CLOCK_DUTY_ROUNDS=24 \
-                TDIC_CLOCK_DUTY_TARGETS=8
-
+# the phases and shorten the insertion (flow/clock_duty.tcl, with its aims in
+# flow/config.mk).
 cts: place
 	$(call flow_stage,cts,place,$(FLOW_HOOKS_CTS),$(FLOW_RESULTS)/4_cts.odb,\
 	    $(FLOW_ORFS) do-cts && \
-	    $(FLOW_CHECK_ENV) $(FLOW_DUTY_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/4_cts.odb \
+	    $(FLOW_CHECK_ENV) FLOW_DB=$(abspath $(FLOW_RESULTS))/4_cts.odb \
 	        $(PNR_RUN) flow/clock_duty.tcl > $(FLOW_LOGS)/4_2_clock_duty.log 2>&1 && \
 	    grep '^Clock duty' $(FLOW_LOGS)/4_2_clock_duty.log)
 	$(MAKE) --no-print-directory flow-clocks flow-timing FLOW_STAGE=4_cts
@@ -152,7 +148,7 @@ final: eco
 # Checks and pictures
 # ----------------------------------------------------------------------------
 FLOW_STAGE ?= 3_place
-FLOW_CHECK_ENV = FLOW_ROOT=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_SRAM_LIB_DIR=$(abspath $(FLOW_SRAM_LIB_DIR)) FLOW_UNLEGALIZED=$(FLOW_UNLEGALIZED)
+FLOW_CHECK_ENV = FLOW_ROOT=$(CURDIR) TDIC_TOOL_SETTINGS=$(if $(PNR_SETTINGS_TCL),$(abspath $(PNR_SETTINGS_TCL))) FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_SRAM_LIB_DIR=$(abspath $(FLOW_SRAM_LIB_DIR)) FLOW_UNLEGALIZED=$(FLOW_UNLEGALIZED)
 
 flow-check:
 	set -o pipefail; \
