@@ -303,7 +303,79 @@ section 18). Its plan was reviewed in the same way as the earlier plans. The fin
                                                                    tie).
    ====  ========  ==============================================  ===============================================  =====================================================
 
-8. Results in the release run
+8. Findings on the next base
+============================
+
+Release 1.4 is the next base for a full mask set. It writes the function of release 1.3.1 into the RTL
+and is laid out anew in the outline, pins and pin order of release 1.3, with every spare free
+(Specification, section 19). Its plan was reviewed in the same way as the earlier plans. The findings
+are listed below.
+
+.. table:: Review of the next base
+
+   ====  ========  ==============================================  ===============================================  =====================================================
+   No.   Severity  Failing case                                    Fix                                              Cover
+   ====  ========  ==============================================  ===============================================  =====================================================
+   N1    serious   The insertion figure of 1.3 and 1.3.1 stood on  The clock report times each corner on the        the clock report on 1.3.1 and 1.4, compared with the
+                   the wrong basis. The clock report read the      parasitics that the sign-off gives it and        flat timing of the views
+                   mode's constraints, so the 2.967 ns of func_hr  counts latency from the clk_fr pin, with the
+                   already carried the late derate of 1.05, but    driving cell's slew kept and its delay left
+                   it timed the slow corner on the kit's nominal   out. It then agrees with the flat figures. On
+                   extraction, where the sign-off uses maximum     1.3 and 1.3.1 it gives 3.029 ns in func_hr at
+                   RC. The flat timing of the hand-off on that     slow, over 3.0 ns, and 3.000 ns from an edge of
+                   basis, from the clk_fr pin, gave 3.01 ns in     zero slew against the 3.01 ns of r48 (run r50).
+                   func_hr and 2.85 ns in func_fr (run r48). A     Both misses stand in the sign-off's list of
+                   top therefore sees the released block 10 ps     pending items (Specification, section 19).
+                   over its 3.0 ns target.
+   N2    serious   No reserve was kept against the spread between  The release goal is 2.90 ns on the sign-off      both reports in one ``make signoff``, and the run
+                   layouts, although it had been measured.         basis, 0.10 ns under the target. The groups      record of the layouts tried
+                   Layouts L7 and L8 of run r37 differed only in   placed after the tree are added in the tree's
+                   how the spare groups were packed after the      repair step, and the insertion and phase
+                   tree, and the insertion moved from 2.843 to     resizing follows that step, so no group is
+                   2.964 ns, because legalization moved tree       placed after the resizing. A layout is accepted
+                   cells that were already sized.                  only when the clock report and the spare report
+                                                                   pass on one database (Specification,
+                                                                   section 19).
+   N3    serious   The spare report would fail a correct 1.4       The report reads the expected levels from the    the spare report on 1.4 and its planted case
+                   layout. With MINOR 0x02, u_minor0 is a tielo    ties of tdic_revision in the RTL and checks
+                   and u_minor1 a tiehi, but the report held the   them against the register file. A planted pair
+                   polarity of 0x0101 written into it.             of equal polarity (``make spare-pair-planted``)
+                                                                   shows it failing. The table of Specification,
+                                                                   section 17.3 follows the RTL.
+   N4    minor     The clock structure cells offer little and      The structure cells are judged as a set, with    the stage table of Specification, section 19, and
+                   cost phase. The clock gates come at drive 1     the phases derived again. On the first 1.4       the clock report's phases on 1.4
+                   alone, and the OR is at its largest drive. A    trial layout the RTL's cells, the drive 2 mux
+                   drive 2 core scan mux in place of the drive 1   with the drive 2 OR, gave the best shortest
+                   cell that the flow swapped in is faster, but    phase. The flow therefore swaps no structure
+                   its larger difference between fall and rise     cell, and the rest of the cut in insertion
+                   shortens the low phase of func_fr. A drive 1    comes from the tree (Specification,
+                   OR gives some of it back at the cost of the     section 19).
+                   high phase of func_hr.
+   N5    serious   The testbench patch of 1.3.1 changes two        Both files take the change, and the sign-off     the sign-off lock check, and the unit tests in CI
+                   files, and the plan named one. Left as it was,  lock holds both.
+                   the register file's unit test expects
+                   0x7D1C0101 and leaves mon0_new_h and
+                   mon1_new_h open, so ``make unit`` and CI fail
+                   on the 1.4 RTL.
+   N6    none      Skew under an early and a late derate. With     Not adopted. Skew is read as a figure of the     the basis that the clock report states
+                   0.95 on the earliest sink and 1.05 on the       tree under one derate, as before. The variation
+                   latest, the views spread from 2.23 to 3.01 ns   between two sinks is timed by the sign-off on
+                   in func_hr at slow, 0.78 ns against 0.6 ns.     every path, with its derates and with
+                                                                   common-path pessimism removed.
+   N7    minor     The sign-off's frozen check keeps the pins,     The floorplan check in CI compares the origins   CI
+                   the pin order and the outline but not the       and orientations of the ten macros with a
+                   macros, though the plan said that it held the   table of release 1.3's. A planted copy with one
+                   macro placement.                                macro moved (``make ci-flow-planted``) shows it
+                                                                   failing.
+   N8    minor     The plan placed the spares that 1.3.1 used in   Wording.                                         none needed
+                   the north channel. They stood in four groups
+                   100 to 230 um from the register file.
+   N9    minor     A planted case in which the derated judgement   The corrected report is seen failing on a        run r50
+                   fails and an underated one passes cannot be     layout that misses on the sign-off basis, the
+                   made, because the derate is a uniform factor.   1.3.1 layout at 3.029 ns (run r50).
+   ====  ========  ==============================================  ===============================================  =====================================================
+
+9. Results in the release run
 =============================
 
 Each covering test or run of the R and S rows was repeated on the commit of
@@ -317,7 +389,9 @@ clone, one ``make signoff``) and the release run r32 on its build, and by
 ``make review-counts`` and ``make review-mutants`` on the same commit. The
 M rows were covered in release 1.3.1 by sign-off run r44 (a fresh clone,
 one ``make signoff``), the own checks r45 and the release run r47 on its
-build. The results are listed below.
+build. The T and M rows covered release 1.3 with its trial change and the
+1.3.1 change. The checks of the trial and of the change now run only from
+the tags v1.3 and v1.3.1. The results are listed below.
 
 .. table:: Results of the covering tests
 
