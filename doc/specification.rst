@@ -411,7 +411,8 @@ a single cell.
 
 This budget holds for the registers and SRAMs behind a root gate alone. From release 1.2 the
 registers behind a register gate pass that gate after the tree, and their budget is given in section
-16.4.
+16.4. Release 1.4 replaces both with the budget of section 19, which is measured on the sign-off
+basis.
 
 The skew target is 0.6 ns at every corner in both rate modes, measured from ``clk_fr`` to every
 register clock pin and every SRAM clock pin.
@@ -726,7 +727,8 @@ shown below.
 In the routed layout a register gate drives its first inverter in about 0.13 ns at the slow corner,
 and the two inverter levels, which split a slice into leaves of about three flops, take about 0.13 ns
 more. The tree builder balances the other branches against the register gates' branches, so the
-whole tree comes later than in release 1.1.
+whole tree comes later than in release 1.1. Release 1.4 replaces these budgets with the budget of
+section 19, which is measured on the sign-off basis.
 
 Inverters and buffers of the tree rise and fall at different speeds, and the shortest core clock
 phase had only 19 ps of margin in release 1.1. After the tree is built, the flow therefore resizes
