@@ -928,11 +928,12 @@ cell of its own. The 16 ties stand in the module ``tdic_revision``, instance u_r
    u_ahb/u_rev/u_major1 to 7  9 to 15    sg13g2_tielo    spare_rev_major1 to 7    sg13g2_tiehi
    =========================  =========  ==============  =======================  ==============
 
-The ties give MAJOR 0x01 and MINOR 0x01. They pass synthesis as named instances, because the module
-holds nothing but the ties and no constant crosses its border. The read multiplexer therefore keeps an
-input for each bit. The floorplan step removes dead logic and then replaces every tie that is not
-dont_touch by a new tie at each load pin, named after the load. The first hook of the floorplan step
-therefore makes the 16 ties dont_touch, ahead of both steps.
+The ties of release 1.4 give MAJOR 0x01 and MINOR 0x02. Those of release 1.3 gave MINOR 0x01, which
+release 1.3.1 changed in the metal layers (section 18). The ties pass synthesis as named instances,
+because the module holds nothing but the ties and no constant crosses its border. The read
+multiplexer therefore keeps an input for each bit. The floorplan step removes dead logic and then
+replaces every tie that is not dont_touch by a new tie at each load pin, named after the load. The
+first hook of the floorplan step therefore makes the 16 ties dont_touch, ahead of both steps.
 
 The partners are created with the spares, unconnected, each within 20 um of its tie. A revision
 change moves one connection per bit in the lower metals, from the tie to its partner, and clears
