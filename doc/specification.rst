@@ -1001,10 +1001,12 @@ added. The rules for its pins are given below.
    D             the logic of the fix                            --
    ============  ==============================================  ==============================================
 
-The base is shown ready by a trial change of this kind on the release 1.3 layout. The trial reconnects
-revision ties, puts a spare buffer to use, and puts one spare flip-flop to use as above. Its run
-record gives the clock leaf, the loads found on the leaf and on the reset and shift-enable nets, and
-the hold slack of each new hop.
+The base was shown ready by a trial change of this kind on the release 1.3 layout (run r42). The trial
+reconnected revision ties, put a spare buffer to use, and put one spare flip-flop to use as above.
+Its run record gives the clock leaf, the loads found on the leaf and on the reset and shift-enable
+nets, and the hold slack of each new hop. The trial's patch, flow variant and sign-off configuration
+belong to the tag v1.3, where ``make trial`` and ``make trial-signoff`` rebuild and judge it. Release
+1.4 carries none of them.
 
 17.7 Goals
 ----------
@@ -1037,9 +1039,14 @@ Every target of release 1.2 holds for release 1.3 with the spares counted. The g
 
 Release 1.3.1 adds one interrupt per monitor to the register file. IRQ_STATUS bit 7 (MON0) and bit 8
 (MON1) are set in the HCLK cycle in which MON0 or MON1 takes a value, and IRQ_ENABLE bits 7 and 8 let
-them drive ``ahb_irq`` (TDIC Interface, section 2). MINOR reads 0x02. The change is made in the metal
+them drive ``ahb_irq`` (TDIC Interface, section 2). MINOR reads 0x02. The change was made in the metal
 layers alone on the release 1.3 base layers, from spare cells, so that the 1.3 masks below Metal1 are
 reused. Ports, the other registers, the core, the clocks and every constraint are unchanged.
+
+The change was built from patches of the RTL and the testbench, a change script, a digest of the 1.3
+layout and a sign-off configuration of its own. All of these belong to the tag v1.3.1, which rebuilds
+and judges releases 1.3 and 1.3.1, and the sections below describe the change as made there. Release
+1.4 writes the change into the RTL and is laid out anew (section 19).
 
 18.1 Logic
 ----------
@@ -1089,18 +1096,18 @@ them in run r44, as in the development run r43.
    ================================  ====================  =====  ===============
 
 The four groups are the nearest to the register file, 100 to 230 um from it, since the north channel
-holds no nearer group. The change script takes the decodes of the 1.3 netlist that it reads (IRQ_STATUS
+holds no nearer group. The change script took the decodes of the 1.3 netlist that it read (IRQ_STATUS
 and IRQ_ENABLE selects, the lane 0 clear select of bits 0 to 6, the lane 0 enable write) and the two
-load events, and proves each against its function over the registers of its cone before it connects
+load events, and proved each against its function over the registers of its cone before it connected
 anything. Each group keeps its other cells on their ties, and a group tie whose loads all moved (the
 high tie of the multiplexer in groups 44 and 67) is left without a net.
 
 18.2 Flip-flops
 ---------------
 
-Each spare flip-flop takes its clock, reset and shift enable from the nearest net of the same source
-with room for one more load, and joins chain 7 between the two neighbours that give the shortest
-detour. A synchronizer's first stage keeps its scan neighbours. The connections of run r44, those of
+Each spare flip-flop took its clock, reset and shift enable from the nearest net of the same source
+with room for one more load, and joined chain 7 between the two neighbours that gave the shortest
+detour. A synchronizer's first stage kept its scan neighbours. The connections of run r44, those of
 run r43, are listed below.
 
 .. table:: Connections of the spare flip-flops
@@ -1121,31 +1128,31 @@ Chain 7 grows from 171 to 175 flip-flops, and the other chains keep their length
 ----------
 
 The router moves wires in its way, clock trunks among them, whatever their wire type or dont_touch.
-The changed nets are therefore routed in a scratch session read from the patched DEF, in which every
-other net is made special with its shapes as special wires. Their wiring is then spliced into the
-patched DEF, which is read back as the variant's database. The outputs of the used spares and partner
-ties had no net in 1.3, so a signal net whose Metal1, Via1 or Metal2 shapes lie over one of them is
-routed again with the change, and a clock net there would stop it. The clock leaves that gain a spare
-flip-flop are the only clock nets routed again. An antenna fault on a changed net is mended by routing
-alone (the router's metal bridges), because a diode is a new cell, and the change stops if one
-remains.
+The changed nets were therefore routed in a scratch session read from the patched DEF, in which every
+other net was made special with its shapes as special wires. Their wiring was then spliced into the
+patched DEF, which was read back as the variant's database. The outputs of the used spares and
+partner ties had no net in 1.3, so a signal net whose Metal1, Via1 or Metal2 shapes lay over one of
+them was routed again with the change, and a clock net there would have stopped it. The clock leaves
+that gained a spare flip-flop were the only clock nets routed again. An antenna fault on a changed
+net was to be mended by routing alone (the router's metal bridges), because a diode is a new cell,
+and the change stopped if one remained.
 
 18.4 Base
 ---------
 
-``make`` rebuilds the 1.3 final database from the 1.3 files at the fixed thread count and compares
-every component of its DEF (name, master, placement status, place and orientation, fill and spares
-included) with the committed digest of the release 1.3 layout, which was written from the DEF whose
-sha256 the 1.3 record gives. The change starts only if they are equal.
+In the tag v1.3.1, ``make`` rebuilds the 1.3 final database from the 1.3 files at the fixed thread
+count and compares every component of its DEF (name, master, placement status, place and orientation,
+fill and spares included) with the digest of the release 1.3 layout committed there, which was written
+from the DEF whose sha256 the 1.3 record gives. The change starts only if they are equal.
 
 18.5 Sign-off
 -------------
 
-The change has its own sign-off configuration with the whole set of checks: the patched testbench on
-the patched RTL, mutants and coverage, equivalence with the resynthesized patched RTL, crossings,
-timing in every mode and corner, electrical rules, DRC, LVS, antenna and IR drop. It holds the 1.3
-base layers, pins, pin order and outline against the rebuilt 1.3 database. The project's checks run on
-the changed database as on release 1.3 and add the following.
+The change has its own sign-off configuration in the tag v1.3.1, with the whole set of checks: the
+patched testbench on the patched RTL, mutants and coverage, equivalence with the resynthesized patched
+RTL, crossings, timing in every mode and corner, electrical rules, DRC, LVS, antenna and IR drop. It
+holds the 1.3 base layers, pins, pin order and outline against the rebuilt 1.3 database. The
+project's checks of that tag run on the changed database as on release 1.3 and add the following.
 
 .. table:: Checks of release 1.3.1
 
