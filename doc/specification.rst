@@ -1178,3 +1178,11 @@ project's checks of that tag run on the changed database as on release 1.3 and a
 The goals of release 1.3.1 are those of section 17.7, with no cell moved or resized, and the cells
 added and removed as the frozen check counts them: the two MINOR partner ties added, and the two old
 MINOR ties and the two group ties left without a load removed.
+
+19. Release 1.4
+===============
+
+Release 1.4 is the next base for a full mask set. It takes the function of release 1.3.1 into the
+RTL, with the monitor interrupts and ID 0x7D1C0102, and is laid out anew in the outline, pins and pin
+order of release 1.3, with every spare free. The latest clock sink is brought inside 3.0 ns on the
+sign-off basis, with a goal of 2.90 ns.
