@@ -18,42 +18,46 @@ left to the SoC grid, which crosses the block freely. Its function, ports and
 registers are given in *TDIC Time Deinterleaver and Diversity Combiner:
 Specification* and *TDIC Interface: Ports and Registers*.
 
-This edition covers release 1.3.1. Release 1.3.1 adds one interrupt per
-monitor to the register file (IRQ_STATUS and IRQ_ENABLE bits 7 and 8) and
-reads ID 0x7D1C0102, as *TDIC Interface: Ports and Registers*, section 2
-gives. It is made in the metal layers alone on the release 1.3 base layers,
-from spare cells (*TDIC Time Deinterleaver and Diversity Combiner:
-Specification*, section 18), so the 1.3 masks below Metal1 are reused. Every
-cell keeps its master, place and orientation, and the outline, pins, pin order
-and supply straps are those of 1.3. What a top must redo and what it keeps is
-listed below.
+This edition covers release 1.4. Release 1.4 has the function, ports,
+registers and ID of release 1.3.1, with one interrupt per monitor in the
+register file (IRQ_STATUS and IRQ_ENABLE bits 7 and 8) and ID 0x7D1C0102, as
+*TDIC Interface: Ports and Registers*, section 2 gives. Release 1.3.1 made
+that change in the metal layers of release 1.3. Release 1.4 writes it into the
+RTL and is placed and routed anew in the outline, macro placement, pins and
+pin order of release 1.3, with every spare free, so that it is the base for a
+full mask set (*TDIC Time Deinterleaver and Diversity Combiner:
+Specification*, section 19). Every mask is new. What a top must redo and what
+it keeps is listed below.
 
-.. table:: Release 1.3 to release 1.3.1 at the top
+.. table:: Release 1.3.1 to release 1.4 at the top
 
    ============================  ================================================================
    Item                          At the top
    ============================  ================================================================
-   floorplan and placement       kept: outline 4,173.12 by 2,649.78 um, the same macro rows
-   pins and pin order            kept: the LEF equals the 1.3 abstract, pin for pin
+   floorplan and placement       kept: outline 4,173.12 by 2,649.78 um, the ten SRAMs at the
+                                 origins and orientations of 1.3
+   pins and pin order            kept: every pin's shape and place are those of releases 1.1 to
+                                 1.3.1, and the LEF is unchanged pin for pin
    routing to the pins           kept
    supply straps                 kept: the same TopMetal1 straps (section 4)
-   masks                         new: Metal2 to TopMetal1 and Via1 to TopVia1, as the mask list
-                                 of the change gives; Metal1 and every mask below it are the
-                                 1.3 ones
-   timing views                  redo with the new Liberty views, SPEF and netlist; 73 nets
-                                 carry new wiring, four clock leaves among them, and every
-                                 other clock net has the wiring of 1.3
-   power figures                 redo: 24 spare cells now switch
-   scan chains                   redo the test patterns: chain 7 grows from 171 to 175 flops,
-                                 the other chains keep their lengths (section 11)
+   masks                         new: every mask, since every cell and wire is placed anew
+   timing views                  redo with the new Liberty views, SPEF and netlist; every clock
+                                 insertion delay of section 5 is new, so the top's tree is
+                                 balanced again
+   power figures                 redo: every cell is placed anew
+   scan chains                   redo the test patterns: the chains are stitched anew, with the
+                                 lengths of 1.3.1 (section 11)
    test generation masks         kept (section 7)
-   merged DRC, LVS and antenna   redo with the new GDS, since the metal layers changed
-   software                      the new interrupt bits, and MINOR 0x02 in the ID
+   merged DRC, LVS and antenna   redo with the new GDS, since every cell and wire is new
+   software                      kept from 1.3.1; a top that carries 1.3 gains the interrupt
+                                 bits and MINOR 0x02 in the ID
    ============================  ================================================================
 
-The differences from release 1.2 to release 1.3 at the top are those of the
-1.3 edition of this note: every cell was placed anew in the same outline, pins
-and pin order, and the scan chains kept their lengths.
+The differences from release 1.2 to release 1.3 and from release 1.3 to
+release 1.3.1 at the top are those of the 1.3 and 1.3.1 editions of this
+note. Release 1.3 placed every cell anew in the same outline, pins and pin
+order. Release 1.3.1 kept the 1.3 masks below Metal1 and lengthened the HCLK
+scan chain.
 
 The differences between release 1.0 and release 1.1 at the block's edge are
 listed below, for a top that still carries release 1.0.
@@ -70,17 +74,16 @@ listed below, for a top that still carries release 1.0.
    HCLK scan chain (7)         170 flops                   171 flops (section 11)
    ==========================  ==========================  ==========================================
 
-``make handoff`` writes the views below into ``build/handoff-mon_irq/`` from
-the final layout of release 1.3.1 and checks them against the RTL and the
-sign-off configuration, and its LEF against the abstract of the 1.3 layout. The
-check report is ``handoff_check.txt`` in the same folder. ``make
-handoff-faults`` plants one fault in each copy of the views and fails unless
-the check meant for each fault catches it. There are twenty-one faults.
+``make handoff`` writes the views below into ``build/handoff/`` from the final
+layout of release 1.4 and checks them against the RTL and the sign-off
+configuration. The check report is ``handoff_check.txt`` in the same folder.
+``make handoff-faults`` plants one fault in each copy of the views and fails
+unless the check meant for each fault catches it. There are twenty-one faults.
 
 ``make handoff-note`` rewrites the tables of sections 3, 4, 5, 8 and 12 from
 the routed DEF and the timing of the views, and each of those tables is marked
 as generated. The generated figures of this edition come from the release
-1.3.1 layout of run r44 and the views built from it in run r48.
+1.4 layout of its sign-off run and the views built from it.
 
 2. Views
 ========
@@ -248,8 +251,9 @@ budget is shared as below.
    total                                     3.0% (36 mV)   --
    ========================================  =============  ========================
 
-The block's figure was taken with every strap fed along its whole length, not
-at the SoC grid's vias.
+The block's figure is that of the release 1.3 layout, which has the same
+straps. It was taken with every strap fed along its whole length, not at the
+SoC grid's vias.
 
 5. Clocks
 =========
@@ -294,6 +298,15 @@ derates, from an edge of zero slew at the pin (run r48).
 In func_hr the latest arrival at clk_fr is that of the core registers behind
 the CLK_HR gate, and the earliest that of the CLK_FR port registers and SRAMs.
 
+These figures are on the sign-off basis, with every capacitance scaled by
+1.12 at slow (section 2). On that basis the latest arrival of releases 1.3 and
+1.3.1 is 3.01 ns in func_hr at slow, 10 ps over the block's 3.0 ns target,
+and both are kept as released. Release 1.4 is laid out to bring it inside the
+target, with a goal of 2.90 ns (*TDIC Time Deinterleaver and Diversity
+Combiner: Specification*, section 19). The project's clock report times the
+same paths with the slew of the sign-off's input driver at the pin, which
+added 29 ps in func_hr at slow on release 1.3.1 (run r50).
+
 6. Port budgets
 ===============
 
@@ -327,8 +340,8 @@ SCAN_CLK with the 16 ns budget.
 ========
 
 The block is timed in four modes. Their case analysis is listed below, and
-the top must hold the same values in the matching top-level mode. All four
-were timed in sign-off run r38 on the same layout.
+the top must hold the same values in the matching top-level mode. The
+sign-off times all four on the same layout.
 
 .. table:: Modes and case analysis
 
@@ -476,8 +489,8 @@ supplied by the top.
    Antennas             the top's antenna check run with the pin figures of the LEF, and
                         with the strict form of the kit's antenna rules (``make
                         antenna-strict``), in which a driver that only a higher metal joins
-                        is no diode for the lower metals; the block's GDS alone passes it
-                        (run r38), nets across its edge are the top's
+                        is no diode for the lower metals; the block's own checks run it on
+                        the block's GDS alone, and nets across its edge are the top's
    Fill                 the block's GDS has no metal or Activ fill, and the kit's density
                         rules were not run on it; the top fills the merged GDS over the
                         block's outline, which the LEF blocks to routing on Metal1 to
