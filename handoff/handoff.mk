@@ -92,17 +92,16 @@ HANDOFF_STA = openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
-	$(if $(filter-out $(abspath $(FLOW_RESULTS)),$(abspath $(HANDOFF_RESULTS))),$(MAKE) --no-print-directory handoff-lef)
+	$(MAKE) --no-print-directory handoff-lef
 
 handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 
-# A metal-only change keeps the abstract of the release that it changes, so
-# its LEF must equal the one written from the 1.3 layout, pin order aside.
-# The comparison must also fail on a copy with one pin renamed.
-HANDOFF_BASE_LEF := $(BUILD)/handoff/tdic.lef
+# The block drops into the place of release 1.3, so its LEF must equal the
+# abstract written from the 1.3 layout, pin order aside. The comparison must
+# also fail on a copy with one pin renamed.
+HANDOFF_BASE_LEF := handoff/tdic_1.3.lef
 
-handoff-lef: $(HANDOFF_LEF)
-	$(MAKE) --no-print-directory $(HANDOFF_BASE_LEF) HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_SIGNOFF=signoff/tdic.toml
+handoff-lef: $(HANDOFF_LEF) $(HANDOFF_BASE_LEF)
 	sed 's/^  PIN ahb_irq$$/  PIN ahb_irq_planted/' $(HANDOFF_LEF) > $(HANDOFF_WORK)/lef_planted.lef
 	! python3 handoff/lef_compare.py --before $(HANDOFF_BASE_LEF) --after $(HANDOFF_WORK)/lef_planted.lef
 	set -o pipefail; python3 handoff/lef_compare.py --before $(HANDOFF_BASE_LEF) --after $(HANDOFF_LEF) | \

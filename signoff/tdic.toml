@@ -32,7 +32,7 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "The SoC floorplan, the abstract and the top's routing to the pins stay those of releases 1.1 and 1.2."
 
 # ----------------------------------------------------------------------------
-# Goals of releases 1.2 and 1.3
+# Goals of releases 1.2 to 1.4
 # ----------------------------------------------------------------------------
 # No more placed cells than release 1.1 (57,376 in its sign-off run), spares
 # counted, and hold repaired in every mode with 20 ps in hand at the fast
@@ -303,5 +303,14 @@ name    = "spare_group_removed"
 build   = "python3 tests/faults/spare_group_removed.py build/flow/results/ihp-sg13g2/tdic/base/6_final.def --group 01"
 command = "make spare-report"
 says    = "missing from the DEF"
+needs   = ["$results/6_final.def", "$results/6_final.v", "$results/6_final.gds"]
+release = true
+
+# Spare report, with one revision tie's partner made the same cell as the tie
+[[fault]]
+name    = "spare_revision_pair"
+build   = "python3 tests/faults/revision_pair_equal.py build/flow/results/ihp-sg13g2/tdic/base/6_final.def --netlist build/flow/results/ihp-sg13g2/tdic/base/6_final.v --pair minor3"
+command = "make spare-report"
+says    = "tie and partner both"
 needs   = ["$results/6_final.def", "$results/6_final.v", "$results/6_final.gds"]
 release = true
