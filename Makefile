@@ -78,5 +78,6 @@ signoff-own:
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory equivalence-netlist EQ_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory timed-rateswitch || status=1; \
+	$(MAKE) --no-print-directory eq-fold eq-fold-planted || status=1; \
 	echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status

@@ -97,7 +97,7 @@ export TDIC_CLOCK_ROOT_DEPTH  = 60
 export TDIC_CLOCK_ROOT_BUFFER = sg13g2_buf_8
 export TDIC_CLOCK_ROOT_FANOUT = 6
 export CTS_CLUSTER_SIZE       = 8
-export CTS_ARGS               = -sink_clustering_size 8 -apply_ndr none $(TDIC_CTS_TOOL_ARGS)
+export CTS_ARGS               = -sink_clustering_size 8 -apply_ndr half $(TDIC_CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0.05
 
@@ -107,7 +107,7 @@ export SETUP_SLACK_MARGIN     = 0.05
 # phase by about 30 ps at half rate. The insertion aim lies under what the
 # tree reaches, so that no phase change may make the latest sink later.
 export TDIC_CLOCK_PHASE_NS     = 5.5
-export TDIC_CLOCK_HIGH_MARGIN  = 0.10
+export TDIC_CLOCK_HIGH_MARGIN  = 0.11
 export TDIC_CLOCK_LOW_MARGIN   = 0.03
 export TDIC_CLOCK_INSERTION_NS = 2.20
 export TDIC_CLOCK_SKEW_NS      = 0.30
