@@ -1186,3 +1186,165 @@ Release 1.4 is the next base for a full mask set. It takes the function of relea
 RTL, with the monitor interrupts and ID 0x7D1C0102, and is laid out anew in the outline, pins and pin
 order of release 1.3, with every spare free. The latest clock sink is brought inside 3.0 ns on the
 sign-off basis, with a goal of 2.90 ns.
+
+19.1 Function
+-------------
+
+The register file, the crossing unit and the revision ties of release 1.3.1 are written into the RTL,
+so that the monitor interrupts of section 18 are built by synthesis like every other register bit. The
+top level is equal to its 1.3.1 copy, and the three changed units differ from theirs only in comments.
+The register file is proved equal to the 1.3.1 register file at every output from reset, the crossing
+unit from a reset of its three domains, and the revision ties register by register (``make
+eq-fold``, with a planted case in which byte lane 1 also clears IRQ_STATUS bits 0 to 6). The other 22
+source files are byte-identical to those of 1.3.1. The testbench and the register file's unit test are
+those of 1.3.1.
+
+The four register bits of the change are ordinary HCLK flip-flops, and the HCLK chain (chain 7) takes
+them from the stitch, with 175 flip-flops. The ID reads 0x7D1C0102.
+
+19.2 Clock measure and goal
+---------------------------
+
+The clock figures are read on the sign-off basis. Each corner takes the sign-off's parasitics for it,
+which are the kit's nominal extraction with every capacitance scaled by 1.12 at slow (maximum RC) and
+by 0.88 at fast (minimum RC). The mode's derates apply, and latency counts from the ``clk_fr`` pin,
+from an edge with the slew of the port's driving cell but without its delay. Insertion is the latest
+rising arrival at a register or SRAM clock pin under the late derate. Skew is the spread of the same
+arrivals under that one derate, as a figure of the tree, because the sign-off times the variation
+between two sinks on every path with its own derates and common-path pessimism removal.
+
+On this basis the layouts of releases 1.3 and 1.3.1 have 3.029 ns of insertion in func_hr at the slow
+corner, 29 ps over the 3.0 ns target. The views' flat timing from an edge of zero slew gives 3.01 ns.
+
+The goal of release 1.4 is 2.90 ns in both rate modes at slow, through a root gate and through a
+register gate alike. The 0.10 ns under the target is kept for the spread between layouts of the same
+design. Two development layouts of release 1.3 that differed only in how the spare groups were packed
+after the tree differed by 121 ps, because legalization moved tree cells that were already sized.
+Release 1.4 sizes the tree after the last spare group is placed (section 19.5), and its development
+layouts on the same RTL spread over 30 ps with small changes of the resizing's aims. The shortest
+phase must stay at or above 5.5 ns and no worse than release 1.3.1 on the same basis (5.535 ns).
+
+19.3 Stage budget
+-----------------
+
+The stages of the latest sink's path at the slow corner are listed below for release 1.3.1 in both rate
+modes, beside the budget that the goal of release 1.4 leaves each stage and the measured stages of 1.4 in
+func_hr. Delays are in ns, and a column may miss its total by 1 ps of rounding. The latest
+sink of 1.3.1 is a column select register behind the column unit's root gate, that of 1.4 a register
+of the arbiter's write data behind its register gate. The two modes share every stage after the OR.
+
+.. table:: Stages of the latest clock path, slow corner (ns)
+
+   ===================================================  =========  =========  =========  =========
+   Stage                                                1.3.1      1.3.1      1.4        1.4
+                                                        func_fr    func_hr    budget     func_hr
+   ===================================================  =========  =========  =========  =========
+   ``clk_fr`` pin to the clock structure (730 um)       0.283      0.284      0.27       0.262
+   CLK_HR gate                                          --         0.168      0.23       0.229
+   switch gate and OR                                   0.295      0.286      0.29       0.283
+   scan mux                                             0.223      0.222      0.24       0.240
+   root buffer                                          0.159      0.159      0.16       0.156
+   tree buffers on the root net                         0.550      0.550      --         --
+   root gate                                            0.178      0.178      0.21       0.209
+   tree to the register gate, or to the last leaf       1.074      1.074      0.70       0.696
+   register gate, its inverter levels and leaves        --         --         0.80       0.777
+   last leaf and pin                                    0.108      0.108      --         --
+   total, against the goal of 2.90 ns                   2.869      3.029      2.90       2.852
+   ===================================================  =========  =========  =========  =========
+
+In 1.3.1 the tree builder priced every clock wire with the platform's single wire values, which put
+about 3.6 times the resistance of Metal5 on it, and balanced the root gates against each other with
+buffers on the root nets: from 1.31 ns (the lookup unit's register gates) to 2.25 ns (the monitors) at
+the root gates' outputs. The column unit's branch was padded by 0.55 ns, and the padding came out later
+than the deepest branch in extraction. In release 1.4 the builder prices wires from the kit's
+extraction rules, and the latest path is the deepest branch itself, with no padding above its root
+gate. The port's first stage is the routed repair's port buffer (drive 4) on 730 um of Metal4, whose
+slow edge puts 61 ps more on the CLK_HR gate. The budget of this stage is kept, since a stronger port
+buffer was not tried.
+
+19.4 Structure cells
+--------------------
+
+The clock gates of the kit exist at drive 1 only, and the OR has no drive above 2, so the structure's
+levers are the core scan mux and the OR. Their choice shifts the core clock's phases, because the OR
+and the mux fall more slowly than they rise, which lengthens the high phase at full rate, while the
+CLK_HR gate shortens it at half rate by about 30 ps. The four pairs were timed on two layouts with the
+cells exchanged in place, and the results are shown below (slow corner, from the pin with the
+driving cell, in ns).
+
+.. table:: Core scan mux and switch OR, slow corner (ns)
+
+   ================  ==========================================  ==========================================
+   Mux, OR           1.3.1 layout: insertion func_hr, shortest   first 1.4 trial layout: insertion func_hr,
+                     phase over both modes                       shortest phase over both modes
+   ================  ==========================================  ==========================================
+   mux2_1, or2_2     3.060, 5.540                                3.132, 5.509
+   mux2_2, or2_2     3.017, 5.523                                3.000, 5.539
+   mux2_2, or2_1     3.013, 5.528                                2.993, 5.525
+   mux2_1, or2_1     3.056, 5.511                                3.124, 5.476
+   ================  ==========================================  ==========================================
+
+Where the mux drives the root buffers directly, as the 1.4 tree does, the drive 2 mux is 0.13 ns
+faster than the drive 1 cell that the flow of releases 1.2 to 1.3.1 swapped in, and with the drive 2
+OR it keeps the best shortest phase. Release 1.4 therefore keeps the cells of the RTL (``sg13g2_mux2_2``
+and ``sg13g2_or2_2``) and the flow swaps no structure cell. The resizing of section 19.5 then centres
+the phases of each branch.
+
+19.5 Tree
+---------
+
+The root structure, the root buffers of six root gates each and the root gates stand below the north
+channel as in release 1.3. The tree builder and the repair and resizing after it estimate wires from
+the kit's extraction rules. Before this change the tree of the first 1.4 trial had its latest sink at
+2.86 ns in func_hr and a skew of 0.43 ns on the extraction-based estimate, and with it 2.49 ns and
+0.16 ns, before resizing.
+
+The farthest sinks are the capture flip-flops of bank 4 at the east end of the south row, about 3 mm
+of wire from the root. Their leg has seven levels below the root gate in release 1.4 (buffer, inverters
+of drive 8 and 16, and two buffers at the leaves) where release 1.3.1 had nine, in 1.07 ns. The nets of
+the upper half of the tree's levels take the builder's non-default rule of wider wires. The leg is no
+longer on the latest path: the deepest branches are those of the gated registers, whose register gate,
+its inverter levels and leaves add 0.78 ns below the tree.
+
+The spare groups for the cells that the tree and its repair add are placed in the tree's repair step,
+and the resizing of the tree's cells follows it, so that no sized tree cell is moved by a spare group.
+The resizing widens the shortest phases first, with the high phase aim at 5.61 ns and the low phase aim
+at 5.53 ns on its own estimates at full rate, and may make no sink later than the tree's latest. It then
+shortens the latest path while the phases and the skew hold.
+
+19.6 Spares and revision ties
+-----------------------------
+
+Every spare group of release 1.4 is free. The groups follow the rules of section 17.1 and 17.2, and
+every logic cell is within 200 um of a group, which holds a flip-flop. The 16 revision tie pairs stand
+in the polarity of MAJOR 0x01 and MINOR 0x02 (section 17.3), and the spare report reads the expected
+levels from the ties in the RTL.
+
+19.7 Goals
+----------
+
+Every target of release 1.3 holds for release 1.4 with the spares counted. The goals are listed below.
+
+.. table:: Goals of release 1.4
+
+   ====================================================  ==========================  =============================================
+   Goal                                                  Figure                      Measured by
+   ====================================================  ==========================  =============================================
+   worst clock insertion, both rate modes, slow corner,  at most 2.90 ns             project clock report on the routed layout
+   sign-off basis
+   clock insertion target, same basis                    3.0 ns                      project clock report on the routed layout
+   skew, both rate modes, same basis                     0.6 ns                      project clock report on the routed layout
+   shortest clock phase, slow corner, same basis         at least 5.535 ns           project clock report on the routed layout
+                                                         (release 1.3.1)
+   spares                                                all free, every logic cell  project spare report on the final layout
+                                                         within 200 um of a group
+   revision ties                                         16 pairs, MINOR 0x02        project spare report on the final layout
+   standard-cell power in the load window                at most 33.339 mW           project script
+   idle standard-cell power at full rate                 15% of full load or less    project script
+   placed cells                                          at most 57,376              sign-off command
+   worst hold, four modes, fast corner                   +20 ps in each mode         sign-off command
+   outline, pins and pin order                           those of release 1.1        sign-off command
+   macro origins and orientations                        those of release 1.3        CI's floorplan check
+   abstract                                              the LEF of release 1.3,     ``make handoff``
+                                                         pin for pin
+   ====================================================  ==========================  =============================================
