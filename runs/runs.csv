@@ -50,3 +50,4 @@ r47,1.3.1 RTL with eco/mon_irq_rtl.patch flow e4df5e2,6_final mon_irq,0.728,0.00
 r48,1.3.1 RTL with eco/mon_irq_rtl.patch flow 3a16151,6_final mon_irq,-,-,-,-,-,-,hand-off views of the 1.3.1 layout on the build of r44: 119 checks and 21 view faults pass; LEF header obstructions and all 355 pins equal to the 1.3 LEF; views within 0.019 ns (rate modes) and 0.017 ns (scan modes) of the flat block
 r49,1.3.1 RTL with eco/mon_irq_rtl.patch flow 3a16151,6_final mon_irq,-,-,-,-,0,-,drc check alone with the kit's extra rules on the 1.3.1 GDS of r44 (make drc-extra-mon-irq at -j 4): 862 rules and no marker in 162 minutes; SIGNOFF PARTIAL since only drc ran
 r50,1.3 RTL 645564a and 1.3.1 RTL with eco/mon_irq_rtl.patch flow b61e728,6_final and 6_final mon_irq,-,-,-,-,-,-,clock report on the sign-off basis (maximum RC at slow; latency from the clk_fr pin with the driving cell's slew kept) on the final layouts of r44: insertion 3.029 ns in func_hr at slow on both over the 3.0 ns target; skew 0.549 ns; shortest phase 5.534 (1.3) and 5.535 ns (1.3.1); with a zero-slew edge 3.000 ns against r48's flat 3.01 ns
+r51,1.3 RTL and 1.4 RTL flow f12a9a0 to 82d0da9,6_final,-,-,-,-,-,-,development layouts of the 1.4 clock tree (12 layouts and trees judged on their own): the tree builder and resizing on the kit's extraction rules took the tree 0.56 ns earlier before resizing; resizing bounded by the tree's latest sink; RTL's drive 2 mux and OR; L11 (flow 82d0da9) 2.852 ns in func_hr at slow on the sign-off basis with skew 0.451 ns and shortest phase 5.548 ns; spare report PASS 197.9 um
