@@ -169,6 +169,33 @@ foreach port [$block getBTerms] {
 }
 puts "ECO: $port_buffers input ports buffered"
 
+# Likewise an output port whose driver repair has folded into a logic gate
+# gets a buffer beside the port, since the top's load would then sit on the
+# gate itself.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] && ![regexp {_(buf|inv|tie)} $master]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    insert_buffer -buffer_cell $::env(TDIC_PORT_BUFFER) -net [$net getName] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_out_buf -net_name eco_out_net
+    incr port_buffers
+}
+puts "ECO: $port_buffers output ports buffered"
+
 # A switch gate's enable that shares its net with a synchronizer's first
 # stage gets a buffer of its own. The mission modes hold those enables by
 # case analysis, which the crossing check applies to the whole net, so the
