@@ -97,14 +97,16 @@ handoff: handoff-views
 handoff-views: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 
 # The block drops into the place of release 1.3, so its LEF must equal the
-# abstract written from the 1.3 layout, pin order aside. The comparison must
-# also fail on a copy with one pin renamed.
+# abstract written from the 1.3 layout, pin order aside, in every pin's
+# shapes, direction and use. The antenna figures of the pins follow the new
+# layout's wiring and are left out. The comparison must also fail on a copy
+# with one pin renamed.
 HANDOFF_BASE_LEF := handoff/tdic_1.3.lef
 
 handoff-lef: $(HANDOFF_LEF) $(HANDOFF_BASE_LEF)
 	sed 's/^  PIN ahb_irq$$/  PIN ahb_irq_planted/' $(HANDOFF_LEF) > $(HANDOFF_WORK)/lef_planted.lef
-	! python3 handoff/lef_compare.py --before $(HANDOFF_BASE_LEF) --after $(HANDOFF_WORK)/lef_planted.lef
-	set -o pipefail; python3 handoff/lef_compare.py --before $(HANDOFF_BASE_LEF) --after $(HANDOFF_LEF) | \
+	! python3 handoff/lef_compare.py --new-antenna --before $(HANDOFF_BASE_LEF) --after $(HANDOFF_WORK)/lef_planted.lef
+	set -o pipefail; python3 handoff/lef_compare.py --new-antenna --before $(HANDOFF_BASE_LEF) --after $(HANDOFF_LEF) | \
 	    tee $(HANDOFF_DIR)/lef_against_1.3.txt
 
 handoff-clean:

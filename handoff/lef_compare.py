@@ -32,10 +32,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
+    parser.add_argument("--new-antenna", action="store_true",
+                        help="compare pins without their antenna figures, which a new layout's wiring sets")
     args = parser.parse_args()
 
     head_before, pins_before, obs_before = blocks(args.before)
     head_after, pins_after, obs_after = blocks(args.after)
+    # A layout placed and routed anew has new antenna figures on its pins
+    antenna = 0
+    if args.new_antenna:
+        antenna = sum(1 for name in pins_after if pins_after[name] != pins_before.get(name))
+        for pins in (pins_before, pins_after):
+            for name in pins:
+                pins[name] = [line for line in pins[name] if not line.strip().startswith("ANTENNA")]
     faults = []
     if head_before != head_after:
         faults.append("the macro header differs")
@@ -49,7 +58,11 @@ def main():
     if faults:
         print("lef compare: FAIL, %d differences: %s" % (len(faults), "; ".join(faults[:10])))
         sys.exit(1)
-    print("lef compare: PASS, header, obstructions and all %d pins equal (pin order aside)" % len(pins_before))
+    if args.new_antenna:
+        print("lef compare: PASS, header, obstructions and all %d pins equal but for their antenna figures "
+              "(pin order aside); the antenna figures differ on %d pins" % (len(pins_before), antenna))
+    else:
+        print("lef compare: PASS, header, obstructions and all %d pins equal (pin order aside)" % len(pins_before))
 
 
 if __name__ == "__main__":
