@@ -1,26 +1,26 @@
 name,figure,value
 tdic,bench_cells_per_kcycle,2001
-tdic,bench_cycles,50125
-tdic,bench_idle_end_ns,42988
-tdic,bench_idle_start_ns,26209
+tdic,bench_cycles,50161
+tdic,bench_idle_end_ns,43167
+tdic,bench_idle_start_ns,26388
 tdic,bench_lanes,2
-tdic,bench_load_end_ns,552846
-tdic,bench_load_start_ns,539982
-tdic,cell_area_um2,959144
+tdic,bench_load_end_ns,553427
+tdic,bench_load_start_ns,540563
+tdic,cell_area_um2,951947
 tdic,core_area_um2,1.09102e+07
 tdic,die_area_um2,1.10578e+07
 tdic,die_aspect,1.57489
-tdic,excepted_endpoints,452
+tdic,excepted_endpoints,448
 tdic,exceptions,28
-tdic,hold_slack_ns,0.102516
+tdic,hold_slack_ns,0.089124
 tdic,max_delays_ns,71.186
 tdic,period_ns,11.186
-tdic,power_mw,28.6003
-tdic,setup_slack_ns,0.728202
-tdic,synth_cells,37564
+tdic,power_mw,28.4067
+tdic,setup_slack_ns,0.07414
+tdic,synth_cells,37534
 tdic,throughput_margin,1001
-tdic,timed_endpoints,107472
-tdic,wire_length_um,5.498e+06
+tdic,timed_endpoints,107518
+tdic,wire_length_um,5.46396e+06
 tdic_eco,bench_cells_per_kcycle,2001
 tdic_eco,bench_cycles,50125
 tdic_eco,bench_idle_end_ns,42988
