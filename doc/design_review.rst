@@ -389,7 +389,10 @@ clone, one ``make signoff``) and the release run r32 on its build, and by
 ``make review-counts`` and ``make review-mutants`` on the same commit. The
 M rows were covered in release 1.3.1 by sign-off run r44 (a fresh clone,
 one ``make signoff``), the own checks r45 and the release run r47 on its
-build. The T and M rows covered release 1.3 with its trial change and the
+build. The N rows were covered in release 1.4 by the clock report on the
+released layouts of 1.3 and 1.3.1 (r50), sign-off run r53 (a fresh clone,
+one ``make signoff``) with its own checks, the release run r54 and the
+hand-off r55 on its build, and CI. The T and M rows covered release 1.3 with its trial change and the
 1.3.1 change. The checks of the trial and of the change now run only from
 the tags v1.3 and v1.3.1. The results are listed below.
 
@@ -446,4 +449,19 @@ the tags v1.3 and v1.3.1. The results are listed below.
    M4    chain trace and spare report with the list, and their planted cases     both pass on the change; the unlisted spare,
          (r45)                                                                   the wrong length, the bit on its old tie and
                                                                                  the miswired spare are caught
+   N1    clock report on the sign-off basis on 1.3 and 1.3.1 (r50) and 1.4       1.3 and 1.3.1 at 3.029 ns in func_hr, over 3.0
+         (r53); 1.3.1 against the flat timing of r48                             ns, listed as pending; from a zero-slew edge
+                                                                                 3.000 ns against r48's 3.01; 1.4 at 2.852 ns
+   N2    clock report and spare report on one database in make signoff           both pass: 2.852 ns and 5.548 ns, 197.9 um;
+         (r53); development layouts of run r51                                   layouts on the 1.4 RTL within 30 ps
+   N3    spare report on 1.4 and the planted equal pair (fault                   16 of 16 pairs in order for MINOR 0x02; the
+         spare_revision_pair, r54)                                               equal pair caught
+   N4    structure cells timed as a set (Specification, section 19.4); clock     drive 2 mux and OR kept, no swap; shortest
+         report on 1.4 (r53)                                                     phase 5.548 ns
+   N5    sign-off lock check (r53), unit tests in CI (commit 6ef4229)            lock 3 of 3; unit tests pass
+   N6    the clock report's stated basis                                         one late derate for insertion and skew
+   N7    CI's floorplan check and make ci-flow-planted (commit 6ef4229)          10 macros at the 1.3 origins; the moved macro
+                                                                                 caught
+   N8    --                                                                      wording only
+   N9    clock report on the 1.3.1 layout (r50)                                  FAIL insertion at 3.029 ns
    ====  ======================================================================  ================================================

@@ -37,7 +37,8 @@ it keeps is listed below.
    floorplan and placement       kept: outline 4,173.12 by 2,649.78 um, the ten SRAMs at the
                                  origins and orientations of 1.3
    pins and pin order            kept: every pin's shape and place are those of releases 1.1 to
-                                 1.3.1, and the LEF is unchanged pin for pin
+                                 1.3.1, and the LEF equals 1.3's pin for pin but for the pins'
+                                 antenna figures, which follow the new wiring (run r55)
    routing to the pins           kept
    supply straps                 kept: the same TopMetal1 straps (section 4)
    masks                         new: every mask, since every cell and wire is placed anew
@@ -246,13 +247,12 @@ budget is shared as below.
    ========================================  =============  ========================
    Share                                     Budget         Measured
    ========================================  =============  ========================
-   block, from its TopMetal1 straps          0.5% (6 mV)    0.085% (1.02 mV), run r38
+   block, from its TopMetal1 straps          0.5% (6 mV)    0.093% (1.11 mV), run r53
    SoC grid, down to the TopMetal1 straps    2.5% (30 mV)   not measured
    total                                     3.0% (36 mV)   --
    ========================================  =============  ========================
 
-The block's figure is that of the release 1.3 layout, which has the same
-straps. It was taken with every strap fed along its whole length, not at the
+The block's figure is that of the release 1.4 layout. It was taken with every strap fed along its whole length, not at the
 SoC grid's vias.
 
 5. Clocks
@@ -303,7 +303,9 @@ These figures are on the sign-off basis, with every capacitance scaled by
 1.3.1 is 3.01 ns in func_hr at slow, 10 ps over the block's 3.0 ns target,
 and both are kept as released. Release 1.4 is laid out to bring it inside the
 target, with a goal of 2.90 ns (*TDIC Time Deinterleaver and Diversity
-Combiner: Specification*, section 19). The project's clock report times the
+Combiner: Specification*, section 19). Its latest arrival is 2.84 ns in
+func_hr and 2.67 ns in func_fr at slow in the flat timing of the views (run
+r55), and 2.852 ns and 2.682 ns in the project's clock report (run r53). The project's clock report times the
 same paths with the slew of the sign-off's input driver at the pin, which
 added 29 ps in func_hr at slow on release 1.3.1 (run r50).
 
@@ -774,16 +776,22 @@ below is on that list.
    ==========================  ================================================================
    Item                        State
    ==========================  ================================================================
-   clock margins               the margins of the half-rate insertion delay against 3.0 ns and
-                               of the shortest phase against 5.5 ns at the slow corner are
-                               measured on the block alone, on the sign-off basis
-   resets run at other seeds   the testbench's resets run fails at seed 34 on the 1.3 RTL: a
-                               pair still in the input buffers when an HCLK reset's disable
-                               reaches the core is dropped, as the specification allows, and
-                               the testbench expects it to leave; the locked testbench keeps
-                               the miss
-   surviving mutants           mutants of the draw survive in releases 1.3 and 1.3.1, each with
-                               the port trace tried in the testbench notes
+   clock margins               on the sign-off basis at slow, the half-rate insertion delay is
+                               2.852 ns, 48 ps under the 2.90 ns goal and 148 ps under 3.0 ns,
+                               and the shortest phase 5.548 ns, 48 ps over 5.5 ns (run r53),
+                               measured on the block alone
+   rate switch enable          the full-rate switch gate's enable has +74 ps of setup in the
+                               scan modes at slow (run r53), since its enable inverter was
+                               placed about 970 um from the gate; it is timed by the sign-off in
+                               every mode
+   resets run at other seeds   the testbench's resets run fails at seed 14 on the 1.4 RTL, a
+                               seed no listed run uses: a pair still in the input buffers when
+                               an HCLK reset's disable reaches the core is dropped, as the
+                               specification allows, and the testbench expects it to leave;
+                               the locked testbench keeps the miss
+   surviving mutants           five mutants of the draw survive the top-level bench in release
+                               1.4, as in 1.3.1; unit tests catch each of them, and the
+                               testbench notes give the port traces tried
    corner parasitics           the slow and fast SPEFs scale capacitance only, from nominal
                                rules
    SoC grid drop               the SoC grid's share of the static drop (section 4) is not
