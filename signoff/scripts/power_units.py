@@ -24,16 +24,16 @@ UNIT_NAME = re.compile(r"^(\w+)(\[\d+\]\.\w+)?/")
 # Cells outside every unit, by name and where needed by cell: the label, the
 # instance name and the cell name.
 OTHERS = (
-    ("top-level logic",      r"_\d+_",                                     None),
-    ("top-level ties",       r"_\d+__\d+",                                 r"sg13g2_tie(hi|lo)"),
-    ("clock tree",           r"(clkbuf|clkinv)_.+|clk_root_buf_\w+",       None),
-    ("hold buffers",         r"hold\d+",                                   None),
-    ("port buffers",         r"(input|output|eco_port_buf)\d+",            None),
-    ("repair buffers",       r"(rebuffer|fanout|max_cap|load_slew)\d+",    None),
-    ("setup restructuring",  r"(remap|split|clone)\d+",                    None),
-    ("spare cells",          r"spare_(g\d+|rev)_\w+",                       None),
-    ("antenna diodes",       r"ANTENNA_\d+",                               r"sg13g2_antennanp"),
-    ("fillers",              r"FILLER_\d+_\d+",                            r"sg13g2_fill_\d+"),
+    ("top-level logic",      r"_\d+_",                                       None),
+    ("top-level ties",       r"_\d+__\d+",                                   r"sg13g2_tie(hi|lo)"),
+    ("clock tree",           r"(clkbuf|clkinv)_.+|clk_root_buf_\w+",         None),
+    ("hold buffers",         r"hold\d+",                                     None),
+    ("port buffers",         r"(input|output|eco_port_buf|eco_out_buf)\d+",  None),
+    ("repair buffers",       r"(rebuffer|fanout|max_cap|load_slew)\d+",      None),
+    ("setup restructuring",  r"(remap|split|clone)\d+",                      None),
+    ("spare cells",          r"spare_(g\d+|rev)_\w+",                        None),
+    ("antenna diodes",       r"ANTENNA_\d+",                                 r"sg13g2_antennanp"),
+    ("fillers",              r"FILLER_\d+_\d+",                              r"sg13g2_fill_\d+"),
 )
 
 
