@@ -391,7 +391,7 @@ M rows were covered in release 1.3.1 by sign-off run r44 (a fresh clone,
 one ``make signoff``), the own checks r45 and the release run r47 on its
 build. The N rows were covered in release 1.4 by the clock report on the
 released layouts of 1.3 and 1.3.1 (r50), sign-off run r53 (a fresh clone,
-one ``make signoff``) with its own checks, the release run r54 and the
+one ``make signoff``) with its own checks, the release run r57 and the
 hand-off r55 on its build, and CI. The T and M rows covered release 1.3 with its trial change and the
 1.3.1 change. The checks of the trial and of the change now run only from
 the tags v1.3 and v1.3.1. The results are listed below.
@@ -455,7 +455,7 @@ the tags v1.3 and v1.3.1. The results are listed below.
    N2    clock report and spare report on one database in make signoff           both pass: 2.852 ns and 5.548 ns, 197.9 um;
          (r53); development layouts of run r51                                   layouts on the 1.4 RTL within 30 ps
    N3    spare report on 1.4 and the planted equal pair (fault                   16 of 16 pairs in order for MINOR 0x02; the
-         spare_revision_pair, r54)                                               equal pair caught
+         spare_revision_pair, r57)                                               equal pair caught
    N4    structure cells timed as a set (Specification, section 19.4); clock     drive 2 mux and OR kept, no swap; shortest
          report on 1.4 (r53)                                                     phase 5.548 ns
    N5    sign-off lock check (r53), unit tests in CI (commit 6ef4229)            lock 3 of 3; unit tests pass
