@@ -51,3 +51,9 @@ r48,1.3.1 RTL with eco/mon_irq_rtl.patch flow 3a16151,6_final mon_irq,-,-,-,-,-,
 r49,1.3.1 RTL with eco/mon_irq_rtl.patch flow 3a16151,6_final mon_irq,-,-,-,-,0,-,drc check alone with the kit's extra rules on the 1.3.1 GDS of r44 (make drc-extra-mon-irq at -j 4): 862 rules and no marker in 162 minutes; SIGNOFF PARTIAL since only drc ran
 r50,1.3 RTL 645564a and 1.3.1 RTL with eco/mon_irq_rtl.patch flow b61e728,6_final and 6_final mon_irq,-,-,-,-,-,-,clock report on the sign-off basis (maximum RC at slow; latency from the clk_fr pin with the driving cell's slew kept) on the final layouts of r44: insertion 3.029 ns in func_hr at slow on both over the 3.0 ns target; skew 0.549 ns; shortest phase 5.534 (1.3) and 5.535 ns (1.3.1); with a zero-slew edge 3.000 ns against r48's flat 3.01 ns
 r51,1.3 RTL and 1.4 RTL flow f12a9a0 to 82d0da9,6_final,-,-,-,-,-,-,development layouts of the 1.4 clock tree (12 layouts and trees judged on their own): the tree builder and resizing on the kit's extraction rules took the tree 0.56 ns earlier before resizing; resizing bounded by the tree's latest sink; RTL's drive 2 mux and OR; L11 (flow 82d0da9) 2.852 ns in func_hr at slow on the sign-off basis with skew 0.451 ns and shortest phase 5.548 ns; spare report PASS 197.9 um
+r52,1.4 RTL 41eda44 flow 82d0da9,6_final,0.074,0.000,0.089,0,0,951809,fresh clone make signoff with --record: SIGNOFF FAIL with 30 checks passed; electrical failed port_buffers on 11 AHB read data outputs driven by remapped gates; own checks stopped once the failure was known
+r53,1.4 RTL 41eda44 flow f562e0e,6_final,0.074,0.000,0.089,0,0,951947,fresh clone make signoff with --record (67 minutes): SIGNOFF PASS with 31 checks (setup +0.837 ns func_fr and +0.074 ns scan modes at slow; hold +0.089 ns at fast; 52600 placed cells; IR 0.093%); own checks PASS but the power breakdown (11 output port buffers in no row) which passed at 6627932 in the same build; insertion 2.852 ns and shortest phase 5.548 ns in func_hr at slow on the sign-off basis; power 29.729 mW 0.758 of 1.1; idle 7.3%; spares 124 groups 197.9 um; chain 7 at 175; final DEF sha256 1ca860216f50
+r54,1.4 RTL 41eda44 flow f562e0e,6_final,0.074,0.000,0.089,0,0,951947,first release run on the build of r53 (-j 6; 66 minutes): SIGNOFF FAIL with 31 checks passed; faults ended in error because idle_power's clean copy of the project predated the power breakdown's fix and failed; the other eleven faults caught; lock and record pass
+r55,1.4 RTL 41eda44 flow f562e0e,6_final,-,-,-,-,-,-,hand-off views of the r53 layout (make handoff and make handoff-faults; 14 minutes): 119 checks and 21 view faults pass; LEF header obstructions and every pin equal to the 1.3 abstract but for the pins' antenna figures (new on 335 of 355 pins); views within 0.012 ns (rate modes) and 0.015 ns (scan modes) of the flat block
+r56,1.4 RTL 41eda44 flow f562e0e,6_final,-,-,-,-,0,-,drc check alone with the kit's extra rules (make drc-extra at -j 4) on the L11 build with the repair of f562e0e whose DEF and GDS equal r53's: 862 rules and no marker in 105 minutes; SIGNOFF PARTIAL since only drc ran
+r57,1.4 RTL 41eda44 flow f562e0e,6_final,0.074,0.000,0.089,0,0,951947,release run on the build of r53 at commit 8e4d30e (-j 8; 53 minutes): SIGNOFF PASS with 32 checks; all twelve faults caught including spare_revision_pair; lock and record pass
