@@ -16,7 +16,8 @@ spare groups, all of them free.
 
 ## Status
 
-Release 1.4 is the base for the next full mask set. It writes the monitor interrupts of release 1.3.1
+Release 1.4 (tag `v1.4`, commit bedb46b, which records its release runs) is the base for the next
+full mask set. It writes the monitor interrupts of release 1.3.1
 into the RTL (IRQ_STATUS and IRQ_ENABLE bits 7 and 8, ID 0x7D1C0102; Interface, section 2), is laid
 out anew in the outline, pins and pin order of release 1.3 with every spare free, and brings the
 latest clock sink inside the 3.0 ns target on the sign-off basis with room (Specification, section 19).
@@ -59,7 +60,8 @@ gave 2.967 ns on the kit's nominal extraction. **Releases 1.3 and 1.3.1 therefor
 target as a top sees it.** Both misses stand in `signoff/pending` with their figures, and their tags
 are kept as released. Every other figure of those releases is unchanged.
 
-How the releases are rebuilt: `git checkout v1.3.1` (commit aa96f37) and `make signoff` build and judge
+How the releases are rebuilt: `git checkout v1.4` (commit bedb46b), `make signoff`, the release run and
+`make handoff` build and judge release 1.4 as above; `git checkout v1.3.1` (commit aa96f37) and `make signoff` build and judge
 releases 1.3 and 1.3.1; `git checkout v1.3` (commit 0e1ed5a) and `make signoff` build and judge
 release 1.3; `git checkout v1.2` (commit 2b047ea) and `make signoff` build and judge release 1.2;
 `git checkout v1.1` (commit 6139a61) and `make signoff` build release 1.0 from synthesis to GDS, then
