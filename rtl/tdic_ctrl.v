@@ -123,18 +123,24 @@ module tdic_ctrl (
                     end
                 end
                 S_CLEAR: begin
-                    // The clear always runs to its end, so a disable during
-                    // it is taken up in S_RUN.
+                    // The clear always runs to its end. An enable that has
+                    // fallen by then returns to S_IDLE without a start, so
+                    // neither input is enabled.
                     if (clearing) begin
                         clear_seen <= 1'b1;
                     end
                     if (clear_seen && !clearing) begin
-                        start_q <= 1'b1;
-                        run_q <= 1'b1;
-                        in_enable0_q <= div_q | ~sel_q;
-                        in_enable1_q <= div_q | sel_q;
                         clear_status_q <= 1'b0;
-                        state <= S_RUN;
+                        if (en_level) begin
+                            start_q <= 1'b1;
+                            run_q <= 1'b1;
+                            in_enable0_q <= div_q | ~sel_q;
+                            in_enable1_q <= div_q | sel_q;
+                            state <= S_RUN;
+                        end else begin
+                            active_q <= 1'b0;
+                            state <= S_IDLE;
+                        end
                     end
                 end
                 S_RUN: begin

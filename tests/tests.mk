@@ -5,9 +5,9 @@
 VERILATE   ?= verilator
 UNIT_BUILD ?= $(BUILD)/unit
 
-.PHONY: unit unit-lane unit-clocks unit-in-stage unit-monitor unit-regs unit-bank unit-cdc
+.PHONY: unit unit-lane unit-clocks unit-in-stage unit-monitor unit-regs unit-bank unit-cdc unit-ctrl
 
-unit: unit-lane unit-clocks unit-in-stage unit-monitor unit-regs unit-bank unit-cdc
+unit: unit-lane unit-clocks unit-in-stage unit-monitor unit-regs unit-bank unit-cdc unit-ctrl
 
 # ----------------------------------------------------------------------------
 # Combiner lane
@@ -22,7 +22,7 @@ unit-lane:
 	$(UNIT_BUILD)/lane/lane_tb
 
 # ----------------------------------------------------------------------------
-# Clock unit, input stage, monitor, register file, bank, enable request
+# Clock unit, input stage, monitor, registers, bank, enable request, sequencer
 # ----------------------------------------------------------------------------
 
 unit-clocks:
@@ -42,6 +42,9 @@ unit-bank:
 
 unit-cdc:
 	OUT=$(abspath $(UNIT_BUILD))/cdc bash tests/unit/tdic_cdc/run.sh
+
+unit-ctrl:
+	OUT=$(abspath $(UNIT_BUILD))/ctrl bash tests/unit/tdic_ctrl/run.sh
 
 # ----------------------------------------------------------------------------
 # Lookup and arbiter
