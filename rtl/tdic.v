@@ -344,7 +344,6 @@ module tdic #(
     wire [63:0] head0_data;
     wire [7:0]  head0_symbol;
     wire [6:0]  head0_class;
-    wire        accept0;
     wire        pop0;
     wire        in0_busy;
 
@@ -367,7 +366,7 @@ module tdic #(
         .head_data      (head0_data),
         .head_symbol    (head0_symbol),
         .head_class     (head0_class),
-        .accept         (accept0),
+        .accept         (),
         .busy           (in0_busy),
         .clk_en         (en_in0)
     );
@@ -377,7 +376,6 @@ module tdic #(
     wire [63:0] head1_data;
     wire [7:0]  head1_symbol;
     wire [6:0]  head1_class;
-    wire        accept1;
     wire        pop1;
     wire        in1_busy;
 
@@ -400,7 +398,7 @@ module tdic #(
         .head_data      (head1_data),
         .head_symbol    (head1_symbol),
         .head_class     (head1_class),
-        .accept         (accept1),
+        .accept         (),
         .busy           (in1_busy),
         .clk_en         (en_in1)
     );
@@ -455,8 +453,6 @@ module tdic #(
         .head1_data   (head1_data),
         .head1_symbol (head1_symbol),
         .head1_class  (head1_class),
-        .accept0      (accept0),
-        .accept1      (accept1),
         .wq0_ready    (wq0_ready),
         .wq1_ready    (wq1_ready),
         .pop0         (pop0),

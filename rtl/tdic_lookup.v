@@ -25,8 +25,6 @@ module tdic_lookup #(
     input  wire [63:0] head1_data,
     input  wire [7:0]  head1_symbol,
     input  wire [6:0]  head1_class,
-    input  wire        accept0,
-    input  wire        accept1,
     input  wire        wq0_ready,
     input  wire        wq1_ready,
     output wire        pop0,
@@ -336,6 +334,7 @@ module tdic_lookup #(
     wire write1;
     wire drain_need;
     wire drain_read;
+    reg  turn1;
     wire drain_step;
     wire port0_read;
 
@@ -349,8 +348,10 @@ module tdic_lookup #(
 
     assign read0_req    = pair_go | (solo0 & lead0_neg) | lone0;
     assign read1_req    = (solo1 & lead1_pos) | lone1;
-    assign read0        = read0_req & ~spacing_hold;
-    assign read1        = read1_req & ~spacing_hold & ~read0;
+    // Branch 0 goes first when both would read in one cycle, and the branch 1
+    // read it refused takes the next read slot.
+    assign read0        = read0_req & ~spacing_hold & ~(turn1 & read1_req);
+    assign read1        = read1_req & ~spacing_hold & (turn1 | ~read0_req);
 
     // A write that owes a read waits with it.
     assign write0       = (pair_go | solo0 | lone0) & ~(read0_req & ~read0);
@@ -361,6 +362,16 @@ module tdic_lookup #(
     assign drain_read   = drain_need & ~spacing_hold;
     assign drain_step   = in_drain & ~(drain_need & spacing_hold);
     assign port0_read   = read0 | drain_read;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turn1 <= 1'b0;
+        end else if (start) begin
+            turn1 <= 1'b0;
+        end else begin
+            turn1 <= (turn1 | (read1_req & read0)) & ~read1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Class table update
@@ -519,10 +530,16 @@ module tdic_lookup #(
     // ------------------------------------------------------------------------
 
     // timer1 runs while branch 0 waits for branch 1, and timer0 the other way.
+    // A beat that the lookup takes clears its branch's timer: a write, an
+    // erased fill included, a beat of the start search or a beat before S.
+    // A beat discarded as a tag error does not. A beat taken in the cycle in
+    // which the timer reaches its limit keeps the branch.
     // The limit is registered to keep the subtraction off the expiry path.
     reg  [15:0] hold_last;
     wire        wait0;
     wire        wait1;
+    wire        keep0;
+    wire        keep1;
     wire [21:0] hold_limit;
     wire        expire0;
     wire        expire1;
@@ -533,9 +550,11 @@ module tdic_lookup #(
                                   (in_run & cand0 & ~same_class & lead0_ge2));
     assign wait1      = paired & ((in_align & held1 & ~held0) |
                                   (in_run & cand1 & ~same_class & lead1_le_m2));
+    assign keep0      = write0 | align_drop0 | boundary0 | early0;
+    assign keep1      = write1 | align_drop1 | boundary1 | early1;
     assign hold_limit = {hold_last, 6'h3f};
-    assign expire1    = wait0 & ~accept1 & (timer1 == hold_limit);
-    assign expire0    = wait1 & ~accept0 & (timer0 == hold_limit);
+    assign expire1    = wait0 & ~keep1 & (timer1 == hold_limit);
+    assign expire0    = wait1 & ~keep0 & (timer0 == hold_limit);
     assign lose1      = expire1;
     assign lose0      = expire0 & ~expire1;
 
@@ -546,8 +565,8 @@ module tdic_lookup #(
             timer1 <= 22'd0;
         end else begin
             hold_last <= cfg_hold - 16'd1;
-            timer0 <= (wait1 & ~accept0) ? timer0 + 22'd1 : 22'd0;
-            timer1 <= (wait0 & ~accept1) ? timer1 + 22'd1 : 22'd0;
+            timer0 <= (wait1 & ~keep0) ? timer0 + 22'd1 : 22'd0;
+            timer1 <= (wait0 & ~keep1) ? timer1 + 22'd1 : 22'd0;
         end
     end
 

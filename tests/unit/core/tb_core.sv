@@ -181,8 +181,6 @@ module tb_core;
         .head1_data   (head1_data),
         .head1_symbol (head1_symbol),
         .head1_class  (head1_class),
-        .accept0      (accept[0]),
-        .accept1      (accept[1]),
         .wq0_ready    (wq0_ready),
         .wq1_ready    (wq1_ready),
         .pop0         (pop0),
