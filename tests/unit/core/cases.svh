@@ -417,6 +417,406 @@
         finish_case($sformatf("%s (%0d drops, queue peak %0d)", name, drops, queue_peak));
     endtask
 
+    // ------------------------------------------------------------------------
+    // Lost by tag errors during a lead stall
+    // ------------------------------------------------------------------------
+
+    // Branch 1 goes on sending beats that the lookup discards as tag errors
+    // (kind 0 a jump ahead, kind 1 a jump back, kind 2 tags and classes out of
+    // range), so only the hold time can release branch 0.
+    task automatic case_lost_by_errors(int kind, string name);
+        int classes[$] = '{3, 60, 95};
+        int hold;
+        int last1;
+        int stall;
+        int stall_cycle;
+        int lost_cycle;
+        int base;
+        int delay;
+        hold = 2;
+        last1 = (kind == 1) ? 10 : 7;
+        stall = last1 + 3;
+        reset_all();
+        send(0, 0, last1 + 9, classes);
+        send(1, 0, last1 + 1, classes);
+        case (kind)
+            0: send(1, 12, 60, classes);
+            1: begin
+                repeat (8) begin
+                    send(1, 4, 11, classes);
+                end
+            end
+            default: begin
+                for (int i = 0; i < 160; i++) begin
+                    if (i % 2 == 0) begin
+                        send_raw(1, 204 + i % 52, classes[i % 3], 64'h7777);
+                    end else begin
+                        send_raw(1, last1 + 1, 96 + i % 32, 64'h8888);
+                    end
+                end
+            end
+        endcase
+        enable(1'b1, 1'b0, 1, hold, 1);
+
+        stall_cycle = -1;
+        lost_cycle = -1;
+        for (int waited = 0; waited < 3000 && lost_cycle < 0; waited++) begin
+            tick(1);
+            if (stall_cycle < 0 && head0_valid && head0_symbol == 8'(stall) &&
+                head0_class == 7'(classes[0])) begin
+                stall_cycle = cycle;
+                foreach (classes[i]) begin
+                    if (written_count[0][classes[i]] != last1 + 2 ||
+                        written_count[1][classes[i]] != last1) begin
+                        fail($sformatf("class %0d has %0d and %0d writes at the stall, expected %0d and %0d",
+                                       classes[i], written_count[0][classes[i]], written_count[1][classes[i]],
+                                       last1 + 2, last1));
+                    end
+                end
+            end
+            if (lost1) begin
+                lost_cycle = cycle;
+            end
+        end
+        delay = lost_cycle - stall_cycle;
+        if (stall_cycle < 0 || lost_cycle < 0) begin
+            fail($sformatf("stall at cycle %0d, LOST1 at cycle %0d", stall_cycle, lost_cycle));
+        end else if (delay < hold * 64 || delay > hold * 64 + 2) begin
+            fail($sformatf("LOST1 %0d cycles after branch 0 stalled, expected %0d to %0d",
+                           delay, hold * 64, hold * 64 + 2));
+        end
+        if (lost0) begin
+            fail("branch 0 was marked lost");
+        end
+
+        settle(4000);
+        if (!tag_err1 || tag_err0 || skip0 || skip1) begin
+            fail($sformatf("TAG_ERR0 %0d TAG_ERR1 %0d SKIP0 %0d SKIP1 %0d, expected 0 1 0 0",
+                           tag_err0, tag_err1, skip0, skip1));
+        end
+        foreach (classes[i]) begin
+            check_reads(classes[i], last1 + 8);
+            if (written_count[0][classes[i]] != last1 + 8 || written_count[1][classes[i]] != last1) begin
+                fail($sformatf("class %0d has %0d and %0d writes, expected %0d and %0d",
+                               classes[i], written_count[0][classes[i]], written_count[1][classes[i]],
+                               last1 + 8, last1));
+            end
+        end
+
+        // Pair reads, then two drain passes in class order, then lost mode
+        base = last1 * classes.size();
+        if (results.size() != (last1 + 8) * classes.size()) begin
+            fail($sformatf("%0d reads in all", results.size()));
+        end else begin
+            foreach (results[i]) begin
+                int pass;
+                int slot;
+                bit ok;
+                if (i < base) begin
+                    ok = results[i].symbol <= last1 && !results[i].zero0 && !results[i].zero1;
+                end else if (i < base + 2 * classes.size()) begin
+                    pass = (i - base) / classes.size();
+                    slot = (i - base) % classes.size();
+                    ok = results[i].symbol == last1 + 1 + pass &&
+                         results[i].class_index == classes[slot] &&
+                         !results[i].zero0 && results[i].zero1;
+                end else begin
+                    ok = results[i].symbol > last1 + 2 && !results[i].zero0 && results[i].zero1;
+                end
+                if (!ok) begin
+                    fail($sformatf("read %0d of class %0d tagged %0d with zero flags %0d %0d is out of order",
+                                   i, results[i].class_index, results[i].symbol,
+                                   results[i].zero0, results[i].zero1));
+                end
+            end
+        end
+        finish_case($sformatf("%s (LOST1 %0d cycles after the stall)", name, delay));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Beat taken in the cycle the hold time expires
+    // ------------------------------------------------------------------------
+
+    // Branch 1 has dropped class 10 of symbol 6, so its beat of class 20 is a
+    // write that does not meet the stalled beat of branch 0. The beat is placed
+    // at the lookup head in the last cycle of the hold time, or one cycle later.
+    task automatic case_keep_at_limit(bit late);
+        int classes[$] = '{10, 20};
+        int hold;
+        int stall_cycle;
+        int planned;
+        int arrival;
+        int lost_cycle;
+        hold = 1;
+        reset_all();
+        send(0, 0, 12, classes);
+        send(1, 0, 6, classes);
+        enable(1'b1, 1'b0, 1, hold, 1);
+
+        stall_cycle = -1;
+        for (int waited = 0; waited < 400 && stall_cycle < 0; waited++) begin
+            tick(1);
+            if (head0_valid && head0_symbol == 8'd8 && head0_class == 7'd10) begin
+                stall_cycle = cycle;
+            end
+        end
+        if (stall_cycle < 0 || source[1].size() != 0 || buffer_count[1] != 0 ||
+            written_count[1][10] != 5 || written_count[1][20] != 5) begin
+            fail("branch 0 did not stall with branch 1 idle at symbol 5");
+        end
+        planned = stall_cycle + hold * 64 - 1 + int'(late);
+
+        // A beat queued at a rising edge reaches the head two edges later.
+        while (cycle < planned - 2) begin
+            tick(1);
+        end
+        @(posedge clk);
+        send_raw(1, 6, 20, beat_data(1, 20, 6));
+        arrival = -1;
+        lost_cycle = -1;
+        for (int waited = 0; waited < 8; waited++) begin
+            tick(1);
+            if (arrival < 0 && head1_valid) begin
+                arrival = cycle;
+            end
+            if (lost_cycle < 0 && lost1) begin
+                lost_cycle = cycle;
+            end
+        end
+        if (arrival != planned) begin
+            fail($sformatf("branch 1 beat reached the head in cycle %0d, planned %0d", arrival, planned));
+        end
+        if (late) begin
+            if (lost_cycle != stall_cycle + hold * 64) begin
+                fail($sformatf("LOST1 in cycle %0d, expected %0d", lost_cycle, stall_cycle + hold * 64));
+            end
+            if (written_count[1][20] != 5) begin
+                fail("the late beat of branch 1 was written");
+            end
+        end else begin
+            if (lost_cycle >= 0) begin
+                fail($sformatf("LOST1 in cycle %0d although a beat was taken in the last cycle", lost_cycle));
+            end
+            if (written_count[1][20] != 6) begin
+                fail("the beat of branch 1 in the last cycle was not written");
+            end
+        end
+
+        send(1, 7, 12, classes);
+        settle(3000);
+        check_reads(10, 11);
+        check_reads(20, 11);
+        if (lost0 || lost1 != late || tag_err0 || tag_err1) begin
+            fail($sformatf("LOST0 %0d LOST1 %0d TAG_ERR0 %0d TAG_ERR1 %0d",
+                           lost0, lost1, tag_err0, tag_err1));
+        end
+        if (late) begin
+            if (written_count[1][10] != 5 || written_count[1][20] != 5) begin
+                fail("the lost branch wrote after the loss");
+            end
+        end else if (!skip1 || written_count[1][10] != 11 || written_count[1][20] != 11) begin
+            fail($sformatf("SKIP1 %0d, branch 1 wrote %0d and %0d words, expected 1, 11 and 11",
+                           skip1, written_count[1][10], written_count[1][20]));
+        end
+        finish_case(late ? "beat one cycle after the hold time, branch 1 lost"
+                         : "beat in the last cycle of the hold time keeps branch 1");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Branch behind but not silent
+    // ------------------------------------------------------------------------
+
+    // Branch 0 waits far longer than the hold time in all, while branch 1
+    // catches up with writes (kind 0), sends beats before S (kind 1) or
+    // stays in its start search (kind 2).
+    task automatic case_behind_kept(int kind, string name);
+        int classes[$] = '{30, 31, 32};
+        int hold;
+        int first;
+        int full_run;
+        int full_peak;
+        int symbols;
+        hold = 1;
+        first = (kind == 1) ? 30 : 1;
+        symbols = 10;
+        reset_all();
+        send(0, first - 1, first + symbols, classes);
+        case (kind)
+            0: begin
+                for (int n = 0; n < first + symbols; n++) begin
+                    foreach (classes[i]) begin
+                        if (!(classes[i] == 30 && (n == 4 || n == 7))) begin
+                            send_raw(1, n, classes[i], beat_data(1, classes[i], n));
+                        end
+                    end
+                end
+                source_gap[1] = 40;
+            end
+            1: send(1, 0, first + symbols, classes);
+            default: begin
+                repeat (60) begin
+                    send(1, 0, 1, classes);
+                end
+                send(1, 1, first + symbols, classes);
+            end
+        endcase
+        enable(1'b1, 1'b0, 1, hold, first);
+
+        full_run = 0;
+        full_peak = 0;
+        for (int waited = 0; waited < 3000 && source[0].size() + buffer_count[0] != 0; waited++) begin
+            tick(1);
+            full_run = (buffer_count[0] == 2) ? full_run + 1 : 0;
+            if (full_run > full_peak) begin
+                full_peak = full_run;
+            end
+        end
+        settle(2000);
+        if (full_peak <= hold * 64) begin
+            fail($sformatf("branch 0 waited at most %0d cycles at a time, not beyond the hold time",
+                           full_peak));
+        end
+        if (lost0 || lost1) begin
+            fail($sformatf("LOST0 %0d LOST1 %0d, no branch should be lost", lost0, lost1));
+        end
+        if (tag_err0 || tag_err1 || skip0 || skip1 != (kind == 0)) begin
+            fail($sformatf("TAG_ERR0 %0d TAG_ERR1 %0d SKIP0 %0d SKIP1 %0d",
+                           tag_err0, tag_err1, skip0, skip1));
+        end
+        foreach (classes[i]) begin
+            check_reads(classes[i], symbols);
+        end
+        finish_case($sformatf("%s (branch 0 waited up to %0d cycles)", name, full_peak));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Branch 1 read after a refused read slot
+    // ------------------------------------------------------------------------
+
+    task automatic check_read1_meetings(int minimum);
+        if (read1_meetings < minimum) begin
+            fail($sformatf("%0d branch 1 reads met a branch 0 read, expected at least %0d",
+                           read1_meetings, minimum));
+        end
+    endtask
+
+    // Branch 1 is one symbol ahead and sends class 40 last, branch 0 sends it
+    // first. Branch 1 drops class 40 in odd symbols, so its erased fill
+    // completes a pair that branch 0 has written, while every write of
+    // branch 0 makes a read.
+    task automatic case_read_wait();
+        int others[$] = '{5, 12, 20, 33, 47, 58, 66, 71, 88};
+        int symbols;
+        symbols = 40;
+        reset_all();
+        send(0, 99, 100, others);
+        send_raw(0, 99, 40, beat_data(0, 40, 99));
+        send_raw(0, 100, 40, beat_data(0, 40, 100));
+        for (int n = 99; n < 100 + symbols; n++) begin
+            send(1, n, n + 1, others);
+            if (n % 2 == 0 || n < 101 || n >= 98 + symbols) begin
+                send_raw(1, n, 40, beat_data(1, 40, n));
+            end
+        end
+        source_gap[0] = 0;
+        source_gap[1] = (LANES < 4) ? 1 : 0;
+        enable(1'b1, 1'b0, 1, 1760, 100);
+
+        // Branch 0 goes on once branch 1 has written symbol 100
+        for (int waited = 0; waited < 2000 && written_count[1][88] < 1; waited++) begin
+            tick(1);
+        end
+        send(0, 100, 101, others);
+        for (int n = 101; n < 100 + symbols; n++) begin
+            send_raw(0, n, 40, beat_data(0, 40, n));
+            send(0, n, n + 1, others);
+        end
+        settle(6000);
+        check_reads(40, symbols);
+        foreach (others[i]) begin
+            check_reads(others[i], symbols);
+        end
+        if (lost0 || lost1 || tag_err0 || tag_err1 || skip0 || !skip1) begin
+            fail("unexpected status flags");
+        end
+        check_read1_meetings(10);
+        finish_case($sformatf("branch 1 read after branch 0, %0d meetings, waits %0d and %0d",
+                              read1_meetings, read1_wait_peak, read1_slot_peak));
+    endtask
+
+    // Branch 0 sends the first ten classes of a symbol first and branch 1 the
+    // last ten, so in the second half of every symbol both branches complete
+    // pairs that the other branch has written.
+    task automatic case_read_wait_crossed();
+        int first_half[$] = '{1, 8, 15, 22, 29, 36, 43, 50, 57, 64};
+        int second_half[$] = '{4, 11, 25, 32, 46, 53, 67, 74, 81, 90};
+        int symbols;
+        symbols = 30;
+        reset_all();
+        send(0, 99, 100, first_half);
+        send(0, 99, 100, second_half);
+        send(1, 99, 100, first_half);
+        send(1, 99, 100, second_half);
+        for (int n = 100; n < 100 + symbols; n++) begin
+            send(0, n, n + 1, first_half);
+            send(0, n, n + 1, second_half);
+            send(1, n, n + 1, second_half);
+            send(1, n, n + 1, first_half);
+        end
+        source_gap[0] = 0;
+        source_gap[1] = 0;
+        enable(1'b1, 1'b0, 1, 1760, 100);
+        settle(8000);
+        foreach (first_half[i]) begin
+            check_reads(first_half[i], symbols);
+            check_reads(second_half[i], symbols);
+        end
+        if (lost0 || lost1 || tag_err0 || tag_err1 || skip0 || skip1) begin
+            fail("unexpected status flags");
+        end
+        check_read1_meetings(30);
+        finish_case($sformatf("crossed class orders, %0d meetings, waits %0d and %0d",
+                              read1_meetings, read1_wait_peak, read1_slot_peak));
+    endtask
+
+    // Each branch takes its own random class order in every symbol.
+    task automatic case_read_wait_random();
+        int classes[$] = '{2, 9, 17, 26, 38, 45, 53, 64, 70, 79, 86, 93};
+        int order[$];
+        int symbols;
+        symbols = 30;
+        reset_all();
+        for (int n = 99; n < 100 + symbols; n++) begin
+            for (int b = 0; b < 2; b++) begin
+                order = classes;
+                for (int i = order.size() - 1; i > 0; i--) begin
+                    int j;
+                    int swap;
+                    j = int'(next_random() % (i + 1));
+                    swap = order[i];
+                    order[i] = order[j];
+                    order[j] = swap;
+                end
+                foreach (order[i]) begin
+                    send_raw(b, n, order[i], beat_data(b, order[i], n));
+                end
+            end
+        end
+        source_gap[0] = 0;
+        source_gap[1] = 0;
+        enable(1'b1, 1'b0, 2, 1760, 100);
+        settle(8000);
+        foreach (classes[i]) begin
+            check_reads(classes[i], symbols);
+        end
+        if (lost0 || lost1 || tag_err0 || tag_err1 || skip0 || skip1) begin
+            fail("unexpected status flags");
+        end
+        check_read1_meetings(10);
+        finish_case($sformatf("random class orders, %0d meetings, waits %0d and %0d",
+                              read1_meetings, read1_wait_peak, read1_slot_peak));
+    endtask
+
     task automatic run_cases();
         case_bank_clear();
         case_lockstep();
@@ -434,4 +834,15 @@
         case_random(1'b1, 1'b0, 1'b0, 2, 40, "random traffic, diversity I = 2");
         case_random(1'b1, 1'b0, 1'b0, 0, 40, "random traffic, diversity I = 0");
         case_random(1'b0, 1'b0, 1'b1, 1, 40, "random traffic, branch 0 alone, Mode 2");
+        case_lost_by_errors(0, "branch 1 lost while jumping ahead");
+        case_lost_by_errors(1, "branch 1 lost while jumping back");
+        case_lost_by_errors(2, "branch 1 lost while out of range");
+        case_keep_at_limit(1'b0);
+        case_keep_at_limit(1'b1);
+        case_behind_kept(0, "branch 1 behind, catching up");
+        case_behind_kept(1, "branch 1 behind, beats before S");
+        case_behind_kept(2, "branch 1 behind, start search");
+        case_read_wait();
+        case_read_wait_crossed();
+        case_read_wait_random();
     endtask

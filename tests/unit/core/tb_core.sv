@@ -293,6 +293,12 @@ module tb_core;
     int          queue_peak;
     int          lookup_writes;
     int          bank_writes;
+    int          read1_wait;
+    int          read1_slot_wait;
+    bit          read1_met;
+    int          read1_meetings;
+    int          read1_wait_peak;
+    int          read1_slot_peak;
     logic [63:0] memory[10][ROWS];
 
     typedef struct {
@@ -455,6 +461,41 @@ module tb_core;
             if (rd2_valid) begin
                 check_read();
             end
+
+            // Branch 1 read waits
+            // A wait ends with the write, which can also be half of a pair.
+            // Cycles with a full write queue are a queue stall and not counted.
+            if (read1_wait < 0 && u_lookup.read1_req) begin
+                read1_wait = 0;
+                read1_slot_wait = -1;
+                read1_met = 1'b0;
+            end
+            if (read1_wait >= 0) begin
+                if (read1_slot_wait < 0 && u_lookup.read1_req && !(LANES < 4 && rd_valid)) begin
+                    read1_slot_wait = 0;
+                end
+                if (u_lookup.read0) begin
+                    read1_met = 1'b1;
+                end
+                if (u_lookup.write1) begin
+                    if (read1_met) begin
+                        read1_meetings++;
+                    end
+                    if (read1_wait > read1_wait_peak) begin
+                        read1_wait_peak = read1_wait;
+                    end
+                    if (read1_slot_wait > read1_slot_peak) begin
+                        read1_slot_peak = read1_slot_wait;
+                    end
+                    read1_wait = -1;
+                end else if (wq1_ready) begin
+                    read1_wait++;
+                    if (read1_slot_wait >= 0) begin
+                        read1_slot_wait++;
+                    end
+                end
+            end
+
             if (u_arb.u_queue0.push && !u_arb.u_queue0.pop && u_arb.u_queue0.valid == 4'hF) begin
                 fail("write queue 0 overflows");
             end
@@ -541,6 +582,12 @@ module tb_core;
         queue_peak = 0;
         lookup_writes = 0;
         bank_writes = 0;
+        read1_wait = -1;
+        read1_slot_wait = -1;
+        read1_met = 1'b0;
+        read1_meetings = 0;
+        read1_wait_peak = 0;
+        read1_slot_peak = 0;
         last_read_cycle = -10;
         case_errors = 0;
         tick(3);
@@ -626,9 +673,22 @@ module tb_core;
     endtask
 
     task automatic finish_case(string name);
+        int slot_limit;
         disable_all();
         if (LANES < 4 && close_reads != 0) begin
             fail($sformatf("%0d reads less than two cycles after the previous one", close_reads));
+        end
+
+        // A refused branch 1 read takes the next read slot. A request that
+        // first meets the spacing of LANES below 4 waits one cycle more.
+        slot_limit = (LANES < 4) ? 2 : 1;
+        if (read1_slot_peak > slot_limit) begin
+            fail($sformatf("branch 1 read waited %0d cycles from its first read slot, limit %0d",
+                           read1_slot_peak, slot_limit));
+        end
+        if (read1_wait_peak > slot_limit + int'(LANES < 4)) begin
+            fail($sformatf("branch 1 read waited %0d cycles from its request, limit %0d",
+                           read1_wait_peak, slot_limit + int'(LANES < 4)));
         end
 
         // Every write reaches its bank once, whether direct or from its queue
