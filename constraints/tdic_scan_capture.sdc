@@ -23,9 +23,10 @@ set_clock_uncertainty -hold  0.050 [get_clocks SCAN_CLK]
 # stages and the resets are timed for setup and hold without exception.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Shift off, so every scan flop takes its functional input and the root gates
-# follow their unit enables.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that its paths through the shift-enable tree to
+# the scan flops' SE pins and the clock gates' test enables are timed here,
+# against SCAN_CLK with the scan ports' budget. Both the functional and the
+# scan inputs of every scan flop are timed as a result.
 
 # ----------------------------------------------------------------------------
 # Ports

@@ -143,7 +143,7 @@ reason = "Each monitor toggles a level when a new result is ready, and the regis
 scheme = "qualified"
 from   = ["u_cdc.held_q"]
 to     = ["u_ctrl.div_q", "u_ctrl.sel_q", "u_ctrl.mode2_q", "u_ctrl.ilen_q", "u_ctrl.hold_q"]
-reason = "The held configuration changes only while the enable request is low, at least 16 HCLK cycles before it rises, and the core copies it on the synchronized request."
+reason = "The held configuration is loaded on the HCLK edge at which the enable request rises and stays unchanged while the request is high. The core copies it in its idle state one core edge after the two-register enable synchronizer shows the request, so at least two core periods after that HCLK edge, and the path is bounded to 11.186 ns."
 
 [[crossing]]
 scheme = "qualified"
