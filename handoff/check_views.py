@@ -503,6 +503,7 @@ def main():
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("--held", nargs="*", default=[])
     parser.add_argument("--scan-held", nargs="*", default=[])
+    parser.add_argument("--held-in", nargs="+", action="append", default=[], metavar=("MODE", "PORT"))
     parser.add_argument("--folder", required=True, type=pathlib.Path)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--flow-results", required=True, type=pathlib.Path)
@@ -525,7 +526,11 @@ def main():
     ports = rtl_ports(args.design)
     views = [(mode, corner) for mode in args.view_modes for corner in args.corners]
     views += [(mode, corner) for mode in args.scan_modes for corner in args.scan_corners]
-    held = {mode: args.held for mode in args.view_modes} | {mode: args.scan_held for mode in args.scan_modes}
+    held = {mode: list(args.held) for mode in args.view_modes} | {mode: list(args.scan_held) for mode in args.scan_modes}
+    for mode, *names in args.held_in:
+        if mode not in held:
+            raise SystemExit(f"check_views: FAIL --held-in names {mode}, which has no view")
+        held[mode] += names
     check("stage: views of the routed layout", args.stage == "6_final", args.stage)
     check_configuration(args.signoff, args.design, args.flow_results)
 

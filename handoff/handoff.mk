@@ -60,9 +60,11 @@ HANDOFF_SDC_MODES    := func_fr func_hr scan_shift scan_capture
 
 # Ports that a view leaves without an arc, beside the constant and unread
 # ports of the sign-off configuration. In the scan modes hclk stops at the
-# HCLK scan mux.
-HANDOFF_HELD      := scan_mode scan_en scan_clk
-HANDOFF_SCAN_HELD := scan_mode scan_en hclk
+# HCLK scan mux. scan_en is held in scan_shift alone, and scan_capture times
+# it.
+HANDOFF_HELD       := scan_mode scan_en scan_clk
+HANDOFF_SCAN_HELD  := scan_mode hclk
+HANDOFF_SHIFT_HELD := scan_en
 
 # ----------------------------------------------------------------------------
 # Views
@@ -275,6 +277,7 @@ HANDOFF_CHECK = python3 handoff/check_views.py \
     --stage $(HANDOFF_STAGE) --flow-results $(HANDOFF_RESULTS) \
     --view-modes $(HANDOFF_VIEW_MODES) --sdc-modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_CORNERS) \
     --scan-modes $(HANDOFF_SCAN_MODES) --scan-corners $(HANDOFF_SCAN_CORNERS) --scan-held $(HANDOFF_SCAN_HELD) \
+    --held-in scan_shift $(HANDOFF_SHIFT_HELD) \
     --capacitance slow=$(HANDOFF_CAP_slow) fast=$(HANDOFF_CAP_fast)
 
 handoff-check: $(HANDOFF_WORK)/liberty.txt $(HANDOFF_SDC_MODES:%=$(HANDOFF_WORK)/block_%.txt) \
