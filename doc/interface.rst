@@ -35,14 +35,16 @@ A beat is transferred at a rising edge of CLK_FR where both valid and ready are 
 hold valid, data, symbol and class until the beat is transferred. Ready is driven by a CLK_FR register
 at the port. It is high only in a CLK_FR cycle that ends with a core clock edge, and only when the input
 buffer can take a beat, so at half rate it is never high in two consecutive CLK_FR cycles. Ready may fall
-while valid is high, and a source may drop valid at any time before the transfer.
+while valid is high, and a source may drop valid at any time before the transfer. A source may offer a
+beat in every cycle, and ready paces it.
 
 Input delays are 4.5 ns and the output delay of ready is 5.6 ns, both against CLK_FR, at both rates.
 
 1.2 Combined output
 -------------------
 
-The output has no ready, since the downstream bit deinterleaver relies on a fixed latency.
+The output has no ready. The downstream demapper takes each combined beat as it comes and relies on
+the latency bound of the TDIC Specification, section 6, rather than on a fixed latency.
 
 .. table:: Output ports
 
@@ -205,7 +207,7 @@ register tells the silicon apart.
    CTRL          7:4      ILEN          interleave length I
    CTRL          8        RATE_HALF     1 requests the half-rate core clock
    HOLD          15:0     HOLD          hold time in units of 64 core cycles (0 means 65,536 units)
-   STATUS        0        ACTIVE        the core runs with a valid configuration
+   STATUS        0        ACTIVE        the core runs with a valid configuration, the bank clear included
    STATUS        1        CLEARING      the bank clear is in progress
    STATUS        2        RATE_IS_HALF  the core clock is at half rate
    STATUS        3        LOST0         branch 0 is marked lost
@@ -229,11 +231,12 @@ register tells the silicon apart.
 The core reports its status as levels, which are cleared by a core reset. CFG_ERR is cleared when
 ENABLE is cleared. LOST0, LOST1 and the levels behind SKIP and TAG_ERR are cleared when pairing starts
 at the end of the bank clear, so a loss of the previous enable still reads in STATUS during the clear. IRQ_STATUS
-bits 0 to 6 are set on the rising edge of the synchronized level. Every IRQ_STATUS bit is cleared by
+bits 0 to 6 are set on the rising edge of the synchronized level. The synchronizers restart from zero
+at hresetn, so a level that is still set sets its bit again after an hresetn alone. Every IRQ_STATUS bit is cleared by
 writing 1 to it with the byte strobe of its byte lane (lane 0 for bits 0 to 7, lane 1 for bit 8), and a
 set in the same cycle as its clear wins. IRQ_ENABLE bits 0 to 7 are written with lane 0 and bit 8 with
 lane 1. ``ahb_irq`` is a register, high while any bit of IRQ_STATUS and IRQ_ENABLE is
-set in both, so it follows a set or a clear one HCLK cycle later. After
+set in both, so it follows a set or a clear one HCLK cycle later. hresetn clears it at once. After
 ENABLE is cleared, ACTIVE reads 1 until the last combined beat has left, within the HCLK edges given in
 the TDIC Specification, section 4.7.
 
@@ -269,8 +272,13 @@ tells such a case by a COUNT of zero or an unchanged SYMBOL. An HCLK reset clear
    ================  =================================  ===========================================
 
 The configuration fields (DIVERSITY, BRANCH_SEL, MODE2, ILEN and HOLD) are copied into a held copy
-when ENABLE is set and the core reports that it is inactive, and the core takes the held copy after it
-has synchronized the enable. RATE_HALF crosses on its own, at any time.
+once, at the HCLK edge at which the enable request rises. That is the first edge at which ENABLE is
+set, ACTIVE reads 0 and 16 HCLK cycles have passed since the HCLK domain left reset or since the
+request last fell. CTRL and HOLD writes before that edge are taken into the copy whole, and a core
+reset keeps it. The core takes the held copy after it has synchronized the request. A request of one
+HCLK cycle may be missed by the core at half rate. ENABLE must stay set until STATUS shows ACTIVE or
+CFG_ERR. A shorter pulse may or may not act, and the block ends disabled either way. RATE_HALF crosses
+on its own, at any time.
 
 3. Requests that meet
 =====================
@@ -284,8 +292,9 @@ The outcome of every case in which two requests meet on one address or resource 
    ====================================================  ==============================================================
    both branches present the same class in one cycle     both are written in that cycle; a pair of one symbol makes
                                                          exactly one read and leaves the lead unchanged
-   both branches would make a read in one cycle          branch 0 goes first, branch 1 waits one cycle
-   (different classes)
+   both branches would make a read in one cycle          branch 0 goes first, and branch 1 takes the next read slot
+   (different classes)                                   ahead of branch 0, one cycle after the refused slot or two
+                                                         with LANES below 4
    a read and a write on one bank in one cycle           the read goes first, the write waits in its queue
    a read of a word still in the write queue or          the read takes the pending word (matched by bank and row),
    arriving at the arbiter                               never the stale bank content
@@ -306,8 +315,8 @@ The outcome of every case in which two requests meet on one address or resource 
    a rate switch during a branch or output handshake     ready and ``out_valid`` are low while the switch runs; a beat
                                                          is taken only on an edge that is a core edge; no beat is lost
                                                          or presented twice
-   a CTRL or HOLD write while ENABLE is set              the register changes, the core keeps its copy until it is
-                                                         disabled and enabled again; RATE_HALF takes effect at once
+   a CTRL or HOLD write while ENABLE is set, after the   the register changes, the core keeps its copy until it is
+   edge at which the enable request rises                disabled and enabled again; RATE_HALF takes effect at once
    ENABLE cleared and set again before the disable       the new enable waits until ACTIVE has fallen, then takes the
    completes                                             configuration written last
    a write of 1 to an IRQ_STATUS bit in the cycle in     the bit stays set (the event wins)

@@ -182,9 +182,11 @@ handled together.
 * A pair of beats of one class and one symbol accepted on the same edge therefore makes exactly one
   read and leaves the lead unchanged.
 
-The lookup makes at most one read per cycle. When both branches write different classes and both
-would make a read, branch 0 goes first and branch 1 is stalled for one cycle. With LANES below 4,
-reads are at least two cycles apart.
+The lookup makes at most one read per cycle. With LANES below 4, reads are at least two cycles apart.
+When both branches write different classes and both would make a read, branch 0 goes first, and
+branch 1 is stalled until the next read slot, which it takes ahead of branch 0. Counted from the
+refused slot, branch 1 therefore waits one cycle, or two with LANES below 4, beside any cycles in
+which its write queue is full.
 
 With a single branch, or with the other branch lost, every write of the live branch makes a read
 tagged with its own symbol, and there is no lead limit.
@@ -216,12 +218,16 @@ Protocol Model Checks*. The models settled the following points, which the looku
 4.6 Hold time and lost branch
 -----------------------------
 
-A silence timer runs for branch o while the other branch has a beat stalled by the lead limit, or is
-waiting for S_o at the start, and o is not lost. It is cleared whenever branch o has a beat accepted
-at its port, and whenever the other branch is no longer waiting. When it reaches HOLD x 64 core cycles, branch o is marked lost, LOST_o is set and the
-interrupt is raised. With the default HOLD of 1,760 the hold time is 112,640 cycles (1.26 ms, one
-Mode 3 symbol with a guard interval of 1/4). If both timers expire in the same cycle, branch 1 is
-marked lost.
+A silence timer runs for branch o while the other branch has a beat stalled by the lead limit, or
+holds its start symbol and waits for S_o, and o is not lost. Neither branch is marked lost while
+neither holds a start symbol. The timer is cleared whenever the other branch is no longer waiting,
+and in every cycle in which the lookup takes a beat of branch o: a write (an erased fill included), a
+beat of the start search, or a beat before S. A beat discarded as a tag error (4.3) does not clear
+it, so a branch that sends only tag errors is marked lost as a silent one is. When the timer reaches
+HOLD x 64 core cycles, branch o is marked lost, LOST_o is set and the interrupt is raised. A beat of
+branch o taken in that cycle keeps the branch. With the default HOLD of 1,760 the hold time is
+112,640 cycles (1.26 ms, one Mode 3 symbol with a guard interval of 1/4). If both timers expire in
+the same cycle, branch 1 is marked lost.
 
 When a branch is marked lost, the lookup drains the pairs that the live branch has already written
 before it takes the live branch's next beat. It makes two passes, p = 1 and then p = 2. In each pass
@@ -230,8 +236,9 @@ tag_o(c) + p wherever d(tag_live(c), tag_o(c)) >= p. Every stored symbol then le
 first, under its own tag. After the drain the block runs in lost mode, in which every live write makes
 a read.
 
-The lost branch's words are combined with a weight of zero. Its ready output stays high and its beats
-are accepted and discarded, so that its equalizer is never blocked. It rejoins at the next enable.
+The lost branch's words are combined with a weight of zero. Its beats are accepted and discarded at
+one every two core cycles or faster, without a flag or a monitor result, so a source at one beat
+every two cycles is never blocked. It rejoins at the next enable.
 In single-branch mode the unused branch's ready output stays low.
 
 Example: diversity, I = 1, class 85 (D = 10). Both branches have written symbol 99 and branch 1 stops.
@@ -243,7 +250,11 @@ words of symbols 90 and 91 tagged 100 and 101, and beat 102 then reads the word 
 
 When the enable is cleared, both ready outputs fall, the beats held in the input buffers are dropped,
 and the beats already past the lookup complete and leave. STATUS.ACTIVE falls when the pipeline is
-empty. The core keeps its own copy of the configuration until then.
+empty. The core keeps its own copy of the configuration until then. A disable ends a drain, and drain
+reads already made leave.
+
+A disable during the bank clear lets the clear run to its end. ACTIVE and CLEARING read 1 until then,
+both ready outputs stay low, and the core returns to idle without taking a beat.
 
 The core clears ACTIVE one core cycle after the pipeline has emptied. When beats are still in flight at
 the disable, that is at the earliest the core edge after the one that ends the last ``out_valid``
@@ -292,13 +303,27 @@ The stages of a conflict-free pair are listed below.
    E7      combine stage 2: normalize, round, CSI, output register              east edge
    ======  ===================================================================  =====================
 
-``out_valid`` is high in the CLK_FR cycle that ends with the core edge after E7. A combined beat
-therefore leaves 8 core cycles after E0, within the bound of 10. The bound holds for every beat that
-is not stalled at the lookup and not delayed by a bank conflict. The two spare cycles allow for one
-more register on a long wire.
+``out_valid`` is high in the CLK_FR cycle that ends with the core edge after E7. The latency from E0
+depends on LANES, as the table below gives. It is within the bound of 10 for every beat that is not
+stalled at the lookup and not delayed by a bank conflict.
 
-At full rate each branch offers at most one beat every two cycles, and the block delivers one combined
-beat every two cycles. With LANES = 4 the combiner takes one Mode 3 beat per cycle, with 2 or 3 lanes
+.. table:: Latency by LANES
+
+   =========  ==============  ===================================================================
+   LANES      Core cycles     Reason
+   =========  ==============  ===================================================================
+   4          8               one combiner cycle per beat, two spare cycles for one more register
+                              on a long wire
+   2 or 3     9 or 10         a second combiner cycle per beat, and 10 when the read waits one
+                              cycle behind the read before it (section 4.4)
+   =========  ==============  ===================================================================
+
+Paced traffic settles in the phase in which each beat arrives on the edge of the previous read, so in
+the delivered build (LANES = 2) every conflict-free pair of paced traffic leaves 10 core cycles after
+E0, and 9 when its read is not held.
+
+At full rate each branch offers one beat every two cycles on average, and the block delivers one
+combined beat every two cycles. With LANES = 4 the combiner takes one Mode 3 beat per cycle, with 2 or 3 lanes
 a beat takes two cycles. The block delivers at least LANES cells every two cycles.
 
 7. Combine arithmetic
@@ -323,10 +348,12 @@ range, so the result needs no saturation.
 ==============
 
 Each branch has a monitor of the mean CSI per symbol. It sums the CSI of the valid cells of every beat
-written at the lookup (four per beat in Mode 3, two in Mode 2), erased fills excluded. When a beat with
-a new tag arrives, the finished symbol's sum and cell count are latched and a sequential divider forms
-mean = floor(16 x sum / count), an unsigned 4.4 value. The mean, its tag and the count cross to HCLK
-and are read in MON0 and MON1.
+written at the lookup (four per beat in Mode 3, two in Mode 2), erased fills excluded. When a beat
+written at the lookup carries a new tag, the finished symbol's sum and cell count are latched and a
+sequential divider forms mean = floor(16 x sum / count), an unsigned 4.4 value. The mean, its tag and
+the count cross to HCLK and are read in MON0 and MON1. The divider is busy for 16 core cycles, and a
+symbol that closes within 16 core cycles of the one before is not reported. A start of pairing drops
+an unfinished symbol, so a new enable starts afresh.
 
 9. Clocks
 =========
@@ -377,8 +404,9 @@ Every gate, mux and synchronizer is instantiated through a wrapper (``tdic_clk_g
 9.3 Rate switch
 ---------------
 
-The rate request is CTRL.RATE_HALF, synchronized into the CLK_FR domain. A switch stops the core clock
-low for three to six CLK_FR cycles. Every core clock pulse is a whole CLK_FR high phase and every low
+The rate request is CTRL.RATE_HALF, synchronized into the CLK_FR domain. Around a switch, consecutive
+core edges are three to six CLK_FR cycles apart, or as few as two when RATE_HALF changes back before
+the switch completes. Every core clock pulse is a whole CLK_FR high phase and every low
 phase is at least one CLK_FR low phase, so no phase is shorter than 5.593 ns. The shortest phase has
 93 ps of margin over the 5.5 ns target, so the clock-path cells are chosen for balanced rise and fall.
 
