@@ -258,7 +258,9 @@ both ready outputs stay low, and the core returns to idle without taking a beat.
 
 The core clears ACTIVE one core cycle after the pipeline has emptied. When beats are still in flight at
 the disable, that is at the earliest the core edge after the one that ends the last ``out_valid``
-cycle. ACTIVE crosses to HCLK through a two-register synchronizer, so STATUS.ACTIVE reads 1 in every
+cycle. With no beat in flight, ACTIVE falls on the second core edge after the one at which the core
+sees the disable, because the input stages are flushed for one cycle beyond the fall of the input
+enables. ACTIVE crosses to HCLK through a two-register synchronizer, so STATUS.ACTIVE reads 1 in every
 data phase that begins before the second HCLK rising edge after that core edge.
 
 5. Arbitration and forwarding
@@ -956,7 +958,7 @@ cell of its own. The 16 ties stand in the module ``tdic_revision``, instance u_r
    u_ahb/u_rev/u_major1 to 7  9 to 15    sg13g2_tielo    spare_rev_major1 to 7    sg13g2_tiehi
    =========================  =========  ==============  =======================  ==============
 
-The ties of release 1.4 give MAJOR 0x01 and MINOR 0x02. Those of release 1.3 gave MINOR 0x01, which
+The ties of releases 1.4 and 1.5 give MAJOR 0x01 and MINOR 0x02. Those of release 1.3 gave MINOR 0x01, which
 release 1.3.1 changed in the metal layers (section 18). The ties pass synthesis as named instances,
 because the module holds nothing but the ties and no constant crosses its border. The read
 multiplexer therefore keeps an input for each bit. The floorplan step removes dead logic and then
@@ -1033,8 +1035,8 @@ The base was shown ready by a trial change of this kind on the release 1.3 layou
 reconnected revision ties, put a spare buffer to use, and put one spare flip-flop to use as above.
 Its run record gives the clock leaf, the loads found on the leaf and on the reset and shift-enable
 nets, and the hold slack of each new hop. The trial's patch, flow variant and sign-off configuration
-belong to the tag v1.3, where ``make trial`` and ``make trial-signoff`` rebuild and judge it. Release
-1.4 carries none of them.
+belong to the tag v1.3, where ``make trial`` and ``make trial-signoff`` rebuild and judge it. Later
+releases keep a copy of them beside the source, which neither the build nor CI reads.
 
 17.7 Goals
 ----------
@@ -1073,8 +1075,9 @@ reused. Ports, the other registers, the core, the clocks and every constraint ar
 
 The change was built from patches of the RTL and the testbench, a change script, a digest of the 1.3
 layout and a sign-off configuration of its own. All of these belong to the tag v1.3.1, which rebuilds
-and judges releases 1.3 and 1.3.1, and the sections below describe the change as made there. Release
-1.4 writes the change into the RTL and is laid out anew (section 19).
+and judges releases 1.3 and 1.3.1, and the sections below describe the change as made there. Later
+releases keep a copy of them beside the source, which neither the build nor CI reads. Release 1.4
+writes the change into the RTL and is laid out anew (section 19).
 
 18.1 Logic
 ----------
@@ -1376,3 +1379,65 @@ Every target of release 1.3 holds for release 1.4 with the spares counted. The g
    abstract                                              the LEF of release 1.3,     ``make handoff``
                                                          pin for pin
    ====================================================  ==========================  =============================================
+
+20. Release 1.5
+===============
+
+Release 1.5 mends three faults of the function of release 1.4 at the ports and times ``scan_en`` in
+scan_capture. It is laid out anew with the flow of release 1.4, in the outline, pins and pin order of
+release 1.3, with every spare free. No register changes, so the ID stays 0x7D1C0102.
+
+20.1 Function
+-------------
+
+The faults of release 1.4 and their mends are listed below. Each rule is stated in the section given.
+
+.. table:: Mended faults
+
+   ==========================================  ==========================================  =======
+   Fault in release 1.4                        Mend                                        Section
+   ==========================================  ==========================================  =======
+   a branch that sends only tag errors clears  the timer is cleared only by a beat that    4.6
+   its silence timer with every beat accepted  the lookup takes, and a tag error is not
+   at its port, so it is never marked lost     one
+   and the other branch stays stalled
+   a refused read of branch 1 waits for as     the refused read takes the next read slot,  4.4
+   long as branch 0 keeps making reads, which  ahead of branch 0
+   with LANES below 4 can be tens of cycles
+   a disable during the bank clear raises      at the end of the clear the sequencer       4.7
+   both ready outputs for one CLK_FR cycle     returns to idle without a start when the
+   at its end, and the offered beats are       enable has fallen
+   taken and dropped
+   ==========================================  ==========================================  =======
+
+The sequencer, the lookup and the top level's connection of the lookup change. The other 19 source
+files are byte-identical to those of release 1.3.1, and the register file, the crossing unit and the
+revision ties are proved equal to theirs as in section 19.1. The unit tests of the sequencer and of the
+lookup and arbiter carry cases that fail on the RTL of release 1.4 and pass on that of 1.5. The
+top-level testbench is that of release 1.4.
+
+20.2 Scan enable
+----------------
+
+Up to release 1.4 every sign-off mode held ``scan_en`` by case analysis, so its paths were never timed.
+In release 1.5 scan_capture leaves it free. Its paths from the pin through the shift-enable tree to the
+SE pins of the scan flip-flops and the test enables of the clock gates are timed against SCAN_CLK with
+the 16 ns input budget of the scan ports, and both inputs of every scan flip-flop are timed in that
+mode. The tree is built by the flow's repair and has no constraint of its own beyond the budget.
+
+20.3 Goals
+----------
+
+Every goal of release 1.4 (section 19.7) holds for release 1.5 with the same figures, and the flow is
+that of release 1.4. The clock figures of the layout on the basis of section 19.2 are listed below.
+
+.. table:: Clock figures of release 1.5, slow corner
+
+   ==========================  ==========  ==========  ==========
+   Figure                      func_fr     func_hr     Goal
+   ==========================  ==========  ==========  ==========
+   insertion (ns)              2.637       2.817       2.90
+   skew (ns)                   0.262       0.442       0.6
+   high phase (ns)             5.573       5.547       5.535
+   low phase (ns)              5.539       5.610       5.535
+   ==========================  ==========  ==========  ==========

@@ -298,13 +298,19 @@ module tb_tdic_ctrl;
                 end
                 check(!run && !start && !in_enable0 && !in_enable1 && !clear_start, "input enabled while draining");
                 check(copy_is(cfg), "configuration copy not kept while draining");
+                if (offset == 1) begin
+                    check(active, "active fell on the first edge after the disable");
+                    check(flush, "flush fell on the first edge after the disable");
+                end
                 check(active || !flush, "flush high after active fell");
             end
 
+            // The input stages are flushed for one cycle beyond the disable
+            // edge, so even an idle pipeline keeps ACTIVE until the second edge.
             if (last > 0) begin
                 check(fall_offset == last + 1, "active did not fall one core cycle after the pipeline emptied");
             end else begin
-                check(fall_offset == 1 || fall_offset == 2, "active did not fall soon after an idle disable");
+                check(fall_offset == 2, "active did not fall on the second edge after an idle disable");
             end
 
             for (offset = 0; offset < rest; offset = offset + 1) begin
