@@ -143,7 +143,12 @@ read_spef  $results/5_route_eco.spef
 eco_slack before
 
 # An input port whose buffer repair has taken out gets a new one, since the
-# port's driver is then an outside load on a logic gate.
+# port's driver is then an outside load on a logic gate. A data input's buffer
+# stands at that gate, as the synthesized input buffers stand at their loads,
+# because a buffer at a west-edge pin would lie farther than 200 um from every
+# spare group. A clock input's buffer stays beside its pin, so that the top's
+# driver sees the pin alone and the wire to the clock structure is the
+# block's.
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
 foreach port [$block getBTerms] {
@@ -151,17 +156,21 @@ foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set bare 0
+    set gate {}
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && ![regexp {_(buf|inv|antenna)} $master]} {
-            set bare 1
+        if {$gate eq {} && [$iterm isInputSignal] && ![regexp {_(buf|inv|antenna)} $master]} {
+            set gate [$iterm getInst]
         }
     }
-    if {!$bare} {
+    if {$gate eq {}} {
         continue
     }
-    set box [[lindex [$port getBPins] 0] getBBox]
+    if {[$net getSigType] eq "CLOCK"} {
+        set box [[lindex [$port getBPins] 0] getBBox]
+    } else {
+        set box [$gate getBBox]
+    }
     insert_buffer -buffer_cell $::env(TDIC_PORT_BUFFER) -net [$net getName] \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name eco_port_buf -net_name eco_port_net
