@@ -375,8 +375,57 @@ are listed below.
                    made, because the derate is a uniform factor.   1.3.1 layout at 3.029 ns (run r50).
    ====  ========  ==============================================  ===============================================  =====================================================
 
-9. Results in the release run
-=============================
+9. Findings at the ports of release 1.4
+=======================================
+
+Release 1.4 was worked through cases at its ports after its sign-off, and release 1.5 mends what was
+found (Specification, section 20). The findings are listed below.
+
+.. table:: Findings on release 1.4
+
+   ====  ========  ==============================================  ===============================================  =====================================================
+   No.   Severity  Failing case                                    Fix                                              Cover
+   ====  ========  ==============================================  ===============================================  =====================================================
+   F1    serious   Branch 1 resumes four symbols ahead after a     Only a beat that the lookup takes clears the     lookup unit cases lost by errors (jump ahead, jump
+                   fade (HOLD = 2). Its beats are tag errors, but  timer: a write with its fills, a beat of the     back, out of range), kept and lost at the limit, and
+                   each is accepted at the port and clears its     start search or a beat before S. A beat taken    behind kept
+                   silence timer, so it is never marked lost, and  in the expiry cycle keeps the branch
+                   branch 0 stays stalled at lead +2 with its      (Specification, section 4.6).
+                   ready low for about 200 symbols.
+   F2    minor     With LANES = 2 and branch 0 offering a beat in  A refused branch 1 read takes the next read      lookup unit cases read wait, crossed and random, and
+                   every cycle, every branch 0 write makes a read  slot ahead of branch 0 (Specification,           the wait check of every case
+                   and the read spacing blocks the cycle after     section 4.4).
+                   it, so branch 1's read, its beat and its SKIP1
+                   wait 57 cycles and more.
+   F3    minor     ENABLE cleared during the bank clear: both      At the end of the clear the sequencer returns    sequencer unit case 4, at ten points of the clear
+                   ready outputs rise for one CLK_FR cycle at its  to idle without a start when the enable has
+                   end, and each branch's offered beat is taken    fallen (Specification, section 4.7).
+                   and dropped.
+   F4    minor     No mode times scan_en, since every sign-off     scan_capture leaves scan_en free, and its paths  sign-off slack and clocks in scan_capture
+                   mode holds it by case analysis, while the       are timed against SCAN_CLK with the 16 ns
+                   integration note lists a 16 ns budget on every  budget (Specification, section 20.2).
+                   scan-mode port.
+   F5    minor     The written reason of the held configuration's  The reason gives the core's copy in its idle     wording only
+                   crossing says the copy changes only while the   state one core edge after the synchronized
+                   request is low, but it is loaded on the edge    request, at least two core periods after that
+                   at which the request rises.                     edge.
+   F6    minor     The shortest core clock phase is measured from  The integration note gives the high and low      the clock report's phases, integration note
+                   an ideal 50% clk_fr, and nothing asks the top   times of clk_fr at the pin that keep every
+                   for a duty cycle.                               phase at 5.5 ns, from the layout's phases.
+   F7    none      With no beat in flight, ACTIVE falls on the     Wording: Specification, section 4.7 gives the    none: sequencer unit case 3 accepts the first or
+                   second core edge after the disable, one later   second edge.                                     the second edge
+                   than a reading of "one core cycle after the
+                   pipeline has emptied" expects, because flush
+                   is held one cycle beyond the input enables.
+   F8    minor     The first sign-off of 1.5 (run r59) failed the  The routed repair places a restored data input   the spare report on the layout of run r61
+                   spare distance rule: the routed repair had      buffer at the gate that it drives; clock inputs
+                   restored the input buffers of br0_valid and     keep theirs beside the pin (Specification,
+                   br1_valid beside their west-edge pins, up to    section 20.3).
+                   380 um from the nearest spare group.
+   ====  ========  ==============================================  ===============================================  =====================================================
+
+10. Results in the release run
+==============================
 
 Each covering test or run of the R and S rows was repeated on the commit of
 release 1.0. The bench runs and the sign-off checks are those of sign-off run
@@ -392,7 +441,9 @@ one ``make signoff``), the own checks r45 and the release run r47 on its
 build. The N rows were covered in release 1.4 by the clock report on the
 released layouts of 1.3 and 1.3.1 (r50), sign-off run r53 (a fresh clone,
 one ``make signoff``) with its own checks, the release run r57 and the
-hand-off r55 on its build, and CI. The T and M rows covered release 1.3 with its trial change and the
+hand-off r55 on its build, and CI. The F rows were covered in release 1.5 by
+the unit tests in CI, sign-off run r61 (a fresh clone, one ``make signoff``)
+with its own checks, and the release run r62 on its build. The T and M rows covered release 1.3 with its trial change and the
 1.3.1 change. The checks of the trial and of the change now run only from
 the tags v1.3 and v1.3.1. The results are listed below.
 

@@ -18,42 +18,45 @@ left to the SoC grid, which crosses the block freely. Its function, ports and
 registers are given in *TDIC Time Deinterleaver and Diversity Combiner:
 Specification* and *TDIC Interface: Ports and Registers*.
 
-This edition covers release 1.4. Release 1.4 has the function, ports,
-registers and ID of release 1.3.1, with one interrupt per monitor in the
-register file (IRQ_STATUS and IRQ_ENABLE bits 7 and 8) and ID 0x7D1C0102, as
-*TDIC Interface: Ports and Registers*, section 2 gives. Release 1.3.1 made
-that change in the metal layers of release 1.3. Release 1.4 writes it into the
-RTL and is placed and routed anew in the outline, macro placement, pins and
-pin order of release 1.3, with every spare free, so that it is the base for a
-full mask set (*TDIC Time Deinterleaver and Diversity Combiner:
-Specification*, section 19). Every mask is new. What a top must redo and what
+This edition covers release 1.5. Release 1.5 has the ports, registers and
+ID of release 1.4 (0x7D1C0102) and mends three faults of its function at the
+ports: a branch that sends only tag errors is now marked lost after the hold
+time, a refused read of branch 1 takes the next read slot, and a disable
+during the bank clear keeps both ready outputs low (*TDIC Time Deinterleaver
+and Diversity Combiner: Specification*, section 20). scan_en is now timed in
+scan_capture (section 7). The block is placed and routed anew with the flow of
+release 1.4, in the outline, macro placement, pins and pin order of release
+1.3, with every spare free. Every mask is new. What a top must redo and what
 it keeps is listed below.
 
-.. table:: Release 1.3.1 to release 1.4 at the top
+.. table:: Release 1.4 to release 1.5 at the top
 
    ============================  ================================================================
    Item                          At the top
    ============================  ================================================================
    floorplan and placement       kept: outline 4,173.12 by 2,649.78 um, the ten SRAMs at the
                                  origins and orientations of 1.3
-   pins and pin order            kept: every pin's shape and place are those of releases 1.1 to
-                                 1.3.1, and the LEF equals 1.3's pin for pin but for the pins'
-                                 antenna figures, which follow the new wiring (run r55)
+   pins and pin order            kept: the LEF equals 1.3's pin for pin but for the pins'
+                                 antenna figures, which follow the new wiring (run r63)
    routing to the pins           kept
    supply straps                 kept: the same TopMetal1 straps (section 4)
    masks                         new: every mask, since every cell and wire is placed anew
-   timing views                  redo with the new Liberty views, SPEF and netlist; every clock
-                                 insertion delay of section 5 is new, so the top's tree is
-                                 balanced again
+   timing views                  redo with the new Liberty views, SPEF and netlist; the clock
+                                 insertion delays of section 5 are new, and the scan_capture
+                                 views have arcs at scan_en
+   clk_fr duty cycle             new requirement: the high and low times of section 5
    power figures                 redo: every cell is placed anew
-   scan chains                   redo the test patterns: the chains are stitched anew, with the
-                                 lengths of 1.3.1 (section 11)
+   scan chains                   redo the test patterns: the chains are stitched anew
+                                 (section 11)
    test generation masks         kept (section 7)
    merged DRC, LVS and antenna   redo with the new GDS, since every cell and wire is new
-   software                      kept from 1.3.1; a top that carries 1.3 gains the interrupt
-                                 bits and MINOR 0x02 in the ID
+   software                      kept; the ID is unchanged, and the mended behaviour needs no
+                                 driver change
    ============================  ================================================================
 
+The differences from release 1.3.1 to release 1.4 at the top are those of
+the 1.4 edition of this note: the monitor interrupts written into the RTL,
+a new layout and new chains, with the pins, outline and software of 1.3.1.
 The differences from release 1.2 to release 1.3 and from release 1.3 to
 release 1.3.1 at the top are those of the 1.3 and 1.3.1 editions of this
 note. Release 1.3 placed every cell anew in the same outline, pins and pin
@@ -76,7 +79,7 @@ listed below, for a top that still carries release 1.0.
    ==========================  ==========================  ==========================================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the final
-layout of release 1.4 and checks them against the RTL and the sign-off
+layout of release 1.5 and checks them against the RTL and the sign-off
 configuration. The check report is ``handoff_check.txt`` in the same folder.
 ``make handoff-faults`` plants one fault in each copy of the views and fails
 unless the check meant for each fault catches it. There are twenty-one faults.
@@ -84,7 +87,7 @@ unless the check meant for each fault catches it. There are twenty-one faults.
 ``make handoff-note`` rewrites the tables of sections 3, 4, 5, 8 and 12 from
 the routed DEF and the timing of the views, and each of those tables is marked
 as generated. The generated figures of this edition come from the release
-1.4 layout of its sign-off run and the views built from it.
+1.5 layout of its sign-off run and the views built from it.
 
 2. Views
 ========
@@ -108,7 +111,8 @@ The views and their sources are listed below.
                                    MODE func_fr or func_hr and CORNER slow, typ or fast, or with MODE
                                    scan_shift or scan_capture and CORNER slow or fast, whose data and
                                    scan ports are timed against scan_clk (core_rst_n against clk_fr
-                                   too), with no arc at hclk, scan_mode and scan_en
+                                   too), with no arc at hclk and scan_mode, nor at scan_en in
+                                   scan_shift
    tdic_func_fr.sdc,               block constraints of each sign-off mode
    tdic_func_hr.sdc,
    tdic_scan_shift.sdc,
@@ -166,7 +170,7 @@ The LEF gives every pin's exact shape.
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
 The 353 signal pins are listed below by edge, with the pin centers along the
-edge, as placed in the routed layout of run r53.
+edge, as placed in the routed layout of run r61.
 
 .. table:: Signal pins by edge
 
@@ -221,7 +225,7 @@ The block is fed through its TopMetal1 straps alone.
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
 The supply pins are the straps below, running north to south, as placed in the
-routed layout of run r53 on a die of 4173.12 by 2649.78 um.
+routed layout of run r61 on a die of 4173.12 by 2649.78 um.
 
 .. table:: Supply straps
 
@@ -281,16 +285,16 @@ and the top's registers on the same clock see each edge together.
 
 The insertion delays below are the earliest and latest arrival at the block's
 registers and SRAM clock pins in the flat routed block, with the block's
-derates, from an edge of zero slew at the pin (run r55).
+derates, from an edge of zero slew at the pin (run r63).
 
 .. table:: Clock insertion delay (ns)
 
    ======  ===============  ===============  ============
    Corner  clk_fr, func_fr  clk_fr, func_hr  hclk
    ======  ===============  ===============  ============
-   slow    2.03 to 2.67     2.15 to 2.84     1.16 to 1.33
-   typ     1.28 to 1.65     1.33 to 1.76     0.73 to 0.83
-   fast    0.85 to 1.09     0.88 to 1.17     0.48 to 0.55
+   slow    2.14 to 2.62     2.14 to 2.81     1.06 to 1.21
+   typ     1.31 to 1.64     1.31 to 1.75     0.66 to 0.75
+   fast    0.86 to 1.07     0.86 to 1.15     0.42 to 0.48
    ======  ===============  ===============  ============
 
 .. end generated insertion
@@ -299,15 +303,34 @@ In func_hr the latest arrival at clk_fr is that of the core registers behind
 the CLK_HR gate, and the earliest that of the CLK_FR port registers and SRAMs.
 
 These figures are on the sign-off basis, with every capacitance scaled by
-1.12 at slow (section 2). On that basis the latest arrival of releases 1.3 and
-1.3.1 is 3.01 ns in func_hr at slow, 10 ps over the block's 3.0 ns target,
-and both are kept as released. Release 1.4 is laid out to bring it inside the
-target, with a goal of 2.90 ns (*TDIC Time Deinterleaver and Diversity
-Combiner: Specification*, section 19). Its latest arrival is 2.84 ns in
-func_hr and 2.67 ns in func_fr at slow in the flat timing of the views (run
-r55), and 2.852 ns and 2.682 ns in the project's clock report (run r53). The project's clock report times the
-same paths with the slew of the sign-off's input driver at the pin, which
-added 29 ps in func_hr at slow on release 1.3.1 (run r50).
+1.12 at slow (section 2). The project's clock report times the same paths
+with the slew of the sign-off's input driver at the pin. On that basis the
+latest arrival of release 1.5 is 2.817 ns in func_hr and 2.637 ns in func_fr
+at slow (run r61), inside the 2.90 ns goal and the 3.0 ns target (*TDIC Time
+Deinterleaver and Diversity Combiner: Specification*, section 20). Releases
+1.3 and 1.3.1 are 29 ps over 3.0 ns on the same basis and are kept as
+released.
+
+The core clock's phases were measured from an ideal clk_fr of 50% duty cycle,
+5.593 ns high and low. The block's clock paths take 46 ps from the high phase
+and 54 ps from the low phase at slow: the shortest high phase of the core
+clock is 5.547 ns (func_hr) and the shortest low phase 5.539 ns (func_fr), in
+run r61. Every core clock phase must be 5.5 ns or more (*TDIC Time
+Deinterleaver and Diversity Combiner: Specification*, section 9.3), so the
+top must deliver clk_fr at the pin within the times below at every corner,
+jitter included.
+
+.. table:: clk_fr at the pin
+
+   ==========  ==========  ==========  ==================
+   Phase       Minimum     Maximum     Duty cycle
+   ==========  ==========  ==========  ==================
+   high        5.546 ns    5.632 ns    49.58% to 50.35%
+   low         5.554 ns    5.640 ns    49.65% to 50.42%
+   ==========  ==========  ==========  ==================
+
+No view carries a pulse-width check for these times, so the top must check
+them on its clock generator and tree.
 
 6. Port budgets
 ===============
@@ -354,13 +377,20 @@ sign-off times all four on the same layout.
                                          at 1 and u_clocks/u_sw_hr_gate/\*u_cell/GATE at 0
    func_hr       0           0           rate switch at half rate, with the same two pins at 0 and 1
    scan_shift    1           1           scan muxes on SCAN_CLK, reset synchronizers bypassed
-   scan_capture  1           0           every scan mux (core, CLK_FR ports, HCLK) on SCAN_CLK, reset
-                                         synchronizers bypassed, scan flops on their functional inputs
+   scan_capture  1           timed       every scan mux (core, CLK_FR ports, HCLK) on SCAN_CLK, reset
+                                         synchronizers bypassed
    ============  ==========  ==========  ================================================================
 
 The rate is a register setting (CTRL.RATE_HALF), so both mission modes apply
 to one chip mode. The top must time against both views, or against the
 worse of each pair.
+
+In scan_capture scan_en is not held, so its paths from the pin through the
+shift-enable tree to the SE pins of the scan flops and the test enables of
+the clock gates are timed against SCAN_CLK with the 16 ns budget of
+section 6, and both inputs of every scan flop are timed. The tester holds
+scan_en at 0 for the capture pulses and at 1 while shifting, and may change
+it in any SCAN_CLK cycle that meets that budget.
 
 In scan_capture the former CLK_FR, core and HCLK domains are one clock, and
 every path between them is timed. The toggle register and the four
@@ -400,29 +430,29 @@ handoff-check`` fails where any difference exceeds the tolerance given below.
 .. Generated by handoff/note_tables.py from the flat timing of the hand-off views. Edit the generator, not this table.
 
 The differences below are the view's figure less the flat block's, in ns (run
-r55). Each may be 0.025 ns at most, and the largest is 0.012 ns.
+r63). Each may be 0.025 ns at most, and the largest is 0.016 ns.
 
 .. table:: Views less the flat block
 
    ========================  ====================  ============  ===========  ============  ============  ===========  ============
    Figure                    Ports or pin          func_fr slow  func_fr typ  func_fr fast  func_hr slow  func_hr typ  func_hr fast
    ========================  ====================  ============  ===========  ============  ============  ===========  ============
-   setup requirement         branch 0 inputs       -0.001        0.000        -0.001        0.000         0.000        -0.001
-   hold requirement          branch 0 inputs       -0.007        -0.007       -0.001        -0.008        -0.008       -0.001
-   setup requirement         branch 1 inputs       0.000         0.000        -0.001        +0.001        +0.001       -0.001
-   hold requirement          branch 1 inputs       -0.006        -0.007       -0.003        -0.006        -0.008       -0.003
-   setup requirement         AHB inputs            -0.001        0.000        0.000         -0.001        0.000        0.000
-   hold requirement          AHB inputs            -0.008        -0.005       -0.002        -0.008        -0.005       -0.002
-   latest clock to output    br0_ready, br1_ready  -0.010        -0.007       -0.002        -0.010        -0.007       -0.002
-   earliest clock to output  br0_ready, br1_ready  -0.001        -0.001       0.000         -0.001        -0.001       0.000
-   latest clock to output    out_*                 -0.009        -0.007       -0.001        -0.009        -0.007       -0.001
-   earliest clock to output  out_*                 0.000         +0.001       +0.001        0.000         0.000        +0.001
-   latest clock to output    AHB outputs           -0.008        -0.007       -0.001        -0.008        -0.007       -0.001
-   earliest clock to output  AHB outputs           0.000         -0.002       0.000         0.000         -0.002       0.000
-   earliest clock insertion  clk_fr                -0.003        0.000        +0.002        +0.001        -0.004       -0.003
-   latest clock insertion    clk_fr                -0.012        -0.008       -0.003        -0.011        -0.008       -0.009
-   earliest clock insertion  hclk                  0.000         -0.003       +0.001        0.000         -0.003       +0.001
-   latest clock insertion    hclk                  -0.012        -0.007       -0.006        -0.012        -0.007       -0.006
+   setup requirement         branch 0 inputs       0.000         0.000        -0.001        0.000         +0.001       -0.001
+   hold requirement          branch 0 inputs       -0.004        -0.006       -0.002        -0.005        -0.006       -0.002
+   setup requirement         branch 1 inputs       -0.001        0.000        +0.001        -0.001        0.000        +0.001
+   hold requirement          branch 1 inputs       -0.004        -0.002       0.000         -0.005        -0.003       -0.001
+   setup requirement         AHB inputs            0.000         +0.001       0.000         0.000         +0.001       0.000
+   hold requirement          AHB inputs            -0.008        -0.003       -0.001        -0.008        -0.003       -0.001
+   latest clock to output    br0_ready, br1_ready  -0.011        -0.007       -0.002        -0.011        -0.007       -0.002
+   earliest clock to output  br0_ready, br1_ready  0.000         0.000        0.000         0.000         0.000        0.000
+   latest clock to output    out_*                 -0.016        -0.007       0.000         -0.016        -0.007       0.000
+   earliest clock to output  out_*                 +0.001        0.000        0.000         0.000         0.000        0.000
+   latest clock to output    AHB outputs           -0.004        -0.003       0.000         -0.004        -0.003       0.000
+   earliest clock to output  AHB outputs           0.000         -0.001       +0.001        0.000         -0.001       +0.001
+   earliest clock insertion  clk_fr                +0.005        +0.001       -0.005        +0.005        +0.001       -0.005
+   latest clock insertion    clk_fr                -0.006        -0.004       +0.001        -0.016        +0.001       -0.003
+   earliest clock insertion  hclk                  +0.004        -0.004       +0.004        +0.004        -0.004       +0.004
+   latest clock insertion    hclk                  -0.008        -0.008       +0.001        -0.008        -0.008       +0.001
    ========================  ====================  ============  ===========  ============  ============  ===========  ============
 
 .. end generated flat
@@ -436,7 +466,7 @@ compared.
 The scan views are compared in the same way, with every port group and the
 scan chains timed against SCAN_CLK and the resets left out. The differences
 below are the view's figure less the flat block's, in ns, on the routed layout
-of run r53. Each may be 0.025 ns at most, and the largest is 0.015 ns.
+of run r61. Each may be 0.025 ns at most, and the largest is 0.016 ns.
 
 .. table:: Scan views less the flat block
 
@@ -444,25 +474,25 @@ of run r53. Each may be 0.025 ns at most, and the largest is 0.015 ns.
    Figure                    Ports or pin          scan_shift slow  scan_shift fast  scan_capture slow  scan_capture fast
    ========================  ====================  ===============  ===============  =================  =================
    setup requirement         branch 0 inputs       0.000            -0.001           0.000              -0.001
-   hold requirement          branch 0 inputs       -0.007           0.000            -0.007             0.000
-   setup requirement         branch 1 inputs       +0.001           -0.001           +0.001             -0.001
-   hold requirement          branch 1 inputs       -0.006           -0.002           -0.006             -0.002
-   setup requirement         AHB inputs            0.000            0.000            0.000              0.000
-   hold requirement          AHB inputs            -0.008           -0.002           -0.008             -0.002
-   setup requirement         scan_in[7:0]          -0.001           -0.001           -0.001             -0.001
-   hold requirement          scan_in[7:0]          -0.015           -0.003           -0.015             -0.003
-   latest clock to output    br0_ready, br1_ready  -0.012           -0.003           -0.012             -0.003
-   earliest clock to output  br0_ready, br1_ready  -0.001           0.000            -0.001             0.000
-   latest clock to output    out_*                 -0.012           -0.001           -0.012             -0.001
-   earliest clock to output  out_*                 0.000            +0.001           0.000              +0.001
-   latest clock to output    AHB outputs           -0.011           -0.001           -0.010             -0.001
+   hold requirement          branch 0 inputs       -0.004           -0.002           -0.004             -0.002
+   setup requirement         branch 1 inputs       -0.001           +0.001           -0.001             +0.001
+   hold requirement          branch 1 inputs       -0.004           -0.001           -0.004             -0.001
+   setup requirement         AHB inputs            +0.001           +0.001           +0.001             +0.001
+   hold requirement          AHB inputs            -0.009           -0.001           -0.009             -0.001
+   setup requirement         scan_in[7:0]          0.000            -0.001           0.000              -0.001
+   hold requirement          scan_in[7:0]          -0.009           -0.001           -0.009             -0.001
+   latest clock to output    br0_ready, br1_ready  -0.015           -0.003           -0.015             -0.003
+   earliest clock to output  br0_ready, br1_ready  -0.001           -0.001           -0.001             -0.001
+   latest clock to output    out_*                 -0.016           0.000            -0.016             0.000
+   earliest clock to output  out_*                 0.000            0.000            0.000              0.000
+   latest clock to output    AHB outputs           -0.005           -0.001           -0.004             -0.001
    earliest clock to output  AHB outputs           -0.001           0.000            -0.001             0.000
-   latest clock to output    scan_out[7:0]         -0.011           -0.003           -0.011             -0.003
-   earliest clock to output  scan_out[7:0]         -0.001           0.000            -0.001             0.000
-   earliest clock insertion  scan_clk              +0.002           -0.002           +0.002             -0.002
-   latest clock insertion    scan_clk              -0.010           -0.003           -0.010             -0.003
-   earliest clock insertion  clk_fr                +0.001           -0.003           +0.001             -0.003
-   latest clock insertion    clk_fr                -0.003           -0.001           -0.003             -0.001
+   latest clock to output    scan_out[7:0]         -0.010           -0.002           -0.010             -0.002
+   earliest clock to output  scan_out[7:0]         0.000            +0.001           0.000              +0.001
+   earliest clock insertion  scan_clk              +0.002           -0.004           +0.002             -0.004
+   latest clock insertion    scan_clk              -0.007           +0.001           -0.007             +0.001
+   earliest clock insertion  clk_fr                +0.005           -0.005           +0.005             -0.005
+   latest clock insertion    clk_fr                +0.001           -0.005           +0.001             -0.005
    ========================  ====================  ===============  ===============  =================  =================
 
 .. end generated scan
@@ -483,6 +513,8 @@ supplied by the top.
    Output loads         20 fF at most on each output, or a buffer next to the pin
    Supply               TopMetal2 straps with TopVia2 onto the TopMetal1 straps (section 4)
    Clock tree           clk_fr and hclk balanced against the insertion delays of section 5
+   clk_fr duty cycle    high time 5.546 to 5.632 ns and low time 5.554 to 5.640 ns at the
+                        pin (section 5)
    Test generation      the captured bits of section 7 masked in scan_capture
    Case analysis        scan_mode and scan_en held as in section 7 in the mission modes
    Derates              the top's cell-delay derates (0.95 early, 1.05 late) applied to the
@@ -532,7 +564,7 @@ cycle, which AHB-Lite does not allow.
 ========
 
 The block has eight scan chains, which are listed below with their lengths as
-the scan shift check traces them on the final netlist of the release 1.4
+the scan shift check traces them on the final netlist of the release 1.5
 layout. Each chain shifts on SCAN_CLK at 25 MHz with scan_mode at 1 and scan_en
 at 1, and captures with scan_en at 0 (section 7). scan_mode is a
 static test-mode pin and must not toggle during a test. scan_en is a
@@ -543,7 +575,7 @@ dynamic signal of the tester.
    ============================  ==================================  =================================
    Chains                        Flops each                          Functional clock
    ============================  ==================================  =================================
-   scan_in[5:0], scan_out[5:0]   1372 (one chain) or 1373 (five)     core clock (CLK_FR or CLK_HR)
+   scan_in[5:0], scan_out[5:0]   1373                                core clock (CLK_FR or CLK_HR)
    scan_in[6], scan_out[6]       8                                   CLK_FR
    scan_in[7], scan_out[7]       175 (171 in releases 1.1 to 1.3,    HCLK
                                  170 in release 1.0)
@@ -554,12 +586,13 @@ Release 1.3.1 joined four spare flip-flops into chain 7, which grew to 175
 flops. In release 1.4 the four register bits of the monitor interrupts
 (IRQ_STATUS and IRQ_ENABLE bits 7 and 8) come from synthesis as ordinary scan
 flops of the HCLK domain, and every chain is stitched again by location with
-the lengths of 1.3.1. The order of the flops along each chain is new, so a
-top's test patterns must be generated again for every chain. The spare
-flip-flops are on no chain, with their scan input and shift enable tied low.
-The shift simulation of the final netlist makes a flush, load and unload of
-every chain with the lengths above, and it passed on the 1.4 layout (run
-r53). The register clock gates are open during
+the lengths of 1.3.1. Release 1.5 adds one core flip-flop (the lookup's read
+turn), so every core chain holds 1373 flops, where 1.4 had one of 1372. The
+order of the flops along each chain is new in each release, so a top's test
+patterns must be generated again for every chain. The spare flip-flops are on
+no chain, with their scan input and shift enable tied low. The shift
+simulation of the final netlist makes a flush, load and unload of every chain
+with the lengths above, and it passed on the 1.5 layout (run r61). The register clock gates are open during
 shift, so the chains shift through them on every SCAN_CLK edge.
 
 The toggle and rate-switch registers of the clock unit are not scan flops,
@@ -582,17 +615,17 @@ tie cells. Every input is tied and no output has a load, so the spares draw
 only leakage and take no part in timing, test or the clock tree. The spare
 flip-flops are on no scan chain.
 
-No spare is in use in release 1.4. Every group is placed anew with the logic,
+No spare is in use in release 1.5. Every group is placed anew with the logic,
 and every cell of every group is free. The spare report holds every logic
 cell within 200 um of the centre of a group, measured per unit (*TDIC Time
 Deinterleaver and Diversity Combiner: Specification*, section 17.2), and the
-largest distance in the 1.4 layout is 197.9 um (run r53). The number of
+largest distance in the 1.5 layout is 191.5 um (run r61). The number of
 groups follows the layout and is given with the table below.
 
 .. begin generated spares
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
-The 124 spare groups of the routed layout of run r53 are listed below, each by
+The 125 spare groups of the routed layout of run r61 are listed below, each by
 the lower left corners of its lowest and highest cells. Every group holds the
 sixteen cells of the specification's spare group, named after the group.
 
@@ -601,130 +634,131 @@ sixteen cells of the specification's spare group, named after the group.
    ==========  =====  ==========  ==========  ===========  ===========
    Group       Cells  x low (um)  y low (um)  x high (um)  y high (um)
    ==========  =====  ==========  ==========  ===========  ===========
-   spare_g00   16     1362.72     1024.38     1391.52      1031.94
-   spare_g01   16     4055.52     1769.04     4083.36      1776.60
-   spare_g02   16     1511.52     1946.70     1539.36      1958.04
-   spare_g03   16     1874.88     1069.74     1901.28      1073.52
-   spare_g04   16     2612.16     1731.24     2646.72      1738.80
-   spare_g05   16     1869.12     1829.52     1902.72      1837.08
-   spare_g06   16     2220.00     1564.92     2249.28      1576.26
-   spare_g07   16     1439.52     1281.42     1467.84      1296.54
-   spare_g08   16     1573.44     1750.14     1603.20      1757.70
-   spare_g09   16     1891.20     1485.54     1925.28      1493.10
-   spare_g10   16     1977.12     805.14      2000.64      816.48
-   spare_g11   16     2171.04     1168.02     2200.80      1179.36
-   spare_g12   16     1691.04     1224.72     1723.20      1236.06
-   spare_g13   16     2354.88     1806.84     2380.80      1818.18
-   spare_g14   16     2332.32     1349.46     2362.56      1353.24
-   spare_g15   16     1394.40     1561.14     1427.52      1576.26
-   spare_g16   16     1606.56     1447.74     1646.40      1459.08
-   spare_g17   16     2219.04     744.66      2241.60      756.00
-   spare_g18   16     2067.36     1727.46     2101.92      1738.80
-   spare_g19   16     1527.36     1043.28     1549.44      1058.40
-   spare_g20   16     1252.32     1345.68     1283.52      1353.24
-   spare_g21   16     1535.04     725.76      1565.28      737.10
-   spare_g22   16     2118.24     986.58      2146.56      997.92
-   spare_g23   16     1716.00     1648.08     1748.64      1655.64
-   spare_g24   16     1373.28     1871.10     1404.96      1878.66
-   spare_g25   16     2751.84     1931.58     2781.12      1939.14
-   spare_g26   16     2412.96     1583.82     2443.20      1595.16
-   spare_g27   16     2975.04     687.96      3000.48      699.30
-   spare_g28   16     2171.52     1946.70     2200.32      1961.82
-   spare_g29   16     1793.76     687.96      1821.12      699.30
-   spare_g30   16     3553.92     1946.70     3586.08      1954.26
-   spare_g31   16     2417.76     1171.80     2447.04      1179.36
-   spare_g32   16     2490.72     687.96      2522.88      699.30
-   spare_g33   16     2491.20     1950.48     2522.88      1958.04
-   spare_g34   16     3973.92     1950.48     4004.16      1954.26
-   spare_g35   16     3756.96     687.96      3783.36      695.52
-   spare_g36   16     2047.20     1387.26     2074.08      1398.60
-   spare_g37   16     992.16      687.96      1023.36      699.30
-   spare_g38   16     349.92      687.96      379.20       703.08
-   spare_g39   16     574.56      1946.70     598.56       1954.26
-   spare_g40   16     1094.40     1946.70     1121.76      1954.26
-   spare_g41   16     3071.52     1946.70     3103.68      1954.26
-   spare_g42   16     3254.40     687.96      3283.20      699.30
-   spare_g43   16     167.52      1946.70     205.92       1954.26
-   spare_g44   16     1194.72     1186.92     1222.08      1194.48
-   spare_g45   16     1271.52     687.96      1300.32      699.30
-   spare_g46   16     1693.44     1946.70     1718.40      1958.04
-   spare_g47   16     2730.72     710.64      2760.48      718.20
-   spare_g48   16     3994.08     691.74      4020.96      695.52
-   spare_g49   16     2875.68     1251.18     2901.12      1258.74
-   spare_g50   16     669.60      687.96      699.84       699.30
-   spare_g51   16     3468.48     691.74      3502.56      695.52
-   spare_g52   16     1434.24     967.68      1461.60      975.24
-   spare_g53   16     1747.20     1311.66     1784.64      1319.22
-   spare_g54   16     1899.36     1568.70     1940.64      1572.48
-   spare_g55   16     2592.00     1270.08     2624.16      1273.86
-   spare_g56   16     2753.76     1685.88     2778.72      1693.44
-   spare_g57   16     30.24       687.96      60.00        695.52
-   spare_g58   16     193.44      1689.66     220.80       1697.22
-   spare_g59   16     3169.44     1270.08     3199.68      1273.86
-   spare_g60   16     632.16      1670.76     663.36       1674.54
-   spare_g61   16     776.16      1950.48     807.84       1954.26
-   spare_g62   16     1095.84     1670.76     1124.64      1678.32
-   spare_g63   16     3650.88     1727.46     3680.64      1738.80
-   spare_g64   16     1907.52     1927.80     1946.88      1942.92
-   spare_g65   16     1958.88     687.96      2003.04      703.08
-   spare_g66   16     3050.40     1489.32     3081.12      1496.88
-   spare_g67   16     2231.04     1126.44     2263.20      1137.78
-   spare_g68   16     1387.68     1625.40     1428.00      1632.96
-   spare_g69   16     3512.16     1209.60     3542.88      1213.38
-   spare_g70   16     3693.60     1950.48     3725.76      1958.04
-   spare_g71   16     892.32      1130.22     925.92       1137.78
-   spare_g72   16     3313.44     1871.10     3343.68      1878.66
-   spare_g73   16     3813.12     1391.04     3844.80      1394.82
-   spare_g74   16     310.56      1908.90     343.68       1916.46
-   spare_g75   16     2169.60     1670.76     2201.28      1678.32
-   spare_g76   16     3293.28     1489.32     3322.08      1496.88
-   spare_g77   16     754.08      1708.56     787.68       1716.12
-   spare_g78   16     1232.64     1406.16     1263.36      1417.50
-   spare_g79   16     1610.40     2604.42     1632.96      2615.76
-   spare_g80   16     1914.24     1062.18     1943.04      1081.08
-   spare_g81   16     2312.16     744.66      2340.96      756.00
-   spare_g82   16     2674.08     1489.32     2702.40      1496.88
-   spare_g83   16     1171.68     1950.48     1202.88      1961.82
-   spare_g84   16     3988.80     1908.90     4018.56      1916.46
-   spare_g85   16     1671.84     109.62      1697.76      117.18
-   spare_g86   16     4010.88     1224.72     4039.20      1232.28
-   spare_g87   16     272.16      1708.56     302.88       1716.12
-   spare_g88   16     1548.00     1470.42     1583.52      1481.76
-   spare_g89   16     2511.36     1765.26     2540.64      1776.60
-   spare_g90   16     3313.92     1708.56     3346.08      1712.34
-   spare_g91   16     995.04      1368.36     1020.00      1375.92
-   spare_g92   16     3092.16     771.12      3120.00      778.68
-   spare_g93   16     3550.56     1508.22     3580.32      1512.00
-   spare_g94   16     1392.48     1908.90     1420.80      1916.46
-   spare_g95   16     1718.40     865.62      1744.80      873.18
-   spare_g96   16     2313.60     1387.26     2344.80      1394.82
-   spare_g97   16     2754.24     1946.70     2784.00      1954.26
-   spare_g98   16     1609.44     2124.36     1630.56      2135.70
-   spare_g99   16     1944.96     1247.40     1979.52      1262.52
-   spare_g100  16     2973.60     1629.18     3002.88      1636.74
-   spare_g101  16     3864.96     1587.60     3900.96      1598.94
-   spare_g102  16     4130.40     1050.84     4159.68      1054.62
-   spare_g103  16     69.60       1247.40     104.16       1258.74
-   spare_g104  16     346.56      687.96      383.04       699.30
-   spare_g105  16     634.56      948.78      664.80       956.34
-   spare_g106  16     995.52      884.52      1019.52      895.86
-   spare_g107  16     1548.00     1043.28     1584.96      1058.40
-   spare_g108  16     1609.44     264.60      1630.56      275.94
-   spare_g109  16     1724.16     903.42      1769.28      914.76
-   spare_g110  16     1891.68     1886.22     1923.36      1897.56
-   spare_g111  16     2308.32     907.20      2337.60      918.54
-   spare_g112  16     2555.04     1171.80     2584.80      1179.36
-   spare_g113  16     2692.80     771.12      2720.16      774.90
-   spare_g114  16     2749.92     1406.16     2783.04      1413.72
-   spare_g115  16     3070.08     1942.92     3108.48      1954.26
-   spare_g116  16     554.40      1111.32     583.20       1115.10
-   spare_g117  16     2994.24     1750.14     3023.04      1753.92
-   spare_g118  16     834.24      1689.66     863.04       1693.44
-   spare_g119  16     3254.40     1610.28     3283.20      1614.06
-   spare_g120  16     14.40       1810.62     43.20        1814.40
-   spare_g121  16     2534.40     1050.84     2563.20      1054.62
-   spare_g122  16     1074.24     1810.62     1103.04      1814.40
-   spare_g123  16     2894.40     1028.16     2923.20      1031.94
+   spare_g00   16     1359.36     1035.72     1389.12      1043.28
+   spare_g01   16     4076.16     1761.48     4103.52      1772.82
+   spare_g02   16     1566.72     1946.70     1598.88      1954.26
+   spare_g03   16     1772.16     827.82      1807.20      839.16
+   spare_g04   16     1505.76     1791.72     1541.76      1803.06
+   spare_g05   16     2114.88     1228.50     2145.12      1232.28
+   spare_g06   16     2212.32     1527.12     2244.96      1534.68
+   spare_g07   16     2489.76     1787.94     2523.36      1795.50
+   spare_g08   16     1407.36     1485.54     1447.68      1500.66
+   spare_g09   16     1991.52     967.68      2022.72      979.02
+   spare_g10   16     2349.60     1323.00     2380.32      1338.12
+   spare_g11   16     1641.12     1591.38     1688.64      1595.16
+   spare_g12   16     2026.08     1825.74     2067.36      1837.08
+   spare_g13   16     2736.48     1727.46     2764.80      1738.80
+   spare_g14   16     1529.76     865.62      1560.96      880.74
+   spare_g15   16     2492.16     1523.34     2525.28      1538.46
+   spare_g16   16     2091.36     725.76      2121.60      733.32
+   spare_g17   16     1491.36     1251.18     1523.04      1258.74
+   spare_g18   16     1910.88     1364.58     1943.04      1379.70
+   spare_g19   16     1796.64     1806.84     1817.28      1821.96
+   spare_g20   16     2274.72     1750.14     2302.56      1753.92
+   spare_g21   16     1674.24     1065.96     1701.12      1077.30
+   spare_g22   16     2367.36     1171.80     2400.48      1179.36
+   spare_g23   16     2511.36     691.74      2544.96      699.30
+   spare_g24   16     1556.16     706.86      1586.40      714.42
+   spare_g25   16     2307.36     1942.92     2341.44      1961.82
+   spare_g26   16     3148.32     687.96      3180.48      703.08
+   spare_g27   16     1915.68     1081.08     1940.16      1092.42
+   spare_g28   16     1270.56     1288.98     1301.76      1292.76
+   spare_g29   16     1671.84     1406.16     1705.44      1413.72
+   spare_g30   16     1372.32     1946.70     1399.68      1958.04
+   spare_g31   16     2811.36     691.74      2840.16      699.30
+   spare_g32   16     3234.24     1806.84     3258.24      1818.18
+   spare_g33   16     1326.72     1629.18     1361.76      1640.52
+   spare_g34   16     552.96      687.96      583.20       703.08
+   spare_g35   16     972.96      687.96      1002.72      699.30
+   spare_g36   16     2632.32     1946.70     2661.60      1954.26
+   spare_g37   16     1893.12     725.76      1921.92      737.10
+   spare_g38   16     3831.84     691.74      3860.64      699.30
+   spare_g39   16     3549.60     1950.48     3581.76      1954.26
+   spare_g40   16     1275.84     687.96      1302.24      699.30
+   spare_g41   16     3953.76     1946.70     3982.56      1954.26
+   spare_g42   16     3490.08     691.74      3523.68      699.30
+   spare_g43   16     996.96      1946.70     1023.84      1954.26
+   spare_g44   16     170.88      1950.48     202.56       1958.04
+   spare_g45   16     574.08      1946.70     603.36       1958.04
+   spare_g46   16     3014.88     1946.70     3040.80      1958.04
+   spare_g47   16     2074.08     1530.90     2104.32      1538.46
+   spare_g48   16     2145.12     1047.06     2183.04      1054.62
+   spare_g49   16     2473.92     1610.28     2511.36      1617.84
+   spare_g50   16     1955.04     1946.70     1980.00      1954.26
+   spare_g51   16     1612.32     1973.16     1640.64      1984.50
+   spare_g52   16     3252.96     1508.22     3282.72      1515.78
+   spare_g53   16     2253.12     687.96      2283.36      699.30
+   spare_g54   16     952.32      1368.36     984.00       1372.14
+   spare_g55   16     2512.32     1126.44     2543.04      1134.00
+   spare_g56   16     169.44      1527.12     196.80       1534.68
+   spare_g57   16     2853.60     1765.26     2880.96      1776.60
+   spare_g58   16     553.92      1651.86     581.76       1659.42
+   spare_g59   16     1030.56     1689.66     1065.12      1693.44
+   spare_g60   16     3754.56     1685.88     3780.00      1697.22
+   spare_g61   16     2120.64     1791.72     2159.52      1799.28
+   spare_g62   16     3969.12     691.74      4003.20      699.30
+   spare_g63   16     3453.12     1685.88     3481.44      1697.22
+   spare_g64   16     1790.40     1587.60     1821.60      1598.94
+   spare_g65   16     3230.40     1946.70     3264.48      1954.26
+   spare_g66   16     2773.44     1527.12     2801.28      1534.68
+   spare_g67   16     752.64      1349.46     785.76       1357.02
+   spare_g68   16     3495.36     1205.82     3521.76      1217.16
+   spare_g69   16     1430.40     1168.02     1459.20      1179.36
+   spare_g70   16     1754.40     929.88      1781.76      937.44
+   spare_g71   16     2576.16     1546.02     2600.64      1557.36
+   spare_g72   16     2914.08     691.74      2941.92      699.30
+   spare_g73   16     689.28      710.64      718.08       718.20
+   spare_g74   16     270.24      1950.48     305.76       1954.26
+   spare_g75   16     1133.28     1406.16     1166.40      1413.72
+   spare_g76   16     2148.48     1425.06     2182.08      1432.62
+   spare_g77   16     2692.80     1946.70     2718.72      1958.04
+   spare_g78   16     3648.96     1946.70     3678.24      1954.26
+   spare_g79   16     3033.12     1111.32     3062.40      1118.88
+   spare_g80   16     4033.92     1905.12     4059.36      1912.68
+   spare_g81   16     2952.48     1451.52     2983.68      1455.30
+   spare_g82   16     3971.52     1224.72     4004.16      1232.28
+   spare_g83   16     251.04      687.96      290.40       695.52
+   spare_g84   16     1054.08     1946.70     1083.84      1958.04
+   spare_g85   16     1609.92     2604.42     1629.60      2615.76
+   spare_g86   16     1751.52     1742.58     1786.56      1757.70
+   spare_g87   16     2019.36     1946.70     2041.92      1954.26
+   spare_g88   16     2513.28     740.88      2544.96      756.00
+   spare_g89   16     2510.88     1307.88     2537.76      1319.22
+   spare_g90   16     192.48      1708.56     221.28       1716.12
+   spare_g91   16     469.92      1504.44     501.60       1515.78
+   spare_g92   16     1615.20     49.14       1638.72      56.70
+   spare_g93   16     3533.76     687.96      3564.00      699.30
+   spare_g94   16     12.48       687.96      43.20        695.52
+   spare_g95   16     711.36      1228.50     740.16       1236.06
+   spare_g96   16     2014.08     854.28      2046.72      858.06
+   spare_g97   16     2376.00     1946.70     2405.28      1958.04
+   spare_g98   16     3512.16     1504.44     3542.88      1515.78
+   spare_g99   16     3893.76     1591.38     3921.12      1598.94
+   spare_g100  16     693.12      1689.66     722.40       1697.22
+   spare_g101  16     1071.84     1088.64     1105.44      1092.42
+   spare_g102  16     1254.72     808.92      1280.16      816.48
+   spare_g103  16     1414.56     1546.02     1440.96      1557.36
+   spare_g104  16     1596.48     687.96      1620.48      703.08
+   spare_g105  16     1226.88     1549.80     1258.08      1557.36
+   spare_g106  16     1453.44     1307.88     1480.80      1315.44
+   spare_g107  16     1609.44     366.66      1629.60      378.00
+   spare_g108  16     2894.40     1769.04     2924.16      1772.82
+   spare_g109  16     3271.20     1848.42     3300.00      1855.98
+   spare_g110  16     254.40      1689.66     282.24       1697.22
+   spare_g111  16     355.20      910.98      382.08       918.54
+   spare_g112  16     641.76      1946.70     685.92       1954.26
+   spare_g113  16     1609.44     226.80      1632.48      238.14
+   spare_g114  16     1722.24     1224.72     1765.44      1236.06
+   spare_g115  16     1828.32     684.18      1867.20      699.30
+   spare_g116  16     1872.48     1666.98     1899.36      1678.32
+   spare_g117  16     2232.00     1462.86     2262.72      1477.98
+   spare_g118  16     3189.12     744.66      3216.48      752.22
+   spare_g119  16     294.24      1750.14     323.04       1753.92
+   spare_g120  16     2954.40     1629.18     2983.20      1632.96
+   spare_g121  16     3114.24     1111.32     3143.04      1115.10
+   spare_g122  16     1609.44     2067.66     1633.44      2079.00
+   spare_g123  16     2554.56     1088.64     2583.36      1092.42
+   spare_g124  16     2554.56     1368.36     2583.36      1372.14
    ==========  =====  ==========  ==========  ===========  ===========
 
 .. end generated spares
@@ -732,7 +766,7 @@ sixteen cells of the specification's spare group, named after the group.
 Each bit of the ID register's MAJOR and MINOR fields comes from a tie cell of
 its own, with an unconnected tie of the other polarity beside it. A revision
 change moves the read logic's connection of each changed bit from the tie to
-its partner. The 16 pairs of release 1.4 stand in the polarity of MAJOR 0x01
+its partner. The 16 pairs of release 1.5 stand in the polarity of MAJOR 0x01
 and MINOR 0x02 (ID 0x7D1C0102). The ties of MINOR bit 1 and MAJOR bit 0 are
 tiehi cells, the other fourteen are tielo cells, and each partner is the
 opposite cell (*TDIC Time Deinterleaver and Diversity Combiner:
@@ -742,29 +776,29 @@ Specification*, section 17.3).
 .. Generated by handoff/note_tables.py from the routed DEF. Edit the generator, not this table.
 
 The revision ties and their partners stand as listed below in the routed
-layout of run r53, by the lower left corner of each cell.
+layout of run r61, by the lower left corner of each cell.
 
 .. table:: Revision tie pairs
 
    ======  ====================  ============  ================  ================  ============  ================
    ID bit  Tie                   Cell          Place (um)        Partner           Cell          Place (um)
    ======  ====================  ============  ================  ================  ============  ================
-   0       u_ahb/u_rev/u_minor0  sg13g2_tielo  1338.24, 1489.32  spare_rev_minor0  sg13g2_tiehi  1333.44, 1489.32
-   1       u_ahb/u_rev/u_minor1  sg13g2_tiehi  1323.36, 1515.78  spare_rev_minor1  sg13g2_tielo  1318.56, 1515.78
-   2       u_ahb/u_rev/u_minor2  sg13g2_tielo  1331.04, 1489.32  spare_rev_minor2  sg13g2_tiehi  1322.88, 1489.32
-   3       u_ahb/u_rev/u_minor3  sg13g2_tielo  1336.32, 1493.10  spare_rev_minor3  sg13g2_tiehi  1331.52, 1493.10
-   4       u_ahb/u_rev/u_minor4  sg13g2_tielo  1335.84, 1527.12  spare_rev_minor4  sg13g2_tiehi  1338.72, 1523.34
-   5       u_ahb/u_rev/u_minor5  sg13g2_tielo  1336.80, 1504.44  spare_rev_minor5  sg13g2_tiehi  1338.72, 1504.44
-   6       u_ahb/u_rev/u_minor6  sg13g2_tielo  1323.36, 1512.00  spare_rev_minor6  sg13g2_tiehi  1329.12, 1508.22
-   7       u_ahb/u_rev/u_minor7  sg13g2_tielo  1336.32, 1519.56  spare_rev_minor7  sg13g2_tiehi  1332.96, 1515.78
-   8       u_ahb/u_rev/u_major0  sg13g2_tiehi  1316.16, 1546.02  spare_rev_major0  sg13g2_tielo  1314.24, 1546.02
-   9       u_ahb/u_rev/u_major1  sg13g2_tielo  1344.00, 1530.90  spare_rev_major1  sg13g2_tiehi  1349.76, 1530.90
-   10      u_ahb/u_rev/u_major2  sg13g2_tielo  1338.24, 1493.10  spare_rev_major2  sg13g2_tiehi  1340.16, 1493.10
-   11      u_ahb/u_rev/u_major3  sg13g2_tielo  1351.20, 1496.88  spare_rev_major3  sg13g2_tiehi  1353.12, 1496.88
-   12      u_ahb/u_rev/u_major4  sg13g2_tielo  1339.20, 1512.00  spare_rev_major4  sg13g2_tiehi  1341.12, 1512.00
-   13      u_ahb/u_rev/u_major5  sg13g2_tielo  1347.84, 1493.10  spare_rev_major5  sg13g2_tiehi  1351.20, 1489.32
-   14      u_ahb/u_rev/u_major6  sg13g2_tielo  1341.60, 1496.88  spare_rev_major6  sg13g2_tiehi  1343.52, 1496.88
-   15      u_ahb/u_rev/u_major7  sg13g2_tielo  1339.68, 1500.66  spare_rev_major7  sg13g2_tiehi  1334.40, 1496.88
+   0       u_ahb/u_rev/u_minor0  sg13g2_tielo  1452.48, 1829.52  spare_rev_minor0  sg13g2_tiehi  1455.84, 1825.74
+   1       u_ahb/u_rev/u_minor1  sg13g2_tiehi  1475.04, 1837.08  spare_rev_minor1  sg13g2_tielo  1476.96, 1837.08
+   2       u_ahb/u_rev/u_minor2  sg13g2_tielo  1457.76, 1821.96  spare_rev_minor2  sg13g2_tiehi  1458.24, 1829.52
+   3       u_ahb/u_rev/u_minor3  sg13g2_tielo  1452.96, 1837.08  spare_rev_minor3  sg13g2_tiehi  1454.88, 1840.86
+   4       u_ahb/u_rev/u_minor4  sg13g2_tielo  1462.56, 1825.74  spare_rev_minor4  sg13g2_tiehi  1464.48, 1825.74
+   5       u_ahb/u_rev/u_minor5  sg13g2_tielo  1457.28, 1840.86  spare_rev_minor5  sg13g2_tiehi  1459.20, 1840.86
+   6       u_ahb/u_rev/u_minor6  sg13g2_tielo  1482.72, 1833.30  spare_rev_minor6  sg13g2_tiehi  1487.04, 1829.52
+   7       u_ahb/u_rev/u_minor7  sg13g2_tielo  1475.04, 1829.52  spare_rev_minor7  sg13g2_tiehi  1484.64, 1829.52
+   8       u_ahb/u_rev/u_major0  sg13g2_tiehi  1491.84, 1840.86  spare_rev_major0  sg13g2_tielo  1493.76, 1840.86
+   9       u_ahb/u_rev/u_major1  sg13g2_tielo  1453.44, 1848.42  spare_rev_major1  sg13g2_tiehi  1452.00, 1844.64
+   10      u_ahb/u_rev/u_major2  sg13g2_tielo  1462.08, 1844.64  spare_rev_major2  sg13g2_tiehi  1464.96, 1844.64
+   11      u_ahb/u_rev/u_major3  sg13g2_tielo  1449.60, 1855.98  spare_rev_major3  sg13g2_tiehi  1451.52, 1855.98
+   12      u_ahb/u_rev/u_major4  sg13g2_tielo  1458.24, 1833.30  spare_rev_major4  sg13g2_tiehi  1460.16, 1833.30
+   13      u_ahb/u_rev/u_major5  sg13g2_tielo  1455.36, 1855.98  spare_rev_major5  sg13g2_tiehi  1453.44, 1855.98
+   14      u_ahb/u_rev/u_major6  sg13g2_tielo  1447.20, 1844.64  spare_rev_major6  sg13g2_tiehi  1450.56, 1840.86
+   15      u_ahb/u_rev/u_major7  sg13g2_tielo  1460.64, 1855.98  spare_rev_major7  sg13g2_tiehi  1457.28, 1855.98
    ======  ====================  ============  ================  ================  ============  ================
 
 .. end generated revision
@@ -783,21 +817,24 @@ below is on that list.
    Item                        State
    ==========================  ================================================================
    clock margins               on the sign-off basis at slow, the half-rate insertion delay is
-                               2.852 ns, 48 ps under the 2.90 ns goal and 148 ps under 3.0 ns,
-                               and the shortest phase 5.548 ns, 48 ps over 5.5 ns (run r53),
-                               measured on the block alone
-   rate switch enable          the full-rate switch gate's enable has +74 ps of setup in the
-                               scan modes at slow (run r53), since its enable inverter was
-                               placed about 970 um from the gate; it is timed by the sign-off in
-                               every mode
-   resets run at other seeds   the testbench's resets run fails at seed 14 on the 1.4 RTL, a
+                               2.817 ns, 83 ps under the 2.90 ns goal and 183 ps under 3.0 ns,
+                               and the shortest phase 5.539 ns, 39 ps over 5.5 ns (run r61),
+                               measured on the block alone from an ideal 50% clk_fr (section 5)
+   clk_fr duty cycle           no view carries a pulse-width check for the high and low times
+                               of section 5; the top must check them
+   scan_en tree                the shift-enable tree takes 13 ns from the pin to the farthest
+                               SE pin at slow, +9.21 ns of slack against the 16 ns budget in
+                               scan_capture; no constraint but the budget shapes it
+   resets run at other seeds   the testbench's resets run fails at seed 14 on the 1.5 RTL, a
                                seed no listed run uses: a pair still in the input buffers when
                                an HCLK reset's disable reaches the core is dropped, as the
                                specification allows, and the testbench expects it to leave;
                                the locked testbench keeps the miss
-   surviving mutants           five mutants of the draw survive the top-level bench in release
-                               1.4, as in 1.3.1; unit tests catch each of them, and the
-                               testbench notes give the port traces tried
+   surviving mutants           six mutants of the draw survive the top-level bench in release
+                               1.5; unit tests catch each of them, and the testbench notes give
+                               the port traces tried
+   mended faults               the three faults that release 1.5 mends are covered by unit
+                               tests; the locked top-level bench has no case for them
    corner parasitics           the slow and fast SPEFs scale capacitance only, from nominal
                                rules
    SoC grid drop               the SoC grid's share of the static drop (section 4) is not

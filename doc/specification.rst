@@ -1429,7 +1429,12 @@ mode. The tree is built by the flow's repair and has no constraint of its own be
 ----------
 
 Every goal of release 1.4 (section 19.7) holds for release 1.5 with the same figures, and the flow is
-that of release 1.4. The clock figures of the layout on the basis of section 19.2 are listed below.
+that of release 1.4 with one change. The routed repair restores a buffer on an input port whose
+synthesized buffer an earlier repair has removed (``br0_valid`` and ``br1_valid`` in this layout). It
+now places a data input's buffer at the gate that it drives, as the synthesized input buffers stand at
+their loads, because at a west-edge pin the buffer lay up to 380 um from the nearest spare group. A
+clock input's buffer stays beside its pin. The clock figures of the layout on the basis of section
+19.2 are listed below.
 
 .. table:: Clock figures of release 1.5, slow corner
 
