@@ -822,9 +822,9 @@ below is on that list.
                                measured on the block alone from an ideal 50% clk_fr (section 5)
    clk_fr duty cycle           no view carries a pulse-width check for the high and low times
                                of section 5; the top must check them
-   scan_en tree                the shift-enable tree takes 13 ns from the pin to the farthest
-                               SE pin at slow, +9.21 ns of slack against the 16 ns budget in
-                               scan_capture; no constraint but the budget shapes it
+   scan_en tree                the shift-enable tree takes 13.9 ns from the pin to the farthest
+                               SE pin at slow, +8.27 ns of slack against the 16 ns budget in
+                               scan_capture (run r61); no constraint but the budget shapes it
    resets run at other seeds   the testbench's resets run fails at seed 14 on the 1.5 RTL, a
                                seed no listed run uses: a pair still in the input buffers when
                                an HCLK reset's disable reaches the core is dropped, as the
