@@ -186,7 +186,9 @@ The lookup makes at most one read per cycle. With LANES below 4, reads are at le
 When both branches write different classes and both would make a read, branch 0 goes first, and
 branch 1 is stalled until the next read slot, which it takes ahead of branch 0. Counted from the
 refused slot, branch 1 therefore waits one cycle, or two with LANES below 4, beside any cycles in
-which its write queue is full.
+which its write queue is full. The turn belongs to the refused beat and ends when that beat is
+written, by its own read or in a pair with branch 0's beat of its class, so the next meeting of two
+reads again goes to branch 0 first.
 
 With a single branch, or with the other branch lost, every write of the live branch makes a read
 tagged with its own symbol, and there is no lead limit.

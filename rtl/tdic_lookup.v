@@ -349,7 +349,9 @@ module tdic_lookup #(
     assign read0_req    = pair_go | (solo0 & lead0_neg) | lone0;
     assign read1_req    = (solo1 & lead1_pos) | lone1;
     // Branch 0 goes first when both would read in one cycle, and the branch 1
-    // read it refused takes the next read slot.
+    // read it refused takes the next read slot. The turn ends when the
+    // refused beat is written, by its own read or in a pair with branch 0's
+    // beat of its class.
     assign read0        = read0_req & ~spacing_hold & ~(turn1 & read1_req);
     assign read1        = read1_req & ~spacing_hold & (turn1 | ~read0_req);
 
@@ -369,7 +371,7 @@ module tdic_lookup #(
         end else if (start) begin
             turn1 <= 1'b0;
         end else begin
-            turn1 <= (turn1 | (read1_req & read0)) & ~read1;
+            turn1 <= (turn1 | (read1_req & read0)) & ~write1;
         end
     end
 

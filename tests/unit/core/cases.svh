@@ -817,6 +817,69 @@
                               read1_meetings, read1_wait_peak, read1_slot_peak));
     endtask
 
+    // A branch 1 read refused in one meeting is written in a pair with
+    // branch 0's next beat of its class, and the turn it earned ends there:
+    // the next meeting of two reads goes to branch 0 first.
+    task automatic case_turn_after_pair();
+        int abc[$] = '{20, 50, 70};
+        int n;
+        int first_b;
+        int first_a;
+        int first_c;
+        int second_a;
+        n = 102;
+        reset_all();
+        source_gap[0] = 0;
+        source_gap[1] = 0;
+        send(0, 99, n, abc);
+        send(1, 99, n, abc);
+        send_raw(0, n, 20, beat_data(0, 20, n));
+        send_raw(1, n, 50, beat_data(1, 50, n));
+        send_raw(1, n, 70, beat_data(1, 70, n));
+        enable(1'b1, 1'b0, 1, 1760, 100);
+        settle(3000);
+        tick(40);
+
+        // Edge t: (50, n) on branch 0 and (20, n) on branch 1 together, then
+        // (20, n + 1) on branch 0 at t + 1
+        send_raw(0, n, 50, beat_data(0, 50, n));
+        send_raw(0, n + 1, 20, beat_data(0, 20, n + 1));
+        send_raw(1, n, 20, beat_data(1, 20, n));
+        settle(3000);
+        tick(60);
+
+        // Edge u: (70, n) on branch 0 and (20, n + 1) on branch 1 together
+        send_raw(0, n, 70, beat_data(0, 70, n));
+        send_raw(1, n + 1, 20, beat_data(1, 20, n + 1));
+        settle(3000);
+
+        first_b = -1;
+        first_a = -1;
+        first_c = -1;
+        second_a = -1;
+        foreach (results[i]) begin
+            if (results[i].class_index == 50 && results[i].symbol == n) first_b = i;
+            if (results[i].class_index == 20 && results[i].symbol == n) first_a = i;
+            if (results[i].class_index == 70 && results[i].symbol == n) first_c = i;
+            if (results[i].class_index == 20 && results[i].symbol == n + 1) second_a = i;
+        end
+        if (first_b < 0 || first_a < 0 || first_b > first_a) begin
+            fail($sformatf("first meeting: pair (50, %0d) read at %0d, pair (20, %0d) at %0d",
+                           n, first_b, n, first_a));
+        end
+        if (first_c < 0 || second_a < 0 || first_c > second_a) begin
+            fail($sformatf("second meeting: branch 0 pair (70, %0d) read at %0d, branch 1 pair (20, %0d) at %0d",
+                           n, first_c, n + 1, second_a));
+        end
+        check_reads(20, n + 2 - 100);
+        check_reads(50, n + 1 - 100);
+        check_reads(70, n + 1 - 100);
+        if (lost0 || lost1 || tag_err0 || tag_err1 || skip0 || skip1) begin
+            fail("unexpected status flags");
+        end
+        finish_case("branch 1 turn ends when its refused beat is written in a pair");
+    endtask
+
     task automatic run_cases();
         case_bank_clear();
         case_lockstep();
@@ -845,4 +908,5 @@
         case_read_wait();
         case_read_wait_crossed();
         case_read_wait_random();
+        case_turn_after_pair();
     endtask

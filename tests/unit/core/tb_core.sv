@@ -299,6 +299,8 @@ module tb_core;
     int          read1_meetings;
     int          read1_wait_peak;
     int          read1_slot_peak;
+    bit          read1_refused;
+    int          read1_ahead;
     logic [63:0] memory[10][ROWS];
 
     typedef struct {
@@ -496,6 +498,20 @@ module tb_core;
                 end
             end
 
+            // Branch 1 reads ahead of a branch 0 read only with the turn
+            // that a refused read of the same waiting beat earned.
+            if (u_lookup.read1 && u_lookup.read0_req) begin
+                read1_ahead++;
+                if (!read1_refused) begin
+                    fail("branch 1 read went ahead of branch 0 without a refused read of its beat");
+                end
+            end
+            if (start || flush || u_lookup.write1) begin
+                read1_refused = 1'b0;
+            end else if (u_lookup.read1_req && u_lookup.read0) begin
+                read1_refused = 1'b1;
+            end
+
             if (u_arb.u_queue0.push && !u_arb.u_queue0.pop && u_arb.u_queue0.valid == 4'hF) begin
                 fail("write queue 0 overflows");
             end
@@ -588,6 +604,8 @@ module tb_core;
         read1_meetings = 0;
         read1_wait_peak = 0;
         read1_slot_peak = 0;
+        read1_refused = 1'b0;
+        read1_ahead = 0;
         last_read_cycle = -10;
         case_errors = 0;
         tick(3);
