@@ -142,6 +142,10 @@ write_spef $results/5_route_eco.spef
 read_spef  $results/5_route_eco.spef
 eco_slack before
 
+# Release 1.5's change of the lookup's read turn, made on the routed base
+# (flow/turn_change.tcl). Its nets are routed again with the repair's.
+source $::env(FLOW_ROOT)/flow/turn_change.tcl
+
 # An input port whose buffer repair has taken out gets a new one, since the
 # port's driver is then an outside load on a logic gate. A data input's buffer
 # stands at that gate, as the synthesized input buffers stand at their loads,

@@ -12,7 +12,13 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/tdic/base
 FLOW_STAMPS  := $(FLOW_WORK)/stamps
 FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/tdic/base
 
-FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The layout is the routed base of release 1.5 with one change made on it.
+# The base is synthesized from the RTL with the change of the lookup's read
+# turn taken back (flow/turn_change.patch in reverse); the routed repair makes
+# the change in the layout (flow/turn_change.tcl) and the change stage on the
+# synthesized netlist (flow/turn_change.py), which the sign-off reads.
+FLOW_BASE_LOOKUP := $(FLOW_WORK)/base_rtl/tdic_lookup.v
+FLOW_RTL ?= $(patsubst rtl/tdic_lookup.v,$(FLOW_BASE_LOOKUP),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 FLOW_SDC ?= $(firstword $(wildcard constraints/tdic_flow.sdc) $(FLOW_WORK)/sdc/tdic_flow.sdc)
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -68,13 +74,18 @@ FLOW_HOOKS_ROUTE     = flow/config.mk
 # Routing runs take more threads than the earlier stages.
 FLOW_ROUTE_CORES ?= 8
 
-.PHONY: synth floorplan place place-gp cts grt route eco final ci-flow flow-image flow-check flow-timing \
+.PHONY: synth change floorplan place place-gp cts grt route eco final ci-flow flow-image flow-check flow-timing \
         flow-clocks flow-gates flow-congestion flow-census flow-clean layout-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synth: $(FLOW_SRAM_LIBS)
+$(FLOW_BASE_LOOKUP): rtl/tdic_lookup.v flow/turn_change.patch
+	mkdir -p $(@D)
+	patch -s -F0 --no-backup-if-mismatch -r - -R -o $$(realpath -m $@.part) rtl/tdic_lookup.v flow/turn_change.patch
+	mv $@.part $@
+
+synth: $(FLOW_SRAM_LIBS) $(FLOW_BASE_LOOKUP)
 	$(call flow_stage,synth,none,$(FLOW_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/unit_report.tcl $(FLOW_SRAM_LIBS),$(FLOW_RESULTS)/1_synth.odb,\
 	    mkdir -p $(FLOW_SYNTH) $(FLOW_RESULTS) $(FLOW_REPORTS) && \
 	    $(SYNTH_RUN) && \
@@ -83,6 +94,12 @@ synth: $(FLOW_SRAM_LIBS)
 	    $(FLOW_ORFS) do-1_synth && \
 	    FLOW_DB=$(abspath $(FLOW_RESULTS))/1_synth.odb FLOW_REPORT=$(abspath $(FLOW_REPORTS))/synth_units.txt \
 	        $(PNR_RUN) flow/unit_report.tcl > /dev/null)
+
+# The synthesized netlist of the base with the change, which the sign-off
+# proves equal to the RTL and to the final netlist.
+change: synth
+	$(call flow_stage,change,synth,flow/turn_change.py,$(FLOW_RESULTS)/1_2_yosys_change.v,\
+	    python3 flow/turn_change.py $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys_change.v)
 
 # ----------------------------------------------------------------------------
 # Floorplan, macros, rows, power grid
@@ -133,13 +150,13 @@ route: grt
 # Timing repair on the routed layout
 # ----------------------------------------------------------------------------
 eco: route
-	$(call flow_stage,eco,route,flow/config.mk flow/eco.tcl flow/fastroute.tcl,$(FLOW_RESULTS)/6_1_fill.odb,\
+	$(call flow_stage,eco,route,flow/config.mk flow/eco.tcl flow/fastroute.tcl flow/turn_change.tcl,$(FLOW_RESULTS)/6_1_fill.odb,\
 	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco)
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and GDS with the SRAM layout merged
 # ----------------------------------------------------------------------------
-final: eco
+final: eco change
 	$(call flow_stage,final,eco,flow/config.mk,$(FLOW_RESULTS)/6_final.gds,\
 	    $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	$(MAKE) --no-print-directory flow-image flow-clocks flow-timing FLOW_STAGE=6_final

@@ -11,7 +11,7 @@ patience = 3
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/tdic/base"
-synth   = "$results/1_2_yosys.v"
+synth   = "$results/1_2_yosys_change.v"
 layout  = "$results/6_final.def"
 
 [files]

@@ -10,7 +10,7 @@ name    = "tdic-extra-drc"
 results = "build/flow/results/ihp-sg13g2/tdic/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$results/1_2_yosys_change.v"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
