@@ -44,11 +44,13 @@ step function    signoff run signoff/tdic.toml -j "$threads" --out build/signoff
                      --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
-# Layout through global placement, its checks and equivalence
+# Layout through global placement, its checks and equivalence, and the
+# synthesized base with the read turn change against the RTL
 # ----------------------------------------------------------------------------
 step flow        make ci-flow THREADS="$threads"
 step flow-plant  make ci-flow-planted THREADS="$threads"
 step equivalence make equivalence-flow THREADS="$threads"
+step change      make equivalence-change THREADS="$threads"
 step early       make ci-early THREADS="$threads"
 step xprop       make xprop THREADS="$threads"
 step scan        make scan-shift THREADS="$threads"

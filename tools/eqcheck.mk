@@ -16,7 +16,7 @@ EQ_HINTS   ?= $(FLOW_SYNTH)/stages
 EQ_LIBS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(FLOW_SRAM_LIB_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: equivalence-synth equivalence-flow equivalence-netlist
+.PHONY: equivalence-synth equivalence-change equivalence-flow equivalence-netlist
 
 # ----------------------------------------------------------------------------
 # One check: reference, netlist, job, run
@@ -70,8 +70,18 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+# The synthesized and placed netlists are those of the routed base, so they
+# are proved against the base RTL that the flow synthesizes (FLOW_RTL, the
+# RTL with the read turn change taken back). The base netlist with the change
+# is proved against the RTL itself (equivalence-change), as the final netlist
+# is by the sign-off and by equivalence-netlist.
+equivalence-synth equivalence-flow: EQ_RTL = $(FLOW_RTL)
+
 equivalence-synth: synth
 	$(call eq_run,synth,$(FLOW_SYNTH)/1_2_yosys.v)
+
+equivalence-change: change
+	$(call eq_run,change,$(abspath $(FLOW_RESULTS))/1_2_yosys_change.v)
 
 equivalence-flow: place
 	mkdir -p $(EQ_WORK)
