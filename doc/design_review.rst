@@ -422,6 +422,13 @@ found (Specification, section 20). The findings are listed below.
                    restored the input buffers of br0_valid and     keep theirs beside the pin (Specification,
                    br1_valid beside their west-edge pins, up to    section 20.3).
                    380 um from the nearest spare group.
+   F9    minor     In the first 1.5 RTL the read turn that a       The turn is cleared by branch 1's write          lookup unit case turn after a pair and the turn check
+                   refused branch 1 read earns was cleared only    (Specification, section 4.4), made on the        of every case; the final and the changed synthesized
+                   by a read of branch 1. A refused beat written   routed base with one gate (section 20.4).        netlists proved equal to the RTL
+                   in a pair with branch 0's beat of its class
+                   makes no such read, so the turn outlived it
+                   and branch 1 went first at the next meeting of
+                   two reads.
    ====  ========  ==============================================  ===============================================  =====================================================
 
 10. Results in the release run

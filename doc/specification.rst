@@ -1387,7 +1387,8 @@ Every target of release 1.3 holds for release 1.4 with the spares counted. The g
 
 Release 1.5 mends three faults of the function of release 1.4 at the ports and times ``scan_en`` in
 scan_capture. It is laid out anew with the flow of release 1.4, in the outline, pins and pin order of
-release 1.3, with every spare free. No register changes, so the ID stays 0x7D1C0102.
+release 1.3, with every spare free, and one gate of the lookup is changed on the routed layout
+(section 20.4). No register changes, so the ID stays 0x7D1C0102.
 
 20.1 Function
 -------------
@@ -1404,8 +1405,9 @@ The faults of release 1.4 and their mends are listed below. Each rule is stated 
    at its port, so it is never marked lost     one
    and the other branch stays stalled
    a refused read of branch 1 waits for as     the refused read takes the next read slot,  4.4
-   long as branch 0 keeps making reads, which  ahead of branch 0
-   with LANES below 4 can be tens of cycles
+   long as branch 0 keeps making reads, which  ahead of branch 0, and the turn ends when
+   with LANES below 4 can be tens of cycles    the refused beat is written, by its own
+                                               read or in a pair
    a disable during the bank clear raises      at the end of the clear the sequencer       4.7
    both ready outputs for one CLK_FR cycle     returns to idle without a start when the
    at its end, and the offered beats are       enable has fallen
@@ -1431,7 +1433,8 @@ mode. The tree is built by the flow's repair and has no constraint of its own be
 ----------
 
 Every goal of release 1.4 (section 19.7) holds for release 1.5 with the same figures, and the flow is
-that of release 1.4 with one change. The routed repair restores a buffer on an input port whose
+that of release 1.4 with two changes: the read turn change of section 20.4, and the port buffers
+below. The routed repair restores a buffer on an input port whose
 synthesized buffer an earlier repair has removed (``br0_valid`` and ``br1_valid`` in this layout). It
 now places a data input's buffer at the gate that it drives, as the synthesized input buffers stand at
 their loads, because at a west-edge pin the buffer lay up to 380 um from the nearest spare group. A
@@ -1448,3 +1451,26 @@ clock input's buffer stays beside its pin. The clock figures of the layout on th
    high phase (ns)             5.573       5.547       5.535
    low phase (ns)              5.539       5.610       5.535
    ==========================  ==========  ==========  ==========
+
+20.4 Layout and the read turn change
+------------------------------------
+
+The lookup's read turn (section 4.4) is a single register, and the change of its next state between
+the first 1.5 RTL and the released one is one gate. A new layout of the released RTL moved synthesis
+and with it the whole placement, and its tree missed the skew limit (0.642 ns in func_hr at slow)
+and both clock goals. The layout is therefore built in two steps, both in the flow:
+
+* The base RTL is the released RTL with the read turn change taken back. The flow synthesizes it and
+  lays it out through routing; in the first RTL the turn was cleared by branch 1's read.
+* The routed repair makes the change on the routed base. Since a read of branch 1 is always a write of
+  branch 1, the new next state is the old one and not ``write1``: one ``sg13g2_nor2b_1``
+  (``u_lookup/turn_keep``) goes between the old next-state net and the D input of ``turn1``, with
+  ``write1`` taken from the D input of the ``wr1_valid`` register, which the RTL loads with
+  ``write1`` alone. The repair places it at the nearest free site and routes its three nets with its
+  own.
+
+The same change is made with the same names on the synthesized netlist of the base, which the
+sign-off reads as the block's synthesized netlist. That netlist and the final netlist are proved
+equal to the released RTL; the netlists of the base before the change are proved equal to the base
+RTL. The clock tree, the spares and every other cell of the base are kept, so the clock figures above
+are those of the base.

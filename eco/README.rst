@@ -29,4 +29,9 @@ at the paths that they have inside its folder here.
                     the metal layers of release 1.3
    ===============  ==================================  =================  ==========================
 
-Release 1.5 is a new layout of its RTL and needs no change of this kind.
+Release 1.5 needs one change of this kind, of the lookup's read turn, and
+its layout is built with it: the patch and scripts stand in the flow
+(``flow/turn_change.patch``, ``flow/turn_change.tcl`` and
+``flow/turn_change.py``), which the build and CI read, and not here
+(*TDIC Time Deinterleaver and Diversity Combiner: Specification*, section
+20.4).
