@@ -6,21 +6,21 @@ tdic,bench_idle_start_ns,26388
 tdic,bench_lanes,2
 tdic,bench_load_end_ns,553427
 tdic,bench_load_start_ns,540563
-tdic,cell_area_um2,957713
+tdic,cell_area_um2,957729
 tdic,core_area_um2,1.09102e+07
 tdic,die_area_um2,1.10578e+07
 tdic,die_aspect,1.57489
 tdic,excepted_endpoints,448
 tdic,exceptions,27
-tdic,hold_slack_ns,0.106165
+tdic,hold_slack_ns,0.106164
 tdic,max_delays_ns,71.186
 tdic,period_ns,11.186
-tdic,power_mw,28.09
-tdic,setup_slack_ns,0.748968
-tdic,synth_cells,37624
+tdic,power_mw,28.0916
+tdic,setup_slack_ns,0.748988
+tdic,synth_cells,37625
 tdic,throughput_margin,1001
 tdic,timed_endpoints,117045
-tdic,wire_length_um,5.49518e+06
+tdic,wire_length_um,5.49516e+06
 tdic_eco,bench_cells_per_kcycle,2001
 tdic_eco,bench_cycles,50125
 tdic_eco,bench_idle_end_ns,42988
