@@ -417,7 +417,7 @@ found (Specification, section 20). The findings are listed below.
                    than a reading of "one core cycle after the
                    pipeline has emptied" expects, because flush
                    is held one cycle beyond the input enables.
-   F8    minor     The first sign-off of 1.5 (run r59) failed the  The routed repair places a restored data input   the spare report on the layout of run r61
+   F8    minor     The first sign-off of 1.5 (run r59) failed the  The routed repair places a restored data input   the spare report on the layout of run r67
                    spare distance rule: the routed repair had      buffer at the gate that it drives; clock inputs
                    restored the input buffers of br0_valid and     keep theirs beside the pin (Specification,
                    br1_valid beside their west-edge pins, up to    section 20.3).
@@ -449,8 +449,8 @@ build. The N rows were covered in release 1.4 by the clock report on the
 released layouts of 1.3 and 1.3.1 (r50), sign-off run r53 (a fresh clone,
 one ``make signoff``) with its own checks, the release run r57 and the
 hand-off r55 on its build, and CI. The F rows were covered in release 1.5 by
-the unit tests in CI, sign-off run r61 (a fresh clone, one ``make signoff``)
-with its own checks, and the release run r62 on its build. The T and M rows covered release 1.3 with its trial change and the
+the unit tests in CI, sign-off run r67 (a fresh clone, one ``make signoff``)
+with its own checks, and the release run r68 on its build. The T and M rows covered release 1.3 with its trial change and the
 1.3.1 change. The checks of the trial and of the change now run only from
 the tags v1.3 and v1.3.1. The results are listed below.
 
@@ -522,4 +522,18 @@ the tags v1.3 and v1.3.1. The results are listed below.
                                                                                  caught
    N8    --                                                                      wording only
    N9    clock report on the 1.3.1 layout (r50)                                  FAIL insertion at 3.029 ns
+   F1    lookup unit cases lost by errors, kept and lost at the limit, behind    pass at LANES 4 and 2; LOST1 128 cycles after
+         kept (CI)                                                               the stall in each loss case
+   F2    lookup unit cases read wait, crossed and random, and the wait check of  pass; waits of 1 cycle (LANES 4) and 3 and 2
+         every case (CI)                                                         cycles (LANES 2) from the request and the first
+                                                                                 slot
+   F3    sequencer unit test (CI)                                                6 of 6 cases pass
+   F4    sign-off slack in scan_capture (r67)                                    scan_en paths +8.266 ns at slow
+   F5    sign-off crossings (r67)                                                18 of 18
+   F6    clock report (r67); integration note, section 5                         shortest high phase 5.547 ns, low 5.539 ns; the
+                                                                                 note's high and low times follow from them
+   F7    --                                                                      wording only
+   F8    spare report (r67)                                                      191.5 um, 8 of 8 items
+   F9    lookup unit case turn after a pair and the turn check (CI); sign-off    pass; equivalent
+         equiv and rtl (r67); make equivalence-change (r66)
    ====  ======================================================================  ================================================
