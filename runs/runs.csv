@@ -57,3 +57,16 @@ r54,1.4 RTL 41eda44 flow f562e0e,6_final,0.074,0.000,0.089,0,0,951947,first rele
 r55,1.4 RTL 41eda44 flow f562e0e,6_final,-,-,-,-,-,-,hand-off views of the r53 layout (make handoff and make handoff-faults; 14 minutes): 119 checks and 21 view faults pass; LEF header obstructions and every pin equal to the 1.3 abstract but for the pins' antenna figures (new on 335 of 355 pins); views within 0.012 ns (rate modes) and 0.015 ns (scan modes) of the flat block
 r56,1.4 RTL 41eda44 flow f562e0e,6_final,-,-,-,-,0,-,drc check alone with the kit's extra rules (make drc-extra at -j 4) on the L11 build with the repair of f562e0e whose DEF and GDS equal r53's: 862 rules and no marker in 105 minutes; SIGNOFF PARTIAL since only drc ran
 r57,1.4 RTL 41eda44 flow f562e0e,6_final,0.074,0.000,0.089,0,0,951947,release run on the build of r53 at commit 8e4d30e (-j 8; 53 minutes): SIGNOFF PASS with 32 checks; all twelve faults caught including spare_revision_pair; lock and record pass
+r58,1.5 RTL 39b0b77 flow 7820f82,6_final,-,-,-,-,-,-,development make signoff on the checkout's build of the first 1.5 layout: locked testbench 17 of 17 runs; timing read only in part
+r59,1.5 RTL 39b0b77 flow 7820f82,6_final,-,-,-,-,-,-,fresh clone make signoff with --record: SIGNOFF PASS with 31 checks; own checks FAIL on the spare distance: 376.2 um from eco_port_buf18876 (a restored data input port buffer placed at its pin) to the nearest spare group
+r60,1.5 RTL 39b0b77 flow 9edd097,6_final,-,-,-,-,-,-,development routed repair on the checkout's build with the restored data input port buffer placed at its load gate and clock input buffers at their pins: spare distance 191.5 um; insertion 2.817 ns (func_hr slow); shortest phase 5.539 ns; a first try that also moved the clock port buffers gave 2.750 ns of insertion and was not kept
+r61,1.5 RTL 39b0b77 flow 9edd097,6_final,0.749,0.000,0.106,0,0,-,fresh clone make signoff with --record (80 minutes): SIGNOFF PASS with 31 checks (setup +0.766 func_fr +1.953 func_hr +0.749 scan modes; hold +0.106); own checks PASS; insertion 2.817/2.637 ns skew 0.442/0.262 ns shortest phase 5.539 ns; power 29.353 mW 0.748 of 1.1; idle 7.2%; 53201 placed cells; 125 spare groups 191.5 um; scan_en +8.27 ns with a 13.9 ns tree; IR 0.087%; mutants 28/30 control 16/20; GDS equal to r60's
+r62,1.5 RTL 39b0b77 flow 9edd097,6_final,0.749,0.000,0.106,0,0,-,release run on the build of r61 at commit 0341904: SIGNOFF PASS with 32 checks; all twelve faults caught in 2939 s; record 24 of 24
+r63,1.5 RTL 39b0b77 flow 9edd097,6_final,-,-,-,-,-,-,make handoff and make handoff-faults on the checkout's build (DEF netlist and GDS equal to r61's): 119 checks and 21 view faults pass; LEF equal to the 1.3 abstract but for the antenna figures of 335 pins; the planted scan_en not held in scan_shift gives 117 passed and 2 failed
+r64,1.5 RTL 39b0b77 flow 9edd097,6_final,-,-,-,-,0,-,make drc-extra THREADS=4 on the checkout's build (GDS equal to r61's): no marker in 8278 s; SIGNOFF PARTIAL since only drc ran
+r65,1.5 RTL aafe90d flow 0e2ef90,6_final,0.892,0.000,0.107,-,-,-,development layout of the released RTL in the checkout's build (make final; 5 minutes): setup +0.892 func_fr hold +0.107; clock report FAIL skew 0.642 ns in func_hr at slow over 0.6 ns with insertion 2.958 ns and shortest phase 5.523 ns (both goals missed); the tree 0.15 ns later throughout with the latest sink in bank 6's capture register behind the delayed root buffer 1; spare report PASS 194.6 um; not kept
+r66,1.5 RTL aafe90d base 9edd097 lookup flow 9e2203b,6_final,0.773,0.000,0.108,-,-,-,development layout of the routed base with the read turn change in the checkout's build (make final; 7 minutes): 4_cts.odb and 5_route.odb equal in sha256 to r61's; ECO after func_fr setup +0.773 hold +0.108; clock report equal to r61's (2.817/2.637 ns; 5.539 ns; goals pass); spare report PASS 191.5 um; equivalence-change and equivalence-netlist EQUIVALENT; the base's synthesized netlist without the change against the RTL ended with no answer after 528 s and failed
+r67,1.5 RTL aafe90d base 9edd097 lookup flow 9e2203b,6_final,0.749,0.000,0.106,0,0,957729,fresh clone make signoff with --record at 5e78955 (77 minutes): SIGNOFF PASS with 31 checks (setup +0.768 func_fr +1.953 func_hr +0.749 scan modes; hold +0.106; 53203 placed cells; IR 0.087%; mutants 28/30 control 16/20; coverage 99.55/99.61%); own checks PASS: insertion 2.817/2.637 ns skew 0.442/0.262 ns shortest phase 5.539 ns; power 29.356 mW 0.748 of 1.1; idle 7.2%; 125 spare groups 191.5 um; chains 1373 x6 8 175; timed rate switch gates 5.562/5.557 ns outputs by 4.258 ns; scan_en +8.266 ns in scan_capture
+r68,1.5 RTL aafe90d base 9edd097 lookup flow 9e2203b,6_final,0.749,0.000,0.106,0,0,957729,release run on the build of r67 at commit 2524c2a (-j 8; 69 minutes): SIGNOFF PASS with 32 checks; all twelve faults caught in 2650 s; record 24 of 24
+r69,1.5 RTL aafe90d base 9edd097 lookup flow 9e2203b,6_final,-,-,-,-,-,-,make handoff HANDOFF_THREADS=3 and make handoff-faults in the checkout's build whose final DEF netlist and GDS equal r67's (17 minutes): 119 checks and 21 view faults pass; LEF equal to the 1.3 abstract but for the antenna figures of 335 pins; views within 0.016 ns of the flat block; make handoff-note HANDOFF_LAYOUT_RUN=r67 HANDOFF_RUN=r69
+r70,1.5 RTL aafe90d base 9edd097 lookup flow 9e2203b,6_final,-,-,-,-,0,-,make drc-extra THREADS=4 in the checkout's build (GDS equal to r67's in cells and shapes): 862 rules and no marker in 7046 s; SIGNOFF PARTIAL since only drc ran
