@@ -16,7 +16,7 @@ spare groups, all of them free.
 
 ## Status
 
-Release 1.5 (tag `v1.5`, the commit that records its release runs) mends three faults of
+Release 1.5 (tag `v1.5`, commit e7a7fe6, which records its release runs) mends three faults of
 release 1.4 at the ports (Specification, section 20): a branch that sends only tag errors is now
 marked lost after the hold time, a refused read of branch 1 takes the next read slot and its turn ends
 when the refused beat is written, and a disable during the bank clear keeps both ready outputs low.
@@ -63,7 +63,7 @@ in func_hr at the slow corner, 29 ps over the 3.0 ns target (run r50). **Release
 therefore miss the insertion target as a top sees it.** Both misses stand in `signoff/pending` with
 their figures, and their tags are kept as released.
 
-How the releases are rebuilt: `git checkout v1.5`, `make signoff`, the release run and
+How the releases are rebuilt: `git checkout v1.5` (commit e7a7fe6), `make signoff`, the release run and
 `make handoff` build and judge release 1.5 as above; `git checkout v1.4` (commit bedb46b) does the same
 for release 1.4; `git checkout v1.3.1` (commit aa96f37) and `make signoff` build and judge releases 1.3
 and 1.3.1; `git checkout v1.3` (commit 0e1ed5a) and `make signoff` build and judge release 1.3; `git
